@@ -1,0 +1,50 @@
+// ============================================================================
+// fcu_pkg.sv
+// Sizes, formats and register offsets of the unit
+// ============================================================================
+
+package fcu_pkg;
+
+  // sizing
+  localparam int NUM_PARTITIONS = 8;
+  localparam int MAX_ITERATIONS = 6;
+  localparam int FILL_CREDITS   = 8;
+
+  // vector and window formats
+  localparam int COMPONENT_BITS = 14;
+  localparam int SLOT_BITS      = 28;
+  localparam int WEIGHT_BITS    = 7;
+  localparam int WORD_BITS      = 64;
+  localparam int WINDOW_COLUMNS = 32;
+  localparam int WINDOW_ROWS    = 32;
+  localparam int HALO_COLUMNS   = 8;
+  localparam int CORE_COLUMNS   = 16;
+  localparam int ROW_BITS       = 11;
+
+  localparam logic [6:0] WEIGHT_OUT_OF_FRAME = 7'd7;
+
+  // partition port widths
+  localparam int FILL_DATA_BITS = 2 * SLOT_BITS;
+  localparam int FILL_TAG_BITS  = 8;
+  localparam int RESULT_BITS    = 31;
+  localparam int RES_DATA_BITS  = 2 * RESULT_BITS;
+  localparam int RES_TAG_BITS   = 2;
+  localparam int SCAN_CHAINS    = 8;
+  localparam int TOP_SCAN_CHAINS = 4;
+
+  // register offsets (byte address)
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CTRL       = 12'h004;
+  localparam logic [11:0] REG_FRAME      = 12'h008;
+  localparam logic [11:0] REG_ITER       = 12'h00C;
+  localparam logic [11:0] REG_THRESH     = 12'h010;
+  localparam logic [11:0] REG_WEIGHT     = 12'h014;
+  localparam logic [11:0] REG_STATUS     = 12'h018;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h01C;
+  localparam logic [11:0] REG_FRAMES     = 12'h020;
+  localparam logic [11:0] REG_DISCARDED  = 12'h024;
+  localparam logic [11:0] REG_OOW_COUNT  = 12'h028;
+
+  localparam logic [31:0] ID_VALUE = 32'h4643_5501;
+
+endpackage

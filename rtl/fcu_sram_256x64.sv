@@ -1,0 +1,26 @@
+// ============================================================================
+// fcu_sram_256x64.sv
+// Single-port 256x64 window bank
+// ============================================================================
+
+module fcu_sram_256x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // Read data is valid in the cycle after an enabled access only. The
+  // macro has no write mask, so a write always carries the whole word.
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
