@@ -1,0 +1,7 @@
+// Netlist with one SLVT cell, for the census test
+module census_bad (input a, output y);
+  wire n1;
+  NAND2xp33_ASAP7_75t_SL u_nand (.A(a), .B(a), .Y(n1));
+  INVx1_ASAP7_75t_L u_inv (.A(n1), .Y(y));
+  TAPCELL_ASAP7_75t_R u_tap ();
+endmodule
