@@ -172,10 +172,12 @@ passes in each field (154 for N = 6).
 Pass 0 reads slot 0 of rows r-16 to r. Slot 0 is first rewritten by iteration
 2, on row r-17. Iteration k reads slot (k-1) mod 2 and writes slot k mod 2, and
 a weight written in iteration k is a code that iteration k ignores. Every read
-therefore sees the state defined by this table whatever the order of work inside
-a step, and the results are fully defined by sections 4.3 and 4.4. The oldest
-row in use is r-14-2N (r-26 for N = 6), so 27 rows are resident and five rows
-are free for the fill.
+of a pass therefore sees the state defined by this table whatever the order of
+the passes inside a step. Row r-D is read out in the same step as its last pass
+(pass 0 for N = 0, iteration N otherwise), so its read-out must follow the
+write-back of that pass. The results are then fully defined by sections 4.3
+and 4.4. The oldest row in use is r-14-2N (r-26 for N = 6), so 27 rows are
+resident and five rows are free for the fill.
 
 4.3 Pass 0: weight
 ------------------
@@ -234,7 +236,8 @@ becomes
    v = floor((2 * sum(c_j * v_j) + S) / (2 S))
 
 (floor division, rounding halves upward), and a centre of weight 0 takes the
-code k. Its flag and any other weight stay as they were. The result is written
+code k. Its flag and any other weight stay as they were, so a centre that
+already holds a code keeps it and counts itself at W_FILL. The result is written
 to slot k mod 2 and slot (k-1) mod 2 is kept.
 
 4.5 Result
@@ -314,7 +317,8 @@ bits wide at a word address. Reserved bits read as 0 and ignore writes.
    0x024   DISCARDED     RO    15:0 forward, 31:16 backward beats     0
                                discarded outside a frame
    0x028   OOW_COUNT     RO    23:0 out-of-window core vectors of     0
-                               the last completed frame
+                               the last completed frame, both
+                               fields
    ======  ============  ====  =====================================  =============
 
 A write of COUNT above 6 stores 6, and a write of LOW below 8 stores 8. WIDTH
@@ -340,3 +344,448 @@ ENABLE is then clear. An AHB-Lite access whose address phase falls in the first
 cycle after ``fab_rst_n`` rises is kept. Its address phase is captured while
 the internal reset is still being released, and ``fab_hreadyout`` is held low
 in its data phase until the release.
+
+8. Floorplan
+============
+
+8.1 Partition size
+------------------
+
+The partition is a rectangle of 107.136 x 116.64 um with its port edge to the
+south in its own frame. Its size follows from the planned cell count, the
+eight window banks and the utilisation limit of 53%. Utilisation is the
+standard-cell area, tap cells included and fill and decap excluded, over the
+core area less the macro footprints. The utilisation of the sign-off report
+counts the macros as cells (75% for this partition), so the project's
+floorplan check reports the figure defined here.
+
+The derivation is given below. The cell area is an estimate of about 0.14 um^2
+per cell and is derived again from the first synthesis.
+
+.. table:: Partition size
+
+   ================  ===================  ================================================
+   Item              Value                Derivation
+   ================  ===================  ================================================
+   Cell area         3,400 um^2           24,000 cells at about 0.14 um^2, taps included
+                                          (estimate)
+   Free area at 53%  6,415 um^2           3,400 / 0.53
+   Macro area        5,618 um^2           8 x 16.72 x 42 um (fakeram_256x64)
+   Core area needed  12,033 um^2          6,415 + 5,618
+   Core width        107.136 um           four macro columns (66.88 um) and two field
+                                          channels of 20.13 um, 1984 sites
+   Core height       112.32 um            two macros (84 um) and the port band (28.32 um),
+                                          416 rows
+   Core area         12,033 um^2          107.136 x 112.32 um
+   Utilisation       53.0%                3,400 / (12,033 - 5,618)
+   Partition         107.136 x 116.64 um  core and a margin of 2.16 um (eight rows) on the
+                                          north and south
+   ================  ===================  ================================================
+
+8.2 Macros and channels
+-----------------------
+
+The eight banks stand in four columns of two, flush with the north core edge.
+The two macros of a column abut. The forward banks (0 to 3) take the two west
+columns and the backward banks (4 to 7) the two east columns. Each column
+holds one column parity of its field, and the north macro holds the even rows.
+All macro pins are on one long side (the west side at R0), so the two columns
+of a field face each other across that field's channel, as given below.
+
+.. table:: Macro columns
+
+   ========  =====  ===========  =========
+   Column    Banks  Orientation  Pins face
+   ========  =====  ===========  =========
+   1 (west)  0, 2   MY           channel A
+   2         1, 3   R0           channel A
+   3         4, 6   MY           channel B
+   4 (east)  5, 7   R0           channel B
+   ========  =====  ===========  =========
+
+Columns 1 and 4 stand against the west and east core edges, and columns 2 and
+3 stand back to back in the middle. Channel A (forward) and channel B
+(backward) are each 20.13 um wide and 84 um high. Each channel holds the bank
+ports of its field (arbiter grant, address multiplexer, write data and read
+registers) and the field's mask convolution, which reads only its own field.
+The cell rows stop 2 um short of every macro. The hold buffers for the 50 ps
+hold time of the macro inputs are placed in the channel next to that gap.
+
+8.3 Port band
+-------------
+
+The port band is the 28.32 um strip below the macros across the full core
+width. It holds the warp fetchers, the error calculators, the pass sequencer,
+the fill and the result units. The band and the two channels each hold about
+half of the cell area. The band height is set again from the cell area of its
+units at the first synthesis.
+
+The signal pins of the partition are on M5. The port pins are spread along the
+middle of the port edge, with ``core_clk`` at its centre. The scan pins
+(``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out``) are on the north
+edge at the ends of the two channels, since the macros fill the rest of that
+edge.
+
+8.4 Top
+-------
+
+The top is 500.544 x 250 um, with the partitions in two rows of four. The
+north-row partitions are placed R0 and the south-row partitions MX, so every
+port edge faces the central channel. The top size follows from the partition
+size and the channels, as given below.
+
+.. table:: Top size
+
+   ==================  ===========  ====================================================
+   Item                Value        Derivation
+   ==================  ===========  ====================================================
+   Width               500.544 um   west strip 30 + 4 x 107.136 + 3 x 4 + east strip 30
+   Height              250 um       margin 2.36 + 116.64 + central channel 12 + 116.64 +
+                                    margin 2.36
+   Aspect ratio        2.0          500.544 / 250
+   Top cell area       1,680 um^2   12,000 cells at about 0.14 um^2 (estimate)
+   Top placement area  20,300 um^2  strips and central channel
+   ==================  ===========  ====================================================
+
+The top cells fill about 8% of their area, so the top size is set by the
+partitions, channels and pins, and the top does not limit the cell count. The
+lower-left corners of the placed partitions are given below.
+
+.. table:: Partition placement
+
+   =========  =======  ======  ===========
+   Partition  x (um)   y (um)  Orientation
+   =========  =======  ======  ===========
+   0          30.000   131.00  R0
+   1          141.136  131.00  R0
+   2          252.272  131.00  R0
+   3          363.408  131.00  R0
+   4          30.000   2.36    MX
+   5          141.136  2.36    MX
+   6          252.272  2.36    MX
+   7          363.408  2.36    MX
+   =========  =======  ======  ===========
+
+The west strip holds the input ports, their skid registers and the scheduler,
+and the register block at its south end beside the AHB-Lite pins. The east
+strip holds the merge, the output FIFOs and the output ports. The central
+channel, 12 um high, holds the fill and result buses with their pipeline
+registers, the configuration and status wires, the core reset pipeline and the
+clock H-tree. The channels between partitions of one row are 4 um wide and are
+kept free of cells. The 2.36 um margins along the north and south edges carry
+the scan wires between the partition scan pins and the top scan pins.
+
+The top pins are placed by edge as given below. They are on M4 at the west and
+east edges and on M5 at the north and south edges.
+
+.. table:: Top pin edges
+
+   =================  ==========================================================
+   Edge               Pins
+   =================  ==========================================================
+   West               in_fwd_*, in_bwd_*
+   East               out_fwd_*, out_bwd_*
+   South, west end    fab_*, fab_clk, fab_rst_n, core_rst_n
+   South              scan chains of partitions 4 to 7
+   South-west corner  core_clk
+   North              scan_en, scan_mode, top scan chains 0 to 3, scan chains of
+                      partitions 0 to 3
+   =================  ==========================================================
+
+8.5 Central channel wiring
+--------------------------
+
+The buses run east-west in the central channel on M4 and M6 and drop to the
+partition pins on M5. The wires at the widest cross-section of the channel are
+counted below.
+
+.. table:: Central channel wires
+
+   =============  =====  ===========================================================
+   Group          Wires  Content
+   =============  =====  ===========================================================
+   Fill bus       80     fill_data and fill_tag (64), fill_valid (8), fill_ready (8)
+   Result bus     80     res_data and res_tag (64), res_valid (8), res_ready (8)
+   Configuration  41     cfg_* broadcast
+   Status         24     sts_busy (8), sts_oow_count (16)
+   Reset          1      core reset pipeline
+   Total          226    clock H-tree in addition
+   =============  =====  ===========================================================
+
+A 12 um channel holds 250 M4 tracks (0.048 um pitch) and 187 M6 tracks (0.064
+um pitch), 437 in all, and 328 after the global-route adjustment of 25%. The
+226 signal wires therefore use about 70% of the adjusted tracks, which leaves
+room for the clock tree on its non-default rule.
+
+8.6 Layers
+----------
+
+The routing layers of each level are listed below. The top routes over a
+partition on M7 only, so the east-west buses stay in the central channel.
+
+.. table:: Routing layers
+
+   ======  ====================================  ===========================================
+   Layers  Partition                             Top
+   ======  ====================================  ===========================================
+   M1, M2  cells and supply rails                cells and supply rails
+   M3, M4  signals                               signals in strips and channels
+   M5      signals, supply straps                signals in strips and channels
+   M6      signals, supply straps (supply pins)  signals in strips and channels, clock trunk
+   M7      not used                              signals, supply straps, clock trunk
+   M8, M9  not used                              supply only
+   ======  ====================================  ===========================================
+
+9. Clocks
+=========
+
+9.1 Core clock tree
+-------------------
+
+``core_clk`` enters at the south-west corner. A trunk on M7 runs north along
+the west strip to the central channel and on M6 east along the channel to its
+middle, both with double width and double spacing. From the middle of the
+channel an H-tree feeds the eight partition clock pins, which sit at the
+middle of each port edge. The wire lengths are given below.
+
+.. table:: Core clock wire
+
+   ====================  ============  =================================================
+   Segment               Length        Derivation
+   ====================  ============  =================================================
+   Trunk                 375 um        125 um north, 250 um east
+   H-tree, first level   111.1 um      middle of the channel to the middle of a row half
+   H-tree, second level  55.6 um       to the middle of a port edge
+   Stub                  6 um          half the central channel
+   Pin to pin            about 550 um  equal for the eight partitions
+   ====================  ============  =================================================
+
+Inside the partition the tree starts at the pin and reaches the farthest flops
+about 170 um away. The SRAM clock pins are hung on the register tree, not on a
+separate macro tree, so they are balanced with the flops and can be set
+slightly early within the partition skew. An early macro clock helps both the
+50 ps hold time at the macro inputs and the read path out of the macros. The
+top registers are balanced to the mean leaf arrival of the partitions.
+
+9.2 Insertion delay and skew
+----------------------------
+
+The specification's insertion delay limit of 600 ps holds at SS with the 5%
+late derate and includes the clock port driver (about 25 ps). The nominal SS
+budget of the tree is therefore (600 - 25) / 1.05 = 548 ps, shared as below.
+
+.. table:: Core insertion budget
+
+   =================================  ==========
+   Part                               Nominal SS
+   =================================  ==========
+   Top, clock port to partition pins  290 ps
+   Partition, clock pin to leaf       230 ps
+   Reserve                            28 ps
+   Total                              548 ps
+   =================================  ==========
+
+Skew is planned as 40 ps inside a partition and 30 ps between the partition
+pins, 70 ps in all against the specification's 100 ps. Skew is the spread of
+leaf arrivals on the SS tree, and timing applies the derate separately.
+
+9.3 Fabric clock
+----------------
+
+``fab_clk`` enters on the south edge beside the register block and has its own
+small tree there. Its flops lie within the register block and the
+synchronisers at the south end of the west strip. In functional mode the two
+clocks are asynchronous, and every crossing goes through the ``fcu_sync``
+wrapper, alone or within the request and acknowledge transfers of the
+configuration and the status.
+
+9.4 Uncertainty and derate
+--------------------------
+
+Setup and hold are checked at SS (0.63 V, 100 C) with 5% OCV, and hold also at
+FF. The clocks of each mode and their uncertainties are listed below.
+
+.. table:: Clock uncertainty
+
+   ========  =====  ========  =====  ====
+   Clock     Mode   Period    Setup  Hold
+   ========  =====  ========  =====  ====
+   core_clk  func   1.122 ns  34 ps  8 ps
+   fab_clk   func   2.5 ns    75 ps  8 ps
+   core_clk  shift  10 ns     34 ps  8 ps
+   fab_clk   shift  10 ns     75 ps  8 ps
+   ========  =====  ========  =====  ====
+
+The port budgets of the top in functional mode are listed below. Every port is
+driven by BUFx4_ASAP7_75t_R and loaded with 5 fF.
+
+.. table:: Port budgets
+
+   =====  ========  ===========  ============
+   Ports  Clock     Input delay  Output delay
+   =====  ========  ===========  ============
+   in_*   core_clk  505 ps       505 ps
+   out_*  core_clk  617 ps       617 ps
+   fab_*  fab_clk   1.0 ns       1.0 ns
+   =====  ========  ===========  ============
+
+10. Power
+=========
+
+10.1 Grids
+----------
+
+The partition has M1 and M2 rails along the cell rows, and vertical M5 and
+horizontal M6 straps on a 5.4 um pitch. The M5 straps also cross the macros
+and reach their M4 supply pins, and the M6 straps are the partition's supply
+pins. The top has its own M1 and M2 rails in the strips and the channel, and
+M7, M8 and M9 straps over the whole die, with the M7 straps joined to the M6
+pins of each partition. The top is fed from bump sites on a 50 um pitch for
+each rail, modelled as source points along the M9 straps under each 16 um pad,
+which gives 10 x 5 = 50 sites for each rail.
+
+10.2 IR drop
+------------
+
+The specification allows a static drop of 3% on each rail, shared as below.
+
+.. table:: IR-drop shares
+
+   =========  =====  =========================================================
+   Level      Share  Measured from
+   =========  =====  =========================================================
+   Top        2.25%  bump sites to the partition supply pins and the top cells
+   Partition  0.75%  its own M6 supply pins to its cells
+   Total      3.0%   bump sites to a partition cell
+   =========  =====  =========================================================
+
+The two shares add because the partition is analysed with ideal sources at its
+supply pins, while the top is analysed up to those pins. A cell in a partition
+sees the drop of both. The top takes the larger share because it carries the
+current of the whole unit from the bumps, whereas the current in a partition
+flows only a short way along the rails to the nearest strap.
+
+10.3 Power estimate
+-------------------
+
+The SRAM models carry no power, so each macro is counted at 2.5 mW as an
+estimate. The figures that follow from it are listed below.
+
+.. table:: SRAM power (estimate)
+
+   ========================  ================  =============================
+   Item                      Value             Derivation
+   ========================  ================  =============================
+   One partition             20 mW             8 x 2.5 mW
+   Unit                      160 mW            64 x 2.5 mW
+   Density over a partition  about 1.6 W/mm^2  20 mW / (107.136 x 116.64 um)
+   Per bump site and rail    about 4 mW        1.6 W/mm^2 x 50 x 50 um
+   ========================  ================  =============================
+
+The power of the logic comes from the sign-off run of each level with the
+activity of its workload run. The IR analysis of the top loads each partition
+instance with the power of that partition's own sign-off run, SRAMs included
+at 2.5 mW each, and fails if a partition has no power. This analysis has not
+been run yet.
+
+11. Test
+========
+
+Scan uses the SDFH flops of the kit, which have only a QN output, so every
+flop inverts the chain data. The scan shift simulation must expect the data at
+``scan_out`` inverted once for each flop of the chain. The chains are stitched
+by placement after synthesis, and the RTL ties the scan outputs low. The chain
+figures are given below.
+
+.. table:: Scan chains
+
+   ============================  =========  =================
+   Item                          Partition  Top
+   ============================  =========  =================
+   Chains                        8          4
+   Flops per chain, at most      800        800
+   Flop budget                   6,400      3,200
+   Planned flops, at most (90%)  5,760      2,880
+   Clock domains on the chains   core_clk   core_clk, fab_clk
+   ============================  =========  =================
+
+A chain changes between core and fabric flops only through a DLLx1 lockup
+latch, clocked by the clock of the flop before it. Without the latch the
+fabric flops (clock arrival about 100 ps) feed core flops (about 560 ps) with
+a hold violation of about 0.4 ns in shift.
+
+The flops of the reset synchronisers are left off the chains, because they are
+the only asynchronous flops and no scan flop of the kit has an asynchronous
+reset. ``scan_mode`` bypasses the reset synchronisers, so the reset pins drive
+the logic directly in test. ``scan_en`` drives the test enable (SE) of every
+clock gate, so every clock runs during shift.
+
+In shift mode both clocks run at 100 MHz and are timed as one test source, so
+paths between core and fabric flops are timed in shift. Functional and shift
+are the only modes.
+
+12. Throughput
+==============
+
+12.1 Partition rate
+-------------------
+
+Each partition engine completes one vector every two cycles in each direction
+and pass, which is 500 vector passes per 1000 cycles. Bank conflicts and the
+fill may cost at most 15%, so the sustained rate is 425 vector passes per 1000
+cycles in each direction. This is the specification's limit for the figure
+``vector_passes_per_kcycle`` of the partition workload run.
+
+In pass 0 at full rate, the two banks of each field that hold the current row
+parity are busy in every cycle (own read, write-back and two warp reads in two
+cycles). The bank arbiter therefore pairs each own read with its write-back,
+and the fill is steered to the banks of the other row parity.
+
+12.2 Unit rate
+--------------
+
+A row of 16 core columns needs 16(N+1) + N^2 + N vector passes in each field
+(section 4.2), because pass 0 covers 16 + 2N columns and iteration k covers 16
++ 2(N-k). The unit rate and the 8K120 need are derived below.
+
+.. table:: Throughput
+
+   ============================  =============================  =====================================
+   Item                          Value                          Derivation
+   ============================  =============================  =====================================
+   Vector passes per row, N = 6  154                            16 x 7 + 36 + 6
+   Cycles per group row          362                            154 / 0.425
+   Unit rate                     353 vectors per 1000 cycles    8 x 16 x 425 / 154, in each direction
+   8K120 need                    279.3 vectors per 1000 cycles  1920 x 1080 x 120 / 891 MHz
+   Margin                        26%                            353 / 279.3
+   ============================  =============================  =====================================
+
+The need of 279.3 is the specification's limit for the figure
+``vectors_per_kcycle`` of the top workload run. The rates rest on the 85%
+allowance for conflicts, which is an estimate until the partition workload run
+measures it.
+
+At the start of each stripe the engine waits for the fill of the first rows,
+since step r needs row r. This costs at most about 26 group rows of fill time
+(26 x 144 = 3,744 cycles) for each group, against about 391,000 cycles for a
+group of 1080 rows. This is under 1% of the group time and well inside the
+margin.
+
+12.3 Link and bus loads
+-----------------------
+
+The loads of the links and buses in one group row of 362 cycles are given
+below.
+
+.. table:: Link and bus loads
+
+   ==================  ===================  ====
+   Path                Beats per group row  Load
+   ==================  ===================  ====
+   Each input stream   36                   10%
+   Fill bus            144                  40%
+   Result bus          128                  35%
+   Each output stream  32                   9%
+   ==================  ===================  ====
+
+The input streams carry 144/128 of the output rate because of the halo.
