@@ -1,0 +1,53 @@
+# ============================================================================
+# fcu_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+include = "signoff/fcu_top.limits.toml"
+design  = "designs/fcu_top.json"
+patience = 4
+
+[files]
+synth = "build/fcu_top/synth.v"
+odb   = "build/fcu_top/final.odb"
+gds   = "build/fcu_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fcu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fcu_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fcu_partition"
+lef  = "build/fcu_partition/abstract/fcu_partition.lef"
+gds  = "build/fcu_partition/final.gds"
+lib  = { slow = "build/fcu_partition/abstract/fcu_partition_slow.lib", fast = "build/fcu_partition/abstract/fcu_partition_fast.lib", typical = "build/fcu_partition/abstract/fcu_partition_typical.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched by placement after synthesis"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fab_rst_n"]
+modes  = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through the reset synchronisers"
