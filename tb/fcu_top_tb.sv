@@ -1,0 +1,903 @@
+// ============================================================================
+// fcu_top_tb.sv
+// Self-checking testbench of the whole unit
+// ============================================================================
+
+module fcu_top_tb;
+  import fcu_pkg::*;
+
+  localparam int CASE_DEPTH  = 8192;
+  localparam int MAX_FRAMES  = 4;
+  localparam int MAX_REPORTS = 8;
+
+  localparam logic [31:0] CTRL_ENABLE       = 32'h1;
+  localparam logic [31:0] CTRL_IRQ_DONE_EN  = 32'h2;
+  localparam logic [31:0] CTRL_IRQ_ERROR_EN = 32'h4;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  real  period_ns     = 1.122;
+  real  fab_period_ns = 2.5;
+  logic core_clk      = 1'b0;
+  logic fab_clk       = 1'b0;
+  logic core_rst_n    = 1'b0;
+  logic fab_rst_n     = 1'b0;
+
+  logic         in_fwd_valid;
+  logic [127:0] in_fwd_data;
+  logic         in_fwd_ready;
+  logic         in_bwd_valid;
+  logic [127:0] in_bwd_data;
+  logic         in_bwd_ready;
+  logic         out_fwd_valid;
+  logic [127:0] out_fwd_data;
+  logic         out_fwd_ready;
+  logic         out_bwd_valid;
+  logic [127:0] out_bwd_data;
+  logic         out_bwd_ready;
+
+  logic         fab_hsel;
+  logic [11:0]  fab_haddr;
+  logic [1:0]   fab_htrans;
+  logic         fab_hwrite;
+  logic [2:0]   fab_hsize;
+  logic [31:0]  fab_hwdata;
+  logic         fab_hready;
+  logic [31:0]  fab_hrdata;
+  logic         fab_hreadyout;
+  logic         fab_hresp;
+  logic         fab_irq;
+
+  logic         scan_en   = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [67:0]  scan_in   = '0;
+  logic [67:0]  scan_out;
+
+  fcu_top dut (.*);
+
+  logic         ahb_hold = 1'b0;
+
+  fcu_tb_ahb_master ahb (
+    .clk       (fab_clk),
+    .hold      (ahb_hold),
+    .hsel      (fab_hsel),
+    .haddr     (fab_haddr),
+    .htrans    (fab_htrans),
+    .hwrite    (fab_hwrite),
+    .hsize     (fab_hsize),
+    .hwdata    (fab_hwdata),
+    .hready    (fab_hready),
+    .hrdata    (fab_hrdata),
+    .hreadyout (fab_hreadyout),
+    .hresp     (fab_hresp)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns * 0.5 * 1ns) core_clk = ~core_clk;
+  end
+
+  initial begin
+    void'($value$plusargs("fab_period_ns=%f", fab_period_ns));
+    forever #(fab_period_ns * 0.5 * 1ns) fab_clk = ~fab_clk;
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [127:0] input_fwd    [CASE_DEPTH];
+  logic [127:0] input_bwd    [CASE_DEPTH];
+  logic [127:0] expected_fwd [CASE_DEPTH];
+  logic [127:0] expected_bwd [CASE_DEPTH];
+  logic [31:0]  frame_config [7 * MAX_FRAMES];
+  logic [31:0]  count_words  [6 + 2 * MAX_FRAMES];
+
+  int frame_total = 0;
+  int input_total [2];
+  int output_total = 0;
+  int junk [2];
+  int output_start [MAX_FRAMES + 1];
+  int input_start  [2][MAX_FRAMES + 1];
+  int frame_oow    [MAX_FRAMES];
+  int error_count  = 0;
+  bit run_complete = 1'b0;
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("BENCH ERROR t=%0t %s", $time, message);
+  endtask
+
+  task automatic finish_run();
+    $finish;
+  endtask
+
+  // The verdict is printed here so that it stays the last line, because
+  // other processes can still print in the time step that calls $finish.
+  final begin
+    if (run_complete && error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+  end
+
+  function automatic logic [127:0] input_beat(input int stream, input int index);
+    return (stream == 0) ? input_fwd[index] : input_bwd[index];
+  endfunction
+
+  function automatic logic [127:0] expected_beat(input int stream, input int index);
+    return (stream == 0) ? expected_fwd[index] : expected_bwd[index];
+  endfunction
+
+  function automatic int config_value(input int frame, input int field);
+    return int'(frame_config[7 * frame + field]);
+  endfunction
+
+  task automatic load_case(input string name);
+    string directory;
+    string files [6];
+    int    handle;
+    int    sum;
+
+    directory = {"tests/cases/top/", name, "/"};
+    files = '{"config.hex", "counts.hex", "in_fwd.hex", "in_bwd.hex", "out_fwd.hex", "out_bwd.hex"};
+    foreach (files[i]) begin
+      handle = $fopen({directory, files[i]}, "r");
+      if (handle == 0)
+        fail($sformatf("case file %s%s is missing", directory, files[i]));
+      else
+        $fclose(handle);
+    end
+    if (error_count > 0) begin
+      finish_run();
+      return;
+    end
+
+    foreach (count_words[i])  count_words[i]  = '0;
+    foreach (frame_config[i]) frame_config[i] = '0;
+    $readmemh({directory, "counts.hex"}, count_words);
+    $readmemh({directory, "config.hex"}, frame_config);
+
+    frame_total    = int'(count_words[0]);
+    input_total[0] = int'(count_words[1]);
+    input_total[1] = int'(count_words[2]);
+    output_total   = int'(count_words[3]);
+    junk[0]        = int'(count_words[4]);
+    junk[1]        = int'(count_words[5]);
+    if (frame_total < 1 || frame_total > MAX_FRAMES || output_total < 1 || output_total > CASE_DEPTH
+        || input_total[0] > CASE_DEPTH || input_total[1] > CASE_DEPTH) begin
+      fail($sformatf("case %s has unusable counts", name));
+      finish_run();
+      return;
+    end
+
+    // frame boundaries
+    output_start[0]   = 0;
+    input_start[0][0] = junk[0];
+    input_start[1][0] = junk[1];
+    for (int f = 0; f < frame_total; f++) begin
+      output_start[f + 1]   = output_start[f] + int'(count_words[6 + f]);
+      input_start[0][f + 1] = input_start[0][f] + int'(count_words[6 + frame_total + f]);
+      input_start[1][f + 1] = input_start[1][f] + int'(count_words[6 + frame_total + f]);
+    end
+    for (int s = 0; s < 2; s++)
+      if (input_start[s][frame_total] != input_total[s])
+        fail($sformatf("case %s: stream %0d has %0d beats, frames and junk add up to %0d",
+                       name, s, input_total[s], input_start[s][frame_total]));
+    if (output_start[frame_total] != output_total)
+      fail($sformatf("case %s: %0d output beats, frames add up to %0d", name, output_total,
+                     output_start[frame_total]));
+    if (error_count > 0) begin
+      finish_run();
+      return;
+    end
+
+    $readmemh({directory, "in_fwd.hex"}, input_fwd);
+    $readmemh({directory, "in_bwd.hex"}, input_bwd);
+    $readmemh({directory, "out_fwd.hex"}, expected_fwd);
+    $readmemh({directory, "out_bwd.hex"}, expected_bwd);
+
+    // out-of-window vectors of each frame, both fields
+    for (int f = 0; f < frame_total; f++) begin
+      sum = 0;
+      for (int i = output_start[f]; i < output_start[f + 1]; i++)
+        for (int slot = 0; slot < 4; slot++)
+          sum += int'(expected_fwd[i][32 * slot + 29]) + int'(expected_bwd[i][32 * slot + 29]);
+      frame_oow[f] = sum;
+    end
+
+    $display("case %s: %0d frames, %0d/%0d input beats (junk %0d/%0d), %0d output beats per stream",
+             name, frame_total, input_total[0], input_total[1], junk[0], junk[1], output_total);
+    for (int f = 0; f < frame_total; f++)
+      $display("  frame %0d: width %0d height %0d count %0d alpha %0d beta %0d low %0d fill %0d",
+               f, config_value(f, 0), config_value(f, 1), config_value(f, 2), config_value(f, 3),
+               config_value(f, 4), config_value(f, 5), config_value(f, 6));
+  endtask
+
+  // ==========================================================================
+  // Beat decoding
+  // ==========================================================================
+
+  function automatic string beat_text(input logic [127:0] beat);
+    string text;
+    logic [31:0] slot;
+    text = "";
+    for (int i = 0; i < 4; i++) begin
+      slot = beat[32 * i +: 32];
+      text = {text, $sformatf(" [x %0d y %0d oow %0d w %0d sof %0d]", $signed(slot[13:0]),
+                              $signed(slot[27:14]), slot[29], slot[31:30], slot[28])};
+    end
+    return text;
+  endfunction
+
+  function automatic int frame_of_output(input int index);
+    for (int f = 0; f < frame_total; f++)
+      if (index < output_start[f + 1])
+        return f;
+    return frame_total;
+  endfunction
+
+  // ==========================================================================
+  // Stream state
+  // ==========================================================================
+
+  string  test_name         = "workload";
+  int     seed              = 1;
+  bit     checks_on         = 1'b0;
+  bit     sources_on        = 1'b0;
+  longint cycle             = 0;
+  longint watchdog_cycles   = 0;
+  int     core_reset_cycles = 0;
+  int     fab_reset_cycles  = 0;
+  int     reset_edges       = 0;
+  int     core_resets       = 0;
+  int     fab_resets        = 0;
+  int     reported          = 0;
+  bit     stall_bwd         = 1'b0;
+  int     stall_left        = 0;
+  bit     measure           = 1'b0;
+  int     measure_first     = 0;
+  int     measure_last      = 0;
+  longint measure_start     = 0;
+  longint measure_end       = 0;
+
+  logic [1:0]   source_valid    = '0;
+  logic [127:0] source_data     [2];
+  logic [1:0]   sink_ready      = '0;
+  bit           offered         [2];
+  logic [127:0] offered_data    [2];
+  int           source_index    [2];
+  int           handshakes      [2];
+  int           sink_index      [2];
+  bit           source_gaps     [2];
+  bit           source_paused   [2];
+  int           skip_request    [2];
+  int           skip_limit      [2];
+  int           mark_index      [2];
+  bit           count_discards;
+  int           discard_limit   [2];
+  int           discarded       [2];
+
+  assign in_fwd_valid  = source_valid[0];
+  assign in_fwd_data   = source_data[0];
+  assign in_bwd_valid  = source_valid[1];
+  assign in_bwd_data   = source_data[1];
+  assign out_fwd_ready = sink_ready[0];
+  assign out_bwd_ready = sink_ready[1];
+
+  initial begin
+    for (int s = 0; s < 2; s++) begin
+      source_data[s]   = '0;
+      offered[s]       = 1'b0;
+      offered_data[s]  = '0;
+      source_index[s]  = 0;
+      handshakes[s]    = 0;
+      sink_index[s]    = 0;
+      source_gaps[s]   = 1'b0;
+      source_paused[s] = 1'b0;
+      skip_request[s]  = 0;
+      skip_limit[s]    = 0;
+      mark_index[s]    = -1;
+      discard_limit[s] = 0;
+      discarded[s]     = 0;
+      input_total[s]   = 0;
+      junk[s]          = 0;
+    end
+    count_discards = 1'b0;
+  end
+
+  // ==========================================================================
+  // Output checks
+  // ==========================================================================
+
+  task automatic check_output(input int stream, input logic [127:0] beat);
+    int          index;
+    int          frame;
+    logic [127:0] expected;
+    string       name;
+
+    name  = (stream == 0) ? "out_fwd" : "out_bwd";
+    index = sink_index[stream];
+    if (index >= output_total) begin
+      fail($sformatf("%s: unexpected beat %0d:%s", name, index, beat_text(beat)));
+      return;
+    end
+    frame    = frame_of_output(index);
+    expected = expected_beat(stream, index);
+
+    if (beat[28] !== (index == output_start[frame]))
+      fail($sformatf("%s: start-of-frame bit %b on beat %0d of frame %0d", name, beat[28], index - output_start[frame],
+                     frame));
+    if ({beat[124], beat[92], beat[60]} !== 3'b000)
+      fail($sformatf("%s: start-of-frame bit set in slots 1 to 3 of beat %0d", name, index));
+
+    if (beat !== expected) begin
+      if (reported < MAX_REPORTS) begin
+        $display("BENCH MISMATCH %s beat %0d (frame %0d, beat %0d of the frame)", name, index, frame,
+                 index - output_start[frame]);
+        $display("  got     %s", beat_text(beat));
+        $display("  expected%s", beat_text(expected));
+      end
+      reported++;
+      fail($sformatf("%s beat %0d differs", name, index));
+      if (reported >= MAX_REPORTS)
+        finish_run();
+    end
+    sink_index[stream]++;
+  endtask
+
+  // output held while stalled
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
+                   out_fwd_valid && !out_fwd_ready |=> out_fwd_valid && $stable(out_fwd_data))
+    else fail("out_fwd valid or data changed while stalled");
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
+                   out_bwd_valid && !out_bwd_ready |=> out_bwd_valid && $stable(out_bwd_data))
+    else fail("out_bwd valid or data changed while stalled");
+
+  // ==========================================================================
+  // Core cycle engine
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    logic         ready;
+    logic         valid;
+    logic [127:0] data;
+
+    cycle++;
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles: inputs %0d/%0d %0d/%0d, outputs %0d/%0d %0d/%0d", cycle,
+                     source_index[0], input_total[0], source_index[1], input_total[1], sink_index[0],
+                     output_total, sink_index[1], output_total));
+      finish_run();
+    end
+
+    reset_edges = core_rst_n ? 0 : reset_edges + 1;
+
+    for (int s = 0; s < 2; s++) begin
+      ready = (s == 0) ? in_fwd_ready : in_bwd_ready;
+      valid = (s == 0) ? out_fwd_valid : out_bwd_valid;
+      data  = (s == 0) ? out_fwd_data : out_bwd_data;
+
+      // input handshake
+      if (source_valid[s] && ready === 1'b1 && checks_on) begin
+        if (!core_rst_n) begin
+          fail($sformatf("input handshake on stream %0d in core reset", s));
+        end else begin
+          if (count_discards && source_index[s] < discard_limit[s])
+            discarded[s]++;
+          source_index[s]++;
+          handshakes[s]++;
+          offered[s] = 1'b0;
+        end
+      end
+
+      // output beat
+      if (valid === 1'b1 && sink_ready[s] && core_rst_n && checks_on)
+        check_output(s, data);
+      if (reset_edges >= 3 && checks_on && valid !== 1'b0)
+        fail($sformatf("output valid on stream %0d in core reset", s));
+
+      // next input beat
+      if (skip_request[s] > 0) begin
+        source_index[s] = (source_index[s] + skip_request[s] < skip_limit[s]) ?
+                          source_index[s] + skip_request[s] : skip_limit[s];
+        skip_request[s] = 0;
+        offered[s]      = 1'b0;
+      end
+      if (!offered[s] && sources_on && !source_paused[s] && source_index[s] < input_total[s]
+          && !(source_gaps[s] && $urandom_range(1, 0) == 0)) begin
+        offered[s]      = 1'b1;
+        offered_data[s] = input_beat(s, source_index[s]);
+        if (source_index[s] == mark_index[s])
+          offered_data[s][28] = 1'b1;
+      end
+      source_valid[s] <= offered[s];
+      source_data[s]  <= offered[s] ? offered_data[s] : '0;
+    end
+
+    // sinks
+    if (stall_bwd) begin
+      if (stall_left == 0 && $urandom_range(31, 0) == 0)
+        stall_left = $urandom_range(500, 1);
+      if (stall_left > 0)
+        stall_left--;
+      sink_ready[1] <= (stall_left == 0) && ($urandom_range(3, 0) != 0);
+    end else begin
+      sink_ready[1] <= 1'b1;
+    end
+    sink_ready[0] <= 1'b1;
+
+    // figure window on out_fwd
+    if (measure && measure_start == 0 && sink_index[0] >= measure_first)
+      measure_start = cycle;
+    if (measure && measure_end == 0 && sink_index[0] >= measure_last)
+      measure_end = cycle;
+
+    // core reset release
+    if (core_reset_cycles > 0) begin
+      core_reset_cycles--;
+      if (core_reset_cycles == 0) begin
+        core_rst_n <= 1'b1;
+        core_resets++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fabric reset release
+  // ==========================================================================
+
+  // The AHB master is let go one edge ahead, so that a queued transfer has its
+  // address phase in the first cycle after fab_rst_n rises.
+  always @(posedge fab_clk) begin
+    if (fab_reset_cycles > 0) begin
+      fab_reset_cycles--;
+      if (fab_reset_cycles == 1)
+        ahb_hold <= 1'b0;
+      if (fab_reset_cycles == 0) begin
+        fab_rst_n <= 1'b1;
+        fab_resets++;
+      end
+    end
+  end
+
+  // Starts a fabric reset. A transfer posted before the release is driven in the first cycle after it.
+  task automatic fab_reset_start(input int cycles);
+    ahb.drain();
+    @(posedge fab_clk);
+    #(fab_period_ns * 0.4 * 1ns);
+    fab_rst_n        = 1'b0;
+    ahb_hold         = 1'b1;
+    fab_reset_cycles = cycles;
+  endtask
+
+  task automatic fab_reset_wait(input int previous);
+    wait (fab_resets == previous + 1);
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    bit error;
+    ahb.write(address, value, error);
+    if (error)
+      fail($sformatf("ERROR response on write of 0x%03h", address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    ahb.read(address, value, error);
+    if (error)
+      fail($sformatf("ERROR response on read of 0x%03h", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  task automatic expect_irq(input logic expected, input string what);
+    repeat (4) @(posedge fab_clk);
+    if (fab_irq !== expected)
+      fail($sformatf("%s: fab_irq %b, expected %b", what, fab_irq, expected));
+  endtask
+
+  function automatic logic [31:0] frame_word(input int frame);
+    return {5'd0, 11'(config_value(frame, 1)), 8'd0, 8'(config_value(frame, 0))};
+  endfunction
+
+  function automatic logic [31:0] thresh_word(input int frame);
+    return {16'(config_value(frame, 4)), 8'd0, 8'(config_value(frame, 3))};
+  endfunction
+
+  function automatic logic [31:0] weight_word(input int frame);
+    return {17'd0, 7'(config_value(frame, 6)), 1'b0, 7'(config_value(frame, 5))};
+  endfunction
+
+  // Writes are posted back to back so that address and data phases overlap.
+  task automatic program_frame(input int frame);
+    int          number [4];
+    logic [31:0] ignored;
+    bit          error;
+    ahb.post(1'b1, REG_FRAME, frame_word(frame), 3'b010, number[0]);
+    ahb.post(1'b1, REG_ITER, 32'(config_value(frame, 2)), 3'b010, number[1]);
+    ahb.post(1'b1, REG_THRESH, thresh_word(frame), 3'b010, number[2]);
+    ahb.post(1'b1, REG_WEIGHT, weight_word(frame), 3'b010, number[3]);
+    for (int i = 0; i < 4; i++) begin
+      ahb.finish(number[i], ignored, error);
+      if (error)
+        fail($sformatf("ERROR response while programming frame %0d", frame));
+    end
+  endtask
+
+  task automatic expect_reset_values(input string what, input bit skip_thresh);
+    reg_expect(REG_ID, ID_VALUE, what);
+    reg_expect(REG_CTRL, 32'h0, what);
+    reg_expect(REG_FRAME, 32'h0438_0078, what);
+    reg_expect(REG_ITER, 32'h6, what);
+    if (!skip_thresh)
+      reg_expect(REG_THRESH, 32'h0100_0004, what);
+    reg_expect(REG_WEIGHT, 32'h0000_2040, what);
+    reg_expect(REG_IRQ_STATUS, 32'h0, what);
+    reg_expect(REG_FRAMES, 32'h0, what);
+    reg_expect(REG_DISCARDED, 32'h0, what);
+    reg_expect(REG_OOW_COUNT, 32'h0, what);
+  endtask
+
+  // ==========================================================================
+  // Run steps
+  // ==========================================================================
+
+  task automatic wait_outputs(input int index);
+    wait (sink_index[0] >= index && sink_index[1] >= index);
+  endtask
+
+  // each later frame programmed after the first output beat of the one before
+  task automatic program_following_frames();
+    for (int f = 1; f < frame_total; f++) begin
+      wait (sink_index[0] > output_start[f - 1]);
+      program_frame(f);
+    end
+  endtask
+
+  task automatic check_end(input int frames, input bit check_irq);
+    repeat (200) @(posedge core_clk);
+    repeat (10) @(posedge fab_clk);
+    for (int s = 0; s < 2; s++)
+      if (source_index[s] != input_total[s])
+        fail($sformatf("stream %0d: %0d of %0d input beats taken", s, source_index[s], input_total[s]));
+    $display("input handshakes %0d fwd, %0d bwd; output beats %0d fwd, %0d bwd", handshakes[0],
+             handshakes[1], sink_index[0], sink_index[1]);
+    reg_expect(REG_STATUS, 32'h0, "idle at the end");
+    reg_expect(REG_FRAMES, 32'(frames), "frames completed");
+    reg_expect(REG_OOW_COUNT, 32'(frame_oow[frame_total - 1]), "out-of-window count of the last frame");
+    if (check_irq) begin
+      reg_expect(REG_IRQ_STATUS, 32'h1, "frame done");
+      expect_irq(1'b1, "frame done with IRQ_DONE_EN");
+    end
+  endtask
+
+  task automatic start_core();
+    core_reset_cycles = 10;
+    wait (core_resets == 1);
+    checks_on = 1'b1;
+  endtask
+
+  task automatic start_fabric();
+    fab_reset_cycles = 6;
+    wait (fab_resets == 1);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    string case_name;
+    real   rate;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    // runs
+    //   run           case         covers
+    //   workload      workload     six iterations at full rate, vectors_per_kcycle,
+    //                              36-beat group rows, BUSY while a frame runs
+    //   partial       partial      partial last group (4S+4 beats in, 4S out)
+    //   cfg_change    cfg_change   next frame programmed while frame 0 is in the partitions
+    //   misaligned    misaligned   junk ahead of both streams, DISCARDED, start-of-frame mark
+    //   core_reset    cfg_change   core reset in frame 0 with the streams misaligned,
+    //                              beat offered in the first cycle after it, frame 1 exact
+    //   fab_reset     cfg_change   fabric reset in frame 0 and during a configuration
+    //                              transfer, access in the first cycle after each reset
+    //   backpressure  iter0        bursts of stalls on out_bwd_ready alone
+    //   iter0         iter0        N = 0
+    //   edge_frame    edge_frame   two groups, halo outside both frame edges
+    //   regs          iter0        register reset values, fields, saturation, W1C,
+    //                              fab_irq, ERROR on byte access, unmapped reads
+
+    case (test_name)
+      "workload", "partial", "cfg_change", "misaligned", "iter0", "edge_frame":
+        case_name = test_name;
+      "core_reset", "fab_reset":
+        case_name = "cfg_change";
+      "backpressure", "regs":
+        case_name = "iter0";
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_run();
+      end
+    endcase
+    $display("run %s, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, period_ns, fab_period_ns);
+    load_case(case_name);
+    watchdog_cycles = 30000 + 40 * longint'(output_total);
+    if (test_name inside {"backpressure", "core_reset", "fab_reset"})
+      watchdog_cycles = 2 * watchdog_cycles;
+
+    ahb_hold = 1'b1;
+    case (test_name)
+
+      // ----------------------------------------------------------------------
+      "regs": begin
+        logic [31:0] value;
+        bit          error;
+        int          number;
+        int          resets;
+
+        // first access after the fabric reset, core still in reset
+        ahb.post(1'b0, REG_ID, '0, 3'b010, number);
+        start_fabric();
+        ahb.finish(number, value, error);
+        if (error || value !== ID_VALUE)
+          fail($sformatf("read of ID in the first cycle after reset gave 0x%08h", value));
+        repeat (20) @(posedge fab_clk);
+        reg_expect(REG_STATUS, 32'h2, "core in reset");
+        start_core();
+        repeat (50) @(posedge core_clk);
+        reg_expect(REG_STATUS, 32'h0, "core out of reset");
+        expect_reset_values("reset value", 1'b0);
+
+        // fields and reserved bits
+        reg_write(REG_FRAME, 32'hFFFF_FFFF);
+        reg_expect(REG_FRAME, 32'h07FF_00FF, "FRAME fields");
+        reg_write(REG_THRESH, 32'hFFFF_FFFF);
+        reg_expect(REG_THRESH, 32'hFFFF_00FF, "THRESH fields");
+        reg_write(REG_THRESH, 32'h1234_0056);
+        reg_expect(REG_THRESH, 32'h1234_0056, "THRESH value");
+        reg_write(REG_WEIGHT, 32'hFFFF_FFFF);
+        reg_expect(REG_WEIGHT, 32'h0000_7F7F, "WEIGHT fields");
+        reg_write(REG_CTRL, 32'hFFFF_FFF6);
+        reg_expect(REG_CTRL, 32'h0000_0006, "CTRL fields");
+        reg_write(REG_CTRL, 32'h0);
+
+        // saturation
+        reg_write(REG_ITER, 32'h5);
+        reg_expect(REG_ITER, 32'h5, "ITER 5");
+        reg_write(REG_ITER, 32'h7);
+        reg_expect(REG_ITER, 32'h6, "ITER 7 saturates");
+        reg_write(REG_ITER, 32'hFFFF_FFF0);
+        reg_expect(REG_ITER, 32'h0, "ITER 0 with reserved bits");
+        reg_write(REG_WEIGHT, 32'h0000_1503);
+        reg_expect(REG_WEIGHT, 32'h0000_1508, "LOW 3 saturates");
+        reg_write(REG_WEIGHT, 32'h0000_0009);
+        reg_expect(REG_WEIGHT, 32'h0000_0009, "LOW 9");
+
+        // read-only registers ignore writes
+        reg_write(REG_ID, 32'h0);
+        reg_write(REG_STATUS, 32'hFFFF_FFFF);
+        reg_write(REG_FRAMES, 32'hFFFF_FFFF);
+        reg_write(REG_DISCARDED, 32'hFFFF_FFFF);
+        reg_write(REG_OOW_COUNT, 32'hFFFF_FFFF);
+        reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+        reg_expect(REG_ID, ID_VALUE, "ID after write");
+        reg_expect(REG_STATUS, 32'h0, "STATUS after write");
+        reg_expect(REG_FRAMES, 32'h0, "FRAMES after write");
+        reg_expect(REG_DISCARDED, 32'h0, "DISCARDED after write");
+        reg_expect(REG_OOW_COUNT, 32'h0, "OOW_COUNT after write");
+        reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after W1C of nothing");
+
+        // unmapped addresses
+        reg_expect(12'h02C, 32'h0, "unmapped");
+        reg_expect(12'h030, 32'h0, "unmapped");
+        reg_expect(12'h400, 32'h0, "unmapped");
+        reg_expect(12'hFFC, 32'h0, "unmapped");
+
+        // byte accesses get ERROR and change nothing
+        ahb.write(REG_THRESH, 32'hAAAA_AAAA, error, 3'b000);
+        if (!error)
+          fail("byte write got no ERROR response");
+        ahb.read(REG_ID, value, error, 3'b000);
+        if (!error)
+          fail("byte read got no ERROR response");
+        reg_expect(REG_THRESH, 32'h1234_0056, "THRESH after byte write");
+
+        // write in the first cycle after a fabric reset
+        resets = fab_resets;
+        fab_reset_start(5);
+        ahb.post(1'b1, REG_THRESH, 32'h0123_0045, 3'b010, number);
+        fab_reset_wait(resets);
+        ahb.finish(number, value, error);
+        if (error)
+          fail("write in the first cycle after fabric reset got ERROR");
+        reg_expect(REG_THRESH, 32'h0123_0045, "write in the first cycle after fabric reset");
+        expect_reset_values("after fabric reset", 1'b1);
+
+        // one frame with a start-of-frame mark on a later beat
+        program_frame(0);
+        reg_write(REG_CTRL, CTRL_ENABLE);
+        mark_index[0] = (input_start[0][1] - input_start[0][0] > 37) ? input_start[0][0] + 37 : input_start[0][0] + 1;
+        sources_on = 1'b1;
+        wait (sink_index[0] > 0);
+        reg_expect(REG_STATUS, 32'h1, "BUSY during the frame");
+        wait_outputs(output_total);
+        repeat (200) @(posedge core_clk);
+
+        reg_expect(REG_IRQ_STATUS, 32'h3, "frame done and stream error");
+        expect_irq(1'b0, "no interrupt enabled");
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_IRQ_DONE_EN);
+        expect_irq(1'b1, "IRQ_DONE_EN");
+        reg_write(REG_IRQ_STATUS, 32'h1);
+        reg_expect(REG_IRQ_STATUS, 32'h2, "FRAME_DONE cleared");
+        expect_irq(1'b0, "FRAME_DONE cleared");
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_IRQ_ERROR_EN);
+        expect_irq(1'b1, "IRQ_ERROR_EN");
+        reg_write(REG_IRQ_STATUS, 32'h0);
+        reg_expect(REG_IRQ_STATUS, 32'h2, "write of 0 to IRQ_STATUS");
+        expect_irq(1'b1, "write of 0 to IRQ_STATUS");
+        reg_write(REG_IRQ_STATUS, 32'h2);
+        reg_expect(REG_IRQ_STATUS, 32'h0, "STREAM_ERROR cleared");
+        expect_irq(1'b0, "STREAM_ERROR cleared");
+        check_end(1, 1'b0);
+        reg_expect(REG_DISCARDED, {16'(junk[1]), 16'(junk[0])}, "discarded beats");
+      end
+
+      // ----------------------------------------------------------------------
+      "core_reset": begin
+        start_fabric();
+        start_core();
+        sources_on     = 1'b1;
+        source_gaps[1] = 1'b1;
+        program_frame(0);
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_IRQ_DONE_EN);
+        wait (source_index[0] >= input_start[0][0] + 16);
+        program_frame(1);
+        wait (source_index[0] >= (input_start[0][0] + input_start[0][1]) / 2);
+
+        // reset with the forward stream ahead
+        source_paused[1] = 1'b1;
+        repeat (20) @(posedge core_clk);
+        #(period_ns * 0.3 * 1ns);
+        core_rst_n = 1'b0;
+        $display("core reset at input beats %0d fwd, %0d bwd, output beat %0d", source_index[0],
+                 source_index[1], sink_index[0]);
+        sink_index[0]     = output_start[1];
+        sink_index[1]     = output_start[1];
+        source_gaps[1]    = 1'b0;
+        source_paused[1]  = 1'b0;
+        skip_limit[0]     = input_start[0][1];
+        skip_request[0]   = 7;
+        discard_limit[0]  = input_start[0][1];
+        discard_limit[1]  = input_start[1][1];
+        count_discards    = 1'b1;
+        core_reset_cycles = 6;
+        wait (core_resets == 2);
+
+        wait_outputs(output_total);
+        $display("discarded after the reset: %0d fwd, %0d bwd", discarded[0], discarded[1]);
+        check_end(1, 1'b1);
+        reg_expect(REG_DISCARDED, {16'(discarded[1]), 16'(discarded[0])}, "discarded beats");
+      end
+
+      // ----------------------------------------------------------------------
+      "fab_reset": begin
+        logic [31:0] value;
+        bit          error;
+        int          number;
+        int          resets;
+        bit          started;
+
+        start_fabric();
+        start_core();
+        sources_on = 1'b1;
+        program_frame(0);
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_IRQ_DONE_EN);
+
+        // reset in the middle of frame 0
+        wait (sink_index[0] >= output_start[1] / 2 && sink_index[0] > 0);
+        $display("fabric reset at output beat %0d", sink_index[0]);
+        resets = fab_resets;
+        fab_reset_start(5);
+        ahb.post(1'b1, REG_THRESH, thresh_word(1), 3'b010, number);
+        fab_reset_wait(resets);
+        ahb.finish(number, value, error);
+        if (error)
+          fail("write in the first cycle after fabric reset got ERROR");
+        reg_expect(REG_THRESH, thresh_word(1), "write in the first cycle after fabric reset");
+        expect_reset_values("after fabric reset", 1'b1);
+
+        // frame 0 completes and frame 1 waits for ENABLE
+        wait_outputs(output_start[1]);
+        repeat (2000) @(posedge core_clk);
+        if (sink_index[0] != output_start[1] || sink_index[1] != output_start[1])
+          fail("frame 1 came out without ENABLE");
+        if (source_index[0] > input_start[0][1] + 2 || source_index[1] > input_start[1][1] + 2)
+          fail("frame 1 input taken without ENABLE");
+
+        // fabric reset during the configuration transfer of frame 1
+        program_frame(1);
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_IRQ_DONE_EN);
+        resets = fab_resets;
+        fab_reset_start(4);
+        ahb.post(1'b0, REG_ID, '0, 3'b010, number);
+        fab_reset_wait(resets);
+        ahb.finish(number, value, error);
+        if (error || value !== ID_VALUE)
+          fail($sformatf("read of ID in the first cycle after fabric reset gave 0x%08h", value));
+        repeat (1000) @(posedge core_clk);
+        started = source_index[0] > input_start[0][1] + 2 && source_index[1] > input_start[1][1] + 2;
+        if (started) begin
+          $display("frame 1 started from the transfer before the reset");
+        end else begin
+          $display("frame 1 discarded with the transfer, programmed again");
+          program_frame(1);
+          reg_write(REG_CTRL, CTRL_ENABLE | CTRL_IRQ_DONE_EN);
+        end
+
+        wait_outputs(output_total);
+        check_end(1, 1'b0);
+      end
+
+      // ----------------------------------------------------------------------
+      default: begin
+        start_fabric();
+        start_core();
+        sources_on = 1'b1;
+        stall_bwd  = (test_name == "backpressure");
+        if (test_name == "workload") begin
+          measure       = 1'b1;
+          measure_first = 8 * 4 * ((config_value(0, 0) < NUM_PARTITIONS) ? config_value(0, 0) : NUM_PARTITIONS);
+          measure_last  = (config_value(0, 1) - 8) * measure_first / 8;
+        end
+        program_frame(0);
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_IRQ_DONE_EN);
+        fork
+          program_following_frames();
+        join_none
+        if (test_name == "workload") begin
+          wait (sink_index[0] > 0);
+          reg_expect(REG_STATUS, 32'h1, "BUSY during the frame");
+        end
+        wait_outputs(output_total);
+        check_end(frame_total, 1'b1);
+        reg_expect(REG_DISCARDED, {16'(junk[1]), 16'(junk[0])}, "discarded beats");
+
+        if (measure) begin
+          if (measure_end <= measure_start || measure_last <= measure_first) begin
+            fail("no steady-state window for the figure");
+          end else begin
+            rate = 4000.0 * real'(measure_last - measure_first) / real'(measure_end - measure_start);
+            $display("steady state: %0d output beats in %0d cycles", measure_last - measure_first,
+                     measure_end - measure_start);
+            $display("FIGURE vectors_per_kcycle %0.1f", rate);
+            if (rate < 279.3)
+              fail("vectors_per_kcycle below 279.3");
+          end
+        end
+      end
+    endcase
+
+    run_complete = 1'b1;
+    finish_run();
+  end
+
+endmodule
