@@ -14,9 +14,9 @@ asynchronous fabric clock ``fab_clk`` at 400 MHz. It is built on ASAP7 with
 RVT and LVT cells only.
 
 The unit has two levels. ``fcu_partition`` is one hardened block, laid out
-once and placed eight times. ``fcu_top`` holds the eight instances, the stripe
+once and placed six times. ``fcu_top`` holds the six instances, the stripe
 scheduler, the fill bus, the result merge, the stream ports and the register
-block. Partitions are numbered 0 to 3 west to east in the north row and 4 to 7
+block. Partitions are numbered 0 to 2 west to east in the north row and 3 to 5
 west to east in the south row.
 
 The sizing parameters stand in ``fcu_pkg``.
@@ -26,10 +26,16 @@ The sizing parameters stand in ``fcu_pkg``.
    =================  =======  ==================================================
    Parameter          Value    Meaning
    =================  =======  ==================================================
-   NUM_PARTITIONS     8        partitions, each owning one 16-column stripe
-   MAX_ITERATIONS     6        largest iteration count N
+   NUM_PARTITIONS     6        partitions, each owning one 16-column stripe
+   MAX_ITERATIONS     5        largest iteration count N of the unit
    FILL_CREDITS       8        fill beats a partition can queue
    =================  =======  ==================================================
+
+The partition count was set at the first synthesis, which gave 53,379 cells
+for a partition and 11,194 for the top logic. Eight partitions would give
+438,226 cells and six give 331,468, so six is nearer the planned 204,000 and
+was chosen, with at most five iterations. The partition itself accepts N up
+to 6.
 
 No part of the unit implements a coherence, ordering or replay protocol, so no
 protocol model is written. Ordering inside the partition pipeline is covered by
@@ -109,24 +115,24 @@ its row lies outside the stripe (section 4.1).
 ===============
 
 The frame is Wb = 16 W block columns wide (W stripes, register FRAME) and H
-block rows high. Stripes are grouped in groups of NUM_PARTITIONS = 8. Group g
-holds stripes 8g to 8g+S-1 with S = min(8, W-8g), and there are
-G = ceil(W/8) groups. Stripe 8g+p of the group goes to partition p.
+block rows high. Stripes are grouped in groups of NUM_PARTITIONS = 6. Group g
+holds stripes 6g to 6g+S-1 with S = min(6, W-6g), and there are
+G = ceil(W/6) groups. Stripe 6g+p of the group goes to partition p.
 
 Both input streams carry the frame group by group. For each group, rows 0 to
 H-1 are sent in order, and each row of the group is 4S+4 beats wide. It
 covers the group-local columns c = -8 to 16S+7, which are block columns
-128g+c of the frame, so a row holds 16S core columns and eight halo columns
-on each side. For a full group this is 144 columns in 36 beats. Halo columns
+96g+c of the frame, so a row holds 16S core columns and eight halo columns
+on each side. For a full group this is 112 columns in 28 beats. Halo columns
 outside the frame (block column below 0 or at least Wb) are sent with any
 value and are marked out of frame by the scheduler.
 
 The output streams use the same order without the halo, so a group row is 4S
-beats wide (32 for a full group). Bit 28 of slot 0 is set on the first output
+beats wide (24 for a full group). Bit 28 of slot 0 is set on the first output
 beat of each frame (group 0, row 0, beat 0).
 
-An 8K frame (1920 x 1080 blocks) has W = 120 and H = 1080, which is 15 full
-groups. A frame 3840 pixels wide has W = 60, so its last group holds S = 4
+An 8K frame (1920 x 1080 blocks) has W = 120 and H = 1080, which is 20 full
+groups. A frame 2560 pixels wide has W = 40, so its last group holds S = 4
 stripes, 20 input beats and 16 output beats a row.
 
 4. Partition function
@@ -308,7 +314,7 @@ bits wide at a word address. Reserved bits read as 0 and ignore writes.
                                 2 IRQ_ERROR_EN
    0x008   FRAME         RW    7:0 WIDTH (stripes), 26:16 HEIGHT      0x0438_0078
                                (rows)
-   0x00C   ITER          RW    2:0 COUNT (0 to 6)                     6
+   0x00C   ITER          RW    2:0 COUNT (0 to 5)                     5
    0x010   THRESH        RW    7:0 ALPHA, 31:16 BETA                  0x0100_0004
    0x014   WEIGHT        RW    6:0 LOW (8 to 127), 14:8 FILL          0x0000_2040
    0x018   STATUS        RO    0 BUSY, 1 CORE_RESET                   0
@@ -321,7 +327,7 @@ bits wide at a word address. Reserved bits read as 0 and ignore writes.
                                fields
    ======  ============  ====  =====================================  =============
 
-A write of COUNT above 6 stores 6, and a write of LOW below 8 stores 8. WIDTH
+A write of COUNT above 5 stores 5, and a write of LOW below 8 stores 8. WIDTH
 and HEIGHT of 0 stop frames from starting. ``fab_irq`` is high while
 IRQ_STATUS.FRAME_DONE and IRQ_DONE_EN, or IRQ_STATUS.STREAM_ERROR and
 IRQ_ERROR_EN, are both set.
@@ -753,11 +759,11 @@ A row of 16 core columns needs 16(N+1) + N^2 + N vector passes in each field
    ============================  =============================  =====================================
    Item                          Value                          Derivation
    ============================  =============================  =====================================
-   Vector passes per row, N = 6  154                            16 x 7 + 36 + 6
-   Cycles per group row          362                            154 / 0.425
-   Unit rate                     353 vectors per 1000 cycles    8 x 16 x 425 / 154, in each direction
+   Vector passes per row, N = 5  126                            16 x 6 + 25 + 5
+   Cycles per group row          296                            126 / 0.425
+   Unit rate                     324 vectors per 1000 cycles    6 x 16 x 425 / 126, in each direction
    8K120 need                    279.3 vectors per 1000 cycles  1920 x 1080 x 120 / 891 MHz
-   Margin                        26%                            353 / 279.3
+   Margin                        16%                            324 / 279.3
    ============================  =============================  =====================================
 
 The need of 279.3 is the specification's limit for the figure
@@ -767,14 +773,14 @@ measures it.
 
 At the start of each stripe the engine waits for the fill of the first rows,
 since step r needs row r. This costs at most about 26 group rows of fill time
-(26 x 144 = 3,744 cycles) for each group, against about 391,000 cycles for a
+(26 x 112 = 2,912 cycles) for each group, against about 320,000 cycles for a
 group of 1080 rows. This is under 1% of the group time and well inside the
 margin.
 
 12.3 Link and bus loads
 -----------------------
 
-The loads of the links and buses in one group row of 362 cycles are given
+The loads of the links and buses in one group row of 296 cycles are given
 below.
 
 .. table:: Link and bus loads
@@ -782,10 +788,10 @@ below.
    ==================  ===================  ====
    Path                Beats per group row  Load
    ==================  ===================  ====
-   Each input stream   36                   10%
-   Fill bus            144                  40%
-   Result bus          128                  35%
-   Each output stream  32                   9%
+   Each input stream   28                   9%
+   Fill bus            112                  38%
+   Result bus          96                   32%
+   Each output stream  24                   8%
    ==================  ===================  ====
 
-The input streams carry 144/128 of the output rate because of the halo.
+The input streams carry 112/96 of the output rate because of the halo.

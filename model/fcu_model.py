@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 # Sizes and formats
 # ============================================================================
 
-NUM_PARTITIONS      = 8
+NUM_PARTITIONS      = 6
 MAX_ITERATIONS      = 6
 WINDOW_ROWS         = 32
 WINDOW_COLUMNS      = 32

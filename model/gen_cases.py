@@ -223,34 +223,34 @@ PARTITION_CASES = {
 # ============================================================================
 
 def frames_workload(rng):
-    return [(model.FrameConfig(8, 40, model.Config(iterations=6)), busy_scene(rng, 128, 40, 6))]
+    return [(model.FrameConfig(6, 40, model.Config(iterations=5)), busy_scene(rng, 96, 40, 5))]
 
 
 def frames_partial(rng):
-    return [(model.FrameConfig(12, 10, model.Config(iterations=2)), busy_scene(rng, 192, 10, 5))]
+    return [(model.FrameConfig(9, 10, model.Config(iterations=2)), busy_scene(rng, 144, 10, 4))]
 
 
 def frames_cfg_change(rng):
-    return [(model.FrameConfig(8, 16, model.Config(iterations=6)), busy_scene(rng, 128, 16, 4)),
-            (model.FrameConfig(8, 16, model.Config(iterations=4, alpha=9, beta=600)),
-             busy_scene(rng, 128, 16, 4))]
+    return [(model.FrameConfig(6, 16, model.Config(iterations=5)), busy_scene(rng, 96, 16, 3)),
+            (model.FrameConfig(6, 16, model.Config(iterations=3, alpha=9, beta=600)),
+             busy_scene(rng, 96, 16, 3))]
 
 
 def frames_misaligned(rng):
     config = model.Config(iterations=3)
-    return [(model.FrameConfig(8, 12, config), busy_scene(rng, 128, 12, 3)),
-            (model.FrameConfig(8, 12, config), busy_scene(rng, 128, 12, 3))]
+    return [(model.FrameConfig(6, 12, config), busy_scene(rng, 96, 12, 3)),
+            (model.FrameConfig(6, 12, config), busy_scene(rng, 96, 12, 3))]
 
 
 def frames_iter0(rng):
-    return [(model.FrameConfig(8, 12, model.Config(iterations=0)), busy_scene(rng, 128, 12, 3))]
+    return [(model.FrameConfig(6, 12, model.Config(iterations=0)), busy_scene(rng, 96, 12, 3))]
 
 
 def frames_edge_frame(rng):
-    scene = busy_scene(rng, 256, 12, 6)
+    scene = busy_scene(rng, 192, 12, 6)
     scene.background(scene.smooth_motion(90, offset=(-120, 0)), columns=range(0, 6))
-    scene.background(scene.smooth_motion(90, offset=(120, 0)), columns=range(250, 256))
-    return [(model.FrameConfig(16, 12, model.Config(iterations=6)), scene)]
+    scene.background(scene.smooth_motion(90, offset=(120, 0)), columns=range(186, 192))
+    return [(model.FrameConfig(12, 12, model.Config(iterations=5)), scene)]
 
 
 TOP_CASES = {

@@ -79,7 +79,7 @@ module fcu_merge
   assign last_row          = row_q == cfg_height - 11'd1;
   assign advance_row       = advance_partition & last_partition;
   assign advance_group     = advance_row & last_row;
-  assign remaining_next    = frame_start ? cfg_width : remaining_q - 8'd8;
+  assign remaining_next    = frame_start ? cfg_width : remaining_q - 8'(NUM_PARTITIONS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,8 +6,8 @@
 package fcu_pkg;
 
   // sizing
-  localparam int NUM_PARTITIONS = 8;
-  localparam int MAX_ITERATIONS = 6;
+  localparam int NUM_PARTITIONS = 6;
+  localparam int MAX_ITERATIONS = 5;
   localparam int FILL_CREDITS   = 8;
 
   // vector and window formats
@@ -31,6 +31,7 @@ package fcu_pkg;
   localparam int RES_TAG_BITS   = 2;
   localparam int SCAN_CHAINS    = 8;
   localparam int TOP_SCAN_CHAINS = 4;
+  localparam int SCAN_PORTS     = TOP_SCAN_CHAINS + SCAN_CHAINS * NUM_PARTITIONS;
 
   // register offsets (byte address)
   localparam logic [11:0] REG_ID         = 12'h000;

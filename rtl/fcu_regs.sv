@@ -146,7 +146,7 @@ module fcu_regs
       ctrl_q          <= 3'd0;
       width_q         <= 8'd120;
       height_q        <= 11'd1080;
-      iterations_q    <= 3'd6;
+      iterations_q    <= 3'(MAX_ITERATIONS);
       alpha_q         <= 8'd4;
       beta_q          <= 16'd256;
       low_weight_q    <= 7'd64;

@@ -136,7 +136,7 @@ module fcu_scheduler
   assign advance_beat   = issue & last_slot;
   assign advance_row    = advance_beat & last_beat;
   assign advance_group  = advance_row & last_row;
-  assign remaining_next = frame_start ? cfg_width : remaining_q - 8'd8;
+  assign remaining_next = frame_start ? cfg_width : remaining_q - 8'(NUM_PARTITIONS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

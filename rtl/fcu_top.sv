@@ -43,8 +43,8 @@ module fcu_top
   // scan: bits 0 to 3 top chains, bit 4+8p+c chain c of partition p
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [67:0]  scan_in,
-  output logic [67:0]  scan_out
+  input  logic [SCAN_PORTS-1:0] scan_in,
+  output logic [SCAN_PORTS-1:0] scan_out
 );
 
   localparam int COLUMNS = NUM_PARTITIONS / 2;

@@ -52,8 +52,8 @@ module fcu_top_tb;
 
   logic         scan_en   = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [67:0]  scan_in   = '0;
-  logic [67:0]  scan_out;
+  logic [51:0]  scan_in   = '0;
+  logic [51:0]  scan_out;
 
   fcu_top dut (.*);
 
@@ -543,7 +543,7 @@ module fcu_top_tb;
     reg_expect(REG_ID, ID_VALUE, what);
     reg_expect(REG_CTRL, 32'h0, what);
     reg_expect(REG_FRAME, 32'h0438_0078, what);
-    reg_expect(REG_ITER, 32'h6, what);
+    reg_expect(REG_ITER, 32'h5, what);
     if (!skip_thresh)
       reg_expect(REG_THRESH, 32'h0100_0004, what);
     reg_expect(REG_WEIGHT, 32'h0000_2040, what);
@@ -611,8 +611,8 @@ module fcu_top_tb;
 
     // runs
     //   run           case         covers
-    //   workload      workload     six iterations at full rate, vectors_per_kcycle,
-    //                              36-beat group rows, BUSY while a frame runs
+    //   workload      workload     five iterations at full rate, vectors_per_kcycle,
+    //                              28-beat group rows, BUSY while a frame runs
     //   partial       partial      partial last group (4S+4 beats in, 4S out)
     //   cfg_change    cfg_change   next frame programmed while frame 0 is in the partitions
     //   misaligned    misaligned   junk ahead of both streams, DISCARDED, start-of-frame mark
@@ -681,10 +681,10 @@ module fcu_top_tb;
         reg_write(REG_CTRL, 32'h0);
 
         // saturation
-        reg_write(REG_ITER, 32'h5);
-        reg_expect(REG_ITER, 32'h5, "ITER 5");
+        reg_write(REG_ITER, 32'h4);
+        reg_expect(REG_ITER, 32'h4, "ITER 4");
         reg_write(REG_ITER, 32'h7);
-        reg_expect(REG_ITER, 32'h6, "ITER 7 saturates");
+        reg_expect(REG_ITER, 32'h5, "ITER 7 saturates");
         reg_write(REG_ITER, 32'hFFFF_FFF0);
         reg_expect(REG_ITER, 32'h0, "ITER 0 with reserved bits");
         reg_write(REG_WEIGHT, 32'h0000_1503);

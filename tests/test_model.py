@@ -219,21 +219,21 @@ def test_encodings():
 
 
 def test_partial_group_beats():
-    frame = model.FrameConfig(12, 10, model.Config(iterations=2))
-    assert frame.group_sizes() == [8, 4]
-    assert frame.input_beats() == 10 * 36 + 10 * 20
-    assert frame.output_beats() == 10 * 32 + 10 * 16
+    frame = model.FrameConfig(9, 10, model.Config(iterations=2))
+    assert frame.group_sizes() == [6, 3]
+    assert frame.input_beats() == 10 * 28 + 10 * 16
+    assert frame.output_beats() == 10 * 24 + 10 * 12
 
-    forward = [[(column, row) for column in range(192)] for row in range(10)]
+    forward = [[(column, row) for column in range(144)] for row in range(10)]
     streams = model.input_stream(frame, forward, forward, lambda *position: ZERO)
-    assert [len(stream) for stream in streams] == [560, 560]
+    assert [len(stream) for stream in streams] == [440, 440]
     groups = model.deal(frame, *streams)
-    assert [len(fills) for fills in groups] == [8, 4]
+    assert [len(fills) for fills in groups] == [6, 3]
     assert all(len(beats) == 32 * 10 for fills in groups for beats in fills)
 
-    last = groups[1][3]
+    last = groups[1][2]
     assert [beat.out_of_frame for beat in last[:32]] == [False] * 24 + [True] * 8
-    assert last[8].forward == (128 + 48, 0)
+    assert last[8].forward == (96 + 32, 0)
 
 
 def test_junk_beats_are_discarded():
