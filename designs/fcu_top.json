@@ -3,7 +3,6 @@
   "files": [
     "rtl/fcu_pkg.sv",
     "rtl/fcu_sram_256x64.sv",
-    "rtl/fcu_clock_gate.sv",
     "rtl/fcu_bank_arbiter.sv",
     "rtl/fcu_warp_fetch.sv",
     "rtl/fcu_error_calc.sv",
