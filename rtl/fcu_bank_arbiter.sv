@@ -72,51 +72,53 @@ module fcu_bank_arbiter (
   // ==========================================================================
 
   // The sequencer places every engine access so that no two meet on a bank.
-  // The order below only decides which address wins if they ever did.
-  logic [1:0][3:0]      engine_busy;
-  logic [1:0][3:0]      engine_write;
-  logic [1:0][3:0][7:0] engine_address;
-  logic [1:0][3:0][1:0] write_source;
+  // The order below only decides which address wins if they ever did. The
+  // per-bank state is kept flat, indexed by 4 field + bank, because Icarus
+  // cannot select inside an element picked by two variable indices.
+  logic [7:0]      engine_busy;
+  logic [7:0]      engine_write;
+  logic [7:0][7:0] engine_address;
+  logic [7:0][1:0] write_source;
 
   always_comb begin
     for (int field = 0; field < 2; field++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        engine_busy[field][bank]    = 1'b0;
-        engine_write[field][bank]   = 1'b0;
-        engine_address[field][bank] = 8'd0;
-        write_source[field][bank]   = 2'd0;
+        engine_busy[4 * field + bank]    = 1'b0;
+        engine_write[4 * field + bank]   = 1'b0;
+        engine_address[4 * field + bank] = 8'd0;
+        write_source[4 * field + bank]   = 2'd0;
 
         if (own_read_valid[field]
             && bank_of(own_read_row[field], own_read_column[field]) == 2'(bank)) begin
-          engine_busy[field][bank]    = 1'b1;
-          engine_address[field][bank] = address_of(own_read_row[field], own_read_column[field]);
+          engine_busy[4 * field + bank]    = 1'b1;
+          engine_address[4 * field + bank] = address_of(own_read_row[field], own_read_column[field]);
         end else if (warp_valid && warp_field != 1'(field)) begin
-          engine_busy[field][bank]    = 1'b1;
-          engine_address[field][bank] = warp_address[bank];
+          engine_busy[4 * field + bank]    = 1'b1;
+          engine_address[4 * field + bank] = warp_address[bank];
         end else if (weight_write_valid && weight_write_field == 1'(field)
                      && bank_of(weight_write_row, weight_write_column) == 2'(bank)) begin
-          engine_busy[field][bank]    = 1'b1;
-          engine_write[field][bank]   = 1'b1;
-          engine_address[field][bank] = address_of(weight_write_row, weight_write_column);
-          write_source[field][bank]   = 2'd1;
+          engine_busy[4 * field + bank]    = 1'b1;
+          engine_write[4 * field + bank]   = 1'b1;
+          engine_address[4 * field + bank] = address_of(weight_write_row, weight_write_column);
+          write_source[4 * field + bank]   = 2'd1;
         end else if (upper_read_valid[field]
                      && bank_of(above_row[field], iteration_column[field]) == 2'(bank)) begin
-          engine_busy[field][bank]    = 1'b1;
-          engine_address[field][bank] = address_of(above_row[field], iteration_column[field]);
+          engine_busy[4 * field + bank]    = 1'b1;
+          engine_address[4 * field + bank] = address_of(above_row[field], iteration_column[field]);
         end else if (upper_read_valid[field]
                      && bank_of(centre_row[field], iteration_column[field]) == 2'(bank)) begin
-          engine_busy[field][bank]    = 1'b1;
-          engine_address[field][bank] = address_of(centre_row[field], iteration_column[field]);
+          engine_busy[4 * field + bank]    = 1'b1;
+          engine_address[4 * field + bank] = address_of(centre_row[field], iteration_column[field]);
         end else if (lower_read_valid[field]
                      && bank_of(below_row[field], iteration_column[field]) == 2'(bank)) begin
-          engine_busy[field][bank]    = 1'b1;
-          engine_address[field][bank] = address_of(below_row[field], iteration_column[field]);
+          engine_busy[4 * field + bank]    = 1'b1;
+          engine_address[4 * field + bank] = address_of(below_row[field], iteration_column[field]);
         end else if (mean_write_valid[field]
                      && bank_of(mean_write_row[field], mean_write_column[field]) == 2'(bank)) begin
-          engine_busy[field][bank]    = 1'b1;
-          engine_write[field][bank]   = 1'b1;
-          engine_address[field][bank] = address_of(mean_write_row[field], mean_write_column[field]);
-          write_source[field][bank]   = 2'd2;
+          engine_busy[4 * field + bank]    = 1'b1;
+          engine_write[4 * field + bank]   = 1'b1;
+          engine_address[4 * field + bank] = address_of(mean_write_row[field], mean_write_column[field]);
+          write_source[4 * field + bank]   = 2'd2;
         end
       end
     end
@@ -133,8 +135,8 @@ module fcu_bank_arbiter (
     for (int field = 0; field < 2; field++) begin
       fill_bank[field]     = bank_of(fill_row[field], fill_column[field]);
       readout_bank[field]  = bank_of(readout_row[field], readout_column[field]);
-      fill_grant[field]    = fill_valid[field] && !engine_busy[field][fill_bank[field]];
-      readout_grant[field] = readout_valid[field] && !engine_busy[field][readout_bank[field]]
+      fill_grant[field]    = fill_valid[field] && !engine_busy[4 * field + fill_bank[field]];
+      readout_grant[field] = readout_valid[field] && !engine_busy[4 * field + readout_bank[field]]
                              && !(fill_grant[field] && fill_bank[field] == readout_bank[field]);
     end
   end
@@ -146,23 +148,24 @@ module fcu_bank_arbiter (
   always_comb begin
     for (int field = 0; field < 2; field++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        bank_enable[4 * field + bank]       = engine_busy[field][bank];
-        bank_write_enable[4 * field + bank] = engine_write[field][bank];
-        bank_address[4 * field + bank]      = engine_address[field][bank];
+        bank_enable[4 * field + bank]       = engine_busy[4 * field + bank];
+        bank_write_enable[4 * field + bank] = engine_write[4 * field + bank];
+        bank_address[4 * field + bank]      = engine_address[4 * field + bank];
 
-        unique case (write_source[field][bank])
+        unique case (write_source[4 * field + bank])
           2'd1:    bank_write_data[4 * field + bank] = weight_write_data;
           2'd2:    bank_write_data[4 * field + bank] = mean_write_data[field];
           default: bank_write_data[4 * field + bank] = fill_data[field];
         endcase
 
-        if (!engine_busy[field][bank] && fill_grant[field] && fill_bank[field] == 2'(bank)) begin
+        if (!engine_busy[4 * field + bank] && fill_grant[field] && fill_bank[field] == 2'(bank)) begin
           bank_enable[4 * field + bank]       = 1'b1;
           bank_write_enable[4 * field + bank] = 1'b1;
           bank_address[4 * field + bank]      = address_of(fill_row[field], fill_column[field]);
         end
 
-        if (!engine_busy[field][bank] && readout_grant[field] && readout_bank[field] == 2'(bank)) begin
+        if (!engine_busy[4 * field + bank] && readout_grant[field]
+            && readout_bank[field] == 2'(bank)) begin
           bank_enable[4 * field + bank]  = 1'b1;
           bank_address[4 * field + bank] = address_of(readout_row[field], readout_column[field]);
         end

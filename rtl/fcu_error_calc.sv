@@ -66,100 +66,163 @@ module fcu_error_calc (
   end
 
   // ==========================================================================
-  // Mismatch and warped magnitude
+  // Mismatch and warped squares
   // ==========================================================================
 
+  // Every square is split over two stages. With v = 128 h + l (h signed, l
+  // unsigned), v^2 = 2^14 h^2 + 2^8 h l + l^2. The first stage forms the
+  // three terms and adds those of x and y, the second adds the terms.
   logic signed [13:0] own_x;
   logic signed [13:0] own_y;
+  logic signed [6:0]  warped_high_x;
+  logic signed [6:0]  warped_high_y;
+  logic signed [7:0]  warped_low_x;
+  logic signed [7:0]  warped_low_y;
 
-  assign own_x = warped_own[13:0];
-  assign own_y = warped_own[27:14];
+  assign own_x         = warped_own[13:0];
+  assign own_y         = warped_own[27:14];
+  assign warped_high_x = warped_x[13:7];
+  assign warped_high_y = warped_y[13:7];
+  assign warped_low_x  = {1'b0, warped_x[6:0]};
+  assign warped_low_y  = {1'b0, warped_y[6:0]};
 
   logic signed [14:0] error_x;
   logic signed [14:0] error_y;
-  logic [26:0]        warped_square_x;
-  logic [26:0]        warped_square_y;
+  logic [13:0]        warped_high_sum;
+  logic [14:0]        warped_cross_sum;
+  logic [14:0]        warped_low_sum;
   logic [27:0]        own_magnitude;
 
   always_ff @(posedge clk) begin
-    error_x         <= 15'(own_x) + 15'(warped_x);
-    error_y         <= 15'(own_y) + 15'(warped_y);
-    warped_square_x <= 27'(warped_x * warped_x);
-    warped_square_y <= 27'(warped_y * warped_y);
-    own_magnitude   <= warped_own_magnitude;
+    error_x          <= 15'(own_x) + 15'(warped_x);
+    error_y          <= 15'(own_y) + 15'(warped_y);
+    warped_high_sum  <= 14'(warped_high_x * warped_high_x) + 14'(warped_high_y * warped_high_y);
+    warped_cross_sum <= 15'(warped_high_x * warped_low_x) + 15'(warped_high_y * warped_low_y);
+    warped_low_sum   <= 15'(warped_low_x * warped_low_x) + 15'(warped_low_y * warped_low_y);
+    own_magnitude    <= warped_own_magnitude;
   end
 
   // ==========================================================================
-  // Squares
+  // Magnitude and error squares
   // ==========================================================================
 
-  logic [29:0] error_square_x;
-  logic [29:0] error_square_y;
+  logic signed [7:0]  error_high_x;
+  logic signed [7:0]  error_high_y;
+  logic signed [7:0]  error_low_x;
+  logic signed [7:0]  error_low_y;
+  logic signed [22:0] warped_cross_scaled;
+
+  assign error_high_x        = error_x[14:7];
+  assign error_high_y        = error_y[14:7];
+  assign error_low_x         = {1'b0, error_x[6:0]};
+  assign error_low_y         = {1'b0, error_y[6:0]};
+  assign warped_cross_scaled = {warped_cross_sum, 8'd0};
+
   logic [28:0] magnitude;
+  logic [15:0] error_high_sum;
+  logic [15:0] error_cross_sum;
+  logic [14:0] error_low_sum;
 
   always_ff @(posedge clk) begin
-    error_square_x <= 30'(error_x * error_x);
-    error_square_y <= 30'(error_y * error_y);
-    magnitude      <= 29'(own_magnitude) + 29'(warped_square_x) + 29'(warped_square_y);
+    magnitude       <= 29'(own_magnitude) + 29'({warped_high_sum, 14'd0})
+                       + 29'(warped_cross_scaled) + 29'(warped_low_sum);
+    error_high_sum  <= 16'(error_high_x * error_high_x) + 16'(error_high_y * error_high_y);
+    error_cross_sum <= 16'(error_high_x * error_low_x) + 16'(error_high_y * error_low_y);
+    error_low_sum   <= 15'(error_low_x * error_low_x) + 15'(error_low_y * error_low_y);
   end
 
   // ==========================================================================
   // Error and threshold
   // ==========================================================================
 
-  logic [29:0] error;
-  logic [36:0] scaled_magnitude;
+  // Alpha is static for a stripe, so its radix-4 Booth digits are recoded
+  // in registers of their own and the product starts at the digit selects.
+  // The one that completes a negative digit goes into a free low bit of the
+  // next partial product, and the top digit of an unsigned alpha is never
+  // negative. Beta is added below the shift as one more operand, which
+  // gives the same floor as adding it after the shift.
+  logic [10:0] alpha_extended;
+  logic [4:0]  digit_negative;
+  logic [4:0]  digit_one;
+  logic [4:0]  digit_two;
+
+  assign alpha_extended = {2'b00, alpha, 1'b0};
 
   always_ff @(posedge clk) begin
-    error            <= error_square_x + error_square_y;
-    scaled_magnitude <= 37'(alpha) * 37'(magnitude);
+    for (int k = 0; k < 5; k++) begin
+      digit_negative[k] <= alpha_extended[2 * k + 2] && !(&alpha_extended[2 * k +: 2]);
+      digit_one[k]      <= alpha_extended[2 * k + 1] ^ alpha_extended[2 * k];
+      digit_two[k]      <= alpha_extended[2 * k +: 3] == 3'b100
+                           || alpha_extended[2 * k +: 3] == 3'b011;
+    end
   end
 
-  // Beta is added below the shift, which gives the same floor as adding it
-  // after the shift.
-  logic [29:0] threshold_error;
-  logic [28:0] threshold;
+  logic [4:0][36:0] partial;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      logic [36:0] selected;
+      selected   = digit_one[k] ? 37'(magnitude) : digit_two[k] ? 37'({magnitude, 1'b0}) : 37'd0;
+      partial[k] = (selected ^ {37{digit_negative[k]}}) << (2 * k);
+      if (k > 0) begin
+        partial[k] = partial[k] | (37'(digit_negative[k - 1]) << (2 * k - 2));
+      end
+    end
+  end
+
+  logic signed [23:0] error_cross_scaled;
+  logic [29:0]        threshold_error;
+  logic [36:0]        scaled_threshold;
+  logic [28:0]        threshold;
+
+  assign error_cross_scaled = {error_cross_sum, 8'd0};
 
   always_ff @(posedge clk) begin
-    threshold_error <= error;
-    threshold       <= 29'((scaled_magnitude + {13'd0, beta, 8'd0}) >> 8);
+    threshold_error  <= {error_high_sum, 14'd0} + 30'(error_cross_scaled) + 30'(error_low_sum);
+    scaled_threshold <= partial[0] + partial[1] + partial[2] + partial[3] + partial[4]
+                        + {13'd0, beta, 8'd0};
   end
+
+  assign threshold = scaled_threshold[36:8];
 
   // ==========================================================================
   // Comparison with fractions of the threshold
   // ==========================================================================
 
-  // Each test 8E >= i T is the sign of one three-input sum, 8E - 2^a T
-  // +/- 2^b T, to keep a single carry chain per test.
-  function automatic logic at_least(input logic [29:0] error_value, input logic [28:0] threshold_value,
-                                    input int first_shift, input int second_shift, input logic add_second);
-    logic signed [35:0] scaled_error;
-    logic signed [35:0] first;
-    logic signed [35:0] second;
-    logic signed [35:0] difference;
-    scaled_error = signed'({3'd0, error_value, 3'd0});
-    first        = signed'(36'({7'd0, threshold_value}) << first_shift);
-    second       = (second_shift < 0) ? 36'sd0 : signed'(36'({7'd0, threshold_value}) << second_shift);
-    difference   = add_second ? scaled_error - first + second : scaled_error - first - second;
-    return !difference[35];
-  endfunction
+  // The odd multiples of T are formed a stage ahead, so every test
+  // 8E >= i T is a single two-input comparison.
+  logic [29:0] multiple_error;
+  logic [28:0] threshold_1;
+  logic [30:0] threshold_3;
+  logic [31:0] threshold_5;
+  logic [31:0] threshold_7;
 
-  logic [6:0] reached;
+  always_ff @(posedge clk) begin
+    multiple_error <= threshold_error;
+    threshold_1    <= threshold;
+    threshold_3    <= 31'(threshold) + {1'b0, threshold, 1'b0};
+    threshold_5    <= 32'(threshold) + {1'b0, threshold, 2'b00};
+    threshold_7    <= {threshold, 3'b000} - 32'(threshold);
+  end
 
-  assign reached[0] = at_least(threshold_error, threshold, 0, -1, 1'b0);
-  assign reached[1] = at_least(threshold_error, threshold, 1, -1, 1'b0);
-  assign reached[2] = at_least(threshold_error, threshold, 1, 0, 1'b0);
-  assign reached[3] = at_least(threshold_error, threshold, 2, -1, 1'b0);
-  assign reached[4] = at_least(threshold_error, threshold, 2, 0, 1'b0);
-  assign reached[5] = at_least(threshold_error, threshold, 2, 1, 1'b0);
-  assign reached[6] = at_least(threshold_error, threshold, 3, 0, 1'b1);
+  logic [32:0] scaled_error;
+  logic [6:0]  reached;
+
+  assign scaled_error = {multiple_error, 3'b000};
+  assign reached[0]   = scaled_error >= 33'(threshold_1);
+  assign reached[1]   = scaled_error >= 33'({threshold_1, 1'b0});
+  assign reached[2]   = scaled_error >= 33'(threshold_3);
+  assign reached[3]   = scaled_error >= 33'({threshold_1, 2'b00});
+  assign reached[4]   = scaled_error >= 33'(threshold_5);
+  assign reached[5]   = scaled_error >= 33'({threshold_3, 1'b0});
+  assign reached[6]   = scaled_error >= 33'(threshold_7);
 
   logic [6:0] compare_reached;
   logic       compare_occluded;
 
   always_ff @(posedge clk) begin
     compare_reached  <= reached;
-    compare_occluded <= threshold_error >= 30'(threshold);
+    compare_occluded <= multiple_error >= 30'(threshold_1);
   end
 
   // ==========================================================================

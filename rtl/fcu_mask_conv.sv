@@ -134,8 +134,13 @@ module fcu_mask_conv (
   // Products
   // ==========================================================================
 
+  // The coefficient is widened in a variable of its own, because Verilator
+  // 5.046 can drop the zero of an inline signed'({1'b0, scale}) and then
+  // multiplies by a negative coefficient.
   function automatic logic signed [20:0] product(input logic [6:0] scale, input logic signed [13:0] value);
-    return 21'(value * signed'({1'b0, scale}));
+    logic signed [7:0] factor;
+    factor = {1'b0, scale};
+    return 21'(value * factor);
   endfunction
 
   logic [6:0] above_coefficient;

@@ -8,6 +8,7 @@ module fcu_part_fill
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      port_rst_n,
 
   // registered fill port
   input  logic                      beat_valid,
@@ -59,7 +60,6 @@ module fcu_part_fill
       write_select <= FILL_CREDITS'(1);
       read_select  <= FILL_CREDITS'(1);
       count        <= 4'd0;
-      fill_ready   <= 1'b0;
     end else begin
       if (beat_valid) begin
         write_select <= {write_select[FILL_CREDITS-2:0], write_select[FILL_CREDITS-1]};
@@ -67,7 +67,14 @@ module fcu_part_fill
       if (pop) begin
         read_select <= {read_select[FILL_CREDITS-2:0], read_select[FILL_CREDITS-1]};
       end
-      count      <= count + 4'(beat_valid) - 4'(pop);
+      count <= count + 4'(beat_valid) - 4'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      fill_ready <= 1'b0;
+    end else begin
       fill_ready <= pop;
     end
   end
@@ -113,9 +120,13 @@ module fcu_part_fill
   assign backward_free    = !backward_pending || write_grant[1];
 
   // A row may overwrite the ring row of row - 32 once step row - 6 is over,
-  // which is the oldest row the work of six iterations reads.
+  // which is the oldest row the work of six iterations reads, and once that
+  // row has been read out. The read-out can lag the step by a row under
+  // result back-pressure, and with N = 6 the step limit alone then lets
+  // the fill reach the row still waiting for its read-out.
   always_ff @(posedge clk) begin
-    row_allowed <= next_forward_row <= step + 12'd5;
+    row_allowed <= next_forward_row <= step + 12'd5
+                   && next_forward_row < readout_row + 12'd32;
   end
 
   assign write_valid[0]  = stripe_active && !stripe_start && !forward_closed && count != 4'd0

@@ -8,6 +8,7 @@ module fcu_part_result
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      port_rst_n,
 
   input  logic [2:0]                iterations,
   input  logic                      credit,
@@ -132,7 +133,6 @@ module fcu_part_result
       backward_pending    <= 1'b0;
       forward_data_valid  <= 1'b0;
       backward_data_valid <= 1'b0;
-      res_valid           <= 1'b0;
     end else begin
       if (issue) begin
         backward_pending <= 1'b1;
@@ -141,7 +141,14 @@ module fcu_part_result
       end
       forward_data_valid  <= issue;
       backward_data_valid <= backward_pending && read_grant[1];
-      res_valid           <= backward_data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= backward_data_valid;
     end
   end
 

@@ -54,15 +54,16 @@ module fcu_partition
   logic [6:0]                low_weight;
   logic [6:0]                fill_weight;
 
-  logic                      rst_n_q;
+  logic                      port_rst_n;
 
-  // The internal reset asserts with the pin and releases one cycle after it,
-  // which takes the reset net's fan-out off the pin's timing.
+  // The internal reset is the pin delayed by one cycle, so its fan-out gets
+  // a full cycle. The flops that drive the output ports take the pin as well
+  // and are low from the first edge at which it is low.
   always_ff @(posedge core_clk) begin
-    rst_n_q <= core_rst_n;
+    rst_n <= core_rst_n;
   end
 
-  assign rst_n = rst_n_q & core_rst_n;
+  assign port_rst_n = rst_n & core_rst_n;
 
   // The port flops take the reset pin itself, so a beat or credit in the
   // first cycle after reset is kept while rst_n is still one cycle behind.
@@ -120,6 +121,7 @@ module fcu_partition
   fcu_part_fill u_fill (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_tag      (beat_tag),
@@ -412,6 +414,7 @@ module fcu_partition
   fcu_part_result u_result (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .iterations    (iterations),
     .credit        (credit),
     .stripe_start  (stripe_start),
@@ -478,7 +481,7 @@ module fcu_partition
   // ==========================================================================
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       sts_busy      <= 1'b0;
       sts_oow_count <= 2'd0;
     end else begin

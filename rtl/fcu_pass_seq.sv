@@ -74,7 +74,7 @@ module fcu_pass_seq (
   // tests of one step stay valid for the whole step.
   logic [4:0]       delay;
   logic [12:0]      pass_row;
-  logic [6:1][12:0] iteration_row;
+  logic [12:0]      iteration_row [1:6];
   logic [6:1]       run_valid;
   logic [6:1]       run_above_ok;
   logic [6:1]       run_below_ok;
@@ -195,7 +195,7 @@ module fcu_pass_seq (
         WAIT: begin
           if (start) begin
             iteration <= 3'd1;
-            state     <= (iterations == 3'd0) ? PASS_SETUP : ITERATION_SETUP;
+            state     <= state_t'((iterations == 3'd0) ? PASS_SETUP : ITERATION_SETUP);
           end
         end
 
