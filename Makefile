@@ -1,0 +1,133 @@
+# ============================================================================
+# Makefile
+# Build stages of fcu_partition and fcu_top
+# ============================================================================
+
+THREADS ?= 8
+
+ROOT      := $(CURDIR)
+KIT_DIR   := $(ROOT)/build/kit/asap7
+PARTITION := build/fcu_partition
+TOP       := build/fcu_top
+
+export KIT_DIR
+
+STAGE    := scripts/stage.sh
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+PYTHON   := $(or $(PYTHON_EXE),python3)
+
+RTL        := $(sort $(wildcard rtl/*.sv))
+FLOW_LIB   := flow/lib/kit.tcl flow/lib/common.tcl
+SYNTH_LIB  := flow/lib/kit.tcl flow/lib/synth.tcl flow/lib/abc_delay.script scripts/synth_summary.py
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+KIT_STAMP  := build/kit/kit.sha256
+
+PARTITION_VIEWS := $(PARTITION)/fcu_partition.lef $(PARTITION)/fcu_partition_ss.lib \
+                   $(PARTITION)/fcu_partition_ff.lib
+
+.PHONY: all kit \
+        synth-partition floorplan-partition pdn-partition place-partition abstract-partition \
+        synth-top floorplan-top pdn-top place-top \
+        cts-partition route-partition cts-top route-top
+
+all: place-partition place-top
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+kit:
+	@$(STAGE) --stamp $(KIT_STAMP) --log build/kit/setup.log \
+	    --output $(KIT_DIR)/lef/fakeram_256x64.lef \
+	    --input flow/setup_kit.sh \
+	    -- flow/setup_kit.sh $(KIT_DIR)
+
+# ----------------------------------------------------------------------------
+# Stage recipe
+# ----------------------------------------------------------------------------
+# $(call synth,LEVEL,DIR)
+define synth
+	@$(STAGE) --stamp $(2)/synth.sha256 --log $(2)/synth.log \
+	    --output $(2)/synth.v --output $(2)/synth_stats.txt \
+	    $(addprefix --input ,$(KIT_STAMP) $(RTL) $(SYNTH_LIB) flow/$(1)/setup.tcl) \
+	    -- sh -c 'LEVEL=$(1) BUILD_DIR=$(ROOT)/$(2) yosys -c flow/lib/synth.tcl && \
+	              $(PYTHON) scripts/synth_summary.py $(1) $(2)/synth_stat.json \
+	                  $(2)/synth_stats.txt fakeram_256x64 fcu_partition'
+	@head -8 $(2)/synth_stats.txt
+endef
+
+# $(call openroad,LEVEL,DIR,STAGE,OUTPUT,INPUTS)
+define openroad
+	@$(STAGE) --stamp $(2)/$(3).sha256 --log $(2)/$(3).log --output $(2)/$(4) \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl \
+	                         constraints/$(1).sdc $(SIGNOFF_SDC) $(5)) \
+	    -- env LEVEL=$(1) BUILD_DIR=$(ROOT)/$(2) $(OPENROAD) flow/$(1)/$(3).tcl
+endef
+
+# $(call image,DIR)
+define image
+	@$(STAGE) --stamp $(1)/image.sha256 --log $(1)/image.log \
+	    --output $(1)/reports/placed.png \
+	    --input scripts/layout_image.py --input $(1)/reports/placed_boxes.txt \
+	    -- $(PYTHON) scripts/layout_image.py $(1)/reports/placed_boxes.txt $(1)/reports/placed.png
+endef
+
+# ----------------------------------------------------------------------------
+# fcu_partition
+# ----------------------------------------------------------------------------
+synth-partition: kit
+	$(call synth,fcu_partition,$(PARTITION))
+
+floorplan-partition: synth-partition
+	$(call openroad,fcu_partition,$(PARTITION),floorplan,floorplan.odb,$(PARTITION)/synth.v)
+
+pdn-partition: floorplan-partition
+	$(call openroad,fcu_partition,$(PARTITION),pdn,pdn.odb,$(PARTITION)/floorplan.odb)
+
+place-partition: pdn-partition
+	$(call openroad,fcu_partition,$(PARTITION),place,placed.odb,$(PARTITION)/pdn.odb)
+	$(call image,$(PARTITION))
+	@cat $(PARTITION)/reports/place_utilisation.txt
+	@head -4 $(PARTITION)/reports/place_timing.txt
+
+# The top reads the partition through an abstract and timing views written
+# from its latest database.
+abstract-partition: place-partition
+	@$(STAGE) --stamp $(PARTITION)/abstract.sha256 --log $(PARTITION)/abstract.log \
+	    $(addprefix --output ,$(PARTITION_VIEWS)) \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/fcu_partition/setup.tcl \
+	                         flow/fcu_partition/abstract.tcl constraints/fcu_partition.sdc \
+	                         $(SIGNOFF_SDC) $(PARTITION)/placed.odb) \
+	    -- sh -c 'for corner in ss ff; do \
+	                  env LEVEL=fcu_partition BUILD_DIR=$(ROOT)/$(PARTITION) VIEW_CORNER=$$corner \
+	                      $(OPENROAD) flow/fcu_partition/abstract.tcl || exit 1; \
+	              done'
+
+cts-partition: place-partition
+	$(call openroad,fcu_partition,$(PARTITION),cts,cts.odb,$(PARTITION)/placed.odb)
+
+route-partition: cts-partition
+	$(call openroad,fcu_partition,$(PARTITION),route,routed.odb,$(PARTITION)/cts.odb)
+
+# ----------------------------------------------------------------------------
+# fcu_top
+# ----------------------------------------------------------------------------
+synth-top: kit
+	$(call synth,fcu_top,$(TOP))
+
+floorplan-top: synth-top abstract-partition
+	$(call openroad,fcu_top,$(TOP),floorplan,floorplan.odb,$(TOP)/synth.v $(PARTITION_VIEWS))
+
+pdn-top: floorplan-top
+	$(call openroad,fcu_top,$(TOP),pdn,pdn.odb,$(TOP)/floorplan.odb $(PARTITION_VIEWS))
+
+place-top: pdn-top
+	$(call openroad,fcu_top,$(TOP),place,placed.odb,$(TOP)/pdn.odb $(PARTITION_VIEWS))
+	$(call image,$(TOP))
+	@cat $(TOP)/reports/place_utilisation.txt
+	@head -4 $(TOP)/reports/place_timing.txt
+
+cts-top: place-top
+	$(call openroad,fcu_top,$(TOP),cts,cts.odb,$(TOP)/placed.odb)
+
+route-top: cts-top
+	$(call openroad,fcu_top,$(TOP),route,routed.odb,$(TOP)/cts.odb)

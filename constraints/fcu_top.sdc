@@ -1,0 +1,150 @@
+# ============================================================================
+# fcu_top.sdc
+# Top-level timing constraints, func and shift modes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Sign-off sets SIGNOFF_MODE and the test controls are then held. The flow
+# sets nothing, times func and leaves scan_en free, so shift paths get hold
+# repair too. scan_mode is static in every mode, so the flow holds it at 0.
+if {[info exists ::SIGNOFF_MODE]} {
+    set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+    set sdc_mode flow
+}
+if {$sdc_mode ni {flow func shift}} {
+    error "fcu_top.sdc: unknown mode $sdc_mode"
+}
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+set core_period [dict get {flow 1122 func 1122 shift 10000} $sdc_mode]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 34 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# fab_clk
+# ----------------------------------------------------------------------------
+# In shift both clocks run at 10 ns with the same waveform, so the timer
+# treats them as one test source and times the chain links between the
+# domains like any other path.
+set fab_period [dict get {flow 2500 func 2500 shift 10000} $sdc_mode]
+
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
+set_clock_uncertainty -setup 75 [get_clocks fab_clk]
+set_clock_uncertainty -hold  8  [get_clocks fab_clk]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+if {$sdc_mode eq "func"} {
+    # Functional mode: scan shift off, so the chains carry no data
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: reset synchronisers in normal use
+    set_case_analysis 0 [get_ports scan_mode]
+} elseif {$sdc_mode eq "flow"} {
+    # Flow: reset synchronisers in normal use, scan_en left free
+    set_case_analysis 0 [get_ports scan_mode]
+} elseif {$sdc_mode eq "shift"} {
+    # Shift mode: every chain shifts for the whole test
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: raw resets bypass the synchronisers
+    set_case_analysis 1 [get_ports scan_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# SRAMs are seen only when the partitions are read flat. Their view is
+# typical only, so they carry 10% instead of 5%.
+set typical_only [get_lib_cells -quiet */fakeram_256x64]
+if {[llength $typical_only]} {
+    set_timing_derate -early -cell_delay 0.90 $typical_only
+    set_timing_derate -late  -cell_delay 1.10 $typical_only
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set fab_edge  [at_mean_arrival fab_clk]
+
+# Shift gives every port 40% of the test period.
+proc budget {functional} {
+    upvar 1 sdc_mode sdc_mode
+    expr {$sdc_mode eq "shift" ? 4000 : $functional}
+}
+
+# West streams
+set west_inputs  [get_ports {in_fwd_valid in_fwd_data[*] in_bwd_valid in_bwd_data[*]}]
+set west_outputs [get_ports {in_fwd_ready in_bwd_ready}]
+set_input_delay  {*}$core_edge -max [budget 505] $west_inputs
+set_input_delay  {*}$core_edge -min 0            $west_inputs
+set_output_delay {*}$core_edge -max [budget 505] $west_outputs
+set_output_delay {*}$core_edge -min 0            $west_outputs
+
+# East streams
+set east_inputs  [get_ports {out_fwd_ready out_bwd_ready}]
+set east_outputs [get_ports {out_fwd_valid out_fwd_data[*] out_bwd_valid out_bwd_data[*]}]
+set_input_delay  {*}$core_edge -max [budget 617] $east_inputs
+set_input_delay  {*}$core_edge -min 0            $east_inputs
+set_output_delay {*}$core_edge -max [budget 617] $east_outputs
+set_output_delay {*}$core_edge -min 0            $east_outputs
+
+# AHB-Lite, interrupt and fabric reset
+set fab_inputs  [get_ports {fab_rst_n fab_hsel fab_haddr[*] fab_htrans[*] fab_hwrite
+                            fab_hsize[*] fab_hwdata[*] fab_hready}]
+set fab_outputs [get_ports {fab_hrdata[*] fab_hreadyout fab_hresp fab_irq}]
+set_input_delay  {*}$fab_edge -max [budget 1000] $fab_inputs
+set_input_delay  {*}$fab_edge -min 0             $fab_inputs
+set_output_delay {*}$fab_edge -max [budget 1000] $fab_outputs
+set_output_delay {*}$fab_edge -min 0             $fab_outputs
+
+# Core reset and test ports come from the chip's controller beside the
+# clock generator at the south-west corner, so they get the west budget.
+set test_inputs  [get_ports {core_rst_n scan_en scan_mode scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_edge -max [budget 505] $test_inputs
+set_input_delay  {*}$core_edge -min 0            $test_inputs
+set_output_delay {*}$core_edge -max [budget 505] $test_outputs
+set_output_delay {*}$core_edge -min 0            $test_outputs
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+if {$sdc_mode ne "shift"} {
+    # Core to fabric: status synchronisers and the configuration acknowledge.
+    # The clocks are asynchronous, so the path is bounded to one core period
+    # to keep multi-bit data within one sampling window, and the hold check,
+    # which has no meaning between unrelated edges, is dropped.
+    set_max_delay 1122 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+    # Core to fabric: hold dropped with the bound above
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+
+    # Fabric to core: configuration request and data held stable during the
+    # handshake. Bounded and without hold, as above.
+    set_max_delay 1122 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+    # Fabric to core: hold dropped with the bound above
+    set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+
+    # The raw fabric reset reaches the core only through the two-stage
+    # synchroniser that watches it, so it gets one fabric period after its
+    # 1 ns input budget instead of one core period.
+    set_max_delay 3500 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks core_clk]
+}

@@ -1,0 +1,50 @@
+# ============================================================================
+# setup.tcl
+# fcu_partition settings, read by every stage
+# ============================================================================
+
+set design   fcu_partition
+set root_dir [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set rtl_files         [lsort [glob $root_dir/rtl/*.sv]]
+set synth_blackboxes  {}
+set synth_macro_libs  [list $sram_lib]
+# ABC maps to LVT only where RVT misses the delay target, and flops stay
+# RVT because dfflibmap reads the RVT view alone.
+set synth_flavours    {RVT LVT}
+set synth_keep_cost   4000
+set synth_abc_target  1088
+
+# ----------------------------------------------------------------------------
+# Hardened views read beside the kit
+# ----------------------------------------------------------------------------
+set macro_lefs {}
+set macro_libs {ss {} ff {}}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# First synthesis: 6,130 um2 of cells. With 5% for taps and repair at 53%,
+# the free area is 12,150 um2, and with the 5,618 um2 of banks the core is
+# 17,770 um2. Width is a multiple of 0.432 um (site and M5 pitch), height of
+# 2.16 um (row and M4 pitch): 128.304 x 138.24 um of core, 54.24 um of band
+# under the 84 um bank columns and two logic channels of 30.71 um.
+set die_width   128.304
+set die_height  142.56
+# Rails on the die edge get no via to the straps, so the core stands eight
+# rows in from north and south (2.16 um, on both the row and M4 grids).
+set core_margin_x 0.0
+set core_margin_y 2.16
+set macro_halo  2.0
+set tap_distance 25
+
+# ----------------------------------------------------------------------------
+# Routing and placement
+# ----------------------------------------------------------------------------
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+set layer_adjustment 0.25
+set place_density   0.62

@@ -1,0 +1,121 @@
+# ============================================================================
+# synth.tcl
+# Yosys synthesis of one level
+# ============================================================================
+
+yosys -import
+
+set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/lib/kit.tcl
+source $flow_dir/$level/setup.tcl
+
+file mkdir $build_dir
+
+# ----------------------------------------------------------------------------
+# Libraries and macros
+# ----------------------------------------------------------------------------
+set map_libs [kit_libs ss $synth_flavours]
+foreach lib [kit_libs ss] {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+foreach lib $synth_macro_libs {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# ----------------------------------------------------------------------------
+# Read and elaborate
+# ----------------------------------------------------------------------------
+set slang_args [list --top $design -D SYNTHESIS --keep-hierarchy --ignore-assertions]
+foreach module $synth_blackboxes {
+    lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$rtl_files
+
+# Initial values are dropped, since no flop of the kit can hold one.
+setattr -unset init
+
+hierarchy -check -top $design
+
+# ----------------------------------------------------------------------------
+# Coarse synthesis and kept hierarchy
+# ----------------------------------------------------------------------------
+# Large units keep their boundary, so timing repair sees them whole and
+# their cells keep the module name. Small glue is flattened into its parent.
+synth -top $design -run :fine
+
+# Library cells and black boxes count as one gate each, as the cost estimate
+# has no figure for an instanced black box.
+setattr -mod -set gate_cost_equivalent 1 =A:liberty_cell =A:blackbox
+keep_hierarchy -min_cost $synth_keep_cost
+synth -top $design -flatten -booth -run coarse:fine
+
+# Kogge-Stone carry trees in place of the ripple default
+synth -top $design -extra-map +/choices/kogge-stone.v -noabc -run fine:check
+
+opt -purge
+
+# Registers take the name of the signal they drive, so timing reports
+# point back to the RTL. Tcl's own rename hides the Yosys command.
+yosys rename -wire {t:$_*DFF*} {t:$_*dff*}
+
+# ----------------------------------------------------------------------------
+# Flops
+# ----------------------------------------------------------------------------
+set dont_use_args {}
+foreach cell $synth_flop_dont_use {
+    lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty [lindex [lsearch -all -inline $map_libs *SEQ_RVT*] 0] {*}$dont_use_args
+opt
+
+# ----------------------------------------------------------------------------
+# Logic mapping for delay
+# ----------------------------------------------------------------------------
+setundef -zero
+
+set constraint_file $build_dir/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $channel "set_load 3.9"
+close $channel
+
+set abc_args [list -script $flow_dir/lib/abc_delay.script -D $synth_abc_target -constr $constraint_file]
+foreach lib $map_libs {
+    lappend abc_args -liberty $lib
+}
+foreach cell $dont_use_cells {
+    lappend abc_args -dont_use $cell
+}
+abc {*}$abc_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_R A Y
+opt_clean -purge
+
+# ----------------------------------------------------------------------------
+# Checks, reports and netlist
+# ----------------------------------------------------------------------------
+tee -o $build_dir/synth_check.txt check -mapped
+set stat_args {}
+foreach lib [concat [kit_libs ss] $synth_macro_libs] {
+    lappend stat_args -liberty $lib
+}
+tee -q -o $build_dir/synth_stat.json stat -json -top $design {*}$stat_args
+
+write_verilog -noexpr -noattr -nohex -nodec $build_dir/synth.v
+
+# Slang gives a black box the generate variables of its RTL as parameters,
+# which the netlist readers further down refuse, so they are dropped.
+set channel [open $build_dir/synth.v]
+set netlist [read $channel]
+close $channel
+foreach module $synth_blackboxes {
+    regsub -all "$module #\\((\\s*\\.\\w+\\(\[^()\]*\\),?)*\\s*\\) " $netlist "$module " netlist
+}
+set channel [open $build_dir/synth.v w]
+puts -nonewline $channel $netlist
+close $channel
