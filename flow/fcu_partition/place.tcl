@@ -31,7 +31,9 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 detailed_placement
+global_connect
 check_placement -verbose
+check_stage_health
 
 # ----------------------------------------------------------------------------
 # Reports and database

@@ -34,7 +34,9 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {2000 600}
 optimize_mirroring
 detailed_placement -max_displacement {2000 600}
+global_connect
 check_placement -verbose
+check_stage_health
 
 # ----------------------------------------------------------------------------
 # Reports and database

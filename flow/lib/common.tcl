@@ -49,9 +49,99 @@ proc load_stage {stage {corners {ss ff}}} {
     global build_dir sdc_file dont_use_cells
     read_timing_views $corners
     read_db $build_dir/$stage.odb
-    read_sdc $sdc_file
+    read_sdc_strict $sdc_file
     set_dont_use $dont_use_cells
     set_kit_parasitics
+}
+
+# A name in the SDC that matches nothing is an error here, not the
+# timer's warning, so a stale constraint stops the stage.
+proc read_sdc_strict {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::flow_plain_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::flow_plain_QUERY {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                error "SDC: QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::flow_plain_$query ::$query
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stage health
+# ----------------------------------------------------------------------------
+# Fails the stage on an unconstrained endpoint, an illegal macro or a supply
+# pin on no net. Names that match nothing already stop read_sdc_strict.
+proc check_stage_health {} {
+    set block [ord::get_db_block]
+    set problems {}
+
+    if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops]} {
+        lappend problems "check_setup reports unconstrained endpoints, unclocked registers or loops"
+    }
+
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend problems "macro $name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend problems "macro $name lies outside the core"
+        }
+        foreach other $macros {
+            if {$other eq $inst || [string compare [$other getName] $name] < 0} {
+                continue
+            }
+            set with [$other getBBox]
+            if {[$box xMin] < [$with xMax] && [$with xMin] < [$box xMax]
+                && [$box yMin] < [$with yMax] && [$with yMin] < [$box yMax]} {
+                lappend problems "macros $name and [$other getName] overlap"
+            }
+        }
+    }
+
+    set floating 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr floating
+                if {$floating <= 5} {
+                    lappend problems "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+                }
+            }
+        }
+    }
+    if {$floating > 5} {
+        lappend problems "[expr {$floating - 5}] more supply pins are on no net"
+    }
+
+    foreach problem $problems {
+        puts "HEALTH: $problem"
+    }
+    if {[llength $problems]} {
+        error "stage health: [llength $problems] problems"
+    }
+    puts "HEALTH: clean ([llength $macros] macros)"
 }
 
 # Written under a temporary name first, so an interrupted run leaves no
