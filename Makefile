@@ -25,12 +25,16 @@ KIT_STAMP  := build/kit/kit.sha256
 PARTITION_VIEWS := $(PARTITION)/fcu_partition.lef $(PARTITION)/fcu_partition_ss.lib \
                    $(PARTITION)/fcu_partition_ff.lib
 
-.PHONY: all kit \
+.PHONY: all check kit \
         synth-partition floorplan-partition pdn-partition place-partition abstract-partition \
         synth-top floorplan-top pdn-top place-top \
         cts-partition route-partition cts-top route-top
 
 all: place-partition place-top
+
+# Checks run on every landing
+check:
+	THREADS=$(THREADS) scripts/ci_check.sh
 
 # ----------------------------------------------------------------------------
 # Kit

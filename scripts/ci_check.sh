@@ -1,0 +1,64 @@
+#!/bin/bash
+# ============================================================================
+# ci_check.sh
+# Checks run on every landing
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local started=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - started)) s)"
+    fi
+}
+
+# A FAIL or ERROR verdict fails the step. OPEN means every failure is listed
+# in signoff/pending, which is where the misses are written down.
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" 2>&1 | tee "$log"
+    grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' "$log"
+}
+
+mkdir -p build/ci
+
+# Sign-off groups that need only the sources
+step "partition lock, design, bench" signoff_step build/ci/partition_function.log \
+    signoff/fcu_partition.toml --only lock,design,bench --out build/signoff/ci_partition -j "$THREADS"
+step "top lock, design, bench" signoff_step build/ci/top_function.log \
+    signoff/fcu_top.toml --only lock,design,bench --out build/signoff/ci_top -j "$THREADS"
+
+# Flow through global placement of the partition, and the top's synthesis
+step "partition placement" make THREADS="$THREADS" place-partition
+step "top synthesis" make THREADS="$THREADS" synth-top
+
+# Constraints and taps before routing
+step "partition early" signoff_step build/ci/partition_early.log \
+    signoff/fcu_partition.toml --early build/fcu_partition/placed.odb --out build/signoff/ci_partition_early -j "$THREADS"
+step "top early" signoff_step build/ci/top_early.log \
+    signoff/fcu_top.toml --early build/fcu_top/synth.v --out build/signoff/ci_top_early -j "$THREADS"
+
+# Own checks: model, census, floorplan and scan targets, reset
+step "own tests" python3 -m pytest -q tests
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
