@@ -9,96 +9,106 @@ The plan of the unit, which is now its specification, was reviewed against the
 requirements before design work. Every finding was shown with a failing case,
 and every fix below has been made in the specification. The findings are
 listed below with the bench run or layout run that covers each one. Partition
-runs belong to the partition testbench and top runs to the top testbench. The
-table names the covering run and records no result.
+runs belong to the partition testbench and top runs to the top testbench.
+
+The status column gives the state of the covering run at commit 90614ae. Bench
+runs are judged by the sign-off bench check at that commit, in which every
+partition run and every top run passes. A layout run or check that has not
+been made is marked not run yet.
 
 .. table:: Findings of the plan review
 
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | No. | Failing case                       | Severity | Fix                            | Covered by         |
-   +=====+====================================+==========+================================+====================+
-   | 1   | Pass 0 read vectors that the       | serious  | Iteration k moved to row       | partition run      |
-   |     | iterations had already rewritten.  |          | r-13-2k, so slot 0 is first    | upward             |
-   |     | With iteration 2 on row r-12, a    |          | rewritten on row r-17, below   |                    |
-   |     | vector with y = -320 read a        |          | the reach of pass 0. 27 rows   |                    |
-   |     | backward vector smoothed twice,    |          | are resident and five are free |                    |
-   |     | and at y = -256 the result         |          | for the fill.                  |                    |
-   |     | depended on the arbitration order. |          |                                |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 2   | A 3x3 of zero weights divided 0 by | serious  | A zero sum copies the vector.  | partition run      |
-   |     | 0, and a fill could not spread     |          | A filled vector of weight 0    | occluded_band      |
-   |     | more than one vector into an       |          | takes the code k, later        |                    |
-   |     | occlusion, so iterations 2 to N    |          | iterations count codes below k |                    |
-   |     | did nothing there.                 |          | at W_FILL, and iteration k     |                    |
-   |     |                                    |          | ignores code k.                |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 3   | A consistent pan larger than the   | serious  | The out-of-window flag means   | partition run pan  |
-   |     | window (40 pixels a frame) was     |          | unchecked. Such a vector is    |                    |
-   |     | weighted as occluded, and edge     |          | copied, left out of its        |                    |
-   |     | columns were averaged with         |          | neighbours' sums and flagged   |                    |
-   |     | background vectors.                |          | in output bit 29.              |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 4   | The group row was given as 34      | serious  | 36 beats and the ratio 144/128 | every top run      |
-   |     | beats, but 128 core and 16 halo    |          | are stated, and the scheduler  |                    |
-   |     | columns make 144 columns in 36     |          | derives its counts from        |                    |
-   |     | beats. A scheduler built for 34    |          | NUM_PARTITIONS.                |                    |
-   |     | would deal every later row two     |          |                                |                    |
-   |     | beats out of step.                 |          |                                |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 5   | The streams carried no frame mark, | serious  | Bit 28 of slot 0 marks the     | top run core_reset |
-   |     | so after a core reset in mid-frame |          | first beat of a frame on input |                    |
-   |     | the scheduler took a mid-frame     |          | and output. After a core reset |                    |
-   |     | beat as row 0 and every later      |          | beats are discarded up to the  |                    |
-   |     | frame was out of step.             |          | mark and counted.              |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 6   | An AHB-Lite write in the first     | serious  | The address phase is captured  | top run fab_reset  |
-   |     | cycle after fab_rst_n rose was     |          | during the release and         |                    |
-   |     | lost, and a fabric reset during    |          | fab_hreadyout is low in the    |                    |
-   |     | the configuration transfer could   |          | data phase until the release.  |                    |
-   |     | leave the core with a mix of old   |          | The core discards a transfer   |                    |
-   |     | and reset values.                  |          | that overlaps a fabric reset   |                    |
-   |     |                                    |          | and starts no frame.           |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 7   | Top scan chains stitched by        | serious  | A chain changes domain only    | scan shift         |
-   |     | placement ran from fabric flops    |          | through a DLLx1 lockup latch,  | simulation,        |
-   |     | (clock about 100 ps) to core flops |          | and the shift constraints time | shift-mode timing  |
-   |     | (about 560 ps), a hold violation   |          | both clocks as one test        |                    |
-   |     | of about 0.4 ns in shift or an     |          | source.                        |                    |
-   |     | untimed link.                      |          |                                |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 8   | Rows before the first or after the | minor    | Rows outside the stripe are    | partition run      |
-   |     | last row of a stripe held another  |          | out of frame, from the row     | edges, top run     |
-   |     | stripe's data, which the warp and  |          | marks of the fill.             | edge_frame         |
-   |     | the 3x3 used as real vectors.      |          |                                |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 9   | Utilisation of 53% was not         | serious  | Defined as standard-cell area  | floorplan check    |
-   |     | defined. On the base of the        |          | over the core area less the    | script in CI       |
-   |     | sign-off figure, which counts the  |          | macro footprints, and reported |                    |
-   |     | macros, the planned partition is   |          | by the floorplan check script. |                    |
-   |     | at 75%.                            |          |                                |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 10  | The 28 um port band was to hold    | serious  | The mask convolution of each   | density and        |
-   |     | about 20,000 cells (near 95%       |          | field moved into that field's  | congestion maps of |
-   |     | density) while the field channels  |          | channel. The band height is    | the first placed   |
-   |     | stood near 15%.                    |          | set from the first synthesis.  | run                |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 11  | 330 + 230 = 560 ps of insertion    | serious  | Nominal budget of (600 - 25) / | first clock-tree   |
-   |     | delay was budgeted without the 5%  |          | 1.05 = 548 ps, split 290 ps    | run, hierarchical  |
-   |     | late derate and the 25 ps of the   |          | top, 230 ps partition and 28   | insertion and skew |
-   |     | clock port driver, 613 ps against  |          | ps reserve.                    | script             |
-   |     | 600 ps.                            |          |                                |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 12  | Buses of two vectors a beat put    | minor    | The buses carry one vector of  | congestion map of  |
-   |     | about 370 wires along the 12 um    |          | each field a beat (about 40%   | the first placed   |
-   |     | central channel against about 330  |          | busy), about 230 wires against | run of the top     |
-   |     | M4 and M6 tracks.                  |          | 328 tracks.                    |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 13  | In pass 0 at full rate the two     | minor    | The arbiter pairs each own     | partition runs     |
-   |     | banks of the current row parity in |          | read with its write-back, and  | workload and       |
-   |     | each field are busy every cycle,   |          | the fill is steered to the     | conflict           |
-   |     | so a write-back that slips breaks  |          | other row parity.              |                    |
-   |     | the read pairing.                  |          |                                |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | No. | Failing case                       | Severity | Fix                            | Covered by         | Status      |
+   +=====+====================================+==========+================================+====================+=============+
+   | 1   | Pass 0 read vectors that the       | serious  | Iteration k moved to row       | partition run      | passes      |
+   |     | iterations had already rewritten.  |          | r-13-2k, so slot 0 is first    | upward             |             |
+   |     | With iteration 2 on row r-12, a    |          | rewritten on row r-17, below   |                    |             |
+   |     | vector with y = -320 read a        |          | the reach of pass 0. 27 rows   |                    |             |
+   |     | backward vector smoothed twice,    |          | are resident and five are free |                    |             |
+   |     | and at y = -256 the result         |          | for the fill.                  |                    |             |
+   |     | depended on the arbitration order. |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 2   | A 3x3 of zero weights divided 0 by | serious  | A zero sum copies the vector.  | partition run      | passes      |
+   |     | 0, and a fill could not spread     |          | A filled vector of weight 0    | occluded_band      |             |
+   |     | more than one vector into an       |          | takes the code k, later        |                    |             |
+   |     | occlusion, so iterations 2 to N    |          | iterations count codes below k |                    |             |
+   |     | did nothing there.                 |          | at W_FILL, and iteration k     |                    |             |
+   |     |                                    |          | ignores code k.                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 3   | A consistent pan larger than the   | serious  | The out-of-window flag means   | partition run pan  | passes      |
+   |     | window (40 pixels a frame) was     |          | unchecked. Such a vector is    |                    |             |
+   |     | weighted as occluded, and edge     |          | copied, left out of its        |                    |             |
+   |     | columns were averaged with         |          | neighbours' sums and flagged   |                    |             |
+   |     | background vectors.                |          | in output bit 29.              |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 4   | The group row was given as 34      | serious  | The beat count is stated and   | every top run      | passes      |
+   |     | beats, but 128 core and 16 halo    |          | the scheduler derives its      |                    |             |
+   |     | columns make 144 columns in 36     |          | counts from NUM_PARTITIONS. A  |                    |             |
+   |     | beats. A scheduler built for 34    |          | full group row is 28 beats     |                    |             |
+   |     | would deal every later row two     |          | (112 columns) for the six      |                    |             |
+   |     | beats out of step.                 |          | partitions built, and 36 beats |                    |             |
+   |     |                                    |          | for eight as the review        |                    |             |
+   |     |                                    |          | computed.                      |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 5   | The streams carried no frame mark, | serious  | Bit 28 of slot 0 marks the     | top run core_reset | passes      |
+   |     | so after a core reset in mid-frame |          | first beat of a frame on input |                    |             |
+   |     | the scheduler took a mid-frame     |          | and output. After a core reset |                    |             |
+   |     | beat as row 0 and every later      |          | beats are discarded up to the  |                    |             |
+   |     | frame was out of step.             |          | mark and counted.              |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 6   | An AHB-Lite write in the first     | serious  | The address phase is captured  | top run fab_reset  | passes      |
+   |     | cycle after fab_rst_n rose was     |          | during the release and         |                    |             |
+   |     | lost, and a fabric reset during    |          | fab_hreadyout is low in the    |                    |             |
+   |     | the configuration transfer could   |          | data phase until the release.  |                    |             |
+   |     | leave the core with a mix of old   |          | The core discards a transfer   |                    |             |
+   |     | and reset values.                  |          | that overlaps a fabric reset   |                    |             |
+   |     |                                    |          | and starts no frame.           |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 7   | Top scan chains stitched by        | serious  | A chain changes domain only    | scan shift         | not run yet |
+   |     | placement ran from fabric flops    |          | through a DLLx1 lockup latch,  | simulation,        |             |
+   |     | (clock about 100 ps) to core flops |          | and the shift constraints time | shift-mode timing  |             |
+   |     | (about 560 ps), a hold violation   |          | both clocks as one test        |                    |             |
+   |     | of about 0.4 ns in shift or an     |          | source.                        |                    |             |
+   |     | untimed link.                      |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 8   | Rows before the first or after the | minor    | Rows outside the stripe are    | partition run      | passes      |
+   |     | last row of a stripe held another  |          | out of frame, from the row     | edges, top run     |             |
+   |     | stripe's data, which the warp and  |          | marks of the fill.             | edge_frame         |             |
+   |     | the 3x3 used as real vectors.      |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 9   | Utilisation of 53% was not         | serious  | Defined as standard-cell area  | floorplan check    | not run yet |
+   |     | defined. On the base of the        |          | over the core area less the    | script in CI       |             |
+   |     | sign-off figure, which counts the  |          | macro footprints, and reported |                    |             |
+   |     | macros, the planned partition is   |          | by the floorplan check script. |                    |             |
+   |     | at 75%.                            |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 10  | The 28 um port band was to hold    | serious  | The mask convolution of each   | density and        | not run yet |
+   |     | about 20,000 cells (near 95%       |          | field moved into that field's  | congestion maps of |             |
+   |     | density) while the field channels  |          | channel. The band height is    | the first placed   |             |
+   |     | stood near 15%.                    |          | set from the first synthesis.  | run                |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 11  | 330 + 230 = 560 ps of insertion    | serious  | Nominal budget of (600 - 25) / | first clock-tree   | not run yet |
+   |     | delay was budgeted without the 5%  |          | 1.05 = 548 ps, split 290 ps    | run, hierarchical  |             |
+   |     | late derate and the 25 ps of the   |          | top, 230 ps partition and 28   | insertion and skew |             |
+   |     | clock port driver, 613 ps against  |          | ps reserve.                    | script             |             |
+   |     | 600 ps.                            |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 12  | Buses of two vectors a beat put    | minor    | The buses carry one vector of  | congestion map of  | not run yet |
+   |     | about 370 wires along the 12 um    |          | each field a beat (about 40%   | the first placed   |             |
+   |     | central channel against about 330  |          | busy). With six partitions     | run of the top     |             |
+   |     | M4 and M6 tracks.                  |          | this is 212 wires against 324  |                    |             |
+   |     |                                    |          | tracks of the 11.88 um         |                    |             |
+   |     |                                    |          | channel.                       |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 13  | In pass 0 at full rate the two     | minor    | Every engine access is placed  | partition runs     | passes      |
+   |     | banks of the current row parity in |          | on a fixed bank phase, each    | workload and       |             |
+   |     | each field are busy every cycle,   |          | write-back on the phase of its | conflict           |             |
+   |     | so a write-back that slips breaks  |          | own read, and the fill and     |                    |             |
+   |     | the read pairing.                  |          | read-out take the free bank    |                    |             |
+   |     |                                    |          | cycles.                        |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+
 
 2. Second review
 ================
@@ -107,33 +117,57 @@ A second review found four more faults, listed below in the same form.
 
 .. table:: Findings of the second review
 
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | No. | Failing case                       | Severity | Fix                            | Covered by         |
-   +=====+====================================+==========+================================+====================+
-   | 14  | The next frame's configuration was | serious  | A frame starts only after the  | top run cfg_change |
-   |     | loaded while the partitions still  |          | last result of the previous    |                    |
-   |     | worked on the last rows of the     |          | frame has reached the merge.   |                    |
-   |     | current frame. A change from N = 6 |          |                                |                    |
-   |     | to N = 4 between frames dropped    |          |                                |                    |
-   |     | rows 1055 to 1058 from the output. |          |                                |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 15  | After a core reset in mid-frame    | serious  | Each stream discards           | top runs           |
-   |     | the forward and backward streams   |          | separately up to its own       | core_reset and     |
-   |     | stayed out of step for good,       |          | start-of-frame beat. A later   | misaligned         |
-   |     | because beats were discarded in    |          | mark inside a frame sets       |                    |
-   |     | pairs.                             |          | STREAM_ERROR.                  |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 16  | The IR-drop analysis of the top    | serious  | The IR analysis of the top     | IR check of the    |
-   |     | had no current for the partitions, |          | loads each partition instance  | top, not run yet   |
-   |     | since the top is signed off on     |          | with the power of that         |                    |
-   |     | partition abstracts.               |          | partition's sign-off run,      |                    |
-   |     |                                    |          | SRAMs included at 2.5 mW each, |                    |
-   |     |                                    |          | and fails if a partition has   |                    |
-   |     |                                    |          | no power.                      |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
-   | 17  | The beats of a row of a partial    | serious  | A group of S stripes has 4S +  | top run partial    |
-   |     | last group were left open, 20 or   |          | 4 input and 4S output beats a  |                    |
-   |     | 36.                                |          | row, and the right halo        |                    |
-   |     |                                    |          | follows the last stripe of the |                    |
-   |     |                                    |          | group.                         |                    |
-   +-----+------------------------------------+----------+--------------------------------+--------------------+
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | No. | Failing case                       | Severity | Fix                            | Covered by         | Status      |
+   +=====+====================================+==========+================================+====================+=============+
+   | 14  | The next frame's configuration was | serious  | A frame starts only after the  | top run cfg_change | passes      |
+   |     | loaded while the partitions still  |          | last result of the previous    |                    |             |
+   |     | worked on the last rows of the     |          | frame has reached the merge.   |                    |             |
+   |     | current frame. A change from N = 6 |          |                                |                    |             |
+   |     | to N = 4 between frames dropped    |          |                                |                    |             |
+   |     | rows 1055 to 1058 from the output. |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 15  | After a core reset in mid-frame    | serious  | Each stream discards           | top runs           | passes      |
+   |     | the forward and backward streams   |          | separately up to its own       | core_reset and     |             |
+   |     | stayed out of step for good,       |          | start-of-frame beat. A later   | misaligned         |             |
+   |     | because beats were discarded in    |          | mark inside a frame sets       |                    |             |
+   |     | pairs.                             |          | STREAM_ERROR.                  |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 16  | The IR-drop analysis of the top    | serious  | The IR analysis of the top     | IR check of the    | not run yet |
+   |     | had no current for the partitions, |          | loads each partition instance  | top                |             |
+   |     | since the top is signed off on     |          | with the power of that         |                    |             |
+   |     | partition abstracts.               |          | partition's sign-off run,      |                    |             |
+   |     |                                    |          | SRAMs included at 2.5 mW each, |                    |             |
+   |     |                                    |          | and fails if a partition has   |                    |             |
+   |     |                                    |          | no power.                      |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 17  | The beats of a row of a partial    | serious  | A group of S stripes has 4S +  | top run partial    | passes      |
+   |     | last group were left open, 20 or   |          | 4 input and 4S output beats a  |                    |             |
+   |     | 36.                                |          | row, and the right halo        |                    |             |
+   |     |                                    |          | follows the last stripe of the |                    |             |
+   |     |                                    |          | group.                         |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+
+
+3. Departures of the design as built
+====================================
+
+A departure of the design as built from the plan is listed below in the same
+form, with the departure itself as the failing case. The top outline of about
+1.5:1 against the target of about 2:1 is a further departure, stated with its
+reason in the specification (section 8.4 Top), and no run covers it.
+
+.. table:: Departures of the design
+
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | No. | Failing case                       | Severity | Fix                            | Covered by         | Status      |
+   +=====+====================================+==========+================================+====================+=============+
+   | 18  | The pass-0 pipeline of the         | minor    | Accepted. Both fields share    | partition run      | passes      |
+   |     | partition takes 14 cycles from the |          | one pass-0 pipeline, the       | workload, 506      |             |
+   |     | own read to the weight write-back, |          | backward field a cycle behind, | vector passes per  |             |
+   |     | against the nine cycles of the     |          | and the write-back must land   | 1000 cycles        |             |
+   |     | plan.                              |          | on its bank phase. The         | against 425        |             |
+   |     |                                    |          | specification states the       |                    |             |
+   |     |                                    |          | latency and the pipeline as    |                    |             |
+   |     |                                    |          | built.                         |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+

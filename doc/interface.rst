@@ -8,7 +8,7 @@ Montbard-FCU interface
 ``fcu_top`` has two clock domains. The four stream ports run on ``core_clk``
 (891 MHz). The AHB-Lite register slave and ``fab_irq`` run on ``fab_clk`` (400
 MHz), which is asynchronous to ``core_clk``. Each domain has its own reset.
-The eight ``fcu_partition`` instances are reached only through the partition
+The six ``fcu_partition`` instances are reached only through the partition
 ports of section 4, all on ``core_clk``.
 
 Vector slots, stream beats, window words and the stream order are defined in
@@ -61,8 +61,8 @@ a rising edge of the clock given in the table.
    fab_irq        out  1      fab_clk   south              interrupt, active high level
    scan_en        in   1      shift     north              scan shift enable
    scan_mode      in   1      static    north              test mode
-   scan_in        in   68     shift     north, south       scan chain inputs (section 2.5)
-   scan_out       out  68     shift     north, south       scan chain outputs (section 2.5)
+   scan_in        in   52     shift     north, south       scan chain inputs (section 2.5)
+   scan_out       out  52     shift     north, south       scan chain outputs (section 2.5)
    =============  ===  =====  ========  =================  =======================================
 
 2.2 Streams
@@ -71,14 +71,16 @@ a rising edge of the clock given in the table.
 Each stream is a valid and ready channel of 128-bit beats. A beat is
 transferred at a rising edge of ``core_clk`` at which valid and ready are both
 high. The unit drives ``in_*_ready``, ``out_*_valid`` and ``out_*_data`` from
-registers, and none of them depends combinationally on an input. Once
+registers, and none of them depends combinationally on a stream input.
+``in_*_ready`` is also gated by the synchronised core reset, so it falls as
+soon as the reset is asserted. Once
 ``out_*_valid`` is high it stays high, with ``out_*_data`` unchanged, until
 the beat is taken. The unit places no rule on how a sender drives
 ``in_*_valid``.
 
 Both input streams carry the frame in the order of section 3 of the
 specification, and both output streams return it in the same order without the
-halo. With W stripes (FRAME.WIDTH), H rows (FRAME.HEIGHT), G = ceil(W/8)
+halo. With W stripes (FRAME.WIDTH), H rows (FRAME.HEIGHT), G = ceil(W/6)
 groups and S stripes in a group, every stream carries the beat counts below.
 
 .. table:: Beats of one frame
@@ -86,7 +88,7 @@ groups and S stripes in a group, every stream carries the beat counts below.
    ================  ===================  ===============  ============================
    Stream            Beats per group row  Beats per frame  8K frame (W = 120, H = 1080)
    ================  ===================  ===============  ============================
-   in_fwd, in_bwd    4S + 4               H (4W + 4G)      583,200
+   in_fwd, in_bwd    4S + 4               H (4W + 4G)      604,800
    out_fwd, out_bwd  4S                   4WH              518,400
    ================  ===================  ===============  ============================
 
@@ -157,8 +159,11 @@ cycle later. It falls when the status bit is cleared or its enable is cleared.
 --------
 
 Bits 0 to 3 of ``scan_in`` and ``scan_out`` are the top's chains, and bit 4 +
-8p + c is chain c of partition p. The pins of the top's chains and of
-partitions 0 to 3 are on the north edge, and those of partitions 4 to 7 on the
+8p + c is chain c of partition p, so the ports are 4 + 8 x 6 = 52 bits wide.
+The chain pins of partitions 0 to 2 are on the north edge over their
+partition, and those of partitions 3 to 5 on the south edge under theirs.
+``scan_en``, ``scan_mode`` and bits 0 to 3 of ``scan_in`` are on the north
+edge of the west strip, and bits 0 to 3 of ``scan_out`` at the west end of the
 south edge. In functional mode ``scan_en`` and ``scan_mode`` must be low, and
 ``scan_out`` carries no defined value. The chains and the shift mode are
 described in section 11 (Test) of the specification.
@@ -183,8 +188,8 @@ ignore writes. The fields are listed below with their reset values.
    0x004   CTRL        2      IRQ_ERROR_EN  RW      0            STREAM_ERROR drives fab_irq
    0x008   FRAME       7:0    WIDTH         RW      120          frame width W in stripes
    0x008   FRAME       26:16  HEIGHT        RW      1080         frame height H in block rows
-   0x00C   ITER        2:0    COUNT         RW      6            iteration count N, a write above 6
-                                                                 stores 6
+   0x00C   ITER        2:0    COUNT         RW      5            iteration count N, a write above 5
+                                                                 stores 5
    0x010   THRESH      7:0    ALPHA         RW      4            threshold scale alpha
    0x010   THRESH      31:16  BETA          RW      256          threshold floor beta
    0x014   WEIGHT      6:0    LOW           RW      64           low-weight limit W_LOW, a write
@@ -271,9 +276,13 @@ The port edge is the south edge in the partition's own frame.
    scan_out         out  8      north         scan chain outputs
    ===============  ===  =====  ============  =============================================
 
-``core_rst_n`` has already been synchronised and pipelined by the top. From
-the first edge at which it is low, ``fill_ready``, ``res_valid`` and
-``sts_busy`` are low and ``sts_oow_count`` is 0.
+``core_rst_n`` has already been synchronised and pipelined by the top. The
+partition delays it by one flop for its internal reset. The flops that drive
+the outputs take the pin as well, so from the first edge at which it is low
+``fill_ready``, ``res_valid`` and ``sts_busy`` are low and ``sts_oow_count``
+is 0, and they stay so for one cycle after the release. The capture flops of
+``fill_valid`` and ``res_ready`` take the pin alone, so a fill beat or a
+result credit in the first cycle after the release is kept.
 
 4.2 Fill
 --------
@@ -358,20 +367,23 @@ The result port is credit based.
 The ``cfg_*`` inputs must be stable from the first fill beat of a stripe until
 the stripe's last result has been sent. The top changes them only between
 frames, when every partition is idle, so it holds them for the whole frame.
-``cfg_iterations`` is at most 6 and ``cfg_low_weight`` at least 8, since the
-registers clamp them.
+The partition accepts ``cfg_iterations`` up to 6. The top gives at most 5 and
+``cfg_low_weight`` of at least 8, since the registers clamp them.
 
 ``sts_busy`` is high while the partition holds any fill beat or owes any
 result of a stripe. ``sts_oow_count`` gives, in each cycle, the number of
 in-frame core positions (u = 8 to 23) that pass 0 flagged out of window in
-that cycle, at most one in each field. The top sums it into OOW_COUNT.
+that cycle. It is at most one, because the two fields share one pass-0
+pipeline and write back in different cycles. The top sums it into
+OOW_COUNT.
 
 4.5 Scan
 --------
 
 The partition has eight chains of at most 800 flops each. In the RTL
-``scan_out`` is driven low and ``scan_in`` is unused, and ``scan_en`` drives
-the test enable of every clock gate. The chains are stitched at layout.
+``scan_out`` is driven low, and ``scan_in``, ``scan_en`` and ``scan_mode`` are
+unread. The partition has no clock gates. The chains are stitched at layout,
+where ``scan_en`` reaches the scan enable of the scan flops.
 
 5. Resets
 =========
@@ -380,8 +392,10 @@ the test enable of every clock gate. The chains are stitched at layout.
 --------------------
 
 ``core_rst_n`` is asserted asynchronously and released through a two-stage
-synchroniser, and the top then passes the reset to the partitions through a
-register pipeline.
+synchroniser. The top then passes the reset to the partitions through a
+register pipeline of one stage for each column of partitions, so partitions 0
+and 3 take it one cycle after the synchroniser, 1 and 4 two cycles and 2 and
+5 three cycles after it.
 
 From the first ``core_clk`` edge after ``core_rst_n`` falls, ``in_fwd_ready``,
 ``in_bwd_ready``, ``out_fwd_valid`` and ``out_bwd_valid`` are low. The frame
@@ -392,9 +406,10 @@ STATUS.CORE_RESET reads 1 and STATUS.BUSY reads 0. The AHB-Lite slave works as
 usual throughout.
 
 After the release, the input ready outputs stay low until every partition has
-left reset, and STATUS.CORE_RESET then reads 0. Both streams then discard
-beats until their own start-of-frame mark. The next frame starts with a new
-copy of the registers.
+left reset, which the top counts as five ``core_clk`` cycles after the
+synchronised release, and STATUS.CORE_RESET then reads 0. Both streams then
+discard beats until their own start-of-frame mark. The next frame starts with
+a new copy of the registers.
 
 5.2 Fabric reset alone
 ----------------------

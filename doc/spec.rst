@@ -252,6 +252,46 @@ to slot k mod 2 and slot (k-1) mod 2 is kept.
 The result of a position is its vector from slot N mod 2, its flag and its
 weight. Rows are read out in order, and each row as core columns 8 to 23.
 
+
+4.6 Partition pipeline as built
+-------------------------------
+
+Within a step the partition runs iterations 1 to N in order and then pass 0.
+A free-running phase bit splits the cycles into two phases. The forward own
+reads of pass 0 and their weight write-backs fall on phase 0, the iteration
+column reads start on phase 1, and every backward access repeats the forward
+one a cycle later. The sequencer places the engine accesses by this schedule
+so that no two of them meet on a bank. The fill and the read-out take the bank
+cycles that the engines leave free, the fill first.
+
+Pass 0 handles one position every two cycles in each field, and both fields
+share one pass-0 pipeline with the backward field one cycle behind. The warp
+read of the four opposite banks follows the own read by two cycles, and the
+interpolation, the squares, the threshold product and the comparisons with
+the multiples of T fill the cycles up to the write-back. The weight is written
+back 14 cycles after the own read, and the plan's nine cycles are not met.
+Both fields share the one pipeline, the backward field a cycle behind, the
+long arithmetic paths are split over registers to reach 1.122 ns, and the
+write-back must land on the bank phase of its own read, which makes the
+latency an even number of cycles. The effect on throughput is covered by the
+partition workload run (section 12.1).
+
+Each field has its own iteration engine. It reads one column of three
+positions in two cycles (the above and centre rows, then the below row) and
+keeps sliding 3x3 column sums, so every column read completes the window of
+one centre. A run of iteration k therefore reads one column beyond each end of
+its range. The two components of a centre share one divisor in a four-stage
+radix-4 divider (two cycles a stage, two quotient bits a cycle), and the
+centre is written back 17 cycles after the column read that completes its
+window. A run of the next step may start while the last run still writes
+back, unless it reads the row being written.
+
+A row is read out only when no write-back of its last pass (iteration N, or
+pass 0 for N = 0) can still be on its way. The fill writes a row into the ring
+row of row - 32 only when step row - 6, the last step that reads that ring
+row, is over and that row has been read out. The second condition matters
+under result back-pressure, when the read-out can lag the step by a row.
+
 5. Top function
 ===============
 
@@ -336,13 +376,24 @@ IRQ_ERROR_EN, are both set.
 =========
 
 Each domain has its own reset. ``core_rst_n`` and ``fab_rst_n`` are
-asserted asynchronously and released through a two-stage synchroniser. All
-other logic uses synchronous reset.
+asserted asynchronously and released through a two-stage synchroniser. Every
+other flop that has a reset uses a synchronous one.
+
+The synchronised core reset reaches the partitions through a register
+pipeline in the central channel (``fcu_top_reset_pipe``), one stage for each
+column of partitions. Partitions 0 and 3 take the reset after one stage, 1
+and 4 after two, and 2 and 5 after three. Inside a partition the reset pin is
+delayed by one flop, which drives the internal reset. The flops that drive the
+partition outputs take the pin as well, so the outputs are low from the first
+edge at which the pin is low. The capture flops of ``fill_valid`` and
+``res_ready`` take the pin alone, so a fill beat or result credit in the first
+cycle after the release is kept.
 
 A core reset alone discards the frame in progress, empties every partition and
-FIFO, and keeps the fabric registers. The west ready outputs stay low until
-every partition has left reset, and both streams then discard beats until
-their next start-of-frame mark.
+FIFO, and keeps the fabric registers. The top counts five core cycles from the
+synchronised release, after which every partition has seen its reset high at
+a clock edge, and the west ready outputs stay low until then. Both streams
+then discard beats until their next start-of-frame mark.
 
 A fabric reset alone returns the registers to their reset values. The core
 finishes its current frame from its shadow copy and starts no new frame, since
@@ -357,190 +408,243 @@ in its data phase until the release.
 8.1 Partition size
 ------------------
 
-The partition is a rectangle of 107.136 x 116.64 um with its port edge to the
-south in its own frame. Its size follows from the planned cell count, the
-eight window banks and the utilisation limit of 53%. Utilisation is the
-standard-cell area, tap cells included and fill and decap excluded, over the
-core area less the macro footprints. The utilisation of the sign-off report
-counts the macros as cells (75% for this partition), so the project's
-floorplan check reports the figure defined here.
+The partition is a rectangle of 128.304 x 142.56 um with its port edge to the
+south in its own frame. Its size follows from the cell area of the first
+synthesis, the eight window banks and the planned utilisation of 53%.
+Utilisation is the standard-cell area, tap cells included and fill and decap
+excluded, over the core area less the macro footprints. The utilisation of the
+sign-off report counts the macros as cells (about 68% for this partition), so
+the project's floorplan check reports the figure defined here.
 
-The derivation is given below. The cell area is an estimate of about 0.14 um^2
-per cell and is derived again from the first synthesis.
+The derivation is given below. Widths are multiples of 0.432 um (eight sites
+and nine M5 tracks) and heights of 2.16 um (eight rows and 45 M4 tracks).
 
 .. table:: Partition size
 
-   ================  ===================  ================================================
-   Item              Value                Derivation
-   ================  ===================  ================================================
-   Cell area         3,400 um^2           24,000 cells at about 0.14 um^2, taps included
-                                          (estimate)
-   Free area at 53%  6,415 um^2           3,400 / 0.53
-   Macro area        5,618 um^2           8 x 16.72 x 42 um (fakeram_256x64)
-   Core area needed  12,033 um^2          6,415 + 5,618
-   Core width        107.136 um           four macro columns (66.88 um) and two field
-                                          channels of 20.13 um, 1984 sites
-   Core height       112.32 um            two macros (84 um) and the port band (28.32 um),
-                                          416 rows
-   Core area         12,033 um^2          107.136 x 112.32 um
-   Utilisation       53.0%                3,400 / (12,033 - 5,618)
-   Partition         107.136 x 116.64 um  core and a margin of 2.16 um (eight rows) on the
-                                          north and south
-   ================  ===================  ================================================
+   ====================  ===================  ===============================================
+   Item                  Value                Derivation
+   ====================  ===================  ===============================================
+   Cell area             6,130 um^2           first synthesis, 53,379 cells
+   With taps and repair  6,437 um^2           6,130 x 1.05
+   Free area at 53%      12,150 um^2          6,437 / 0.53
+   Macro area            5,618 um^2           8 x 16.72 x 42 um (fakeram_256x64)
+   Core area needed      17,770 um^2          12,150 + 5,618
+   Core width            128.304 um           four macro columns (66.88 um) and two logic
+                                              channels of 30.712 um, 2,376 sites
+   Core height           138.24 um            two macros (84 um) and the port band
+                                              (54.24 um), 512 rows
+   Core area             17,737 um^2          128.304 x 138.24 um
+   Planned utilisation   53.1%                6,437 / (17,737 - 5,618)
+   Partition             128.304 x 142.56 um  core and a margin of 2.16 um (eight rows) on
+                                              the north and south
+   ====================  ===================  ===============================================
+
+The rounding to the grids leaves the core about 0.2% below the area needed.
+The placement run of the partition at commit 92c2f37 gives the figures below.
+They rest on a placement without a clock tree and are estimates.
+
+.. table:: Partition placement run
+
+   ===========================  ===========
+   Figure                       Value
+   ===========================  ===========
+   Cells, taps included         52,573
+   Flops                        5,627
+   Cell area, taps included     6,448 um^2
+   Utilisation                  53.2%
+   Utilisation, sign-off base   68.0%
+   Setup WNS at SS              +58.1 ps
+   Hold WNS at FF               -3.4 ps
+   ===========================  ===========
+
+The utilisation is 0.2 points above the planned 53%. The timing uses ideal
+clocks and the typical-only SRAM view, and hold has not been repaired.
 
 8.2 Macros and channels
 -----------------------
 
-The eight banks stand in four columns of two, flush with the north core edge.
-The two macros of a column abut. The forward banks (0 to 3) take the two west
-columns and the backward banks (4 to 7) the two east columns. Each column
-holds one column parity of its field, and the north macro holds the even rows.
-All macro pins are on one long side (the west side at R0), so the two columns
-of a field face each other across that field's channel, as given below.
+The eight banks stand in four columns of two, flush with the north core edge,
+so the macro rows span y = 56.4 to 140.4 um. The two macros of a column abut.
+The forward banks (0 to 3) take the two west columns and the backward banks
+(4 to 7) the two east columns. Each column holds one column parity of its
+field, and the north macro holds the even rows. All macro pins are on one long
+side (the west side at R0), so the two columns of a field face each other
+across that field's logic channel, as given below.
 
 .. table:: Macro columns
 
-   ========  =====  ===========  =========
-   Column    Banks  Orientation  Pins face
-   ========  =====  ===========  =========
-   1 (west)  0, 2   MY           channel A
-   2         1, 3   R0           channel A
-   3         4, 6   MY           channel B
-   4 (east)  5, 7   R0           channel B
-   ========  =====  ===========  =========
+   ========  =======  =====  ===========  =========
+   Column    x (um)   Banks  Orientation  Pins face
+   ========  =======  =====  ===========  =========
+   1 (west)  0.000    0, 2   MY           channel A
+   2         47.432   1, 3   R0           channel A
+   3         64.152   4, 6   MY           channel B
+   4 (east)  111.584  5, 7   R0           channel B
+   ========  =======  =====  ===========  =========
 
 Columns 1 and 4 stand against the west and east core edges, and columns 2 and
 3 stand back to back in the middle. Channel A (forward) and channel B
-(backward) are each 20.13 um wide and 84 um high. Each channel holds the bank
-ports of its field (arbiter grant, address multiplexer, write data and read
-registers) and the field's mask convolution, which reads only its own field.
-The cell rows stop 2 um short of every macro. The hold buffers for the 50 ps
-hold time of the macro inputs are placed in the channel next to that gap.
+(backward) are each 30.712 um wide and 84 um high. The plan puts the bank
+ports of each field (arbiter grant, address multiplexer, write data and read
+registers) and the field's mask convolution, which reads only its own field,
+in that field's channel. The flow sets no placement region, so the placer
+makes the final choice. The cell rows stop 2 um short of every macro, and the
+hold buffers for the 50 ps hold time of the macro inputs are to be placed in
+the channel next to that gap.
 
 8.3 Port band
 -------------
 
-The port band is the 28.32 um strip below the macros across the full core
-width. It holds the warp fetchers, the error calculators, the pass sequencer,
-the fill and the result units. The band and the two channels each hold about
-half of the cell area. The band height is set again from the cell area of its
-units at the first synthesis.
+The port band is the 54.24 um strip below the macros across the full core
+width. It is meant for the warp fetch, the error calculation, the pass
+sequencer, the fill and the result units. The band has 6,959 um^2 and the two
+channels 5,160 um^2, which is 57% and 43% of the free area. In the placement
+run of the partition at commit 92c2f37 the cells fill the band and both
+channels.
 
-The signal pins of the partition are on M5. The port pins are spread along the
-middle of the port edge, with ``core_clk`` at its centre. The scan pins
-(``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out``) are on the north
-edge at the ends of the two channels, since the macros fill the rest of that
-edge.
+The signal pins of the partition are on M5. The port pins lie along the port
+edge, with ``core_clk`` at its centre (x = 64.152 um). The scan pins are on the
+north edge over the two logic channels, since the macros fill the rest of that
+edge. ``scan_en``, ``scan_mode`` and chains 0 to 3 are over channel A, and
+chains 4 to 7 over channel B.
 
 8.4 Top
 -------
 
-The top is 500.544 x 250 um, with the partitions in two rows of four. The
-north-row partitions are placed R0 and the south-row partitions MX, so every
-port edge faces the central channel. The top size follows from the partition
-size and the channels, as given below.
+The top is 454.032 x 301.32 um, with the six partitions in two rows of three.
+The north-row partitions (0 to 2) are placed R0 and the south-row partitions
+(3 to 5) MX, so every port edge faces the central channel. Strips, gaps and
+the channel are multiples of 0.432 um in x and of the 0.27 um row in y, so
+every partition keeps its pins on the top's tracks. The top size follows from
+the partition size, as given below.
 
 .. table:: Top size
 
-   ==================  ===========  ====================================================
+   ==================  ===========  =======================================================
    Item                Value        Derivation
-   ==================  ===========  ====================================================
-   Width               500.544 um   west strip 30 + 4 x 107.136 + 3 x 4 + east strip 30
-   Height              250 um       margin 2.36 + 116.64 + central channel 12 + 116.64 +
-                                    margin 2.36
-   Aspect ratio        2.0          500.544 / 250
-   Top cell area       1,680 um^2   12,000 cells at about 0.14 um^2 (estimate)
-   Top placement area  20,300 um^2  strips and central channel
-   ==================  ===========  ====================================================
+   ==================  ===========  =======================================================
+   Width               454.032 um   west strip 30.24 + 3 x 128.304 + 2 x 4.32 + east strip
+                                    30.24
+   Height              301.32 um    margin 2.16 + 142.56 + central channel 11.88 + 142.56 +
+                                    margin 2.16
+   Aspect ratio        1.51         454.032 / 301.32
+   Top placement area  25,101 um^2  core 454.032 x 297 um less six partitions of 18,291 um^2
+   ==================  ===========  =======================================================
 
-The top cells fill about 8% of their area, so the top size is set by the
+The specification's floorplan target is a top of about 2:1. The top as built
+is about 1.5:1 and departs from that target, because six partitions of
+128.304 x 142.56 um in two rows of three set the outline. The strips and the
+central channel add little to it, and the top logic needs no more area.
+
+The synthesis of the top at commit 9135f95 gives 11,141 cells, 2,427 of them
+flops. In an early placement run of the top, made before commit 9135f95 with
+a draft of its constraints, the top cells take 1,709 um^2 with taps (17,415
+cells), 6.8% of the placement area. The top size is therefore set by the
 partitions, channels and pins, and the top does not limit the cell count. The
-lower-left corners of the placed partitions are given below.
+lower-left corners of the placed partitions, as the floorplan computes them,
+are given below.
 
 .. table:: Partition placement
 
-   =========  =======  ======  ===========
-   Partition  x (um)   y (um)  Orientation
-   =========  =======  ======  ===========
-   0          30.000   131.00  R0
-   1          141.136  131.00  R0
-   2          252.272  131.00  R0
-   3          363.408  131.00  R0
-   4          30.000   2.36    MX
-   5          141.136  2.36    MX
-   6          252.272  2.36    MX
-   7          363.408  2.36    MX
-   =========  =======  ======  ===========
+   =========  =======  =======  ===========
+   Partition  x (um)   y (um)   Orientation
+   =========  =======  =======  ===========
+   0          30.240   156.600  R0
+   1          162.864  156.600  R0
+   2          295.488  156.600  R0
+   3          30.240   2.160    MX
+   4          162.864  2.160    MX
+   5          295.488  2.160    MX
+   =========  =======  =======  ===========
 
-The west strip holds the input ports, their skid registers and the scheduler,
-and the register block at its south end beside the AHB-Lite pins. The east
-strip holds the merge, the output FIFOs and the output ports. The central
-channel, 12 um high, holds the fill and result buses with their pipeline
-registers, the configuration and status wires, the core reset pipeline and the
-clock H-tree. The channels between partitions of one row are 4 um wide and are
-kept free of cells. The 2.36 um margins along the north and south edges carry
-the scan wires between the partition scan pins and the top scan pins.
+The partitions of one row stand 132.624 um apart (partition width and gap).
+The south row spans y = 2.16 to 144.72 um and the north row y = 156.6 to
+299.16 um, which leaves the central channel between them.
+
+The west strip is meant for the input ports, their skid registers and the
+scheduler, with the register block at its south end beside the AHB-Lite pins.
+The east strip is meant for the merge, the output FIFOs and the output ports.
+The central channel, 11.88 um high, carries the fill and result buses with
+their pipeline registers, the configuration and status wires, the core reset
+pipeline and the clock tree. The flow sets no placement region for these
+groups. In the early placement run of the top the cells gather at the middle
+of both strips, along the central channel and in the south half of the west
+strip.
+
+The gaps between partitions of one row are 4.32 um wide. Each partition has
+a tap halo of half the gap, so no cell row is left in a gap and the gaps stay
+free of cells. Along the central channel the halo is 0.54 um (two rows). The
+2.16 um margins along the north and south edges carry the scan wires between
+the partition scan pins and the top scan pins.
 
 The top pins are placed by edge as given below. They are on M4 at the west and
 east edges and on M5 at the north and south edges.
 
 .. table:: Top pin edges
 
-   =================  ==========================================================
-   Edge               Pins
-   =================  ==========================================================
-   West               in_fwd_*, in_bwd_*
-   East               out_fwd_*, out_bwd_*
-   South, west end    fab_*, fab_clk, fab_rst_n, core_rst_n
-   South              scan chains of partitions 4 to 7
-   South-west corner  core_clk
-   North              scan_en, scan_mode, top scan chains 0 to 3, scan chains of
-                      partitions 0 to 3
-   =================  ==========================================================
+   ============================  ========================================================
+   Edge                          Pins
+   ============================  ========================================================
+   West                          in_fwd_*, in_bwd_*
+   East                          out_fwd_*, out_bwd_*
+   South-west corner             core_clk (x = 1.5 um)
+   South, x = 0 to 3.024 um      scan_out bits 0 to 3 (top chains)
+   South, x = 3.024 to 30.24 um  fab_* (fab_clk and fab_rst_n included), core_rst_n
+   South, under partition p      scan_in and scan_out bits 4 + 8p to 11 + 8p, partitions
+                                 3 to 5
+   North, x = 0 to 30.24 um      scan_en, scan_mode, scan_in bits 0 to 3 (top chains)
+   North, over partition p       scan_in and scan_out bits 4 + 8p to 11 + 8p, partitions
+                                 0 to 2
+   ============================  ========================================================
 
 8.5 Central channel wiring
 --------------------------
 
 The buses run east-west in the central channel on M4 and M6 and drop to the
 partition pins on M5. The wires at the widest cross-section of the channel are
-counted below.
+counted below for six partitions.
 
 .. table:: Central channel wires
 
    =============  =====  ===========================================================
    Group          Wires  Content
    =============  =====  ===========================================================
-   Fill bus       80     fill_data and fill_tag (64), fill_valid (8), fill_ready (8)
-   Result bus     80     res_data and res_tag (64), res_valid (8), res_ready (8)
+   Fill bus       76     fill_data and fill_tag (64), fill_valid (6), fill_ready (6)
+   Result bus     76     res_data and res_tag (64), res_valid (6), res_ready (6)
    Configuration  41     cfg_* broadcast
-   Status         24     sts_busy (8), sts_oow_count (16)
+   Status         18     sts_busy (6), sts_oow_count (12)
    Reset          1      core reset pipeline
-   Total          226    clock H-tree in addition
+   Total          212    clock tree in addition
    =============  =====  ===========================================================
 
-A 12 um channel holds 250 M4 tracks (0.048 um pitch) and 187 M6 tracks (0.064
-um pitch), 437 in all, and 328 after the global-route adjustment of 25%. The
-226 signal wires therefore use about 70% of the adjusted tracks, which leaves
-room for the clock tree on its non-default rule.
+The 11.88 um channel holds 247 M4 tracks (0.048 um pitch) and 185 M6 tracks
+(0.064 um pitch), 432 in all, and 324 after the global-route adjustment of
+25%. The 212 signal wires use about 65% of the adjusted tracks, which leaves
+room for the clock tree.
 
 8.6 Layers
 ----------
 
-The routing layers of each level are listed below. The top routes over a
-partition on M7 only, so the east-west buses stay in the central channel.
+The routing layers of each level are listed below. The flow routes signals on
+M2 to M6 in the partition and M2 to M7 in the top, and clocks on M4 to M6 and
+M4 to M7. The top routes over a partition on M7 only, so the east-west buses
+stay in the central channel.
 
 .. table:: Routing layers
 
-   ======  ====================================  ===========================================
-   Layers  Partition                             Top
-   ======  ====================================  ===========================================
-   M1, M2  cells and supply rails                cells and supply rails
-   M3, M4  signals                               signals in strips and channels
-   M5      signals, supply straps                signals in strips and channels
-   M6      signals, supply straps (supply pins)  signals in strips and channels, clock trunk
-   M7      not used                              signals, supply straps, clock trunk
-   M8, M9  not used                              supply only
-   ======  ====================================  ===========================================
+   ======  ===================================  ============================================
+   Layers  Partition                            Top
+   ======  ===================================  ============================================
+   M1      cell pins and supply rails           cell pins and supply rails
+   M2      supply rails, signals                supply rails, signals in strips and channels
+   M3, M4  signals                              signals in strips and channels
+   M5      signals, supply straps               signals, supply straps in strips and
+                                                channels
+   M6      signals, supply straps (supply       signals, supply straps in strips and
+           pins)                                channels, clock trunk
+   M7      not used                             signals, supply straps, clock trunk
+   M8, M9  not used                             supply only
+   ======  ===================================  ============================================
 
 9. Clocks
 =========
@@ -549,29 +653,43 @@ partition on M7 only, so the east-west buses stay in the central channel.
 -------------------
 
 ``core_clk`` enters at the south-west corner. A trunk on M7 runs north along
-the west strip to the central channel and on M6 east along the channel to its
-middle, both with double width and double spacing. From the middle of the
-channel an H-tree feeds the eight partition clock pins, which sit at the
-middle of each port edge. The wire lengths are given below.
+the west strip to the middle of the central channel (y = 150.66 um) and on M6
+east along the channel to its middle (x = 227.016 um), both with double width
+and double spacing. The partition clock pins sit at the middle of each port
+edge, in three columns at x = 94.392, 227.016 and 359.64 um. The middle column
+(partitions 1 and 4) lies directly at the end of the trunk, and the outer
+columns 132.624 um to the west and east, so the six pins cannot be reached by
+an H-tree of equal branches. The wire lengths are given below.
 
 .. table:: Core clock wire
 
-   ====================  ============  =================================================
-   Segment               Length        Derivation
-   ====================  ============  =================================================
-   Trunk                 375 um        125 um north, 250 um east
-   H-tree, first level   111.1 um      middle of the channel to the middle of a row half
-   H-tree, second level  55.6 um       to the middle of a port edge
-   Stub                  6 um          half the central channel
-   Pin to pin            about 550 um  equal for the eight partitions
-   ====================  ============  =================================================
+   ==================  ============  ================================================
+   Segment             Length        Derivation
+   ==================  ============  ================================================
+   Trunk               376 um        150.4 um north, 225.5 um east
+   Branch              132.6 um      middle of the channel to an outer column, west
+                                     and east
+   Stub                5.9 um        half the central channel, north and south
+   Pin to pin, outer   about 515 um  partitions 0, 2, 3 and 5
+   Pin to pin, middle  about 382 um  partitions 1 and 4
+   ==================  ============  ================================================
+
+The tree must make up the 132.6 um difference at the middle column, by a
+matching wire detour or by delay cells, to keep the partition pins within the
+skew budget of section 9.2.
+
+The clock-tree step of the flow builds both trees with the tool's sink
+clustering, RVT buffers (BUFx4 to BUFx12) and no non-default rule. The trunk
+route and its double width and spacing are therefore a plan that the flow
+does not yet impose. The clock-tree step has not been run yet.
 
 Inside the partition the tree starts at the pin and reaches the farthest flops
-about 170 um away. The SRAM clock pins are hung on the register tree, not on a
-separate macro tree, so they are balanced with the flops and can be set
-slightly early within the partition skew. An early macro clock helps both the
-50 ps hold time at the macro inputs and the read path out of the macros. The
-top registers are balanced to the mean leaf arrival of the partitions.
+about 186 um away, at the north ends of the two logic channels. The SRAM clock
+pins are hung on the register tree, not on a separate macro tree, so they are
+balanced with the flops and can be set slightly early within the partition
+skew. An early macro clock helps both the 50 ps hold time at the macro inputs
+and the read path out of the macros. The top registers are balanced to the
+mean leaf arrival of the partitions.
 
 9.2 Insertion delay and skew
 ----------------------------
@@ -603,13 +721,20 @@ small tree there. Its flops lie within the register block and the
 synchronisers at the south end of the west strip. In functional mode the two
 clocks are asynchronous, and every crossing goes through the ``fcu_sync``
 wrapper, alone or within the request and acknowledge transfers of the
-configuration and the status.
+configuration and the status. The constraints bound each crossing to one core
+period (1,122 ps) without clock latency and drop its hold check.
+
+The raw ``fab_rst_n`` also reaches directly the core-domain synchroniser that
+tells the core the fabric domain is in reset. The constraints bound this path
+to 3,500 ps, one fabric period after its 1 ns input budget.
 
 9.4 Uncertainty and derate
 --------------------------
 
 Setup and hold are checked at SS (0.63 V, 100 C) with 5% OCV, and hold also at
-FF. The clocks of each mode and their uncertainties are listed below.
+FF. The SRAM model has a typical view only, so the banks carry a derate of 10%
+instead of 5%, and every timing figure through a bank is an estimate. The
+clocks of each mode and their uncertainties are listed below.
 
 .. table:: Clock uncertainty
 
@@ -623,17 +748,23 @@ FF. The clocks of each mode and their uncertainties are listed below.
    ========  =====  ========  =====  ====
 
 The port budgets of the top in functional mode are listed below. Every port is
-driven by BUFx4_ASAP7_75t_R and loaded with 5 fF.
+driven by BUFx4_ASAP7_75t_R and loaded with 5 fF. In shift every port has 4 ns,
+40% of the test period.
 
 .. table:: Port budgets
 
-   =====  ========  ===========  ============
-   Ports  Clock     Input delay  Output delay
-   =====  ========  ===========  ============
-   in_*   core_clk  505 ps       505 ps
-   out_*  core_clk  617 ps       617 ps
-   fab_*  fab_clk   1.0 ns       1.0 ns
-   =====  ========  ===========  ============
+   ==================  ========  ===========  ============
+   Ports               Clock     Input delay  Output delay
+   ==================  ========  ===========  ============
+   in_*                core_clk  505 ps       505 ps
+   out_*               core_clk  617 ps       617 ps
+   fab_*               fab_clk   1.0 ns       1.0 ns
+   core_rst_n, scan_*  core_clk  505 ps       505 ps
+   ==================  ========  ===========  ============
+
+The fab_* budget includes ``fab_rst_n``. At the partition ports the top takes
+450 ps of the 1,088 ps left after setup uncertainty, and the partition keeps
+638 ps for its port buffer, wire and setup.
 
 10. Power
 =========
@@ -644,11 +775,13 @@ driven by BUFx4_ASAP7_75t_R and loaded with 5 fF.
 The partition has M1 and M2 rails along the cell rows, and vertical M5 and
 horizontal M6 straps on a 5.4 um pitch. The M5 straps also cross the macros
 and reach their M4 supply pins, and the M6 straps are the partition's supply
-pins. The top has its own M1 and M2 rails in the strips and the channel, and
-M7, M8 and M9 straps over the whole die, with the M7 straps joined to the M6
-pins of each partition. The top is fed from bump sites on a 50 um pitch for
-each rail, modelled as source points along the M9 straps under each 16 um pad,
-which gives 10 x 5 = 50 sites for each rail.
+pins. The top has its own M1 and M2 rails and M5 and M6 straps on the same
+pitch in the strips and the channels, M7 straps on a 10.8 um pitch, and M8 and
+M9 straps on a 25 um pitch over the whole die. The M7 straps are joined to the
+M6 pins of each partition. The top is fed from bump sites on a 50 um pitch for
+each rail, modelled as source points along the M9 straps under each 16 um
+pad, which gives 9 x 6 = 54 sites for each rail on the 454.032 x 301.32 um
+die.
 
 10.2 IR drop
 ------------
@@ -679,14 +812,14 @@ estimate. The figures that follow from it are listed below.
 
 .. table:: SRAM power (estimate)
 
-   ========================  ================  =============================
+   ========================  ================  ==================================
    Item                      Value             Derivation
-   ========================  ================  =============================
+   ========================  ================  ==================================
    One partition             20 mW             8 x 2.5 mW
-   Unit                      160 mW            64 x 2.5 mW
-   Density over a partition  about 1.6 W/mm^2  20 mW / (107.136 x 116.64 um)
-   Per bump site and rail    about 4 mW        1.6 W/mm^2 x 50 x 50 um
-   ========================  ================  =============================
+   Unit                      120 mW            48 x 2.5 mW
+   Density over a partition  about 1.1 W/mm^2  20 mW / (128.304 x 142.56 um)
+   Per bump site and rail    about 2.7 mW      1.1 W/mm^2 x 50 x 50 um
+   ========================  ================  ==================================
 
 The power of the logic comes from the sign-off run of each level with the
 activity of its workload run. The IR analysis of the top loads each partition
@@ -699,21 +832,24 @@ been run yet.
 
 Scan uses the SDFH flops of the kit, which have only a QN output, so every
 flop inverts the chain data. The scan shift simulation must expect the data at
-``scan_out`` inverted once for each flop of the chain. The chains are stitched
-by placement after synthesis, and the RTL ties the scan outputs low. The chain
-figures are given below.
+``scan_out`` inverted once for each flop of the chain. The chains are to be
+stitched after placement, and the RTL ties the scan outputs low. Stitching is
+not part of the flow at the current commit, so the placement runs so far hold
+no scan flops. The chain figures are given below.
 
 .. table:: Scan chains
 
-   ============================  =========  =================
-   Item                          Partition  Top
-   ============================  =========  =================
-   Chains                        8          4
-   Flops per chain, at most      800        800
-   Flop budget                   6,400      3,200
-   Planned flops, at most (90%)  5,760      2,880
-   Clock domains on the chains   core_clk   core_clk, fab_clk
-   ============================  =========  =================
+   ==============================  =========  ===========================
+   Item                            Partition  Top
+   ==============================  =========  ===========================
+   Chains                          8          4
+   Flops per chain, at most        800        800
+   Flop budget                     6,400      3,200
+   Planned flops, at most (90%)    5,760      2,880
+   Flops at synthesis (9135f95)    5,627      2,423, and 4 reset
+                                              synchroniser flops
+   Clock domains on the chains     core_clk   core_clk, fab_clk
+   ==============================  =========  ===========================
 
 A chain changes between core and fabric flops only through a DLLx1 lockup
 latch, clocked by the clock of the flop before it. Without the latch the
@@ -723,8 +859,12 @@ a hold violation of about 0.4 ns in shift.
 The flops of the reset synchronisers are left off the chains, because they are
 the only asynchronous flops and no scan flop of the kit has an asynchronous
 reset. ``scan_mode`` bypasses the reset synchronisers, so the reset pins drive
-the logic directly in test. ``scan_en`` drives the test enable (SE) of every
-clock gate, so every clock runs during shift.
+the logic directly in test. The design contains no clock gates, so every clock
+runs during shift. The two engine clock gates of the partition and their
+wrapper were removed, because the engines are busy in nearly every cycle of a
+frame and the gated clocks raced in zero-delay simulation. ``scan_en`` and
+``scan_mode`` are unread in the partition RTL, and ``scan_en`` reaches the
+scan enable of the scan flops when the chains are stitched at layout.
 
 In shift mode both clocks run at 100 MHz and are timed as one test source, so
 paths between core and fabric flops are timed in shift. Functional and shift
@@ -736,16 +876,24 @@ are the only modes.
 12.1 Partition rate
 -------------------
 
-Each partition engine completes one vector every two cycles in each direction
-and pass, which is 500 vector passes per 1000 cycles. Bank conflicts and the
-fill may cost at most 15%, so the sustained rate is 425 vector passes per 1000
+The plan gives each field one vector pass every two cycles, which is 500
+vector passes per 1000 cycles in each direction. Bank conflicts and the fill
+may cost at most 15%, so the sustained rate is 425 vector passes per 1000
 cycles in each direction. This is the specification's limit for the figure
 ``vector_passes_per_kcycle`` of the partition workload run.
 
-In pass 0 at full rate, the two banks of each field that hold the current row
-parity are busy in every cycle (own read, write-back and two warp reads in two
-cycles). The bank arbiter therefore pairs each own read with its write-back,
-and the fill is steered to the banks of the other row parity.
+In pass 0 at full rate, the own read, the write-back and the warp reads keep
+the banks of each field busy in most cycles. The partition as built
+(section 4.6) therefore places every engine access on a fixed bank phase, so
+that no two meet on a bank, and the fill and the read-out take the bank
+cycles that are left.
+
+The sign-off bench check at commit 90614ae measures 506 vector passes per
+1000 cycles in the partition workload run (N = 6), against the limit of 425.
+The run counts 154 passes for every 16 results over stripe rows 8 to 31 of a
+40-row stripe. That window includes the last steps of the stripe, in which
+pass 0 has no row left to work on, so the figure can read above the 500 of a
+full step.
 
 12.2 Unit rate
 --------------
@@ -767,9 +915,10 @@ A row of 16 core columns needs 16(N+1) + N^2 + N vector passes in each field
    ============================  =============================  =====================================
 
 The need of 279.3 is the specification's limit for the figure
-``vectors_per_kcycle`` of the top workload run. The rates rest on the 85%
-allowance for conflicts, which is an estimate until the partition workload run
-measures it.
+``vectors_per_kcycle`` of the top workload run. The derivation rests on the
+85% allowance for conflicts. The sign-off bench check at commit 90614ae
+measures 361.2 vectors per 1000 cycles in the top workload run (N = 5, six
+partitions), against the need of 279.3, a margin of 29%.
 
 At the start of each stripe the engine waits for the fill of the first rows,
 since step r needs row r. This costs at most about 26 group rows of fill time
@@ -795,3 +944,29 @@ below.
    ==================  ===================  ====
 
 The input streams carry 112/96 of the output rate because of the halo.
+
+13. Runs cited
+==============
+
+The figures of this specification come from the runs below. Bench runs pass
+or fail as a whole, and layout figures from a placement without a clock tree
+or through the typical-only SRAM view are estimates.
+
+.. table:: Runs cited
+
+   ===============================  ==============  ==========================================
+   Run                              Commit          Use and state
+   ===============================  ==============  ==========================================
+   Sign-off bench check, partition  90614ae         nine runs, all pass, workload figure 506
+   Sign-off bench check, top        90614ae         ten runs, all pass, workload figure 361.2
+   Synthesis, partition and top     9135f95         cell and flop counts, inputs unchanged
+                                                    since
+   Placement of the partition       92c2f37         size, utilisation and timing estimates,
+                                                    inputs unchanged since
+   Early placement of the top       before 9135f95  top cell area only, made with a draft of
+                                                    the constraints
+   Placement of the top             90614ae         stops at the stage health check on 48
+                                                    unconstrained scan_out endpoints
+   Later layout stages                              not run yet: scan stitching, clock tree,
+                                                    routing, IR and sign-off
+   ===============================  ==============  ==========================================
