@@ -23,6 +23,19 @@ name = "shift"
 sdc  = ["constraints/fcu_partition.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every partition port is registered inside. The top's channel registers,
+# balanced to the partition's mean leaf arrival, take 450 ps of each path and
+# the partition keeps the rest.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -23,6 +23,24 @@ name = "shift"
 sdc  = ["constraints/fcu_top.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# The core reset and the scan ports come from the chip's controller beside
+# the clock generator at the south-west corner, so they get the west budget.
+[[timing.port]]
+name      = ["core_rst_n", "scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.505]
+output_ns = [0.0, 0.505]
+
+# Shift runs at 100 MHz, and every port gets 40% of the test period.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
