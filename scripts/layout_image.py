@@ -19,7 +19,7 @@ STYLE = {
 }
 
 
-def main(box_path, png_path):
+def main(box_path, png_path, size=1200):
     picture = db.Layout()
     picture.dbu = 0.001
     canvas = picture.create_cell("placement")
@@ -47,11 +47,11 @@ def main(box_path, png_path):
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_fit()
-    view.save_image(png_path, 1200, 1200)
+    view.save_image(png_path, size, size)
     print(f"layout_image: {png_path}")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: layout_image.py BOXES PNG")
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: layout_image.py BOXES PNG [PIXELS]")
+    main(sys.argv[1], sys.argv[2], *(int(value) for value in sys.argv[3:]))
