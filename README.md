@@ -1,0 +1,97 @@
+# Montbard-FCU
+
+The flow-consistency unit (FCU) of an 8K frame-rate conversion chip. It takes
+the forward and backward 4x4-block vector fields of the motion estimator on
+two 128-bit valid/ready streams, weights every vector by its forward-backward
+consistency, re-averages the inconsistent ones over up to five 3x3 iterations
+and sends both refined fields to the interpolator. It is built on ASAP7 with
+RVT and LVT cells only at 891 MHz, as six identical hardened partitions
+(`fcu_partition`, eight 256x64 SRAMs each) and a top level (`fcu_top`) with
+the stripe scheduler, the result merge, the stream ports and an AHB-Lite
+register block on a 400 MHz fabric clock.
+
+![Placed partition](runs/fcu_partition_placed.png)
+
+The placed partition (run P3): the forward field's banks on the west, the
+backward field's on the east, each pair of columns facing its logic channel,
+and the port band along the south edge.
+
+## Targets and results
+
+The figures below come from commit 01059a5 (RTL) and the runs named in
+`runs/runs.rst`. Timing before the clock tree has ideal clocks and placement
+parasitics, so it is an estimate, and so is anything that rests on the
+SRAM's typical-only view.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock at SS, 5% OCV | 1.122 ns, WNS >= 0 | partition placed +58.1 ps WNS; top not placed | run P3, run T3 |
+| Placement within 5% of the period | WNS >= -56 ps | partition +58.1 ps; top open | run P3 |
+| Threshold flavours | no SLVT | 0 SLVT; LVT 23.4% (partition), 13.4% (top) | Vt census of the synthesised netlists |
+| Partition size | about 24,000 cells | 52,166 cells, 5,627 flops | synthesis at 01059a5 |
+| Top size | about 12,000 cells | 11,141 cells, 2,427 flops | synthesis at 01059a5 |
+| Partition count | nearest 204,000 cells in all | 6 partitions (331,468 cells), N <= 5 | runs/first-synthesis.rst |
+| Partition throughput | >= 425 vector passes / 1000 cycles | 506 | sign-off bench, partition workload |
+| Unit throughput (8K120) | >= 279.3 vectors / 1000 cycles | 361.2 | sign-off bench, top workload |
+| Partition utilisation | 53% | 53.2% after placement | run P3, floorplan check |
+| Channels between partitions | <= 12 um | 4.32 um in a row, 11.88 um central | top floorplan |
+| Top outline | about 2:1 | 454.0 x 301.3 um, 1.5:1 | top floorplan |
+| Scan chains | 8 per partition, 4 at top, <= 800 flops | not yet stitched in committed flow | |
+| Insertion delay, skew | <= 600 ps, <= 100 ps | not measured yet | |
+| Static IR drop | 3% (0.75% partition, 2.25% top) | not run yet | |
+| Sign-off | SIGNOFF PASS at both levels | not run yet (only lock, design, bench, mutants, early) | |
+
+## Status
+
+Closed:
+
+- Specification, interface datasheet and design-review table (`doc/`), with
+  every review finding and second-review case mapped to a covering run.
+- Bit-exact Python reference model and generated cases (`model/`,
+  `tests/cases/`).
+- RTL of both levels (`rtl/`). Both benches pass every run on the RTL (nine
+  partition runs, ten top runs), and both pass the mutation bars.
+- Constraints for `func` and `shift` at both levels. The early sign-off run
+  passes on the placed partition and on the top netlist.
+- Flow through placement for the partition, with a stage-health check that
+  stops on an unconstrained endpoint, an unmatched SDC name, an illegal macro
+  or a floating supply pin.
+
+Open:
+
+- The top is not placed. The stage-health check stops it on 52 unconstrained
+  scan outputs, because neither level has stitched scan chains yet.
+- Scan stitching, clock trees, routing, GDS, abstracts and the full sign-off
+  run of either level.
+- Flat timing, insertion delay and skew through the hierarchy, the IR-drop
+  share and the scan shift simulation, which need routed levels.
+- The top outline is 1.5:1 against about 2:1, because six partitions of
+  128.3 x 142.6 um in two rows of three set it.
+- The partition is more than twice its planned cell count, and its pass-0
+  pipeline takes 14 cycles against the planned nine (`doc/design_review.rst`).
+- Surviving mutants are being answered with better tests; the bars pass.
+
+The design is not signed off.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off: only its SIGNOFF PASS counts. It also needs OpenROAD, Yosys (with
+`read_slang`), Verilator 5, Icarus Verilog, KLayout with its Python module,
+Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME/platforms/asap7`. The flow copies that platform without its SLVT
+files into `build/kit/` and reads only the copy.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make check` | the test command: sign-off lock, design, bench and mutants of both levels, the partition flow through placement, the early sign-off runs and the project's own tests |
+| `make place-partition`, `make place-top` | the flow up to placement of one level, each stage redone only when the content of its inputs changes |
+| `make THREADS=N ...` | pins the thread count of the OpenROAD stages (8 by default) |
+| `python3 model/gen_cases.py` | regenerates the test cases |
+
+The build folder `build/` is not committed. The project's own checks are
+`scripts/check_floorplan.sh` (utilisation, keep-outs, pin sides, macro
+orientation, chains, layers), `scripts/reset_check.sh` (four-state reset
+check in Icarus) and `scripts/vt_census.py` (threshold census).
