@@ -45,6 +45,7 @@
       "+test=pan",
       "+test=conflict",
       "+test=stalls",
+      "+test=sequence",
       "+test=reset"
     ]
   },

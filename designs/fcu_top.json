@@ -71,7 +71,8 @@
       "+test=backpressure",
       "+test=iter0",
       "+test=edge_frame",
-      "+test=regs"
+      "+test=regs",
+      "+test=stream_error"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,6 +10,7 @@ module fcu_partition_tb;
   localparam int RESULT_CREDITS = 32;
   localparam int ROW_RESULTS    = CORE_COLUMNS;
   localparam int MAX_REPORTS    = 8;
+  localparam int MAX_CASES      = 8;
 
   // ==========================================================================
   // Clock and ports
@@ -54,7 +55,11 @@ module fcu_partition_tb;
   logic [63:0] result_memory [CASE_DEPTH];
   logic [31:0] config_words  [5];
   logic [31:0] count_words   [3];
+  logic [31:0] case_config   [MAX_CASES][5];
+  int          fill_end      [MAX_CASES];
+  int          result_end    [MAX_CASES];
 
+  int case_total     = 0;
   int fill_total     = 0;
   int result_total   = 0;
   int stripe_total   = 0;
@@ -67,10 +72,15 @@ module fcu_partition_tb;
     $display("BENCH ERROR t=%0t %s", $time, message);
   endtask
 
+  // A case is loaded behind the ones already held, so that several cases can
+  // run back to back without a reset.
   task automatic load_case(input string name);
     string directory;
     string files [4];
     int    handle;
+    int    fills;
+    int    results;
+    int    stripes;
 
     directory = {"tests/cases/partition/", name, "/"};
     files = '{"config.hex", "counts.hex", "fill.hex", "result.hex"};
@@ -90,33 +100,48 @@ module fcu_partition_tb;
     foreach (count_words[i])  count_words[i]  = '0;
     $readmemh({directory, "config.hex"}, config_words);
     $readmemh({directory, "counts.hex"}, count_words);
-    fill_total   = int'(count_words[0]);
-    result_total = int'(count_words[1]);
-    stripe_total = int'(count_words[2]);
-    if (fill_total <= 0 || fill_total > CASE_DEPTH || result_total <= 0 || result_total > CASE_DEPTH
-        || stripe_total <= 0) begin
-      fail($sformatf("case %s has unusable counts %0d %0d %0d", name, fill_total, result_total, stripe_total));
+    fills   = int'(count_words[0]);
+    results = int'(count_words[1]);
+    stripes = int'(count_words[2]);
+    if (fills <= 0 || fill_total + fills > CASE_DEPTH || results <= 0 || result_total + results > CASE_DEPTH
+        || stripes <= 0 || case_total >= MAX_CASES) begin
+      fail($sformatf("case %s has unusable counts %0d %0d %0d", name, fills, results, stripes));
       finish_run();
       return;
     end
-    $readmemh({directory, "fill.hex"}, fill_memory);
-    $readmemh({directory, "result.hex"}, result_memory);
+    $readmemh({directory, "fill.hex"}, fill_memory, fill_total, fill_total + fills - 1);
+    $readmemh({directory, "result.hex"}, result_memory, result_total, result_total + results - 1);
 
-    expected_flags = 0;
-    for (int i = 0; i < result_total; i++)
+    for (int i = result_total; i < result_total + results; i++)
       expected_flags += int'(result_memory[i][28]) + int'(result_memory[i][RESULT_BITS + 28]);
+    fill_total   += fills;
+    result_total += results;
+    stripe_total += stripes;
+
+    case_config[case_total] = config_words;
+    fill_end[case_total]    = fill_total;
+    result_end[case_total]  = result_total;
+    case_total++;
 
     $display("case %s: %0d fill beats, %0d results, %0d stripes, N %0d alpha %0d beta %0d low %0d fill %0d",
-             name, fill_total, result_total, stripe_total, config_words[0], config_words[1],
+             name, fills, results, stripes, config_words[0], config_words[1],
              config_words[2], config_words[3], config_words[4]);
   endtask
 
-  task automatic apply_config();
-    cfg_iterations  = 3'(config_words[0]);
-    cfg_alpha       = 8'(config_words[1]);
-    cfg_beta        = 16'(config_words[2]);
-    cfg_low_weight  = 7'(config_words[3]);
-    cfg_fill_weight = 7'(config_words[4]);
+  task automatic clear_cases();
+    case_total     = 0;
+    fill_total     = 0;
+    result_total   = 0;
+    stripe_total   = 0;
+    expected_flags = 0;
+  endtask
+
+  task automatic apply_config(input int index);
+    cfg_iterations  = 3'(case_config[index][0]);
+    cfg_alpha       = 8'(case_config[index][1]);
+    cfg_beta        = 16'(case_config[index][2]);
+    cfg_low_weight  = 7'(case_config[index][3]);
+    cfg_fill_weight = 7'(case_config[index][4]);
   endtask
 
   task automatic finish_run();
@@ -162,6 +187,8 @@ module fcu_partition_tb;
 
   // traffic state, counted from the last reset
   bit          traffic_on      = 1'b0;
+  int          fill_limit      = 0;
+  int          result_limit    = 0;
   int          reset_cycles    = 0;
   bit          reset_previous  = 1'b1;
   int          reset_edges     = 0;
@@ -253,9 +280,9 @@ module fcu_partition_tb;
 
       oow_total += int'(sts_oow_count);
 
-      if (fill_index == fill_total && result_index < result_total && cycle > last_fill_cycle + 4
+      if (fill_index == fill_limit && result_index < result_limit && cycle > last_fill_cycle + 4
           && sts_busy !== 1'b1)
-        fail($sformatf("sts_busy low with %0d results still to come", result_total - result_index));
+        fail($sformatf("sts_busy low with %0d results still to come", result_limit - result_index));
     end
 
     // beats and credits taken by the partition at this edge
@@ -291,7 +318,7 @@ module fcu_partition_tb;
       if (fill_pause > 0) begin
         fill_pause--;
         fill_valid <= 1'b0;
-      end else if (fill_credits > 0 && fill_index < fill_total) begin
+      end else if (fill_credits > 0 && fill_index < fill_limit) begin
         fill_valid <= 1'b1;
         fill_tag   <= fill_memory[fill_index][63:56];
         fill_data  <= fill_memory[fill_index][55:0];
@@ -320,7 +347,7 @@ module fcu_partition_tb;
   // ==========================================================================
 
   initial begin
-    string case_name;
+    string case_names[$];
     bit    known;
 
     void'($value$plusargs("test=%s", test_name));
@@ -328,7 +355,7 @@ module fcu_partition_tb;
     void'($urandom(seed));
 
     // runs
-    //   run            case            covers
+    //   run            cases           covers
     //   workload       workload        N = 6 at full rate, vector_passes_per_kcycle
     //   iter0          iter0           pass 0 and read-out alone (N = 0)
     //   edges          edges           first and last stripe rows, stripe change
@@ -337,23 +364,29 @@ module fcu_partition_tb;
     //   pan            pan             uniform pan beyond the window, flag copied
     //   conflict       conflict        bank-conflict stress
     //   stalls         workload        random gaps on fill and on result credits
+    //   sequence       five cases      N changed between stripes without a reset, result
+    //                                  credits banked across each change, fill gaps
     //   reset          workload        core reset in mid-traffic, then reset_tail
 
     known = 1'b1;
     case (test_name)
       "workload": begin
-        case_name = "workload";
-        measure   = 1'b1;
+        case_names = '{"workload"};
+        measure    = 1'b1;
       end
       "iter0", "edges", "upward", "occluded_band", "pan", "conflict":
-        case_name = test_name;
+        case_names = '{test_name};
       "stalls": begin
-        case_name   = "workload";
+        case_names  = '{"workload"};
         fill_gaps   = 1'b1;
         credit_gaps = 1'b1;
       end
+      "sequence": begin
+        case_names = '{"workload", "iter0", "edges", "iter0", "pan"};
+        fill_gaps  = 1'b1;
+      end
       "reset": begin
-        case_name  = "workload";
+        case_names = '{"workload"};
         reset_test = 1'b1;
       end
       default:
@@ -365,9 +398,12 @@ module fcu_partition_tb;
     end
     $display("run %s, core_clk %0.3f ns", test_name, period_ns);
 
-    load_case(case_name);
-    apply_config();
-    watchdog_cycles = 20000 + 80 * longint'(result_total) + 20 * longint'(fill_total);
+    foreach (case_names[i])
+      load_case(case_names[i]);
+    apply_config(0);
+    fill_limit      = fill_end[0];
+    result_limit    = result_end[0];
+    watchdog_cycles = 20000 * case_total + 80 * longint'(result_total) + 20 * longint'(fill_total);
     if (fill_gaps || credit_gaps)
       watchdog_cycles = 2 * watchdog_cycles;
 
@@ -383,10 +419,23 @@ module fcu_partition_tb;
       $display("core reset after %0d results and %0d fill beats", result_index, fill_index);
       reset_cycles = 5;
       @(negedge core_clk);
+      clear_cases();
       load_case("reset_tail");
-      apply_config();
+      apply_config(0);
+      fill_limit      = fill_end[0];
+      result_limit    = result_end[0];
       watchdog_cycles = cycle + 20000 + 80 * longint'(result_total) + 20 * longint'(fill_total);
       wait (reset_count == 2);
+    end
+
+    // The configuration changes only once every result of the case before has
+    // come back. The credits granted meanwhile stay banked in the partition.
+    for (int i = 1; i < case_total; i++) begin
+      wait (result_index >= result_end[i - 1]);
+      @(negedge core_clk);
+      apply_config(i);
+      fill_limit   = fill_end[i];
+      result_limit = result_end[i];
     end
 
     wait (result_index >= result_total);
@@ -406,7 +455,7 @@ module fcu_partition_tb;
       real rate;
       real passes;
       int  iterations;
-      iterations = int'(config_words[0]);
+      iterations = int'(case_config[0][0]);
       passes = real'(16 * (iterations + 1) + iterations * iterations + iterations) / 16.0;
       if (measure_end <= measure_start) begin
         fail("no steady-state window for the figure");

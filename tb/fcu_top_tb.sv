@@ -74,9 +74,16 @@ module fcu_top_tb;
     .hresp     (fab_hresp)
   );
 
+  // The core clock can be stopped low, which stretches one core cycle.
+  bit core_clock_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns * 0.5 * 1ns) core_clk = ~core_clk;
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      if (!core_clock_stopped || core_clk)
+        core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -278,6 +285,8 @@ module fcu_top_tb;
   int           skip_request    [2];
   int           skip_limit      [2];
   int           mark_index      [2];
+  int           mark_count      [2];
+  int           hold_index      [2];
   bit           count_discards;
   int           discard_limit   [2];
   int           discarded       [2];
@@ -302,6 +311,8 @@ module fcu_top_tb;
       skip_request[s]  = 0;
       skip_limit[s]    = 0;
       mark_index[s]    = -1;
+      mark_count[s]    = 1;
+      hold_index[s]    = -1;
       discard_limit[s] = 0;
       discarded[s]     = 0;
       input_total[s]   = 0;
@@ -410,10 +421,10 @@ module fcu_top_tb;
         offered[s]      = 1'b0;
       end
       if (!offered[s] && sources_on && !source_paused[s] && source_index[s] < input_total[s]
-          && !(source_gaps[s] && $urandom_range(1, 0) == 0)) begin
+          && source_index[s] != hold_index[s] && !(source_gaps[s] && $urandom_range(1, 0) == 0)) begin
         offered[s]      = 1'b1;
         offered_data[s] = input_beat(s, source_index[s]);
-        if (source_index[s] == mark_index[s])
+        if (source_index[s] >= mark_index[s] && source_index[s] < mark_index[s] + mark_count[s])
           offered_data[s][28] = 1'b1;
       end
       source_valid[s] <= offered[s];
@@ -622,16 +633,19 @@ module fcu_top_tb;
     //                              transfer, access in the first cycle after each reset
     //   backpressure  iter0        bursts of stalls on out_bwd_ready alone
     //   iter0         iter0        N = 0
-    //   edge_frame    edge_frame   two groups, halo outside both frame edges
+    //   edge_frame    edge_frame   two groups, halo outside both frame edges, streams
+    //                              held between the groups with BUSY still set
     //   regs          iter0        register reset values, fields, saturation, W1C,
     //                              fab_irq, ERROR on byte access, unmapped reads
+    //   stream_error  iter0        two marks in a row, the first cleared before the
+    //                              second is reported (core clock stopped between)
 
     case (test_name)
       "workload", "partial", "cfg_change", "misaligned", "iter0", "edge_frame":
         case_name = test_name;
       "core_reset", "fab_reset":
         case_name = "cfg_change";
-      "backpressure", "regs":
+      "backpressure", "regs", "stream_error":
         case_name = "iter0";
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -762,6 +776,44 @@ module fcu_top_tb;
       end
 
       // ----------------------------------------------------------------------
+      "stream_error": begin
+        logic [31:0] value;
+        int          first_mark;
+        int          polls;
+
+        start_fabric();
+        start_core();
+        program_frame(0);
+        reg_write(REG_CTRL, CTRL_ENABLE);
+        first_mark    = input_start[0][0] + 37;
+        mark_index[0] = first_mark;
+        mark_count[0] = 2;
+        sources_on    = 1'b1;
+
+        // The beat two places after the second mark is taken one cycle after
+        // that mark leaves the scheduler, while the status word of the first
+        // mark is still crossing. The core clock is stopped there, so the first
+        // error can be seen and cleared before the second one is reported.
+        wait (source_index[0] == first_mark + 4);
+        core_clock_stopped = 1'b1;
+        polls = 0;
+        do begin
+          reg_read(REG_IRQ_STATUS, value);
+          polls++;
+        end while (value[1] !== 1'b1 && polls < 100);
+        if (value[1] !== 1'b1)
+          fail("first start-of-frame mark not reported with the core clock stopped");
+        reg_write(REG_IRQ_STATUS, 32'h2);
+        reg_expect(REG_IRQ_STATUS, 32'h0, "STREAM_ERROR cleared with the core clock stopped");
+        repeat (10) @(posedge fab_clk);
+        core_clock_stopped = 1'b0;
+
+        wait_outputs(output_total);
+        check_end(1, 1'b0);
+        reg_expect(REG_IRQ_STATUS, 32'h3, "second start-of-frame mark reported after the clear");
+      end
+
+      // ----------------------------------------------------------------------
       "core_reset": begin
         start_fabric();
         start_core();
@@ -859,8 +911,15 @@ module fcu_top_tb;
 
       // ----------------------------------------------------------------------
       default: begin
+        int group_beats;
+
         start_fabric();
         start_core();
+        group_beats = 4 * ((config_value(0, 0) < NUM_PARTITIONS) ? config_value(0, 0) : NUM_PARTITIONS)
+                      * config_value(0, 1);
+        if (test_name == "edge_frame")
+          for (int s = 0; s < 2; s++)
+            hold_index[s] = input_start[s][0] + group_beats + 4 * config_value(0, 1);
         sources_on = 1'b1;
         stall_bwd  = (test_name == "backpressure");
         if (test_name == "workload") begin
@@ -876,6 +935,15 @@ module fcu_top_tb;
         if (test_name == "workload") begin
           wait (sink_index[0] > 0);
           reg_expect(REG_STATUS, 32'h1, "BUSY during the frame");
+        end
+
+        // Both streams stop after the first group, so that every partition
+        // and the merge run dry while the frame is still open.
+        if (test_name == "edge_frame") begin
+          wait_outputs(group_beats);
+          repeat (300) @(posedge core_clk);
+          reg_expect(REG_STATUS, 32'h1, "BUSY with the streams held between groups");
+          hold_index = '{-1, -1};
         end
         wait_outputs(output_total);
         check_end(frame_total, 1'b1);
