@@ -72,7 +72,8 @@
       "+test=iter0",
       "+test=edge_frame",
       "+test=regs",
-      "+test=stream_error"
+      "+test=stream_error",
+      "+test=large"
     ]
   },
   "spec": "doc/spec.rst",

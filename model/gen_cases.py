@@ -227,7 +227,7 @@ def frames_workload(rng):
 
 
 def frames_partial(rng):
-    return [(model.FrameConfig(9, 10, model.Config(iterations=2)), busy_scene(rng, 144, 10, 4))]
+    return [(model.FrameConfig(10, 10, model.Config(iterations=2)), busy_scene(rng, 160, 10, 4))]
 
 
 def frames_cfg_change(rng):
@@ -253,6 +253,17 @@ def frames_edge_frame(rng):
     return [(model.FrameConfig(12, 12, model.Config(iterations=5)), scene)]
 
 
+# Large opposite vectors against small own ones of the other sign give a
+# mismatch energy above 2^24 that still lies below a threshold at full ALPHA.
+def frames_large(rng):
+    scene = busy_scene(rng, 96, 12, 2)
+    for row in range(2, 10):
+        for column in range(16, 80):
+            scene.forward[row][column] = (-rng.randint(150, 450), rng.randint(-120, 120))
+            scene.backward[row][column] = (rng.randint(4500, 8000), rng.randint(-3000, 3000))
+    return [(model.FrameConfig(6, 12, model.Config(iterations=2, alpha=255, beta=256)), scene)]
+
+
 TOP_CASES = {
     "workload":   (frames_workload, (0, 0)),
     "partial":    (frames_partial, (0, 0)),
@@ -260,6 +271,7 @@ TOP_CASES = {
     "misaligned": (frames_misaligned, (5, 3)),
     "iter0":      (frames_iter0, (0, 0)),
     "edge_frame": (frames_edge_frame, (0, 0)),
+    "large":      (frames_large, (0, 0)),
 }
 
 

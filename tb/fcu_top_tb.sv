@@ -624,7 +624,7 @@ module fcu_top_tb;
     //   run           case         covers
     //   workload      workload     five iterations at full rate, vectors_per_kcycle,
     //                              28-beat group rows, BUSY while a frame runs
-    //   partial       partial      partial last group (4S+4 beats in, 4S out)
+    //   partial       partial      partial last group of four (4S+4 beats in, 4S out)
     //   cfg_change    cfg_change   next frame programmed while frame 0 is in the partitions
     //   misaligned    misaligned   junk ahead of both streams, DISCARDED, start-of-frame mark
     //   core_reset    cfg_change   core reset in frame 0 with the streams misaligned,
@@ -639,9 +639,10 @@ module fcu_top_tb;
     //                              fab_irq, ERROR on byte access, unmapped reads
     //   stream_error  iter0        two marks in a row, the first cleared before the
     //                              second is reported (core clock stopped between)
+    //   large         large        mismatch energy above 2^24 under the threshold
 
     case (test_name)
-      "workload", "partial", "cfg_change", "misaligned", "iter0", "edge_frame":
+      "workload", "partial", "cfg_change", "misaligned", "iter0", "edge_frame", "large":
         case_name = test_name;
       "core_reset", "fab_reset":
         case_name = "cfg_change";
