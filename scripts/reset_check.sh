@@ -64,9 +64,14 @@ if [ ${#netlists[@]} -eq 0 ]; then
     done
     sources+=("$model_dir/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 else
+    # The kit ships Verilog models of its RVT cells only. An LVT cell has the
+    # function of its RVT twin, so a copy of each netlist names the twins.
+    index=0
     for file in "${netlists[@]}"; do
         [ -f "$file" ] || fail "no netlist $file"
-        sources+=("$file")
+        index=$((index + 1))
+        sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$file" > "$work/netlist_$index.v"
+        sources+=("$work/netlist_$index.v")
     done
     for group in AO INVBUF OA SIMPLE SEQ; do
         model=$(ls "$model_dir"/stdcell/asap7sc7p5t_${group}_RVT_TT_*.v 2>/dev/null | head -1)
