@@ -254,13 +254,19 @@ def frames_edge_frame(rng):
 
 
 # Large opposite vectors against small own ones of the other sign give a
-# mismatch energy above 2^24 that still lies below a threshold at full ALPHA.
+# mismatch energy above 2^24 that still lies below a threshold at full ALPHA,
+# and with the same sign an energy above 2^27 that does not.
 def frames_large(rng):
     scene = busy_scene(rng, 96, 12, 2)
     for row in range(2, 10):
-        for column in range(16, 80):
+        for column in range(16, 64):
             scene.forward[row][column] = (-rng.randint(150, 450), rng.randint(-120, 120))
             scene.backward[row][column] = (rng.randint(4500, 8000), rng.randint(-3000, 3000))
+    # Same signs: the energy passes 2^27 and the vector is occluded.
+    for row in range(2, 10):
+        for column in range(64, 96):
+            scene.forward[row][column] = (rng.randint(600, 950), rng.randint(300, 500))
+            scene.backward[row][column] = (rng.randint(7000, 8191), rng.randint(7000, 8191))
     return [(model.FrameConfig(6, 12, model.Config(iterations=2, alpha=255, beta=256)), scene)]
 
 
@@ -347,6 +353,12 @@ def generate_top(root, name, seed):
     for frame, scene in build(rng):
         frames.append(frame)
         halo = lambda field_index, row, column: random_vector(rng)
+        if name == "partial":
+            # Halo beyond the frame repeats the edge vectors, so that a
+            # partition which took them for real data would weight them.
+            def halo(field_index, row, column, scene=scene, frame=frame):
+                source = scene.forward if field_index == model.FORWARD else scene.backward
+                return source[row][min(max(column, 0), frame.block_columns - 1)]
         frame_streams = model.input_stream(frame, scene.forward, scene.backward, halo)
         for stream, beats in zip(streams, frame_streams):
             stream += [beat | (rng.getrandbits(128) & model.INPUT_IGNORED_MASK)
