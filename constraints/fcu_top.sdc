@@ -52,6 +52,14 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "flow"} {
     # Flow: reset synchronisers in normal use, scan_en left free
     set_case_analysis 0 [get_ports scan_mode]
+    # Flow: scan_en is held at 0 in functional mode and switches only at the
+    # 10 ns shift period, so its setup at the core period is not a path.
+    # Its hold stays timed, so the flow repairs shift hold.
+    set_false_path -setup -from [get_ports scan_en]
+    # Flow: chain links into scan inputs shift at 10 ns alone, and functional
+    # mode holds scan_en at 0, so their setup at the core period is not a
+    # path either. Their hold stays timed as above.
+    set_false_path -setup -to [get_pins -quiet */SI]
 } elseif {$sdc_mode eq "shift"} {
     # Shift mode: every chain shifts for the whole test
     set_case_analysis 1 [get_ports scan_en]
@@ -116,14 +124,20 @@ set_input_delay  {*}$fab_edge -min 0             $fab_inputs
 set_output_delay {*}$fab_edge -max [budget 1000] $fab_outputs
 set_output_delay {*}$fab_edge -min 0             $fab_outputs
 
-# Core reset and test ports come from the chip's controller beside the
+# Core reset and test controls come from the chip's controller beside the
 # clock generator at the south-west corner, so they get the west budget.
-set test_inputs  [get_ports {core_rst_n scan_en scan_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$core_edge -max [budget 505] $test_inputs
-set_input_delay  {*}$core_edge -min 0            $test_inputs
-set_output_delay {*}$core_edge -max [budget 505] $test_outputs
-set_output_delay {*}$core_edge -min 0            $test_outputs
+set control_inputs [get_ports {core_rst_n scan_en scan_mode}]
+set_input_delay  {*}$core_edge -max [budget 505] $control_inputs
+set_input_delay  {*}$core_edge -min 0            $control_inputs
+
+# Scan data carries nothing outside shift, where it has 4 ns. In the other
+# modes it gets a nominal 200 ps, so a chain end may sit far from its pin.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_edge -max [budget 200] $scan_inputs
+set_input_delay  {*}$core_edge -min 0            $scan_inputs
+set_output_delay {*}$core_edge -max [budget 200] $scan_outputs
+set_output_delay {*}$core_edge -min 0            $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
@@ -142,9 +156,4 @@ if {$sdc_mode ne "shift"} {
     set_max_delay 1122 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
     # Fabric to core: hold dropped with the bound above
     set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
-
-    # The raw fabric reset reaches the core only through the two-stage
-    # synchroniser that watches it, so it gets one fabric period after its
-    # 1 ns input budget instead of one core period.
-    set_max_delay 3500 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks core_clk]
 }

@@ -724,9 +724,10 @@ wrapper, alone or within the request and acknowledge transfers of the
 configuration and the status. The constraints bound each crossing to one core
 period (1,122 ps) without clock latency and drop its hold check.
 
-The raw ``fab_rst_n`` also reaches directly the core-domain synchroniser that
-tells the core the fabric domain is in reset. The constraints bound this path
-to 3,500 ps, one fabric period after its 1 ns input budget.
+The core-domain synchroniser that tells the core the fabric domain is in
+reset watches the fabric reset synchroniser's output, so that path is an
+ordinary fabric-to-core crossing. The raw ``fab_rst_n`` reaches it only in
+test mode, through the synchroniser's bypass.
 
 9.4 Uncertainty and derate
 --------------------------

@@ -18,11 +18,14 @@ Run T2 showed the next cause.
 
    fab_rst_n (input)  u_cdc.u_fab_running_sync.stage1$_SDFF_PN0_/D   -146.85
 
-The raw fabric reset feeds the core-domain synchroniser that lets the core
-see a fabric reset. The crossing bound of one core period (1,122 ps) also
-covered it, and with the 1 ns input budget of the ``fab_*`` ports only
-122 ps were left. The SDC now bounds that one path by 3,500 ps, one fabric
-period after the input budget, with its reason.
+The raw fabric reset fed the core-domain synchroniser that lets the core see
+a fabric reset, through the fabric reset synchroniser's test bypass. The
+crossing bound of one core period (1,122 ps) covered it, and with the 1 ns
+input budget of the ``fab_*`` ports only 122 ps were left. The path exists
+only while ``scan_mode`` is 1, so holding ``scan_mode`` at 0 in the flow
+removed it. A bound of 3,500 ps written for it at first matched no path
+once ``scan_mode`` was held, and the early sign-off run failed it as an
+exception that matches nothing, so it was taken out again.
 
 Run T3, after these fixes and the new stage-health check, stopped at the
 check.

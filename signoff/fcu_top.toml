@@ -25,13 +25,19 @@ sdc  = ["constraints/fcu_top.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
-# The core reset and the scan ports come from the chip's controller beside
+# The core reset and the test controls come from the chip's controller beside
 # the clock generator at the south-west corner, so they get the west budget.
 [[timing.port]]
-name      = ["core_rst_n", "scan_*"]
+name      = ["core_rst_n", "scan_en", "scan_mode"]
 modes     = ["func"]
 input_ns  = [0.0, 0.505]
-output_ns = [0.0, 0.505]
+
+# Scan data carries nothing outside shift, so it gets a nominal budget.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 # Shift runs at 100 MHz, and every port gets 40% of the test period.
 [[timing.port]]
