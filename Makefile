@@ -93,24 +93,58 @@ place-partition: pdn-partition
 	@cat $(PARTITION)/reports/place_utilisation.txt
 	@head -4 $(PARTITION)/reports/place_timing.txt
 
-# The top reads the partition through an abstract and timing views written
-# from its latest database.
-abstract-partition: place-partition
+scan-partition: place-partition
+	$(call openroad,fcu_partition,$(PARTITION),scan,scan.odb,$(PARTITION)/placed.odb flow/lib/scan.tcl)
+	@cat $(PARTITION)/reports/scan_summary.txt
+
+cts-partition: scan-partition
+	$(call openroad,fcu_partition,$(PARTITION),cts,cts.odb,$(PARTITION)/scan.odb flow/lib/backend.tcl)
+	@cat $(PARTITION)/reports/cts_tree.txt
+	@head -6 $(PARTITION)/reports/cts_timing.txt
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+route-partition: cts-partition
+	@$(STAGE) --stamp $(PARTITION)/route.sha256 --log $(PARTITION)/route.log \
+	    --output $(PARTITION)/final.odb --output $(PARTITION)/final.def \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/fcu_partition/setup.tcl \
+	                         flow/fcu_partition/route.tcl constraints/fcu_partition.sdc \
+	                         $(SIGNOFF_SDC) $(PARTITION)/cts.odb) \
+	    -- env LEVEL=fcu_partition BUILD_DIR=$(ROOT)/$(PARTITION) $(OPENROAD) flow/fcu_partition/route.tcl
+	@cat $(PARTITION)/reports/route_summary.txt
+
+# GDS from the routed DEF with the kit's cell layouts. The banks have no
+# layout in the kit and stay empty cells.
+STREAM_INPUTS := flow/lib/stream.py flow/lib/layout_picture.py
+
+final-partition: route-partition
+	@$(STAGE) --stamp $(PARTITION)/final.sha256 --log $(PARTITION)/final.log \
+	    --output $(PARTITION)/final.gds --output $(PARTITION)/reports/routed.png \
+	    $(addprefix --input ,$(KIT_STAMP) $(STREAM_INPUTS) $(PARTITION)/final.def) \
+	    -- sh -c '$(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(PARTITION)/final.def \
+	                  --top fcu_partition --out $(PARTITION)/final.gds && \
+	              $(PYTHON) flow/lib/layout_picture.py $(PARTITION)/final.gds \
+	                  $(PARTITION)/reports/routed.png'
+
+# Views for the top from the routed database, one corner a session. The
+# slow and fast views also replace the ones that the top's stages read.
+ABSTRACT := $(PARTITION)/abstract
+ABSTRACT_VIEWS := $(ABSTRACT)/fcu_partition.lef $(ABSTRACT)/fcu_partition_slow.lib \
+                  $(ABSTRACT)/fcu_partition_fast.lib $(ABSTRACT)/fcu_partition_typical.lib
+
+abstract-partition: route-partition
 	@$(STAGE) --stamp $(PARTITION)/abstract.sha256 --log $(PARTITION)/abstract.log \
-	    $(addprefix --output ,$(PARTITION_VIEWS)) \
+	    $(addprefix --output ,$(ABSTRACT_VIEWS) $(PARTITION_VIEWS)) \
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/fcu_partition/setup.tcl \
 	                         flow/fcu_partition/abstract.tcl constraints/fcu_partition.sdc \
-	                         $(SIGNOFF_SDC) $(PARTITION)/placed.odb) \
-	    -- sh -c 'for corner in ss ff; do \
+	                         $(SIGNOFF_SDC) $(PARTITION)/final.odb) \
+	    -- sh -c 'for corner in slow fast typical; do \
 	                  env LEVEL=fcu_partition BUILD_DIR=$(ROOT)/$(PARTITION) VIEW_CORNER=$$corner \
 	                      $(OPENROAD) flow/fcu_partition/abstract.tcl || exit 1; \
-	              done'
-
-cts-partition: place-partition
-	$(call openroad,fcu_partition,$(PARTITION),cts,cts.odb,$(PARTITION)/placed.odb)
-
-route-partition: cts-partition
-	$(call openroad,fcu_partition,$(PARTITION),route,routed.odb,$(PARTITION)/cts.odb)
+	              done && \
+	              cp $(ABSTRACT)/fcu_partition.lef $(PARTITION)/fcu_partition.lef && \
+	              cp $(ABSTRACT)/fcu_partition_slow.lib $(PARTITION)/fcu_partition_ss.lib && \
+	              cp $(ABSTRACT)/fcu_partition_fast.lib $(PARTITION)/fcu_partition_ff.lib'
 
 # ----------------------------------------------------------------------------
 # fcu_top

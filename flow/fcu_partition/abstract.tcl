@@ -5,43 +5,58 @@
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/common.tcl
 
-# Placed database until the routed one exists
-set source_stage placed
+set view_dir $build_dir/abstract
+file mkdir $view_dir
 
-# One corner a session. With both loaded, the fast view takes the slow
+# One corner a session. With several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
-set corner $::env(VIEW_CORNER)
-load_stage $source_stage [list $corner]
+set view_corner $::env(VIEW_CORNER)
+set corner [dict get {slow ss fast ff typical tt} $view_corner]
 
-# The clock port's driver would be counted into every arc of the model.
-set_drive 0 [all_inputs]
-
-# Functional views. A free scan_en reaches the gated clocks through the
-# gates' SE arcs, and the model then shows it as a data input with a setup
-# requirement of a whole register-to-register path.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
-estimate_parasitics -placement
-
-set view $build_dir/fcu_partition_$corner.lib
-write_timing_model -library_name fcu_partition_$corner -cell_name fcu_partition $view.partial
-
-# Before the tree, each clock gate drives its registers unbuffered, and the
-# model would carry several ns of insertion delay. Until the tree exists, the
-# view carries the partition's insertion budget of 230 ps instead.
-if {$source_stage eq "placed"} {
-    set channel [open $view.partial]
-    set text [read $channel]
-    close $channel
-    regsub -all {(_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")} \
-        $text {\1230\2230\3} text
-    set channel [open $view.partial w]
-    puts -nonewline $channel $text
-    close $channel
+# The partition has no typical view of its own macros, so the corner is
+# read here rather than through read_timing_views.
+define_corners $corner
+foreach lib [kit_libs $corner] { read_liberty -corner $corner $lib }
+read_liberty -corner $corner $sram_lib
+if {[dict exists $macro_libs $corner]} {
+    foreach lib [dict get $macro_libs $corner] { read_liberty -corner $corner $lib }
 }
+read_db $build_dir/final.odb
+
+# The clock port's driving cell would be counted into every arc of the
+# model, so the views are written from a copy of the SDC without it.
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+set view_sdc $view_dir/view_$view_corner.sdc
+set channel [open $view_sdc w]
+puts -nonewline $channel [regsub -all -line {^\s*set_driving_cell\s.*$} $sdc_text ""]
+close $channel
+
+set ::clock_tree_built 1
+read_sdc_strict $view_sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_kit_parasitics
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $view_dir/fcu_partition_$view_corner.spef
+read_spef $view_dir/fcu_partition_$view_corner.spef
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# scan_en and scan_in stay free, so the top's shift mode sees the chains'
+# arcs. scan_mode reaches nothing inside the partition.
+set view $view_dir/fcu_partition_$view_corner.lib
+write_timing_model -library_name fcu_partition_$view_corner -cell_name fcu_partition $view.partial
 file rename -force $view.partial $view
 
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/fcu_partition.lef.partial
-    file rename -force $build_dir/fcu_partition.lef.partial $build_dir/fcu_partition.lef
+if {$view_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/fcu_partition.lef.partial
+    file rename -force $view_dir/fcu_partition.lef.partial $view_dir/fcu_partition.lef
 }

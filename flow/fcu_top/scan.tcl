@@ -1,0 +1,129 @@
+# ============================================================================
+# scan.tcl
+# fcu_top scan flops and four placed chains
+# ============================================================================
+
+source [file dirname [file dirname [file normalize [info script]]]]/lib/common.tcl
+source $flow_dir/lib/scan.tcl
+
+load_stage placed
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Flop swap
+# ----------------------------------------------------------------------------
+# The reset synchronisers' flops have asynchronous resets and no scan twin,
+# so they stay off the chains, as the test plan wants.
+set scan_twins {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+                DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+                DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+set flops [scan_swap_flops $scan_twins {}]
+
+# ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+# Chains 0 to 2 hold the core flops and chain 3 the fabric flops, so no chain
+# changes clock and none needs a lockup latch.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set net [[$driver findITerm A] getNet]
+    }
+    error "scan: no clock port found for [$inst getName]"
+}
+
+set core_flops {}
+set fabric_flops {}
+foreach inst $flops {
+    switch [clock_source $inst] {
+        core_clk { lappend core_flops $inst }
+        fab_clk  { lappend fabric_flops $inst }
+        default  { error "scan: [$inst getName] is clocked by neither core_clk nor fab_clk" }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+set chain_limit 800
+set strip_width 4.32
+set core_in   [list {scan_in[0]} {scan_in[1]} {scan_in[2]}]
+set core_out  [list {scan_out[0]} {scan_out[1]} {scan_out[2]}]
+set fabric_in  [list {scan_in[3]}]
+set fabric_out [list {scan_out[3]}]
+
+set core_chains [scan_order $core_flops 3 $strip_width \
+                     [lmap port $core_in {scan_port_point $port}] \
+                     [lmap port $core_out {scan_port_point $port}]]
+set fabric_chains [scan_order $fabric_flops 1 $strip_width \
+                       [lmap port $fabric_in {scan_port_point $port}] \
+                       [lmap port $fabric_out {scan_port_point $port}]]
+set chains    [concat $core_chains $fabric_chains]
+set in_ports  [concat $core_in $fabric_in]
+set out_ports [concat $core_out $fabric_out]
+foreach run $chains {
+    if {[llength $run] > $chain_limit} {
+        error "scan: a chain of [llength $run] flops exceeds $chain_limit"
+    }
+}
+
+scan_stitch $chains $in_ports $out_ports BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Enable tree and port buffers
+# ----------------------------------------------------------------------------
+set enable_pins [lmap inst $flops {$inst findITerm SE}]
+scan_buffer_tree scan_en $enable_pins {24 8 4} \
+    {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach port $in_ports {
+    lassign [scan_port_point $port] x y
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $port \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name [regsub -all {\W} ${port}_buffer _]
+}
+
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {2000 600}
+global_connect
+check_placement -verbose
+check_stage_health
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+scan_write_chains $report_dir/scan_chains.txt $chains $in_ports $out_ports
+
+set channel [open $report_dir/scan_summary.txt w]
+puts $channel [format "%-6s %-8s %6s %10s" chain domain flops "length um"]
+set chain 0
+foreach run $chains in_port $in_ports out_port $out_ports {
+    set domain [expr {$chain < 3 ? "core" : "fabric"}]
+    set length [scan_chain_length $run [scan_port_point $in_port] [scan_port_point $out_port]]
+    puts $channel [format "%-6d %-8s %6d %10.1f" $chain $domain [llength $run] $length]
+    incr chain
+}
+close $channel
+puts [exec cat $report_dir/scan_summary.txt]
+
+estimate_parasitics -placement
+report_utilisation $report_dir/scan_utilisation.txt
+report_stage_timing $report_dir/scan_timing.txt
+
+save_stage scan

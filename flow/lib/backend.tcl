@@ -1,0 +1,175 @@
+# ============================================================================
+# backend.tcl
+# Clock tree, corner timing and routing procedures
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, clocked well apart
+# from the registers, so their clock pins leave the net while it runs.
+proc detach_macro_clocks {pin_name} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend detached $iterm
+        $iterm disconnect
+    }
+    return $detached
+}
+
+# Each macro clock pin joins the leaf net whose driver is nearest to it.
+# A leaf net is one that a tree buffer drives and that reaches a register.
+proc hang_macro_clocks {iterms} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set driver ""
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                incr sinks
+            }
+        }
+        if {$driver ne "" && ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {$driver ne "" && $sinks} {
+            lappend leaves [list $net {*}[[$driver findITerm Y] getAvgXY]]
+        }
+    }
+    if {![llength $leaves]} {
+        error "hang_macro_clocks: no leaf net of the clock tree found"
+    }
+
+    set hung {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf net _ leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        $iterm connect $best
+        lappend hung [list [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
+    }
+    return $hung
+}
+
+# ----------------------------------------------------------------------------
+# Skew trim
+# ----------------------------------------------------------------------------
+# The tree builder leaves the leaves near the middle of the core well ahead
+# of the far corners. Each round puts one delay buffer ahead of every leaf
+# buffer whose earliest register is more than skew ahead of the latest.
+proc trim_clock_skew {clock corner skew delay_cell rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        lassign [::clock_arrival::measure $clock] name pins means
+        set latest 0.0
+        set leaves {}
+        dict for {pin corners} $pins {
+            set arrival [sta::time_sta_ui [dict get $corners $corner]]
+            set latest [expr {max($latest, $arrival)}]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set leaf [[$iterm getInst] getName]
+                if {![dict exists $leaves $leaf] || $arrival < [dict get $leaves $leaf]} {
+                    dict set leaves $leaf $arrival
+                }
+            }
+        }
+
+        set floor [expr {$latest - $skew}]
+        set trimmed 0
+        dict for {leaf arrival} $leaves {
+            if {$arrival >= $floor} continue
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $leaf/A] \
+                -buffer_name ${leaf}_trim_$round -net_name ${leaf}_trim_${round}_net
+            incr trimmed
+        }
+        puts [format "trim_clock_skew: round %d, latest %.1f ps, %d of %d leaves delayed" \
+                  $round $latest $trimmed [dict size $leaves]]
+        if {!$trimmed} break
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree figures
+# ----------------------------------------------------------------------------
+# Leaf arrivals as sign-off takes them, midway between early and late, in
+# ps at one corner. Macros are left out of the register figures.
+proc clock_tree_figures {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set arrivals {}
+    dict for {pin corners} $pins {
+        if {[dict exists $corners $corner]} {
+            lappend arrivals [sta::time_sta_ui [dict get $corners $corner]]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "clock_tree_figures: $clock reaches no register at $corner"
+    }
+    set sum 0.0
+    foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    dict create sinks [llength $arrivals] mean [expr {$sum / [llength $arrivals]}] \
+        min $low max $high skew [expr {$high - $low}]
+}
+
+proc report_clock_tree {file clock corner macro_pin} {
+    set figures [clock_tree_figures $clock $corner]
+    set channel [open $file w]
+    puts $channel "$clock at $corner, leaf arrival midway between early and late"
+    puts $channel [format "%-24s %10d" "register sinks" [dict get $figures sinks]]
+    foreach key {mean max min skew} {
+        puts $channel [format "%-24s %10.1f ps" "$key arrival" [dict get $figures $key]]
+    }
+    foreach pin [get_pins -quiet */$macro_pin] {
+        set arrival [get_property $pin arrival_max_rise]
+        puts $channel [format "%-24s %10.1f ps  %s" "macro arrival (late)" $arrival [get_full_name $pin]]
+    }
+    close $channel
+    puts [exec cat $file]
+    return $figures
+}
+
+# ----------------------------------------------------------------------------
+# Corner timing
+# ----------------------------------------------------------------------------
+# Setup at the slow corner, hold at the fast corner, as sign-off judges them
+proc report_corner_timing {file title} {
+    set channel [open $file w]
+    puts $channel $title
+    puts $channel [format "%-16s %10.1f ps" "setup WNS ss" [sta::worst_slack -corner ss -max]]
+    puts $channel [format "%-16s %10.1f ps" "setup TNS ss" [sta::total_negative_slack -corner ss -max]]
+    puts $channel [format "%-16s %10.1f ps" "hold WNS ff" [sta::worst_slack -corner ff -min]]
+    puts $channel [format "%-16s %10.1f ps" "hold TNS ff" [sta::total_negative_slack -corner ff -min]]
+    puts $channel [format "%-16s %10.1f ps" "hold WNS ss" [sta::worst_slack -corner ss -min]]
+    close $channel
+    report_checks -path_delay max -scenes ss -group_path_count 10 -format summary >> $file
+    report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -path_delay min -scenes ff -group_path_count 10 -format summary >> $file
+    report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    puts [exec head -6 $file]
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+proc count_router_violations {file} {
+    if {![file exists $file]} { return 0 }
+    set channel [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
