@@ -42,6 +42,19 @@ load_ff   = 5.0
 name = "fakeram_256x64"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["sts_oow_count[1]"]
+reason = "both fields share one pass-0 pipeline, so at most one vector is flagged in a cycle; the port keeps the two-bit count that the interface defines"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fill_tag[5]", "scan_mode"]
+reason = "a beat after a stripe's last row starts the next stripe, so the first-row mark is redundant inside the partition; the partition has no reset synchroniser for scan_mode to bypass, and both ports keep the interface that the top drives"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

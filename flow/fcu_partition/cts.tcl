@@ -38,7 +38,7 @@ close $channel
 # port band early and the north ends of the channels late. Delay buffers
 # ahead of the early leaves bring the spread under the 40 ps target.
 set_propagated_clock [all_clocks]
-trim_clock_skew core_clk ss 35 BUFx2_ASAP7_75t_R 4
+trim_clock_skew core_clk ss 35 BUFx4f_ASAP7_75t_R 4
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree

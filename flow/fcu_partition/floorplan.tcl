@@ -51,7 +51,11 @@ set column_x [list \
     [expr {$core_left + 2 * $macro_width + $channel_width}] \
     [expr {$core_right - $macro_width}]]
 set column_orient {MY R0 MY R0}
-set row_y [list [expr {$core_top - $macro_height}] [expr {$core_top - 2 * $macro_height}]]
+# The south bank of a column stands one M4 pitch below the north one. Abutted,
+# a north bank's lowest M4 pin sits 0.048 um from the south bank's M4
+# obstruction, where the wide-metal spacing wants 0.072 um.
+set bank_gap 0.048
+set row_y [list [expr {$core_top - $macro_height}] [expr {$core_top - 2 * $macro_height - $bank_gap}]]
 
 foreach inst $banks {
     if {![regexp {(\d+)\D*$} [regsub {\.u_macro$|/u_macro$} [$inst getName] ""] -> bank]} {
