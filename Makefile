@@ -27,10 +27,10 @@ PARTITION_VIEWS := $(PARTITION)/fcu_partition.lef $(PARTITION)/fcu_partition_ss.
 
 .PHONY: all check kit \
         synth-partition floorplan-partition pdn-partition place-partition abstract-partition \
-        synth-top floorplan-top pdn-top place-top \
-        cts-partition route-partition cts-top route-top
+        synth-top floorplan-top pdn-top place-top scan-top \
+        scan-partition cts-partition route-partition final-partition cts-top route-top
 
-all: place-partition place-top
+all: final-partition scan-top
 
 # Checks run on every landing
 check:
@@ -164,8 +164,13 @@ place-top: pdn-top
 	@cat $(TOP)/reports/place_utilisation.txt
 	@head -4 $(TOP)/reports/place_timing.txt
 
-cts-top: place-top
-	$(call openroad,fcu_top,$(TOP),cts,cts.odb,$(TOP)/placed.odb)
+scan-top: place-top
+	$(call openroad,fcu_top,$(TOP),scan,scan.odb,$(TOP)/placed.odb $(PARTITION_VIEWS) flow/lib/scan.tcl)
+	@cat $(TOP)/reports/scan_summary.txt
+	@head -4 $(TOP)/reports/scan_timing.txt
+
+cts-top: scan-top
+	$(call openroad,fcu_top,$(TOP),cts,cts.odb,$(TOP)/scan.odb)
 
 route-top: cts-top
 	$(call openroad,fcu_top,$(TOP),route,routed.odb,$(TOP)/cts.odb)
