@@ -5,25 +5,34 @@ FCU run register
 1. Runs
 =======
 
-Every flow run that decided something is listed below, newest last. Timing
-is at SS (setup, 5% OCV, 34 ps uncertainty) and FF (hold) with ideal clocks
-and placement parasitics, so every figure before routing is an estimate.
-Utilisation is the specification's (cells and taps over the core less the
-macros). Overflow is the global placer's final overflow, since no run has
-reached global routing yet, and no run has a DRC count yet.
+Every flow run that decided something is listed below, oldest first. Timing
+is setup at SS (5% OCV, 34 ps uncertainty) and hold at FF. Up to scan the
+clocks are ideal and the parasitics are placement estimates. From P5 on the
+partition's clocks run through its built tree, and P6 is timed with
+extracted parasitics. Utilisation is the specification's (cells and taps
+over the core less the macros). Overflow is the global placer's final
+overflow up to placement and the global router's after it. DRC is the
+router's marker count. Each run's record is named in the last column.
 
 .. table:: Flow runs
 
-   ====  =============  =============  ===========  =========  ========  ========  =====  ===  ======  =====================================
-   Run   Level          Stage reached  WNS (ps)     TNS (ps)   Hold(ps)  Overflow  DRC    Util  Cells   Record
-   ====  =============  =============  ===========  =========  ========  ========  =====  ===  ======  =====================================
-   P1    fcu_partition  placement      -215.7       -30,946    -2.6      n/a       n/a    57.9  62,824  partition first placement
-   P2    fcu_partition  placement      -9.3         -21.1      -2.4      n/a       n/a    55.2  55,326  partition first placement
-   P3    fcu_partition  placement      +58.1        0          -3.4      0.194     n/a    53.2  52,573  partition placement at 92c2f37
-   T1    fcu_top        placement      -2,786.2     -1,586,506 -3,103.9  n/a       n/a    7.0   17,824  top first placement
-   T2    fcu_top        placement      -194.3       -3,796     -172      n/a       n/a    6.8   17,415  top first placement
-   T3    fcu_top        placement      stopped      n/a        n/a       n/a       n/a    n/a   n/a     top placement at 92c2f37
-   ====  =============  =============  ===========  =========  ========  ========  =====  ===  ======  =====================================
+   ===  =============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
+   Run  Level          Stage reached  WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util %  Cells   Record
+   ===  =============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
+   P1   fcu_partition  placement      -215.7    -30,946     -2.6       n/a       n/a  57.9    62,824  partition first placement
+   P2   fcu_partition  placement      -9.3      -21.1       -2.4       n/a       n/a  55.2    55,326  partition first placement
+   P3   fcu_partition  placement      +58.1     0           -3.4       0.194     n/a  53.2    52,573  partition first placement
+   T1   fcu_top        placement      -2,786.2  -1,586,506  -3,103.9   n/a       n/a  7.0     17,824  top first placement
+   T2   fcu_top        placement      -194.3    -3,796      -172       n/a       n/a  6.8     17,415  top first placement
+   T3   fcu_top        placement      stopped   n/a         n/a        n/a       n/a  n/a     n/a     top first placement
+   P4   fcu_partition  scan           +38.1     0           n/a        n/a       n/a  56.9    n/a     partition back end
+   P5   fcu_partition  clock tree     +20.1     0           +3.4       n/a       n/a  58.1    n/a     partition back end
+   P6   fcu_partition  route, GDS     +20.0     0           +8.0       0         4    58.6    n/a     partition back end
+   T4   fcu_top        placement      -669.9    -1,742      -15.0      n/a       n/a  6.8     17,390  top placement on routed views
+   T5   fcu_top        scan           -230.4    -510        -7.8       n/a       n/a  6.8     n/a     top placement on routed views
+   T6   fcu_top        scan           +4.0      0           -7.8       n/a       n/a  6.8     n/a     top placement on routed views
+   ===  =============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
-The cell counts include taps. The partition figures of P1 and P2 come from
-earlier RTL than P3, which is the RTL of commit 01059a5.
+The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
+ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the
+top on the views written from P6, with hold not yet repaired.

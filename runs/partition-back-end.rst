@@ -1,0 +1,70 @@
+======================
+Partition back end
+======================
+
+1. Runs P4 to P6
+================
+
+The placed partition of run P3 was taken through scan stitching, the clock
+tree, routing, GDS and its abstracts, and the whole sign-off ran on the
+result.
+
+Scan (P4) swapped the 5,627 flops for SDFHx1 and cut one snake over the
+placement, in 2.16 um upright strips, into eight chains of 703 and 704
+flops, 1.26 to 1.55 mm long. Left to repair_design, scan_en became one chain
+of buffers that missed setup by 725 ps, so the flow builds it as a placed
+tree (256 leaf buffers, then 32, 8 and 1).
+
+The clock tree (P5) was built from the pin at the middle of the south edge
+with the banks' clock pins detached and hung on the register tree after it.
+
+::
+
+   mean arrival                  272.7 ps
+   max arrival                   295.0 ps
+   skew arrival                   33.8 ps
+
+Routing (P6) had no global-route overflow. Detailed routing fell from 15,737
+markers to 4 by its eighth iteration and stayed there.
+
+::
+
+   router violations                 4
+   setup WNS ss                   20.0 ps
+   hold WNS ff                     8.0 ps
+
+The sign-off run of P6 passed 25 checks, among them slack, equiv, rtl,
+gatesim, coverage, mutants, drc, lvs, power and ir, and failed four.
+
+::
+
+   SIGNOFF FAIL fcu_partition (not signed off): 25 passed; failed: structure, routing, clocks, record
+   fail rules/Metal_Spacing/M4: 4 ... g_bank[0].u_bank.read_data[0] and inst:g_bank[2].u_bank.u_macro at 16.708 98.424 um
+   fail slew/func/TT: 68.188 ps (at most 60), ...u_divider/state_y[77]$_DFFE_PP_/CLK; 4 of 5627 pins over
+
+The four markers lie where the lowest M4 pin of each column's north bank
+meets the M4 obstruction of the abutting south bank, 0.048 um apart against
+0.072 um. No route can clear them, so the south banks now stand one M4 pitch
+lower. The slew miss came from a BUFx2 that the skew trim put ahead of a
+BUFx16f leaf buffer, and the trim now uses BUFx4f. The structure check
+wanted the partition's redundant ports listed (a constant top bit of
+sts_oow_count, the unread first-row mark and scan_mode), and they now are,
+with reasons. The record check needs a recorded run.
+
+.. table:: Partition after routing
+
+   =======================  ==========  =====================
+   Figure                   P6          Specification
+   =======================  ==========  =====================
+   Setup WNS, SS            +20.0 ps    >= 0
+   Hold WNS, FF             +8.0 ps     >= 0
+   Insertion, mean          258.4 ps    230 ps planned
+   Skew                     44.1 ps     40 ps planned
+   Utilisation              58.6%       53%
+   Power (workload, TT)     62.7 mW     estimate
+   =======================  ==========  =====================
+
+Utilisation grew from 53.2% at placement to 58.6% with scan, 481 tree-time
+and 842 route-time hold buffers and repair, over the 53% target. The clock
+insertion is 28 ps over the partition's share, and the farthest registers
+are about 200 um from the clock pin against the 170 um assumed.
