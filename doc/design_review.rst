@@ -13,7 +13,11 @@ runs belong to the partition testbench and top runs to the top testbench.
 
 The status column gives the state of the covering run at commit 90614ae. Bench
 runs are judged by the sign-off bench check at that commit, in which every
-partition run and every top run passes. A layout run or check that has not
+partition run and every top run passes. Layout rows name the run of the run
+register that judged them: the floorplan check passes at placement (53.2%,
+run P3) and misses after routing (58.6%, run P6), the partition routed
+without overflow (run P6), and only the partition's own clock tree has been
+built (258 ps mean insertion, run P6). A layout run or check that has not
 been made is marked not run yet.
 
 .. table:: Findings of the plan review
@@ -77,18 +81,18 @@ been made is marked not run yet.
    |     | stripe's data, which the warp and  |          | marks of the fill.             | edge_frame         |             |
    |     | the 3x3 used as real vectors.      |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 9   | Utilisation of 53% was not         | serious  | Defined as standard-cell area  | floorplan check    | not run yet |
+   | 9   | Utilisation of 53% was not         | serious  | Defined as standard-cell area  | floorplan check    | miss, P6    |
    |     | defined. On the base of the        |          | over the core area less the    | script in CI       |             |
    |     | sign-off figure, which counts the  |          | macro footprints, and reported |                    |             |
    |     | macros, the planned partition is   |          | by the floorplan check script. |                    |             |
    |     | at 75%.                            |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 10  | The 28 um port band was to hold    | serious  | The mask convolution of each   | density and        | not run yet |
+   | 10  | The 28 um port band was to hold    | serious  | The mask convolution of each   | density and        | pass, P6    |
    |     | about 20,000 cells (near 95%       |          | field moved into that field's  | congestion maps of |             |
    |     | density) while the field channels  |          | channel. The band height is    | the first placed   |             |
    |     | stood near 15%.                    |          | set from the first synthesis.  | run                |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 11  | 330 + 230 = 560 ps of insertion    | serious  | Nominal budget of (600 - 25) / | first clock-tree   | not run yet |
+   | 11  | 330 + 230 = 560 ps of insertion    | serious  | Nominal budget of (600 - 25) / | first clock-tree   | partial, P6 |
    |     | delay was budgeted without the 5%  |          | 1.05 = 548 ps, split 290 ps    | run, hierarchical  |             |
    |     | late derate and the 25 ps of the   |          | top, 230 ps partition and 28   | insertion and skew |             |
    |     | clock port driver, 613 ps against  |          | ps reserve.                    | script             |             |

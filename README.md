@@ -18,60 +18,28 @@ and the port band along the south edge.
 
 ## Targets and results
 
-The figures below come from commit 01059a5 (RTL) and the runs named in
-`runs/runs.rst`. Timing before the clock tree has ideal clocks and placement
-parasitics, so it is an estimate, and so is anything that rests on the
-SRAM's typical-only view.
+The figures below come from commit 01059a5 for the RTL and from the runs
+named in `runs/runs.rst`. Timing before a clock tree has ideal clocks and
+placement parasitics, so it is an estimate, and so is anything that rests on
+the SRAM's typical-only view.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.122 ns, WNS >= 0 | partition placed +58.1 ps WNS; top not placed | run P3, run T3 |
-| Placement within 5% of the period | WNS >= -56 ps | partition +58.1 ps; top open | run P3 |
-| Threshold flavours | no SLVT | 0 SLVT; LVT 23.4% (partition), 13.4% (top) | Vt census of the synthesised netlists |
-| Partition size | about 24,000 cells | 52,166 cells, 5,627 flops | synthesis at 01059a5 |
-| Top size | about 12,000 cells | 11,141 cells, 2,427 flops | synthesis at 01059a5 |
+| Core clock at SS, 5% OCV | 1.122 ns, slack >= 0 | partition routed: setup +20.0 ps, hold +8.0 ps (FF) | run P6, sign-off slack check |
+| Placement within 5% of the period | WNS >= -56 ps | partition +58.1 ps; top +26.4 ps, +4.0 ps after scan | runs P3, T6 |
+| Threshold flavours | no SLVT | 0 SLVT; LVT 17.7% of the routed partition, 13.4% of the top netlist | Vt census, run P6 and top synthesis |
+| Partition size | about 24,000 cells | 52,166 cells, 5,627 flops | synthesis |
+| Top size | about 12,000 cells | 11,141 cells, 2,427 flops | synthesis |
 | Partition count | nearest 204,000 cells in all | 6 partitions (331,468 cells), N <= 5 | runs/first-synthesis.rst |
 | Partition throughput | >= 425 vector passes / 1000 cycles | 506 | sign-off bench, partition workload |
 | Unit throughput (8K120) | >= 279.3 vectors / 1000 cycles | 361.2 | sign-off bench, top workload |
-| Partition utilisation | 53% | 53.2% after placement | run P3, floorplan check |
+| Partition utilisation | 53% | 53.2% placed, 58.6% routed | runs P3, P6 |
 | Channels between partitions | <= 12 um | 4.32 um in a row, 11.88 um central | top floorplan |
 | Top outline | about 2:1 | 454.0 x 301.3 um, 1.5:1 | top floorplan |
-| Scan chains | 8 per partition, 4 at top, <= 800 flops | not yet stitched in committed flow | |
-| Insertion delay, skew | <= 600 ps, <= 100 ps | not measured yet | |
-| Static IR drop | 3% (0.75% partition, 2.25% top) | not run yet | |
-| Sign-off | SIGNOFF PASS at both levels | not run yet (only lock, design, bench, mutants, early) | |
-
-## Status
-
-Closed:
-
-- Specification, interface datasheet and design-review table (`doc/`), with
-  every review finding and second-review case mapped to a covering run.
-- Bit-exact Python reference model and generated cases (`model/`,
-  `tests/cases/`).
-- RTL of both levels (`rtl/`). Both benches pass every run on the RTL (nine
-  partition runs, ten top runs), and both pass the mutation bars.
-- Constraints for `func` and `shift` at both levels. The early sign-off run
-  passes on the placed partition and on the top netlist.
-- Flow through placement for the partition, with a stage-health check that
-  stops on an unconstrained endpoint, an unmatched SDC name, an illegal macro
-  or a floating supply pin.
-
-Open:
-
-- The top is not placed. The stage-health check stops it on 52 unconstrained
-  scan outputs, because neither level has stitched scan chains yet.
-- Scan stitching, clock trees, routing, GDS, abstracts and the full sign-off
-  run of either level.
-- Flat timing, insertion delay and skew through the hierarchy, the IR-drop
-  share and the scan shift simulation, which need routed levels.
-- The top outline is 1.5:1 against about 2:1, because six partitions of
-  128.3 x 142.6 um in two rows of three set it.
-- The partition is more than twice its planned cell count, and its pass-0
-  pipeline takes 14 cycles against the planned nine (`doc/design_review.rst`).
-- Surviving mutants are being answered with better tests; the bars pass.
-
-The design is not signed off.
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 703-704; top 3 x 719-720 core and 1 x 265 fabric | runs P4, T6 |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | partition alone 258 ps mean, 44 ps skew; top tree not built | run P6 |
+| Static IR drop | 3% (0.75% partition, 2.25% top) | partition within 0.75%; top not run | sign-off ir check, run P6 |
+| Sign-off | SIGNOFF PASS at both levels | partition: 25 checks pass, 4 fail (run P6); top: not run | runs/partition-back-end.rst |
 
 ## Tools
 
