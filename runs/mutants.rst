@@ -1,0 +1,36 @@
+==================
+Surviving mutants
+==================
+
+1. Mutation runs
+================
+
+Both benches pass the mutation bars of the sign-off mutants check. The first
+runs left eight survivors in the partition and six at the top. New runs and
+cases (the partition's ``sequence`` run, the top's ``stream_error`` and
+``large`` runs, BUSY read while the merge holds results, and halo vectors
+that repeat the frame's edge in the ``partial`` case) catch four of them, and
+replaying each of those mutants' runs shows it now fails. The others change
+no behaviour that the specification defines, for the reasons below.
+
+.. table:: Survivors without a defined effect
+
+   ===========  ===========================================  =======================================================
+   Mutant       Change                                       Reason
+   ===========  ===========================================  =======================================================
+   part 5       extra lower reads in ``fcu_pass_seq``        only in guard cycles; every run takes the same cycles
+   part 18, 22  stripe row bit 12 and iteration row bit 11   only rows of 2048 and more, and HEIGHT holds 11 bits
+   part 21      drain after every pass                       throughput only (491 against the bar of 425)
+   part 100     no overlap of consecutive runs               throughput only (496 against 425)
+   part 105     column-sum register loads a cycle off        the sum cannot change between two column reads
+   part 107     centre stage register loads a cycle off      as 105
+   part 109     own-read row taken from the run row          equal to the pass row throughout the pass
+   top 27       mask engine busy without column stages       read only in the drain state, which N = 0 alone has
+   top 91       middle sum loads a cycle off                 as partition 105
+   top 106      fill-bus stages not cleared by reset         a stale beat reaches each partition with its own reset
+   ===========  ===========================================  =======================================================
+
+The partition's survivor of ``readout_row < rows_filled`` at the top (top 9)
+matters only when a sender holds banked result credits at a stripe start,
+which the merge never does; the partition bench's ``sequence`` run, whose
+sender does, catches it there.

@@ -41,6 +41,42 @@ the SRAM's typical-only view.
 | Static IR drop | 3% (0.75% partition, 2.25% top) | partition within 0.75%; top not run | sign-off ir check, run P6 |
 | Sign-off | SIGNOFF PASS at both levels | partition: 25 checks pass, 4 fail (run P6); top: not run | runs/partition-back-end.rst |
 
+## Status
+
+Closed:
+
+- Specification, interface datasheet and design-review table (`doc/`), with
+  every review finding and second-review case mapped to a covering run.
+- Bit-exact Python reference model and generated cases (`model/`,
+  `tests/cases/`).
+- RTL of both levels (`rtl/`). Both benches pass every run on the RTL (ten
+  partition runs, twelve top runs) and both pass the mutation bars. The
+  surviving mutants that are left change no behaviour that the
+  specification defines, for the reasons in `runs/mutants.rst`.
+- Constraints for `func` and `shift` at both levels; the early sign-off run
+  passes on the placed partition and on the top netlist.
+- Both levels placed within 5% of the period, and scan chains stitched at
+  both levels.
+- The partition routed to GDS with its abstracts, and its full sign-off run
+  made (run P6): 25 checks pass, among them slack, equivalence, gate-level
+  simulation, coverage, DRC, LVS and IR drop.
+
+Open:
+
+- The partition's sign-off run of P6 failed structure, routing (four M4
+  spacing markers where two banks abut), clock slew at TT (68 ps against
+  60 ps) and record. The fixes are in, and their run is the next figure.
+- The top's clock tree, routing, GDS and sign-off run, and with them flat
+  timing, insertion delay and skew through the hierarchy, the IR-drop share
+  and the scan shift simulation.
+- The partition's utilisation is 58.6% after routing against 53%, and the
+  top outline is 1.5:1 against about 2:1 (`signoff/pending`).
+- The partition is more than twice its planned cell count, and its pass-0
+  pipeline takes 14 cycles against the planned nine.
+- RTL freeze is not declared.
+
+The design is not signed off.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
