@@ -28,7 +28,7 @@ PARTITION_VIEWS := $(PARTITION)/fcu_partition.lef $(PARTITION)/fcu_partition_ss.
 .PHONY: all check kit \
         synth-partition floorplan-partition pdn-partition place-partition abstract-partition \
         synth-top floorplan-top pdn-top place-top scan-top \
-        scan-partition cts-partition route-partition final-partition cts-top route-top
+        scan-partition cts-partition route-partition final-partition eco-partition cts-top route-top
 
 all: final-partition scan-top
 
@@ -125,6 +125,18 @@ final-partition: route-partition
 	                  --top fcu_partition --out $(PARTITION)/final.gds && \
 	              $(PYTHON) flow/lib/layout_picture.py $(PARTITION)/final.gds \
 	                  $(PARTITION)/reports/routed.png'
+
+# The last slew and timing misses are repaired on the routed database, and
+# the sign-off reads the ECO's database and GDS.
+eco-partition: final-partition
+	@$(STAGE) --stamp $(PARTITION)/eco.sha256 --log $(PARTITION)/eco.log \
+	    --output $(PARTITION)/eco.odb --output $(PARTITION)/eco.gds \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/fcu_partition/setup.tcl \
+	                         flow/fcu_partition/eco.tcl constraints/fcu_partition.sdc $(SIGNOFF_SDC) \
+	                         $(STREAM_INPUTS) $(PARTITION)/final.odb) \
+	    -- sh -c 'env LEVEL=fcu_partition BUILD_DIR=$(ROOT)/$(PARTITION) $(OPENROAD) flow/fcu_partition/eco.tcl && \
+	              $(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(PARTITION)/eco.def \
+	                  --top fcu_partition --out $(PARTITION)/eco.gds'
 
 # Views for the top from the routed database, one corner a session. The
 # slow and fast views also replace the ones that the top's stages read.
