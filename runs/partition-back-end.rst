@@ -68,3 +68,37 @@ Utilisation grew from 53.2% at placement to 58.6% with scan, 481 tree-time
 and 842 route-time hold buffers and repair, over the 53% target. The clock
 insertion is 28 ps over the partition's share, and the farthest registers
 are about 200 um from the clock pin against the 170 um assumed.
+
+2. Run P7
+=========
+
+Run P7 repeated the back end from the floorplan with the south banks one M4
+pitch lower and the skew trim on BUFx4f. Detailed routing ended with no
+marker, and the tree gave 267.3 ps mean insertion and 37.0 ps skew at SS
+before routing. Its sign-off run, made with ``--record``, passed 27 checks
+and failed one.
+
+::
+
+   SIGNOFF FAIL fcu_partition (not signed off): 27 passed; failed: electrical
+   fail slew/func/SS: 5 pins over; worst g_mask[1].u_mask_conv/place1764/A 0.3262 ns (at most 0.32)
+
+.. table:: Partition sign-off, P6 and P7
+
+   ======================  ========  ========
+   Figure                  P6        P7
+   ======================  ========  ========
+   Checks passed           25        27
+   Router markers          4         0
+   Setup slack, SS         +20.0 ps  +26.1 ps
+   Hold slack, FF          +7.9 ps   +11.6 ps
+   Clock slew at TT        68.2 ps   within 60
+   Slew misses at SS       0         5 pins
+   Power (workload)        62.7 mW   62.9 mW
+   ======================  ========  ========
+
+The five slew misses lie on long nets inside the two mask convolutions. An
+ECO stage on the routed database (slew repair, timing repair, incremental
+routing) is scripted. Its first run stopped in legalisation because repair
+put wire buffers over the banks, with no free site within the placer's
+default reach.

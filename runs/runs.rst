@@ -28,6 +28,7 @@ router's marker count. Each run's record is named in the last column.
    P4   fcu_partition  scan           +38.1     0           n/a        n/a       n/a  56.9    n/a     partition back end
    P5   fcu_partition  clock tree     +20.1     0           +3.4       n/a       n/a  58.1    n/a     partition back end
    P6   fcu_partition  route, GDS     +20.0     0           +8.0       0         4    58.6    n/a     partition back end
+   P7   fcu_partition  route, GDS     +26.1     0           +11.6      0         0    58.7    n/a     partition back end
    T4   fcu_top        placement      -669.9    -1,742      -15.0      n/a       n/a  6.8     17,390  top placement on routed views
    T5   fcu_top        scan           -230.4    -510        -7.8       n/a       n/a  6.8     n/a     top placement on routed views
    T6   fcu_top        scan           +4.0      0           -7.8       n/a       n/a  6.8     n/a     top placement on routed views

@@ -18,28 +18,28 @@ and the port band along the south edge.
 
 ## Targets and results
 
-The figures below come from commit 01059a5 for the RTL and from the runs
-named in `runs/runs.rst`. Timing before a clock tree has ideal clocks and
+The figures below come from the RTL of commit 01059a5, unchanged since, and
+from the runs named in `runs/runs.rst`. Timing before a clock tree has ideal clocks and
 placement parasitics, so it is an estimate, and so is anything that rests on
 the SRAM's typical-only view.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.122 ns, slack >= 0 | partition routed: setup +20.0 ps, hold +8.0 ps (FF) | run P6, sign-off slack check |
+| Core clock at SS, 5% OCV | 1.122 ns, slack >= 0 | partition routed: setup +26.1 ps, hold +11.6 ps (FF) | run P7, sign-off slack check |
 | Placement within 5% of the period | WNS >= -56 ps | partition +58.1 ps; top +26.4 ps, +4.0 ps after scan | runs P3, T6 |
-| Threshold flavours | no SLVT | 0 SLVT; LVT 17.7% of the routed partition, 13.4% of the top netlist | Vt census, run P6 and top synthesis |
+| Threshold flavours | no SLVT | 0 SLVT; LVT 17.7% of the routed partition (netlist and GDS), 13.4% of the top netlist | Vt census, run P6 and top synthesis |
 | Partition size | about 24,000 cells | 52,166 cells, 5,627 flops | synthesis |
 | Top size | about 12,000 cells | 11,141 cells, 2,427 flops | synthesis |
 | Partition count | nearest 204,000 cells in all | 6 partitions (331,468 cells), N <= 5 | runs/first-synthesis.rst |
 | Partition throughput | >= 425 vector passes / 1000 cycles | 506 | sign-off bench, partition workload |
 | Unit throughput (8K120) | >= 279.3 vectors / 1000 cycles | 361.2 | sign-off bench, top workload |
-| Partition utilisation | 53% | 53.2% placed, 58.6% routed | runs P3, P6 |
+| Partition utilisation | 53% | 53.2% placed, 58.7% routed | runs P3, P7 |
 | Channels between partitions | <= 12 um | 4.32 um in a row, 11.88 um central | top floorplan |
 | Top outline | about 2:1 | 454.0 x 301.3 um, 1.5:1 | top floorplan |
 | Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 703-704; top 3 x 719-720 core and 1 x 265 fabric | runs P4, T6 |
-| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | partition alone 258 ps mean, 44 ps skew; top tree not built | run P6 |
-| Static IR drop | 3% (0.75% partition, 2.25% top) | partition within 0.75%; top not run | sign-off ir check, run P6 |
-| Sign-off | SIGNOFF PASS at both levels | partition: 25 checks pass, 4 fail (run P6); top: not run | runs/partition-back-end.rst |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | partition alone 267 ps mean, 37 ps skew at its tree; top tree not built | run P7 |
+| Static IR drop | 3% (0.75% partition, 2.25% top) | partition within 0.75%; top not run | sign-off ir check, run P7 |
+| Sign-off | SIGNOFF PASS at both levels | partition: 27 checks pass, electrical fails on 5 pins at 0.326 ns against 0.32 ns (run P7); top: not run | runs/partition-back-end.rst |
 
 ## Status
 
@@ -58,18 +58,20 @@ Closed:
 - Both levels placed within 5% of the period, and scan chains stitched at
   both levels.
 - The partition routed to GDS with its abstracts, and its full sign-off run
-  made (run P6): 25 checks pass, among them slack, equivalence, gate-level
-  simulation, coverage, DRC, LVS and IR drop.
+  recorded (run P7): 27 checks pass, among them slack, clocks, routing,
+  equivalence, gate-level simulation, coverage, mutants, DRC, LVS and IR
+  drop.
 
 Open:
 
-- The partition's sign-off run of P6 failed structure, routing (four M4
-  spacing markers where two banks abut), clock slew at TT (68 ps against
-  60 ps) and record. The fixes are in, and their run is the next figure.
+- The partition's sign-off run of P7 fails electrical on five pins of the
+  mask convolutions (0.326 ns of slew against 0.32 ns at SS). The ECO stage
+  on the routed database that repairs them is scripted but has not yet
+  legalised its buffers.
 - The top's clock tree, routing, GDS and sign-off run, and with them flat
   timing, insertion delay and skew through the hierarchy, the IR-drop share
   and the scan shift simulation.
-- The partition's utilisation is 58.6% after routing against 53%, and the
+- The partition's utilisation is 58.7% after routing against 53%, and the
   top outline is 1.5:1 against about 2:1 (`signoff/pending`).
 - The partition is more than twice its planned cell count, and its pass-0
   pipeline takes 14 cycles against the planned nine.
