@@ -27,7 +27,7 @@ the SRAM's typical-only view.
 |---|---|---|---|
 | Core clock at SS, 5% OCV | 1.122 ns, slack >= 0 | partition routed: setup +26.1 ps, hold +11.6 ps (FF) | run P7, sign-off slack check |
 | Placement within 5% of the period | WNS >= -56 ps | partition +58.1 ps; top +26.4 ps, +4.0 ps after scan | runs P3, T6 |
-| Threshold flavours | no SLVT | 0 SLVT; LVT 17.7% of the routed partition (netlist and GDS), 13.4% of the top netlist | Vt census, run P6 and top synthesis |
+| Threshold flavours | no SLVT | 0 SLVT; LVT 17.7% of the routed partition (netlist and GDS), 13.4% of the top netlist | Vt census, run P7 and top synthesis |
 | Partition size | about 24,000 cells | 52,166 cells, 5,627 flops | synthesis |
 | Top size | about 12,000 cells | 11,141 cells, 2,427 flops | synthesis |
 | Partition count | nearest 204,000 cells in all | 6 partitions (331,468 cells), N <= 5 | runs/first-synthesis.rst |
