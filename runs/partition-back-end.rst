@@ -99,6 +99,13 @@ and failed one.
 
 The five slew misses lie on long nets inside the two mask convolutions. An
 ECO stage on the routed database (slew repair, timing repair, incremental
-routing) is scripted. Its first run stopped in legalisation because repair
-put wire buffers over the banks, with no free site within the placer's
-default reach.
+routing) is scripted. Both of its runs stopped in legalisation, the second
+with a reach of 60 by 30 um, on the two wire buffers that slew repair put on
+one net. With every existing cell locked, no free site was found for them,
+so the next attempt must let neighbours move and reroute their nets, or
+upsize the drivers of the five pins instead of buffering.
+
+::
+
+   [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+   [ERROR DPL-0036] Detailed placement failed.

@@ -39,7 +39,9 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+# Repair puts wire buffers along long nets, some over the banks, so they may
+# travel far to the nearest free site.
+detailed_placement -max_displacement {60 30}
 foreach name $held {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
