@@ -1,6 +1,6 @@
 // ============================================================================
 // fcu_top.sv
-// Flow-consistency unit, eight partitions and top logic
+// Flow-consistency unit, partitions and top logic
 // ============================================================================
 
 module fcu_top
