@@ -19,9 +19,9 @@ and the port band along the south edge.
 ## Targets and results
 
 The figures below come from the RTL of commit 01059a5 (later commits change
-only a comment of the RTL) and
-from the runs named in `runs/runs.rst`. Timing before a clock tree has ideal clocks and
-placement parasitics, so it is an estimate, and so is anything that rests on
+only a comment of the RTL) and from the runs named in `runs/runs.rst`.
+Timing before a clock tree has ideal clocks and placement parasitics, so it
+is an estimate, and so is anything that rests on
 the SRAM's typical-only view.
 
 | Target | Specification | Measured | Source |
