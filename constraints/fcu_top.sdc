@@ -134,12 +134,26 @@ set_input_delay  {*}$core_edge -min 0            $control_inputs
 # modes it gets a nominal 10 ps outside the block, because the partitions'
 # scan pins lie on the die's north and south edges, where the top has no
 # row, and their wires to the scan ports took 900 ps of the period.
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# The top's chain 3 holds the fabric flops alone (flow/fcu_top/scan.tcl),
+# so its two ports count from the fabric clock's edge and every other scan
+# port from the core clock's.
+set fabric_scan_inputs  [get_ports {scan_in[3]}]
+set fabric_scan_outputs [get_ports {scan_out[3]}]
+set scan_inputs  {}
+set scan_outputs {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    set name [get_full_name $port]
+    if {$name in {scan_in[3] scan_out[3]}} continue
+    if {[string match scan_in* $name]} { lappend scan_inputs $port } else { lappend scan_outputs $port }
+}
 set_input_delay  {*}$core_edge -max [budget 10] $scan_inputs
 set_input_delay  {*}$core_edge -min 0           $scan_inputs
 set_output_delay {*}$core_edge -max [budget 10] $scan_outputs
 set_output_delay {*}$core_edge -min 0           $scan_outputs
+set_input_delay  {*}$fab_edge  -max [budget 10] $fabric_scan_inputs
+set_input_delay  {*}$fab_edge  -min 0           $fabric_scan_inputs
+set_output_delay {*}$fab_edge  -max [budget 10] $fabric_scan_outputs
+set_output_delay {*}$fab_edge  -min 0           $fabric_scan_outputs
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
@@ -158,4 +172,19 @@ if {$sdc_mode ne "shift"} {
     set_max_delay 1122 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
     # Fabric to core: hold dropped with the bound above
     set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+} else {
+    # Shift: scan_en holds SE at 1 on every scan flop, whose output is then
+    # !(SE ? SI : D), so no D pin is observed while the chains shift. The
+    # fabric tree reaches its flops about 560 ps before the core tree, so
+    # the functional paths from fabric flops into core flops' D pins would
+    # read that as a hold miss that cannot occur. Their hold is dropped;
+    # their setup keeps the shift period, and every chain link into SI
+    # keeps both checks. The scan shift simulation drives D from the
+    # functional logic while it shifts and checks every chain bit.
+    set shift_d_pins {}
+    foreach flop [get_cells -filter "ref_name =~ SDFH*"] {
+        lappend shift_d_pins [get_pins -of_objects $flop -filter "lib_pin_name == D"]
+    }
+    # Shift: hold of fabric-to-core functional paths into unobserved D pins
+    set_false_path -hold -from [get_clocks fab_clk] -to $shift_d_pins
 }

@@ -39,9 +39,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partition grid
 # ----------------------------------------------------------------------------
 # Each partition brings its supply pins as M6 straps, and the top's M7
-# straps cross them.
+# straps cross them. The grid's halo is the rows' halo in x only: with the
+# rows' 0.54 um in y as well, the M5 straps stopped 0.25 um short of the
+# channel's outer rails, and those two VSS rails were fed only from the
+# strips' ends (37% drop at the channel's middle, run T9).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fcu_partition \
-    -halo [list $partition_halo_x $partition_halo_y $partition_halo_x $partition_halo_y]
+    -halo [list $partition_halo_x 0 $partition_halo_x 0]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

@@ -102,8 +102,13 @@ foreach port $in_ports {
         -buffer_name [regsub -all {\W} ${port}_buffer _]
 }
 
+# scan_mode is taken off case analysis for this repair alone, so that its
+# tree gets repeaters on the long wires to the partitions (run T9 reached
+# 1.0 ns of slew there), and the tree is left alone by later repairs.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------
 # Legalisation

@@ -37,7 +37,10 @@ set macro_libs [list ss [list $partition_dir/fcu_partition_ss.lib] \
 set strip_width     30.24
 set partition_gap   4.32
 set central_channel 11.88
-set core_margin_x   0.0
+# The core stands 1.296 um (three M5 pitches) in from the east and west
+# edges, so that no supply strap or its via stack reaches the stream pins
+# on M4 at the die edge (run T9 shorted 29 east pins to VSS there).
+set core_margin_x   1.296
 set core_margin_y   2.16
 set partition_halo_x [expr {$partition_gap / 2.0}]
 set partition_halo_y 0.54
