@@ -27,10 +27,19 @@ report_corner_timing $report_dir/global_route_timing.txt "after global route, be
 # hold repair legalises as it goes and stops with DPL-0036 on such a buffer.
 # Cells over a partition are moved off before each legalisation, hold repair
 # resumes for up to four rounds, and the whole design is routed again after.
+# Slew repair legalises as it goes too, and stopped with DPL-0036 on wire
+# buffers over a partition in run T10, so it runs in the same rounds.
 set_placement_padding -global -left 1 -right 1
-repair_design -slew_margin 10 -cap_margin 10
-move_off_macros $partition_halo_x $partition_halo_y
-detailed_placement -max_displacement {2000 600}
+for {set round 1} {$round <= 4} {incr round} {
+    set stopped [catch {repair_design -slew_margin 10 -cap_margin 10} message]
+    move_off_macros $partition_halo_x $partition_halo_y
+    detailed_placement -max_displacement {2000 600}
+    if {!$stopped} break
+    puts "slew repair round $round stopped: $message"
+}
+if {$stopped} {
+    error "slew repair stopped in each of four rounds"
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100
 for {set round 1} {$round <= 4} {incr round} {
     set stopped [catch {repair_timing -hold -hold_margin 10} message]

@@ -31,6 +31,15 @@ proc move_off_macros {halo_x halo_y} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
         set box [$inst getBBox]
+        # Wire buffers on a port's net can land between the die edge and
+        # the core, where no row is: they are brought just inside the core.
+        if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]
+            || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+            $inst setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$box getDX])}] \
+                              [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$box getDY])}]
+            set box [$inst getBBox]
+            incr moved
+        }
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set inside ""
@@ -72,6 +81,6 @@ proc move_off_macros {halo_x halo_y} {
                           [expr {min(max($point_y, [$core yMin]), [$core yMax] - [$box getDY])}]
         incr moved
     }
-    puts "move_off_macros: $moved cells moved off the hardened blocks"
+    puts "move_off_macros: $moved cells moved off the hardened blocks or into the core"
     return $moved
 }
