@@ -125,10 +125,3 @@ scheme = "static"
 from   = ["g_partition[*].u_partition.sts_oow_count"]
 to     = ["u_merge.oow_q"]
 reason = "bit 1 of each partition's out-of-window count is a constant 0, since one pass-0 pipeline flags at most one vector a cycle, so the partition's view gives it no clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_regs.phase_addr_q[8]"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "the last flop of the fabric scan chain drives scan_out[3], which carries nothing outside shift"
