@@ -185,6 +185,9 @@ if {$sdc_mode ne "shift"} {
     foreach flop [get_cells -filter "ref_name =~ SDFH*"] {
         lappend shift_d_pins [get_pins -of_objects $flop -filter "lib_pin_name == D"]
     }
-    # Shift: hold of fabric-to-core functional paths into unobserved D pins
-    set_false_path -hold -from [get_clocks fab_clk] -to $shift_d_pins
+    # Before scan is inserted there is no scan flop, and so no such path.
+    if {[llength $shift_d_pins]} {
+        # Shift: hold of fabric-to-core functional paths into unobserved D pins
+        set_false_path -hold -from [get_clocks fab_clk] -to $shift_d_pins
+    }
 }
