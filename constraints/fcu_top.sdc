@@ -185,9 +185,11 @@ if {$sdc_mode ne "shift"} {
     foreach flop [get_cells -filter "ref_name =~ SDFH*"] {
         lappend shift_d_pins [get_pins -of_objects $flop -filter "lib_pin_name == D"]
     }
-    # Before scan is inserted there is no scan flop, and so no such path.
+    # The exception starts at the fabric registers, so that the fabric input
+    # ports keep their hold check. Before scan is inserted there is no scan
+    # flop, and so no such path.
     if {[llength $shift_d_pins]} {
         # Shift: hold of fabric-to-core functional paths into unobserved D pins
-        set_false_path -hold -from [get_clocks fab_clk] -to $shift_d_pins
+        set_false_path -hold -from [all_registers -clock fab_clk -clock_pins] -to $shift_d_pins
     }
 }

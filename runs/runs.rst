@@ -42,6 +42,8 @@ router's marker count. Each run's record is named in the last column.
    P13  fcu_partition  route, GDS     +9.3      0           +13.1      0         0    58.9    n/a     partition back end
    P14  fcu_partition  ECO, GDS       +9.3      0           +13.1      0         0    58.9    n/a     partition back end
    T9   fcu_top        route, GDS     -10.0     -19.2       -54.7      0         0    8.8     20,783  top clock tree and routing
+   T10  fcu_top        route, GDS     -53.0     -7,305.1    -16.5      0         0    9.7     22,525  top clock tree and routing
+   T11  fcu_top        route, GDS     -4.2      -6.0        -77.4      0         0    n/a     n/a     top clock tree and routing
    ===  =============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
@@ -51,3 +53,9 @@ before repair, and T8 timing after repair at global route. The sign-off run
 of P9 was stopped once it had failed the clock slew check. P10 was stopped
 in routing for the partition's clock pin fix, P11 and P12 in their ECO stage
 on a bank clock leaf over 60 ps. P14 is P13 with one driver swapped to LVT.
+T10 ran in three attempts: the first two stopped in the route stage's slew
+repair (DPL-0036), and the third, on commit 59bc063 with the SDC of that
+commit, routed. T11 is T10 with eight rounds of skew trim in place of four,
+run in a separate work tree from the same commit; that change is not on
+main, and T11 was not given to sign-off.
+

@@ -120,6 +120,111 @@ misses need an ECO on the routed database, which is not written for the
 top. The top's insertion delay, about 700 ps at its registers, is the root
 of both misses: 5% OCV on it costs every port path about 70 ps.
 
-The full sign-off run of the top and the project's own checks on T9 were
-started at the end of the session and had not finished when this record
-was written.
+4. Run T9, sign-off
+===================
+
+``signoff run signoff/fcu_top.toml --record`` on T9 gave SIGNOFF FAIL with
+22 checks passed and 8 failed. The failures, from its report:
+
+::
+
+   routing      shorts          29 shorts of VSS with out_bwd_data pins, M4, x = 453.95 um
+   lvs          shorts          VSS shorted with out_bwd_data[103], [109], [119]
+   drc          M4.AUX.3, M4.S.1   48 and 22, at the same pins
+   ir           drop/VSS        37.144 % (at most 2.25), 260 mV at clkbuf_0_core_clk_trunk_3_net_regs (228.042, 145.26)
+   slack        setup/func/SS   -0.01857 ns, out_bwd_ready to out_bwd_data[42]
+                hold/func/FF    -0.047747 ns, out_fwd_ready to out_fwd_data[127]
+                hold/shift/SS   -0.49717 ns, u_cdc.status_ack_q to u_cdc.u_status_ack_sync.stage1/D; 64 of 5538 endpoints
+                output_hold/shift/SS  -0.36292 ns, u_regs.phase_addr_q[8] to scan_out[3]
+   electrical   slew            worst scan_mode_tree_1_2/A, 1.007 ns
+   levels       fcu_partition   the partition's run on the same GDS was recorded after the top's run started
+
+The causes, read from the reports and the layout:
+
+- The core reached the die edge, so the M5 straps' via stacks at the core
+  edge (x = 453.9 um) carried M4 landing pads under the east pins on M4.
+- The partition grid's halo cut the M5 straps 0.25 um short of the central
+  channel's two outer rows. Those two rails are VSS, and they were fed only
+  from the strips at their ends: all 535 nodes over 30 mV lie on them.
+- In shift both clocks run as one test source, and the fabric tree reaches
+  its flops about 560 ps before the core tree. All 64 shift hold misses at
+  SS run from fabric flops into core flops' D pins, which shift does not
+  observe (SE = 1). The output hold miss is the fabric chain's last flop
+  against a budget that counted from the core clock.
+- The scan_mode tree's upper level drove three long wires unrepaired,
+  because the flow holds scan_mode by case analysis and slew repair leaves
+  such a net alone.
+
+These findings set the changes of run T10. The pending rows of T9 named
+only the functional hold miss at TT; the shift hold misses above were not
+listed in them, which is corrected with T10's rows.
+
+The project's own flat timing and clock scripts ran on T9 to a verdict
+(FAIL each). Flat timing at SS and FF, 5% OCV:
+
+::
+
+   func   ss  setup   WNS -17.1 ps    15 endpoints
+   func   ff  hold    WNS -49.4 ps    93 endpoints
+   shift  ss  setup   WNS +1381.0 ps
+   shift  ff  hold    WNS -355.1 ps  158 endpoints
+
+The clock hierarchy script read 800.1 ps of insertion and 142.4 ps of skew
+for core_clk through both levels, against 600 and 100 ps.
+
+5. Runs T10 and T11
+===================
+
+Run T10 rebuilt the top through make from the floorplan with these changes:
+the core stands 1.296 um in from the east and west die edges; the partition
+grid's halo is kept in x only, so the M5 straps reach the channel's outer
+rails; scan_mode is taken off case analysis for one slew repair in the scan
+stage; the fabric chain's scan ports count from the fabric clock; and in
+shift the hold of fabric-to-core paths into scan flops' D pins is dropped,
+since SE = 1 leaves D unobserved. The route stage's slew repair stopped
+twice with DPL-0036 on wire buffers over a partition; it now runs in rounds
+with cells moved off the partitions and into the core before each
+legalisation, as hold repair does. The third attempt routed.
+
+Flow figures with extracted parasitics (route stage report):
+
+::
+
+   router violations                 0
+   setup WNS ss                  -53.0 ps   (out_bwd_ready to out_bwd_data)
+   setup TNS ss                -7305.1 ps
+   hold WNS ff                   -16.5 ps
+   detailed route                  8.4 min
+   stage                          31.0 min
+
+The tree stage left 133.0 ps of register spread at SS (mean 763.2 ps) after
+four trim rounds, against 33.1 ps in T9: one branch reached its leaves over
+a long wire, and each round delays the early leaves by one buffer only.
+
+``signoff run signoff/fcu_top.toml --record`` on T10 gave SIGNOFF FAIL with
+20 checks passed. Routing, LVS, DRC (0 markers), IR (VSS 1.80%, VDD 1.74%,
+at most 2.25%) and levels now pass; they failed only because their T9
+pending rows matched nothing, and the rows are removed. The misses left:
+
+::
+
+   slack        hold/func/FF     -0.093805 ns, in_bwd_data[43] to bwd_head_data[39]; 279 of 5536 endpoints
+                hold/func/TT     -0.060347 ns, 136 endpoints
+                setup/func/SS    -0.007407 ns, u_scheduler.bwd_sof to u_fifo_bwd.write_sof; 2 endpoints
+                output_setup/func/SS  -0.02863 ns, g_partition[1].u_partition/scan_out[4] to scan_out[16]
+   clocks       port_skew/func/SS/core_clk  0.10355 ns (at most 0.0561); 286 of 721 port registers over
+                slew/func/TT     62.376 ps (at most 60), 4 of 2427 clock pins
+   electrical   slew/func/SS     52 pins over; worst wire7395/A 0.7249 ns (at most 0.32)
+   constrained  port_hold        50 fabric input ports had their hold cut by the shift exception
+
+The shift hold misses of T9 are gone: shift hold now reads the same input
+paths as functional mode. The constrained miss comes from the shift
+exception, which started from the fabric clock and so took in the fabric
+input ports; it now starts from the fabric registers' clock pins. A run of
+``signoff run --only constrained,slack,exceptions`` on T10 with that SDC is
+recorded in the run register if it finished.
+
+Run T11 is T10 with eight trim rounds, from a separate work tree. Its tree
+spread 43.1 ps at SS (mean 767.8 ps), and it routed with no marker at
+setup -4.2 ps and hold -77.4 ps at FF (TNS -5251.8 ps) in the flow. It was
+not given to sign-off, and eight rounds are not on main.

@@ -12,22 +12,23 @@ register block on a 400 MHz fabric clock.
 
 ![Routed top](runs/fcu_top_routed.png)
 
-The routed top (run T9): six partitions in two rows of three around the
+The routed top (run T10): six partitions in two rows of three around the
 central channel, the stream ports and scheduler in the west strip, the merge
 and output ports in the east strip.
 
 ## Targets and results
 
 The figures come from the frozen RTL (commit 70e2c29) and from the runs
-named in `runs/runs.rst`; layout figures are from commit 8373a4c and later
-flow scripts of this commit. Figures that rest on the SRAM's typical-only
+named in `runs/runs.rst`; layout figures of the top are from run T10 (commit 59bc063, whose
+flow scripts are those of this commit; the SDC differs only in the shift
+exception named under Status). Figures that rest on the SRAM's typical-only
 view are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (setup +9.3 ps, hold +13.1 ps) | run P14, `signoff run --record` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 pass; routing, lvs and drc (east output pins short VSS), slack (-18.6 ps setup, -22.5 ps hold), electrical (scan_mode tree), ir (VSS 37%), levels | run T9 |
-| Threshold flavours | no SLVT | 0 SLVT in both netlists | sign-off runs P14, T9 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; open slack (hold -93.8 ps FF on west input ports, setup -7.4 ps, output setup -28.6 ps), open electrical (52 pins, worst 0.725 ns), clocks (port skew 103.6 ps against 56.1 ps), constrained (50 fabric ports' hold cut by the shift exception, since changed); routing, DRC, LVS, IR and levels pass | run T10 |
+| Threshold flavours | no SLVT | 0 SLVT in both netlists | sign-off runs P14, T10 |
 | Partition size | about 24,000 cells | 52,166 cells, 5,627 flops | synthesis |
 | Top size | about 12,000 cells | 11,141 cells, 2,427 flops | synthesis |
 | Partition count | nearest 204,000 cells in all | 6 partitions (331,468 cells), N <= 5 | runs/first-synthesis.rst |
@@ -37,8 +38,8 @@ view are estimates.
 | Partition utilisation | 53% | 53.2% placed, 58.9% routed | runs P3, P13 |
 | Top outline | about 2:1 | 454.0 x 301.3 um, 1.5:1 | top floorplan |
 | Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 703-704; top 3 x 719-720 core, 1 x 265 fabric | scan shift simulation passes on the partition (P14) and, before T9, on the stitched top |
-| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | top registers 698.8 ps mean, 50.6 ps skew at SS in the flow | run T9 |
-| Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.46%; top VSS 37.1% | runs P8, T9 |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | top registers 763.2 ps mean, 133.0 ps spread at SS in the flow; sign-off clock skew 174.9 ps | run T10 |
+| Static IR drop | 3% (0.75% partition, 2.25% top) | partition 0.46%; top VSS 1.80%, VDD 1.74% | runs P8, T10 |
 
 ## Status
 
@@ -48,20 +49,29 @@ of the specification).
 
 Open, each in `signoff/pending` with its figure:
 
-- Top: the east output pins short the VSS rail ends on M4 (routing, LVS and
-  DRC), the scan_mode buffer tree leaves two long wires at up to 1 ns of
-  slew, setup and hold miss by about 20 ps on the output-port paths, the
-  VSS drop reads 37%, and the levels check wants the partition run on the
-  same GDS recorded before the top's run.
-- Clock insertion through the hierarchy is about 700 ps against 600 ps: the
-  corner clock pin lies 500 um from the far partition pins, and 5% OCV on
-  that latency costs every top port path about 70 ps.
-- Flat timing and the clock hierarchy script were started on run T9 but
-  gave no verdict within the session. The scan shift of the routed top was
-  not rerun after T9.
+- Top (run T10): hold misses by up to 93.8 ps at FF on the west input
+  ports and setup by 7.4 ps (28.6 ps on one scan output); the port
+  registers' clocks spread 103.6 ps about their mean against 56.1 ps; 52
+  pins over the slew limit on wire buffers moved off a partition; four
+  clock pins at 62.4 ps against 60 ps at TT.
+- The shift-mode exception first cut the hold check of 50 fabric input
+  ports (constrained check, T10). It now starts from the fabric registers;
+  the full sign-off run has not been repeated on that SDC.
+- Clock insertion through the hierarchy is about 760 ps against 600 ps: the
+  corner clock pin lies 500 um from the far partition pins.
+- A trial with eight skew-trim rounds (run T11, not on main) cut the spread
+  to 43.1 ps and setup to -4.2 ps, with hold at -77.4 ps in the flow.
+- Flat timing and the clock hierarchy script ran on T9 (FAIL each); their
+  runs on T10 and the scan shift of the routed top are listed in the run
+  register with their state.
 - Partition utilisation 58.9% routed against 53%, top outline 1.5:1.
 - The partition is over twice its planned cell count, and its pass-0
   pipeline takes 14 cycles against the planned nine.
+
+A rebuild of the partition from a clean clone with `make signoff` at eight
+threads reproduced run P14: the same DEF and views, and a GDS equal in
+geometry. The same run stopped at the top's route stage on the DPL-0036
+fixed since, so `make signoff` has not yet run to its end.
 
 ## Tools
 
