@@ -181,15 +181,22 @@ if {$sdc_mode ne "shift"} {
     # their setup keeps the shift period, and every chain link into SI
     # keeps both checks. The scan shift simulation drives D from the
     # functional logic while it shifts and checks every chain bit.
+    set core_flops {}
+    foreach flop [all_registers -clock core_clk -cells] {
+        dict set core_flops [get_full_name $flop] 1
+    }
     set shift_d_pins {}
     foreach flop [get_cells -filter "ref_name =~ SDFH*"] {
-        lappend shift_d_pins [get_pins -of_objects $flop -filter "lib_pin_name == D"]
+        if {[dict exists $core_flops [get_full_name $flop]]} {
+            lappend shift_d_pins [get_pins -of_objects $flop -filter "lib_pin_name == D"]
+        }
     }
-    # The exception starts at the fabric registers, so that the fabric input
-    # ports keep their hold check. Before scan is inserted there is no scan
+    # The exception starts at the fabric registers and at the fabric reset
+    # port and ends at core flops' D pins only, so that every fabric input
+    # port keeps its hold check. Before scan is inserted there is no scan
     # flop, and so no such path.
     if {[llength $shift_d_pins]} {
         # Shift: hold of fabric-to-core functional paths into unobserved D pins
-        set_false_path -hold -from [all_registers -clock fab_clk -clock_pins] -to $shift_d_pins
+        set_false_path -hold -from [concat [all_registers -clock fab_clk -clock_pins] [get_ports fab_rst_n]] -to $shift_d_pins
     }
 }

@@ -220,9 +220,19 @@ pending rows matched nothing, and the rows are removed. The misses left:
 The shift hold misses of T9 are gone: shift hold now reads the same input
 paths as functional mode. The constrained miss comes from the shift
 exception, which started from the fabric clock and so took in the fabric
-input ports; it now starts from the fabric registers' clock pins. A run of
-``signoff run --only constrained,slack,exceptions`` on T10 with that SDC is
-recorded in the run register if it finished.
+input ports; it now runs from the fabric registers' clock pins and the fabric reset
+port to core flops' D pins only. ``signoff run --only
+constrained,slack,exceptions`` on T10 with that SDC passed constrained (19
+of 19) and exceptions, and its shift hold misses (-93.8 ps at FF, 279
+endpoints) are the functional input-port ones.
+
+The project's own checks on T10: the scan shift simulation passes on all
+52 chains of the routed top (2,423 top flops and 5,627 in each partition on
+chains). Flat timing (SDC of commit 59bc063) reads func setup -89.3 ps at
+SS, on the partition scan output to scan_out[16], and hold -108.9 ps at FF
+over 338 endpoints. The clock hierarchy script reads 868.4 ps of insertion
+and 233.2 ps of skew for core_clk through both levels; the partition pins
+take 400 to 445 ps and the top registers span 676 to 868 ps.
 
 Run T11 is T10 with eight trim rounds, from a separate work tree. Its tree
 spread 43.1 ps at SS (mean 767.8 ps), and it routed with no marker at

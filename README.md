@@ -55,15 +55,19 @@ Open, each in `signoff/pending` with its figure:
   pins over the slew limit on wire buffers moved off a partition; four
   clock pins at 62.4 ps against 60 ps at TT.
 - The shift-mode exception first cut the hold check of 50 fabric input
-  ports (constrained check, T10). It now starts from the fabric registers;
-  the full sign-off run has not been repeated on that SDC.
+  ports (constrained check, T10). It now runs from the fabric registers and
+  the fabric reset to core flops' D pins only; `signoff run --only
+  constrained,slack,exceptions` on T10 with it passes constrained and
+  exceptions, and its shift hold misses are the functional ones. The full
+  sign-off run has not been repeated on that SDC.
 - Clock insertion through the hierarchy is about 760 ps against 600 ps: the
   corner clock pin lies 500 um from the far partition pins.
 - A trial with eight skew-trim rounds (run T11, not on main) cut the spread
   to 43.1 ps and setup to -4.2 ps, with hold at -77.4 ps in the flow.
-- Flat timing and the clock hierarchy script ran on T9 (FAIL each); their
-  runs on T10 and the scan shift of the routed top are listed in the run
-  register with their state.
+- Flat timing on T10: setup -89.3 ps (a partition scan output) and hold
+  -108.9 ps at FF. The clock hierarchy script: 868.4 ps insertion and
+  233.2 ps skew through both levels. The scan shift of the routed top (T10)
+  passes on all 52 chains.
 - Partition utilisation 58.9% routed against 53%, top outline 1.5:1.
 - The partition is over twice its planned cell count, and its pass-0
   pipeline takes 14 cycles against the planned nine.
