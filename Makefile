@@ -126,7 +126,8 @@ final-partition: route-partition
 	              $(PYTHON) flow/lib/layout_picture.py $(PARTITION)/final.gds \
 	                  $(PARTITION)/reports/routed.png'
 
-# The last clock slew misses are repaired on the routed database, and the
+# The last clock slew misses are repaired on the routed database, the last
+# setup misses by threshold swaps that move no wire, and the
 # sign-off, the views and the top read the ECO's database and GDS.
 eco-partition: final-partition
 	@$(STAGE) --stamp $(PARTITION)/eco.sha256 --log $(PARTITION)/eco.log \
@@ -134,14 +135,16 @@ eco-partition: final-partition
 	    --output $(PARTITION)/eco.gds --output $(PARTITION)/reports/eco.png \
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/fcu_partition/setup.tcl \
 	                         flow/fcu_partition/eco.tcl flow/fcu_partition/eco_reroute.tcl flow/fcu_partition/eco_slew.tcl \
+	                         flow/fcu_partition/eco_vt.tcl flow/lib/eco_edits.tcl \
 	                         constraints/fcu_partition.sdc $(SIGNOFF_SDC) \
 	                         $(STREAM_INPUTS) $(PARTITION)/final.odb $(PARTITION)/final.spef) \
 	    -- sh -c 'env LEVEL=fcu_partition BUILD_DIR=$(ROOT)/$(PARTITION) $(OPENROAD) flow/fcu_partition/eco.tcl && \
 	              env LEVEL=fcu_partition BUILD_DIR=$(ROOT)/$(PARTITION) $(OPENROAD) flow/fcu_partition/eco_slew.tcl && \
+	              env LEVEL=fcu_partition BUILD_DIR=$(ROOT)/$(PARTITION) $(OPENROAD) flow/fcu_partition/eco_vt.tcl && \
 	              $(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(PARTITION)/eco.def \
 	                  --top fcu_partition --out $(PARTITION)/eco.gds && \
 	              $(PYTHON) flow/lib/layout_picture.py $(PARTITION)/eco.gds $(PARTITION)/reports/eco.png'
-	@cat $(PARTITION)/reports/eco_summary.txt $(PARTITION)/reports/eco_slew_summary.txt
+	@cat $(PARTITION)/reports/eco_summary.txt $(PARTITION)/reports/eco_slew_summary.txt $(PARTITION)/reports/eco_vt_summary.txt
 
 # Views for the top from the ECO's database, one corner a session. The
 # slow and fast views also replace the ones that the top's stages read.
@@ -206,7 +209,7 @@ eco-top: route-top
 	@$(STAGE) --stamp $(TOP)/eco.sha256 --log $(TOP)/eco.log \
 	    --output $(TOP)/eco.odb --output $(TOP)/eco.def --output $(TOP)/eco.spef \
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/hardened.tcl flow/fcu_top/setup.tcl \
-	                         flow/fcu_top/eco.tcl flow/fcu_top/eco_clock.tcl constraints/fcu_top.sdc $(SIGNOFF_SDC) \
+	                         flow/fcu_top/eco.tcl flow/fcu_top/eco_clock.tcl flow/lib/eco_edits.tcl constraints/fcu_top.sdc $(SIGNOFF_SDC) \
 	                         $(PARTITION_VIEWS) $(ABSTRACT)/fcu_partition_typical.lib $(TOP)/final.odb $(TOP)/final.spef) \
 	    -- env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP) $(OPENROAD) flow/fcu_top/eco.tcl
 	@cat $(TOP)/reports/eco_summary.txt
