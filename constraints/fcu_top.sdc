@@ -161,32 +161,36 @@ set_output_delay {*}$fab_edge  -min 0           $fabric_scan_outputs
 if {$sdc_mode ne "shift"} {
     # Core to fabric: status synchronisers and the configuration acknowledge.
     # The clocks are asynchronous, so the path is bounded to one core period
-    # to keep multi-bit data within one sampling window, and the hold check,
-    # which has no meaning between unrelated edges, is dropped.
+    # to keep multi-bit data within one sampling window.
     set_max_delay 1122 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-    # Core to fabric: hold dropped with the bound above
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-
     # Fabric to core: configuration request and data held stable during the
-    # handshake. Bounded and without hold, as above.
+    # handshake. Bounded as above.
     set_max_delay 1122 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-    # Fabric to core: hold dropped with the bound above
+}
+if {$sdc_mode eq "func"} {
+    # Core to fabric: the hold check has no meaning between unrelated edges
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+    # Fabric to core: hold dropped as above
     set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 } else {
-    # Shift: scan_en holds SE at 1 on every scan flop, whose output is then
-    # !(SE ? SI : D), so no D pin is observed while the chains shift. The
-    # fabric tree reaches its flops about 560 ps before the core tree, so
-    # the functional paths from fabric flops into core flops' D pins would
-    # read that as a hold miss that cannot occur. Their hold is dropped;
-    # their setup keeps the shift period, and every chain link into SI
-    # keeps both checks. The scan shift simulation drives D from the
-    # functional logic while it shifts and checks every chain bit.
+    # Shift, and the flow: scan_en holds SE at 1 on every scan flop, whose
+    # output is then !(SE ? SI : D), so no D pin is observed while the
+    # chains shift. The fabric tree reaches its flops about 390 ps before
+    # the core tree, so the functional paths from fabric flops into core
+    # flops' D pins would read that as a hold miss that cannot occur. Their
+    # hold is dropped; their setup keeps the shift period, and every chain
+    # link into SI keeps both checks. The scan shift simulation drives D from
+    # the functional logic while it shifts and checks every chain bit.
+    # The synchroniser stages are on no chain, so their D pins keep the
+    # hold check of shift. The flow times it too, and repairs it like any
+    # other hold miss: both clocks start at the same edge in shift, and the
+    # flow's clocks, whose periods share the edge at 0, give the same check.
     set core_flops {}
     foreach flop [all_registers -clock core_clk -cells] {
         dict set core_flops [get_full_name $flop] 1
     }
     set shift_d_pins {}
-    foreach flop [get_cells -filter "ref_name =~ SDFH*"] {
+    foreach flop [get_cells -quiet -filter "ref_name =~ SDFH*"] {
         if {[dict exists $core_flops [get_full_name $flop]]} {
             lappend shift_d_pins [get_pins -of_objects $flop -filter "lib_pin_name == D"]
         }

@@ -6,6 +6,7 @@
 source [file dirname [file dirname [file normalize [info script]]]]/lib/common.tcl
 source $flow_dir/lib/backend.tcl
 source $flow_dir/lib/hardened.tcl
+source $flow_dir/lib/eco_edits.tcl
 
 set stage_start [clock seconds]
 set ::clock_tree_built 1
@@ -50,6 +51,27 @@ foreach line [split [read -nonewline $channel] "\n"] {
 close $channel
 puts [exec cat $report_dir/eco_clock_resize.txt]
 
+# Register leaves that arrive late on the routed wires. The tree was
+# trimmed on placement estimates, and routed some leaves came out late: in
+# run T15 the top's registers reached 596.2 ps (late, flat) against the
+# partitions' earliest SRAM pin at 484.1 ps, 112.1 ps of skew through the
+# hierarchy against 100. That run's ECO read the same registers at 554.2
+# ps midway between early and late, 7.6% less, so a leaf later than 535 ps
+# here (576 ps flat) gets its buffers on LVT. The shared levels above keep
+# their cells. Setup and hold are repaired after it.
+set leaf_swaps [speed_late_leaves core_clk ss 535.0 {clkbuf_leaf_*} 2]
+write_vt_swaps $report_dir/eco_leaf_swaps.txt $leaf_swaps
+
+# Signal drivers over the slew target on the routed wires. Run T15 left
+# two fill nets to the far partitions at 320 and 346 ps against sign-off's
+# 320, so every driver over 290 ps steps up before the reroute.
+set signal_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    lappend signal_nets $net
+}
+set slew_resized [upsize_slew_drivers $signal_nets 290.0 2]
+
 # Setup first with a small margin, since the hold buffers that follow only
 # lengthen paths. The global route is built first: without it, every cell
 # swap of setup repair crashed in the router's callback for dirty nets.
@@ -82,6 +104,36 @@ move_off_macros $partition_halo_x $partition_halo_y
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {200 60}
 foreach inst $held { $inst setPlacementStatus PLACED }
+
+# The scan_mode tree's buffers land over the partitions and are moved off
+# them, which leaves their drivers long wires. In run T15 a BUFx2 in the
+# central channel drove 161 um to partition 0's pin on the north edge
+# (490 ps at sign-off). Legalised, each tree net is sized again on its
+# placed wire, and the resized drivers are legalised once more.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+set tree_resized [upsize_slew_drivers [static_tree_nets scan_mode] 200.0 3]
+set_case_analysis 0 [get_ports scan_mode]
+if {[llength $tree_resized]} {
+    set held {}
+    set moved {}
+    foreach entry $tree_resized { lappend moved [lindex $entry 0] }
+    foreach inst [$block getInsts] {
+        if {[$inst getName] in $moved} {
+            if {$inst ni $edited} { lappend edited $inst }
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement -max_displacement {200 60}
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}
+set channel [open $report_dir/eco_slew_resized.txt w]
+foreach entry [concat $slew_resized $tree_resized] {
+    puts $channel [format "%-40s %-22s -> %-22s %6.1f ps" {*}$entry]
+}
+close $channel
 
 # ----------------------------------------------------------------------------
 # Reroute
@@ -144,6 +196,21 @@ foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/eco.spef
 }
 report_corner_timing $report_dir/eco_timing.txt "after the ECO, extracted parasitics"
+
+# ----------------------------------------------------------------------------
+# Threshold swaps on the extracted wires
+# ----------------------------------------------------------------------------
+# Run T15 missed setup by 0.4 ps at sign-off after the ECO's repair. Every
+# endpoint under 10 ps at SS gets its path's RVT cells on LVT, which moves
+# no wire, and hold is checked again at FF.
+set setup_swaps [vt_swap_setup ss 10.0 4]
+write_vt_swaps $report_dir/eco_vt_swaps.txt $setup_swaps
+if {[llength $setup_swaps]} {
+    save_stage eco
+    write_def $build_dir/eco.def.partial
+    file rename -force $build_dir/eco.def.partial $build_dir/eco.def
+    report_corner_timing $report_dir/eco_timing.txt "after the ECO and threshold swaps, extracted parasitics"
+}
 report_clock_tree $report_dir/eco_tree.txt core_clk ss core_clk
 report_utilisation $report_dir/eco_utilisation.txt
 
@@ -154,6 +221,9 @@ if {![file exists $drc_report]} {
 }
 set channel [open $report_dir/eco_summary.txt w]
 puts $channel [format "%-24s %10d" "cells added or resized" [llength $edited]]
+puts $channel [format "%-24s %10d" "drivers sized for slew" [expr {[llength $slew_resized] + [llength $tree_resized]}]]
+puts $channel [format "%-24s %10d" "cells to LVT for setup" [llength $setup_swaps]]
+puts $channel [format "%-24s %10d" "leaf buffers to LVT" [llength $leaf_swaps]]
 puts $channel [format "%-24s %10d" "router violations" [count_router_violations $drc_report]]
 puts $channel [format "%-24s %10.1f ps" "setup WNS ss" [sta::worst_slack -corner ss -max]]
 puts $channel [format "%-24s %10.1f ps" "setup TNS ss" [sta::total_negative_slack -corner ss -max]]
