@@ -135,12 +135,12 @@ eco-partition: final-partition
 	    --output $(PARTITION)/eco.gds --output $(PARTITION)/reports/eco.png \
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/fcu_partition/setup.tcl \
 	                         flow/fcu_partition/eco.tcl flow/fcu_partition/eco_reroute.tcl flow/fcu_partition/eco_slew.tcl \
-	                         flow/fcu_partition/eco_vt.tcl flow/lib/eco_edits.tcl \
+	                         flow/lib/eco_vt.tcl flow/lib/eco_edits.tcl \
 	                         constraints/fcu_partition.sdc $(SIGNOFF_SDC) \
 	                         $(STREAM_INPUTS) $(PARTITION)/final.odb $(PARTITION)/final.spef) \
 	    -- sh -c 'env LEVEL=fcu_partition BUILD_DIR=$(ROOT)/$(PARTITION) $(OPENROAD) flow/fcu_partition/eco.tcl && \
 	              env LEVEL=fcu_partition BUILD_DIR=$(ROOT)/$(PARTITION) $(OPENROAD) flow/fcu_partition/eco_slew.tcl && \
-	              env LEVEL=fcu_partition BUILD_DIR=$(ROOT)/$(PARTITION) $(OPENROAD) flow/fcu_partition/eco_vt.tcl && \
+	              env LEVEL=fcu_partition BUILD_DIR=$(ROOT)/$(PARTITION) $(OPENROAD) flow/lib/eco_vt.tcl && \
 	              $(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(PARTITION)/eco.def \
 	                  --top fcu_partition --out $(PARTITION)/eco.gds && \
 	              $(PYTHON) flow/lib/layout_picture.py $(PARTITION)/eco.gds $(PARTITION)/reports/eco.png'
@@ -209,10 +209,12 @@ eco-top: route-top
 	@$(STAGE) --stamp $(TOP)/eco.sha256 --log $(TOP)/eco.log \
 	    --output $(TOP)/eco.odb --output $(TOP)/eco.def --output $(TOP)/eco.spef \
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/hardened.tcl flow/fcu_top/setup.tcl \
-	                         flow/fcu_top/eco.tcl flow/fcu_top/eco_clock.tcl flow/lib/eco_edits.tcl constraints/fcu_top.sdc $(SIGNOFF_SDC) \
+	                         flow/fcu_top/eco.tcl flow/fcu_top/eco_clock.tcl flow/lib/eco_edits.tcl flow/lib/eco_vt.tcl \
+	                         constraints/fcu_top.sdc $(SIGNOFF_SDC) \
 	                         $(PARTITION_VIEWS) $(ABSTRACT)/fcu_partition_typical.lib $(TOP)/final.odb $(TOP)/final.spef) \
-	    -- env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP) $(OPENROAD) flow/fcu_top/eco.tcl
-	@cat $(TOP)/reports/eco_summary.txt
+	    -- sh -c 'env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP) $(OPENROAD) flow/fcu_top/eco.tcl && \
+	              env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP) $(OPENROAD) flow/lib/eco_vt.tcl'
+	@cat $(TOP)/reports/eco_summary.txt $(TOP)/reports/eco_vt_summary.txt
 
 # The partitions' layout comes from their own GDS, read over the abstract.
 final-top: eco-top eco-partition

@@ -910,12 +910,15 @@ The partition has M1 and M2 rails along the cell rows, and vertical M5 and
 horizontal M6 straps on a 5.4 um pitch. The M5 straps also cross the macros
 and reach their M4 supply pins, and the M6 straps are the partition's supply
 pins. The top has its own M1 and M2 rails and M5 and M6 straps on the same
-pitch in the strips and the channels, M7 straps on a 10.8 um pitch, and M8 and
-M9 straps on a 25 um pitch over the whole die. The M7 straps are joined to the
-M6 pins of each partition. The top is fed from bump sites on a 50 um pitch for
-each rail, modelled as source points along the M9 straps under each 16 um
-pad, which gives 9 x 6 = 54 sites for each rail on the 454.032 x 305.64 um
-die.
+pitch in the strips and the channels, M7 straps on a 10.8 um pitch, M8 straps
+on a 12.5 um pitch and M9 straps on a 25 um pitch over the whole die. The M7
+straps are joined to the M6 pins of each partition. Sign-off feeds each rail
+at its M9 straps.
+
+M8 carries no signal, so its straps stand at half the M9 pitch. With M8 at
+25 um, each M7 strap over a partition was fed from M8 every 25 um, and the
+drop to partition 0 was 2.26% of VSS in run T15, over the top's share. The
+same database with M8 straps added between the others gave 1.70%.
 
 10.2 IR drop
 ------------
@@ -1003,6 +1006,17 @@ scan enable of the scan flops when the chains are stitched at layout.
 In shift mode both clocks run at 100 MHz and are timed as one test source, so
 paths between core and fabric flops are timed in shift. Functional and shift
 are the only modes.
+
+The stages of the clock-domain synchronisers are left off the chains too, so
+that no chain ends on a first stage. Their D pins stay observed in shift, and
+the fabric tree reaches its flops about 390 ps before the core tree, so the
+paths from the fabric into the first stages of the core's synchronisers are
+hold-critical in shift (run T15: -292 ps at SS). The flow's constraints time
+hold from the fabric into the core as shift does, exempting only the scan
+flops' D pins, which are not observed while the chains shift, so the flow
+repairs those paths with hold buffers. In functional mode the paths are
+bounded by the one-period maximum delay of the crossing, which the buffers
+stay well inside.
 
 12. Throughput
 ==============

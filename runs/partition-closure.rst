@@ -102,7 +102,47 @@ the registers about 20 ps. The double width first planned for the root net
 is no legal width in the kit's width tables, and the net keeps double
 spacing on M6 only.
 
-4. Not checked
+4. Threshold swaps on the routed partition (run P22)
+=====================================================
+
+Run P21 left two endpoints of pass-0 cycle 6 at -8.3 ps (square_digit to
+scaled_error). Their paths start at RVT flops, whose clock to output is
+123 ps at SS, and pass RVT XOR cells; every other cell on them is already
+LVT. An RVT cell and its LVT twin share footprint and pins, so a swap moves
+no wire and the extracted parasitics stay valid. The ECO stage gained a
+last step (``flow/fcu_partition/eco_vt.tcl``): every RVT cell on the worst
+path into each endpoint under 12 ps of setup at SS, launch and capture
+flops included, takes its LVT twin, round by round, and hold is checked at
+FF. The flow's own extraction read P21's database at -8.3 ps at SS, as
+sign-off did.
+
+.. table:: Threshold swaps on the database of run P21 (run P22)
+
+   ===================================  ===========  ===========
+   Figure                               P21          P22
+   ===================================  ===========  ===========
+   Setup WNS at SS, flow extraction     -8.3 ps      +11.2 ps
+   Setup TNS at SS                      -14.9 ps     0
+   Hold WNS at FF, flow extraction      +12.0 ps     +12.0 ps
+   Cells swapped to LVT                 n/a          29, 14 of them flops
+   Sign-off slack group, --only timing  fail         36 of 36 pass
+   ===================================  ===========  ===========
+
+The sign-off timing group was run on P22's database alone (``signoff run
+--only timing``) and read setup at SS +11.2 ps, TT +261.4 ps and FF +383.4
+ps, and hold +8.5, +6.7 and +3.4 ps. The swaps reached no hold-critical
+path. The repair of run P18, whose swaps were the tool's choice and gained
+nothing without a reroute, is a different step.
+
+The hold figure at FF differs between the flow (+12.0 ps) and sign-off
+(+3.4 ps) on the same endpoint, the input port cfg_beta[15]: its budget
+counts from the register nearest the mean clock arrival, which the two
+extractions place 8.6 ps apart. The worst hold paths are port inputs whose
+cells are already RVT, so a threshold swap cannot add margin there; the
+4 to 6 ps asked inside the partition would take hold buffers and a
+reroute, and is left open.
+
+5. Not checked
 ==============
 
 Runs P16 to P20 were not given to sign-off, and only P18 was routed. The

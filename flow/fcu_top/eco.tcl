@@ -8,6 +8,125 @@ source $flow_dir/lib/backend.tcl
 source $flow_dir/lib/hardened.tcl
 source $flow_dir/lib/eco_edits.tcl
 
+# The lowest row above the partitions and the highest below them
+proc band_rows {} {
+    set block [ord::get_db_block]
+    set top 0
+    set bottom 1e12
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set top [expr {max($top, [$box yMax])}]
+        set bottom [expr {min($bottom, [$box yMin])}]
+    }
+    set north 1e12
+    set south -1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $top} { set north [expr {min($north, [$box yMin])}] }
+        if {[$box yMax] <= $bottom} { set south [expr {max($south, [$box yMin])}] }
+    }
+    if {$north == 1e12 || $south < 0} { error "eco: no band row above or below the partitions" }
+    return [list [ord::dbu_to_microns $north] [ord::dbu_to_microns $south]]
+}
+
+# A chain of repeaters from a net through points {x y loads}, each repeater
+# driving the next and its loads, in microns. Returns the repeaters.
+proc build_chain {net points cell prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set made {}
+    foreach point $points {
+        lassign $point x y loads
+        set name ${prefix}_[llength $made]
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_net]
+        [$inst findITerm Y] connect $net
+        foreach load $loads {
+            $load disconnect
+            $load connect $net
+        }
+        lappend made $name
+    }
+    return $made
+}
+
+# Points from (x0, y) to the loads' x on one band, a repeater at each
+# load and none further apart than step
+proc band_points {x0 y loads step} {
+    set sorted [lsort -real -index 0 $loads]
+    set points {}
+    set x $x0
+    foreach entry $sorted {
+        lassign $entry load_x load
+        while {$load_x - $x > $step} {
+            set x [expr {$x + $step}]
+            lappend points [list $x $y {}]
+        }
+        set x $load_x
+        lappend points [list $x $y [list $load]]
+    }
+    return $points
+}
+
+proc build_band_chains {port cell step} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port] getNet]
+    lassign [band_rows] north south
+    set middle [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2.0}]
+    set loads {north {} south {}}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm $port]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [$box yMin]]
+        dict lappend loads [expr {$y > $middle ? "north" : "south"}] [list $x $iterm]
+    }
+    set box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+    set port_x [ord::dbu_to_microns [$box xMin]]
+    set port_y [ord::dbu_to_microns [$box yMin]]
+    if {$port_y < $middle} { error "eco: the $port port is expected on the north edge" }
+    # The west strip's rows start at the die edge; its repeaters stand 6 um in.
+    set strip_x 6.0
+    set made {}
+    set north_points [band_points $strip_x $north [dict get $loads north] $step]
+    set head [list [list $strip_x $north {}]]
+    set made [build_chain $port_net [concat $head $north_points] $cell ${port}_north]
+    # Down the west strip from the head of the north chain
+    set strip {}
+    for {set y [expr {$north - $step}]} {$y > $south + $step / 2.0} {set y [expr {$y - $step}]} {
+        lappend strip [list $strip_x $y {}]
+    }
+    set south_points [band_points $strip_x $south [dict get $loads south] $step]
+    set head_net [[[$block findInst [lindex $made 0]] findITerm Y] getNet]
+    set made [concat $made [build_chain $head_net [concat $strip [list [list $strip_x $south {}]] $south_points] $cell ${port}_south]]
+    # Buffers of the tool's tree left without a load go, up to the port.
+    set removed 1
+    while {$removed} {
+        set removed 0
+        set tree [static_tree_nets $port]
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+            set input [$inst findITerm A]
+            if {[$input getNet] eq "NULL" || [lsearch -exact $tree [$input getNet]] < 0} continue
+            $input disconnect
+            [$inst findITerm Y] disconnect
+            odb::dbNet_destroy $output
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        if {$removed} { puts "eco: $removed buffers of the $port tree left without a load removed" }
+    }
+    return $made
+}
+
 set stage_start [clock seconds]
 set ::clock_tree_built 1
 load_stage final
@@ -82,6 +201,18 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $report_dir/eco_congestion_before.rpt
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
+# The flow holds scan_mode at 0, but shift holds it at 1, where the raw
+# resets bypass their synchronisers: fab_rst_n then reaches the first stage
+# of the core's fabric-running synchroniser straight from the port, timed
+# from the fabric's early edge (run T15's database after this ECO: -19 ps
+# at FF in shift). Hold is repaired once more with scan_mode at 1.
+set_case_analysis 1 [get_ports scan_mode]
+repair_timing -hold -hold_margin 10
+# That repair left the endpoint short (RSZ-0064), since its only buffer
+# place is the mux output that the functional path shares: delay cells
+# go straight ahead of such a pin.
+set hold_mended [mend_hold_endpoints ff 10.0 $hold_cell 6]
+set_case_analysis 0 [get_ports scan_mode]
 repair_static_tree scan_mode
 
 # New and resized cells only: every other cell is locked while they are
@@ -110,13 +241,33 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 # central channel drove 161 um to partition 0's pin on the north edge
 # (490 ps at sign-off). Legalised, each tree net is sized again on its
 # placed wire, and the resized drivers are legalised once more.
+# The partitions' scan_mode pins lie on the die's north and south edges,
+# and a tree net from the central channel to them has no row on the way:
+# routed, such nets went round the partition through a 4.32 um column
+# channel on M3, and a repeater on the band at the far end still read
+# 0.40 ns at sign-off (run T15's database). So the pins leave the tool's
+# tree and are fed by chains of repeaters from the port at the north-west
+# corner: along the north band, and down the west strip and along the
+# south band, with a repeater at each pin and no link over 80 um. The
+# tool's tree keeps the top's own loads, and its buffers that are left
+# without a load are removed.
+set edited_names {}
+foreach inst $edited { lappend edited_names [$inst getName] }
+set tree_split [build_band_chains scan_mode BUFx4f_ASAP7_75t_R 80.0]
+set edited {}
+foreach name $edited_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { lappend edited $inst }
+}
+puts "eco: [llength $tree_split] scan_mode repeaters on the bands"
+
 unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 set tree_resized [upsize_slew_drivers [static_tree_nets scan_mode] 200.0 3]
 set_case_analysis 0 [get_ports scan_mode]
-if {[llength $tree_resized]} {
+if {[llength $tree_resized] || [llength $tree_split]} {
     set held {}
-    set moved {}
+    set moved $tree_split
     foreach entry $tree_resized { lappend moved [lindex $entry 0] }
     foreach inst [$block getInsts] {
         if {[$inst getName] in $moved} {
@@ -197,20 +348,6 @@ foreach corner {ss ff} {
 }
 report_corner_timing $report_dir/eco_timing.txt "after the ECO, extracted parasitics"
 
-# ----------------------------------------------------------------------------
-# Threshold swaps on the extracted wires
-# ----------------------------------------------------------------------------
-# Run T15 missed setup by 0.4 ps at sign-off after the ECO's repair. Every
-# endpoint under 10 ps at SS gets its path's RVT cells on LVT, which moves
-# no wire, and hold is checked again at FF.
-set setup_swaps [vt_swap_setup ss 10.0 4]
-write_vt_swaps $report_dir/eco_vt_swaps.txt $setup_swaps
-if {[llength $setup_swaps]} {
-    save_stage eco
-    write_def $build_dir/eco.def.partial
-    file rename -force $build_dir/eco.def.partial $build_dir/eco.def
-    report_corner_timing $report_dir/eco_timing.txt "after the ECO and threshold swaps, extracted parasitics"
-}
 report_clock_tree $report_dir/eco_tree.txt core_clk ss core_clk
 report_utilisation $report_dir/eco_utilisation.txt
 
@@ -222,8 +359,9 @@ if {![file exists $drc_report]} {
 set channel [open $report_dir/eco_summary.txt w]
 puts $channel [format "%-24s %10d" "cells added or resized" [llength $edited]]
 puts $channel [format "%-24s %10d" "drivers sized for slew" [expr {[llength $slew_resized] + [llength $tree_resized]}]]
-puts $channel [format "%-24s %10d" "cells to LVT for setup" [llength $setup_swaps]]
 puts $channel [format "%-24s %10d" "leaf buffers to LVT" [llength $leaf_swaps]]
+puts $channel [format "%-24s %10d" "hold cells mended" [llength $hold_mended]]
+puts $channel [format "%-24s %10d" "scan_mode band buffers" [llength $tree_split]]
 puts $channel [format "%-24s %10d" "router violations" [count_router_violations $drc_report]]
 puts $channel [format "%-24s %10.1f ps" "setup WNS ss" [sta::worst_slack -corner ss -max]]
 puts $channel [format "%-24s %10.1f ps" "setup TNS ss" [sta::total_negative_slack -corner ss -max]]

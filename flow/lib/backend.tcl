@@ -109,17 +109,15 @@ proc place_clock_buffer {name master x y} {
 # ----------------------------------------------------------------------------
 # Static nets under case analysis
 # ----------------------------------------------------------------------------
-# A net held by case analysis is never repaired, so its buffer tree from
-# port is repaired on its own: case analysis is lifted and every other net
-# is held by dont_touch while repair_design runs.
-proc repair_static_tree {port} {
+# The nets of a static tree from a port through its buffers
+proc static_tree_nets {port} {
     set block [ord::get_db_block]
     set tree {}
     set frontier [list [[$block findBTerm $port] getNet]]
     while {[llength $frontier]} {
         set net [lindex $frontier 0]
         set frontier [lrange $frontier 1 end]
-        lappend tree [$net getName]
+        lappend tree $net
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
@@ -128,9 +126,18 @@ proc repair_static_tree {port} {
             if {$output ne "NULL"} { lappend frontier $output }
         }
     }
+    return $tree
+}
+
+# A net held by case analysis is never repaired, so its buffer tree from
+# port is repaired on its own: case analysis is lifted and every other net
+# is held by dont_touch while repair_design runs.
+proc repair_static_tree {port} {
+    set block [ord::get_db_block]
+    set tree [static_tree_nets $port]
     set held {}
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getName] in $tree} continue
+        if {[$net getSigType] in {POWER GROUND} || $net in $tree} continue
         if {![$net isDoNotTouch]} {
             $net setDoNotTouch 1
             lappend held $net

@@ -194,25 +194,6 @@ proc upsize_slew_drivers {nets target rounds} {
     return $resized
 }
 
-# The nets of a static tree from a port through its buffers
-proc static_tree_nets {port} {
-    set block [ord::get_db_block]
-    set tree {}
-    set frontier [list [[$block findBTerm $port] getNet]]
-    while {[llength $frontier]} {
-        set net [lindex $frontier 0]
-        set frontier [lrange $frontier 1 end]
-        lappend tree $net
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} continue
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} { lappend frontier $output }
-        }
-    }
-    return $tree
-}
 
 # ----------------------------------------------------------------------------
 # Late register leaves
@@ -255,4 +236,36 @@ proc speed_late_leaves {clock corner ceiling pattern rounds} {
         if {!$count} break
     }
     return $swaps
+}
+
+# ----------------------------------------------------------------------------
+# Hold endpoints that repair leaves
+# ----------------------------------------------------------------------------
+# repair_timing -hold can leave an endpoint short of its margin (RSZ-0064)
+# where the only place for a buffer is shared with a setup-critical leg.
+# Each such endpoint with at least 50 ps of setup slack gets delay cells
+# straight ahead of its pin, one a round, up to a count. Returns the names
+# of the cells added.
+proc mend_hold_endpoints {corner margin cell most} {
+    set added {}
+    for {set round 1} {$round <= $most} {incr round} {
+        set ends [find_timing_paths -path_delay min -corner $corner -sort_by_slack \
+                      -group_path_count 100 -endpoint_path_count 1 -slack_max $margin]
+        if {![llength $ends]} break
+        foreach end $ends {
+            set pin [get_property $end endpoint]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set setup [get_property $pin slack_max]
+            if {![string is double -strict $setup] || $setup < 50.0} continue
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -buffer_name hold_mend_$round -net_name hold_mend_${round}_net
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} { lappend added [[$other getInst] getName] }
+            }
+        }
+        puts [format "mend_hold_endpoints: round %d, %d endpoints under %.1f ps at %s, WNS %.1f ps" \
+                  $round [llength $ends] $margin $corner [sta::worst_slack -corner $corner -min]]
+    }
+    return $added
 }

@@ -1,7 +1,12 @@
 # ============================================================================
 # eco_vt.tcl
-# fcu_partition setup and hold margin ECO by threshold swap
+# Setup and hold margin ECO by threshold swap, the last step of each
+# level's ECO stage
 # ============================================================================
+# It reads the ECO's database, written ahead of extraction with the
+# router's patches, and the ECO's parasitics. A swap moves no wire, so both
+# stay valid, and the database is written again without an extraction,
+# which would drop the patches.
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/common.tcl
 source $flow_dir/lib/backend.tcl
@@ -17,24 +22,21 @@ foreach corner {ss ff} {
 report_corner_timing $report_dir/eco_vt_before.txt "after the slew ECOs, before the threshold swaps"
 
 # ----------------------------------------------------------------------------
-# Setup
+# Margins
 # ----------------------------------------------------------------------------
-# Routed, two endpoints of pass-0 cycle 6 missed by 8.3 ps at sign-off (run
-# P21), whose worst paths start at an RVT flop (123 ps clock to output)
-# and pass RVT XOR cells. Sign-off's extraction read those paths up to 4 ps
-# worse than this one, so every endpoint under 12 ps at SS gets its path's
-# RVT cells on LVT.
-set setup_margin 12.0
+# Partition: routed, two endpoints of pass-0 cycle 6 missed by 8.3 ps at
+# sign-off (run P21), whose worst paths start at an RVT flop (123 ps clock
+# to output) and pass RVT XOR cells. Its endpoints under 12 ps at SS get
+# their path's RVT cells on LVT.
+# Top: run T15 missed setup by 0.4 ps at sign-off after the ECO's repair;
+# its endpoints under 10 ps get the same.
+# Both: the top's flat timing reads hold inside the partition 4 to 6 ps
+# worse than the partition alone, so endpoints under 6 ps at FF get their
+# path's LVT cells on RVT where the setup slack through them stays above
+# 40 ps.
+set setup_margin [dict get {fcu_partition 12.0 fcu_top 10.0} $level]
 set setup_swaps [vt_swap_setup ss $setup_margin 4]
-
-# ----------------------------------------------------------------------------
-# Hold
-# ----------------------------------------------------------------------------
-# The top's flat timing reads hold inside the partition 4 to 6 ps worse
-# than the partition alone, so endpoints under 6 ps at FF get their path's
-# LVT cells on RVT where the setup slack through them stays above 40 ps.
-set hold_margin 6.0
-set hold_swaps [vt_swap_hold ff $hold_margin 40.0 4]
+set hold_swaps [vt_swap_hold ff 6.0 40.0 4]
 
 write_vt_swaps $report_dir/eco_vt_swaps.txt [concat $setup_swaps $hold_swaps]
 report_corner_timing $report_dir/eco_vt_timing.txt "after the threshold swaps, extracted parasitics"
