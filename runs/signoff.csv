@@ -7,8 +7,8 @@ fcu_partition,excepted_endpoints,0
 fcu_partition,exceptions,4
 fcu_partition,hold_slack_ns,0.003357
 fcu_partition,period_ns,1.122
-fcu_partition,power_mw,62.2968
-fcu_partition,setup_slack_ns,-0.008305
+fcu_partition,power_mw,62.2983
+fcu_partition,setup_slack_ns,0.011224
 fcu_partition,synth_cells,52741
 fcu_partition,timed_endpoints,21392
 fcu_partition,wire_length_um,296551
