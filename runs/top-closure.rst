@@ -110,7 +110,7 @@ markers). The swaps became a stage of their own that reads the ECO's
 database, written ahead of extraction, and its parasitics, and writes it
 again without extracting (``flow/lib/eco_vt.tcl``, used by both levels). T16
 also read the partitions at no power, since no partition run was beside it
-under ``build/signoff``: its drop of 0.48% leaves the partitions out, and
+under ``build/signoff``: its drop of 0.41% (VSS) leaves the partitions out, and
 its levels check failed for the same reason.
 
 .. table:: Top sign-off classes, T15, T16 and the revised ECO on T16's database
@@ -121,7 +121,7 @@ its levels check failed for the same reason.
    Setup, func, SS             -0.4 ps            +13.0 ps            pass
    Hold, shift, FF             -229 ps            pass                pass
    Slew over 0.32 ns           2 pins, 0.49 ns    2 pins, 0.40 ns     none
-   VSS drop                    2.259%             0.48% (no           not run
+   VSS drop                    2.259%             0.41% (no           not run
                                                   partition power)
    Routing, DRC, LVS           pass               fail (patches)      not run
    ==========================  =================  ==================  ===================

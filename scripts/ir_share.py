@@ -11,15 +11,31 @@ import sys
 
 RAIL_BUDGET_PCT = 3.0
 SHARES_PCT = {"fcu_partition": 0.75, "fcu_top": 2.25}
+# The top's drop counts the partitions only when their own sign-off run
+# lies beside it; without one, sign-off loads them at no power and the drop
+# passes on the top's own cells (0.41% of VSS in run T16). The top's macro power
+# must hold every copy's power.
+PARTITION_COPIES = 6
+POWER_TOLERANCE = 0.95
 DROP_TEXT = re.compile(r"^([0-9.]+) % \(at most ([0-9.]+)\)")
 
 
-def level_drops(level, path):
+def read_report(level, path):
     try:
         with open(path) as handle:
-            report = json.load(handle)
+            return json.load(handle)
     except (OSError, ValueError) as error:
         raise SystemExit(f"ir_share: cannot read {level} report {path}: {error}")
+
+
+def figure(level, report, name):
+    value = report.get("figures", {}).get(name)
+    if not isinstance(value, (int, float)):
+        raise SystemExit(f"ir_share: no figure {name} for {level}")
+    return float(value)
+
+
+def level_drops(level, report, path):
 
     check = report.get("checks", {}).get("ir")
     if not check or not check.get("items"):
@@ -47,13 +63,23 @@ def main():
     parser.add_argument("--top", default="build/signoff/fcu_top/report.json")
     args = parser.parse_args()
 
-    drops = {
-        "fcu_partition": level_drops("fcu_partition", args.partition),
-        "fcu_top": level_drops("fcu_top", args.top),
+    reports = {
+        "fcu_partition": read_report("fcu_partition", args.partition),
+        "fcu_top": read_report("fcu_top", args.top),
     }
+    drops = {
+        "fcu_partition": level_drops("fcu_partition", reports["fcu_partition"], args.partition),
+        "fcu_top": level_drops("fcu_top", reports["fcu_top"], args.top),
+    }
+    failed = False
+    partition_mw = figure("fcu_partition", reports["fcu_partition"], "power_mw")
+    macro_mw = figure("fcu_top", reports["fcu_top"], "macro_power_mw")
+    counted = macro_mw >= POWER_TOLERANCE * PARTITION_COPIES * partition_mw
+    print(f"partition power {partition_mw:.1f} mW, the top's macro power {macro_mw:.1f} mW "
+          f"for {PARTITION_COPIES} copies: {'pass' if counted else 'FAIL, the partitions are not counted'}")
+    failed = not counted
 
     rails = sorted(set(drops["fcu_partition"]) | set(drops["fcu_top"]))
-    failed = False
     print(f"{'rail':<6} {'partition %':>12} {'top %':>8} {'sum %':>8} {'budget %':>9}  result")
     for rail in rails:
         missing = [level for level in drops if rail not in drops[level]]

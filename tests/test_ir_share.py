@@ -12,9 +12,11 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "ir_share.py"
 
 
-def report(path, status, drops):
+def report(path, status, drops, figures=None):
     items = [{"name": f"drop/{rail}", "status": "pass", "text": text} for rail, text in drops.items()]
-    path.write_text(json.dumps({"checks": {"ir": {"status": status, "items": items}}}))
+    if figures is None:
+        figures = {"power_mw": 62.3} if path.name.startswith("partition") else {"macro_power_mw": 373.8}
+    path.write_text(json.dumps({"figures": figures, "checks": {"ir": {"status": status, "items": items}}}))
     return path
 
 
@@ -69,3 +71,21 @@ def test_check_not_run(tmp_path):
 def test_missing_report(tmp_path):
     code, output = run(partition_report(tmp_path), tmp_path / "absent.json")
     assert code == 1 and "cannot read" in output
+
+
+def test_partitions_without_power(tmp_path):
+    # Run T16: no partition run beside the top, so sign-off loaded the
+    # partitions at no power and the top's drop passed on its own cells.
+    top = report(tmp_path / "top.json", "pass", {
+        "VDD": "0.481 % (at most 2.25), 3.4 mV at c (1, 2)",
+        "VSS": "0.408 % (at most 2.25), 2.9 mV at d (1, 2)"}, {"macro_power_mw": 0.0})
+    code, output = run(partition_report(tmp_path), top)
+    assert code == 1 and "not counted" in output
+
+
+def test_power_figure_missing(tmp_path):
+    top = report(tmp_path / "top.json", "pass", {
+        "VDD": "1.900 % (at most 2.25), 13.3 mV at c (1, 2)",
+        "VSS": "1.700 % (at most 2.25), 11.9 mV at d (1, 2)"}, {})
+    code, output = run(partition_report(tmp_path), top)
+    assert code == 1 and "no figure macro_power_mw" in output
