@@ -160,8 +160,13 @@ A second review found four more faults, listed below in the same form.
 
 Note on row 16, from run T13: the top's IR check counts each partition with
 the 63.4 mW of its own sign-off run and passes at 1.82%, and the IR share
-check passes on both rails. Whether the check fails when a partition has no
-power was not tried.
+check passes on both rails. Run T16 showed that sign-off's IR check does
+not fail when a partition has no power: with no partition run beside the
+top, it loaded the partitions at no power and passed at 0.41% of VSS, and
+only its levels check failed. The IR share check now fails when the top's
+macro power does not hold the six partitions' power, and is seen to fail
+on T16's reports. In the release build (run T17) each partition counts at
+62.3 mW and the top's drop is 1.677% of VSS.
 
 3. Departures of the design as built
 ====================================
@@ -196,12 +201,13 @@ fix. Rows 19 to 21 found no fault in the pipeline as built, only in what the
 specification left unsaid, and the bank collision assertions now check them
 in every partition run.
 
-The status column gives the state in the release build (runs P21 and T15).
-Row 26 passes at 596.2 ps of insertion through both levels, and row 27
-fails at 112.1 ps of skew, since the banks run a tree stage early and the
-top's registers were trimmed to the partitions' latest leaf. Row 29 fails
-by 0.4 ps on one input register of the top. Row 22 has no fix in this
-release.
+The status column gives the state in the release build (runs P23 and
+T17). Row 26 passes at 575.5 ps of insertion through both levels, and row
+27 at 90.3 ps of skew: in the first release build (runs P21 and T15) it
+failed at 112.1 ps, since the banks run a tree stage early and the top's
+register leaves came out late once routed, and the top's ECO now puts the
+late leaves' buffers on LVT. Row 29 passes; it failed by 0.4 ps on one
+input register of the top in T15. Row 22 has no fix in this release.
 
 .. table:: Findings of the review of the closure plan
 
@@ -253,7 +259,7 @@ release.
    |     | ps at SS with derate and the port  |          | the partition, and a partition |                    |             |
    |     | driver, against 600 ps.            |          | tree from four region drivers. |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 27  | Skew under the 5% derate came to   | minor    | Budget of 35 ps inside a       | sign-off clocks    | fails       |
+   | 27  | Skew under the 5% derate came to   | minor    | Budget of 35 ps inside a       | sign-off clocks    | passes      |
    |     | about 101 ps with 40 ps in the     |          | partition and 25 ps between    | check and clock    |             |
    |     | partition and 30 ps between pins.  |          | pins.                          | hierarchy check    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
@@ -263,13 +269,53 @@ release.
    |     | registers would be balanced to the |          |                                |                    |             |
    |     | partition pins.                    |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 29  | The port budgets gave no clock     | minor    | Stated: the budgets follow the | sign-off timing of | fails       |
+   | 29  | The port budgets gave no clock     | minor    | Stated: the budgets follow the | sign-off timing of | passes      |
    |     | latency for the registers outside, |          | mean clock arrival of the      | the top            |             |
    |     | and an ideal clock would miss the  |          | level's registers.             |                    |             |
    |     | out_* budget by about 170 ps.      |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 30  | core_clk stands at 1.5 um on the   | minor    | The top's scan outputs start   | top DRC            | open        |
+   | 30  | core_clk stands at 1.5 um on the   | minor    | The top's scan outputs start   | top DRC            | passes      |
    |     | south edge and the next pin region |          | at 1.6 um and the fab_* pins   |                    |             |
    |     | started at 1.512 um, one M5 track  |          | at 3.024 um.                   |                    |             |
    |     | away.                              |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+
+5. Findings of the closure
+==========================
+
+The faults below were found during closure, by sign-off runs or by tracing a
+miss to its cause. They are listed in the same form.
+
+.. table:: Findings of the closure
+
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | No. | Failing case                       | Severity | Fix                            | Covered by         | Status      |
+   +=====+====================================+==========+================================+====================+=============+
+   | 31  | The scan_mode tree fed the         | serious  | The pins are fed by repeater   | sign-off           | passes, T17 |
+   |     | partitions' pins on the die edges  |          | chains along the north band    | electrical check   |             |
+   |     | from the central channel. No row   |          | and down the west strip to the | of the top         |             |
+   |     | lies between, and routed the net   |          | south band, no link over 80    |                    |             |
+   |     | went round the partition on M3:    |          | um.                            |                    |             |
+   |     | 0.49 ns at a tree pin (run T15).   |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 32  | Threshold swaps made inside the    | serious  | The swaps are a stage of their | sign-off routing   | passes, T17 |
+   |     | top's ECO after extraction wrote a |          | own that reads the ECO's       | and DRC checks of  |             |
+   |     | database without the router's      |          | database and parasitics and    | the top            |             |
+   |     | patches (run T16: 10,304 M2 min-   |          | writes it without extracting.  |                    |             |
+   |     | area markers).                     |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 33  | The configuration nets from the    | minor    | None in this release. Whether  | none               | open        |
+   |     | top to the far partitions reach    |          | the views' tables reach that   |                    |             |
+   |     | 0.8 ns of transition at SS at the  |          | slew was not checked.          |                    |             |
+   |     | partition pin, and no check judges |          |                                |                    |             |
+   |     | it, since the partition's views    |          |                                |                    |             |
+   |     | carry no slew limit.               |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 34  | Hold inside the partition is +3.4  | minor    | None in this release; hold     | flat timing check  | flat hold   |
+   |     | ps at FF against the 4 to 6 ps     |          | buffers at those ports would   |                    | passes at   |
+   |     | asked for flat timing. The worst   |          | take a reroute.                |                    | +4.6 ps     |
+   |     | paths are input ports whose cells  |          |                                |                    |             |
+   |     | are already RVT, and the flow      |          |                                |                    |             |
+   |     | reads them 8.6 ps better than      |          |                                |                    |             |
+   |     | sign-off.                          |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+

@@ -11,10 +11,10 @@ which holds six copies of the hardened ``fcu_partition``. The chip places
 never places a partition of its own. Both levels are built on ASAP7 with RVT
 and LVT cells only, at 891 MHz on ``core_clk`` and 400 MHz on ``fab_clk``.
 
-Every figure below names the run that gave it. Runs P21 and T15 are the
+Every figure below names the run that gave it. Runs P23 and T17 are the
 partition and the top of the release build, one ``make signoff`` in a clean
-clone (the release record), and the FCU run register lists every run.
-Neither level is signed off (section 12).
+clone (the release record), and the FCU run register lists every run. Both
+levels are signed off (section 12).
 
 2. Outlines and pins
 ====================
@@ -22,10 +22,10 @@ Neither level is signed off (section 12).
 2.1 Partition
 -------------
 
-The partition outline of run P21 is given below. Coordinates are in the
+The partition outline of run P23 is given below. Coordinates are in the
 partition's own frame, with the port edge to the south.
 
-.. table:: Partition outline, run P21
+.. table:: Partition outline, run P23
 
    ==================  ===================  ==========================================
    Item                Value                Note
@@ -53,19 +53,20 @@ The pins lie on two edges, as listed below.
 2.2 Top
 -------
 
-The top outline of run T15 is given below.
+The top outline of run T17 is given below.
 
-.. table:: Top outline, run T15
+.. table:: Top outline, run T17
 
    ==================  =====================  =========================================
    Item                Value                  Note
    ==================  =====================  =========================================
-   Outline             537.84 x 262.44 um     141,150 um^2, aspect ratio 2.05
+   Outline             537.84 x 262.44 um     141,151 um^2, aspect ratio 2.05
    Core                535.248 x 258.12 um    1.296 um in from the west and east
                                               edges, 2.16 um from the north and south
    Signal pin layers   M4 west and east,
                        M5 north and south
-   Supply pins         M9                     straps on a 25 um pitch
+   Supply pins         M9                     straps on a 25 um pitch, M8 straps
+                                              under them on 12.5 um
    ==================  =====================  =========================================
 
 The top pins are placed by edge as listed below (the specification
@@ -100,9 +101,9 @@ corner. The top has been laid out and checked in its own frame at R0 only.
 
 The six partitions stand in two rows of three, with every port edge facing
 the central channel. The north row is placed R0 and the south row MX. The
-lower-left corners of run T15 are given below.
+lower-left corners of run T17 are given below.
 
-.. table:: Partition placement, run T15
+.. table:: Partition placement, run T17
 
    =========  =======  =======  ===========
    Partition  x (um)   y (um)   Orientation
@@ -139,24 +140,24 @@ port band and one for each logic channel, and the tool's tree of each
 region reaches 5,015 registers; the eight SRAM clock pins run one tree
 stage ahead of the registers.
 
-The insertion delay and skew at SS from runs P21 and T15 are given below.
+The insertion delay and skew at SS from runs P23 and T17 are given below.
 They are measured from the ``core_clk`` pin with the SS views and 5% OCV.
 
-.. table:: Core clock at SS, runs P21 and T15
+.. table:: Core clock at SS, runs P23 and T17
 
    ========================================  =================  ==========================
    Figure                                    Value              Source
    ========================================  =================  ==========================
-   Insertion to the latest register or SRAM  596.2 ps           clock hierarchy check, T15
-   Skew through both levels                  112.1 ps           clock hierarchy check, T15
-   Partition clock pins                      281.3 to 289.8 ps  clock hierarchy check, T15
-   Inside a partition, mean                  266.7 to 268.0 ps  clock hierarchy check, T15
-   Top registers                             542.3 to 596.2 ps  clock hierarchy check, T15
-   Partition alone, mean and skew            253.7 and 26.2 ps  sign-off, P21
+   Insertion to the latest register or SRAM  575.5 ps           clock hierarchy check, T17
+   Skew through both levels                  90.3 ps            clock hierarchy check, T17
+   Partition clock pins                      282.3 to 290.4 ps  clock hierarchy check, T17
+   Inside a partition, mean                  266.7 to 268.0 ps  clock hierarchy check, T17
+   Top registers                             530.4 to 575.5 ps  clock hierarchy check, T17
+   Partition alone, mean and skew            253.7 and 26.2 ps  sign-off, P23
    ========================================  =================  ==========================
 
-The specification's limits are 600 ps of insertion and 100 ps of skew. The
-insertion is met and the skew missed (section 12). The SRAM clock pins are
+The specification's limits are 600 ps of insertion and 100 ps of skew, and
+both are met. The top's late register leaves are on LVT, from its ECO. The SRAM clock pins are
 the earliest sinks, by design a tree stage ahead of the registers.
 
 A neighbour on the same clock root balances its own sinks against the
@@ -250,28 +251,29 @@ listed below.
            pins
    M7      none                              straps on a 10.8 um pitch, joined to the
                                              partitions' M6 pins
-   M8, M9  none                              straps on a 25 um pitch over the whole
-                                             die, the M9 straps being the supply pins
+   M8      none                              straps on a 12.5 um pitch over the whole
+                                             die
+   M9      none                              straps on a 25 um pitch over the whole
+                                             die, the supply pins
    ======  ================================  ==========================================
 
-The top is fed from bump sites on a 50 um pitch for each rail, modelled as
-source points along the M9 straps under each 16 um pad, over the whole
-outline of run T15.
+Sign-off feeds each rail at its M9 straps, over the whole outline of run
+T17. The chip's bumps must feed the M9 straps at least as evenly.
 
 6.2 IR drop
 -----------
 
 The specification allows a static drop of 3% on each rail. The shares and
-the drops of runs P21 and T15 are given below.
+the drops of runs P23 and T17 are given below.
 
-.. table:: Static IR drop, runs P21 and T15
+.. table:: Static IR drop, runs P23 and T17
 
    =========  =====  ==========  ==========
    Level      Share  VDD         VSS
    =========  =====  ==========  ==========
    Partition  0.75%  0.409%      0.423%
-   Top        2.25%  2.007%      2.259%
-   Total      3.0%   2.416%      2.682%
+   Top        2.25%  1.334%      1.677%
+   Total      3.0%   1.743%      2.099%
    =========  =====  ==========  ==========
 
 The partition is analysed with ideal sources at its M6 pins and the top up
@@ -283,9 +285,9 @@ section 10.
 
 The unit has 52 scan chains on the ports ``scan_in`` and ``scan_out``.
 Bits 0 to 3 are the top's own chains, and bit 4 + 8p + c is chain c of
-partition p. The chains of runs P21 and T15 are given below.
+partition p. The chains of runs P23 and T17 are given below.
 
-.. table:: Scan chains, runs P21 and T15
+.. table:: Scan chains, runs P23 and T17
 
    ==================  ======  ==============  ========  ============================
    Chains              Count   Flops a chain   Clock     Ports
@@ -313,7 +315,7 @@ A pattern is shifted as follows.
 4. Set ``scan_en`` to 0 for the capture cycles, then shift again to unload.
 
 The scan shift simulation passes on all 52 chains of the routed top of run
-T15.
+T17.
 
 8. Resets
 =========
@@ -376,8 +378,8 @@ model. Every figure below rests on one of them and is an estimate.
    ==========================================  ====================  ===============================
    Timing through an SRAM, both levels         10% derate            typical-only view
    Partition clock figures at the SRAM pins    section 4.1           typical-only view
-   Partition power                             62.3 mW (P21)         2.5 mW for each SRAM
-   Unit power                                  379.5 mW (T15)        2.5 mW for each SRAM
+   Partition power                             62.3 mW (P23)         2.5 mW for each SRAM
+   Unit power                                  379.5 mW (T17)        2.5 mW for each SRAM
    SRAM power, one partition and the unit      20 mW, 120 mW         2.5 mW for each SRAM
    IR drop of both levels                      section 6.2           the power above
    ==========================================  ====================  ===============================
@@ -407,28 +409,25 @@ census record.
    vt_census.txt                 RVT, LVT and SLVT counts of both levels
    ============================  =============================================================
 
-The hand-off of the release comes from the databases of runs P21 and T15.
+The hand-off of the release comes from the databases of runs P23 and T17.
 Its Vt census found no SLVT cell in either level, with LVT at 22.3% of the
-partition's cells and 8.1% of the top's own.
+partition's cells and 8.6% of the top's own.
 
 12. Open items
 ==============
 
-Neither level is signed off. The partition of run P21 gave SIGNOFF OPEN and
-the top of run T15 SIGNOFF FAIL in the release build. The items that the
-chip sees are listed below.
+Both levels are signed off: the partition of run P23 and the top of run T17
+gave SIGNOFF PASS in the release build, and the project's own checks all
+passed. The items below are not sign-off items, but the chip may see them.
 
-.. table:: Open items, runs P21 and T15
+.. table:: Open items, runs P23 and T17
 
    ==================================  ==========================================================
    Item                                Figure
    ==================================  ==========================================================
-   Partition setup at SS               -8.3 ps on two endpoints of the pass-0 cycle 6
-   Top setup at SS                     -0.4 ps on one input register, in_bwd_valid to
-                                       u_in_bwd.skid_data_q[97]
-   Top hold in shift                   -292 ps at SS on the first stages of three synchronisers
-   scan_mode slew at SS                two buffer pins over 320 ps, at 490 and 382 ps
-   Top VSS drop                        2.259% against its share of 2.25%
-   Core clock skew through both        112.1 ps against 100 ps
-   levels
+   Partition hold margin at FF         +3.4 ps inside the partition, against 4 to 6 ps asked
+                                       for flat timing; flat hold passes at +4.6 ps
+   Transition at the far partitions'   up to 0.8 ns at SS on the configuration nets; the
+   configuration pins                  partition's views carry no slew limit
+   Top clock pin slew at TT            57.7 ps against 60 ps
    ==================================  ==========================================================

@@ -846,6 +846,16 @@ registers to the partitions' leaves and not to their pins. The port budgets
 of both levels are taken from the mean clock arrival of the registers, so a
 stream register's budget includes its own insertion delay.
 
+The top's register tree is trimmed on placement estimates, and routed some
+of its leaves come out late: in run T15 the top's registers reached 596.2
+ps through both levels against the partitions' earliest SRAM pin at 484.1
+ps, 112.1 ps of skew. The top's ECO therefore reads the register arrivals
+on the routed wires and puts the buffers of every leaf later than 535 ps
+(midway between early and late at SS) on LVT; the shared levels above keep
+their cells. In the release build (run T17) the top's registers arrive at
+530.4 to 575.5 ps, and the clock through both levels measures 575.5 ps of
+insertion and 90.3 ps of skew.
+
 9.3 Fabric clock
 ----------------
 
@@ -961,8 +971,10 @@ estimate. The figures that follow from it are listed below.
 The power of the logic comes from the sign-off run of each level with the
 activity of its workload run. The IR analysis of the top loads each partition
 instance with the power of that partition's own sign-off run, SRAMs included
-at 2.5 mW each, and fails if a partition has no power. This analysis has not
-been run yet.
+at 2.5 mW each. Sign-off's own check does not fail when a partition has no
+power (run T16), so the project's IR share check fails unless the top's
+macro power holds the six partitions' power. In the release build (run
+T17) each partition counts at 62.3 mW and the top draws 379.5 mW in all.
 
 11. Test
 ========
@@ -1106,20 +1118,24 @@ typical-only SRAM view are estimates.
    ===============================  ==============  ==========================================
    Run                              Commit          Use and state
    ===============================  ==============  ==========================================
-   Sign-off bench check, partition  0c5c4dc         ten runs with the pass-0 latency and bank
+   Sign-off bench check, partition  db828f9         ten runs with the pass-0 latency and bank
                                                     assertions, all pass, workload figure 506
-                                                    (run P21)
-   Sign-off bench check, top        0c5c4dc         all runs pass, workload figure 361.2
-                                                    (run T15)
+                                                    (run P23)
+   Sign-off bench check, top        db828f9         all runs pass, workload figure 361.2
+                                                    (run T17)
    Partition P15, top T13           e9f1026         the earlier outlines and clock, figures
                                                     quoted as the state before closure
    Partition P16 to P20             various, up to  outline, pipeline and clock trials of the
                                     cd29bce         partition closure record
    Top T14                          before cd29bce  top clock trial on views of P17, figures
                                                     estimates
-   Partition P21, top T15           cd29bce,        the release build; P21 SIGNOFF OPEN on
-                                    resumed at      setup -8.3 ps, T15 as in the release
-                                    0c5c4dc         record
+   Partition P21, top T15           cd29bce,        the first release build; P21 SIGNOFF
+                                    resumed at      OPEN on setup -8.3 ps, T15 SIGNOFF FAIL
+                                    0c5c4dc         (the closure records)
+   Partition P22, top T16           d6495d6 and     the threshold-swap ECO and the top's
+                                    the work tree   fixes, as in the closure records
+   Partition P23, top T17           db828f9         the release build; SIGNOFF PASS at
+                                                    both levels (the release record)
    ===============================  ==============  ==========================================
 
 14. RTL freeze

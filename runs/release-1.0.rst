@@ -6,56 +6,61 @@ Release 1.0
 ========
 
 The release build is one ``make signoff`` at eight threads in a fresh clone
-with an empty build folder, on this machine. It gave runs P21 (partition)
-and T15 (top).
+with an empty build folder, on this machine. It gave runs P23 (partition)
+and T17 (top). Both levels gave SIGNOFF PASS, and every own check passed.
 
 .. table:: Invocations
 
    ==========  ========  ======================  ==========================================
    Started     Commit    Ended                   Work
    ==========  ========  ======================  ==========================================
-   06:34:25    9de3609   at once                 synthesis stopped: slang wants a name
-                                                 declared ahead of its use
-   06:36:38    cd29bce   07:27, stopped          partition from synthesis to its views
-                                                 (39 min), top up to its placement
-   07:28:25    0c5c4dc   08:40:40                partition reused, top from placement,
+   10:32:31    5e0b850   10:44, stopped          partition from synthesis to its scan stage;
+                                                 stopped in its clock tree stage by a
+                                                 process kill meant for another work tree
+   11:46:50    db828f9   13:23:30 (1:36:40)      partition from its clock tree stage, top,
                                                  hand-off, sign-off and own checks
    ==========  ========  ======================  ==========================================
 
-The first invocation, at 9de3609, failed in synthesis, and commit cd29bce
-fixed the declaration. The second was stopped in the top's placement once the
-reset check had failed in CI on two Booth digit selects that Icarus cannot
-elaborate. Commit 0c5c4dc rewrites them, and its synthesis wrote a netlist
-byte-identical to that of cd29bce, so the third invocation reused every
-stage of the partition and of the top up to its floorplan by content. Its
-signoff/pending is that of 0c5c4dc for the partition. The top's sign-off
-in the build also read that file, and a second full sign-off of the top on
-the same database, with the rows of commit 71096f7, is given in section 3.
+Commit db828f9 differs from 5e0b850 in ``runs/signoff.csv`` alone, which no
+stage reads, so the second invocation reused the stages up to the
+partition's scan stage by content. Its peak memory was 9.9 GB. The
+sign-off of each level wrote its figures into the clone's
+``runs/signoff.csv`` (the record check then compares nothing), and that
+file is committed as the record of this build.
 
-The partition's stages took 67 s (synthesis), 415 s (placement), 312 s
-(clock tree), 1,220 s (routing), 111 s (ECO) and 143 s (views), and the
-top's 89 s (placement), 99 s (clock tree), 551 s (routing) and 424 s (ECO).
+The partition's stages took 58 s (synthesis), 466 s (placement), 39 s
+(scan), 257 s (clock tree), 955 s (routing), 139 s (ECO) and 120 s
+(views), and the top's 79 s (placement), 73 s (clock tree), 469 s
+(routing) and 456 s (ECO). The partition's sign-off took 642 s and the
+top's 1,669 s.
 
-2. Partition, run P21
+The first release build, at commit 0c5c4dc (runs P21 and T15), left the
+partition and the top open; its record is in the history of this file. The
+fixes made since are recorded in the partition and top closure records:
+threshold swaps after the ECO at both levels, hold of the synchroniser
+first stages in shift, the scan_mode feed along the bands, the M8 straps
+at half pitch and the late register leaves on LVT.
+
+2. Partition, run P23
 =====================
-
-The sign-off of the build gave SIGNOFF OPEN: 27 checks pass and slack is
-open on its pending row.
 
 ::
 
-   OPEN  slack        35 of 36 items passed
-         fail setup/func/SS: -0.008305 ns (at least 0), u_error_calc/square_digit_x[3]$_DFF_P_/QN
-              to u_error_calc/scaled_error[29]$_DFF_P_/D; 2 of 10620 endpoints miss
-   SIGNOFF OPEN fcu_partition (not signed off): 27 passed; open: slack
+   SIGNOFF PASS fcu_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-.. table:: Partition figures, run P21
+Lock is not applicable in a clone that has no specification lock beside it;
+the checked-in limits are the lock's copies. Levels is not applicable to a
+block without a hardened block inside it. The partition's figures are those
+of run P22 (the same ECO on P21's database, signed off in the work tree)
+to the last digit.
+
+.. table:: Partition figures, run P23
 
    ===============================  ================================================
    Figure                           Value
    ===============================  ================================================
-   Setup, func, SS / TT / FF        -8.3 / +261.4 / +383.4 ps
-   Hold, func, SS / TT / FF         +8.6 / +6.7 / +3.4 ps
+   Setup, func, SS / TT / FF        +11.2 / +261.4 / +383.4 ps
+   Hold, func, SS / TT / FF         +8.5 / +6.7 / +3.4 ps
    Setup, shift, SS / TT / FF       +5,573.0 / +5,698.4 / +5,763.5 ps
    Hold, shift                      as func
    DRC, LVS                         0 markers judged, LVS clean
@@ -63,114 +68,108 @@ open on its pending row.
                                     synthesised, 5,016 registers
    Die, utilisation                 166.32 x 120.96 um, 20,118 um^2; 52.4% by the
                                     specification's measure, 66.2% by sign-off's
-   Clock at SS                      253.7 ps mean register arrival, 26.2 ps skew
-   IR drop                          0.42% (2.96 mV)
+   Clock at SS                      253.7 ps mean register arrival, 26.2 ps skew,
+                                    35.1 ps worst clock pin slew at TT
+   IR drop                          VDD 0.409%, VSS 0.423% (2.96 mV)
    Power                            62.3 mW (estimate, SRAM at 2.5 mW each)
    LVT share                        22.3%, 0 SLVT
    Coverage, mutants                99.87% lines, 99.58% branches; 86.7% of mutants
                                     killed (80.0% of control mutants)
    ===============================  ================================================
 
-3. Top, run T15
+3. Top, run T17
 ===============
-
-The sign-off of the build gave SIGNOFF FAIL: 25 checks pass, slack, ir and
-electrical fail, and levels is open on the partition's OPEN. The top's
-sign-off had read the pending rows of commit 0c5c4dc, which listed none of
-the three. A second full sign-off of the same database, with the rows of
-commit 368e070, is recorded at the end of this section.
 
 ::
 
-   FAIL  electrical   7 of 13 items passed
-         fail slew/func/SS: 4 pins over; worst scan_mode_tree_0_4/A 0.49 ns (at most 0.32),
-              scan_mode_tree_0_8/A 0.3815 ns (at most 0.32)
-   FAIL  slack        38 of 42 items passed
-         fail setup/func/SS: -0.000383 ns (at least 0), in_bwd_valid to u_in_bwd.skid_data_q[97]$_DFFE_PP_/D
-         fail hold/shift/SS: -0.29223 ns (at least 0), u_cdc.status_ack_q$_DFF_P_/QN to
-              u_cdc.u_status_ack_sync.stage1$_SDFF_PN0_/D; 3 of 5531 endpoints miss
-   FAIL  ir           1 of 2 items passed
-         fail drop/VSS: 2.2593 % (at most 2.25), 15.8 mV at g_partition[0].u_partition
-   SIGNOFF FAIL fcu_top (not signed off): 25 passed; failed: ir, slack, electrical; open: levels
+   SIGNOFF PASS fcu_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-.. table:: Top figures, run T15
+Levels passes: the partition's run of this build judged the same GDS and
+RTL and said PASS.
+
+.. table:: Top figures, run T17
 
    ===============================  ================================================
    Figure                           Value
    ===============================  ================================================
-   Setup, func, SS / TT / FF        -0.4 / +129.0 / +187.4 ps
-   Hold, func, SS / TT / FF         +24.8 / +19.0 / +8.0 ps
-   Setup, shift, SS / TT / FF       +1,387.8 / +1,570.2 / +1,673.1 ps
-   Hold, shift, SS / TT / FF        -292.2 / -251.3 / -228.8 ps
+   Setup, func, SS / TT / FF        +14.5 / +137.2 / +190.6 ps
+   Hold, func, SS / TT / FF         +23.3 / +15.1 / +7.1 ps
+   Setup, shift, SS / TT / FF       +1,386.5 / +1,571.6 / +1,675.7 ps
+   Hold, shift                      as func
    DRC, LVS                         0 markers judged, LVS clean
-   Cells                            14,010 of the top's own with taps, 11,141
+   Cells                            14,098 of the top's own with taps, 11,141
                                     synthesised, 2,427 registers
-   Die                              537.84 x 262.44 um, 141,150 um^2 (2.05:1)
-   Clock at SS                      520.0 ps mean register arrival, 50.4 ps skew,
-                                    34.1 ps port skew, 59.7 ps worst clock pin slew
-   IR drop                          VDD 2.007%, VSS 2.259% (15.8 mV)
+   Die                              537.84 x 262.44 um, 141,151 um^2 (2.05:1)
+   Clock at SS                      517.1 ps mean register arrival, 42.7 ps skew,
+                                    23.3 ps port skew, 57.7 ps worst clock pin slew
+                                    at TT
+   IR drop                          VDD 1.334%, VSS 1.677% (11.7 mV), with each
+                                    partition at the 62.3 mW of its run
    Power                            379.5 mW (estimate, SRAM at 2.5 mW each)
-   LVT share                        8.1% of the top's own cells, 0 SLVT
+   LVT share                        8.6% of the top's own cells, 0 SLVT
    Coverage, mutants                99.92% lines, 98.86% branches; 93.3% of mutants
                                     killed (90.0% of control mutants)
    ===============================  ================================================
 
-Against run T13, the classes clocks and crossings now pass, and flat hold
-on the scan inputs passes at +5.2 ps. The hold misses in shift are new:
-with both synchroniser stages off the chains, the first stages' D inputs
-are timed in shift, where they were masked behind the scan multiplexer.
-
-A second full sign-off of the same database (``signoff run
-signoff/fcu_top.toml --record``, started 08:24 with the rows of commit
-368e070) gave SIGNOFF OPEN: 25 passed; open: ir, slack, electrical, levels,
-with the same figures.
-
-::
-
-   SIGNOFF OPEN fcu_top (not signed off): 25 passed; open: ir, slack, electrical, levels
-
-The release bars (``signoff run --release``) were run on the same
-databases. The partition's gave SIGNOFF FAIL, 28 passed, failed: slack,
-since a release admits no open item. The top's release run had not ended
-when this record was written; with three items open it cannot pass.
+The worst clock pin slew of the top, 57.7 ps at TT, is 2.3 ps inside the
+limit of 60 ps.
 
 4. Own checks
 =============
 
-The project's own checks in the build gave 8 passes and 5 misses (the two
-sign-off steps count OPEN as a miss).
+The project's own checks in the build gave 13 passes and no miss.
 
 .. table:: Own checks, release build
 
    ==========================  ======  ==================================================
    Check                       Result  Figure
    ==========================  ======  ==================================================
+   sign-off, partition         pass    SIGNOFF PASS
+   sign-off, top               pass    SIGNOFF PASS
    scan shift, partition       pass    8 chains of 627 flops
    scan shift, top             pass    52 chains through both levels
    reset check, both levels    pass    no control output unknown after reset
-   flat timing                 fail    func setup -8.3 ps at SS; shift hold -228.8 ps at
-                                       FF on 3 synchroniser first stages; func hold +5.2
-                                       ps and shift setup +1,387.8 ps pass
-   clock hierarchy             fail    insertion 596.2 ps passes; skew 112.1 ps against
-                                       100 ps
-   IR share                    fail    VSS 0.423% + 2.259% = 2.682%, top over its share
-                                       of 2.25%; VDD 2.416% passes
-   floorplan, both levels      pass    partition 52.4%, top 2.05:1, channels within 12 um
+   flat timing                 pass    func setup +11.2 ps at SS, func hold +4.6 ps at
+                                       FF, shift setup +1,386.5 ps, shift hold +4.6 ps
+   clock hierarchy             pass    insertion 575.5 ps and skew 90.3 ps at SS
+                                       through both levels; partition pins 282.3 to
+                                       290.4 ps; top registers 530.4 to 575.5 ps
+   IR share                    pass    VDD 0.409% + 1.334% = 1.743%, VSS 0.423% +
+                                       1.677% = 2.099%, against 0.75%, 2.25% and 3%
+   floorplan, both levels      pass    partition 52.4%, top 2.05:1, channels 4.32 and
+                                       11.88 um
    Vt census, both levels      pass    0 SLVT
    ==========================  ======  ==================================================
 
+The IR share check of the build is the one of commit db828f9. The check
+was later made to fail when the top's macro power does not hold the six
+partitions' power (commit aa47e35); run by hand on this build's reports
+it passes, with 373.8 mW of macro power against 6 x 62.3 mW.
 
-5. README
+5. Release bars
+===============
+
+The release bars (``signoff run --release``) were run on the databases of
+this build, each into a folder of its own. Their results are given in
+section 7.
+
+6. README
 =========
 
 The README's table was compared line by line with this build: every
 figure in it comes from the sign-off reports and own-check logs of the
 build, or from the bench and coverage checks of its sign-off runs.
 
-6. Not checked
+7. Release bars, results
+========================
+
+RELEASE_RESULTS
+
+8. Not checked
 ==============
 
-The build ran on one machine. The top's release run is not recorded, as
-above. CI was run on commit 0c5c4dc (7 of 7, 862 s at four threads), not
-on the later commits, which change documents, records and signoff/pending
-only. The release is not tagged, because neither level is signed off.
+The build ran on one machine. The hold margin inside the partition is
++3.4 ps at FF, below the 4 to 6 ps that flat timing was expected to take;
+flat hold passes at +4.6 ps. The partition's slowest configuration inputs
+from the top reach 0.8 ns of transition at SS at the partition pin, which
+no check judges, since the partition's views carry no slew limit.

@@ -55,6 +55,10 @@ router's marker count. Each run's record is named in the last column.
    T14  fcu_top        ECO            +8.0      0           +9.4       0         0    n/a     n/a     core clock structure
    P21  fcu_partition  ECO, GDS       -8.3      -16.2       +3.4       0         0    52.4    53,763  release 1.0
    T15  fcu_top        ECO, GDS       -0.4      -0.4        +8.0       0         0    n/a     14,010  release 1.0
+   P22  fcu_partition  ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  partition closure
+   T16  fcu_top        ECO, GDS       +13.0     0           +6.5       0         0    n/a     14,105  top closure
+   P23  fcu_partition  ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.0
+   T17  fcu_top        ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.0
    ===  =============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
@@ -93,4 +97,17 @@ figures are estimates. P21 and T15 are the release build, one ``make
 signoff`` in a clean clone; their timing is that of sign-off, and T15's
 hold is func hold at FF (shift hold misses by 292 ps at SS, see the
 release record).
+
+P22 is P21's routed database with the threshold-swap stage added to its
+ECO, built in the main work tree at four threads; its sign-off gave SIGNOFF
+PASS. T16 is the top on P22's views at commit d6495d6 with the ECO changes
+that followed in the work tree (band repeaters for scan_mode, hold repair
+with scan_mode at 1), at eight threads. Its sign-off failed routing, DRC
+and LVS, because its ECO swapped cells after extraction and wrote the
+database without the router's patches, and it read the partitions at no
+power, since no partition run lay beside it; its timing figures are those of
+that sign-off. The revised ECO was then tried on T16's routed database and
+given to sign-off's timing group alone (top closure record). P23 and T17 are
+the release build, one ``make signoff`` in a clean clone at commit db828f9;
+P23's figures equal P22's.
 

@@ -13,16 +13,16 @@ fcu_partition,synth_cells,52741
 fcu_partition,timed_endpoints,21392
 fcu_partition,wire_length_um,296551
 fcu_top,bench_vectors_per_kcycle,361.2
-fcu_top,cell_area_um2,1966.46
+fcu_top,cell_area_um2,1971.29
 fcu_top,core_area_um2,138158
 fcu_top,die_area_um2,141151
 fcu_top,excepted_endpoints,273
 fcu_top,exceptions,9
-fcu_top,hold_slack_ns,-0.292226
+fcu_top,hold_slack_ns,0.00706
 fcu_top,max_delays_ns,1.122
 fcu_top,period_ns,1.122
-fcu_top,power_mw,379.479
-fcu_top,setup_slack_ns,-0.000383
+fcu_top,power_mw,379.525
+fcu_top,setup_slack_ns,0.014513
 fcu_top,synth_cells,11141
 fcu_top,timed_endpoints,11752
-fcu_top,wire_length_um,177878
+fcu_top,wire_length_um,176566

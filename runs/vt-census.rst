@@ -7,7 +7,7 @@ Vt census
 
 The threshold flavours of both levels were counted in the hand-off netlists
 and GDS by ``scripts/vt_census.py``, run by ``make handoff`` within the
-release build (runs P21 and T15, commit 0c5c4dc). Tap, fill and decap cells
+release build (runs P23 and T17, commit db828f9). Tap, fill and decap cells
 are left out. In the GDS the cells are counted under the level's top cell
 with the instance counts of the hierarchy, and the top counts the partition
 apart.
@@ -15,35 +15,38 @@ apart.
 ::
 
    fcu_partition: kit cells by threshold flavour, tap, fill and decap left out
-   fcu_partition netlist               :   53763 cells  RVT   41796 ( 77.7%)  LVT   11967 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
-   fcu_partition gds (top cell fcu_partition):   53763 cells  RVT   41796 ( 77.7%)  LVT   11967 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_partition netlist               :   53763 cells  RVT   41767 ( 77.7%)  LVT   11996 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_partition gds (top cell fcu_partition):   53763 cells  RVT   41767 ( 77.7%)  LVT   11996 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    VT CENSUS PASS
    fcu_top: kit cells by threshold flavour, tap, fill and decap left out
-   fcu_top netlist own                 :   14010 cells  RVT   12878 ( 91.9%)  LVT    1132 (  8.1%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_top netlist own                 :   14098 cells  RVT   12882 ( 91.4%)  LVT    1216 (  8.6%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    fcu_top netlist: 6 instances of fcu_partition
-   fcu_top gds own (top cell fcu_top)  :   14010 cells  RVT   12878 ( 91.9%)  LVT    1132 (  8.1%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
-   fcu_top gds fcu_partition, each of 6:   53763 cells  RVT   41796 ( 77.7%)  LVT   11967 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_top gds own (top cell fcu_top)  :   14098 cells  RVT   12882 ( 91.4%)  LVT    1216 (  8.6%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_top gds fcu_partition, each of 6:   53763 cells  RVT   41767 ( 77.7%)  LVT   11996 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    VT CENSUS PASS
 
 The counts of each level are given below. The netlist and the GDS agree in
 every count at both levels.
 
-.. table:: Threshold flavours, runs P21 and T15
+.. table:: Threshold flavours, runs P23 and T17
 
    =================================  ======  ======  ======  ====  =========
    Level and source                   Cells   RVT     LVT     SLVT  LVT share
    =================================  ======  ======  ======  ====  =========
-   fcu_partition, netlist             53,763  41,796  11,967  0     22.3%
-   fcu_partition, GDS                 53,763  41,796  11,967  0     22.3%
-   fcu_top own cells, netlist         14,010  12,878  1,132   0     8.1%
-   fcu_top own cells, GDS             14,010  12,878  1,132   0     8.1%
-   fcu_partition in fcu_top GDS,      53,763  41,796  11,967  0     22.3%
+   fcu_partition, netlist             53,763  41,767  11,996  0     22.3%
+   fcu_partition, GDS                 53,763  41,767  11,996  0     22.3%
+   fcu_top own cells, netlist         14,098  12,882  1,216   0     8.6%
+   fcu_top own cells, GDS             14,098  12,882  1,216   0     8.6%
+   fcu_partition in fcu_top GDS,      53,763  41,767  11,996  0     22.3%
    each of six
    =================================  ======  ======  ======  ====  =========
 
-No SLVT cell is found in either level, which meets the requirement. The
-partition's LVT share rose from 17.7% (run P15) to 22.3%, because the warp
-fetch is now mapped for delay, and the clock trees' shared stages are LVT.
+No SLVT cell is found in either level, which meets the requirement. Against
+the first release build (runs P21 and T15: 11,967 and 1,132 LVT cells) the
+partition has 29 more LVT cells from its threshold-swap ECO, and the top 84
+more from its leaf, slew and setup swaps and the scan_mode band repeaters.
+The partition's LVT share rose from 17.7% (run P15) to 22.3%, because the
+warp fetch is mapped for delay, and the clock trees' shared stages are LVT.
 
 2. Not checked
 ==============

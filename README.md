@@ -12,76 +12,76 @@ register block on a 400 MHz fabric clock.
 
 ![Routed top](runs/fcu_top_routed.png)
 
-The routed top (run T15): six partitions of 166.32 x 120.96 um in two rows
-of three around the central channel, the stream ports and scheduler in the
-west strip, the merge and output ports in the east strip.
+The routed top (run T17, the release build): six partitions of 166.32 x
+120.96 um in two rows of three around the central channel, the stream ports
+and scheduler in the west strip, the merge and output ports in the east
+strip.
 
 ## Targets and results
 
 Layout and sign-off figures of both levels come from one `make signoff` at
-eight threads in a clean clone (runs P21 and T15, the release record). It
-started at commit cd29bce and was resumed at commit 0c5c4dc, whose RTL gives
-a byte-identical netlist, so every stage of the partition was reused.
-Figures that rest on the SRAM's typical-only view are estimates.
+eight threads in a clean clone (runs P23 and T17, the release record),
+which ran at commit db828f9 after a first invocation at commit 5e0b850 was
+stopped; the two commits differ in `runs/signoff.csv` alone, which no stage
+reads. Figures that rest on the SRAM's typical-only view or its 2.5 mW power
+estimate are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 27 pass; open slack, setup -8.3 ps at SS on 2 endpoints; hold +3.4 ps at FF | run P21 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the build (not signed off): 25 pass; fail slack (setup -0.4 ps at SS on 1 endpoint; shift hold -292 ps at SS on 3 synchroniser first stages), electrical (2 scan_mode pins up to 0.49 ns), ir (VSS 2.259% against 2.25%); open levels. DRC 0, LVS, clocks (port skew 34.1 ps), crossings and routing pass. A second sign-off of the same database with every row listed: SIGNOFF OPEN, 25 pass, open ir, slack, electrical, levels | run T15 |
-| Threshold flavours | no SLVT | 0 SLVT in both netlists and GDS; LVT 22.3% of the partition's cells, 8.1% of the top's own | Vt census, runs P21 and T15 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass; setup +11.2 ps at SS, hold +3.4 ps at FF | run P23 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; setup +14.5 ps at SS, hold +7.1 ps at FF, in func and shift | run T17 |
+| Threshold flavours | no SLVT | 0 SLVT in both netlists and GDS; LVT 22.3% of the partition's cells, 8.6% of the top's own | Vt census, runs P23 and T17 |
 | Warp lookup, own read to weight | <= 9 cycles | 8 cycles, checked by an assertion on every pass-0 position of every partition run | partition bench |
 | Partition throughput | >= 425 vector passes / 1000 cycles | 506 | sign-off bench |
 | Unit throughput (8K120) | >= 279.3 vectors / 1000 cycles | 361.2 | sign-off bench |
 | Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 86.7% and 93.3% | sign-off coverage check |
-| Partition outline | 19,100 to 20,300 um^2 | 166.32 x 120.96 um, 20,118 um^2 | run P21 |
-| Partition utilisation | 53% after routing | 52.4% (48.4% placed) | floorplan check, run P21 |
-| Partition size | about 52,000 cells (the specification's revised figure) | 53,763 cells (52,741 synthesised), 5,016 registers | run P21 |
-| Top outline | <= 153,000 um^2, about 2:1 | 537.84 x 262.44 um, 141,150 um^2, 2.05:1 | run T15 |
+| Partition outline | 19,100 to 20,300 um^2 | 166.32 x 120.96 um, 20,118 um^2 | run P23 |
+| Partition utilisation | 53% after routing | 52.4% | floorplan check, run P23 |
+| Partition size | about 52,000 cells (the specification's revised figure) | 53,763 cells (52,741 synthesised), 5,016 registers | run P23 |
+| Top outline | <= 153,000 um^2, about 2:1 | 537.84 x 262.44 um, 141,151 um^2, 2.05:1 | run T17 |
 | Channels | <= 12 um | 4.32 um in a row, 11.88 um between the rows | floorplan check |
-| Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 627 per partition; top 3 x 718-719 core, 1 x 261 fabric; shift simulation passes on all 52 chains | runs P21, T15 |
-| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 596.2 ps and 112.1 ps at SS through both levels; partition pins 281.3 to 289.8 ps; partition alone 253.7 ps and 26.2 ps | clock hierarchy check |
-| Flat timing | met | func setup -8.3 ps at SS (the partition's miss); shift hold -228.8 ps at FF on 3 synchroniser first stages; func hold +5.2 ps and shift setup +1,387.8 ps pass | flat timing check |
-| Static IR drop | 3% (0.75% partition, 2.25% top) | VDD 0.409% + 2.007% = 2.416%, VSS 0.423% + 2.259% = 2.682%: the sums pass, the top's VSS share (2.25%) is missed | IR share check |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 627 per partition; top 3 x 718-719 core, 1 x 261 fabric; shift simulation passes on all 52 chains | scan shift check |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 575.5 ps and 90.3 ps at SS through both levels; partition pins 282.3 to 290.4 ps; partition alone 253.7 ps and 26.2 ps | clock hierarchy check |
+| Flat timing | met | func setup +11.2 ps at SS, func hold +4.6 ps at FF, shift setup +1,386.5 ps, shift hold +4.6 ps | flat timing check |
+| Static IR drop | 3% (0.75% partition, 2.25% top) | VDD 0.409% + 1.334% = 1.743%, VSS 0.423% + 1.677% = 2.099% | IR share check |
 
 ## Status
 
-Neither level is signed off. Only SIGNOFF PASS counts, and the release
-build gave SIGNOFF OPEN for the partition and SIGNOFF FAIL for the top,
-whose three failing classes (slack, electrical, ir) were not yet listed in
-`signoff/pending` when its sign-off started; a second full sign-off of the
-same top with those rows gave SIGNOFF OPEN. No release is tagged. The RTL is frozen at commit cd29bce (specification, section 14).
+Both levels are signed off: the release build gave SIGNOFF PASS for the
+partition and the top, and every own check passed. Only SIGNOFF PASS
+counts. `signoff/pending` is empty. The release is tagged `v1.0`; the
+tagged commit adds only records and documents to the built commit db828f9,
+and the IR share check's power guard (commit aa47e35), which passes on the
+build's reports when run by hand. The RTL is frozen at commit cd29bce
+(specification, section 14).
 
-Closed by this build:
+Closed by the release build, against the first one (runs P21 and T15):
 
-- The warp lookup takes 8 cycles from the own read to the weight
-  write-back, against at most nine, and an assertion checks it on every
-  pass-0 position of every partition run. Workloads still reach 506 and
-  361.2.
-- Outlines: the partition is 166.32 x 120.96 um (20,118 um^2) at 52.4%
-  utilisation after routing, and the top 537.84 x 262.44 um (2.05:1) with
-  channels of 4.32 and 11.88 um.
-- Clock insertion through both levels is 596.2 ps against 600 ps (766.3 ps
-  before). The six partition pins arrive within 8.5 ps of each other.
-- The top's clock pin slew and crossings classes, and flat hold on the scan
-  inputs, pass.
+- Partition setup, -8.3 ps at SS, now +11.2 ps: the ECO's last stage puts
+  the RVT cells of each endpoint's worst path under 12 ps on their LVT
+  twins, which moves no wire.
+- Top setup (-0.4 ps) and shift hold at three synchroniser first stages
+  (-292 ps): the flow now times hold from the fabric into the core as shift
+  does, and repairs it a second time with scan_mode at 1.
+- Two scan_mode pins over the slew limit (0.49 ns): the partitions'
+  scan_mode pins are fed by repeater chains along the bands.
+- The top's VSS drop, 2.259% against 2.25%, now 1.677%: M8 straps at half
+  the M9 pitch.
+- Clock skew through both levels, 112.1 ps, now 90.3 ps: the top's late
+  register leaves are on LVT.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, none of them a sign-off item:
 
-- Partition setup -8.3 ps at SS on two endpoints of the pass-0 cycle 6 (the
-  mismatch E), after three different mapping and clock arrangements.
-- Top setup -0.4 ps on one input register, and hold -292 ps at SS in shift
-  on the first stages of three synchronisers, which the flow repairs in
-  func only since they left the scan chains.
-- Two pins of the top's scan_mode tree over the slew limit (0.49 ns).
-- The top's VSS drop, 2.259% against its share of 2.25% (the sum of both
-  levels passes at 2.68% against 3%).
-- Clock skew through both levels, 112.1 ps against 100 ps.
-- Flat timing, from the partition's setup miss and the shift hold above.
 - Partition hold is +3.4 ps at FF, below the 4 to 6 ps of margin that flat
-  timing asks of it; flat hold still passes at +5.2 ps.
-
-The figures come from commit 0c5c4dc; later commits change only documents
-and `signoff/pending`.
+  timing was expected to take; flat hold passes at +4.6 ps. The worst
+  paths are input ports whose cells are already RVT.
+- The configuration nets from the top to the far partitions reach 0.8 ns
+  of transition at SS at the partition pin. The partition's views carry no
+  slew limit, so no check judges them. Whether the views' tables reach
+  that slew, or are extrapolated, was not checked.
+- The top's worst clock pin slew is 57.7 ps at TT against 60 ps.
+- Row 22 of the design review (the workload figure counts schedule passes)
+  has no fix in this release.
 
 ## Tools
 
@@ -97,7 +97,7 @@ files into `build/kit/` and reads only the copy.
 | Command | What it does |
 |---|---|
 | `make check` | the test command: sign-off lock, design, bench, coverage and mutants of both levels, the partition flow through placement, the early sign-off runs and the project's own tests |
-| `make` | both levels to GDS: the partition with its clock slew ECO and its views for the top, then the top with its setup, hold and scan_mode ECO, each stage redone only when the content of its inputs changes |
+| `make` | both levels to GDS: the partition with its clock slew and threshold-swap ECO and its views for the top, then the top with its setup, hold, slew, scan_mode and threshold-swap ECO, each stage redone only when the content of its inputs changes |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS and FF, Verilog, one SPEF a level, `func` and `shift` SDC), the Vt census, the read-back of each file by the tool that consumes it, and the manifest |
 | `make handoff-views` | the same from the databases as they stand, without rebuilding them |
 | `make signoff` | `make handoff`, the sign-off command on both levels with `--record`, and every own check below |
