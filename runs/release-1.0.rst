@@ -163,7 +163,20 @@ build, or from the bench and coverage checks of its sign-off runs.
 7. Release bars, results
 ========================
 
-RELEASE_RESULTS
+Both release runs gave SIGNOFF PASS. They ran from 13:24 in the clean
+clone at commit db828f9, on the databases of the build, the partition at
+six threads and the top at eight, into ``build/signoff/release_partition``
+and ``build/signoff/release_top``. The top's levels check read the
+partition's run of the build.
+
+::
+
+   SIGNOFF PASS fcu_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fcu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Against the build's own runs, record now passes at both levels: it compares
+the figures with ``runs/signoff.csv`` as written by the build, and every
+figure is within 2%.
 
 8. Not checked
 ==============

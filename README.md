@@ -49,7 +49,9 @@ estimate are estimates.
 
 Both levels are signed off: the release build gave SIGNOFF PASS for the
 partition and the top, and every own check passed. Only SIGNOFF PASS
-counts. `signoff/pending` is empty. The release is tagged `v1.0`; the
+counts. The release bars (`signoff run --release`) pass at both levels
+on the build's databases. `signoff/pending` is empty. The release is
+tagged `v1.0`; the
 tagged commit adds only records and documents to the built commit db828f9,
 and the IR share check's power guard (commit aa47e35), which passes on the
 build's reports when run by hand. The RTL is frozen at commit cd29bce
