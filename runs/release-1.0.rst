@@ -178,7 +178,15 @@ Against the build's own runs, record now passes at both levels: it compares
 the figures with ``runs/signoff.csv`` as written by the build, and every
 figure is within 2%.
 
-8. Not checked
+8. CI
+=====
+
+``.ci/run`` was run in a fresh clone with an empty HOME at four threads:
+at commit db828f9 it passed 7 of 7 in 799 s, and at commit 6ef4e6b in 808
+s, inside the 20 minutes aimed at. The commit that adds this section
+changes this record alone.
+
+9. Not checked
 ==============
 
 The build ran on one machine. The hold margin inside the partition is
