@@ -212,6 +212,9 @@ module fcu_partition_tb;
   longint      last_fill_cycle = 0;
   longint      measure_start   = 0;
   longint      measure_end     = 0;
+  int          stripe_row      = 0;
+  int          window_rows[$];
+  longint      window_passes   = 0;
   logic [63:0] got_beat;
 
   task automatic restart_counts();
@@ -225,6 +228,27 @@ module fcu_partition_tb;
     credit_pause  = 0;
     oow_total     = 0;
   endtask
+
+  // Vector passes of one field in the step that reads out a stripe row. Work
+  // on a row outside the stripe is skipped, so the last steps of a stripe run
+  // fewer passes than the 16(N+1) + N^2 + N of a full step. The bench takes
+  // the stripe row and height from the row marks of the result beats.
+  function automatic int readout_step_passes(input int row, input int rows, input int iterations);
+    int step;
+    int passes;
+    step   = row + (iterations == 0 ? 8 : 13 + 2 * iterations);
+    passes = 0;
+
+    // pass 0
+    if (step - 8 >= 0 && step - 8 < rows)
+      passes += CORE_COLUMNS + 2 * iterations;
+
+    // iterations
+    for (int k = 1; k <= iterations; k++)
+      if (step - 13 - 2 * k >= 0 && step - 13 - 2 * k < rows)
+        passes += CORE_COLUMNS + 2 * (iterations - k);
+    return passes;
+  endfunction
 
   // ==========================================================================
   // Cycle engine
@@ -268,6 +292,19 @@ module fcu_partition_tb;
           if (reported >= MAX_REPORTS)
             finish_run();
         end
+
+        // stripe rows of the measured results
+        if (measure && result_index % ROW_RESULTS == 0) begin
+          stripe_row = (res_tag[0] === 1'b1) ? 0 : stripe_row + 1;
+          if (result_index >= 8 * ROW_RESULTS && result_index < result_total - 8 * ROW_RESULTS)
+            window_rows.push_back(stripe_row);
+        end
+        if (measure && res_tag[1] === 1'b1 && result_index % ROW_RESULTS == ROW_RESULTS - 1) begin
+          foreach (window_rows[i])
+            window_passes += readout_step_passes(window_rows[i], stripe_row + 1, int'(cfg_iterations));
+          window_rows.delete();
+        end
+
         result_index++;
         if (measure && result_index == 8 * ROW_RESULTS + 1)
           measure_start = cycle;
@@ -455,18 +492,17 @@ module fcu_partition_tb;
     $display("%0d results, %0d fill beats, %0d credits returned, %0d out-of-window vectors",
              result_index, fill_accepted, fill_returned, oow_total);
 
+    // steady-state figure
     if (measure) begin
       real rate;
       real passes;
-      int  iterations;
-      iterations = int'(case_config[0][0]);
-      passes = real'(16 * (iterations + 1) + iterations * iterations + iterations) / 16.0;
-      if (measure_end <= measure_start) begin
+      if (measure_end <= measure_start || window_passes == 0 || window_rows.size() != 0) begin
         fail("no steady-state window for the figure");
       end else begin
-        rate = real'(result_total - 16 * ROW_RESULTS) / real'(measure_end - measure_start);
-        $display("steady state: %0d results in %0d cycles", result_total - 16 * ROW_RESULTS,
-                 measure_end - measure_start);
+        rate   = real'(result_total - 16 * ROW_RESULTS) / real'(measure_end - measure_start);
+        passes = real'(window_passes) / real'(result_total - 16 * ROW_RESULTS);
+        $display("steady state: %0d results, %0d vector passes in %0d cycles", result_total - 16 * ROW_RESULTS,
+                 window_passes, measure_end - measure_start);
         $display("FIGURE vector_passes_per_kcycle %0.1f", rate * passes * 1000.0);
         if (rate * passes * 1000.0 < 425.0)
           fail("vector_passes_per_kcycle below 425");
