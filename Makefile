@@ -28,7 +28,8 @@ PARTITION_VIEWS := $(PARTITION)/fcu_partition.lef $(PARTITION)/fcu_partition_ss.
 .PHONY: all check kit signoff handoff handoff-views abstract-top scan-shift flat-timing clock-hierarchy \
         synth-partition floorplan-partition pdn-partition place-partition abstract-partition \
         synth-top floorplan-top pdn-top place-top scan-top \
-        scan-partition cts-partition route-partition final-partition eco-partition cts-top route-top eco-top final-top
+        scan-partition cts-partition route-partition final-partition eco-partition cts-top route-top eco-top final-top \
+        eco-repeaters
 
 all: abstract-partition final-top
 
@@ -227,24 +228,63 @@ final-top: eco-top eco-partition
 	                  --top fcu_top --out $(TOP)/final.gds && \
 	              $(PYTHON) flow/lib/layout_picture.py $(TOP)/final.gds $(TOP)/reports/routed.png'
 
-# Views of the top for the chip from the ECO's database, one corner a
-# session, with the partition's views for its instances
-TOP_ABSTRACT := $(TOP)/abstract
+# ----------------------------------------------------------------------------
+# Repeater ECO of the top
+# ----------------------------------------------------------------------------
+# Read from the top's released database, written beside it. The router's
+# result follows its thread count, so the stage pins its own.
+TOP_ECO     := build/fcu_top_eco
+ECO_THREADS := 8
+ECO_INPUTS  := $(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/fcu_top/setup.tcl \
+               eco/route_query.tcl constraints/fcu_top.sdc $(SIGNOFF_SDC) $(PARTITION_VIEWS)
+
+# $(call measure_transitions,DIR,REPORT)
+define measure_transitions
+	@$(STAGE) --stamp $(TOP_ECO)/$(2).sha256 --log $(TOP_ECO)/$(2).log \
+	    --output $(TOP_ECO)/reports/$(2).txt \
+	    $(addprefix --input ,$(ECO_INPUTS) eco/measure_transitions.tcl $(1)/eco.odb $(1)/eco.spef) \
+	    -- env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP_ECO) MEASURE_ODB=$(ROOT)/$(1)/eco.odb \
+	           MEASURE_SPEF=$(ROOT)/$(1)/eco.spef MEASURE_OUT=$(ROOT)/$(TOP_ECO)/reports/$(2).txt \
+	           openroad -no_init -exit -threads $(ECO_THREADS) eco/measure_transitions.tcl
+	@head -9 $(TOP_ECO)/reports/$(2).txt
+endef
+
+eco-repeaters: eco-top final-top
+	$(call measure_transitions,$(TOP),transitions_before)
+	@$(STAGE) --stamp $(TOP_ECO)/eco.sha256 --log $(TOP_ECO)/eco.log \
+	    --output $(TOP_ECO)/eco.odb --output $(TOP_ECO)/eco.def --output $(TOP_ECO)/eco.spef \
+	    $(addprefix --input ,$(ECO_INPUTS) eco/repeaters.tcl eco/fcu_top_eco.sdc $(TOP)/eco.odb $(TOP)/eco.spef) \
+	    -- env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP_ECO) ECO_START_DIR=$(ROOT)/$(TOP) \
+	           openroad -no_init -exit -threads $(ECO_THREADS) eco/repeaters.tcl
+	@cat $(TOP_ECO)/reports/repeaters_summary.txt
+	@$(STAGE) --stamp $(TOP_ECO)/final.sha256 --log $(TOP_ECO)/final.log \
+	    --output $(TOP_ECO)/final.gds --output $(TOP_ECO)/reports/routed.png \
+	    $(addprefix --input ,$(KIT_STAMP) $(STREAM_INPUTS) $(TOP_ECO)/eco.def \
+	                         $(ABSTRACT)/fcu_partition.lef $(PARTITION)/eco.gds) \
+	    -- sh -c '$(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(TOP_ECO)/eco.def \
+	                  --lef $(ABSTRACT)/fcu_partition.lef --gds $(PARTITION)/eco.gds \
+	                  --top fcu_top --out $(TOP_ECO)/final.gds && \
+	              $(PYTHON) flow/lib/layout_picture.py $(TOP_ECO)/final.gds $(TOP_ECO)/reports/routed.png'
+	$(call measure_transitions,$(TOP_ECO),transitions_after)
+
+# Views of the top for the chip from the repeater ECO's database, one
+# corner a session, with the partition's views for its instances
+TOP_ABSTRACT := $(TOP_ECO)/abstract
 TOP_VIEWS := $(TOP_ABSTRACT)/fcu_top.lef $(TOP_ABSTRACT)/fcu_top_slow.lib $(TOP_ABSTRACT)/fcu_top_fast.lib
 
 define abstract_top
-	@$(STAGE) --stamp $(TOP)/abstract.sha256 --log $(TOP)/abstract.log \
+	@$(STAGE) --stamp $(TOP_ECO)/abstract.sha256 --log $(TOP_ECO)/abstract.log \
 	    $(addprefix --output ,$(TOP_VIEWS)) \
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/fcu_top/setup.tcl flow/fcu_top/abstract.tcl \
 	                         constraints/fcu_top.sdc $(SIGNOFF_SDC) $(PARTITION_VIEWS) \
-	                         $(TOP)/eco.odb $(TOP)/eco.spef) \
+	                         $(TOP_ECO)/eco.odb $(TOP_ECO)/eco.spef) \
 	    -- sh -c 'for corner in slow fast; do \
-	                  env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP) VIEW_CORNER=$$corner \
+	                  env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP_ECO) VIEW_CORNER=$$corner \
 	                      $(OPENROAD) flow/fcu_top/abstract.tcl || exit 1; \
 	              done'
 endef
 
-abstract-top: eco-top abstract-partition
+abstract-top: eco-repeaters abstract-partition
 	$(abstract_top)
 
 # ----------------------------------------------------------------------------
@@ -253,8 +293,9 @@ abstract-top: eco-top abstract-partition
 HANDOFF := build/handoff
 RUN     ?=
 
-# $(call handoff_netlist,LEVEL,DIR)
-# Verilog and one SDC for each mode, from the ECO's database
+# $(call handoff_netlist,LEVEL,DIR,VIEWS,EXTRA_SDC)
+# Verilog and one SDC for each mode, from the ECO's database, with an ECO's
+# own constraints appended
 define handoff_netlist
 	@$(STAGE) --stamp $(HANDOFF)/$(1)/netlist.sha256 --log $(HANDOFF)/$(1)/netlist.log \
 	    --output $(HANDOFF)/$(1)/$(1).v \
@@ -264,11 +305,15 @@ define handoff_netlist
 	@$(STAGE) --stamp $(HANDOFF)/$(1)/sdc.sha256 --log $(HANDOFF)/$(1)/sdc.log \
 	    --output $(HANDOFF)/$(1)/$(1)_func.sdc --output $(HANDOFF)/$(1)/$(1)_shift.sdc \
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/$(1)/setup.tcl flow/lib/write_mode_sdc.tcl \
-	                         constraints/$(1).sdc $(SIGNOFF_SDC) $(2)/eco.odb $(2)/eco.spef $(3)) \
+	                         constraints/$(1).sdc $(SIGNOFF_SDC) $(2)/eco.odb $(2)/eco.spef $(3) $(4)) \
 	    -- sh -c 'for mode in func shift; do \
 	                  env LEVEL=$(1) BUILD_DIR=$(ROOT)/$(2) SDC_MODE=$$mode \
 	                      SDC_OUT=$(ROOT)/$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
 	                      $(OPENROAD) flow/lib/write_mode_sdc.tcl || exit 1; \
+	                  for extra in $(4); do \
+	                      printf "\n# Appended from %s\n" $$extra >> $(HANDOFF)/$(1)/$(1)_$$mode.sdc; \
+	                      grep -v -e "^#" -e "^$$" $$extra >> $(HANDOFF)/$(1)/$(1)_$$mode.sdc; \
+	                  done; \
 	              done'
 endef
 
@@ -292,9 +337,9 @@ HANDOFF_FILES := $(foreach base,$(HANDOFF_LEVELS),$(addprefix $(base),.gds .lef 
 define handoff_views
 	@mkdir -p $(HANDOFF)/fcu_partition $(HANDOFF)/fcu_top
 	$(call handoff_netlist,fcu_partition,$(PARTITION))
-	$(call handoff_netlist,fcu_top,$(TOP),$(PARTITION_VIEWS))
+	$(call handoff_netlist,fcu_top,$(TOP_ECO),$(PARTITION_VIEWS),eco/fcu_top_eco.sdc)
 	$(call handoff_copy,fcu_partition,$(PARTITION)/eco.gds,$(ABSTRACT)/fcu_partition.lef,$(ABSTRACT)/fcu_partition_slow.lib,$(ABSTRACT)/fcu_partition_fast.lib,$(ABSTRACT)/fcu_partition_slow.spef)
-	$(call handoff_copy,fcu_top,$(TOP)/final.gds,$(TOP_ABSTRACT)/fcu_top.lef,$(TOP_ABSTRACT)/fcu_top_slow.lib,$(TOP_ABSTRACT)/fcu_top_fast.lib,$(TOP)/eco.spef)
+	$(call handoff_copy,fcu_top,$(TOP_ECO)/final.gds,$(TOP_ABSTRACT)/fcu_top.lef,$(TOP_ABSTRACT)/fcu_top_slow.lib,$(TOP_ABSTRACT)/fcu_top_fast.lib,$(TOP_ECO)/eco.spef)
 	@$(STAGE) --stamp $(HANDOFF)/vt_census.sha256 --log $(HANDOFF)/vt_census.txt \
 	    --output $(HANDOFF)/vt_census.txt \
 	    $(addprefix --input ,scripts/vt_census.py $(filter %.v %.gds,$(HANDOFF_FILES))) \

@@ -14,28 +14,37 @@ import subprocess
 import sys
 from pathlib import Path
 
-# file, make target that wrote its content, tool and command
+# file, make target that wrote its content, tool and command, database
+PARTITION_DB = "build/fcu_partition/eco.odb"
+TOP_DB = "build/fcu_top_eco/eco.odb"
 VIEWS = [
-    ("fcu_partition/fcu_partition.gds", "eco-partition", "KLayout, flow/lib/stream.py"),
-    ("fcu_partition/fcu_partition.lef", "abstract-partition", "OpenROAD write_abstract_lef"),
-    ("fcu_partition/fcu_partition_ss.lib", "abstract-partition", "OpenROAD write_timing_model, slow session"),
-    ("fcu_partition/fcu_partition_ff.lib", "abstract-partition", "OpenROAD write_timing_model, fast session"),
-    ("fcu_partition/fcu_partition.v", "handoff", "OpenROAD write_verilog, flow/lib/write_netlist.tcl"),
-    ("fcu_partition/fcu_partition.spef", "abstract-partition", "OpenROAD extract_parasitics, slow session"),
-    ("fcu_partition/fcu_partition_func.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl"),
-    ("fcu_partition/fcu_partition_shift.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl"),
-    ("fcu_top/fcu_top.gds", "final-top", "KLayout, flow/lib/stream.py"),
-    ("fcu_top/fcu_top.lef", "abstract-top", "OpenROAD write_abstract_lef"),
-    ("fcu_top/fcu_top_ss.lib", "abstract-top", "OpenROAD write_timing_model, slow session"),
-    ("fcu_top/fcu_top_ff.lib", "abstract-top", "OpenROAD write_timing_model, fast session"),
-    ("fcu_top/fcu_top.v", "handoff", "OpenROAD write_verilog, flow/lib/write_netlist.tcl"),
-    ("fcu_top/fcu_top.spef", "eco-top", "OpenROAD extract_parasitics"),
-    ("fcu_top/fcu_top_func.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl"),
-    ("fcu_top/fcu_top_shift.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl"),
-    ("vt_census.txt", "handoff", "scripts/vt_census.py, KLayout for the GDS"),
+    ("fcu_partition/fcu_partition.gds", "eco-partition", "KLayout, flow/lib/stream.py", PARTITION_DB),
+    ("fcu_partition/fcu_partition.lef", "abstract-partition", "OpenROAD write_abstract_lef", PARTITION_DB),
+    ("fcu_partition/fcu_partition_ss.lib", "abstract-partition", "OpenROAD write_timing_model, slow session",
+     PARTITION_DB),
+    ("fcu_partition/fcu_partition_ff.lib", "abstract-partition", "OpenROAD write_timing_model, fast session",
+     PARTITION_DB),
+    ("fcu_partition/fcu_partition.v", "handoff", "OpenROAD write_verilog, flow/lib/write_netlist.tcl", PARTITION_DB),
+    ("fcu_partition/fcu_partition.spef", "abstract-partition", "OpenROAD extract_parasitics, slow session",
+     PARTITION_DB),
+    ("fcu_partition/fcu_partition_func.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl",
+     PARTITION_DB),
+    ("fcu_partition/fcu_partition_shift.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl",
+     PARTITION_DB),
+    ("fcu_top/fcu_top.gds", "eco-repeaters", "KLayout, flow/lib/stream.py", TOP_DB),
+    ("fcu_top/fcu_top.lef", "abstract-top", "OpenROAD write_abstract_lef", TOP_DB),
+    ("fcu_top/fcu_top_ss.lib", "abstract-top", "OpenROAD write_timing_model, slow session", TOP_DB),
+    ("fcu_top/fcu_top_ff.lib", "abstract-top", "OpenROAD write_timing_model, fast session", TOP_DB),
+    ("fcu_top/fcu_top.v", "handoff", "OpenROAD write_verilog, flow/lib/write_netlist.tcl", TOP_DB),
+    ("fcu_top/fcu_top.spef", "eco-repeaters", "OpenROAD extract_parasitics", TOP_DB),
+    ("fcu_top/fcu_top_func.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl, "
+     "with eco/fcu_top_eco.sdc", TOP_DB),
+    ("fcu_top/fcu_top_shift.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl, "
+     "with eco/fcu_top_eco.sdc", TOP_DB),
+    ("vt_census.txt", "handoff", "scripts/vt_census.py, KLayout for the GDS", "both"),
 ]
 
-SOURCES = ["build/fcu_partition/eco.odb", "build/fcu_top/eco.odb"]
+SOURCES = [PARTITION_DB, TOP_DB]
 
 
 def sha256(path):
@@ -80,7 +89,7 @@ def main():
 
     problems = []
     files = []
-    for relative, target, writer in VIEWS:
+    for relative, target, writer, database in VIEWS:
         path = options.handoff / relative
         if not path.is_file():
             problems.append(f"{path} is missing")
@@ -93,7 +102,7 @@ def main():
         else:
             problems.append(f"{name} has no line in {log}")
             continue
-        files.append((relative, target, writer, path.stat().st_size, sha256(path), *check))
+        files.append((relative, target, writer, path.stat().st_size, sha256(path), *check, database))
     for problem in problems:
         print(f"manifest: {problem}")
     if problems:
@@ -130,8 +139,9 @@ def main():
         "copied by it unchanged.",
         "",
     ]
-    lines += table("Hand-off files", ("File", "Target", "Written by", "Bytes", "sha256"),
-                   [(f"``{row[0]}``", row[1], row[2], f"{row[3]:,}", row[4]) for row in files])
+    lines += table("Hand-off files", ("File", "Database", "Target", "Written by", "Bytes", "sha256"),
+                   [(f"``{row[0]}``", f"``{row[7]}``" if row[7] != "both" else "both", row[1], row[2],
+                     f"{row[3]:,}", row[4]) for row in files])
     lines += [
         "2. Read-back",
         "============",
@@ -146,7 +156,9 @@ def main():
         "3. Source databases",
         "===================",
         "",
-        "The views come from the ECO databases below.",
+        "The partition's views come from its ECO database, and the top's from the",
+        "database of its repeater ECO, which starts from the top's ECO database",
+        "(``build/fcu_top/eco.odb``).",
         "",
     ]
     lines += table("Source databases", ("Database", "sha256"), [(f"``{name}``", digest) for name, digest in sources])

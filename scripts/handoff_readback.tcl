@@ -71,7 +71,12 @@ dict for {reference count} $references {
     }
 }
 
-read_spef $base.spef
+# Read once without a corner in this session of two, the SPEF reached only
+# the slow corner, and the release top's hold at FF read 1.2 ps without
+# wire parasitics against 6.6 ps with them. Each corner reads it.
+foreach corner {ss ff} {
+    read_spef -corner $corner $base.spef
+}
 
 # Drivers whose net reaches no other pin (unread inputs, the tree's dummy
 # loads, unused outputs) have no wire, so the SPEF rightly leaves them out.

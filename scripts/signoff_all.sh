@@ -41,26 +41,32 @@ signoff_level() {
 # ----------------------------------------------------------------------------
 step "fcu_partition signoff" signoff_level fcu_partition
 step "fcu_top signoff" signoff_level fcu_top
+step "fcu_top_eco signoff" signoff_level fcu_top_eco
 
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
+# The top's checks read the repeater ECO's database, which is the one
+# delivered.
 partition_netlist=build/signoff/fcu_partition/layout/final.v
-top_netlist=build/signoff/fcu_top/layout/final.v
+top_netlist=build/signoff/fcu_top_eco/layout/final.v
+top_odb=build/fcu_top_eco/eco.odb
+top_spef=build/fcu_top_eco/eco.spef
 
 step "scan shift fcu_partition" scripts/scan_shift.sh fcu_partition
-step "scan shift fcu_top" scripts/scan_shift.sh fcu_top
+step "scan shift fcu_top" scripts/scan_shift.sh fcu_top --odb "$top_odb" \
+    --chains build/fcu_top/reports/scan_chains.txt
 step "reset check fcu_partition" scripts/reset_check.sh fcu_partition --netlist "$partition_netlist"
 step "reset check fcu_top" scripts/reset_check.sh fcu_top --netlist "$top_netlist" --netlist "$partition_netlist"
-step "flat timing" scripts/flat_timing.sh
-step "clock hierarchy" scripts/clock_hierarchy.sh
-step "ir share" python3 scripts/ir_share.py
+step "flat timing" scripts/flat_timing.sh --top "$top_odb" --top-spef "$top_spef"
+step "clock hierarchy" scripts/clock_hierarchy.sh --top "$top_odb" --top-spef "$top_spef"
+step "ir share" python3 scripts/ir_share.py --top build/signoff/fcu_top_eco/report.json
 step "floorplan fcu_partition" scripts/check_floorplan.sh fcu_partition build/fcu_partition/eco.odb
-step "floorplan fcu_top" scripts/check_floorplan.sh fcu_top build/fcu_top/eco.odb
+step "floorplan fcu_top" scripts/check_floorplan.sh fcu_top "$top_odb"
 step "vt census fcu_partition" python3 scripts/vt_census.py --level fcu_partition \
     --netlist "$partition_netlist" --gds build/fcu_partition/eco.gds
 step "vt census fcu_top" python3 scripts/vt_census.py --level fcu_top --block fcu_partition \
-    --netlist "$top_netlist" --gds build/fcu_top/final.gds
+    --netlist "$top_netlist" --gds build/fcu_top_eco/final.gds
 
 echo
 for name in "${failures[@]}"; do
