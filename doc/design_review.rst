@@ -207,7 +207,8 @@ T17). Row 26 passes at 575.5 ps of insertion through both levels, and row
 failed at 112.1 ps, since the banks run a tree stage early and the top's
 register leaves came out late once routed, and the top's ECO now puts the
 late leaves' buffers on LVT. Row 29 passes; it failed by 0.4 ps on one
-input register of the top in T15. Row 22 has no fix in this release.
+input register of the top in T15. Row 22 passes in release 1.1 (run P24),
+whose bench counts the passes that each step runs.
 
 .. table:: Findings of the review of the closure plan
 
@@ -233,11 +234,11 @@ input register of the top in T15. Row 22 has no fix in this release.
    |     | below-row read, every write-back   |          |                                |                    |             |
    |     | meets a column read.               |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 22  | The workload figure counts the     | minor    | None in this release. With the | partition run      | open        |
-   |     | passes of the schedule, not the    |          | corrected ceiling of 453       | workload           |             |
-   |     | bank reads made. Steps at the end  |          | passes per 1000 cycles the     |                    |             |
-   |     | of the stripe are credited with    |          | unit still gives 345 vectors   |                    |             |
-   |     | passes they do not run, about 9%   |          | per 1000 cycles against 279.3. |                    |             |
+   | 22  | The workload figure counts the     | minor    | The bench counts only the      | partition run      | passes, P24 |
+   |     | passes of the schedule, not the    |          | passes that each step runs on  | workload           |             |
+   |     | bank reads made. Steps at the end  |          | a row of the stripe: 464.3     |                    |             |
+   |     | of the stripe are credited with    |          | vector passes per 1000 cycles  |                    |             |
+   |     | passes they do not run, about 9%   |          | against 425.                   |                    |             |
    |     | too many.                          |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
    | 23  | Channel B had to hold 2,221 um^2   | minor    | The partition grows to 166.32  | floorplan check of | passes      |
@@ -304,18 +305,41 @@ miss to its cause. They are listed in the same form.
    |     | patches (run T16: 10,304 M2 min-   |          | writes it without extracting.  |                    |             |
    |     | area markers).                     |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 33  | The configuration nets from the    | minor    | None in this release. Whether  | none               | open        |
-   |     | top to the far partitions reach    |          | the views' tables reach that   |                    |             |
-   |     | 0.8 ns of transition at SS at the  |          | slew was not checked.          |                    |             |
-   |     | partition pin, and no check judges |          |                                |                    |             |
-   |     | it, since the partition's views    |          |                                |                    |             |
-   |     | carry no slew limit.               |          |                                |                    |             |
+   | 33  | The configuration nets from the    | minor    | Release 1.1: an ECO on the     | ECO sign-off,      | passes, T22 |
+   |     | top to the far partitions reach    |          | released top puts 184          | electrical check   |             |
+   |     | 0.8 ns of transition at SS at the  |          | repeaters along the routes of  |                    |             |
+   |     | partition pin, and no check judges |          | the 135 longest nets, one      |                    |             |
+   |     | it, since the partition's views    |          | every 100 um, and its own      |                    |             |
+   |     | carry no slew limit.               |          | sign-off holds every pin of    |                    |             |
+   |     |                                    |          | the top to 320 ps. The flow    |                    |             |
+   |     |                                    |          | still sets no limit (Top       |                    |             |
+   |     |                                    |          | repeater ECO, section 9).      |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
    | 34  | Hold inside the partition is +3.4  | minor    | None in this release; hold     | flat timing check  | flat hold   |
    |     | ps at FF against the 4 to 6 ps     |          | buffers at those ports would   |                    | passes at   |
-   |     | asked for flat timing. The worst   |          | take a reroute.                |                    | +4.6 ps     |
-   |     | paths are input ports whose cells  |          |                                |                    |             |
+   |     | asked for flat timing. The worst   |          | take a reroute.                |                    | +0.5 ps     |
+   |     | paths are input ports whose cells  |          |                                |                    | (T22)       |
    |     | are already RVT, and the flow      |          |                                |                    |             |
    |     | reads them 8.6 ps better than      |          |                                |                    |             |
    |     | sign-off.                          |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 35  | The hand-off read-back read the    | minor    | The read-back reads the SPEF   | hand-off read-back | passes, T22 |
+   |     | top's hold at FF as 1.2 ps against |          | into each corner: 6.3 ps       |                    |             |
+   |     | sign-off's +7.1 ps. It read the    |          | against sign-off's +6.6 ps.    |                    |             |
+   |     | SPEF once without a corner, which  |          | The rest is the standalone     |                    |             |
+   |     | left the FF corner unannotated by  |          | SDC's fixed reference          |                    |             |
+   |     | it.                                |          | register, which alone moved    |                    |             |
+   |     |                                    |          | hold by 0.5 ps on release      |                    |             |
+   |     |                                    |          | 1.0's database.                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 36  | The repeater ECO's rerouted nets   | minor    | None in release 1.1. Double    | sign-off clocks    | open; each  |
+   |     | run beside the clock tree in the   |          | spacing on the changed nets    | check, clock       | passes its  |
+   |     | central channel and change its     |          | (run T20) did not route in     | hierarchy and flat | limit       |
+   |     | coupling. The worst clock pin slew |          | time.                          | timing checks      |             |
+   |     | at TT rose from 57.7 to 58.1 ps,   |          |                                |                    |             |
+   |     | the skew through both levels from  |          |                                |                    |             |
+   |     | 90.3 to 93.6 ps, and flat hold     |          |                                |                    |             |
+   |     | fell from +4.6 to +0.5 ps, as the  |          |                                |                    |             |
+   |     | port budgets' reference register   |          |                                |                    |             |
+   |     | moved.                             |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+

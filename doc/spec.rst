@@ -1048,12 +1048,16 @@ the banks of each field busy in most cycles. The partition as built
 that no two meet on a bank, and the fill and the read-out take the bank
 cycles that are left.
 
-The sign-off bench check at commit 90614ae measures 506 vector passes per
-1000 cycles in the partition workload run (N = 6), against the limit of 425.
-The run counts 154 passes for every 16 results over stripe rows 8 to 31 of a
-40-row stripe. That window includes the last steps of the stripe, in which
-pass 0 has no row left to work on, so the figure can read above the 500 of a
-full step.
+The partition workload run (N = 6) counts the vector passes that the banks
+run in the step of each stripe row read out over rows 8 to 31 of a 40-row
+stripe. A step runs pass 0 and each iteration only where its row lies
+inside the stripe, so the last steps of the stripe run fewer than the 154
+passes of a full step. The bench has only the ports, so it takes the stripe
+row of each result from the row marks and counts the passes from this rule.
+The sign-off bench check of the release build of version 1.1 (run P24)
+measures 464.3 vector passes per 1000 cycles, 3,392 passes in 7,305 cycles,
+against the limit of 425. The count of version 1.0 credited every step
+with 154 passes and read 506.
 
 12.2 Unit rate
 --------------
@@ -1118,9 +1122,9 @@ typical-only SRAM view are estimates.
    ===============================  ==============  ==========================================
    Run                              Commit          Use and state
    ===============================  ==============  ==========================================
-   Sign-off bench check, partition  db828f9         ten runs with the pass-0 latency and bank
-                                                    assertions, all pass, workload figure 506
-                                                    (run P23)
+   Sign-off bench check, partition  af04cb0         ten runs with the pass-0 latency and bank
+                                                    assertions, all pass, workload figure 464.3
+                                                    (run P24; 506 with the old count, P23)
    Sign-off bench check, top        db828f9         all runs pass, workload figure 361.2
                                                     (run T17)
    Partition P15, top T13           e9f1026         the earlier outlines and clock, figures

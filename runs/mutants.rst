@@ -30,7 +30,8 @@ the mutant build leaves them out.
    part 26      drain test of the pass-0 run inverted        for N > 0 a drain after every pass, throughput only;
                                                              for N = 0 no drain, and the read-out still waits for
                                                              the pass-0 write-backs, so the iter0 run passes
-   part 100     no overlap of consecutive runs               throughput only (496 against 425)
+   part 100     no overlap of consecutive runs               throughput only (455.6 against 425 with the
+                                                             count of release 1.1, 496 with the old one)
    part 105     column-sum register loads a cycle off        the sum cannot change between two column reads
    part 107     centre stage register loads a cycle off      as 105
    part 109     own-read row taken from the run row          equal to the pass row throughout the pass

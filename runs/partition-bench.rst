@@ -48,7 +48,8 @@ read row 3 after the fill had already written row 35 into its ring row.
 The fill bounded itself by the step counter, which may run up to D + 1 steps
 ahead of the read-out, and at N = 6 that reached the unread row. The fill now
 also waits until the row it replaces has been read out. All twelve bench
-items pass, with vector_passes_per_kcycle 506 against 425.
+items pass, with vector_passes_per_kcycle 506 against 425. (Release 1.1
+counts only the passes that each step runs, and reads 464.3, run P24.)
 
 .. table:: Partition bench items passed
 

@@ -59,6 +59,12 @@ router's marker count. Each run's record is named in the last column.
    T16  fcu_top        ECO, GDS       +13.0     0           +6.5       0         0    n/a     14,105  top closure
    P23  fcu_partition  ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.0
    T17  fcu_top        ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.0
+   T18  fcu_top        repeater ECO   +9.7      0           +5.5       0         0    n/a     14,226  top repeater ECO
+   T19  fcu_top        repeater ECO   +14.7     0           +6.6       0         0    n/a     14,282  top repeater ECO
+   T20  fcu_top        repeater ECO   stopped   n/a         n/a        n/a       n/a  n/a     n/a     top repeater ECO
+   P24  fcu_partition  ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.1
+   T21  fcu_top        ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.1
+   T22  fcu_top        repeater ECO   +14.7     0           +6.6       0         0    n/a     14,282  release 1.1
    ===  =============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
@@ -111,3 +117,15 @@ given to sign-off's timing group alone (top closure record). P23 and T17 are
 the release build, one ``make signoff`` in a clean clone at commit db828f9;
 P23's figures equal P22's.
 
+T18 to T20 are the top's repeater ECO on a rebuild of the release 1.0
+databases in the main work tree, at eight threads. T18 took the nets over
+250 ps in one round, and its timing is the ECO stage's on extracted
+parasitics. T19 took the nets over 200 ps, with a second round over 280
+ps; its timing is that of its sign-off in the work tree, which passed 29
+checks and failed levels and record only because no signed-off partition
+run and no recorded row lay beside it. T20 was T19 with double spacing on
+the changed nets, stopped in detailed routing. P24, T21 and T22 are the
+release 1.1 build in a clean clone: ``make all`` at commit 590cb55 and
+``make signoff`` at commit af04cb0. P24 and T21 equal P23 and T17 in
+every sign-off figure but the partition's workload figure, whose count
+changed, and T22's ECO reports equal T19's.

@@ -7,7 +7,8 @@ Vt census
 
 The threshold flavours of both levels were counted in the hand-off netlists
 and GDS by ``scripts/vt_census.py``, run by ``make handoff`` within the
-release build (runs P23 and T17, commit db828f9). Tap, fill and decap cells
+release 1.1 build (runs P24 and T22, commit af04cb0), on the partition's
+ECO database and the top's repeater ECO database. Tap, fill and decap cells
 are left out. In the GDS the cells are counted under the level's top cell
 with the instance counts of the hierarchy, and the top counts the partition
 apart.
@@ -19,29 +20,31 @@ apart.
    fcu_partition gds (top cell fcu_partition):   53763 cells  RVT   41767 ( 77.7%)  LVT   11996 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    VT CENSUS PASS
    fcu_top: kit cells by threshold flavour, tap, fill and decap left out
-   fcu_top netlist own                 :   14098 cells  RVT   12882 ( 91.4%)  LVT    1216 (  8.6%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_top netlist own                 :   14282 cells  RVT   13066 ( 91.5%)  LVT    1216 (  8.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    fcu_top netlist: 6 instances of fcu_partition
-   fcu_top gds own (top cell fcu_top)  :   14098 cells  RVT   12882 ( 91.4%)  LVT    1216 (  8.6%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_top gds own (top cell fcu_top)  :   14282 cells  RVT   13066 ( 91.5%)  LVT    1216 (  8.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    fcu_top gds fcu_partition, each of 6:   53763 cells  RVT   41767 ( 77.7%)  LVT   11996 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    VT CENSUS PASS
 
 The counts of each level are given below. The netlist and the GDS agree in
 every count at both levels.
 
-.. table:: Threshold flavours, runs P23 and T17
+.. table:: Threshold flavours, runs P24 and T22
 
    =================================  ======  ======  ======  ====  =========
    Level and source                   Cells   RVT     LVT     SLVT  LVT share
    =================================  ======  ======  ======  ====  =========
    fcu_partition, netlist             53,763  41,767  11,996  0     22.3%
    fcu_partition, GDS                 53,763  41,767  11,996  0     22.3%
-   fcu_top own cells, netlist         14,098  12,882  1,216   0     8.6%
-   fcu_top own cells, GDS             14,098  12,882  1,216   0     8.6%
+   fcu_top own cells, netlist         14,282  13,066  1,216   0     8.5%
+   fcu_top own cells, GDS             14,282  13,066  1,216   0     8.5%
    fcu_partition in fcu_top GDS,      53,763  41,767  11,996  0     22.3%
    each of six
    =================================  ======  ======  ======  ====  =========
 
-No SLVT cell is found in either level, which meets the requirement. Against
+No SLVT cell is found in either level, which meets the requirement. The
+release 1.1 top has the 184 RVT repeaters of its ECO over release 1.0's
+(runs P23 and T17: 14,098 own cells, 1,216 LVT, 8.6%). Against
 the first release build (runs P21 and T15: 11,967 and 1,132 LVT cells) the
 partition has 29 more LVT cells from its threshold-swap ECO, and the top 84
 more from its leaf, slew and setup swaps and the scan_mode band repeaters.

@@ -1,0 +1,309 @@
+=================
+Top repeater ECO
+=================
+
+1. Finding
+==========
+
+The configuration nets from the top's register block to the partitions run
+along the central channel to pins up to 300 um from their drivers. On the
+released top database (run T17's, after its threshold-swap stage) the
+transition at the far partition pins reached 0.8 ns at SS, and on the
+scan_en tree 1.1 ns. The kit's cells are characterised up to 320 ps of
+input transition, so the first cells inside the partition worked off the
+end of their tables, and the partition's timing through those ports was
+extrapolated. No check judged it: the partition's Liberty views carry no
+transition limit on their inputs, and the top's SDC sets none.
+
+2. Measurement
+==============
+
+``eco/measure_transitions.tcl`` reads a top database with its SS
+parasitics and lists every net that drives a partition pin, with the
+transition at each pin, the route distance and wire delay from the driver,
+the driver, the routed length and the layers. It also lists the worst
+pins of the top's own cells and output ports. scan_mode and scan_en are
+held by case analysis in every mode, so the timer gives their nets no
+transition; the script lifts the case analysis and measures them as they
+switch. ``make eco-repeaters`` runs it on the start database and on the
+ECO's.
+
+The script stops when its input cannot give a true figure. Before the ECO
+was written it was run on two bad inputs, and failed on each::
+
+   empty SPEF      Error: measure_transitions.tcl, 17 measure: /tmp/bad/empty.spef is missing or empty
+   partition SPEF  Error: measure_transitions.tcl, 56 measure: 14494 loaded drivers without
+                   parasitics in .../build/fcu_partition/eco.spef, _10436_/Y _10437_/Y ...
+
+On the start database, 143 of the 714 partition input pins, on 53 nets,
+were over 320 ps. None of the top's own pins or output ports was: the
+worst was 313.6 ps, at an AND4x1 output. The pins over the limit were
+cfg_beta (50), cfg_alpha (22), cfg_fill_weight (20), cfg_low_weight (16),
+fill_data (14), cfg_iterations (10), scan_en (5), fill_tag (5) and
+res_ready (1). The worst 20 nets are listed below (transition of the worst
+pin, pins over the limit of the net's partition pins, route distance to
+the farthest pin).
+
+::
+
+   net          pin                    slew ps  over  driver               length um  far um  layers
+   net2311      scan_en                 1122.6  3/3   BUFx6f_ASAP7_75t_R       693.9   590.8  M2,M3,M4,M5
+   net1913      cfg_fill_weight[0]       807.8  4/4   BUFx5_ASAP7_75t_R        293.3   286.8  M2,M3,M4,M5
+   net1752      fill_tag[4]              801.1  1/1   BUFx4_ASAP7_75t_R        274.2   274.2  M3,M4,M5
+   net1879      cfg_beta[7]              798.6  4/4   BUFx6f_ASAP7_75t_R       294.7   284.2  M2,M3,M4,M5
+   net1903      cfg_low_weight[1]        772.8  4/4   BUFx5_ASAP7_75t_R        295.4   285.0  M3,M4,M5
+   net1872      cfg_beta[11]             764.1  4/4   BUFx5_ASAP7_75t_R        298.9   293.8  M3,M4,M5
+   net1876      cfg_beta[9]              728.3  4/4   BUFx6f_ASAP7_75t_R       304.8   301.1  M3,M4,M5
+   net1905      cfg_fill_weight[6]       721.9  4/4   BUFx6f_ASAP7_75t_R       287.1   279.4  M3,M4,M5
+   net1870      cfg_beta[12]             682.8  4/4   BUFx5_ASAP7_75t_R        292.7   282.4  M3,M4,M5
+   net1860      cfg_alpha[1]             647.4  4/4   BUFx5_ASAP7_75t_R        295.5   289.6  M2,M3,M4,M5,M6
+   net1889      cfg_beta[0]              612.9  4/4   BUFx5_ASAP7_75t_R        299.0   290.1  M3,M4,M5
+   net1883      cfg_beta[4]              592.2  4/4   BUFx5_ASAP7_75t_R        309.1   300.0  M3,M4,M5,M6
+   net1862      cfg_alpha[0]             583.1  4/4   BUFx5_ASAP7_75t_R        291.2   286.6  M3,M4,M5
+   net1880      cfg_beta[6]              565.4  4/4   BUFx6f_ASAP7_75t_R       291.2   285.3  M2,M3,M4,M5
+   net1906      cfg_fill_weight[5]       545.6  2/4   BUFx4_ASAP7_75t_R        205.4   198.3  M2,M3,M4,M5,M6
+   net1910      cfg_fill_weight[2]       533.1  2/4   BUFx5_ASAP7_75t_R        300.0   293.1  M2,M3,M4,M5,M6
+   net1909      cfg_fill_weight[3]       525.4  2/4   BUFx6f_ASAP7_75t_R       296.7   290.4  M2,M3,M4,M5,M6
+   net1858      cfg_alpha[2]             517.6  2/4   BUFx6f_ASAP7_75t_R       305.3   295.4  M3,M4,M5,M6
+   net1856      cfg_alpha[3]             517.4  2/4   BUFx4_ASAP7_75t_R        203.0   199.4  M2,M3,M4,M5
+   net1868      cfg_beta[13]             508.2  4/4   BUFx5_ASAP7_75t_R        292.9   286.8  M3,M4,M5
+
+3. Why the flow's repair did not see them
+=========================================
+
+repair_design judges transition against the limits of Liberty and the
+SDC. The kit's cells carry 320 ps on their inputs, so every net into the
+top's own cells was repaired. The partition's views are written by
+write_timing_model, which gives their input pins a capacitance and no
+transition limit, and the top's SDC sets no limit of its own. A net whose
+only loads are partition pins therefore had no limit to meet, and
+repair_design buffered it only for its driver's capacitance. The slew
+step of the top's ECO skips partition pins too, as sign-off then did. The
+scan_en tree is held by case analysis in every mode and has no transition
+in the timer at all.
+
+4. The ECO
+==========
+
+``eco/repeaters.tcl`` is the stage ``make eco-repeaters``. It reads the
+top's released database and parasitics (``build/fcu_top/eco.odb`` and
+``eco.spef``) and writes its own beside them in ``build/fcu_top_eco``. It
+changes no logic: it adds buffers and moves loads onto them. The stage
+pins eight threads, since the router's result follows its thread count.
+
+4.1 Selection
+-------------
+
+Every net whose worst load is over 200 ps at SS is taken, partition pins
+included, with scan_mode and scan_en measured as they switch. Clock tree
+nets are left alone; none was over the limit. A trial that took the nets
+over 250 ps (run T18) cleared every pin it touched, but a fill_data net at
+242.2 ps that it left alone rose to 365.5 ps once its neighbours were
+rerouted beside it: its wire capacitance went from 28.0 to 43.0 fF at the
+same length. Hence the lower level, and a second round that takes what is
+over 280 ps on the first round's extraction.
+
+4.2 Spacing
+-----------
+
+The spacing comes from the start database. cfg_low_weight[1] (net1903),
+driven by a BUFx5 in the central channel, reaches its far pins 285.0 um
+away over M3 to M5 with 255.1 ps of wire delay and 772.8 ps of
+transition, about three times the wire delay. Its nearer pins, 103 to 110
+um away, read 472 to 478 ps, because the driver's own output already
+reaches about 250 ps under the whole net's 81 fF. The wire's share grows
+with the square of the length, so 100 um of the same wire adds about 90
+ps (772.8 ps scaled by (100/285)^2), and a BUFx4f driving 100 um and two
+or three partition pins, about 30 fF, gives 60 to 80 ps of its own. A
+segment then ends near 130 ps. The step is one BUFx4f (RVT) for every 100
+um of route, which leaves room under 320 ps for the coupling of rerouted
+neighbours.
+
+4.3 Placement along the route
+-----------------------------
+
+The net's routed wire is read from the database (each segment of the
+router's paths, split where another path ends on it) into a tree from the
+driver's pin. From the driver, the walk places a repeater where the wire
+since the last repeater reaches 100 um, on the site of the nearest row
+within 6 um. Where the route runs over a partition or a gap between
+partitions, which have no rows, the walk goes on along the wire to the
+first point with a row, at the edge of a band, a strip or the central
+channel. Each repeater drives the loads and repeaters after it on its
+branch. Loads keep their polarity, since the repeaters are buffers.
+
+4.4 Legalisation, fill and reroute
+----------------------------------
+
+Every existing cell is locked while the detailed placer legalises the
+repeaters, within 40 um by 10 um. Fill is taken out and placed again. The
+filler places a gap's cells from one end and names them in order along
+the row, so the gaps that no repeater touched come back with the same
+cells, which take their old names. Fill in the gaps that a repeater
+entered is replaced.
+
+The round then follows the kit's notes on ECO rounds: global_route
+-start_incremental ahead of the edits, the wires of the changed nets
+destroyed, global_route -end_incremental, and detailed_route. Should the
+router stop on a pin without an access point (DRT-1231), the named pin's
+net loses its wire too and the route runs again, up to three times; it
+did not stop. The kit's technology LEF has no antenna rules, so
+check_antennas finds nothing to repair; it runs ahead of fill and stops
+the stage on any violation. The database and DEF are written ahead of
+extraction, the parasitics are extracted with the kit's rules, and
+``make eco-repeaters`` streams the GDS with the partition's layout.
+
+5. Runs
+=======
+
+.. table:: ECO runs
+
+   ====  =========================================  ===========================================
+   Run   Change                                     Result
+   ====  =========================================  ===========================================
+   T18   nets over 250 ps, one round                84 nets, 128 repeaters; 2 partition pins
+                                                    left over 320 ps (365.5 ps), raised by
+                                                    the coupling of rerouted neighbours
+   T19   nets over 200 ps, second round over        182 nets, 184 repeaters, no pin over 320
+         280 ps                                     ps; sign-off in the work tree: 29 checks
+                                                    pass, levels and record fail only because
+                                                    no signed-off partition run and no
+                                                    recorded row lay beside it
+   T20   T19 with double spacing on the changed     stopped: the detailed route still had 65
+         nets, to keep them off the clock leaves    violations after four iterations and 43
+                                                    minutes (T19 routed in 3 minutes)
+   T22   T19 in the release build                   SIGNOFF PASS, identical reports to T19
+   ====  =========================================  ===========================================
+
+T18 to T20 ran in the main work tree on a rebuild of the release 1.0
+databases, whose partition Liberty view is byte-identical to release
+1.0's. T21 is the release build's rebuild of the release 1.0 top, and T22
+the ECO on it (release 1.1 record).
+
+6. Results
+==========
+
+The ECO's own report, run T22::
+
+   round 1, nets selected               182
+   round 1, repeaters added             184
+   round 1, worst placed transition          249.2 ps
+   round 1, worst routed transition          297.9 ps
+   round 1, router violations           0
+   round 2, nets selected               1
+   round 2, repeaters added             0
+   repeater                             BUFx4f_ASAP7_75t_R
+   repeater step on the wire                 100.0 um
+   nets rerouted                               319
+   fill cells replaced                        1477
+   nets over 320 ps after the ECO                0
+
+Of the 182 nets, 135 got repeaters and 47 were shorter than one step, at
+200 to 261 ps, all under the limit after the ECO too. 176 repeaters stand in the central channel and 4 in
+each edge band, where the scan_en tree crosses the gaps between
+partitions. The one net of round 2 (partition_fill_tag[36], 297.9 ps at
+the input of its round-1 repeater) is shorter than one step from its
+driver to that repeater, so it kept its wire.
+
+The measurement on the ECO's database gave no partition pin and no own pin
+over 320 ps. The worst partition pin is at 204.7 ps and the worst own pin
+at 297.9 ps, the repeater input above, 22 ps inside the limit.
+
+.. table:: Transitions at SS, before and after
+
+   ====================================  ==================  ==================
+   Figure                                T21 (start)         T22 (ECO)
+   ====================================  ==================  ==================
+   Partition pins over 320 ps            143 of 714          0 of 714
+   Nets driving them over 320 ps         53                  0
+   Worst partition pin                   1,122.6 ps          204.7 ps
+   Own pins and output ports over        0                   0
+   Worst own pin                         313.6 ps            297.9 ps
+   ====================================  ==================  ==================
+
+Sign-off's frozen check, against the release 1.0 database, gave 184 cells
+added, none removed, resized or moved, and 328 nets rerouted: the 319 that
+the ECO changed and 9 that the router's clean-up touched. Ports, pins, pin
+order, outline, clock tree, logic and placement show no change. The check
+counts a new cell as no placement change and leaves fill out, so the
+configuration lists no exception: an exception for the repeaters fails it,
+as matching no change.
+
+.. table:: Sign-off of the top, release 1.0 and release 1.1
+
+   =================================  =============================  =============================
+   Figure                             T17 / T21 (release 1.0)        T22 (ECO, release 1.1)
+   =================================  =============================  =============================
+   Verdict                            SIGNOFF PASS, 28 checks        SIGNOFF PASS, 29 checks
+   Setup, func, SS / TT / FF          +14.5 / +137.2 / +190.6 ps     +14.7 / +139.2 / +192.0 ps
+   Hold, func, SS / TT / FF           +23.3 / +15.1 / +7.1 ps        +21.7 / +13.8 / +6.6 ps
+   Setup, shift, SS / TT / FF         +1,386.5 / +1,571.6 / +1,675.7 +1,405.2 / +1,587.6 / +1,689.4
+   Hold, shift                        as func                        as func
+   Worst transition, SS               not judged at partition pins   297.9 ps (limit 320)
+   Clock mean arrival, skew at SS     517.1 ps, 42.7 ps              512.3 ps, 46.6 ps
+   Port skew                          23.3 ps                        23.1 ps
+   Worst clock pin slew, TT           57.7 ps                        58.1 ps
+   Cells of the top                   14,098                         14,282
+   Wire length                        176,566 um                     176,713 um
+   DRC, LVS                           0, clean                       0, clean
+   IR drop VDD / VSS                  1.334% / 1.677%                1.334% / 1.677%
+   =================================  =============================  =============================
+
+T21 rebuilt the release 1.0 top to T17's figures: every figure above is
+the same to the last digit.
+
+7. Through the hierarchy
+========================
+
+Every own check ran on the ECO's database and parasitics in the release
+build and passed (release 1.1 record): flat timing, the clock hierarchy,
+IR share, scan shift on all 52 chains, the reset check, the floorplan
+check and the Vt census.
+
+Flat timing was also asked for the worst path through the 143 partition
+pins that were over the limit, on the same flat netlists and parasitics
+as the flat timing check of each build (func mode, 5% OCV):
+
+.. table:: Flat paths through the repaired partition pins
+
+   ===========  ===================================================  ===================================================
+   Check        Release 1.0 database (T21)                           ECO database (T22)
+   ===========  ===================================================  ===================================================
+   Setup, SS    +157.1 ps, cfg_fill_weight[5] to partition 2's        +206.8 ps, cfg_low_weight[6] to partition 2's
+                fill_weight[5] register                               low_weight[6] register
+   Hold, FF     +140.2 ps, result credit into partition 0             +115.1 ps, fill_tag[1] into partition 5
+   ===========  ===================================================  ===================================================
+
+On the release 1.0 database the first cell inside partition 2 on
+fill_weight[5] took 290.5 ps, driven at 245.7 ps of transition from the
+top's BUFx4 and loaded through its own wire; on the ECO's database the
+first cell on low_weight[6] takes 106.2 ps.
+
+8. Clock pins, skew and flat hold
+=================================
+
+The ECO adds no cell to either clock tree and moves none of its wires,
+but the rerouted nets run beside the tree in the central channel and
+change its coupling. The worst clock pin at TT, u_merge.received_q[0] at
+the far end of a 64 um leaf net driven by a BUFx12f (LVT), went from 57.7
+to 58.1 ps, as its net gained 0.1 fF of its 18.2 fF. The tree now reaches
+the partitions 5 to 8 ps sooner, the mean register arrival at SS fell by
+4.8 ps, and the skew through both levels rose from 90.3 to 93.6 ps. The
+port budgets count from the register nearest the mean arrival, so the
+worst flat hold paths, the scan inputs into partitions 0 and 3, fell from
++4.6 to +0.5 ps. All stay inside their limits (60 ps, 100 ps, 0 ps), but
+none was held where release 1.0 had it. Double spacing on the changed
+nets (T20) did not route in the time the release allowed. Spacing the
+new nets from the clock wires alone, or a hold buffer on the four scan
+inputs, is the fix for a later ECO.
+
+9. What the ECO does not fix
+============================
+
+The cause stays in the release 1.0 flow: the partition's Liberty view
+carries no transition limit on its inputs, and the top's SDC sets none. The
+ECO's limit lives in its own SDC (``eco/fcu_top_eco.sdc``), read after the
+top's constraints by its sign-off configuration and appended to the
+hand-off SDC. The next full build of the flow should write the limit into
+the partition's views and set it in the top's SDC, so that the flow's own
+repair meets it.
