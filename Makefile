@@ -253,10 +253,13 @@ eco-repeaters: eco-top final-top
 	$(call measure_transitions,$(TOP),transitions_before)
 	@$(STAGE) --stamp $(TOP_ECO)/eco.sha256 --log $(TOP_ECO)/eco.log \
 	    --output $(TOP_ECO)/eco.odb --output $(TOP_ECO)/eco.def --output $(TOP_ECO)/eco.spef \
-	    $(addprefix --input ,$(ECO_INPUTS) eco/repeaters.tcl eco/fcu_top_eco.sdc $(TOP)/eco.odb $(TOP)/eco.spef) \
+	    $(addprefix --input ,$(ECO_INPUTS) eco/repeaters.tcl eco/scan_hold.tcl eco/fcu_top_eco.sdc $(TOP)/eco.odb $(TOP)/eco.spef) \
 	    -- env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP_ECO) ECO_START_DIR=$(ROOT)/$(TOP) \
 	           openroad -no_init -exit -threads $(ECO_THREADS) eco/repeaters.tcl
 	@cat $(TOP_ECO)/reports/repeaters_summary.txt
+	$(PYTHON) eco/compare_wires.py $(TOP_ECO)/reports/wires_start.txt $(TOP_ECO)/reports/wires_eco.txt \
+	    $(TOP_ECO)/reports/repeaters_changed_nets.txt --clock-nets $(TOP_ECO)/reports/clock_nets.txt \
+	    --report $(TOP_ECO)/reports/wires_compare.txt
 	@$(STAGE) --stamp $(TOP_ECO)/final.sha256 --log $(TOP_ECO)/final.log \
 	    --output $(TOP_ECO)/final.gds --output $(TOP_ECO)/reports/routed.png \
 	    $(addprefix --input ,$(KIT_STAMP) $(STREAM_INPUTS) $(TOP_ECO)/eco.def \

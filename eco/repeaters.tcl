@@ -6,6 +6,7 @@
 source [file dirname [file dirname [file normalize [info script]]]]/flow/lib/common.tcl
 source $flow_dir/lib/backend.tcl
 source $root_dir/eco/route_query.tcl
+source $root_dir/eco/scan_hold.tcl
 
 set start_dir  $::env(ECO_START_DIR)
 set eco_sdc    $root_dir/eco/fcu_top_eco.sdc
@@ -27,6 +28,7 @@ foreach corner {ss ff} {
     read_spef -corner $corner $start_dir/eco.spef
 }
 report_corner_timing $report_dir/repeaters_timing_before.txt "start database, before the repeaters"
+write_wire_table $report_dir/wires_start.txt
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -81,6 +83,12 @@ set clock_nets {}
 foreach root {core_clk fab_clk} {
     foreach net [static_tree_nets $root] { dict set clock_nets [$net getName] 1 }
 }
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { dict set clock_nets [$net getName] 1 }
+}
+set channel [open $report_dir/clock_nets.txt w]
+foreach name [lsort [dict keys $clock_nets]] { puts $channel $name }
+close $channel
 
 proc select_nets {level} {
     global clock_nets
@@ -126,6 +134,11 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # rose to 366 ps. Round 2 takes what is over 280 ps on round 1's
 # extraction.
 set rounds {1 200.0 2 280.0}
+
+# One BUFx2 (RVT) in front of each partition scan input, within 30 um of
+# the pin: about 10 ps at FF on the worst hold paths (eco/scan_hold.tcl).
+set scan_hold_cell  BUFx2_ASAP7_75t_R
+set scan_hold_reach 30.0
 set repeaters {}
 set changed_nets {}
 set rerouted {}
@@ -192,6 +205,18 @@ foreach {round level} $rounds {
         }
         dict for {_ member} $sources { lappend round_nets $member }
     }
+    # The hold buffers at the partitions' scan inputs go in with round 1's
+    # repeaters, behind any repeater that now drives the pin.
+    if {$round == 1} {
+        lassign [place_scan_hold_buffers $scan_hold_cell $scan_hold_reach 0] hold_made hold_nets
+        dict set round_log $round scan_hold [llength $hold_made]
+        puts "eco: round $round, [llength $hold_made] hold buffers at partition scan inputs"
+        foreach net $hold_nets {
+            if {$net ni $round_nets} { lappend round_nets $net }
+        }
+    } else {
+        set hold_made {}
+    }
     puts "eco: round $round, [llength $made] repeaters"
     dict set round_log $round repeaters [llength $made]
     if {![llength $made]} {
@@ -212,6 +237,7 @@ foreach {round level} $rounds {
         dict set fills [list [[$inst getMaster] getName] {*}[$inst getLocation]] [$inst getName]
         odb::dbInst_destroy $inst
     }
+    set made [concat $made $hold_made]
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $made} {
@@ -297,6 +323,9 @@ foreach {round level} $rounds {
     check_placement -verbose
     check_stage_health
     save_stage eco
+    # Extraction orders the wires again, so the table is written from the
+    # database as saved.
+    write_wire_table $report_dir/wires_eco.txt
     write_def $build_dir/eco.def.partial
     file rename -force $build_dir/eco.def.partial $build_dir/eco.def
 
@@ -325,9 +354,13 @@ report_utilisation $report_dir/repeaters_utilisation.txt
 
 set changed_names {}
 foreach net $changed_nets { dict set changed_names [$net getName] 1 }
+set channel [open $report_dir/repeaters_changed_nets.txt w]
+foreach name [lsort [concat [dict keys $changed_names] $rerouted]] { puts $channel $name }
+close $channel
 set channel [open $report_dir/repeaters_summary.txt w]
 dict for {round figures} $round_log {
     foreach {key label unit} {selected "nets selected" "" repeaters "repeaters added" "" \
+                                  scan_hold "scan input hold buffers" "" \
                                   placed "worst placed transition" ps routed "worst routed transition" ps \
                                   violations "router violations" ""} {
         if {![dict exists $figures $key]} continue

@@ -3,27 +3,40 @@
 # Routed wire trees and row lookup for the ECO
 # ============================================================================
 
+# Calls body for each shape of a routed wire, with the path as {number x
+# y} (its start point) and the shape (odb::dbWirePathShape) set in the
+# caller's variables.
+proc foreach_wire_shape {wire path_var shape_var body} {
+    upvar 1 $path_var start $shape_var path_shape
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set number 0
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        set point [$path cget -point]
+        set start [list [incr number] [$point getX] [$point getY]]
+        while {[$iterator getNextShape $path_shape]} {
+            uplevel 1 $body
+        }
+    }
+}
+
 # Wire segments of a routed net as {x0 y0 x1 y1 layer}, in dbu. A via is a
 # segment of no length, so the tree stays joined across layers.
 proc wire_segments {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { error "eco: net [$net getName] has no routed wire" }
     set segments {}
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-        set point [$path cget -point]
+    set last 0
+    foreach_wire_shape $wire start shape {
+        if {[lindex $start 0] != $last} {
+            lassign $start last x y
+        }
+        set point [$shape cget -point]
+        lappend segments [list $x $y [$point getX] [$point getY] [[$shape cget -layer] getName]]
         set x [$point getX]
         set y [$point getY]
-        while {[$iterator getNextShape $shape]} {
-            set point [$shape cget -point]
-            set layer [[$shape cget -layer] getName]
-            lappend segments [list $x $y [$point getX] [$point getY] $layer]
-            set x [$point getX]
-            set y [$point getY]
-        }
     }
     return $segments
 }
@@ -214,3 +227,43 @@ proc plan_repeaters {tree loads step reach width probe} {
     }
     return [list $plan $assign]
 }
+
+# Shapes of a routed wire as {layer|via name x0 y0 x1 y1 | x y}, in dbu
+proc wire_shapes {wire} {
+    set shapes {}
+    foreach_wire_shape $wire start path_shape {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+            set point [$path_shape cget -point]
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lappend shapes [list via $via [$point getX] [$point getY]]
+        } else {
+            lappend shapes [list wire [$shape getTechLayer] \
+                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+# One line a routed net: its name and its wire's shapes, sorted, so that two
+# databases can be compared net by net
+proc write_wire_table {file} {
+    set channel [open $file w]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set text {}
+        foreach shape [wire_shapes $wire] {
+            if {[lindex $shape 0] eq "via"} {
+                lappend text [list via [[lindex $shape 1] getName] {*}[lrange $shape 2 end]]
+            } else {
+                lappend text [list wire [[lindex $shape 1] getName] {*}[lrange $shape 2 end]]
+            }
+        }
+        puts $channel "[$net getName] [$net getSigType] [lsort $text]"
+    }
+    close $channel
+}
+

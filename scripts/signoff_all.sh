@@ -32,16 +32,30 @@ step() {
 
 # Only SIGNOFF PASS signs a level off, so OPEN counts as a miss here.
 signoff_level() {
-    signoff run "signoff/$1.toml" --record -j "$THREADS" | tee "build/checks/$1_signoff.txt"
+    signoff run "signoff/$1.toml" --record -j "$SIGNOFF_JOBS" > "build/checks/$1_signoff.txt" 2>&1
     grep -q "^SIGNOFF PASS " "build/checks/$1_signoff.txt"
 }
 
 # ----------------------------------------------------------------------------
 # Sign-off command
 # ----------------------------------------------------------------------------
+# The tops' level checks read the partition's run, so it goes first. The
+# two tops then go side by side, seven threads each at eight: much of a
+# run is single-threaded (the decks, LVS).
+SIGNOFF_JOBS=$THREADS
 step "fcu_partition signoff" signoff_level fcu_partition
-step "fcu_top signoff" signoff_level fcu_top
-step "fcu_top_eco signoff" signoff_level fcu_top_eco
+tail -3 build/checks/fcu_partition_signoff.txt
+SIGNOFF_JOBS=$(( THREADS * 7 / 8 > 0 ? THREADS * 7 / 8 : 1 ))
+declare -A started
+for level in fcu_top fcu_top_eco; do
+    signoff_level "$level" &
+    started[$level]=$!
+    sleep 120
+done
+for level in fcu_top fcu_top_eco; do
+    step "$level signoff" wait "${started[$level]}"
+    tail -3 "build/checks/${level}_signoff.txt"
+done
 
 # ----------------------------------------------------------------------------
 # Own checks
