@@ -305,7 +305,7 @@ miss to its cause. They are listed in the same form.
    |     | patches (run T16: 10,304 M2 min-   |          | writes it without extracting.  |                    |             |
    |     | area markers).                     |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 33  | The configuration nets from the    | minor    | Release 1.1: an ECO on the     | ECO sign-off,      | passes, T22 |
+   | 33  | The configuration nets from the    | minor    | Release 1.1: an ECO on the     | ECO sign-off,      | passes, T28 |
    |     | top to the far partitions reach    |          | released top puts 184          | electrical check   |             |
    |     | 0.8 ns of transition at SS at the  |          | repeaters along the routes of  |                    |             |
    |     | partition pin, and no check judges |          | the 135 longest nets, one      |                    |             |
@@ -315,31 +315,30 @@ miss to its cause. They are listed in the same form.
    |     |                                    |          | still sets no limit (Top       |                    |             |
    |     |                                    |          | repeater ECO, section 9).      |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 34  | Hold inside the partition is +3.4  | minor    | None in this release; hold     | flat timing check  | flat hold   |
-   |     | ps at FF against the 4 to 6 ps     |          | buffers at those ports would   |                    | passes at   |
-   |     | asked for flat timing. The worst   |          | take a reroute.                |                    | +0.5 ps     |
-   |     | paths are input ports whose cells  |          |                                |                    | (T22)       |
-   |     | are already RVT, and the flow      |          |                                |                    |             |
-   |     | reads them 8.6 ps better than      |          |                                |                    |             |
+   | 34  | Hold inside the partition is +3.4  | minor    | Release 1.1: the top's ECO     | flat timing check  | passes,     |
+   |     | ps at FF against the 4 to 6 ps     |          | puts a BUFx2 (RVT) in front of |                    | flat hold   |
+   |     | asked for flat timing. The worst   |          | each of the 48 partition scan  |                    | +8.0 ps     |
+   |     | paths are input ports whose cells  |          | inputs (Top repeater ECO,      |                    | (T28)       |
+   |     | are already RVT, and the flow      |          | section 8.2). The partition's  |                    |             |
+   |     | reads them 8.6 ps better than      |          | own +3.4 ps stands.            |                    |             |
    |     | sign-off.                          |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 35  | The hand-off read-back read the    | minor    | The read-back reads the SPEF   | hand-off read-back | passes, T22 |
-   |     | top's hold at FF as 1.2 ps against |          | into each corner: 6.3 ps       |                    |             |
-   |     | sign-off's +7.1 ps. It read the    |          | against sign-off's +6.6 ps.    |                    |             |
-   |     | SPEF once without a corner, which  |          | The rest is the standalone     |                    |             |
-   |     | left the FF corner unannotated by  |          | SDC's fixed reference          |                    |             |
-   |     | it.                                |          | register, which alone moved    |                    |             |
-   |     |                                    |          | hold by 0.5 ps on release      |                    |             |
-   |     |                                    |          | 1.0's database.                |                    |             |
+   | 35  | The hand-off read-back read the    | minor    | The read-back reads the SPEF   | hand-off read-back | passes, T28 |
+   |     | top's hold at FF as 1.2 ps against |          | into each corner: in release   |                    |             |
+   |     | sign-off's +7.1 ps. It read the    |          | 1.1.1 it gives the top's hold  |                    |             |
+   |     | SPEF once without a corner, which  |          | at FF as 8.0 ps, equal to      |                    |             |
+   |     | left the FF corner unannotated by  |          | sign-off's +8.0 ps (6.3        |                    |             |
+   |     | it.                                |          | against +6.6 ps in release     |                    |             |
+   |     |                                    |          | 1.1).                          |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 36  | The repeater ECO's rerouted nets   | minor    | None in release 1.1. Double    | sign-off clocks    | open; each  |
-   |     | run beside the clock tree in the   |          | spacing on the changed nets    | check, clock       | passes its  |
-   |     | central channel and change its     |          | (run T20) did not route in     | hierarchy and flat | limit       |
-   |     | coupling. The worst clock pin slew |          | time.                          | timing checks      |             |
-   |     | at TT rose from 57.7 to 58.1 ps,   |          |                                |                    |             |
-   |     | the skew through both levels from  |          |                                |                    |             |
-   |     | 90.3 to 93.6 ps, and flat hold     |          |                                |                    |             |
-   |     | fell from +4.6 to +0.5 ps, as the  |          |                                |                    |             |
-   |     | port budgets' reference register   |          |                                |                    |             |
+   | 36  | The repeater ECO's rerouted nets   | minor    | Flat hold: closed by row 34's  | sign-off clocks    | open for    |
+   |     | run beside the clock tree in the   |          | hold buffers. Clock pin slew   | check, clock       | the slew    |
+   |     | central channel and change its     |          | and skew: none. Holding every  | hierarchy and flat | (58.1 ps,   |
+   |     | coupling. The worst clock pin slew |          | other wire (T23) and double    | timing checks      | limit 60)   |
+   |     | at TT rose from 57.7 to 58.1 ps,   |          | spacing on the 28 nets beside  |                    | and the     |
+   |     | the skew through both levels from  |          | the tree (T26) did not bring   |                    | skew (93.6  |
+   |     | 90.3 to 93.6 ps, and flat hold     |          | the pin back (Top repeater     |                    | ps, limit   |
+   |     | fell from +4.6 to +0.5 ps, as the  |          | ECO, section 8.3); what is     |                    | 100)        |
+   |     | port budgets' reference register   |          | left changes the frozen tree.  |                    |             |
    |     | moved.                             |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+

@@ -2,6 +2,10 @@
 Release 1.1
 ==============
 
+Release 1.1 is replaced by release 1.1.1, whose ECO adds hold buffers at
+the partitions' scan inputs (Release 1.1.1). This record stays as the
+record of the build tagged ``v1.1``.
+
 1. Build
 ========
 

@@ -65,6 +65,10 @@ router's marker count. Each run's record is named in the last column.
    P24  fcu_partition  ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.1
    T21  fcu_top        ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.1
    T22  fcu_top        repeater ECO   +14.7     0           +6.6       0         0    n/a     14,282  release 1.1
+   T23  fcu_top        repeater ECO   +12.8     0           +0.8       0         0    n/a     14,282  top repeater ECO
+   T24  fcu_top        repeater ECO   +14.8     0           +2.3       0         0    n/a     14,282  top repeater ECO
+   T25  fcu_top        repeater ECO   +16.2     0           +8.0       0         0    n/a     14,330  top repeater ECO
+   T26  fcu_top        repeater ECO   +15.5     0           +8.0       0         0    n/a     14,330  top repeater ECO
    ===  =============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
@@ -129,3 +133,15 @@ release 1.1 build in a clean clone: ``make all`` at commit 590cb55 and
 ``make signoff`` at commit af04cb0. P24 and T21 equal P23 and T17 in
 every sign-off figure but the partition's workload figure, whose count
 changed, and T22's ECO reports equal T19's.
+
+T23 to T26 are the top's ECO on a rebuild of the release 1.0 databases in
+the main work tree (``make all`` at commit 877ab8d in an empty build
+folder, eight threads). T23 held every other net's wire during the route;
+its router ended with no violation, but sign-off's routing check, run on
+it with the timing and clock groups, found 36 markers (Top repeater ECO,
+section 8.3). T24 is the release 1.1 ECO again, with wire tables, and its
+timing is the ECO stage's own report, which reads hold lower than
+sign-off (T22, the same ECO, gave +6.6 ps at sign-off). T25 adds the hold
+buffers at the partitions' scan inputs and T26 a third round with double
+spacing; their timing, and T23's, is that of sign-off's frozen, slack,
+clocks, electrical, routing and parasitics groups in the work tree.

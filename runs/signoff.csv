@@ -27,16 +27,16 @@ fcu_top,synth_cells,11141
 fcu_top,timed_endpoints,11752
 fcu_top,wire_length_um,176566
 fcu_top_eco,bench_vectors_per_kcycle,361.2
-fcu_top_eco,cell_area_um2,1992.75
+fcu_top_eco,cell_area_um2,1996.25
 fcu_top_eco,core_area_um2,138158
 fcu_top_eco,die_area_um2,141151
 fcu_top_eco,excepted_endpoints,273
 fcu_top_eco,exceptions,9
-fcu_top_eco,hold_slack_ns,0.006597
+fcu_top_eco,hold_slack_ns,0.00803
 fcu_top_eco,max_delays_ns,1.122
 fcu_top_eco,period_ns,1.122
-fcu_top_eco,power_mw,379.528
-fcu_top_eco,setup_slack_ns,0.014724
+fcu_top_eco,power_mw,379.527
+fcu_top_eco,setup_slack_ns,0.016226
 fcu_top_eco,synth_cells,11141
 fcu_top_eco,timed_endpoints,11752
-fcu_top_eco,wire_length_um,176713
+fcu_top_eco,wire_length_um,176720

@@ -173,12 +173,29 @@ extraction, the parasitics are extracted with the kit's rules, and
          nets, to keep them off the clock leaves    violations after four iterations and 43
                                                     minutes (T19 routed in 3 minutes)
    T22   T19 in the release build                   SIGNOFF PASS, identical reports to T19
+   T23   every net but the changed ones held as a   stopped: sign-off's routing check found 36
+         special net for the route, in a session    LEF58 corner-spacing and end-of-line
+         read from the DEF                          markers between new and held wires, the
+                                                    worst clock pin at TT rose to 61.5 ps and
+                                                    flat hold fell to +0.4 ps
+   T24   T19 again, with wire tables of the start   the same ECO as T19; no clock wire moved
+         and the ECO database                       (383 clock nets compared), 9 other nets
+                                                    moved by the router's clean-up
+   T25   T24 with a hold buffer in front of each    flat hold +0.5 -> +8.0 ps, sign-off hold
+         of the 48 partition scan inputs            at FF +6.6 -> +8.0 ps; clock pin slew at
+                                                    TT still 58.1 ps
+   T26   T25 with a third round: the 28 changed     the worst clock pin's leaf net kept its
+         nets that added coupling to a clock net    18.315 fF and its slew 58.1 ps; dropped
+         rerouted with double spacing
+   T28   T25 in the release build                   see the release 1.1 record
    ====  =========================================  ===========================================
 
 T18 to T20 ran in the main work tree on a rebuild of the release 1.0
 databases, whose partition Liberty view is byte-identical to release
 1.0's. T21 is the release build's rebuild of the release 1.0 top, and T22
-the ECO on it (release 1.1 record).
+the ECO on it. T23 to T26 ran in the main work tree on another rebuild of
+the release 1.0 databases (commit 877ab8d, eight threads), and T27 and
+T28 are the second release build's (release 1.1 record).
 
 6. Results
 ==========
@@ -237,7 +254,7 @@ as matching no change.
    Verdict                            SIGNOFF PASS, 28 checks        SIGNOFF PASS, 29 checks
    Setup, func, SS / TT / FF          +14.5 / +137.2 / +190.6 ps     +14.7 / +139.2 / +192.0 ps
    Hold, func, SS / TT / FF           +23.3 / +15.1 / +7.1 ps        +21.7 / +13.8 / +6.6 ps
-   Setup, shift, SS / TT / FF         +1,386.5 / +1,571.6 / +1,675.7 +1,405.2 / +1,587.6 / +1,689.4
+   Setup, shift, SS                   +1,386.5 ps                    +1,405.2 ps
    Hold, shift                        as func                        as func
    Worst transition, SS               not judged at partition pins   297.9 ps (limit 320)
    Clock mean arrival, skew at SS     517.1 ps, 42.7 ps              512.3 ps, 46.6 ps
@@ -251,6 +268,34 @@ as matching no change.
 
 T21 rebuilt the release 1.0 top to T17's figures: every figure above is
 the same to the last digit.
+
+In release 1.1.1 the same rounds run with the 48 scan input hold buffers
+of section 8.2 placed and routed with round 1. The ECO's report, run T28::
+
+   round 1, nets selected               182
+   round 1, repeaters added             184
+   round 1, scan input hold buffers     48
+   round 1, worst placed transition          249.2 ps
+   round 1, worst routed transition          297.9 ps
+   round 1, router violations           0
+   round 2, nets selected               1
+   round 2, repeaters added             0
+   repeater                             BUFx4f_ASAP7_75t_R
+   repeater step on the wire                 100.0 um
+   repeaters                                   184
+   nets rerouted                               415
+   fill cells replaced                        1877
+   nets over 320 ps after the ECO                0
+   setup WNS ss                               14.8 ps
+   hold WNS ff                                 5.8 ps
+
+The report's timing is the ECO session's own; sign-off reads +16.2 ps of
+setup at SS and +8.0 ps of hold at FF on the same database (release 1.1.1
+record). The ECO's database of T28 was compared with the release 1.0 database wire
+by wire: all 383 clock nets keep their wire, 232 nets are new, 183 changed
+nets have another wire, and the router's clean-up moved 11 others.
+Sign-off's frozen check gave 232 cells added, none removed, resized or
+moved, and 426 nets rerouted.
 
 7. Through the hierarchy
 ========================
@@ -282,20 +327,77 @@ first cell on low_weight[6] takes 106.2 ps.
 8. Clock pins, skew and flat hold
 =================================
 
-The ECO adds no cell to either clock tree and moves none of its wires,
-but the rerouted nets run beside the tree in the central channel and
-change its coupling. The worst clock pin at TT, u_merge.received_q[0] at
-the far end of a 64 um leaf net driven by a BUFx12f (LVT), went from 57.7
-to 58.1 ps, as its net gained 0.1 fF of its 18.2 fF. The tree now reaches
-the partitions 5 to 8 ps sooner, the mean register arrival at SS fell by
-4.8 ps, and the skew through both levels rose from 90.3 to 93.6 ps. The
-port budgets count from the register nearest the mean arrival, so the
-worst flat hold paths, the scan inputs into partitions 0 and 3, fell from
-+4.6 to +0.5 ps. All stay inside their limits (60 ps, 100 ps, 0 ps), but
-none was held where release 1.0 had it. Double spacing on the changed
-nets (T20) did not route in the time the release allowed. Spacing the
-new nets from the clock wires alone, or a hold buffer on the four scan
-inputs, is the fix for a later ECO.
+8.1 What moved
+--------------
+
+T22 held the clock pin slew and flat hold short of release 1.0's figures:
+the worst clock pin at TT, u_merge.received_q[0] at the far end of a 64 um
+leaf net driven by a BUFx12f (LVT), went from 57.7 to 58.1 ps; the skew
+through both levels from 90.3 to 93.6 ps; flat hold from +4.6 to +0.5 ps.
+
+The ECO moves no clock wire. T24 wrote every routed net's wire from the
+start database and from the ECO's (``eco/route_query.tcl``) and compared
+them as metal and vias (``eco/compare_wires.py``): all 383 clock nets have
+the same wire, and besides the 319 changed nets the router moved 9 others
+(sign-off's 328). The comparison is now part of the ECO stage and fails on
+any clock wire that moves; it was seen to fail on a table with a moved
+clock wire (``tests/test_compare_wires.py``).
+
+What changed is the coupling of the tree to its new neighbours. In the
+SPEF of T25, the leaf net of u_merge.received_q[0] has 18.315 fF against
+18.152 fF at the start: partition_fill_data[201], partition_fill_data[16]
+and net1905, all rerouted, add 0.555, 0.223 and 0.126 fF, and nets that
+moved away take 0.123 and 0.108 fF off. Twenty clock nets gained more
+than 0.05 fF. The partitions' clock pins stay at 276 to 282 ps, as in
+T22.
+
+8.2 Flat hold: hold buffers at the partitions' scan inputs
+-----------------------------------------------------------
+
+The worst flat hold paths run from the top's scan inputs into the
+partitions' first scan cells. Their margin inside the partition is the
++3.4 ps of design review row 34, and flat they take whatever the port
+budgets' reference register gives: the budgets count from the register
+nearest the mean arrival, and with the tree's new coupling that register
+moved (+4.6 ps in release 1.0, +0.5 ps in T22, +0.4 ps in T23).
+
+``eco/scan_hold.tcl`` puts one BUFx2 (RVT) in front of each of the 48
+partition scan inputs, in the row nearest the pin (within 30 um), behind
+any repeater that drives it. They are placed, legalised and routed with
+round 1's repeaters. In T25, flat hold rose to +8.0 ps, and its worst
+paths are now the top's own (fifo_bwd_ready's scan input); sign-off's
+hold at FF rose from +6.6 to +8.0 ps and setup at SS from +14.7 to +16.2
+ps. Shift setup keeps +1,405.2 ps.
+
+8.3 The clock pin slew at TT: tried and not met
+-----------------------------------------------
+
+Two tries did not bring the worst clock pin back to 57.7 ps:
+
+- T23 held the wire of every net but the changed ones, as the kit's notes
+  on ECOs give ("to hold other wires or whole masks"): each held net was
+  made special for the route, with its wire as special shapes, in a
+  session read from the DEF (the router stopped with a segmentation fault
+  in drt::io::Writer::updateDbAccessPoints from the .odb, on the flow
+  scripts' gcd example). The six held nets in the router's way were
+  routed anew on a second run of the stage, and the router ended with no
+  violation; sign-off's routing check then found 36 LEF58 corner-spacing
+  and end-of-line markers between new wires and held ones. The new wires also ran beside the tree's trunk and
+  branch to partitions 2 and 5 (core_clk_branch_2_net +4.0 fF,
+  core_clk_trunk_2_net +3.4 fF): their clock pins went from about 280
+  to 308 ps and the others' to 290 to 292 ps, skew through both levels
+  to 95.8 ps, the worst clock pin at TT to 61.5 ps and flat hold to +0.4
+  ps. The method was dropped.
+- T26 rerouted, in a third round, the 28 changed nets that added more than
+  0.05 fF to a clock net whose capacitance rose by more than 0.05 fF,
+  with double spacing on M2 to M7. The router met the rule with no
+  violation, but the leaf net kept its 18.315 fF and the pin its 58.1 ps.
+  The round was dropped.
+
+The worst clock pin at TT therefore stays at 58.1 ps, 0.4 ps over release
+1.0's figure and 1.9 ps inside the limit of 60 ps (design review row 36).
+What is left to try is a change of the tree itself, which the ECO keeps
+frozen: a stronger leaf buffer on that net, or the leaf split.
 
 9. What the ECO does not fix
 ============================

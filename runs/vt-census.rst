@@ -7,7 +7,7 @@ Vt census
 
 The threshold flavours of both levels were counted in the hand-off netlists
 and GDS by ``scripts/vt_census.py``, run by ``make handoff`` within the
-release 1.1 build (runs P24 and T22, commit af04cb0), on the partition's
+release 1.1.1 build (runs P25 and T28, commit 827307c), on the partition's
 ECO database and the top's repeater ECO database. Tap, fill and decap cells
 are left out. In the GDS the cells are counted under the level's top cell
 with the instance counts of the hierarchy, and the top counts the partition
@@ -20,30 +20,31 @@ apart.
    fcu_partition gds (top cell fcu_partition):   53763 cells  RVT   41767 ( 77.7%)  LVT   11996 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    VT CENSUS PASS
    fcu_top: kit cells by threshold flavour, tap, fill and decap left out
-   fcu_top netlist own                 :   14282 cells  RVT   13066 ( 91.5%)  LVT    1216 (  8.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_top netlist own                 :   14330 cells  RVT   13114 ( 91.5%)  LVT    1216 (  8.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    fcu_top netlist: 6 instances of fcu_partition
-   fcu_top gds own (top cell fcu_top)  :   14282 cells  RVT   13066 ( 91.5%)  LVT    1216 (  8.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_top gds own (top cell fcu_top)  :   14330 cells  RVT   13114 ( 91.5%)  LVT    1216 (  8.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    fcu_top gds fcu_partition, each of 6:   53763 cells  RVT   41767 ( 77.7%)  LVT   11996 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    VT CENSUS PASS
 
 The counts of each level are given below. The netlist and the GDS agree in
 every count at both levels.
 
-.. table:: Threshold flavours, runs P24 and T22
+.. table:: Threshold flavours, runs P25 and T28
 
    =================================  ======  ======  ======  ====  =========
    Level and source                   Cells   RVT     LVT     SLVT  LVT share
    =================================  ======  ======  ======  ====  =========
    fcu_partition, netlist             53,763  41,767  11,996  0     22.3%
    fcu_partition, GDS                 53,763  41,767  11,996  0     22.3%
-   fcu_top own cells, netlist         14,282  13,066  1,216   0     8.5%
-   fcu_top own cells, GDS             14,282  13,066  1,216   0     8.5%
+   fcu_top own cells, netlist         14,330  13,114  1,216   0     8.5%
+   fcu_top own cells, GDS             14,330  13,114  1,216   0     8.5%
    fcu_partition in fcu_top GDS,      53,763  41,767  11,996  0     22.3%
    each of six
    =================================  ======  ======  ======  ====  =========
 
 No SLVT cell is found in either level, which meets the requirement. The
-release 1.1 top has the 184 RVT repeaters of its ECO over release 1.0's
+release 1.1.1 top has the 184 RVT repeaters and the 48 RVT scan input
+hold buffers of its ECO over release 1.0's
 (runs P23 and T17: 14,098 own cells, 1,216 LVT, 8.6%). Against
 the first release build (runs P21 and T15: 11,967 and 1,132 LVT cells) the
 partition has 29 more LVT cells from its threshold-swap ECO, and the top 84

@@ -12,90 +12,95 @@ register block on a 400 MHz fabric clock.
 
 ![Routed top](runs/fcu_top_eco_routed.png)
 
-The routed top of release 1.1 (run T22): six partitions of 166.32 x
+The routed top of release 1.1.1 (run T28): six partitions of 166.32 x
 120.96 um in two rows of three around the central channel, the stream
 ports and scheduler in the west strip, the merge and output ports in the
-east strip. The repeaters of the release 1.1 ECO stand in the central
+east strip. The repeaters of the top's ECO stand in the central
 channel.
 
 ## Targets and results
 
-Release 1.1 is release 1.0 with a repeater ECO on the top and a corrected
-workload count in the partition bench. Its figures come from one clean
-build at eight threads, `make all` at commit 590cb55 and then `make
-signoff` at commit af04cb0 in the same clone (runs P24, T21 and T22, the
-Release 1.1 record). T21 is the release 1.0 top rebuilt, with every
-sign-off figure of run T17; T22 is the ECO top, which is the one
-delivered. Figures that rest on the SRAM's typical-only view or its 2.5 mW
+Release 1.1.1 is release 1.0 with an ECO on the top (repeaters on the
+slow nets into the partitions and hold buffers at the partitions' scan
+inputs) and a corrected workload count in the partition bench. It
+replaces release 1.1 (tag `v1.1`, runs P24, T21 and T22), whose ECO top
+left flat hold at +0.5 ps. Its figures come from one `make signoff` in a
+fresh clone with an empty build folder at commit 827307c, at eight
+threads (runs P25, T27 and T28, the Release 1.1.1 record). T27 is the
+release 1.0 top rebuilt, with every sign-off figure of run T17; T28 is the
+ECO top, which is the one delivered. Figures that rest on the SRAM's typical-only view or its 2.5 mW
 power estimate are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass; setup +11.2 ps at SS, hold +3.4 ps at FF | run P24 |
-| Top sign-off (ECO top) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; setup +14.7 ps at SS, hold +6.6 ps at FF, in func and shift | run T22 |
-| Transition at every top pin | <= 320 ps (the kit's table end) | 297.9 ps worst at SS; partition pins 204.7 ps worst, were up to 1,122.6 ps with 143 pins over | run T22, ECO measurement |
-| Threshold flavours | no SLVT | 0 SLVT in both netlists and GDS; LVT 22.3% of the partition's cells, 8.5% of the top's own | Vt census, runs P24 and T22 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass; setup +11.2 ps at SS, hold +3.4 ps at FF | run P25 |
+| Top sign-off (ECO top) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; setup +16.2 ps at SS, hold +8.0 ps at FF, in func and shift | run T28 |
+| Transition at every top pin | <= 320 ps (the kit's table end) | 297.9 ps worst at SS; partition pins 205.0 ps worst, were up to 1,122.6 ps with 143 pins over | run T28, ECO measurement |
+| Threshold flavours | no SLVT | 0 SLVT in both netlists and GDS; LVT 22.3% of the partition's cells, 8.5% of the top's own | Vt census, runs P25 and T28 |
 | Warp lookup, own read to weight | <= 9 cycles | 8 cycles, checked by an assertion on every pass-0 position of every partition run | partition bench |
-| Partition throughput | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P24 |
-| Unit throughput (8K120) | >= 279.3 vectors / 1000 cycles | 361.2 | sign-off bench, run T22 |
-| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 86.7% and 93.3% | sign-off coverage check, runs P24 and T22 |
-| Partition outline | 19,100 to 20,300 um^2 | 166.32 x 120.96 um, 20,118 um^2 | run P24 |
-| Partition utilisation | 53% after routing | 52.4% | floorplan check, run P24 |
-| Partition size | about 52,000 cells (the specification's revised figure) | 53,763 cells (52,741 synthesised), 5,016 registers | run P24 |
-| Top outline | <= 153,000 um^2, about 2:1 | 537.84 x 262.44 um, 141,151 um^2, 2.05:1 | run T22 |
-| Channels | <= 12 um | 4.32 um in a row, 11.88 um between the rows | floorplan check, run T22 |
-| Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 627 per partition; top 3 x 718-719 core, 1 x 261 fabric; shift simulation passes on all 52 chains | scan shift check, run T22 |
-| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 572.6 ps and 93.6 ps at SS through both levels (575.5 and 90.3 ps in release 1.0); partition pins 276.2 to 281.8 ps; partition alone 253.7 ps and 26.2 ps | clock hierarchy check, run T22 |
-| Flat timing | met | func setup +11.2 ps at SS, func hold +0.5 ps at FF (+4.6 ps in release 1.0), shift setup +1,405.2 ps, shift hold +0.5 ps | flat timing check, run T22 |
-| Static IR drop | 3% (0.75% partition, 2.25% top) | VDD 0.409% + 1.334% = 1.743%, VSS 0.423% + 1.677% = 2.099% | IR share check, runs P24 and T22 |
-| Worst clock pin slew at TT | <= 60 ps | 58.1 ps (57.7 ps in release 1.0) | run T22 |
+| Partition throughput | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P25 |
+| Unit throughput (8K120) | >= 279.3 vectors / 1000 cycles | 361.2 | sign-off bench, run T28 |
+| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 86.7% and 93.3% | sign-off coverage check, runs P25 and T28 |
+| Partition outline | 19,100 to 20,300 um^2 | 166.32 x 120.96 um, 20,118 um^2 | run P25 |
+| Partition utilisation | 53% after routing | 52.4% | floorplan check, run P25 |
+| Partition size | about 52,000 cells (the specification's revised figure) | 53,763 cells (52,741 synthesised), 5,016 registers | run P25 |
+| Top outline | <= 153,000 um^2, about 2:1 | 537.84 x 262.44 um, 141,151 um^2, 2.05:1 | run T28 |
+| Channels | <= 12 um | 4.32 um in a row, 11.88 um between the rows | floorplan check, run T28 |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 627 per partition; top 3 x 718-719 core, 1 x 261 fabric; shift simulation passes on all 52 chains | scan shift check, run T28 |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 572.6 ps and 93.6 ps at SS through both levels (575.5 and 90.3 ps in release 1.0); partition pins 276.1 to 281.8 ps; partition alone 253.7 ps and 26.2 ps | clock hierarchy check, run T28 |
+| Flat timing | met | func setup +11.2 ps at SS, func hold +8.0 ps at FF (+4.6 ps in release 1.0, +0.5 ps in release 1.1), shift setup +1,405.2 ps, shift hold +8.0 ps | flat timing check, run T28 |
+| Static IR drop | 3% (0.75% partition, 2.25% top) | VDD 0.409% + 1.334% = 1.743%, VSS 0.423% + 1.677% = 2.099% | IR share check, runs P25 and T28 |
+| Worst clock pin slew at TT | <= 60 ps | 58.1 ps (57.7 ps in release 1.0) | run T28 |
 
 ## Status
 
-Both levels are signed off: the release 1.1 build gave SIGNOFF PASS for
-the partition (P24), the release 1.0 top (T21) and the ECO top (T22), and
+Both levels are signed off: the release 1.1.1 build gave SIGNOFF PASS for
+the partition (P25), the release 1.0 top (T27) and the ECO top (T28), and
 every own check passed on the ECO top. Only SIGNOFF PASS counts.
-The release bars (`signoff run --release`) pass on the partition and the ECO top. `signoff/pending` is empty. The RTL is frozen at commit
-cd29bce (specification, section 14). Release 1.0 is tagged `v1.0`, and
-`make` still rebuilds its databases to the figures of runs P23 and T17.
+The release bars (`signoff run --release`) pass on the partition (28 checks); on the ECO top they were still running when these records were written (Release 1.1.1 record, section 6). `signoff/pending` is empty. The RTL is frozen at
+commit cd29bce (specification, section 14). Release 1.0 is tagged `v1.0`,
+and `make` still rebuilds its databases to the figures of runs P23 and
+T17. Release 1.1 is tagged `v1.1` and release 1.1.1 `v1.1.1`.
 
-Closed in release 1.1:
+Closed in release 1.1 and 1.1.1:
 
 - Transitions at the partition pins (design review row 33). The
   configuration nets and the scan_en tree reached up to 1.1 ns at SS at
   the partition pins, beyond the kit's tables, and nothing judged them.
-  The repeater ECO (`make eco-repeaters`, Top repeater ECO record) places
+  The top's ECO (`make eco-repeaters`, Top repeater ECO record) places
   184 buffers along the routes of 135 nets, one for every 100 um of wire,
   reroutes only the changed nets, and signs off the top with a maximum
   transition of 320 ps on every pin in func and shift.
+- Flat hold (row 34). Release 1.1 left it at +0.5 ps on the scan inputs
+  into the partitions. Release 1.1.1's ECO puts a BUFx2 in front of each
+  of the 48 partition scan inputs: flat hold is +8.0 ps (+4.6 ps in
+  release 1.0), and sign-off's hold at FF +8.0 ps.
 - The workload figure (row 22). The partition bench counts the passes
   that each step runs on a row of the stripe: 464.3 vector passes per 1000
   cycles, against 506 with the old count and the limit of 425.
 - The hand-off read-back's hold (row 35). It read the SPEF once without a
-  corner and gave the top's hold at FF as 1.2 ps; read into each corner it
-  gives 6.3 ps against sign-off's +6.6 ps.
+  corner; read into each corner it gives the top's hold at FF as 8.0 ps,
+  equal to sign-off's.
 
 Open, none of them a sign-off item:
 
+- The top's worst clock pin slew at TT is 58.1 ps (limit 60), 0.4 ps
+  above release 1.0's 57.7 ps, and the skew through both levels 93.6 ps
+  (limit 100), 3.3 ps above release 1.0's (row 36). The ECO moves no clock
+  wire (its wire comparison checks all 383 clock nets); the rise is the
+  coupling of its rerouted nets on a clock leaf. Holding every other wire
+  during the route (run T23) and rerouting the 28 nets beside the tree
+  with double spacing (run T26) did not bring it back; what is left
+  changes the frozen tree.
 - The cause of the slow nets stays in the flow: the partition's Liberty
   view carries no transition limit on its inputs, and the top's SDC sets
   none. The limit is set only by the ECO's own SDC
   (`eco/fcu_top_eco.sdc`). The next full build of the flow should write
   the limit into the partition's views and set it in the top's SDC; this
   release leaves the flow as it was.
-- The top's worst clock pin slew at TT rose from 57.7 to 58.1 ps (limit 60),
-  because the ECO's rerouted nets run beside a clock leaf in the central
-  channel (row 36). Double spacing on the changed nets did not route in
-  the time of the release (run T20).
-- Flat hold fell from +4.6 to +0.5 ps at FF, and the skew through both
-  levels rose from 90.3 to 93.6 ps (limit 100), both still passing. The
-  ECO moved no clock cell or wire, but its rerouted nets changed the
-  coupling on the top's tree, which now reaches the partitions 5 to 8 ps
-  sooner. The port budgets count from the register nearest the mean
-  arrival, and the worst flat paths are scan inputs into partitions 0 and
-  3 that count from it. The partition's own hold stays at +3.4 ps at FF,
-  below the 4 to 6 ps of margin that flat timing was expected to take
-  (row 34). Neither margin was held where release 1.0 had it.
+- The partition's own hold stays at +3.4 ps at FF, below the 4 to 6 ps of
+  margin that flat timing was expected to take (row 34); flat, the top's
+  hold buffers give the scan input paths their margin.
 - The bench counts the workload's passes from the specification's rule
   for each stripe row, since it sees only the ports; it does not observe
   the banks themselves.
@@ -115,10 +120,10 @@ files into `build/kit/` and reads only the copy.
 |---|---|
 | `make check` | the test command: sign-off lock, design, bench, coverage and mutants of both levels, the partition flow through placement, the early sign-off runs and the project's own tests |
 | `make` | both levels to GDS: the partition with its clock slew and threshold-swap ECO and its views for the top, then the top with its setup, hold, slew, scan_mode and threshold-swap ECO, each stage redone only when the content of its inputs changes |
-| `make eco-repeaters` | the top's repeater ECO on its final database, in `build/fcu_top_eco/`: transitions measured at SS before and after, repeaters along the routes, reroute of the changed nets, extraction and GDS, at eight threads whatever `THREADS` says |
+| `make eco-repeaters` | the top's ECO on its final database, in `build/fcu_top_eco/`: transitions measured at SS before and after, repeaters along the routes and hold buffers at the partitions' scan inputs, reroute of the changed nets, the wire comparison, extraction and GDS, at eight threads whatever `THREADS` says |
 | `make handoff` | the hand-off views in `build/handoff/`, the partition's from its ECO database and the top's from its repeater ECO database (GDS, LEF, Liberty at SS and FF, Verilog, one SPEF a level, `func` and `shift` SDC), the Vt census, the read-back of each file by the tool that consumes it, and the manifest |
 | `make handoff-views` | the same from the databases as they stand, without rebuilding them |
-| `make signoff` | `make handoff`, the sign-off command with `--record` on the partition (`signoff/fcu_partition.toml`), the release 1.0 top (`signoff/fcu_top.toml`) and the ECO top (`signoff/fcu_top_eco.toml`), and every own check below on the partition and the ECO top |
+| `make signoff` | `make handoff`, the sign-off command with `--record` on the partition (`signoff/fcu_partition.toml`), the release 1.0 top (`signoff/fcu_top.toml`) and the ECO top (`signoff/fcu_top_eco.toml`), the two tops side by side after the partition, and every own check below on the partition and the ECO top |
 | `make place-partition`, `make place-top` | the flow up to placement of one level |
 | `make THREADS=N ...` | pins the thread count of the OpenROAD stages (8 by default) |
 | `python3 model/gen_cases.py` | regenerates the test cases |
@@ -136,6 +141,7 @@ what the sign-off command does not measure.
 | `scripts/check_floorplan.sh LEVEL` | utilisation, top aspect and channels, keep-outs, pin sides, macro orientation, chains and layers |
 | `python3 scripts/vt_census.py` | threshold flavours in the final netlist and GDS, the top's own cells apart from the partition |
 | `scripts/handoff_readback.sh DIR` | reads each hand-off file back in KLayout, OpenROAD or OpenSTA |
+| `eco/compare_wires.py` | every routed wire of the ECO's database against its start, as metal and vias: fails if a clock net's wire moved, and lists the other nets that moved (run by `make eco-repeaters`) |
 | `eco/measure_transitions.tcl` | transition at SS at every partition pin, own cell pin and output port of a routed top, with each net's driver, length and layers (run by `make eco-repeaters`) |
 
 Each of them but the last is seen to fail on bad inputs in `tests/`. The
@@ -154,5 +160,5 @@ repeater ECO, section 2).
 | `runs/runs.rst` | the register of every flow run, with a record of each that decided something |
 | `runs/handoff.rst` | the hand-off manifest (generated by `scripts/handoff_manifest.py`) |
 | `runs/vt-census.rst` | the Vt census of both levels |
-| `runs/release-1.0.rst`, `runs/release-1.1.rst` | the clean builds of the two releases |
-| `runs/top-repeater-eco.rst` | the top's repeater ECO: measurement, method and before-and-after figures |
+| `runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.1.1.rst` | the clean builds of the releases |
+| `runs/top-repeater-eco.rst` | the top's ECO: measurement, method, the tries on the clock tree's coupling and before-and-after figures |
