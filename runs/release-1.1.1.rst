@@ -124,12 +124,11 @@ and 8.5% of the top's own 14,330.
 ===============
 
 The release bars (``signoff run --release``) ran in the clean clone on the
-build's databases, each into a folder of its own. The partition's gave
-SIGNOFF PASS::
+build's databases, each into a folder of its own, and both gave SIGNOFF
+PASS::
 
    SIGNOFF PASS fcu_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-
-The ECO top's run had not ended when this record was written.
+   SIGNOFF PASS fcu_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 7. CI
 =====

@@ -57,7 +57,7 @@ power estimate are estimates.
 Both levels are signed off: the release 1.1.1 build gave SIGNOFF PASS for
 the partition (P25), the release 1.0 top (T27) and the ECO top (T28), and
 every own check passed on the ECO top. Only SIGNOFF PASS counts.
-The release bars (`signoff run --release`) pass on the partition (28 checks); on the ECO top they were still running when these records were written (Release 1.1.1 record, section 6). `signoff/pending` is empty. The RTL is frozen at
+The release bars (`signoff run --release`) pass on the partition (28 checks) and the ECO top (30 checks). `signoff/pending` is empty. The RTL is frozen at
 commit cd29bce (specification, section 14). Release 1.0 is tagged `v1.0`,
 and `make` still rebuilds its databases to the figures of runs P23 and
 T17. Release 1.1 is tagged `v1.1` and release 1.1.1 `v1.1.1`.
