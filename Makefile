@@ -53,7 +53,7 @@ kit:
 define synth
 	@$(STAGE) --stamp $(2)/synth.sha256 --log $(2)/synth.log \
 	    --output $(2)/synth.v --output $(2)/synth_stats.txt \
-	    $(addprefix --input ,$(KIT_STAMP) $(RTL) $(SYNTH_LIB) flow/$(1)/setup.tcl) \
+	    $(addprefix --input ,$(KIT_STAMP) $(RTL) $(SYNTH_LIB) flow/$(1)/setup.tcl designs/$(1).json) \
 	    -- sh -c 'LEVEL=$(1) BUILD_DIR=$(ROOT)/$(2) yosys -c flow/lib/synth.tcl && \
 	              $(PYTHON) scripts/synth_summary.py $(1) $(2)/synth_stat.json \
 	                  $(2)/synth_stats.txt fakeram_256x64 fcu_partition'

@@ -16,6 +16,10 @@
     "rtl/fcu_partition.sv"
   ],
   "inc": [],
+  "defines": {
+    "FCU_NUM_PARTITIONS": 6,
+    "FCU_MAX_ITERATIONS": 5
+  },
   "clocks": [
     {
       "port": "core_clk",

@@ -3,11 +3,20 @@
 // Sizes, formats and register offsets of the unit
 // ============================================================================
 
+// Sizing. Each design passes its partition count and iteration limit as
+// defines; without them the six-partition unit with five iterations is built.
+`ifndef FCU_NUM_PARTITIONS
+`define FCU_NUM_PARTITIONS 6
+`endif
+`ifndef FCU_MAX_ITERATIONS
+`define FCU_MAX_ITERATIONS 5
+`endif
+
 package fcu_pkg;
 
   // sizing
-  localparam int NUM_PARTITIONS = 6;
-  localparam int MAX_ITERATIONS = 5;
+  localparam int NUM_PARTITIONS = `FCU_NUM_PARTITIONS;
+  localparam int MAX_ITERATIONS = `FCU_MAX_ITERATIONS;
   localparam int FILL_CREDITS   = 8;
 
   // vector and window formats

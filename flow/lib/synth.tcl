@@ -27,7 +27,18 @@ foreach lib $synth_macro_libs {
 # ----------------------------------------------------------------------------
 # Read and elaborate
 # ----------------------------------------------------------------------------
+# The sizing defines come from the level's design file, which the sign-off
+# command's simulations read too, so both build the same unit.
+package require json
+set channel [open $root_dir/designs/$level.json]
+set design_json [json::json2dict [read $channel]]
+close $channel
 set slang_args [list --top $design -D SYNTHESIS --keep-hierarchy --ignore-assertions]
+if {[dict exists $design_json defines]} {
+    dict for {name value} [dict get $design_json defines] {
+        lappend slang_args -D $name=$value
+    }
+}
 foreach module $synth_blackboxes {
     lappend slang_args --blackboxed-module $module
 }
