@@ -386,3 +386,191 @@ clock-hierarchy: all
 # project's own checks
 signoff: handoff
 	THREADS=$(THREADS) scripts/signoff_all.sh
+
+# ============================================================================
+# Eight-partition unit
+# ============================================================================
+# The partition module and its stages are the six-partition unit's, read
+# through the derivative's own settings, outline and clock tree.
+P8 := build/fcu8_partition
+T8 := build/fcu8_top
+P8_BASE = flow/fcu_partition/$(1).tcl
+
+P8_VIEWS := $(P8)/fcu_partition.lef $(P8)/fcu_partition_ss.lib $(P8)/fcu_partition_ff.lib
+
+.PHONY: fcu8 fcu8-partition signoff-fcu8 handoff-fcu8 \
+        synth-fcu8-partition floorplan-fcu8-partition pdn-fcu8-partition place-fcu8-partition \
+        scan-fcu8-partition cts-fcu8-partition route-fcu8-partition final-fcu8-partition \
+        eco-fcu8-partition abstract-fcu8-partition
+
+fcu8-partition: abstract-fcu8-partition
+
+synth-fcu8-partition: kit
+	$(call synth,fcu8_partition,$(P8))
+
+floorplan-fcu8-partition: synth-fcu8-partition
+	$(call openroad,fcu8_partition,$(P8),floorplan,floorplan.odb,$(P8)/synth.v $(call P8_BASE,floorplan) flow/fcu_partition/setup.tcl)
+
+pdn-fcu8-partition: floorplan-fcu8-partition
+	$(call openroad,fcu8_partition,$(P8),pdn,pdn.odb,$(P8)/floorplan.odb $(call P8_BASE,pdn) flow/fcu_partition/setup.tcl)
+
+place-fcu8-partition: pdn-fcu8-partition
+	$(call openroad,fcu8_partition,$(P8),place,placed.odb,$(P8)/pdn.odb $(call P8_BASE,place) flow/fcu_partition/setup.tcl)
+	$(call image,$(P8))
+	@cat $(P8)/reports/place_utilisation.txt
+	@head -4 $(P8)/reports/place_timing.txt
+
+scan-fcu8-partition: place-fcu8-partition
+	$(call openroad,fcu8_partition,$(P8),scan,scan.odb,$(P8)/placed.odb $(call P8_BASE,scan) flow/fcu_partition/setup.tcl flow/lib/scan.tcl)
+	@cat $(P8)/reports/scan_summary.txt
+
+cts-fcu8-partition: scan-fcu8-partition
+	$(call openroad,fcu8_partition,$(P8),cts,cts.odb,$(P8)/scan.odb flow/fcu_partition/setup.tcl flow/lib/backend.tcl)
+	@cat $(P8)/reports/cts_tree.txt
+	@head -6 $(P8)/reports/cts_timing.txt
+
+route-fcu8-partition: cts-fcu8-partition
+	@$(STAGE) --stamp $(P8)/route.sha256 --log $(P8)/route.log \
+	    --output $(P8)/final.odb --output $(P8)/final.def \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/route.tcl \
+	                         flow/fcu_partition/setup.tcl flow/fcu8_partition/setup.tcl \
+	                         $(call P8_BASE,route) flow/fcu8_partition/route.tcl constraints/fcu8_partition.sdc \
+	                         $(SIGNOFF_SDC) $(P8)/cts.odb) \
+	    -- env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(P8) $(OPENROAD) flow/fcu8_partition/route.tcl
+	@cat $(P8)/reports/route_summary.txt
+
+final-fcu8-partition: route-fcu8-partition
+	@$(STAGE) --stamp $(P8)/final.sha256 --log $(P8)/final.log \
+	    --output $(P8)/final.gds --output $(P8)/reports/routed.png \
+	    $(addprefix --input ,$(KIT_STAMP) $(STREAM_INPUTS) $(P8)/final.def) \
+	    -- sh -c '$(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(P8)/final.def \
+	                  --top fcu_partition --out $(P8)/final.gds && \
+	              $(PYTHON) flow/lib/layout_picture.py $(P8)/final.gds $(P8)/reports/routed.png'
+
+P8_ECO_SCRIPTS := eco eco_slew eco_reroute
+eco-fcu8-partition: final-fcu8-partition
+	@$(STAGE) --stamp $(P8)/eco.sha256 --log $(P8)/eco.log \
+	    --output $(P8)/eco.odb --output $(P8)/eco.def --output $(P8)/eco.spef \
+	    --output $(P8)/eco.gds --output $(P8)/reports/eco.png \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl \
+	                         flow/fcu_partition/setup.tcl flow/fcu8_partition/setup.tcl \
+	                         $(foreach s,$(P8_ECO_SCRIPTS),flow/fcu_partition/$(s).tcl flow/fcu8_partition/$(s).tcl) \
+	                         flow/lib/eco_vt.tcl flow/lib/eco_edits.tcl \
+	                         constraints/fcu8_partition.sdc $(SIGNOFF_SDC) \
+	                         $(STREAM_INPUTS) $(P8)/final.odb $(P8)/final.spef) \
+	    -- sh -c 'env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(P8) $(OPENROAD) flow/fcu8_partition/eco.tcl && \
+	              env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(P8) $(OPENROAD) flow/fcu8_partition/eco_slew.tcl && \
+	              env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(P8) $(OPENROAD) flow/lib/eco_vt.tcl && \
+	              $(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(P8)/eco.def \
+	                  --top fcu_partition --out $(P8)/eco.gds && \
+	              $(PYTHON) flow/lib/layout_picture.py $(P8)/eco.gds $(P8)/reports/eco.png'
+	@cat $(P8)/reports/eco_summary.txt $(P8)/reports/eco_slew_summary.txt $(P8)/reports/eco_vt_summary.txt
+
+P8_ABSTRACT := $(P8)/abstract
+P8_ABSTRACT_VIEWS := $(P8_ABSTRACT)/fcu_partition.lef $(P8_ABSTRACT)/fcu_partition_slow.lib \
+                     $(P8_ABSTRACT)/fcu_partition_fast.lib $(P8_ABSTRACT)/fcu_partition_typical.lib
+
+abstract-fcu8-partition: eco-fcu8-partition
+	@$(STAGE) --stamp $(P8)/abstract.sha256 --log $(P8)/abstract.log \
+	    $(addprefix --output ,$(P8_ABSTRACT_VIEWS) $(P8_ABSTRACT)/fcu_partition_slow.spef $(P8_VIEWS)) \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/fcu_partition/setup.tcl flow/fcu8_partition/setup.tcl \
+	                         flow/fcu8_partition/abstract.tcl constraints/fcu8_partition.sdc \
+	                         $(SIGNOFF_SDC) $(P8)/eco.odb) \
+	    -- sh -c 'for corner in slow fast typical; do \
+	                  env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(P8) VIEW_CORNER=$$corner VIEW_ODB=$(ROOT)/$(P8)/eco.odb \
+	                      $(OPENROAD) flow/fcu8_partition/abstract.tcl || exit 1; \
+	              done && \
+	              cp $(P8_ABSTRACT)/fcu_partition.lef $(P8)/fcu_partition.lef && \
+	              cp $(P8_ABSTRACT)/fcu_partition_slow.lib $(P8)/fcu_partition_ss.lib && \
+	              cp $(P8_ABSTRACT)/fcu_partition_fast.lib $(P8)/fcu_partition_ff.lib'
+
+# ----------------------------------------------------------------------------
+# fcu8_top
+# ----------------------------------------------------------------------------
+T8_BASE = flow/fcu_top/$(1).tcl
+T8_COMMON := flow/fcu_top/setup.tcl $(P8_VIEWS)
+
+.PHONY: synth-fcu8-top floorplan-fcu8-top pdn-fcu8-top place-fcu8-top scan-fcu8-top cts-fcu8-top \
+        route-fcu8-top eco-fcu8-top final-fcu8-top abstract-fcu8-top fcu8-clock-trial
+
+synth-fcu8-top: kit
+	$(call synth,fcu8_top,$(T8))
+
+floorplan-fcu8-top: synth-fcu8-top abstract-fcu8-partition
+	$(call openroad,fcu8_top,$(T8),floorplan,floorplan.odb,$(T8)/synth.v $(call T8_BASE,floorplan) $(T8_COMMON))
+
+pdn-fcu8-top: floorplan-fcu8-top
+	$(call openroad,fcu8_top,$(T8),pdn,pdn.odb,$(T8)/floorplan.odb $(call T8_BASE,pdn) $(T8_COMMON))
+
+place-fcu8-top: pdn-fcu8-top
+	$(call openroad,fcu8_top,$(T8),place,placed.odb,$(T8)/pdn.odb $(call T8_BASE,place) $(T8_COMMON))
+	$(call image,$(T8))
+	@cat $(T8)/reports/place_utilisation.txt
+	@head -4 $(T8)/reports/place_timing.txt
+
+scan-fcu8-top: place-fcu8-top
+	$(call openroad,fcu8_top,$(T8),scan,scan.odb,$(T8)/placed.odb $(call T8_BASE,scan) $(T8_COMMON) flow/lib/scan.tcl)
+	@cat $(T8)/reports/scan_summary.txt
+	@head -4 $(T8)/reports/scan_timing.txt
+
+cts-fcu8-top: scan-fcu8-top
+	$(call openroad,fcu8_top,$(T8),cts,cts.odb,$(T8)/scan.odb $(T8_COMMON) flow/lib/backend.tcl flow/lib/hardened.tcl)
+	@cat $(T8)/reports/cts_tree.txt
+	@head -6 $(T8)/reports/cts_timing.txt
+
+route-fcu8-top: cts-fcu8-top
+	@$(STAGE) --stamp $(T8)/route.sha256 --log $(T8)/route.log \
+	    --output $(T8)/final.odb --output $(T8)/final.def --output $(T8)/final.spef \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/hardened.tcl flow/lib/route.tcl \
+	                         flow/fcu8_top/setup.tcl flow/fcu8_top/route.tcl $(call T8_BASE,route) $(T8_COMMON) \
+	                         constraints/fcu8_top.sdc $(SIGNOFF_SDC) $(T8)/cts.odb) \
+	    -- env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8) $(OPENROAD) flow/fcu8_top/route.tcl
+	@cat $(T8)/reports/route_summary.txt
+
+eco-fcu8-top: route-fcu8-top
+	@$(STAGE) --stamp $(T8)/eco.sha256 --log $(T8)/eco.log \
+	    --output $(T8)/eco.odb --output $(T8)/eco.def --output $(T8)/eco.spef \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/hardened.tcl \
+	                         flow/fcu8_top/setup.tcl flow/fcu8_top/eco.tcl $(call T8_BASE,eco) flow/fcu_top/eco_clock.tcl \
+	                         flow/lib/eco_edits.tcl flow/lib/eco_vt.tcl $(T8_COMMON) \
+	                         constraints/fcu8_top.sdc $(SIGNOFF_SDC) \
+	                         $(P8_ABSTRACT)/fcu_partition_typical.lib $(T8)/final.odb $(T8)/final.spef) \
+	    -- sh -c 'env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8) $(OPENROAD) flow/fcu8_top/eco.tcl && \
+	              env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8) $(OPENROAD) flow/lib/eco_vt.tcl'
+	@cat $(T8)/reports/eco_summary.txt $(T8)/reports/eco_vt_summary.txt
+
+final-fcu8-top: eco-fcu8-top eco-fcu8-partition
+	@$(STAGE) --stamp $(T8)/final.sha256 --log $(T8)/final.log \
+	    --output $(T8)/final.gds --output $(T8)/reports/routed.png \
+	    $(addprefix --input ,$(KIT_STAMP) $(STREAM_INPUTS) $(T8)/eco.def \
+	                         $(P8_ABSTRACT)/fcu_partition.lef $(P8)/eco.gds) \
+	    -- sh -c '$(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(T8)/eco.def \
+	                  --lef $(P8_ABSTRACT)/fcu_partition.lef --gds $(P8)/eco.gds \
+	                  --top fcu_top --out $(T8)/final.gds && \
+	              $(PYTHON) flow/lib/layout_picture.py $(T8)/final.gds $(T8)/reports/routed.png'
+
+fcu8: abstract-fcu8-partition final-fcu8-top
+
+# Top clock trial on views of the partition's tree stage, with placement
+# estimates, before either floorplan is fixed
+T8_TRIAL := build/fcu8_trial
+fcu8-clock-trial: cts-fcu8-partition synth-fcu8-top
+	@mkdir -p $(T8_TRIAL)/views $(T8_TRIAL)/top
+	@$(STAGE) --stamp $(T8_TRIAL)/views.sha256 --log $(T8_TRIAL)/views.log \
+	    $(addprefix --output $(T8_TRIAL)/views/,fcu_partition.lef fcu_partition_ss.lib fcu_partition_ff.lib) \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/fcu_partition/setup.tcl flow/fcu8_partition/setup.tcl \
+	                         flow/fcu8_partition/abstract.tcl constraints/fcu8_partition.sdc $(SIGNOFF_SDC) $(P8)/cts.odb) \
+	    -- sh -c 'for corner in slow fast; do \
+	                  env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(T8_TRIAL)/views VIEW_CORNER=$$corner VIEW_ODB=$(ROOT)/$(P8)/cts.odb \
+	                      $(OPENROAD) flow/fcu8_partition/abstract.tcl || exit 1; \
+	              done && \
+	              cp $(T8_TRIAL)/views/abstract/fcu_partition.lef $(T8_TRIAL)/views/fcu_partition.lef && \
+	              cp $(T8_TRIAL)/views/abstract/fcu_partition_slow.lib $(T8_TRIAL)/views/fcu_partition_ss.lib && \
+	              cp $(T8_TRIAL)/views/abstract/fcu_partition_fast.lib $(T8_TRIAL)/views/fcu_partition_ff.lib'
+	@cp $(T8)/synth.v $(T8_TRIAL)/top/synth.v
+	@for stage in floorplan pdn place scan cts; do \
+	    env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8_TRIAL)/top PARTITION_VIEW_DIR=$(ROOT)/$(T8_TRIAL)/views \
+	        $(OPENROAD) flow/fcu8_top/$$stage.tcl > $(T8_TRIAL)/top/$$stage.log 2>&1 || \
+	        { echo "fcu8 clock trial: $$stage failed, log in $(T8_TRIAL)/top/$$stage.log"; exit 1; }; \
+	done
+	@cat $(T8_TRIAL)/top/reports/cts_tree.txt
