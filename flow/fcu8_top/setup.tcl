@@ -23,3 +23,10 @@ set macro_libs [list ss [list $partition_dir/fcu_partition_ss.lib] \
 # Clock wires keep double spacing from their neighbours on the layers they
 # run on, so signal routes stay off them.
 set clock_ndr_layers {M5 M6 M7}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Register leaves later than the partitions' latest leaf, about 325 ps of
+# pin and 235 ps of partition tree routed at SS, get their buffers on LVT.
+set eco_late_leaf_ps 560.0

@@ -178,7 +178,9 @@ puts [exec cat $report_dir/eco_clock_resize.txt]
 # ps midway between early and late, 7.6% less, so a leaf later than 535 ps
 # here (576 ps flat) gets its buffers on LVT. The shared levels above keep
 # their cells. Setup and hold are repaired after it.
-set leaf_swaps [speed_late_leaves core_clk ss 535.0 {clkbuf_leaf_*} 2]
+# A level with another register level sets its own threshold.
+set late_leaf [expr {[info exists eco_late_leaf_ps] ? $eco_late_leaf_ps : 535.0}]
+set leaf_swaps [speed_late_leaves core_clk ss $late_leaf {clkbuf_leaf_*} 2]
 write_vt_swaps $report_dir/eco_leaf_swaps.txt $leaf_swaps
 
 # Signal drivers over the slew target on the routed wires. Run T15 left

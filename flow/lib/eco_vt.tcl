@@ -33,10 +33,12 @@ report_corner_timing $report_dir/eco_vt_before.txt "after the slew ECOs, before 
 # Both: the top's flat timing reads hold inside the partition 4 to 6 ps
 # worse than the partition alone, so endpoints under 6 ps at FF get their
 # path's LVT cells on RVT where the setup slack through them stays above
-# 40 ps.
-set setup_margin [dict get {fcu_partition 12.0 fcu_top 10.0} $level]
+# 40 ps. The eight-partition unit's partition aims at 6 ps of hold at
+# sign-off, so it swaps below 9 ps.
+set setup_margin [dict get {fcu_partition 12.0 fcu_top 10.0 fcu8_partition 12.0 fcu8_top 10.0} $level]
+set hold_margin [dict get {fcu_partition 6.0 fcu_top 6.0 fcu8_partition 9.0 fcu8_top 6.0} $level]
 set setup_swaps [vt_swap_setup ss $setup_margin 4]
-set hold_swaps [vt_swap_hold ff 6.0 40.0 4]
+set hold_swaps [vt_swap_hold ff $hold_margin 40.0 4]
 
 write_vt_swaps $report_dir/eco_vt_swaps.txt [concat $setup_swaps $hold_swaps]
 report_corner_timing $report_dir/eco_vt_timing.txt "after the threshold swaps, extracted parasitics"
