@@ -14,8 +14,12 @@ source [file dirname [file dirname [file normalize [info script]]]]/fcu_partitio
 # each scan input adds its delay to all of them. Shift runs at 10 ns, and
 # functional mode holds scan_en at 0, so setup has room.
 foreach port $in_ports {
-    set port_buffer [[ord::get_db_block] findInst [regsub -all {\W} ${port}_buffer _]]
-    set net [[$port_buffer findITerm Y] getNet]
+    set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lmap iterm [$port_net getITerms] {$iterm getInst}]
+    if {[llength $loads] != 1} {
+        error "scan: $port drives [llength $loads] cells, its port buffer alone expected"
+    }
+    set net [[[lindex $loads 0] findITerm Y] getNet]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
         -buffer_name [regsub -all {\W} ${port}_hold _] -net_name [regsub -all {\W} ${port}_hold_net _]
 }
