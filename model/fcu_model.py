@@ -4,14 +4,12 @@
 # ============================================================================
 
 from collections import Counter
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 # ============================================================================
 # Sizes and formats
 # ============================================================================
 
-NUM_PARTITIONS      = 6
-MAX_ITERATIONS      = 6
 WINDOW_ROWS         = 32
 WINDOW_COLUMNS      = 32
 HALO_COLUMNS        = 8
@@ -23,6 +21,10 @@ SLOT_BITS           = 28
 BLOCK_SHIFT         = 6
 WEIGHT_OUT_OF_FRAME = 7
 WEIGHT_LEVELS       = (127, 110, 93, 76, 59, 42, 25, 8)
+
+# The partition accepts N up to 6 at either size. The unit's own limit, at
+# which the ITER register saturates, is given to Top.
+PARTITION_ITERATIONS = 6
 
 FORWARD  = 0
 BACKWARD = 1
@@ -72,7 +74,7 @@ class Config:
     fill_weight: int = 32
 
     def __post_init__(self):
-        limits = {"iterations": (0, MAX_ITERATIONS), "alpha": (0, 255),
+        limits = {"iterations": (0, PARTITION_ITERATIONS), "alpha": (0, 255),
                   "beta": (0, 65535), "low_weight": (8, 127),
                   "fill_weight": (0, 127)}
         for name, (low, high) in limits.items():
@@ -82,21 +84,24 @@ class Config:
 
 @dataclass(frozen=True)
 class FrameConfig:
-    width:  int
-    height: int
-    config: Config = Config()
+    width:      int
+    height:     int
+    config:     Config = Config()
+    partitions: int = field(kw_only=True)
 
     def __post_init__(self):
         if not 1 <= self.width <= 255 or not 1 <= self.height <= 2047:
             raise ValueError(f"frame {self.width} x {self.height} not allowed")
+        if self.partitions < 1:
+            raise ValueError(f"{self.partitions} partitions not allowed")
 
     @property
     def block_columns(self):
         return CORE_COLUMNS * self.width
 
     def group_sizes(self):
-        groups = -(-self.width // NUM_PARTITIONS)
-        return [min(NUM_PARTITIONS, self.width - NUM_PARTITIONS * group)
+        groups = -(-self.width // self.partitions)
+        return [min(self.partitions, self.width - self.partitions * group)
                 for group in range(groups)]
 
     def input_beats(self):
@@ -526,7 +531,7 @@ def deal(frame, forward_beats, backward_beats):
             for beat in range(4 * stripes + 4):
                 for slot in range(4):
                     local = 4 * beat + slot - HALO_COLUMNS
-                    column = NUM_PARTITIONS * CORE_COLUMNS * group + local
+                    column = frame.partitions * CORE_COLUMNS * group + local
                     out_of_frame = not 0 <= column < frame.block_columns
                     forward = unpack_vector(forward_beats[index] >> (32 * slot))
                     backward = unpack_vector(backward_beats[index] >> (32 * slot))
@@ -575,13 +580,25 @@ class FrameReport:
 
 
 class Top:
-    def __init__(self):
-        self.partitions = [Partition() for _ in range(NUM_PARTITIONS)]
+    def __init__(self, partitions, max_iterations):
+        if not 0 <= max_iterations <= PARTITION_ITERATIONS:
+            raise ValueError(f"iteration limit {max_iterations} outside 0..{PARTITION_ITERATIONS}")
+        self.max_iterations = max_iterations
+        self.partitions = [Partition() for _ in range(partitions)]
+
+    def frame_config(self, frame):
+        """Configuration the partitions see, N saturated as by ITER."""
+        if frame.partitions != len(self.partitions):
+            raise ValueError(f"frame laid out for {frame.partitions} partitions, "
+                             f"unit has {len(self.partitions)}")
+        return replace(frame.config,
+                       iterations=min(frame.config.iterations, self.max_iterations))
 
     def run_frame(self, frame, forward_beats, backward_beats):
+        config = self.frame_config(frame)
         group_results = []
         for fills in deal(frame, forward_beats, backward_beats):
-            group_results.append([self.partitions[p].run(frame.config, beats)
+            group_results.append([self.partitions[p].run(config, beats)
                                   for p, beats in enumerate(fills)])
         forward, backward = merge(frame, group_results)
         results = [beat for results in group_results
@@ -608,7 +625,7 @@ def input_stream(frame, forward, backward, halo_vector):
             for beat in range(4 * stripes + 4):
                 words = [0, 0]
                 for slot in range(4):
-                    column = NUM_PARTITIONS * CORE_COLUMNS * group + 4 * beat + slot - HALO_COLUMNS
+                    column = frame.partitions * CORE_COLUMNS * group + 4 * beat + slot - HALO_COLUMNS
                     for field_index, source in zip(FIELDS, (forward, backward)):
                         if 0 <= column < frame.block_columns:
                             vector = source[row][column]

@@ -8,6 +8,7 @@ import argparse
 import random
 import time
 from collections import Counter
+from dataclasses import dataclass
 from pathlib import Path
 
 import fcu_model as model
@@ -222,52 +223,76 @@ PARTITION_CASES = {
 # Top frames
 # ============================================================================
 
-def frames_workload(rng):
-    return [(model.FrameConfig(6, 40, model.Config(iterations=5)), busy_scene(rng, 96, 40, 5))]
+@dataclass(frozen=True)
+class Unit:
+    folder:         str
+    partitions:     int
+    max_iterations: int
+    first_seed:     int
+
+    @property
+    def columns(self):
+        return model.CORE_COLUMNS * self.partitions
+
+    def frame(self, width, height, config):
+        return model.FrameConfig(width, height, config, partitions=self.partitions)
 
 
-def frames_partial(rng):
-    return [(model.FrameConfig(10, 10, model.Config(iterations=2)), busy_scene(rng, 160, 10, 4))]
+UNITS = (Unit("top", 6, 5, 200), Unit("top8", 8, 6, 300))
 
 
-def frames_cfg_change(rng):
-    return [(model.FrameConfig(6, 16, model.Config(iterations=5)), busy_scene(rng, 96, 16, 3)),
-            (model.FrameConfig(6, 16, model.Config(iterations=3, alpha=9, beta=600)),
-             busy_scene(rng, 96, 16, 3))]
+def frames_workload(rng, unit):
+    config = model.Config(iterations=unit.max_iterations)
+    return [(unit.frame(unit.partitions, 40, config), busy_scene(rng, unit.columns, 40, 5))]
 
 
-def frames_misaligned(rng):
+def frames_partial(rng, unit):
+    width = unit.partitions + 4
+    return [(unit.frame(width, 10, model.Config(iterations=2)),
+             busy_scene(rng, model.CORE_COLUMNS * width, 10, 4))]
+
+
+def frames_cfg_change(rng, unit):
+    return [(unit.frame(unit.partitions, 16, model.Config(iterations=unit.max_iterations)),
+             busy_scene(rng, unit.columns, 16, 3)),
+            (unit.frame(unit.partitions, 16, model.Config(iterations=3, alpha=9, beta=600)),
+             busy_scene(rng, unit.columns, 16, 3))]
+
+
+def frames_misaligned(rng, unit):
     config = model.Config(iterations=3)
-    return [(model.FrameConfig(6, 12, config), busy_scene(rng, 96, 12, 3)),
-            (model.FrameConfig(6, 12, config), busy_scene(rng, 96, 12, 3))]
+    return [(unit.frame(unit.partitions, 12, config), busy_scene(rng, unit.columns, 12, 3)),
+            (unit.frame(unit.partitions, 12, config), busy_scene(rng, unit.columns, 12, 3))]
 
 
-def frames_iter0(rng):
-    return [(model.FrameConfig(6, 12, model.Config(iterations=0)), busy_scene(rng, 96, 12, 3))]
+def frames_iter0(rng, unit):
+    return [(unit.frame(unit.partitions, 12, model.Config(iterations=0)),
+             busy_scene(rng, unit.columns, 12, 3))]
 
 
-def frames_edge_frame(rng):
-    scene = busy_scene(rng, 192, 12, 6)
+def frames_edge_frame(rng, unit):
+    columns = 2 * unit.columns
+    scene = busy_scene(rng, columns, 12, 6)
     scene.background(scene.smooth_motion(90, offset=(-120, 0)), columns=range(0, 6))
-    scene.background(scene.smooth_motion(90, offset=(120, 0)), columns=range(186, 192))
-    return [(model.FrameConfig(12, 12, model.Config(iterations=5)), scene)]
+    scene.background(scene.smooth_motion(90, offset=(120, 0)), columns=range(columns - 6, columns))
+    return [(unit.frame(2 * unit.partitions, 12, model.Config(iterations=unit.max_iterations)), scene)]
 
 
 # Large opposite vectors against small own ones of the other sign give a
 # mismatch energy above 2^24 that still lies below a threshold at full ALPHA,
 # and with the same sign an energy above 2^27 that does not.
-def frames_large(rng):
-    scene = busy_scene(rng, 96, 12, 2)
+def frames_large(rng, unit):
+    scene = busy_scene(rng, unit.columns, 12, 2)
     for row in range(2, 10):
         for column in range(16, 64):
             scene.forward[row][column] = (-rng.randint(150, 450), rng.randint(-120, 120))
             scene.backward[row][column] = (rng.randint(4500, 8000), rng.randint(-3000, 3000))
     # Same signs: the energy passes 2^27 and the vector is occluded.
     for row in range(2, 10):
-        for column in range(64, 96):
+        for column in range(64, unit.columns):
             scene.forward[row][column] = (rng.randint(600, 950), rng.randint(300, 500))
             scene.backward[row][column] = (rng.randint(7000, 8191), rng.randint(7000, 8191))
-    return [(model.FrameConfig(6, 12, model.Config(iterations=2, alpha=255, beta=256)), scene)]
+    return [(unit.frame(unit.partitions, 12, model.Config(iterations=2, alpha=255, beta=256)), scene)]
 
 
 TOP_CASES = {
@@ -341,7 +366,7 @@ def generate_partition(root, name, seed):
     print(f"    weights {text}")
 
 
-def generate_top(root, name, seed):
+def generate_top(root, unit, name, seed):
     build, junk = TOP_CASES[name]
     rng = random.Random(seed)
     frames, streams = [], ([], [])
@@ -350,7 +375,7 @@ def generate_top(root, name, seed):
             streams[field_index].append(
                 rng.getrandbits(128) & ~(1 << model.START_OF_FRAME_BIT))
 
-    for frame, scene in build(rng):
+    for frame, scene in build(rng, unit):
         frames.append(frame)
         halo = lambda field_index, row, column: random_vector(rng)
         if name == "partial":
@@ -364,11 +389,12 @@ def generate_top(root, name, seed):
             stream += [beat | (rng.getrandbits(128) & model.INPUT_IGNORED_MASK)
                        for beat in beats]
 
-    reports, discarded, stream_errors = model.Top().run(frames, *streams)
+    top = model.Top(unit.partitions, unit.max_iterations)
+    reports, discarded, stream_errors = top.run(frames, *streams)
     if discarded != list(junk) or stream_errors:
         raise RuntimeError(f"{name}: stream joining gave {discarded}, {stream_errors} errors")
 
-    folder = root / "top" / name
+    folder = root / unit.folder / name
     folder.mkdir(parents=True, exist_ok=True)
     configs = []
     for frame in frames:
@@ -387,7 +413,7 @@ def generate_top(root, name, seed):
     for index, (frame, report) in enumerate(zip(frames, reports)):
         flagged, text = histogram(report.results)
         config = frame.config
-        print(f"top/{name:<10} frame {index}: W={frame.width} H={frame.height} "
+        print(f"{unit.folder}/{name:<10} frame {index}: W={frame.width} H={frame.height} "
               f"N={config.iterations} alpha={config.alpha} beta={config.beta} "
               f"in={frame.input_beats()} out={frame.output_beats()} "
               f"oow={flagged[0]}/{flagged[1]}")
@@ -411,10 +437,11 @@ def main():
         begin = time.perf_counter()
         generate_partition(arguments.out, name, seed)
         print(f"    {time.perf_counter() - begin:.2f} s")
-    for seed, name in enumerate(TOP_CASES, start=200):
-        begin = time.perf_counter()
-        generate_top(arguments.out, name, seed)
-        print(f"    {time.perf_counter() - begin:.2f} s")
+    for unit in UNITS:
+        for seed, name in enumerate(TOP_CASES, start=unit.first_seed):
+            begin = time.perf_counter()
+            generate_top(arguments.out, unit, name, seed)
+            print(f"    {time.perf_counter() - begin:.2f} s")
     print(f"total {time.perf_counter() - start:.2f} s")
 
 

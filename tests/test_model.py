@@ -3,14 +3,22 @@
 # Hand-checked unit tests of the reference model
 # ============================================================================
 
+import filecmp
+import subprocess
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
 
 import fcu_model as model  # noqa: E402
 
 ZERO = (0, 0)
+
+# partitions and iteration limit of each unit
+UNITS = ((6, 5), (8, 6))
 
 
 def window_of(forward, backward=None, out_of_frame_columns=()):
@@ -218,26 +226,62 @@ def test_encodings():
     assert model.Result((0, 0), 93, 0).output_slot(True) == (2 << 30) | (1 << 28)
 
 
-def test_partial_group_beats():
-    frame = model.FrameConfig(9, 10, model.Config(iterations=2))
-    assert frame.group_sizes() == [6, 3]
-    assert frame.input_beats() == 10 * 28 + 10 * 16
-    assert frame.output_beats() == 10 * 24 + 10 * 12
+@pytest.mark.parametrize("partitions, row_beats", [(6, 28), (8, 36)])
+def test_partial_group_beats(partitions, row_beats):
+    frame = model.FrameConfig(partitions + 3, 10, model.Config(iterations=2), partitions=partitions)
+    assert frame.group_sizes() == [partitions, 3]
+    assert frame.input_beats() == 10 * row_beats + 10 * 16
+    assert frame.output_beats() == 10 * (row_beats - 4) + 10 * 12
 
-    forward = [[(column, row) for column in range(144)] for row in range(10)]
+    columns = 16 * (partitions + 3)
+    forward = [[(column, row) for column in range(columns)] for row in range(10)]
     streams = model.input_stream(frame, forward, forward, lambda *position: ZERO)
-    assert [len(stream) for stream in streams] == [440, 440]
+    assert [len(stream) for stream in streams] == [10 * row_beats + 160] * 2
     groups = model.deal(frame, *streams)
-    assert [len(fills) for fills in groups] == [6, 3]
+    assert [len(fills) for fills in groups] == [partitions, 3]
     assert all(len(beats) == 32 * 10 for fills in groups for beats in fills)
 
     last = groups[1][2]
     assert [beat.out_of_frame for beat in last[:32]] == [False] * 24 + [True] * 8
-    assert last[8].forward == (96 + 32, 0)
+    assert last[8].forward == (16 * partitions + 32, 0)
+
+
+@pytest.mark.parametrize("partitions, max_iterations", UNITS)
+def test_output_order_and_start_mark(partitions, max_iterations):
+    frame = model.FrameConfig(partitions + 1, 3, model.Config(iterations=1), partitions=partitions)
+    columns = 16 * frame.width
+    forward = [[(column, row) for column in range(columns)] for row in range(3)]
+    streams = model.input_stream(frame, forward, forward, lambda *position: ZERO)
+    report = model.Top(partitions, max_iterations).run_frame(frame, *streams)
+    assert len(report.forward) == frame.output_beats() == 3 * 4 * partitions + 3 * 4
+
+    # each output row of a group runs over its stripes from west to east
+    first_slots = [report.forward[4 * partitions * row] & model.SLOT_MASK for row in range(3)]
+    assert [model.unpack_vector(slot)[1] for slot in first_slots] == [0, 1, 2]
+    last_group = report.forward[3 * 4 * partitions]
+    assert model.unpack_vector(last_group)[0] == 16 * partitions
+    assert report.forward[0] >> model.START_OF_FRAME_BIT & 1
+    assert not any(beat >> model.START_OF_FRAME_BIT & 1 for beat in report.forward[1:])
+
+
+@pytest.mark.parametrize("partitions, max_iterations", UNITS)
+def test_iterations_saturate_at_the_unit_limit(partitions, max_iterations):
+    top = model.Top(partitions, max_iterations)
+    for written in range(model.PARTITION_ITERATIONS + 1):
+        frame = model.FrameConfig(1, 2, model.Config(iterations=written), partitions=partitions)
+        assert top.frame_config(frame).iterations == min(written, max_iterations)
+
+
+def test_frame_of_another_size_is_refused():
+    frame = model.FrameConfig(8, 2, partitions=8)
+    with pytest.raises(ValueError):
+        model.Top(6, 5).frame_config(frame)
+    with pytest.raises(ValueError):
+        model.Top(8, 7)
 
 
 def test_junk_beats_are_discarded():
-    frame = model.FrameConfig(1, 2, model.Config(iterations=0))
+    frame = model.FrameConfig(1, 2, model.Config(iterations=0), partitions=6)
     forward = [[(1, 1)] * 16 for _ in range(2)]
     streams = model.input_stream(frame, forward, forward, lambda *position: ZERO)
     junk = [0x1234 << 64, 0xFFFF << 32]
@@ -246,8 +290,21 @@ def test_junk_beats_are_discarded():
     assert joined[0][0] == streams[0]
 
 
+# ============================================================================
+# Committed cases
+# ============================================================================
+
+def test_committed_cases_match_the_generator(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(tmp_path)],
+                   check=True, stdout=subprocess.DEVNULL)
+    committed = ROOT / "tests" / "cases"
+    folders = sorted(path.name for path in tmp_path.iterdir())
+    assert folders == ["partition", "top", "top8"]
+    for folder in folders:
+        for generated in sorted((tmp_path / folder).rglob("*.hex")):
+            relative = generated.relative_to(tmp_path)
+            assert filecmp.cmp(generated, committed / relative, shallow=False), relative
+
+
 if __name__ == "__main__":
-    for name, test in list(globals().items()):
-        if name.startswith("test_"):
-            test()
-            print(f"passed {name}")
+    sys.exit(pytest.main([__file__, "-q"]))
