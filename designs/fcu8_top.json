@@ -64,7 +64,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/top"
+      "tests/cases/top8"
     ],
     "seconds": 30,
     "plusargs": [

@@ -52,8 +52,8 @@ module fcu_top_tb;
 
   logic         scan_en   = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [51:0]  scan_in   = '0;
-  logic [51:0]  scan_out;
+  logic [SCAN_PORTS-1:0] scan_in = '0;
+  logic [SCAN_PORTS-1:0] scan_out;
 
   fcu_top dut (.*);
 
@@ -144,13 +144,28 @@ module fcu_top_tb;
     return int'(frame_config[7 * frame + field]);
   endfunction
 
+  // The cases are laid out for one partition count and expect the outputs of
+  // one iteration limit, so each size has its own folder.
+  function automatic string case_folder();
+    if (NUM_PARTITIONS == 6 && MAX_ITERATIONS == 5)
+      return "tests/cases/top/";
+    if (NUM_PARTITIONS == 8 && MAX_ITERATIONS == 6)
+      return "tests/cases/top8/";
+    return "";
+  endfunction
+
   task automatic load_case(input string name);
     string directory;
     string files [6];
     int    handle;
     int    sum;
 
-    directory = {"tests/cases/top/", name, "/"};
+    if (case_folder() == "") begin
+      fail($sformatf("no top cases for %0d partitions with N up to %0d", NUM_PARTITIONS, MAX_ITERATIONS));
+      finish_run();
+      return;
+    end
+    directory = {case_folder(), name, "/"};
     files = '{"config.hex", "counts.hex", "in_fwd.hex", "in_bwd.hex", "out_fwd.hex", "out_bwd.hex"};
     foreach (files[i]) begin
       handle = $fopen({directory, files[i]}, "r");
@@ -554,7 +569,7 @@ module fcu_top_tb;
     reg_expect(REG_ID, ID_VALUE, what);
     reg_expect(REG_CTRL, 32'h0, what);
     reg_expect(REG_FRAME, 32'h0438_0078, what);
-    reg_expect(REG_ITER, 32'h5, what);
+    reg_expect(REG_ITER, 32'(MAX_ITERATIONS), what);
     if (!skip_thresh)
       reg_expect(REG_THRESH, 32'h0100_0004, what);
     reg_expect(REG_WEIGHT, 32'h0000_2040, what);
@@ -622,8 +637,9 @@ module fcu_top_tb;
 
     // runs
     //   run           case         covers
-    //   workload      workload     five iterations at full rate, vectors_per_kcycle,
-    //                              28-beat group rows, BUSY while a frame runs
+    //   workload      workload     N = MAX_ITERATIONS at full rate, vectors_per_kcycle,
+    //                              group rows of 4 x NUM_PARTITIONS + 4 beats, BUSY
+    //                              while a frame runs
     //   partial       partial      partial last group of four (4S+4 beats in, 4S out)
     //   cfg_change    cfg_change   next frame programmed while frame 0 is in the partitions
     //   misaligned    misaligned   junk ahead of both streams, DISCARDED, start-of-frame mark
@@ -696,10 +712,10 @@ module fcu_top_tb;
         reg_write(REG_CTRL, 32'h0);
 
         // saturation
-        reg_write(REG_ITER, 32'h4);
-        reg_expect(REG_ITER, 32'h4, "ITER 4");
+        reg_write(REG_ITER, 32'(MAX_ITERATIONS - 1));
+        reg_expect(REG_ITER, 32'(MAX_ITERATIONS - 1), "ITER below the limit");
         reg_write(REG_ITER, 32'h7);
-        reg_expect(REG_ITER, 32'h5, "ITER 7 saturates");
+        reg_expect(REG_ITER, 32'(MAX_ITERATIONS), "ITER 7 saturates");
         reg_write(REG_ITER, 32'hFFFF_FFF0);
         reg_expect(REG_ITER, 32'h0, "ITER 0 with reserved bits");
         reg_write(REG_WEIGHT, 32'h0000_1503);

@@ -133,7 +133,7 @@ files into `build/kit/` and reads only the copy.
 | `make signoff` | `make handoff`, the sign-off command with `--record` on the partition (`signoff/fcu_partition.toml`), the release 1.0 top (`signoff/fcu_top.toml`) and the ECO top (`signoff/fcu_top_eco.toml`), the two tops side by side after the partition, and every own check below on the partition and the ECO top |
 | `make place-partition`, `make place-top` | the flow up to placement of one level |
 | `make THREADS=N ...` | pins the thread count of the OpenROAD stages (8 by default) |
-| `python3 model/gen_cases.py` | regenerates the test cases |
+| `python3 model/gen_cases.py` | regenerates the test cases: the partition cases, the six-partition top cases in `tests/cases/top` and the eight-partition top cases in `tests/cases/top8` |
 
 The build folder `build/` is not committed. The project's own checks cover
 what the sign-off command does not measure.
