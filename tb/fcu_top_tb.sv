@@ -10,6 +10,11 @@ module fcu_top_tb;
   localparam int MAX_FRAMES  = 4;
   localparam int MAX_REPORTS = 8;
 
+  // Edges from the core reset release to the first input ready: two
+  // synchroniser stages, the release count of one stage per partition column
+  // plus two, and the ready register.
+  localparam int READY_EDGES = 2 + (NUM_PARTITIONS / 2 + 2) + 2;
+
   localparam logic [31:0] CTRL_ENABLE       = 32'h1;
   localparam logic [31:0] CTRL_IRQ_DONE_EN  = 32'h2;
   localparam logic [31:0] CTRL_IRQ_ERROR_EN = 32'h4;
@@ -276,6 +281,8 @@ module fcu_top_tb;
   int     core_reset_cycles = 0;
   int     fab_reset_cycles  = 0;
   int     reset_edges       = 0;
+  int     release_edges     = 0;
+  bit     ready_checked     = 1'b0;
   int     core_resets       = 0;
   int     fab_resets        = 0;
   int     reported          = 0;
@@ -403,6 +410,18 @@ module fcu_top_tb;
     end
 
     reset_edges = core_rst_n ? 0 : reset_edges + 1;
+
+    // input ready after each core reset
+    release_edges = core_rst_n ? release_edges + 1 : 0;
+    if (!core_rst_n) begin
+      ready_checked = 1'b0;
+    end else if (!ready_checked && (in_fwd_ready === 1'b1 || in_bwd_ready === 1'b1
+                                    || release_edges > READY_EDGES)) begin
+      ready_checked = 1'b1;
+      if (release_edges != READY_EDGES || in_fwd_ready !== 1'b1 || in_bwd_ready !== 1'b1)
+        fail($sformatf("input ready %b/%b at edge %0d after the core reset release, expected both at edge %0d",
+                       in_fwd_ready, in_bwd_ready, release_edges, READY_EDGES));
+    end
 
     for (int s = 0; s < 2; s++) begin
       ready = (s == 0) ? in_fwd_ready : in_bwd_ready;
