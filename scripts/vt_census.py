@@ -9,6 +9,8 @@ Counts ASAP7 cell instances by threshold flavour. Cells inside a --block
 (a hardened block placed in the level) are counted apart from the level's
 own cells. Exits 1 on any SLVT cell, on a file that is missing or holds no
 kit cell, on a block that the file does not hold, and 2 on bad arguments.
+At a top level the partition module must have as many copies as the level
+is sized for.
 """
 
 import argparse
@@ -16,6 +18,8 @@ import collections
 import re
 import sys
 from pathlib import Path
+
+import levels
 
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 COLUMNS = ("RVT", "LVT", "SLVT", "SRAM")
@@ -107,6 +111,20 @@ def main():
     print(f"{options.level}: kit cells by threshold flavour, tap, fill and decap left out")
     clean = True
 
+    expected = {}
+    if levels.LEVELS.get(options.level):
+        try:
+            expected[levels.module(levels.LEVELS[options.level])] = levels.partitions(options.level)
+        except levels.LevelError as error:
+            print(f"{options.level}: {error}")
+            clean = False
+
+    def copies_match(where, block, number):
+        if block in expected and number != expected[block]:
+            print(f"{options.level} {where}: {number} instances of {block}, {expected[block]} expected")
+            return False
+        return True
+
     if not options.netlist.is_file():
         print(f"{options.level} netlist: {options.netlist} is missing")
         clean = False
@@ -115,7 +133,7 @@ def main():
         clean &= row(f"{options.level} netlist{own}", counts)
         for block, number in copies.items():
             print(f"{options.level} netlist: {number} instances of {block}")
-            if number == 0:
+            if number == 0 or not copies_match("netlist", block, number):
                 clean = False
 
     if options.gds is not None:
@@ -131,6 +149,7 @@ def main():
                     clean = False
                     continue
                 clean &= row(f"{options.level} gds {block}, each of {copies[block]}", block_counts[block])
+                clean &= copies_match("gds", block, copies[block])
 
     print("VT CENSUS " + ("PASS" if clean else "FAIL"))
     return 0 if clean else 1

@@ -20,9 +20,9 @@ def report(path, status, drops, figures=None):
     return path
 
 
-def run(partition, top):
-    result = subprocess.run([sys.executable, str(SCRIPT), "--partition", str(partition), "--top", str(top)],
-                            capture_output=True, text=True)
+def run(partition, top, *options):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--partition", str(partition), "--top", str(top),
+                             *options], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -89,3 +89,47 @@ def test_power_figure_missing(tmp_path):
         "VSS": "1.700 % (at most 2.25), 11.9 mV at d (1, 2)"}, {})
     code, output = run(partition_report(tmp_path), top)
     assert code == 1 and "no figure macro_power_mw" in output
+
+
+# ----------------------------------------------------------------------------
+# Eight-partition unit
+# ----------------------------------------------------------------------------
+def test_eight_copies_counted(tmp_path):
+    top = report(tmp_path / "top.json", "pass", {
+        "VDD": "1.900 % (at most 2.25), 13.3 mV at c (1, 2)",
+        "VSS": "1.700 % (at most 2.25), 11.9 mV at d (1, 2)"}, {"macro_power_mw": 498.4})
+    code, output = run(partition_report(tmp_path), top, "--level", "fcu8_top")
+    assert code == 0 and "for 8 copies: pass" in output and "IR SHARE PASS" in output
+
+
+def test_six_copies_short_of_eight(tmp_path):
+    top = report(tmp_path / "top.json", "pass", {
+        "VDD": "1.900 % (at most 2.25), 13.3 mV at c (1, 2)",
+        "VSS": "1.700 % (at most 2.25), 11.9 mV at d (1, 2)"})
+    code, output = run(partition_report(tmp_path), top, "--level", "fcu8_top")
+    assert code == 1 and "for 8 copies: FAIL, the partitions are not counted" in output
+
+    code, output = run(partition_report(tmp_path), top)
+    assert code == 0 and "for 6 copies: pass" in output
+
+
+def test_fcu8_partition_over_share(tmp_path):
+    partition = report(tmp_path / "partition.json", "fail", {
+        "VDD": "0.800 % (at most 0.75), 5.6 mV at a (1, 2)",
+        "VSS": "0.431 % (at most 0.75), 3.02 mV at b (1, 2)"})
+    top = report(tmp_path / "top.json", "pass", {
+        "VDD": "1.900 % (at most 2.25), 13.3 mV at c (1, 2)",
+        "VSS": "1.700 % (at most 2.25), 11.9 mV at d (1, 2)"}, {"macro_power_mw": 498.4})
+    code, output = run(partition, top, "--level", "fcu8_top")
+    assert code == 1 and "IR SHARE FAIL" in output
+    assert "VDD           0.800    1.900    2.700      3.00  FAIL" in output
+
+
+def test_missing_fcu8_report_named(tmp_path):
+    code, output = run(partition_report(tmp_path), tmp_path / "absent.json", "--level", "fcu8_top")
+    assert code == 1 and "cannot read fcu8_top report" in output
+
+
+def test_partition_level_refused(tmp_path):
+    code, output = run(partition_report(tmp_path), tmp_path / "absent.json", "--level", "fcu8_partition")
+    assert code == 1 and "fcu8_partition is not a top level" in output

@@ -83,3 +83,13 @@ def test_clean_hierarchy_passes(tmp_path):
     assert "netlist own                  :       3 cells" in result.stdout
     assert "VT CENSUS PASS" in result.stdout
     assert result.returncode == 0
+
+
+def test_partition_copies_follow_the_level(tmp_path):
+    netlist = tmp_path / "top.v"
+    netlist.write_text((CASES / "with_block.v").read_text().replace("census_block", "fcu_partition"))
+    for level, expected in (("fcu_top", 6), ("fcu8_top", 8)):
+        result = census("--netlist", str(netlist), "--level", level, "--block", "fcu_partition")
+        assert f"{level} netlist: 3 instances of fcu_partition, {expected} expected" in result.stdout
+        assert "VT CENSUS FAIL" in result.stdout
+        assert result.returncode == 1
