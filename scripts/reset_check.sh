@@ -7,7 +7,7 @@
 set -u
 
 usage() {
-    echo "usage: scripts/reset_check.sh fcu_partition|fcu_top [--rtl DIR] [--netlist FILE]... [--case FILE]..." >&2
+    echo "usage: scripts/reset_check.sh fcu_partition|fcu_top|fcu8_partition|fcu8_top [--rtl DIR] [--netlist FILE]... [--case FILE]..." >&2
     exit 2
 }
 
@@ -16,10 +16,12 @@ level=${1:-}
 [ $# -gt 0 ] && shift
 
 case "$level" in
-    fcu_partition) scenarios="core" ;;
-    fcu_top)       scenarios="core fabric both" ;;
-    *)             usage ;;
+    fcu_partition | fcu8_partition) scenarios="core" ;;
+    fcu_top | fcu8_top)             scenarios="core fabric both" ;;
+    *)                              usage ;;
 esac
+module=$(python3 "$root/scripts/levels.py" "$level" module) || usage
+defines=$(python3 "$root/scripts/levels.py" "$level" defines) || usage
 
 rtl_dir=$root/rtl
 netlists=()
@@ -80,6 +82,12 @@ else
     done
 fi
 
+# The RTL is sized by the level's defines. A netlist carries its sizing.
+sizing=()
+for define in $defines; do
+    sizing+=(-D "$define")
+done
+
 roots=(-s fcu_reset_check_tb)
 for file in "${cases[@]}"; do
     [ -f "$file" ] || fail "no case file $file"
@@ -94,8 +102,8 @@ done
 # ----------------------------------------------------------------------------
 # The kit's cell models draw "sorry" and timing-check notes that do not stop
 # the build; only the exit status decides.
-if ! iverilog -g2012 -o "$work/reset_check.vvp" "${roots[@]}" \
-        -P "fcu_reset_check_tb.LEVEL=\"$level\"" "${sources[@]}" \
+if ! iverilog -g2012 -o "$work/reset_check.vvp" "${sizing[@]}" "${roots[@]}" \
+        -P "fcu_reset_check_tb.LEVEL=\"$module\"" "${sources[@]}" \
         > "$work/compile.log" 2>&1; then
     grep -v -e 'Timing checks are not supported' -e 'ifnone with an edge-sensitive path' \
             -e 'constant selects in always_\* processes' -e 'unique/unique0 qualities' \
