@@ -383,6 +383,7 @@ def prepare(arguments):
         outputs[name] = {port for port, (direction, _) in module.ports.items() if direction == "output"}
 
     # Chains of the level and of any partition macro
+    problems = []
     chains = []
     top_chains = read_chains(arguments.chains)
     reports = {arguments.level: top_chains}
@@ -390,10 +391,16 @@ def prepare(arguments):
         chains.append({"label": f"{index}", "in": chain["in"], "out": chain["out"],
                        "paths": [[flop] for flop in chain["flops"]], "flops": chain["flops"]})
     macros = [instance for instance in top.instances if instance.cell in modules]
+    if len(top_chains) != arguments.chain_count:
+        problems.append(f"{arguments.level}: {len(top_chains)} chains, {arguments.chain_count} expected")
+    if arguments.partition_count is not None and len(macros) != arguments.partition_count:
+        problems.append(f"{arguments.level}: {len(macros)} partition instances, {arguments.partition_count} expected")
     if macros:
         if not arguments.partition_chains:
             raise NetlistError(f"{arguments.level} holds {len(macros)} macros but no partition chain report was given")
         macro_chains = read_chains(arguments.partition_chains)
+        if len(macro_chains) != arguments.partition_chain_count:
+            problems.append(f"partition: {len(macro_chains)} chains, {arguments.partition_chain_count} expected")
         reports.update({instance.cell: macro_chains for instance in macros})
         for instance in macros:
             found = re.search(r"\[(\d+)\]", instance.name)
@@ -413,7 +420,6 @@ def prepare(arguments):
                                "flops": chain["flops"]})
 
     # Flop coverage
-    problems = []
     for name, module in modules.items():
         flops = {instance.name: instance.cell for instance in module.instances
                  if is_scan_flop(instance.cell)}
@@ -449,6 +455,9 @@ def prepare(arguments):
     scan_width = len(top.port_bits("scan_in"))
     if len(top.port_bits("scan_out")) != scan_width:
         raise NetlistError("scan_in and scan_out differ in width")
+    ports = arguments.chain_count + (arguments.partition_count or 0) * (arguments.partition_chain_count or 0)
+    if scan_width != ports:
+        problems.append(f"{arguments.level}: {scan_width} scan ports, {ports} expected")
     for base, end in (("scan_in", "in"), ("scan_out", "out")):
         bits = sorted(port_index(chain[end], base) for chain in chains)
         if bits != list(range(scan_width)):
@@ -457,6 +466,12 @@ def prepare(arguments):
             if max(bits) >= scan_width:
                 raise NetlistError(f"a chain names {base}[{max(bits)}], beyond the port")
     longest = max(len(chain["flops"]) for chain in chains)
+    print(f"{arguments.level}: {len(chains)} chains on {scan_width} scan ports, "
+          f"longest {longest} flops ({arguments.chain_limit} allowed)")
+    for chain in chains:
+        if len(chain["flops"]) > arguments.chain_limit:
+            problems.append(f"chain {chain['label']} holds {len(chain['flops'])} flops, "
+                            f"{arguments.chain_limit} allowed")
     cycles = max(arguments.cycles or longest + longest // 4 + 2 * WINDOW, longest + WINDOW + SNAPSHOTS)
     generator = random.Random(SEED)
     with open(work / "stimulus.mem", "w") as stream:
@@ -590,6 +605,10 @@ def main():
     build.add_argument("--work", required=True)
     build.add_argument("--cycles", type=int, default=0)
     build.add_argument("--full", action="store_true")
+    build.add_argument("--chain-count", type=int, required=True)
+    build.add_argument("--chain-limit", type=int, required=True)
+    build.add_argument("--partition-count", type=int)
+    build.add_argument("--partition-chain-count", type=int)
     verdict = commands.add_parser("judge")
     verdict.add_argument("--work", required=True)
     arguments = parser.parse_args()

@@ -7,19 +7,27 @@
 set -u
 
 usage() {
-    echo "usage: scripts/scan_shift.sh fcu_partition|fcu_top [--odb FILE] [--chains FILE]" >&2
+    echo "usage: scripts/scan_shift.sh fcu_partition|fcu_top|fcu8_partition|fcu8_top [--odb FILE] [--chains FILE]" >&2
     echo "           [--partition-odb FILE] [--partition-chains FILE]" >&2
     echo "           [--netlist FILE] [--partition-netlist FILE] [--cycles N] [--full]" >&2
+    echo "           [--chain-count N] [--partition-chain-count N] [--partition-count N] [--chain-limit N]" >&2
     exit 2
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+python=${PYTHON_EXE:-python3}
 level=${1:-}
 [ $# -gt 0 ] && shift
 case "$level" in
-    fcu_partition|fcu_top) ;;
-    *) usage ;;
+    fcu_partition|fcu8_partition) chain_count=8 ;;
+    fcu_top|fcu8_top)             chain_count=4 ;;
+    *)                            usage ;;
 esac
+module=$($python "$root/scripts/levels.py" "$level" module) || usage
+partition_level=$($python "$root/scripts/levels.py" "$level" partition_level) || usage
+partition_count=$($python "$root/scripts/levels.py" "$level" partitions) || usage
+partition_chain_count=8
+chain_limit=800
 
 odb=
 chains=
@@ -38,6 +46,10 @@ while [ $# -gt 0 ]; do
         --partition-netlist) [ $# -ge 2 ] || usage; partition_netlist=$2; shift 2 ;;
         --cycles)            [ $# -ge 2 ] || usage; options+=(--cycles "$2"); shift 2 ;;
         --full)              options+=(--full); shift ;;
+        --chain-count)           [ $# -ge 2 ] || usage; chain_count=$2; shift 2 ;;
+        --partition-chain-count) [ $# -ge 2 ] || usage; partition_chain_count=$2; shift 2 ;;
+        --partition-count)       [ $# -ge 2 ] || usage; partition_count=$2; shift 2 ;;
+        --chain-limit)           [ $# -ge 2 ] || usage; chain_limit=$2; shift 2 ;;
         *)                   usage ;;
     esac
 done
@@ -49,7 +61,6 @@ fail() {
 }
 
 start=$SECONDS
-python=${PYTHON_EXE:-python3}
 work=${SCAN_SHIFT_DIR:-$root/build/checks/scan_shift/$level}
 mkdir -p "$work" || fail "cannot make $work"
 work=$(cd "$work" && pwd)
@@ -82,13 +93,13 @@ else
 fi
 take "${chains:-$build_dir/reports/scan_chains.txt}" level_chains.txt
 
-if [ "$level" = fcu_top ]; then
+if [ -n "$partition_level" ]; then
     if [ -z "$partition_netlist" ]; then
-        take "${partition_odb:-$root/build/fcu_partition/eco.odb}" partition.odb
+        take "${partition_odb:-$root/build/$partition_level/eco.odb}" partition.odb
     else
         take "$partition_netlist" partition.v
     fi
-    take "${partition_chains:-$root/build/fcu_partition/reports/scan_chains.txt}" partition_chains.txt
+    take "${partition_chains:-$root/build/$partition_level/reports/scan_chains.txt}" partition_chains.txt
 fi
 
 # ----------------------------------------------------------------------------
@@ -119,9 +130,11 @@ done
 # ----------------------------------------------------------------------------
 # Bench
 # ----------------------------------------------------------------------------
-prepare=(--level "$level" --netlist "$work/level.v" --chains "$work/level_chains.txt" --work "$work")
-if [ "$level" = fcu_top ]; then
-    prepare+=(--partition-netlist "$work/partition.v" --partition-chains "$work/partition_chains.txt")
+prepare=(--level "$module" --netlist "$work/level.v" --chains "$work/level_chains.txt" --work "$work"
+         --chain-count "$chain_count" --chain-limit "$chain_limit")
+if [ -n "$partition_level" ]; then
+    prepare+=(--partition-netlist "$work/partition.v" --partition-chains "$work/partition_chains.txt"
+              --partition-count "$partition_count" --partition-chain-count "$partition_chain_count")
 fi
 for model in "${models[@]}"; do
     prepare+=(--model "$model")
