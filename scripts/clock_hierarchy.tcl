@@ -8,6 +8,18 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set insertion_limit 600.0
 set skew_limit      100.0
 
+# Limits of the partitions' share of the tree, by level. A level without
+# them has the figures reported only.
+set hierarchy_limits {
+    fcu8_top {
+        pin_latency 320.0
+        pin_spread  10.0
+        inside      230.0
+        tree_skew   30.0
+    }
+}
+set level $::env(FLAT_LEVEL)
+
 # ----------------------------------------------------------------------------
 # Sink arrivals
 # ----------------------------------------------------------------------------
@@ -108,7 +120,7 @@ proc port_arrival {inst port clock_name} {
 }
 
 proc report_clock {clock_name enforced} {
-    global arrivals partitions insertion_limit skew_limit corner mode
+    global arrivals partitions insertion_limit skew_limit corner mode hierarchy_limits level
     puts ""
     puts "$clock_name, mode $mode, corner $corner, late arrivals in ps"
     if {![dict exists $arrivals $clock_name]} {
@@ -147,19 +159,32 @@ proc report_clock {clock_name enforced} {
     }
     set source_port [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
     set ported 0
+    set pin_times {}
+    set unported {}
+    set inside_times {}
+    set tree_skews {}
+    set leaf_times {}
     puts ""
     puts [format "  %-30s %6s %8s %8s %8s %8s %8s %8s" Group Sinks Mean Min Max Spread Port Inside]
     foreach inst $partitions {
         set name [get_full_name $inst]
         set port [port_arrival $inst $source_port $clock_name]
         set port_text [expr {$port eq "" ? "-" : [format %.1f [lindex $port 0]]}]
-        if {$port ne ""} { set ported 1 }
+        if {$port ne ""} {
+            set ported 1
+            lappend pin_times [lindex $port 0]
+        } else {
+            lappend unported $name
+        }
         if {![dict exists $groups $name]} {
             if {$port ne ""} { puts [format "  %-30s %6d %8s %8s %8s %8s %8s %8s" $name 0 - - - - $port_text -] }
             continue
         }
         lassign [summary [dict get $groups $name]] group_count group_least group_most group_mean
         set inside [expr {$port eq "" ? "-" : [format %.1f [expr {$group_mean - [lindex $port 0]}]]}]
+        if {$inside ne "-"} { lappend inside_times $inside }
+        lappend tree_skews [expr {$group_most - $group_least}]
+        lappend leaf_times {*}[dict get $groups $name]
         puts [format "  %-30s %6d %8.1f %8.1f %8.1f %8.1f %8s %8s" $name $group_count $group_mean \
                   $group_least $group_most [expr {$group_most - $group_least}] $port_text $inside]
     }
@@ -170,6 +195,61 @@ proc report_clock {clock_name enforced} {
     }
     if {$ported} {
         puts "  Port is the arrival at the first cell behind each partition's $source_port pin, Inside the mean less Port."
+    }
+
+    # Partition pins, partition trees and the top's registers between them
+    if {[llength $leaf_times] > 0} {
+        set judged [expr {$enforced && [dict exists $hierarchy_limits $level]}]
+        set limits [expr {$judged ? [dict get $hierarchy_limits $level] : {}}]
+        set figures {}
+        if {[llength $unported] > 0} {
+            set what "[llength $unported] partition $source_port pins have no arrival, for example [lindex $unported 0]"
+            puts "  $what"
+            if {$judged} { fail "$clock_name: $what" }
+        }
+        if {[llength $pin_times] > 0} {
+            lassign [summary $pin_times] pin_count pin_least pin_most pin_mean
+            lappend figures "partition pin latency" $pin_most pin_latency \
+                            "partition pin spread" [expr {$pin_most - $pin_least}] pin_spread
+        }
+        if {[llength $inside_times] > 0} {
+            lappend figures "partition mean leaf behind its pin" [tcl::mathfunc::max {*}$inside_times] inside
+        }
+        lappend figures "partition tree skew" [tcl::mathfunc::max {*}$tree_skews] tree_skew
+
+        puts ""
+        foreach {what value key} $figures {
+            if {$judged} {
+                set limit [dict get $limits $key]
+                set within [expr {$value <= $limit}]
+                puts [format "  %-36s %8.1f ps, %s %.0f ps" $what $value [expr {$within ? "within" : "over"}] $limit]
+                if {!$within} { fail [format "%s %s %.1f ps over the limit of %.0f ps" $clock_name $what $value $limit] }
+            } else {
+                puts [format "  %-36s %8.1f ps (report only)" $what $value]
+            }
+        }
+
+        # The top's registers are balanced between the partitions' earliest
+        # and mean leaves, which is judged on their mean arrival.
+        lassign [summary $leaf_times] leaf_count leaf_least leaf_most leaf_mean
+        if {[dict exists $groups "top registers"]} {
+            set top_times [dict get $groups "top registers"]
+            lassign [summary $top_times] top_count top_least top_most top_mean
+            set between 0
+            foreach time $top_times {
+                if {$time >= $leaf_least && $time <= $leaf_mean} { incr between }
+            }
+            set within [expr {$top_mean >= $leaf_least && $top_mean <= $leaf_mean}]
+            puts [format "  %-36s %8.1f ps, %.1f to %.1f ps, %d of %d between the partitions' earliest leaf %.1f ps and mean leaf %.1f ps%s" \
+                      "top registers mean" $top_mean $top_least $top_most $between $top_count $leaf_least $leaf_mean \
+                      [expr {$judged ? ($within ? "" : ", mean outside") : " (report only)"}]]
+            if {$judged && !$within} {
+                fail [format "%s top registers' mean %.1f ps is outside the partitions' earliest leaf %.1f ps to mean leaf %.1f ps" \
+                          $clock_name $top_mean $leaf_least $leaf_mean]
+            }
+        } elseif {$judged} {
+            fail "$clock_name reaches no register of the top"
+        }
     }
 
     set verdicts {}

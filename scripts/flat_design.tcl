@@ -46,6 +46,9 @@ if {![llength $partitions]} {
     error "fcu_top holds no instance of fcu_partition"
 }
 puts "Partition instances: [llength $partitions]"
+if {[llength $partitions] != $::env(FLAT_PARTITIONS)} {
+    fail "[llength $partitions] instances of fcu_partition, $::env(FLAT_PARTITIONS) expected at $::env(FLAT_LEVEL)"
+}
 foreach inst $partitions {
     puts "  [get_full_name $inst]"
 }

@@ -8,9 +8,9 @@ set -u
 
 usage() {
     cat >&2 <<'EOF'
-usage: scripts/flat_timing.sh [--clocks] [--estimate] [--modes "func shift"]
+usage: scripts/flat_timing.sh [--level fcu_top|fcu8_top] [--clocks] [--estimate] [--modes "func shift"]
            [--top ODB|V] [--top-spef SPEF] [--partition ODB|V] [--partition-spef SPEF]
-           [--sdc SDC] [--work DIR]
+           [--sdc SDC] [--partition-count N] [--work DIR]
 exit status: 0 pass, 1 fail, 2 usage, 3 estimate (no failure, top without parasitics)
 EOF
     exit 2
@@ -18,17 +18,20 @@ EOF
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 
+level=fcu_top
 check=timing
 estimate=0
 modes="func shift"
-top=$root/build/fcu_top/eco.odb
-top_spef=$root/build/fcu_top/eco.spef
-partition=$root/build/fcu_partition/eco.odb
-partition_spef=$root/build/fcu_partition/eco.spef
-sdc=$root/constraints/fcu_top.sdc
+top=
+top_spef=
+partition=
+partition_spef=
+sdc=
+partition_count=
 work=
 while [ $# -gt 0 ]; do
     case "$1" in
+        --level)          [ $# -ge 2 ] || usage; level=$2; shift 2 ;;
         --clocks)         check=clocks; shift ;;
         --estimate)       estimate=1; shift ;;
         --modes)          [ $# -ge 2 ] || usage; modes=$2; shift 2 ;;
@@ -37,10 +40,24 @@ while [ $# -gt 0 ]; do
         --partition)      [ $# -ge 2 ] || usage; partition=$2; shift 2 ;;
         --partition-spef) [ $# -ge 2 ] || usage; partition_spef=$2; shift 2 ;;
         --sdc)            [ $# -ge 2 ] || usage; sdc=$2; shift 2 ;;
+        --partition-count) [ $# -ge 2 ] || usage; partition_count=$2; shift 2 ;;
         --work)           [ $# -ge 2 ] || usage; work=$2; shift 2 ;;
         *)                usage ;;
     esac
 done
+
+# Defaults follow the level: its own and its partition's ECO databases
+case "$level" in
+    fcu_top | fcu8_top) ;;
+    *)                  usage ;;
+esac
+partition_level=$(python3 "$root/scripts/levels.py" "$level" partition_level) || usage
+partition_count=${partition_count:-$(python3 "$root/scripts/levels.py" "$level" partitions)} || usage
+top=${top:-$root/build/$level/eco.odb}
+top_spef=${top_spef:-$root/build/$level/eco.spef}
+partition=${partition:-$root/build/$partition_level/eco.odb}
+partition_spef=${partition_spef:-$root/build/$partition_level/eco.spef}
+sdc=${sdc:-$root/constraints/$level.sdc}
 
 if [ "$check" = clocks ]; then
     title="CLOCK HIERARCHY"
@@ -60,7 +77,11 @@ else
     [ -n "$sessions" ] || usage
     threads=1
 fi
-work=${work:-$root/build/checks/flat_timing/$check}
+if [ "$level" = fcu_top ]; then
+    work=${work:-$root/build/checks/flat_timing/$check}
+else
+    work=${work:-$root/build/checks/flat_timing/$level/$check}
+fi
 export KIT_DIR=${KIT_DIR:-$root/build/kit/asap7}
 
 fail() {
@@ -81,6 +102,7 @@ describe() {
 }
 
 echo "Inputs"
+printf '  %-16s %s, %s partition instances\n' "level" "$level" "$partition_count"
 describe "top" "$top"
 if [ $estimate -eq 1 ]; then
     printf '  %-16s none, --estimate times the top without parasitics\n' "top SPEF"
@@ -169,6 +191,7 @@ for session in $sessions; do
     corner=${session#*:}
     (
         FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_WORK=$work FLAT_SDC=$sdc \
+        FLAT_LEVEL=$level FLAT_PARTITIONS=$partition_count \
         FLAT_TOP_NETLIST=$top_netlist FLAT_PARTITION_NETLIST=$partition_netlist \
         FLAT_TOP_SPEF=$top_spef FLAT_PARTITION_SPEF=$partition_spef \
             timeout $session_limit sta -no_init -no_splash -exit -threads $threads "$script" \

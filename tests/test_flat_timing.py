@@ -13,12 +13,15 @@ TIMING = ROOT / "scripts" / "flat_timing.sh"
 CLOCKS = ROOT / "scripts" / "clock_hierarchy.sh"
 
 
-def run(script, work, *options, top_spef="top.spef", partition_spef="partition.spef"):
+# The case holds two partition instances.
+def run(script, work, *options, top_spef="top.spef", partition_spef="partition.spef", count=2):
     command = [str(script), "--work", str(work),
                "--top", str(CASES / "top.v"), "--partition", str(CASES / "partition.v"),
                "--partition-spef", str(CASES / partition_spef), "--sdc", str(CASES / "constraints.sdc")]
     if top_spef:
         command += ["--top-spef", str(CASES / top_spef)]
+    if count:
+        command += ["--partition-count", str(count)]
     return subprocess.run(command + list(options), capture_output=True, text=True, timeout=300)
 
 
@@ -47,6 +50,7 @@ def test_good_clocks_pass(tmp_path):
     assert core, result.stdout
     assert 100 < float(core.group(1)) < 300 and 20 < float(core.group(2)) < 80
     assert "(report only)" in result.stdout
+    assert re.search(r"partition tree skew +1\.0 ps \(report only\)", result.stdout), result.stdout
 
 
 # ----------------------------------------------------------------------------
@@ -92,3 +96,46 @@ def test_estimate_never_passes(tmp_path):
     assert verdict(result) == "FLAT TIMING ESTIMATE", result.stdout + result.stderr
     assert result.returncode == 3
     assert "PASS" not in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Eight-partition unit
+# ----------------------------------------------------------------------------
+def test_two_partitions_fail_as_fcu8(tmp_path):
+    result = run(TIMING, tmp_path, "--level", "fcu8_top", "--modes", "func", count=None)
+    assert verdict(result) == "FLAT TIMING FAIL"
+    assert result.returncode == 1
+    assert "level            fcu8_top, 8 partition instances" in result.stdout
+    assert "FAIL  2 instances of fcu_partition, 8 expected at fcu8_top" in result.stdout
+
+
+def test_fcu8_clock_limits(tmp_path):
+    result = run(CLOCKS, tmp_path, "--level", "fcu8_top")
+    assert verdict(result) == "CLOCK HIERARCHY FAIL"
+    for line in ("partition pin latency                    56.9 ps, within 320 ps",
+                 "partition pin spread                      0.0 ps, within 10 ps",
+                 "partition mean leaf behind its pin       98.0 ps, within 230 ps",
+                 "partition tree skew                       1.0 ps, within 30 ps"):
+        assert line in result.stdout, result.stdout
+    # The case's top registers are clocked ahead of every partition leaf.
+    assert "FAIL  core_clk top registers' mean 110.1 ps is outside the partitions' earliest leaf 154.6 ps " \
+           "to mean leaf 155.0 ps" in result.stdout
+
+
+def test_fcu8_skewed_partition_pins_fail(tmp_path):
+    result = run(CLOCKS, tmp_path, "--level", "fcu8_top", top_spef="top_skewed.spef")
+    assert verdict(result) == "CLOCK HIERARCHY FAIL"
+    for message in ("partition pin latency 328.1 ps over the limit of 320 ps",
+                    "partition pin spread 270.1 ps over the limit of 10 ps",
+                    "partition mean leaf behind its pin 250.4 ps over the limit of 230 ps"):
+        assert f"FAIL  core_clk {message}" in result.stdout, result.stdout
+
+
+def test_fcu8_skewed_partition_tree_fails(tmp_path):
+    result = run(CLOCKS, tmp_path, "--level", "fcu8_top", partition_spef="partition_tree_skewed.spef")
+    assert verdict(result) == "CLOCK HIERARCHY FAIL"
+    assert "FAIL  core_clk partition tree skew 128.1 ps over the limit of 30 ps" in result.stdout
+
+    release = run(CLOCKS, tmp_path / "release", partition_spef="partition_tree_skewed.spef")
+    assert "partition tree skew" in release.stdout
+    assert "FAIL  core_clk partition tree skew" not in release.stdout
