@@ -9,9 +9,9 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 level=${1:-}
 case "$level" in
-    fcu_partition | fcu_top) ;;
+    fcu_partition | fcu_top | fcu8_partition | fcu8_top) ;;
     *)
-        echo "usage: scripts/check_floorplan.sh fcu_partition|fcu_top [ODB]" >&2
+        echo "usage: scripts/check_floorplan.sh fcu_partition|fcu_top|fcu8_partition|fcu8_top [ODB]" >&2
         exit 2
         ;;
 esac
@@ -23,7 +23,15 @@ if [ ! -f "$odb" ]; then
     exit 1
 fi
 
+partitions=$(python3 "$root/scripts/levels.py" "$level" partitions)
+if [ -z "$partitions" ]; then
+    echo "FAIL  no partition count for $level"
+    echo "FLOORPLAN CHECK FAIL"
+    exit 1
+fi
+
 export LEVEL=$level
+export PARTITIONS=$partitions
 export ODB=$odb
 export SETUP=${SETUP:-$root/flow/$level/setup.tcl}
 export KIT_DIR=${KIT_DIR:-$root/build/kit/asap7}

@@ -32,18 +32,41 @@ proc finish {} {
 # ----------------------------------------------------------------------------
 # Level targets
 # ----------------------------------------------------------------------------
+# Area bands are in um2 of die.
 set targets {
     fcu_partition {
+        kind        partition
         utilisation {50.0 56.0 53.0}
         placed      {44.0 50.0 47.0}
+        area        {}
         aspect      {}
         chains      8
         top_layer   M6
     }
     fcu_top {
+        kind        top
         utilisation {}
         placed      {}
+        area        {}
         aspect      {1.8 2.2 2.0}
+        chains      4
+        top_layer   M7
+    }
+    fcu8_partition {
+        kind        partition
+        utilisation {50.0 56.0 53.0}
+        placed      {44.0 50.0 47.0}
+        area        {19100 20300 19700}
+        aspect      {0.9 1.1 1.0}
+        chains      8
+        top_layer   M6
+    }
+    fcu8_top {
+        kind        top
+        utilisation {}
+        placed      {}
+        area        {0 195000 195000}
+        aspect      {1.9 2.1 2.0}
         chains      4
         top_layer   M7
     }
@@ -53,6 +76,7 @@ if {![dict exists $targets $level]} {
     finish
 }
 set target        [dict get $targets $level]
+set is_partition  [expr {[dict get $target kind] eq "partition"}]
 set chain_limit   800
 set pin_distance  10.0
 set channel_limit 12.0
@@ -205,16 +229,24 @@ set die_height [microns [$die dy]]
 set band [dict get $target aspect]
 if {$die_width <= 0 || $die_height <= 0} {
     fail [format "die is %.3f x %.3f um" $die_width $die_height]
-} elseif {$band ne ""} {
-    set aspect [expr {$die_width / $die_height}]
-    note [format "die aspect %.2f:1 = %.3f um wide / %.3f um high" $aspect $die_width $die_height]
-    judge "die aspect" [format %.2f $aspect] :1 $band
+} else {
+    if {$band ne ""} {
+        set aspect [expr {$die_width / $die_height}]
+        note [format "die aspect %.2f:1 = %.3f um wide / %.3f um high" $aspect $die_width $die_height]
+        judge "die aspect" [format %.2f $aspect] :1 $band
+    }
+    set band [dict get $target area]
+    if {$band ne ""} {
+        set die_area [expr {$die_width * $die_height}]
+        note [format "die area %.0f um2" $die_area]
+        judge "die area" [format %.0f $die_area] " um2" $band
+    }
 }
 
 # ----------------------------------------------------------------------------
 # Macros and keep-outs
 # ----------------------------------------------------------------------------
-if {$level eq "fcu_partition"} {
+if {$is_partition} {
     set banks {}
     foreach inst $blocks {
         if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend banks $inst }
@@ -256,11 +288,12 @@ if {$level eq "fcu_partition"} {
     foreach inst $blocks {
         if {[[$inst getMaster] getName] eq "fcu_partition"} { lappend partitions $inst }
     }
-    # The sizing parameter NUM_PARTITIONS is 8 or 6, in two rows of four or
-    # of three, numbered west to east from the north row.
-    set per_row [expr {[llength $partitions] / 2}]
-    if {[llength $partitions] ni {6 8}} {
-        fail "[llength $partitions] fcu_partition instances found, 8 or 6 expected"
+    # The level's sizing parameter NUM_PARTITIONS sets the count, in two
+    # rows numbered west to east from the north row.
+    set expected $::env(PARTITIONS)
+    set per_row  [expr {$expected / 2}]
+    if {[llength $partitions] != $expected} {
+        fail "[llength $partitions] fcu_partition instances found, $expected expected"
     }
 
     # North row R0, south row MX
@@ -295,6 +328,24 @@ if {$level eq "fcu_partition"} {
                              [expr {min([[$west getBBox] yMax], [[$east getBBox] yMax])}]]
             report_cells "channel between [$west getName] and [$east getName]" [cells_in $channel]
             lappend channels row $west $east [microns [expr {[lindex $channel 2] - [lindex $channel 0]}]]
+        }
+    }
+
+    # Port edges facing the central channel. Scan pins stand on the far
+    # edge of the partition and are left out.
+    foreach inst $partitions {
+        set box    [$inst getBBox]
+        set north  [expr {[$box yMin] + [$box yMax] > 2 * $middle}]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set away   {}
+        foreach pin [$inst getITerms] {
+            set mterm [$pin getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND} || [string match scan_* [$mterm getName]]} { continue }
+            set pin_box [$pin getBBox]
+            if {([$pin_box yMin] + [$pin_box yMax] < 2 * $centre) != $north} { lappend away [$mterm getName] }
+        }
+        if {[llength $away] > 0} {
+            fail "[$inst getName] has [llength $away] ports on the edge away from the central channel, for example [join [lrange $away 0 2] {, }]"
         }
     }
 
@@ -335,7 +386,7 @@ proc pin_edge {box} {
     return inside
 }
 
-if {$level eq "fcu_partition"} {
+if {$is_partition} {
     set edge_rules {
         core_clk  south
         scan_*    north
@@ -378,7 +429,7 @@ foreach term [$block getBTerms] {
     if {$name eq "core_clk"} {
         set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {$level eq "fcu_partition"} {
+        if {$is_partition} {
             set middle [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
             set offset [expr {abs($x - $middle)}]
             set place  "from the middle of the south edge"
