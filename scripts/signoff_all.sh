@@ -6,6 +6,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
+product=${1:-fcu}
+case "$product" in
+    fcu | fcu8) ;;
+    *)
+        echo "usage: scripts/signoff_all.sh [fcu|fcu8]" >&2
+        exit 2
+        ;;
+esac
+
 THREADS=${THREADS:-8}
 mkdir -p build/checks
 passed=0
@@ -35,6 +44,47 @@ signoff_level() {
     signoff run "signoff/$1.toml" --record -j "$SIGNOFF_JOBS" > "build/checks/$1_signoff.txt" 2>&1
     grep -q "^SIGNOFF PASS " "build/checks/$1_signoff.txt"
 }
+
+summary() {
+    echo
+    for name in "${failures[@]}"; do
+        echo "failed: $name"
+    done
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+}
+
+# ----------------------------------------------------------------------------
+# Eight-partition unit
+# ----------------------------------------------------------------------------
+# Its top closes in its own flow, so there is no ECO top, and its levels
+# run one after the other.
+if [ "$product" = fcu8 ]; then
+    SIGNOFF_JOBS=$THREADS
+    for level in fcu8_partition fcu8_top; do
+        step "$level signoff" signoff_level "$level"
+        tail -3 "build/checks/${level}_signoff.txt"
+    done
+
+    partition_netlist=build/signoff/fcu8_partition/layout/final.v
+    top_netlist=build/signoff/fcu8_top/layout/final.v
+
+    step "scan shift fcu8_partition" scripts/scan_shift.sh fcu8_partition
+    step "scan shift fcu8_top" scripts/scan_shift.sh fcu8_top
+    step "reset check fcu8_partition" scripts/reset_check.sh fcu8_partition --netlist "$partition_netlist"
+    step "reset check fcu8_top" scripts/reset_check.sh fcu8_top --netlist "$top_netlist" --netlist "$partition_netlist"
+    step "flat timing fcu8_top" scripts/flat_timing.sh --level fcu8_top
+    step "clock hierarchy fcu8_top" scripts/clock_hierarchy.sh --level fcu8_top
+    step "ir share fcu8_top" python3 scripts/ir_share.py --level fcu8_top
+    step "floorplan fcu8_partition" scripts/check_floorplan.sh fcu8_partition build/fcu8_partition/eco.odb
+    step "floorplan fcu8_top" scripts/check_floorplan.sh fcu8_top build/fcu8_top/eco.odb
+    step "vt census fcu8_partition" python3 scripts/vt_census.py --level fcu8_partition \
+        --netlist "$partition_netlist" --gds build/fcu8_partition/eco.gds
+    step "vt census fcu8_top" python3 scripts/vt_census.py --level fcu8_top --block fcu_partition \
+        --netlist "$top_netlist" --gds build/fcu8_top/final.gds
+    summary
+    exit
+fi
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -82,9 +132,4 @@ step "vt census fcu_partition" python3 scripts/vt_census.py --level fcu_partitio
 step "vt census fcu_top" python3 scripts/vt_census.py --level fcu_top --block fcu_partition \
     --netlist "$top_netlist" --gds build/fcu_top_eco/final.gds
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
