@@ -140,16 +140,25 @@ what the sign-off command does not measure.
 
 | Script | Check |
 |---|---|
-| `scripts/scan_shift.sh LEVEL` | shifts a pattern through every scan chain of the routed netlist in Icarus and checks length, order and polarity of each chain |
+| `scripts/scan_shift.sh LEVEL` | shifts a pattern through every scan chain of the routed netlist in Icarus and checks length, order and polarity of each chain, the chain count of the level and of each partition, the scan port width and the 800-flop limit |
 | `scripts/reset_check.sh LEVEL` | four-state simulation in Icarus: no control output unknown after reset |
-| `scripts/flat_timing.sh` | setup at SS and hold at FF of both netlists flat, with each partition copy's parasitics, in `func` and `shift` |
-| `scripts/clock_hierarchy.sh` | core clock insertion delay and skew from the pin to every register and SRAM of both levels, at SS with 5% OCV |
-| `python3 scripts/ir_share.py` | each level's static IR drop against its share, and their sum against 3% per rail |
-| `scripts/check_floorplan.sh LEVEL` | utilisation, top aspect and channels, keep-outs, pin sides, macro orientation, chains and layers |
+| `scripts/flat_timing.sh [--level TOP]` | setup at SS and hold at FF of both netlists flat, with each partition copy's parasitics, in `func` and `shift`, and the level's partition count |
+| `scripts/clock_hierarchy.sh [--level TOP]` | core clock insertion delay and skew from the pin to every register and SRAM of both levels, at SS with 5% OCV, and the partitions' pin arrivals, tree skew and mean leaf against the top's registers |
+| `python3 scripts/ir_share.py [--level TOP]` | each level's static IR drop against its share, and their sum against 3% per rail, with the top's macro power holding every partition copy |
+| `scripts/check_floorplan.sh LEVEL` | utilisation, die area and aspect, channels and partition rows, keep-outs, pin sides, macro orientation, chains and layers |
 | `python3 scripts/vt_census.py` | threshold flavours in the final netlist and GDS, the top's own cells apart from the partition |
 | `scripts/handoff_readback.sh DIR` | reads each hand-off file back in KLayout, OpenROAD or OpenSTA |
 | `eco/compare_wires.py` | every routed wire of the ECO's database against its start, as metal and vias: fails if a clock net's wire moved, and lists the other nets that moved (run by `make eco-repeaters`) |
 | `eco/measure_transitions.tcl` | transition at SS at every partition pin, own cell pin and output port of a routed top, with each net's driver, length and layers (run by `make eco-repeaters`) |
+
+LEVEL is `fcu_partition`, `fcu_top`, `fcu8_partition` or `fcu8_top`, and TOP
+is `fcu_top` (the default) or `fcu8_top`. Each level's module, partition level
+and partition count come from `scripts/levels.py`, which reads the count from
+`FCU_NUM_PARTITIONS` in the level's design file. The limits that differ
+between the two units are kept in the scripts by level. The partition clock
+figures are judged at `fcu8_top` and reported only at `fcu_top`.
+`scripts/signoff_all.sh fcu8` signs off `fcu8_partition` and then `fcu8_top`
+and runs every own check on the eight-partition unit's databases.
 
 Each of them but the last is seen to fail on bad inputs in `tests/`. The
 transition measurement needs a routed top, which CI does not build; it was
