@@ -574,3 +574,8 @@ fcu8-clock-trial: cts-fcu8-partition synth-fcu8-top
 	        { echo "fcu8 clock trial: $$stage failed, log in $(T8_TRIAL)/top/$$stage.log"; exit 1; }; \
 	done
 	@cat $(T8_TRIAL)/top/reports/cts_tree.txt
+
+# Both levels of the eight-partition unit from a clean checkout, the
+# sign-off command on each, and the project's own checks
+signoff-fcu8: fcu8
+	THREADS=$(THREADS) scripts/signoff_all.sh fcu8
