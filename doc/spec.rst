@@ -19,7 +19,10 @@ scheduler, the fill bus, the result merge, the stream ports and the register
 block. Partitions are numbered 0 to 2 west to east in the north row and 3 to 5
 west to east in the south row.
 
-The sizing parameters stand in ``fcu_pkg``.
+The sizing parameters stand in ``fcu_pkg``, which takes the partition
+count and the iteration limit from the defines of section 15.1. The values
+below are those of release 1.x (versions 1.0 to 1.1.2), the six-partition
+unit that sections 1 to 14 describe.
 
 .. table:: Sizing parameters
 
@@ -1154,6 +1157,18 @@ collision assertions, and two changes to the warp fetch that the layout
 runs P17 to P20 asked for (the partition closure record). An RTL change
 after this freeze needs a reason from a report, a review finding or a
 failing test, and its commit message names that reason.
+
+One change has been made since, for the eight-partition unit (section 15).
+``fcu_pkg`` held NUM_PARTITIONS and MAX_ITERATIONS as localparams, which a
+design file cannot override, so a second product could not be built from
+the same RTL (design review, section 6, row 15). The package now takes
+both values from the defines ``FCU_NUM_PARTITIONS`` and
+``FCU_MAX_ITERATIONS``, whose defaults are release 1.x's 6 and 5. Each
+level's design file passes them, and synthesis reads them from that file.
+The modules keep their names, and ``fcu_top`` instantiates
+``fcu_partition`` without a parameter override. The netlists of both
+release 1.x levels built after the change are byte-identical to those of
+release 1.1.2 (commit a3c0d38).
 
 Line and branch coverage of both benches is at least 90% and is checked on
 every landing. The coverage and mutation figures of the frozen RTL are
