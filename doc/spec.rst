@@ -138,6 +138,9 @@ An 8K frame (1920 x 1080 blocks) has W = 120 and H = 1080, which is 20 full
 groups. A frame 2560 pixels wide has W = 40, so its last group holds S = 4
 stripes, 20 input beats and 16 output beats a row.
 
+In the eight-partition unit a group holds eight stripes, and a full group
+row is 36 input beats and 32 output beats (section 15.1).
+
 4. Partition function
 =====================
 
@@ -419,7 +422,8 @@ bits wide at a word address. Reserved bits read as 0 and ignore writes.
                                fields
    ======  ============  ====  =====================================  =============
 
-A write of COUNT above 5 stores 5, and a write of LOW below 8 stores 8. WIDTH
+A write of COUNT above 5 stores 5, and a write of LOW below 8 stores 8. In
+the eight-partition unit COUNT resets to 6 and saturates at 6. WIDTH
 and HEIGHT of 0 stop frames from starting. ``fab_irq`` is high while
 IRQ_STATUS.FRAME_DONE and IRQ_DONE_EN, or IRQ_STATUS.STREAM_ERROR and
 IRQ_ERROR_EN, are both set.
@@ -445,7 +449,8 @@ A core reset alone discards the frame in progress, empties every partition and
 FIFO, and keeps the fabric registers. The top counts five core cycles from the
 synchronised release, after which every partition has seen its reset high at
 a clock edge, and the west ready outputs stay low until then. Both streams
-then discard beats until their next start-of-frame mark.
+then discard beats until their next start-of-frame mark. The
+eight-partition unit has four pipeline stages and counts six cycles.
 
 A fabric reset alone returns the registers to their reset values. The core
 finishes its current frame from its shadow copy and starts no new frame, since
@@ -456,6 +461,9 @@ in its data phase until the release.
 
 8. Floorplan
 ============
+
+This section gives release 1.x's floorplan. The outlines of the
+eight-partition unit are given in sections 15.2 and 15.3.
 
 8.1 Partition size
 ------------------
@@ -1143,6 +1151,12 @@ typical-only SRAM view are estimates.
                                     the work tree   fixes, as in the closure records
    Partition P23, top T17           db828f9         the release build; SIGNOFF PASS at
                                                     both levels (the release record)
+   Partition P27                    c6fa5bf         first build of fcu8_partition, placed,
+                                                    tree stage and routed; tree figures on
+                                                    placement estimates
+   Top T38                          2c5153e         fcu8_top clock trial on views of the
+                                                    partition's tree stage, figures
+                                                    estimates
    ===============================  ==============  ==========================================
 
 14. RTL freeze
@@ -1173,3 +1187,164 @@ release 1.1.2 (commit a3c0d38).
 Line and branch coverage of both benches is at least 90% and is checked on
 every landing. The coverage and mutation figures of the frozen RTL are
 those of the release run.
+
+15. Eight-partition unit
+========================
+
+The eight-partition unit (release 2.0) is a second product built from the
+same RTL as release 1.x. It has eight partitions in two rows of four, 64
+banks in all, accepts N up to 6, and carries 8K120 with six iterations.
+Its formats, function, registers, clocks, resets, modes, port prefixes and
+figure names are those of sections 1 to 14. This section gives what
+differs. The routed and sign-off figures of the unit have not been
+measured yet, so the figures below come from its first partition build
+and its top clock trial.
+
+15.1 Sizes
+----------
+
+``fcu_pkg`` takes the partition count and the iteration limit from two
+defines. Each level's design file passes them, and synthesis reads them
+from that file. Without the defines the package builds release 1.x. The
+levels of both products are listed below.
+
+.. table:: Levels
+
+   ==============  ==============  ====================  ====================
+   Level           Module          FCU_NUM_PARTITIONS    FCU_MAX_ITERATIONS
+   ==============  ==============  ====================  ====================
+   fcu_partition   fcu_partition   6                     5
+   fcu_top         fcu_top         6                     5
+   fcu8_partition  fcu_partition   8                     6
+   fcu8_top        fcu_top         8                     6
+   ==============  ==============  ====================  ====================
+
+``fcu_top`` instantiates ``fcu_partition`` without a parameter override, and
+the partition reads neither value, so the eight-partition unit's partition
+has the netlist of release 1.x's partition (52,741 cells after synthesis in
+run P27). The sizes that follow from the two values are given below.
+
+.. table:: Sizes of both products
+
+   ==================================  ===================  ===================
+   Item                                Release 1.x          Eight-partition
+   ==================================  ===================  ===================
+   Partitions                          6                    8
+   Banks                               48                   64
+   Largest iteration count N           5                    6
+   Stripes in a full group             6                    8
+   Full group row, input               112 columns,         144 columns,
+                                       28 beats             36 beats
+   Full group row, output              24 beats             32 beats
+   Groups of an 8K frame               20                   15
+   scan_in and scan_out                52 bits              68 bits
+   ITER.COUNT at reset and largest     5                    6
+   Core reset pipeline stages          3                    4
+   ==================================  ===================  ===================
+
+A full group row of the eight-partition unit holds 128 core columns and the
+16 halo columns. The stream order of section 3 holds with groups of eight
+stripes, G = ceil(W/8). A write of ITER.COUNT above the largest value stores
+that value. The core reset reaches partitions 0 and 4 after one pipeline
+stage and partitions 3 and 7 after four, and the top counts six core cycles
+from the synchronised release before the input ready outputs rise.
+
+15.2 Partition floorplan
+------------------------
+
+The partition ``fcu8_partition`` is nearly square, so that two rows of four
+make a top of about 2:1. Its outline is 142.56 x 140.40 um (20,015 um^2,
+aspect 1.02), which is 330 M5 pitches of 0.432 um by 65 rows of 2.16 um. It
+lies inside the specification's 19,100 to 20,300 um^2. The core keeps the
+2.16 um margins on the north and south edges, so it measures 142.56 x
+136.08 um, the 19,400 um^2 of release 1.x's core, and the planned
+utilisation stays at 53.7% (section 8.1).
+
+The eight banks stand in four columns of two along the north edge, 84.048
+um high, with the bank assignment, orientations and pin sides of section
+8.2. The two columns of each field face each other across that field's
+channel. The column positions are given below.
+
+.. table:: Macro columns, eight-partition unit
+
+   ========  =======  =====  ===========  =========
+   Column    x (um)   Banks  Orientation  Pins face
+   ========  =======  =====  ===========  =========
+   1 (west)  0.000    0, 2   MY           channel A
+   2         54.560   1, 3   R0           channel A
+   3         71.280   4, 6   MY           channel B
+   4 (east)  125.840  5, 7   R0           channel B
+   ========  =======  =====  ===========  =========
+
+Each field channel is 37.84 um wide (3,180 um^2), and the logic band along
+the south (port) edge is 52.03 um high (7,418 um^2). Release 1.x had
+channels of 4,179 um^2 and a band of 5,421 um^2, so more of the pass-0
+pipeline, the sequencer, the fill and the result fits in the band. The pins
+are placed as in release 1.x (section 8.3), with ``core_clk`` at the middle
+of the port edge and the scan pins on the north edge over the two channels.
+
+The figures of the first build of the partition are given below.
+
+.. table:: Partition build, run P27
+
+   ====================================  ==================================
+   Figure                                Value
+   ====================================  ==================================
+   Cells after synthesis                 52,741
+   Setup after placement, ideal clocks   WNS -2.4 ps at SS
+   Utilisation after placement           47.7% (62.8% on sign-off's base)
+   Utilisation after routing             52.0% (floorplan check)
+   Scan chains                           8 of 627 flops
+   ====================================  ==================================
+
+15.3 Top floorplan
+------------------
+
+The top ``fcu8_top`` holds the eight partitions in two rows of four. The
+north row (partitions 0 to 3, west to east) is placed R0 and the south row
+(partitions 4 to 7) MX, so every port edge faces the central channel. The
+strips, gaps, channel, bands and margins are those of section 8.4, and the
+top size follows from them as given below.
+
+.. table:: Top size, eight-partition unit
+
+   ============  =============  ==================================================
+   Item          Value          Derivation
+   ============  =============  ==================================================
+   Width         613.44 um      west strip 15.12 + 4 x 142.56 + 3 x 4.32 + east
+                                strip 15.12
+   Height        301.32 um      margin 2.16 + band 2.16 + 140.40 + central
+                                channel 11.88 + 140.40 + band 2.16 + margin 2.16
+   Aspect ratio  2.04           613.44 / 301.32
+   Area          184,842 um^2   the specification allows at most 195,000 um^2
+                                and an aspect of 1.9 to 2.1
+   ============  =============  ==================================================
+
+The lower-left corners of the placed partitions, as the floorplan computes
+them, are given below.
+
+.. table:: Partition placement, eight-partition unit
+
+   =========  =======  =======  ===========
+   Partition  x (um)   y (um)   Orientation
+   =========  =======  =======  ===========
+   0          15.120   156.600  R0
+   1          162.000  156.600  R0
+   2          308.880  156.600  R0
+   3          455.760  156.600  R0
+   4          15.120   4.320    MX
+   5          162.000  4.320    MX
+   6          308.880  4.320    MX
+   7          455.760  4.320    MX
+   =========  =======  =======  ===========
+
+The top pins follow section 8.4. The flow inputs are on the west edge and
+the outputs on the east edge, the AHB-Lite pins, ``fab_clk`` and the resets
+on the south edge of the west strip, and ``core_clk`` at the south-west
+corner. The scan pins of partitions 0 to 3 are on the north edge over their
+partition and those of partitions 4 to 7 on the south edge under theirs.
+
+The central channel carries the buses of section 8.5 with eight lanes of
+valid, ready and status, 226 wires against the 324 adjusted tracks of the
+11.88 um channel. Placed with ideal clocks, the top had a WNS of +3.5 ps at
+SS (run T38).
