@@ -732,6 +732,9 @@ stay in the central channel.
 9. Clocks
 =========
 
+This section gives release 1.x's clocks. The core clock structure and budget
+of the eight-partition unit are given in section 15.4.
+
 9.1 Core clock tree
 -------------------
 
@@ -1011,6 +1014,8 @@ no scan flops. The chain figures are given below.
    Clock domains on the chains     core_clk   core_clk, fab_clk
    ==============================  =========  ===========================
 
+The eight-partition unit's chains are given in section 15.6.
+
 A chain changes between core and fabric flops only through a DLLx1 lockup
 latch, clocked by the clock of the flop before it. Without the latch the
 fabric flops (clock arrival about 100 ps) feed core flops (about 560 ps) with
@@ -1043,6 +1048,9 @@ stay well inside.
 
 12. Throughput
 ==============
+
+This section gives release 1.x's throughput at N = 5. The rate of the
+eight-partition unit at N = 6 is given in section 15.7.
 
 12.1 Partition rate
 -------------------
@@ -1154,9 +1162,12 @@ typical-only SRAM view are estimates.
    Partition P27                    c6fa5bf         first build of fcu8_partition, placed,
                                                     tree stage and routed; tree figures on
                                                     placement estimates
+   Partition P28                    n/a             fcu8_partition with the second scan
+                                                    input buffer, no figure recorded
    Top T38                          2c5153e         fcu8_top clock trial on views of the
                                                     partition's tree stage, figures
                                                     estimates
+   Top bench, eight partitions      ee318f5         all runs pass, workload figure 384.7
    ===============================  ==============  ==========================================
 
 14. RTL freeze
@@ -1348,3 +1359,171 @@ The central channel carries the buses of section 8.5 with eight lanes of
 valid, ready and status, 226 wires against the 324 adjusted tracks of the
 11.88 um channel. Placed with ideal clocks, the top had a WNS of +3.5 ps at
 SS (run T38).
+
+15.4 Clocks
+-----------
+
+The clock structure of release 1.x does not fit the larger top. The balanced
+route from the corner to the outer partition pins is 682 um, 107 um more than
+release 1.x's 575 um, and at release 1.x's routed rates the latest sink would
+arrive at about 607 ps (design review, section 6, row 14). The budget is
+therefore split so that the top reaches the partition pins in 320 ps and the
+partition tree reaches its mean leaf in 230 ps. The top's registers are set
+between the partitions' earliest and mean leaves, so the latest sink of both
+levels is a partition leaf, at about 565 ps.
+
+The limits below hold at SS through both levels and are judged by the clock
+hierarchy check at ``fcu8_top``.
+
+.. table:: Core clock budget, eight-partition unit
+
+   ===========================================  =======
+   Figure                                       Limit
+   ===========================================  =======
+   Insertion delay to the latest sink           600 ps
+   Skew through both levels                     100 ps
+   Partition clock pins, from the clock port    320 ps
+   Spread of the partition clock pins           10 ps
+   Partition mean leaf, from its clock pin      230 ps
+   Skew inside a partition                      30 ps
+   ===========================================  =======
+
+The top's tree is built by its clock stage script. LVT BUFx16f repeaters at
+most 150 um apart carry the trunk from the corner pin north along the west
+strip and east along the central channel to the middle of the four partition
+columns. The split to the columns is a stage of its own. At the trunk's end
+one driver for each half of the channel takes a branch to the middle of its
+two columns, where one driver for each column takes it on to the column. The
+column's driver feeds the two partition pins north and south of the channel.
+No branch is longer than the repeater spacing, and every partition pin is
+behind the same stages.
+
+The top's 2,323 registers lie in six regions, the west strip, the east strip
+and one along the channel for each partition column. Each region has a driver
+at the middle of its registers, fed from the trunk by repeaters at most 150
+um apart, and the west strip takes its feed from the trunk beside it. The
+tool builds each region's tree from its driver. Delay buffers ahead of a
+region's feed set its mean arrival 20 ps below the latest leaf of the
+partition view, and a skew trim then keeps the registers within 35 ps. A
+first trial with a single register tree from the middle of the channel gave
+leaf nets of 1.4 ns of slew and 500 ps of register skew, which is why the
+registers are split into regions. The top's ECO puts the buffers of register
+leaves later than 560 ps on LVT, as release 1.x's does above 535 ps (section
+9.2).
+
+Every clock net of the top has a non-default rule of double spacing on M5 to
+M7, so signal routes keep a track away from the clock wires.
+
+The partition's tree keeps the structure of section 9.1. A BUFx24 at the pin
+drives one BUFx24 for each region, the port band and the two field channels,
+and the tool builds each region's tree, with the banks one stage early. Every
+buffer of the tree is LVT (BUFx8, BUFx12 and BUFx16f), where release 1.x's
+tree below the region drivers is RVT, and the skew trim aims at 25 ps. The
+partition needs the speed because release 1.x's tree measured 254 ps of
+mean leaf routed (run P26) and the square outline puts the channel ends
+about 175 um of wire from the pin.
+
+The clock figures measured so far are given below. They come from the
+partition's tree stage and the top's clock trial on views of that stage, on
+placement estimates. The routed figures of the unit have not been measured
+yet.
+
+.. table:: Core clock trials
+
+   ==============================================  ==========================  ===================
+   Figure                                          Eight-partition unit        Release 1.x
+   ==============================================  ==========================  ===================
+   Partition mean leaf, tree stage                 234.0 ps (run P27)          270.0 ps
+   Partition leaves, tree stage                    226.4 to 247.3 ps (P27)
+   Partition skew, tree stage                      20.9 ps (P27)               27.7 ps
+   Partition mean leaf, routed                     not measured                254 ps (P26)
+   Worst clock pin slew at TT, routed partition    26.8 ps (P27)
+   Partition clock pins, M6 estimate of the trunk  349.4 to 350.4 ps (T38)     291 ps
+   Partition clock pins, routed                    not measured                269.2 to 274.5 ps
+                                                                               (T37)
+   Top register skew after the tree                34.8 ps (T38)
+   Top setup and hold after the tree               +8.5 and +4.4 ps (T38)
+   ==============================================  ==========================  ===================
+
+On placement estimates release 1.x's partition tree read 16 ps above its
+routed mean leaf, and its partition pins about 20 ps above their routed
+arrival. The 230 and 320 ps limits apply to the routed figures.
+
+15.5 Flow gaps closed
+---------------------
+
+Release 1.x left three gaps in the flow that only its top's ECO covered
+(integration notes, section 12, and the Top repeater ECO record). The
+eight-partition flow closes them as listed below.
+
+.. table:: Flow gaps closed
+
+   =======================  ========================================  ========================================
+   Gap                      Release 1.x                               Eight-partition flow
+   =======================  ========================================  ========================================
+   Transition at the        no limit in the partition's views or the  every input pin of the partition's
+   partition pins           top's SDC, repeaters placed by the top's  timing views carries max_transition 320,
+                            ECO                                       the top's SDC sets
+                                                                      ``set_max_transition 320`` and sign-off
+                                                                      judges 0.32 ns at both levels, so the
+                                                                      top's repair buffers the long nets
+   Hold at the partition    +3.4 ps at FF inside the partition, a     a second buffer on each scan input in
+   scan inputs              BUFx2 ahead of each of the 48 partition   the partition's scan stage, and a BUFx2
+                            scan inputs placed by the top's ECO       ahead of each of the 64 partition scan
+                                                                      inputs in the top's tree stage
+   Coupling onto the clock  the ECO's rerouted nets kept 0.6 um       double spacing on M5 to M7 for every
+                            clear of the clock wires                  clock net of the top
+   =======================  ========================================  ========================================
+
+The partition's views are written one corner a session, without the clock
+port's driving cell. The views for the top's clock trial are written from
+the partition's tree stage on placement estimates (``make
+fcu8-clock-trial``), so the top's clock can be tried before either floorplan
+is fixed. The routed partition of run P27 kept 4.1 ps of hold at
+FF, its worst paths running from the scan inputs to the first flop of each
+chain. The second buffer on each scan input is first built in run P28 and
+aims at 6 ps or more at FF.
+
+15.6 Scan
+---------
+
+The chains follow section 11. Each partition has eight chains, of 627 flops
+in run P27. The top has four chains, three core chains of 772, 773 and 773
+flops and one fabric chain of 261 flops, none over 800. The ports are 68
+bits wide, with bits 0 to 3 for the top's chains and bit 4 + 8p + c for
+chain c of partition p. A shift of the longest chain takes 773 cycles.
+
+15.7 Throughput
+---------------
+
+The unit rate of section 12.2 at eight partitions and N = 6 is derived
+below.
+
+.. table:: Throughput, eight-partition unit
+
+   ============================  =============================  =====================================
+   Item                          Value                          Derivation
+   ============================  =============================  =====================================
+   Vector passes per row, N = 6  154                            16 x 7 + 36 + 6
+   Cycles per group row          362                            154 / 0.425
+   Unit rate                     353 vectors per 1000 cycles    8 x 16 x 425 / 154, in each direction
+   8K120 need                    279.3 vectors per 1000 cycles  section 12.2
+   Margin                        26%                            353 / 279.3
+   ============================  =============================  =====================================
+
+The partition measures 464.3 vector passes per 1000 cycles (section 12.1),
+which gives 8 x 16 x 464.3 / 154 = 386. The top workload run at eight
+partitions (N = 6) measures 384.7 vectors per 1000 cycles against the need
+of 279.3, and every top run passes, the cases of the design review included
+(top bench, commit ee318f5). Line and branch coverage at eight partitions is
+99.92% and 98.86% at the top and 99.87% and 99.58% in the partition. In a
+group row of 362 cycles the fill bus carries 144 beats (40%) and the result
+bus 128 (35%).
+
+15.8 Power
+----------
+
+The IR-drop shares of section 10.2 hold for the eight-partition unit, 2.25%
+at the top and 0.75% in a partition. At 2.5 mW for each SRAM the unit's 64
+banks are estimated at 160 mW. The IR analysis of the top counts the eight
+partition copies of its level.
