@@ -1458,22 +1458,22 @@ eight-partition flow closes them as listed below.
 
 .. table:: Flow gaps closed
 
-   =======================  ========================================  ========================================
-   Gap                      Release 1.x                               Eight-partition flow
-   =======================  ========================================  ========================================
-   Transition at the        no limit in the partition's views or the  every input pin of the partition's
-   partition pins           top's SDC, repeaters placed by the top's  timing views carries max_transition 320,
-                            ECO                                       the top's SDC sets
-                                                                      ``set_max_transition 320`` and sign-off
-                                                                      judges 0.32 ns at both levels, so the
-                                                                      top's repair buffers the long nets
-   Hold at the partition    +3.4 ps at FF inside the partition, a     a second buffer on each scan input in
-   scan inputs              BUFx2 ahead of each of the 48 partition   the partition's scan stage, and a BUFx2
-                            scan inputs placed by the top's ECO       ahead of each of the 64 partition scan
-                                                                      inputs in the top's tree stage
-   Coupling onto the clock  the ECO's rerouted nets kept 0.6 um       double spacing on M5 to M7 for every
-                            clear of the clock wires                  clock net of the top
-   =======================  ========================================  ========================================
+   ================  ========================================  ========================================
+   Gap               Release 1.x                               Eight-partition flow
+   ================  ========================================  ========================================
+   Pin transition    no limit in the partition's views or the  every input pin of the partition's
+                     top's SDC, so the long nets into the      timing views carries max_transition 320,
+                     partitions reached 1.1 ns until the       the top's SDC sets
+                     top's ECO placed repeaters                ``set_max_transition 320`` and sign-off
+                                                               judges 0.32 ns at both levels, so the
+                                                               top's repair buffers the long nets
+   Scan input hold   +3.4 ps at FF inside the partition, and   a second buffer on each scan input in
+                     a BUFx2 ahead of each of the 48           the partition's scan stage, and a BUFx2
+                     partition scan inputs placed by the       ahead of each of the 64 partition scan
+                     top's ECO                                 inputs in the top's tree stage
+   Clock coupling    the ECO's rerouted nets kept 0.6 um       double spacing on M5 to M7 for every
+                     clear of the clock wires                  clock net of the top
+   ================  ========================================  ========================================
 
 The partition's views are written one corner a session, without the clock
 port's driving cell. The views for the top's clock trial are written from
