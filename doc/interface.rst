@@ -11,6 +11,11 @@ MHz), which is asynchronous to ``core_clk``. Each domain has its own reset.
 The six ``fcu_partition`` instances are reached only through the partition
 ports of section 4, all on ``core_clk``.
 
+The eight-partition unit (release 2.0) has the same ports, registers and
+resets, with eight partition instances and N up to 6. The widths, beat
+counts and register values that differ between the two products are given
+in section 7. Elsewhere this document gives release 1.x's values.
+
 Vector slots, stream beats, window words and the stream order are defined in
 the specification (Montbard-FCU flow-consistency unit), sections 2.1 Vectors,
 2.2 Stream beats, 2.3 Window word and 3 Stream order. The results that the
@@ -65,6 +70,8 @@ a rising edge of the clock given in the table.
    scan_out       out  52     shift     north, south       scan chain outputs (section 2.5)
    =============  ===  =====  ========  =================  =======================================
 
+``scan_in`` and ``scan_out`` are 68 bits wide in the eight-partition unit.
+
 2.2 Streams
 -----------
 
@@ -91,6 +98,10 @@ groups and S stripes in a group, every stream carries the beat counts below.
    in_fwd, in_bwd    4S + 4               H (4W + 4G)      604,800
    out_fwd, out_bwd  4S                   4WH              518,400
    ================  ===================  ===============  ============================
+
+In the eight-partition unit G = ceil(W/8) and S is at most 8, so an 8K frame
+carries 583,200 beats on each input stream and 518,400 on each output
+stream (section 7).
 
 The input streams are handled as follows.
 
@@ -166,7 +177,8 @@ partition, and those of partitions 3 to 5 on the south edge under theirs.
 edge of the west strip, and bits 0 to 3 of ``scan_out`` at the west end of the
 south edge. In functional mode ``scan_en`` and ``scan_mode`` must be low, and
 ``scan_out`` carries no defined value. The chains and the shift mode are
-described in section 11 (Test) of the specification.
+described in section 11 (Test) of the specification. The scan ports of the
+eight-partition unit are given in section 7.
 
 3. Registers
 ============
@@ -207,6 +219,9 @@ ignore writes. The fields are listed below with their reset values.
    0x028   OOW_COUNT   23:0   COUNT         RO      0            out-of-window core vectors of the
                                                                  last completed frame, both fields
    ======  ==========  =====  ============  ======  ===========  ==================================
+
+In the eight-partition unit ITER.COUNT resets to 6, and a write above 6
+stores 6.
 
 A write of 1 to an IRQ_STATUS bit clears it, and a write of 0 has no effect.
 The status fields follow the core through synchronisers, so they change a few
@@ -395,7 +410,9 @@ where ``scan_en`` reaches the scan enable of the scan flops.
 synchroniser. The top then passes the reset to the partitions through a
 register pipeline of one stage for each column of partitions, so partitions 0
 and 3 take it one cycle after the synchroniser, 1 and 4 two cycles and 2 and
-5 three cycles after it.
+5 three cycles after it. In the eight-partition unit the pipeline has four
+stages, and partitions 0 and 4 take the reset one cycle after the
+synchroniser, up to partitions 3 and 7 after four cycles.
 
 From the first ``core_clk`` edge after ``core_rst_n`` falls, ``in_fwd_ready``,
 ``in_bwd_ready``, ``out_fwd_valid`` and ``out_bwd_valid`` are low. The frame
@@ -407,7 +424,8 @@ usual throughout.
 
 After the release, the input ready outputs stay low until every partition has
 left reset, which the top counts as five ``core_clk`` cycles after the
-synchronised release, and STATUS.CORE_RESET then reads 0. Both streams then
+synchronised release (six in the eight-partition unit), and
+STATUS.CORE_RESET then reads 0. Both streams then
 discard beats until their own start-of-frame mark. The next frame starts with
 a new copy of the registers.
 
@@ -496,3 +514,39 @@ below, or the order is stated to be free.
                                                             later, complete transfer.
    First access after each reset                            As section 5.4 gives.
    =======================================================  ==========================================================
+
+7. Sizes of both products
+=========================
+
+Release 1.x (versions 1.0 to 1.1.2) has six partitions and N up to 5. The
+eight-partition unit (release 2.0) is built from the same RTL with eight
+partitions and N up to 6. Both have the ports, registers and partition
+ports of sections 2 to 4. The values at the ports that follow from the two
+sizes are given below.
+
+.. table:: Sizes at the ports
+
+   ======================================  ===================  ====================
+   Item                                    Release 1.x          Eight-partition unit
+   ======================================  ===================  ====================
+   Partitions                              6                    8
+   Stripes in a full group                 6                    8
+   Groups G of a frame                     ceil(W/6)            ceil(W/8)
+   Full group row, input beats             28                   36
+   Full group row, input columns           112 (96 core,        144 (128 core,
+                                           16 halo)             16 halo)
+   Full group row, output beats            24                   32
+   8K frame, beats on each input stream    604,800              583,200
+   8K frame, beats on each output stream   518,400              518,400
+   scan_in and scan_out width              52                   68
+   Partition chain bits                    4 to 51              4 to 67
+   Partition chain pins, north edge        partitions 0 to 2    partitions 0 to 3
+   Partition chain pins, south edge        partitions 3 to 5    partitions 4 to 7
+   ITER.COUNT at reset and largest value   5                    6
+   Core reset pipeline stages              3                    4
+   Core cycles, reset release to ready     5                    6
+   ======================================  ===================  ====================
+
+A group row of S stripes is 4S + 4 input beats and 4S output beats in both
+products, and bit 4 + 8p + c of the scan ports is chain c of partition p in
+both. Bits 0 to 3 are the top's chains and keep their pins and clocks.
