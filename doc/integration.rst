@@ -18,6 +18,11 @@ and T36, and applied the top's ECO as T37, which is the top delivered.
 Figures that the ECO moves name T37. The FCU run register lists every run. Both levels are
 signed off (section 13).
 
+Sections 2 to 13 describe release 1.x (versions 1.0 to 1.1.2), the
+six-partition unit. The eight-partition unit (release 2.0) is a second
+product built from the same RTL, and section 14 gives how it is integrated
+and what differs.
+
 2. Outlines and pins
 ====================
 
@@ -485,3 +490,156 @@ sign-off items, but the chip may see them.
    Transition limit in the flow        set by the ECO's own SDC only (section 12)
    Skew through both levels            92.1 ps against 100 ps, 1.8 ps above release 1.0's
    ==================================  ==========================================================
+
+14. Eight-partition unit
+========================
+
+The eight-partition unit holds eight copies of the partition in two rows of
+four and accepts N up to 6. Its modules keep the names ``fcu_partition`` and
+``fcu_top``, so the chip sees the cells, ports, clocks, resets and modes of
+release 1.x, with scan ports of 68 bits (Montbard-FCU interface, section 7).
+Its routed and sign-off figures have not been measured yet. The figures
+below come from its first partition build (run P27) and its top clock trial
+(run T38), and section 14.7 lists what is still to be measured.
+
+14.1 Levels and hand-off
+------------------------
+
+The flow levels and targets of both products are given below.
+
+.. table:: Levels and targets
+
+   ==================  ==========================  ==========================
+   Item                Release 1.x                 Eight-partition unit
+   ==================  ==========================  ==========================
+   Partition level     fcu_partition               fcu8_partition
+   Top level           fcu_top                     fcu8_top
+   Modules             fcu_partition, fcu_top      fcu_partition, fcu_top
+   Sizing defines      6 partitions, N up to 5     8 partitions, N up to 6
+   Build               ``make``                    ``make fcu8``
+   Sign-off            ``make signoff``            ``make signoff-fcu8``
+   Hand-off            ``make handoff``            ``make handoff-fcu8``
+   Hand-off folder     build/handoff               build/handoff8
+   Top delivered       repeater ECO top (T37)      the flow's own top
+   Top clock trial     none                        ``make fcu8-clock-trial``
+   ==================  ==========================  ==========================
+
+The hand-off files are named after the modules, so both products deliver
+the files of section 11 under the same names, and the chip tells them apart
+by folder. The partition's timing views are written one corner a session
+and carry a maximum transition of 320 ps on every input pin. The top's own
+SDC sets ``set_max_transition 320``, so the chip's STA judges the limit that
+sign-off judges (0.32 ns at both levels) without an ECO's constraints.
+
+14.2 Outlines and pins
+----------------------
+
+The partition is 142.56 x 140.40 um (20,015 um^2) with its pins placed as
+in section 2.1, the port pins and ``core_clk`` on the port edge and the scan
+pins on the north edge over the two logic channels. The top is 613.44 x
+301.32 um (184,842 um^2, aspect ratio 2.04) with strips of 15.12 um, gaps
+of 4.32 um and a central channel of 11.88 um. Partitions 0 to 3 stand west
+to east in the north row at R0 and partitions 4 to 7 in the south row at
+MX, every port edge facing the central channel. Their lower-left corners are
+given in the specification (Montbard-FCU flow-consistency unit), section
+15.3.
+
+The top pins are placed by edge as in section 2.2. The scan pins of
+partitions 0 to 3 are on the north edge over their partition and those of
+partitions 4 to 7 on the south edge under theirs, at bits 4 + 8p to 11 + 8p.
+
+14.3 Clocks
+-----------
+
+``core_clk`` enters at the south-west corner. LVT BUFx16f repeaters at most
+150 um apart carry it north along the west strip and east along the central
+channel to the middle of the four partition columns. There a split stage
+drives one branch to each half of the channel, a driver at the middle of
+each half drives its two columns, and a driver at each column feeds the two
+partition pins north and south of the channel, so every partition pin is
+behind the same stages. The top's registers are fed in six regions from the
+trunk and set between the partitions' earliest and mean leaves. Every clock
+net of the top has double spacing on M5 to M7. Inside the partition the tree
+of section 4.1 is built with LVT buffers throughout.
+
+The insertion delay of the latest sink through both levels is limited to
+600 ps at SS and the skew to 100 ps, as in release 1.x. The top and the
+partition share the delay as the specification gives in section 15.4 (320
+ps to the partition pins and 230 ps of mean leaf in the partition). In the
+top clock trial (run T38) the partition pins read 349.4 to 350.4 ps on the
+trunk's M6 estimate, where release 1.x's pins read about 20 ps above their
+routed arrival. The routed figures decide the budget and have not been
+measured. A neighbour on the same clock root balances its sinks against the
+clock tree path arcs of the hand-off Liberty views, as in section 4.1.
+
+``fab_clk``, the crossings and their constraints are those of sections 4.2
+and 4.3.
+
+14.4 Transitions and hold
+-------------------------
+
+The eight-partition unit has no repeater ECO. Its flow limits every input
+pin of the partition to 320 ps, so the top's own repair buffers the long
+nets into the partitions that release 1.x's ECO repaired (section 12). The
+top's tree stage places one BUFx2 ahead of each of the 64 partition scan
+inputs, as release 1.x's ECO did for 48. The routed partition of run P27
+kept 4.1 ps of hold at FF inside the partition, on the paths from its scan
+inputs to the first flop of each chain, so the partition's scan stage puts
+a second buffer on each scan input. Run P28 is the first build with it, and
+it aims at 6 ps or more at FF. The flat hold through both levels has not
+been measured.
+
+14.5 Scan and resets
+--------------------
+
+The unit has 68 scan chains. Bits 0 to 3 are the top's own chains and bit
+4 + 8p + c is chain c of partition p, as in section 7. The chains are given
+below.
+
+.. table:: Scan chains, eight-partition unit
+
+   ==================  ======  ==============  ========  ===========================
+   Chains              Count   Flops a chain   Clock     Ports
+   ==================  ======  ==============  ========  ===========================
+   Top, 0 to 2         3       772 to 773      core_clk  north-west in, south-west out
+   Top, 3              1       261             fab_clk   north-west in, south-west out
+   Each partition      8       627 (run P27)   core_clk  over or under the partition
+   ==================  ======  ==============  ========  ===========================
+
+A pattern is shifted as in section 7, with 773 clock cycles a shift, 7.73 us
+at 100 MHz. The port budgets of section 5 apply, with ``scan_in`` and
+``scan_out`` bits 0 to 2 and 4 to 67 on ``core_clk``.
+
+The core reset reaches the four columns of partitions through a pipeline of
+four stages, and the input ready outputs stay low six core cycles after the
+synchronised release instead of five.
+
+14.6 Power
+----------
+
+The supply grids of section 6.1 cover the larger outline in the same way.
+The IR-drop shares are those of section 6.2, 0.75% in a partition and 2.25%
+at the top, and the IR share check counts the eight partition copies. At
+2.5 mW for each SRAM the unit's 64 banks are estimated at 160 mW.
+
+14.7 Figures still to be measured
+---------------------------------
+
+The figures below need a routed build of both levels of the eight-partition
+unit and will be added when it has been made and signed off.
+
+.. table:: Figures not yet measured
+
+   ===================================================  ====================================
+   Figure                                               Release 1.x section
+   ===================================================  ====================================
+   Sign-off of both levels                              13
+   Insertion delay and skew through both levels         4.1
+   Partition clock pins and mean leaf, routed           4.1
+   Partition hold at FF with the second scan buffer     13
+   Flat timing through both levels                      11, 12
+   Static IR drop of both levels                        6.2
+   Power of the partition and the unit                  10
+   Hand-off read-back and Vt census                     11
+   Scan shift simulation of the routed top              7
+   ===================================================  ====================================
