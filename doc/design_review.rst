@@ -343,3 +343,70 @@ miss to its cause. They are listed in the same form.
    |     | moved.                             |          | frozen.                        |                    | above       |
    |     |                                    |          |                                |                    | release 1.0 |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+
+6. Review of the eight-partition unit
+=====================================
+
+The review of the plan of the eight-partition unit (specification, section
+15) found the faults below, listed in the same form. They keep the numbers
+of that review, so a citation names this section with the row, which keeps
+them apart from rows 14 and 15 of section 2.
+
+The unit has no routed build yet. The status column gives the state in the
+runs made so far, and a check that needs a routed build is marked not run
+yet.
+
+.. table:: Findings of the review of the eight-partition unit
+
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | No. | Failing case                       | Severity | Fix                            | Covered by         | Status      |
+   +=====+====================================+==========+================================+====================+=============+
+   | 14  | The clock budget did not meet 600  | serious  | The top's budget is 320 ps to  | top clock trial    | trial T38,  |
+   |     | ps. The balanced route from the    |          | the partition pins, with the   | (run T38), clock   | check not   |
+   |     | corner to the outer partition pins |          | split to the four columns as a | hierarchy check of | run yet     |
+   |     | is 682 um, 107 um more than        |          | stage of its own and no branch | every build of the |             |
+   |     | release 1.x's 575 um. At release   |          | longer than the repeater       | unit               |             |
+   |     | 1.x's routed rates the pins arrive |          | spacing. The partition tree is |                    |             |
+   |     | at about 315 ps, and with the      |          | capped at 230 ps of mean leaf. |                    |             |
+   |     | partition tree at 254 ps the       |          | The top's registers are set    |                    |             |
+   |     | latest sink arrives at about 607   |          | between the partitions'        |                    |             |
+   |     | ps.                                |          | earliest and mean leaves, so   |                    |             |
+   |     |                                    |          | the latest sink is a partition |                    |             |
+   |     |                                    |          | leaf at about 565 ps. A top    |                    |             |
+   |     |                                    |          | clock trial runs on views of   |                    |             |
+   |     |                                    |          | the square partition's tree    |                    |             |
+   |     |                                    |          | stage before the floorplans    |                    |             |
+   |     |                                    |          | are fixed.                     |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 15  | Changing the sizing values alone   | minor    | Defines with release 1.x's     | top run regs at    | bench and   |
+   |     | gave no working unit. The          |          | values as defaults, passed by  | both sizes, the    | model pass, |
+   |     | package's localparams cannot be    |          | each design file and read by   | model's cases of   | rebuild not |
+   |     | overridden by a design file, the   |          | synthesis. The bench takes its | both sizes, the    | recorded    |
+   |     | top bench expected the iteration   |          | expectations from the          | release 1.x        | yet         |
+   |     | register to reset and saturate at  |          | parameters, and the model      | rebuild            |             |
+   |     | 5, and the model fixed six         |          | takes the partition count.     |                    |             |
+   |     | partitions, so its committed cases |          | Release 1.x is rebuilt and     |                    |             |
+   |     | had 28-beat group rows. Editing    |          | signed off once on the changed |                    |             |
+   |     | these files changes the inputs of  |          | files, with figures equal to   |                    |             |
+   |     | release 1.x.                       |          | those of release 1.1.2.        |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+
+Note on row 14, from run T38. On views of the partition's tree stage (run
+P27, mean leaf 234.0 ps and skew 20.9 ps on placement estimates) the
+partition pins read 349.4 to 350.4 ps on the trunk's M6 estimate, against
+the 320 ps that the budget allows routed. Release 1.x's pins read 291 ps on
+the same estimate and 269.2 to 274.5 ps routed (run T37). The top's
+registers came within 34.8 ps of each other, and setup and hold after the
+tree were +8.5 and +4.4 ps. The clock hierarchy check judges the routed
+figures at fcu8_top (320 ps and 10 ps for the partition pins, 230 ps and
+30 ps for the partition tree), and it has not been run on a build of the
+unit.
+
+Note on row 15. The top bench passes all its runs at eight partitions, the
+regs run included, and its six-partition runs are unchanged (commit
+ee318f5). The model's tests compare the committed cases of both sizes with
+the generator and pass, and the six-partition cases are byte-identical to
+those before the change (commit afd9a30). The netlists of both release 1.x
+levels are byte-identical to those of release 1.1.2 (commit a3c0d38). The
+rebuild and sign-off of release 1.x on the changed files is not in the run
+register yet.
