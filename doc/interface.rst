@@ -99,9 +99,8 @@ groups and S stripes in a group, every stream carries the beat counts below.
    out_fwd, out_bwd  4S                   4WH              518,400
    ================  ===================  ===============  ============================
 
-In the eight-partition unit G = ceil(W/8) and S is at most 8, so an 8K frame
-carries 583,200 beats on each input stream and 518,400 on each output
-stream (section 7).
+In the eight-partition unit G = ceil(W/8) and S is at most 8, which gives
+the beat counts of section 7.
 
 The input streams are handled as follows.
 

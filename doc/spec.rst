@@ -1479,10 +1479,12 @@ The partition's views are written one corner a session, without the clock
 port's driving cell. The views for the top's clock trial are written from
 the partition's tree stage on placement estimates (``make
 fcu8-clock-trial``), so the top's clock can be tried before either floorplan
-is fixed. The routed partition of run P27 kept 4.1 ps of hold at
-FF, its worst paths running from the scan inputs to the first flop of each
-chain. The second buffer on each scan input is first built in run P28 and
-aims at 6 ps or more at FF.
+is fixed.
+
+The routed partition of run P27 kept 4.1 ps of hold at FF, its worst paths
+running from the scan inputs to the first flop of each chain. The second
+buffer on each scan input is first built in run P28 and aims at 6 ps or
+more at FF.
 
 15.6 Scan
 ---------
