@@ -206,6 +206,14 @@ route-top: cts-top
 
 # Setup, hold and slew are repaired once more on the routed database, with
 # extracted parasitics, and the layout is routed again where cells changed.
+# The ECO exits with code 3 when a net's routed wire stops repair, and is
+# started again with that net's wire removed.
+# $(call eco_attempts,LEVEL,DIR)
+eco_attempts = rm -f $(2)/reports/eco_route_retry.txt; \
+	for attempt in 1 2 3 4 5; do \
+	    env LEVEL=$(1) BUILD_DIR=$(ROOT)/$(2) $(OPENROAD) flow/$(1)/eco.tcl; status=$$?; \
+	    [ $$status -eq 3 ] || break; \
+	done; [ $$status -eq 0 ]
 eco-top: route-top
 	@$(STAGE) --stamp $(TOP)/eco.sha256 --log $(TOP)/eco.log \
 	    --output $(TOP)/eco.odb --output $(TOP)/eco.def --output $(TOP)/eco.spef \
@@ -213,7 +221,7 @@ eco-top: route-top
 	                         flow/fcu_top/eco.tcl flow/fcu_top/eco_clock.tcl flow/lib/eco_edits.tcl flow/lib/eco_vt.tcl \
 	                         constraints/fcu_top.sdc $(SIGNOFF_SDC) \
 	                         $(PARTITION_VIEWS) $(ABSTRACT)/fcu_partition_typical.lib $(TOP)/final.odb $(TOP)/final.spef) \
-	    -- sh -c 'env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP) $(OPENROAD) flow/fcu_top/eco.tcl && \
+	    -- sh -c '$(call eco_attempts,fcu_top,$(TOP)) && \
 	              env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP) $(OPENROAD) flow/lib/eco_vt.tcl'
 	@cat $(TOP)/reports/eco_summary.txt $(TOP)/reports/eco_vt_summary.txt
 
@@ -535,7 +543,7 @@ eco-fcu8-top: route-fcu8-top
 	                         flow/lib/eco_edits.tcl flow/lib/eco_vt.tcl $(T8_COMMON) \
 	                         constraints/fcu8_top.sdc $(SIGNOFF_SDC) \
 	                         $(P8_ABSTRACT)/fcu_partition_typical.lib $(T8)/final.odb $(T8)/final.spef) \
-	    -- sh -c 'env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8) $(OPENROAD) flow/fcu8_top/eco.tcl && \
+	    -- sh -c '$(call eco_attempts,fcu8_top,$(T8)) && \
 	              env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8) $(OPENROAD) flow/lib/eco_vt.tcl'
 	@cat $(T8)/reports/eco_summary.txt $(T8)/reports/eco_vt_summary.txt
 

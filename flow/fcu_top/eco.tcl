@@ -200,16 +200,52 @@ set slew_resized [upsize_slew_drivers $signal_nets 290.0 2]
 # of its own on the routed wires.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+# The global router takes a net's routed wire as its route. On the
+# eight-partition top (run T39) one such wire gave repair no tree to all
+# its pins (RSZ-0074), and a second global route in the same session,
+# after the wire was removed, crashed. So a net that stops repair is
+# written down and the session exits with code 3; the stage then starts
+# the ECO again, and the wires of the nets written down are removed before
+# the global route. The detailed route below routes them afresh.
+set retry_file $report_dir/eco_route_retry.txt
+if {[file exists $retry_file]} {
+    set channel [open $retry_file]
+    set retry_nets [read -nonewline $channel]
+    close $channel
+    foreach name $retry_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "eco: the routed wire of $name is removed ahead of the global route"
+    }
+}
 global_route -congestion_report_file $report_dir/eco_congestion_before.rpt
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+
+proc repair_on_routes {args} {
+    global report_dir retry_file
+    set log $report_dir/eco_repair_attempt.log
+    if {![catch {tee -file $log [concat repair_timing $args]} message]} return
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text -> name]} {
+        error $message
+    }
+    set channel [open $retry_file a]
+    puts $channel $name
+    close $channel
+    puts "eco: the routed wire of $name gives repair no route tree, so the ECO starts again without it"
+    exit 3
+}
+
+repair_on_routes -setup -setup_margin 5 -repair_tns 100
+repair_on_routes -hold -hold_margin 10
 # The flow holds scan_mode at 0, but shift holds it at 1, where the raw
 # resets bypass their synchronisers: fab_rst_n then reaches the first stage
 # of the core's fabric-running synchroniser straight from the port, timed
 # from the fabric's early edge (run T15's database after this ECO: -19 ps
 # at FF in shift). Hold is repaired once more with scan_mode at 1.
 set_case_analysis 1 [get_ports scan_mode]
-repair_timing -hold -hold_margin 10
+repair_on_routes -hold -hold_margin 10
 # That repair left the endpoint short (RSZ-0064), since its only buffer
 # place is the mux output that the functional path shares: delay cells
 # go straight ahead of such a pin.
