@@ -273,101 +273,125 @@ eco-repeaters: eco-top final-top
 # Views of the top for the chip from the repeater ECO's database, one
 # corner a session, with the partition's views for its instances
 TOP_ABSTRACT := $(TOP_ECO)/abstract
-TOP_VIEWS := $(TOP_ABSTRACT)/fcu_top.lef $(TOP_ABSTRACT)/fcu_top_slow.lib $(TOP_ABSTRACT)/fcu_top_fast.lib
 
+# $(call abstract_top,LEVEL,DIR,INPUTS)
 define abstract_top
-	@$(STAGE) --stamp $(TOP_ECO)/abstract.sha256 --log $(TOP_ECO)/abstract.log \
-	    $(addprefix --output ,$(TOP_VIEWS)) \
-	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/fcu_top/setup.tcl flow/fcu_top/abstract.tcl \
-	                         constraints/fcu_top.sdc $(SIGNOFF_SDC) $(PARTITION_VIEWS) \
-	                         $(TOP_ECO)/eco.odb $(TOP_ECO)/eco.spef) \
+	@$(STAGE) --stamp $(2)/abstract.sha256 --log $(2)/abstract.log \
+	    $(addprefix --output $(2)/abstract/,fcu_top.lef fcu_top_slow.lib fcu_top_fast.lib) \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/abstract.tcl \
+	                         constraints/$(1).sdc $(SIGNOFF_SDC) $(3) \
+	                         $(2)/eco.odb $(2)/eco.spef) \
 	    -- sh -c 'for corner in slow fast; do \
-	                  env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP_ECO) VIEW_CORNER=$$corner \
-	                      $(OPENROAD) flow/fcu_top/abstract.tcl || exit 1; \
+	                  env LEVEL=$(1) BUILD_DIR=$(ROOT)/$(2) VIEW_CORNER=$$corner \
+	                      $(OPENROAD) flow/$(1)/abstract.tcl || exit 1; \
 	              done'
 endef
 
 abstract-top: eco-repeaters abstract-partition
-	$(abstract_top)
+	$(call abstract_top,fcu_top,$(TOP_ECO),$(PARTITION_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
+# Both products deliver files named after the modules, fcu_partition and
+# fcu_top, from their own flow levels. The sources of each level are named
+# after its flow level: database folder, GDS, folder of the abstract views,
+# SPEF, further inputs of its SDC stage, and an ECO's own constraints.
 HANDOFF := build/handoff
 RUN     ?=
 
-# $(call handoff_netlist,LEVEL,DIR,VIEWS,EXTRA_SDC)
+HANDOFF_DB_fcu_partition       := $(PARTITION)
+HANDOFF_GDS_fcu_partition      := $(PARTITION)/eco.gds
+HANDOFF_ABSTRACT_fcu_partition := $(ABSTRACT)
+HANDOFF_SPEF_fcu_partition     := $(ABSTRACT)/fcu_partition_slow.spef
+HANDOFF_INPUTS_fcu_partition   :=
+HANDOFF_SDC_fcu_partition      :=
+
+HANDOFF_DB_fcu_top       := $(TOP_ECO)
+HANDOFF_GDS_fcu_top      := $(TOP_ECO)/final.gds
+HANDOFF_ABSTRACT_fcu_top := $(TOP_ABSTRACT)
+HANDOFF_SPEF_fcu_top     := $(TOP_ECO)/eco.spef
+HANDOFF_INPUTS_fcu_top   := $(PARTITION_VIEWS)
+HANDOFF_SDC_fcu_top      := eco/fcu_top_eco.sdc
+
+# $(call handoff_netlist,FOLDER,MODULE,LEVEL,DIR,INPUTS,EXTRA_SDC)
 # Verilog and one SDC for each mode, from the ECO's database, with an ECO's
 # own constraints appended
 define handoff_netlist
-	@$(STAGE) --stamp $(HANDOFF)/$(1)/netlist.sha256 --log $(HANDOFF)/$(1)/netlist.log \
-	    --output $(HANDOFF)/$(1)/$(1).v \
-	    --input flow/lib/write_netlist.tcl --input $(2)/eco.odb \
-	    -- env NETLIST_ODB=$(2)/eco.odb NETLIST_OUT=$(HANDOFF)/$(1)/$(1).v \
+	@$(STAGE) --stamp $(1)/$(2)/netlist.sha256 --log $(1)/$(2)/netlist.log \
+	    --output $(1)/$(2)/$(2).v \
+	    --input flow/lib/write_netlist.tcl --input $(4)/eco.odb \
+	    -- env NETLIST_ODB=$(4)/eco.odb NETLIST_OUT=$(1)/$(2)/$(2).v \
 	           $(OPENROAD) flow/lib/write_netlist.tcl
-	@$(STAGE) --stamp $(HANDOFF)/$(1)/sdc.sha256 --log $(HANDOFF)/$(1)/sdc.log \
-	    --output $(HANDOFF)/$(1)/$(1)_func.sdc --output $(HANDOFF)/$(1)/$(1)_shift.sdc \
-	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/$(1)/setup.tcl flow/lib/write_mode_sdc.tcl \
-	                         constraints/$(1).sdc $(SIGNOFF_SDC) $(2)/eco.odb $(2)/eco.spef $(3) $(4)) \
+	@$(STAGE) --stamp $(1)/$(2)/sdc.sha256 --log $(1)/$(2)/sdc.log \
+	    --output $(1)/$(2)/$(2)_func.sdc --output $(1)/$(2)/$(2)_shift.sdc \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/$(3)/setup.tcl flow/lib/write_mode_sdc.tcl \
+	                         constraints/$(3).sdc $(SIGNOFF_SDC) $(4)/eco.odb $(4)/eco.spef $(5) $(6)) \
 	    -- sh -c 'for mode in func shift; do \
-	                  env LEVEL=$(1) BUILD_DIR=$(ROOT)/$(2) SDC_MODE=$$mode \
-	                      SDC_OUT=$(ROOT)/$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
+	                  env LEVEL=$(3) BUILD_DIR=$(ROOT)/$(4) SDC_MODE=$$mode \
+	                      SDC_OUT=$(ROOT)/$(1)/$(2)/$(2)_$$mode.sdc \
 	                      $(OPENROAD) flow/lib/write_mode_sdc.tcl || exit 1; \
-	                  for extra in $(4); do \
-	                      printf "\n# Appended from %s\n" $$extra >> $(HANDOFF)/$(1)/$(1)_$$mode.sdc; \
-	                      grep -v -e "^#" -e "^$$" $$extra >> $(HANDOFF)/$(1)/$(1)_$$mode.sdc; \
+	                  for extra in $(6); do \
+	                      printf "\n# Appended from %s\n" $$extra >> $(1)/$(2)/$(2)_$$mode.sdc; \
+	                      grep -v -e "^#" -e "^$$" $$extra >> $(1)/$(2)/$(2)_$$mode.sdc; \
 	                  done; \
 	              done'
 endef
 
-# $(call handoff_copy,LEVEL,GDS,LEF,SLOW,FAST,SPEF)
+# $(call handoff_copy,FOLDER,MODULE,GDS,LEF,SLOW,FAST,SPEF)
 # The flow extracts with the kit's one set of rules, so one SPEF serves
 # both timing corners. The partition's comes from its abstract stage:
 # eco.spef is written before the slew ECO swaps drivers to LVT, and names
 # the swapped cells' RVT masters (wires unchanged).
 define handoff_copy
-	@$(STAGE) --stamp $(HANDOFF)/$(1)/copy.sha256 --log $(HANDOFF)/$(1)/copy.log \
-	    $(addprefix --output $(HANDOFF)/$(1)/$(1),.gds .lef _ss.lib _ff.lib .spef) \
-	    $(addprefix --input ,$(2) $(3) $(4) $(5) $(6)) \
-	    -- sh -c 'cp $(2) $(HANDOFF)/$(1)/$(1).gds && cp $(3) $(HANDOFF)/$(1)/$(1).lef && \
-	              cp $(4) $(HANDOFF)/$(1)/$(1)_ss.lib && cp $(5) $(HANDOFF)/$(1)/$(1)_ff.lib && \
-	              cp $(6) $(HANDOFF)/$(1)/$(1).spef'
+	@$(STAGE) --stamp $(1)/$(2)/copy.sha256 --log $(1)/$(2)/copy.log \
+	    $(addprefix --output $(1)/$(2)/$(2),.gds .lef _ss.lib _ff.lib .spef) \
+	    $(addprefix --input ,$(3) $(4) $(5) $(6) $(7)) \
+	    -- sh -c 'cp $(3) $(1)/$(2)/$(2).gds && cp $(4) $(1)/$(2)/$(2).lef && \
+	              cp $(5) $(1)/$(2)/$(2)_ss.lib && cp $(6) $(1)/$(2)/$(2)_ff.lib && \
+	              cp $(7) $(1)/$(2)/$(2).spef'
 endef
 
-HANDOFF_LEVELS := $(HANDOFF)/fcu_partition/fcu_partition $(HANDOFF)/fcu_top/fcu_top
-HANDOFF_FILES := $(foreach base,$(HANDOFF_LEVELS),$(addprefix $(base),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc))
-
-define handoff_views
-	@mkdir -p $(HANDOFF)/fcu_partition $(HANDOFF)/fcu_top
-	$(call handoff_netlist,fcu_partition,$(PARTITION))
-	$(call handoff_netlist,fcu_top,$(TOP_ECO),$(PARTITION_VIEWS),eco/fcu_top_eco.sdc)
-	$(call handoff_copy,fcu_partition,$(PARTITION)/eco.gds,$(ABSTRACT)/fcu_partition.lef,$(ABSTRACT)/fcu_partition_slow.lib,$(ABSTRACT)/fcu_partition_fast.lib,$(ABSTRACT)/fcu_partition_slow.spef)
-	$(call handoff_copy,fcu_top,$(TOP_ECO)/final.gds,$(TOP_ABSTRACT)/fcu_top.lef,$(TOP_ABSTRACT)/fcu_top_slow.lib,$(TOP_ABSTRACT)/fcu_top_fast.lib,$(TOP_ECO)/eco.spef)
-	@$(STAGE) --stamp $(HANDOFF)/vt_census.sha256 --log $(HANDOFF)/vt_census.txt \
-	    --output $(HANDOFF)/vt_census.txt \
-	    $(addprefix --input ,scripts/vt_census.py $(filter %.v %.gds,$(HANDOFF_FILES))) \
-	    -- sh -c '$(PYTHON) scripts/vt_census.py --level fcu_partition \
-	                  --netlist $(HANDOFF)/fcu_partition/fcu_partition.v --gds $(HANDOFF)/fcu_partition/fcu_partition.gds && \
-	              $(PYTHON) scripts/vt_census.py --level fcu_top --block fcu_partition \
-	                  --netlist $(HANDOFF)/fcu_top/fcu_top.v --gds $(HANDOFF)/fcu_top/fcu_top.gds'
-	@cat $(HANDOFF)/vt_census.txt
-	@$(STAGE) --stamp $(HANDOFF)/readback.sha256 --log $(HANDOFF)/readback.log \
-	    --output $(HANDOFF)/readback.log \
-	    $(addprefix --input ,$(KIT_STAMP) scripts/handoff_readback.sh scripts/handoff_readback.tcl $(HANDOFF_FILES)) \
-	    -- env KIT_DIR=$(KIT_DIR) PYTHON=$(PYTHON) scripts/handoff_readback.sh $(HANDOFF)
-	@grep '^readback' $(HANDOFF)/readback.log
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --run '$(RUN)' --out $(HANDOFF)/handoff.rst
+# $(call handoff_level,FOLDER,MODULE,LEVEL)
+define handoff_level
+	$(call handoff_netlist,$(1),$(2),$(3),$(HANDOFF_DB_$(3)),$(HANDOFF_INPUTS_$(3)),$(HANDOFF_SDC_$(3)))
+	$(call handoff_copy,$(1),$(2),$(HANDOFF_GDS_$(3)),$(HANDOFF_ABSTRACT_$(3))/$(2).lef,$(HANDOFF_ABSTRACT_$(3))/$(2)_slow.lib,$(HANDOFF_ABSTRACT_$(3))/$(2)_fast.lib,$(HANDOFF_SPEF_$(3)))
 endef
 
+# $(call handoff_files,FOLDER)
+handoff_files = $(foreach base,$(1)/fcu_partition/fcu_partition $(1)/fcu_top/fcu_top,$(addprefix $(base),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc))
+
+# $(call handoff_views,FOLDER,PRODUCT,PARTITION_LEVEL,TOP_LEVEL)
 # Every view of both levels, the Vt census, the read-back of each file by
 # the tool that consumes it, and the manifest
+define handoff_views
+	@mkdir -p $(1)/fcu_partition $(1)/fcu_top
+	$(call handoff_level,$(1),fcu_partition,$(3))
+	$(call handoff_level,$(1),fcu_top,$(4))
+	@$(STAGE) --stamp $(1)/vt_census.sha256 --log $(1)/vt_census.txt \
+	    --output $(1)/vt_census.txt \
+	    $(addprefix --input ,scripts/vt_census.py $(filter %.v %.gds,$(call handoff_files,$(1)))) \
+	    -- sh -c '$(PYTHON) scripts/vt_census.py --level $(3) \
+	                  --netlist $(1)/fcu_partition/fcu_partition.v --gds $(1)/fcu_partition/fcu_partition.gds && \
+	              $(PYTHON) scripts/vt_census.py --level $(4) --block fcu_partition \
+	                  --netlist $(1)/fcu_top/fcu_top.v --gds $(1)/fcu_top/fcu_top.gds'
+	@cat $(1)/vt_census.txt
+	@$(STAGE) --stamp $(1)/readback.sha256 --log $(1)/readback.log \
+	    --output $(1)/readback.log \
+	    $(addprefix --input ,$(KIT_STAMP) scripts/handoff_readback.sh scripts/handoff_readback.tcl $(call handoff_files,$(1))) \
+	    -- env KIT_DIR=$(KIT_DIR) PYTHON=$(PYTHON) scripts/handoff_readback.sh $(1)
+	@grep '^readback' $(1)/readback.log
+	$(PYTHON) scripts/handoff_manifest.py --product $(2) --handoff $(1) --run '$(RUN)' --out $(1)/handoff.rst
+endef
+
+# Release 1.x, with the top of the repeater ECO
 handoff: all abstract-top
-	$(handoff_views)
+	$(call handoff_views,$(HANDOFF),fcu,fcu_partition,fcu_top)
 
 # The same from the databases as they stand, without rebuilding them
 handoff-views:
-	$(abstract_top)
-	$(handoff_views)
+	$(call abstract_top,fcu_top,$(TOP_ECO),$(PARTITION_VIEWS))
+	$(call handoff_views,$(HANDOFF),fcu,fcu_partition,fcu_top)
 
 # ----------------------------------------------------------------------------
 # Checks on the finished layout, and sign-off
@@ -551,6 +575,11 @@ final-fcu8-top: eco-fcu8-top eco-fcu8-partition
 
 fcu8: abstract-fcu8-partition final-fcu8-top
 
+# Views of the top for the chip from its ECO's database, one corner a
+# session, with the derivative's partition views for its instances
+abstract-fcu8-top: eco-fcu8-top abstract-fcu8-partition
+	$(call abstract_top,fcu8_top,$(T8),$(T8_COMMON) flow/fcu_top/abstract.tcl)
+
 # Top clock trial on views of the partition's tree stage, with placement
 # estimates, before either floorplan is fixed
 T8_TRIAL := build/fcu8_trial
@@ -574,3 +603,35 @@ fcu8-clock-trial: cts-fcu8-partition synth-fcu8-top
 	        { echo "fcu8 clock trial: $$stage failed, log in $(T8_TRIAL)/top/$$stage.log"; exit 1; }; \
 	done
 	@cat $(T8_TRIAL)/top/reports/cts_tree.txt
+
+# ----------------------------------------------------------------------------
+# fcu8 hand-off
+# ----------------------------------------------------------------------------
+# The same files as release 1.x under the same names, in their own folder.
+# The derivative has no repeater ECO, so both levels deliver their ECO
+# databases with their own SDC alone.
+HANDOFF8 := build/handoff8
+
+.PHONY: handoff-fcu8-views
+
+HANDOFF_DB_fcu8_partition       := $(P8)
+HANDOFF_GDS_fcu8_partition      := $(P8)/eco.gds
+HANDOFF_ABSTRACT_fcu8_partition := $(P8_ABSTRACT)
+HANDOFF_SPEF_fcu8_partition     := $(P8_ABSTRACT)/fcu_partition_slow.spef
+HANDOFF_INPUTS_fcu8_partition   := flow/fcu_partition/setup.tcl
+HANDOFF_SDC_fcu8_partition      :=
+
+HANDOFF_DB_fcu8_top       := $(T8)
+HANDOFF_GDS_fcu8_top      := $(T8)/final.gds
+HANDOFF_ABSTRACT_fcu8_top := $(T8)/abstract
+HANDOFF_SPEF_fcu8_top     := $(T8)/eco.spef
+HANDOFF_INPUTS_fcu8_top   := $(T8_COMMON)
+HANDOFF_SDC_fcu8_top      :=
+
+handoff-fcu8: fcu8 abstract-fcu8-top
+	$(call handoff_views,$(HANDOFF8),fcu8,fcu8_partition,fcu8_top)
+
+# The same from the databases as they stand, without rebuilding them
+handoff-fcu8-views:
+	$(call abstract_top,fcu8_top,$(T8),$(T8_COMMON) flow/fcu_top/abstract.tcl)
+	$(call handoff_views,$(HANDOFF8),fcu8,fcu8_partition,fcu8_top)

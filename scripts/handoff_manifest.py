@@ -3,48 +3,108 @@
 # handoff_manifest.py
 # Manifest of the hand-off folder with its read-back
 # ============================================================================
-"""Usage: handoff_manifest.py [--handoff DIR] [--run NAME] [--draft] [--out FILE]
+"""Usage: handoff_manifest.py [--product NAME] [--handoff DIR] [--run NAME] [--draft] [--out FILE]
 
-Exits 1 when a hand-off file is missing or has no line in the read-back log.
+Exits 1 when a hand-off file or a source database is missing, or when a
+file has no line in the read-back log.
 """
 
 import argparse
 import hashlib
 import subprocess
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
-# file, make target that wrote its content, tool and command, database
-PARTITION_DB = "build/fcu_partition/eco.odb"
-TOP_DB = "build/fcu_top_eco/eco.odb"
-VIEWS = [
-    ("fcu_partition/fcu_partition.gds", "eco-partition", "KLayout, flow/lib/stream.py", PARTITION_DB),
-    ("fcu_partition/fcu_partition.lef", "abstract-partition", "OpenROAD write_abstract_lef", PARTITION_DB),
-    ("fcu_partition/fcu_partition_ss.lib", "abstract-partition", "OpenROAD write_timing_model, slow session",
-     PARTITION_DB),
-    ("fcu_partition/fcu_partition_ff.lib", "abstract-partition", "OpenROAD write_timing_model, fast session",
-     PARTITION_DB),
-    ("fcu_partition/fcu_partition.v", "handoff", "OpenROAD write_verilog, flow/lib/write_netlist.tcl", PARTITION_DB),
-    ("fcu_partition/fcu_partition.spef", "abstract-partition", "OpenROAD extract_parasitics, slow session",
-     PARTITION_DB),
-    ("fcu_partition/fcu_partition_func.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl",
-     PARTITION_DB),
-    ("fcu_partition/fcu_partition_shift.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl",
-     PARTITION_DB),
-    ("fcu_top/fcu_top.gds", "eco-repeaters", "KLayout, flow/lib/stream.py", TOP_DB),
-    ("fcu_top/fcu_top.lef", "abstract-top", "OpenROAD write_abstract_lef", TOP_DB),
-    ("fcu_top/fcu_top_ss.lib", "abstract-top", "OpenROAD write_timing_model, slow session", TOP_DB),
-    ("fcu_top/fcu_top_ff.lib", "abstract-top", "OpenROAD write_timing_model, fast session", TOP_DB),
-    ("fcu_top/fcu_top.v", "handoff", "OpenROAD write_verilog, flow/lib/write_netlist.tcl", TOP_DB),
-    ("fcu_top/fcu_top.spef", "eco-repeaters", "OpenROAD extract_parasitics", TOP_DB),
-    ("fcu_top/fcu_top_func.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl, "
-     "with eco/fcu_top_eco.sdc", TOP_DB),
-    ("fcu_top/fcu_top_shift.sdc", "handoff", "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl, "
-     "with eco/fcu_top_eco.sdc", TOP_DB),
-    ("vt_census.txt", "handoff", "scripts/vt_census.py, KLayout for the GDS", "both"),
-]
+ROOT = Path(__file__).resolve().parent.parent
 
-SOURCES = [PARTITION_DB, TOP_DB]
+
+@dataclass
+class Level:
+    module: str
+    level: str
+    database: str
+    layout_target: str
+    views_target: str
+    parasitics_target: str
+    parasitics_writer: str
+    sdc_writer: str
+
+
+@dataclass
+class Product:
+    name: str
+    handoff_target: str
+    levels: tuple
+    about: tuple
+    sources: tuple
+
+
+SDC_WRITER = "OpenROAD write_sdc, flow/lib/write_mode_sdc.tcl"
+EXTRACTION = "OpenROAD extract_parasitics"
+
+PRODUCTS = {
+    "fcu": Product(
+        name="fcu",
+        handoff_target="handoff",
+        levels=(
+            Level("fcu_partition", "fcu_partition", "build/fcu_partition/eco.odb", "eco-partition",
+                  "abstract-partition", "abstract-partition", f"{EXTRACTION}, slow session", SDC_WRITER),
+            Level("fcu_top", "fcu_top", "build/fcu_top_eco/eco.odb", "eco-repeaters", "abstract-top",
+                  "eco-repeaters", EXTRACTION, f"{SDC_WRITER}, with eco/fcu_top_eco.sdc"),
+        ),
+        about=(),
+        sources=(
+            "The partition's views come from its ECO database, and the top's from the",
+            "database of its repeater ECO, which starts from the top's ECO database",
+            "(``build/fcu_top/eco.odb``).",
+        ),
+    ),
+    "fcu8": Product(
+        name="fcu8",
+        handoff_target="handoff-fcu8",
+        levels=(
+            Level("fcu_partition", "fcu8_partition", "build/fcu8_partition/eco.odb", "eco-fcu8-partition",
+                  "abstract-fcu8-partition", "abstract-fcu8-partition", f"{EXTRACTION}, slow session",
+                  SDC_WRITER),
+            Level("fcu_top", "fcu8_top", "build/fcu8_top/eco.odb", "final-fcu8-top", "abstract-fcu8-top",
+                  "eco-fcu8-top", EXTRACTION, SDC_WRITER),
+        ),
+        about=(
+            "The files are those of the eight-partition unit (product ``fcu8``), built",
+            "at the flow levels ``fcu8_partition`` and ``fcu8_top``. Its modules keep",
+            "the names ``fcu_partition`` and ``fcu_top``, and so do the files, as in",
+            "release 1.x.",
+        ),
+        sources=(
+            "The partition's views come from its ECO database, and the top's from its",
+            "own ECO database. The derivative has no repeater ECO, so each level's SDC",
+            "comes from its own constraints alone (``constraints/fcu8_partition.sdc``,",
+            "``constraints/fcu8_top.sdc``).",
+        ),
+    ),
+}
+
+
+# file, make target that wrote its content, tool and command, database, level
+def views(product):
+    rows = []
+    for level in product.levels:
+        base = f"{level.module}/{level.module}"
+        files = [
+            (f"{base}.gds", level.layout_target, "KLayout, flow/lib/stream.py"),
+            (f"{base}.lef", level.views_target, "OpenROAD write_abstract_lef"),
+            (f"{base}_ss.lib", level.views_target, "OpenROAD write_timing_model, slow session"),
+            (f"{base}_ff.lib", level.views_target, "OpenROAD write_timing_model, fast session"),
+            (f"{base}.v", product.handoff_target, "OpenROAD write_verilog, flow/lib/write_netlist.tcl"),
+            (f"{base}.spef", level.parasitics_target, level.parasitics_writer),
+            (f"{base}_func.sdc", product.handoff_target, level.sdc_writer),
+            (f"{base}_shift.sdc", product.handoff_target, level.sdc_writer),
+        ]
+        rows += [(*row, level.database, level.level) for row in files]
+    rows.append(("vt_census.txt", product.handoff_target, "scripts/vt_census.py, KLayout for the GDS",
+                 "both", "both"))
+    return rows
 
 
 def sha256(path):
@@ -56,7 +116,8 @@ def sha256(path):
 
 
 def git(*arguments):
-    return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout.strip()
+    return subprocess.run(["git", "-C", str(ROOT), *arguments], capture_output=True, text=True,
+                          check=True).stdout.strip()
 
 
 def table(title, header, rows):
@@ -71,11 +132,13 @@ def table(title, header, rows):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--product", default="fcu", choices=sorted(PRODUCTS))
     parser.add_argument("--handoff", default="build/handoff", type=Path)
     parser.add_argument("--run", default="", help="run names of the databases")
     parser.add_argument("--draft", action="store_true")
     parser.add_argument("--out", default="runs/handoff.rst", type=Path)
     options = parser.parse_args()
+    product = PRODUCTS[options.product]
 
     readback = {}
     log = options.handoff / "readback.log"
@@ -89,7 +152,7 @@ def main():
 
     problems = []
     files = []
-    for relative, target, writer, database in VIEWS:
+    for relative, target, writer, database, level in views(product):
         path = options.handoff / relative
         if not path.is_file():
             problems.append(f"{path} is missing")
@@ -102,7 +165,13 @@ def main():
         else:
             problems.append(f"{name} has no line in {log}")
             continue
-        files.append((relative, target, writer, path.stat().st_size, sha256(path), *check, database))
+        files.append((relative, target, writer, path.stat().st_size, sha256(path), *check, database, level))
+    sources = []
+    for level in product.levels:
+        if Path(level.database).is_file():
+            sources.append((level.database, sha256(level.database)))
+        else:
+            problems.append(f"source database {level.database} is missing")
     for problem in problems:
         print(f"manifest: {problem}")
     if problems:
@@ -112,7 +181,6 @@ def main():
     dirty = git("status", "--porcelain", "--untracked-files=no")
     state = f"commit {commit}" + (", with uncommitted changes" if dirty else "")
     run = options.run or "not named"
-    sources = [(source, sha256(source)) for source in SOURCES if Path(source).is_file()]
 
     lines = [
         "=================",
@@ -122,6 +190,10 @@ def main():
         f"This file is generated by ``scripts/handoff_manifest.py`` from ``{options.handoff}``",
         "and its read-back log. Regenerate it rather than edit it.",
         "",
+    ]
+    if product.about:
+        lines += [*product.about, ""]
+    lines += [
         f"It was generated at {state}. The views come from the databases",
         f"of run {run}.",
     ]
@@ -135,13 +207,21 @@ def main():
         "========",
         "",
         "The files, the make target that wrote their content and the tool that",
-        "wrote them are listed below. Files of a stage upstream of ``handoff`` are",
+        f"wrote them are listed below. Files of a stage upstream of ``{product.handoff_target}`` are",
         "copied by it unchanged.",
         "",
     ]
-    lines += table("Hand-off files", ("File", "Database", "Target", "Written by", "Bytes", "sha256"),
-                   [(f"``{row[0]}``", f"``{row[7]}``" if row[7] != "both" else "both", row[1], row[2],
-                     f"{row[3]:,}", row[4]) for row in files])
+
+    # Release 1.x names its levels after the modules, and its manifest
+    # keeps the columns it was delivered with.
+    labelled = any(level.level != level.module for level in product.levels)
+    header = ("File", "Product", "Level", "Database") if labelled else ("File", "Database")
+    rows = []
+    for relative, target, writer, size, digest, _, _, database, level in files:
+        source = f"``{database}``" if database != "both" else "both"
+        origin = (product.name, level, source) if labelled else (source,)
+        rows.append((f"``{relative}``", *origin, target, writer, f"{size:,}", digest))
+    lines += table("Hand-off files", (*header, "Target", "Written by", "Bytes", "sha256"), rows)
     lines += [
         "2. Read-back",
         "============",
@@ -156,9 +236,7 @@ def main():
         "3. Source databases",
         "===================",
         "",
-        "The partition's views come from its ECO database, and the top's from the",
-        "database of its repeater ECO, which starts from the top's ECO database",
-        "(``build/fcu_top/eco.odb``).",
+        *product.sources,
         "",
     ]
     lines += table("Source databases", ("Database", "sha256"), [(f"``{name}``", digest) for name, digest in sources])

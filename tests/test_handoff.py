@@ -1,25 +1,48 @@
 # ============================================================================
 # test_handoff.py
-# Read-back and manifest of the hand-off on bad inputs
+# Hand-off targets, read-back and manifest of both products
 # ============================================================================
 
 import os
+import shutil
 import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parent.parent
 READBACK = ROOT / "scripts" / "handoff_readback.sh"
 MANIFEST = ROOT / "scripts" / "handoff_manifest.py"
+CASES = ROOT / "tests" / "cases" / "handoff"
+MODULES = ("fcu_partition", "fcu_top")
 SUFFIXES = (".gds", ".lef", ".v", ".spef", "_ss.lib", "_ff.lib", "_func.sdc", "_shift.sdc")
+
+# folder, flow levels and source databases of each product
+PRODUCTS = {
+    "fcu": ("handoff", ("fcu_partition", "fcu_top"),
+            ("build/fcu_partition/eco.odb", "build/fcu_top_eco/eco.odb")),
+    "fcu8": ("handoff8", ("fcu8_partition", "fcu8_top"),
+             ("build/fcu8_partition/eco.odb", "build/fcu8_top/eco.odb")),
+}
 
 
 def fake_handoff(folder):
-    for level in ("fcu_partition", "fcu_top"):
-        (folder / level).mkdir(parents=True)
+    for module in MODULES:
+        (folder / module).mkdir(parents=True)
         for suffix in SUFFIXES:
-            (folder / level / f"{level}{suffix}").write_text("placeholder\n")
+            (folder / module / f"{module}{suffix}").write_text("placeholder\n")
     (folder / "vt_census.txt").write_text("VT CENSUS PASS\n")
+    return folder
+
+
+def fake_build(work, product, readback_log="readback.log"):
+    name, _, databases = PRODUCTS[product]
+    folder = fake_handoff(work / "build" / name)
+    shutil.copy(CASES / readback_log, folder / "readback.log")
+    for database in databases:
+        (work / database).parent.mkdir(parents=True, exist_ok=True)
+        (work / database).write_text(f"{database}\n")
     return folder
 
 
@@ -29,13 +52,24 @@ def readback(folder):
                           capture_output=True, text=True, timeout=300)
 
 
-def manifest(folder, out):
-    return subprocess.run([sys.executable, str(MANIFEST), "--handoff", str(folder), "--run", "X1",
-                           "--out", str(out)], cwd=ROOT, capture_output=True, text=True)
+def manifest(work, product, out):
+    folder = f"build/{PRODUCTS[product][0]}"
+    return subprocess.run([sys.executable, str(MANIFEST), "--product", product, "--handoff", folder,
+                           "--run", "X1", "--out", str(out)], cwd=work, capture_output=True, text=True)
 
 
-def test_readback_fails_on_missing_file(tmp_path):
-    folder = fake_handoff(tmp_path / "handoff")
+def dry_run(target):
+    result = subprocess.run(["make", "-n", target, "THREADS=4"], cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    return result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("product", sorted(PRODUCTS))
+def test_readback_fails_on_missing_file(tmp_path, product):
+    folder = fake_handoff(tmp_path / PRODUCTS[product][0])
     (folder / "fcu_partition" / "fcu_partition_shift.sdc").unlink()
     result = readback(folder)
     assert result.returncode != 0
@@ -45,33 +79,97 @@ def test_readback_fails_on_missing_file(tmp_path):
 def test_readback_fails_on_wrong_top_cell(tmp_path):
     import klayout.db as db
 
-    folder = fake_handoff(tmp_path / "handoff")
+    folder = fake_handoff(tmp_path / "handoff8")
     layout = db.Layout()
-    layout.create_cell("other_block")
+    layout.create_cell("fcu8_partition")
     layout.write(str(folder / "fcu_partition" / "fcu_partition.gds"))
     result = readback(folder)
     assert result.returncode != 0
-    assert "top cells ['other_block'], expected fcu_partition" in result.stderr
+    assert "top cells ['fcu8_partition'], expected fcu_partition" in result.stderr
 
 
-def test_manifest_fails_without_readback_line(tmp_path):
-    folder = fake_handoff(tmp_path / "handoff")
-    names = [f"{level}{suffix}" for level in ("fcu_partition", "fcu_top") for suffix in SUFFIXES]
-    lines = [f"readback {name} OpenSTA read" for name in names if name != "fcu_top.spef"]
-    (folder / "readback.log").write_text("\n".join(lines) + "\n")
-    result = manifest(folder, tmp_path / "handoff.rst")
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("product", sorted(PRODUCTS))
+def test_manifest_fails_without_readback_line(tmp_path, product):
+    fake_build(tmp_path, product, "readback_without_top_spef.log")
+    result = manifest(tmp_path, product, tmp_path / "handoff.rst")
     assert result.returncode == 1
     assert "fcu_top.spef has no line" in result.stdout
     assert not (tmp_path / "handoff.rst").exists()
 
 
-def test_manifest_lists_every_file(tmp_path):
-    folder = fake_handoff(tmp_path / "handoff")
-    names = [f"{level}{suffix}" for level in ("fcu_partition", "fcu_top") for suffix in SUFFIXES]
-    (folder / "readback.log").write_text("\n".join(f"readback {name} OpenSTA read" for name in names) + "\n")
-    result = manifest(folder, tmp_path / "handoff.rst")
-    assert result.returncode == 0
+@pytest.mark.parametrize("product", sorted(PRODUCTS))
+def test_manifest_fails_without_database(tmp_path, product):
+    fake_build(tmp_path, product)
+    top_database = PRODUCTS[product][2][1]
+    (tmp_path / top_database).unlink()
+    result = manifest(tmp_path, product, tmp_path / "handoff.rst")
+    assert result.returncode == 1
+    assert f"source database {top_database} is missing" in result.stdout
+    assert not (tmp_path / "handoff.rst").exists()
+
+
+@pytest.mark.parametrize("product", sorted(PRODUCTS))
+def test_manifest_lists_every_file(tmp_path, product):
+    fake_build(tmp_path, product)
+    result = manifest(tmp_path, product, tmp_path / "handoff.rst")
+    assert result.returncode == 0, result.stdout
     text = (tmp_path / "handoff.rst").read_text()
     assert "generated by ``scripts/handoff_manifest.py``" in text
     assert "databases\nof run X1." in text
-    assert text.count("OpenSTA  read") == 16
+    assert text.count("OpenSTA   every loaded driver annotated") == 2
+    for database in PRODUCTS[product][2]:
+        assert text.count(f"``{database}``") == 9
+
+
+def test_manifest_release_keeps_its_columns(tmp_path):
+    fake_build(tmp_path, "fcu")
+    assert manifest(tmp_path, "fcu", tmp_path / "handoff.rst").returncode == 0
+    text = (tmp_path / "handoff.rst").read_text()
+    assert "   File                                       Database " in text
+    assert "Level" not in text
+    assert "eco-repeaters" in text and "with eco/fcu_top_eco.sdc" in text
+
+
+def test_manifest_names_derivative_product_and_level(tmp_path):
+    fake_build(tmp_path, "fcu8")
+    assert manifest(tmp_path, "fcu8", tmp_path / "handoff.rst").returncode == 0
+    text = (tmp_path / "handoff.rst").read_text()
+    rows = [line.split() for line in text.splitlines() if line.startswith("   ``fcu_")]
+    files = {row[0]: row for row in rows if row[0].count("/") == 1}
+    assert len(files) == 16
+    assert files["``fcu_partition/fcu_partition.gds``"][1:5] == \
+        ["fcu8", "fcu8_partition", "``build/fcu8_partition/eco.odb``", "eco-fcu8-partition"]
+    assert files["``fcu_top/fcu_top.gds``"][1:5] == \
+        ["fcu8", "fcu8_top", "``build/fcu8_top/eco.odb``", "final-fcu8-top"]
+    assert files["``fcu_top/fcu_top.lef``"][4] == "abstract-fcu8-top"
+    assert files["``fcu_top/fcu_top_func.sdc``"][4] == "handoff-fcu8"
+    assert "fcu_top_eco" not in text and "eco-repeaters" not in text
+
+
+# ----------------------------------------------------------------------------
+# Make targets
+# ----------------------------------------------------------------------------
+def test_derivative_handoff_names_modules_and_reads_its_levels():
+    commands = dry_run("handoff-fcu8-views")
+    for module in MODULES:
+        for suffix in SUFFIXES:
+            assert f"--output build/handoff8/{module}/{module}{suffix}" in commands
+    assert "cp build/fcu8_top/final.gds build/handoff8/fcu_top/fcu_top.gds" in commands
+    assert "cp build/fcu8_partition/abstract/fcu_partition_slow.spef " \
+           "build/handoff8/fcu_partition/fcu_partition.spef" in commands
+    assert "LEVEL=fcu8_top BUILD_DIR=" in commands and "VIEW_CORNER=$corner" in commands
+    assert "--level fcu8_top --block fcu_partition" in commands
+    assert "--product fcu8 --handoff build/handoff8" in commands
+    assert "fcu_top_eco" not in commands and "build/handoff/" not in commands
+
+
+def test_release_handoff_unchanged_in_its_sources():
+    commands = dry_run("handoff-views")
+    assert "cp build/fcu_top_eco/final.gds build/handoff/fcu_top/fcu_top.gds" in commands
+    assert "--input eco/fcu_top_eco.sdc" in commands
+    assert "--level fcu_top --block fcu_partition" in commands
+    assert "--product fcu --handoff build/handoff " in commands
+    assert "fcu8" not in commands and "handoff8" not in commands
