@@ -403,6 +403,14 @@ sums, the target that wrote each one and the result of its read-back are
 listed in the Hand-off manifest, and the threshold flavours in the Vt
 census record.
 
+The eight-partition unit is delivered by ``make handoff-fcu8`` into
+``build/handoff8/``. Its modules keep the names ``fcu_partition`` and
+``fcu_top``, so its files carry the same names as release 1.x's, and its
+manifest gives the product and the flow level (``fcu8_partition``,
+``fcu8_top``) of each file. It has no repeater ECO. The top's own
+constraints (``constraints/fcu8_top.sdc``) set the 320 ps transition
+limit, which release 1.x appends from the ECO's constraints.
+
 .. table:: Hand-off files of each level
 
    ============================  =============================================================

@@ -130,6 +130,8 @@ files into `build/kit/` and reads only the copy.
 | `make eco-repeaters` | the top's ECO on its final database, in `build/fcu_top_eco/`: transitions measured at SS before and after, repeaters along the routes and hold buffers at the partitions' scan inputs, reroute of the changed nets, the wire comparison, extraction and GDS, at eight threads whatever `THREADS` says |
 | `make handoff` | the hand-off views in `build/handoff/`, the partition's from its ECO database and the top's from its repeater ECO database (GDS, LEF, Liberty at SS and FF, Verilog, one SPEF a level, `func` and `shift` SDC), the Vt census, the read-back of each file by the tool that consumes it, and the manifest |
 | `make handoff-views` | the same from the databases as they stand, without rebuilding them |
+| `make abstract-fcu8-top` | the eight-partition unit's top views for the chip (LEF, Liberty at SS and FF) from its ECO database, in `build/fcu8_top/abstract/` |
+| `make handoff-fcu8`, `make handoff-fcu8-views` | the same hand-off for the eight-partition unit, from `build/fcu8_partition/` and `build/fcu8_top/` into `build/handoff8/`, under the same file names as release 1.x |
 | `make signoff` | `make handoff`, the sign-off command with `--record` on the partition (`signoff/fcu_partition.toml`), the release 1.0 top (`signoff/fcu_top.toml`) and the ECO top (`signoff/fcu_top_eco.toml`), the two tops side by side after the partition, and every own check below on the partition and the ECO top |
 | `make place-partition`, `make place-top` | the flow up to placement of one level |
 | `make THREADS=N ...` | pins the thread count of the OpenROAD stages (8 by default) |
