@@ -580,30 +580,6 @@ fcu8: abstract-fcu8-partition final-fcu8-top
 abstract-fcu8-top: eco-fcu8-top abstract-fcu8-partition
 	$(call abstract_top,fcu8_top,$(T8),$(T8_COMMON) flow/fcu_top/abstract.tcl)
 
-# Top clock trial on views of the partition's tree stage, with placement
-# estimates, before either floorplan is fixed
-T8_TRIAL := build/fcu8_trial
-fcu8-clock-trial: cts-fcu8-partition synth-fcu8-top
-	@mkdir -p $(T8_TRIAL)/views $(T8_TRIAL)/top
-	@$(STAGE) --stamp $(T8_TRIAL)/views.sha256 --log $(T8_TRIAL)/views.log \
-	    $(addprefix --output $(T8_TRIAL)/views/,fcu_partition.lef fcu_partition_ss.lib fcu_partition_ff.lib) \
-	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/fcu_partition/setup.tcl flow/fcu8_partition/setup.tcl \
-	                         flow/fcu8_partition/abstract.tcl constraints/fcu8_partition.sdc $(SIGNOFF_SDC) $(P8)/cts.odb) \
-	    -- sh -c 'for corner in slow fast; do \
-	                  env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(T8_TRIAL)/views VIEW_CORNER=$$corner VIEW_ODB=$(ROOT)/$(P8)/cts.odb \
-	                      $(OPENROAD) flow/fcu8_partition/abstract.tcl || exit 1; \
-	              done && \
-	              cp $(T8_TRIAL)/views/abstract/fcu_partition.lef $(T8_TRIAL)/views/fcu_partition.lef && \
-	              cp $(T8_TRIAL)/views/abstract/fcu_partition_slow.lib $(T8_TRIAL)/views/fcu_partition_ss.lib && \
-	              cp $(T8_TRIAL)/views/abstract/fcu_partition_fast.lib $(T8_TRIAL)/views/fcu_partition_ff.lib'
-	@cp $(T8)/synth.v $(T8_TRIAL)/top/synth.v
-	@for stage in floorplan pdn place scan cts; do \
-	    env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8_TRIAL)/top PARTITION_VIEW_DIR=$(ROOT)/$(T8_TRIAL)/views \
-	        $(OPENROAD) flow/fcu8_top/$$stage.tcl > $(T8_TRIAL)/top/$$stage.log 2>&1 || \
-	        { echo "fcu8 clock trial: $$stage failed, log in $(T8_TRIAL)/top/$$stage.log"; exit 1; }; \
-	done
-	@cat $(T8_TRIAL)/top/reports/cts_tree.txt
-
 # ----------------------------------------------------------------------------
 # fcu8 hand-off
 # ----------------------------------------------------------------------------
@@ -635,3 +611,27 @@ handoff-fcu8: fcu8 abstract-fcu8-top
 handoff-fcu8-views:
 	$(call abstract_top,fcu8_top,$(T8),$(T8_COMMON) flow/fcu_top/abstract.tcl)
 	$(call handoff_views,$(HANDOFF8),fcu8,fcu8_partition,fcu8_top)
+
+# Top clock trial on views of the partition's tree stage, with placement
+# estimates, before either floorplan is fixed
+T8_TRIAL := build/fcu8_trial
+fcu8-clock-trial: cts-fcu8-partition synth-fcu8-top
+	@mkdir -p $(T8_TRIAL)/views $(T8_TRIAL)/top
+	@$(STAGE) --stamp $(T8_TRIAL)/views.sha256 --log $(T8_TRIAL)/views.log \
+	    $(addprefix --output $(T8_TRIAL)/views/,fcu_partition.lef fcu_partition_ss.lib fcu_partition_ff.lib) \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/fcu_partition/setup.tcl flow/fcu8_partition/setup.tcl \
+	                         flow/fcu8_partition/abstract.tcl constraints/fcu8_partition.sdc $(SIGNOFF_SDC) $(P8)/cts.odb) \
+	    -- sh -c 'for corner in slow fast; do \
+	                  env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(T8_TRIAL)/views VIEW_CORNER=$$corner VIEW_ODB=$(ROOT)/$(P8)/cts.odb \
+	                      $(OPENROAD) flow/fcu8_partition/abstract.tcl || exit 1; \
+	              done && \
+	              cp $(T8_TRIAL)/views/abstract/fcu_partition.lef $(T8_TRIAL)/views/fcu_partition.lef && \
+	              cp $(T8_TRIAL)/views/abstract/fcu_partition_slow.lib $(T8_TRIAL)/views/fcu_partition_ss.lib && \
+	              cp $(T8_TRIAL)/views/abstract/fcu_partition_fast.lib $(T8_TRIAL)/views/fcu_partition_ff.lib'
+	@cp $(T8)/synth.v $(T8_TRIAL)/top/synth.v
+	@for stage in floorplan pdn place scan cts; do \
+	    env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8_TRIAL)/top PARTITION_VIEW_DIR=$(ROOT)/$(T8_TRIAL)/views \
+	        $(OPENROAD) flow/fcu8_top/$$stage.tcl > $(T8_TRIAL)/top/$$stage.log 2>&1 || \
+	        { echo "fcu8 clock trial: $$stage failed, log in $(T8_TRIAL)/top/$$stage.log"; exit 1; }; \
+	done
+	@cat $(T8_TRIAL)/top/reports/cts_tree.txt
