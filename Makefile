@@ -646,5 +646,5 @@ fcu8-clock-trial: cts-fcu8-partition synth-fcu8-top
 
 # Both levels of the eight-partition unit from a clean checkout, the
 # sign-off command on each, and the project's own checks
-signoff-fcu8: fcu8
+signoff-fcu8: handoff-fcu8
 	THREADS=$(THREADS) scripts/signoff_all.sh fcu8
