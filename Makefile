@@ -378,7 +378,7 @@ define handoff_views
 	$(call handoff_level,$(1),fcu_top,$(4))
 	@$(STAGE) --stamp $(1)/vt_census.sha256 --log $(1)/vt_census.txt \
 	    --output $(1)/vt_census.txt \
-	    $(addprefix --input ,scripts/vt_census.py $(filter %.v %.gds,$(call handoff_files,$(1)))) \
+	    $(addprefix --input ,scripts/vt_census.py scripts/levels.py $(filter %.v %.gds,$(call handoff_files,$(1)))) \
 	    -- sh -c '$(PYTHON) scripts/vt_census.py --level $(3) \
 	                  --netlist $(1)/fcu_partition/fcu_partition.v --gds $(1)/fcu_partition/fcu_partition.gds && \
 	              $(PYTHON) scripts/vt_census.py --level $(4) --block fcu_partition \
