@@ -250,6 +250,12 @@ report_clock_tree $report_dir/cts_tree_built.txt core_clk ss core_clk
 # partition's view gives its latest leaf from its clock pin, and the
 # registers' mean is aimed 20 ps below it. Delay buffers go ahead of a
 # region's feed while its mean lies more than 10 ps below that level.
+# The levels are read with clock wires estimated as M6, which the trunk's
+# and feeds' routes take. Levelled on the M5 estimate, the regions fed by
+# long wires came out routed up to 80 ps earlier than the one levelled with
+# delay buffers (run T40: east strip 534 ps, west strip 613 ps late at
+# SS), while the M6 estimate of the partition pins read within 3% of their
+# routed arrival.
 proc view_clock_paths {lib_file} {
     set channel [open $lib_file]
     set text [read $channel]
@@ -266,6 +272,8 @@ proc view_clock_paths {lib_file} {
     return $paths
 }
 lassign [view_clock_paths [lindex [dict get $macro_libs ss] 0]] leaf_earliest leaf_latest
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
 proc mean_pin_arrival {pins} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }

@@ -1,0 +1,95 @@
+=================================
+Eight-partition unit clock trees
+=================================
+
+1. Budget
+=========
+
+The core clock reaches every partition leaf through the top's trunk and the
+partition's own tree. With 142 um partitions the balanced route from the
+corner pin to each partition pin is about 672 um, against 575 um in
+release 1.x, so the pins arrive later. The specification's budget at SS
+gives the top 320 ps to the partition pins, within 10 ps of each other, and
+the partition 230 ps of mean leaf behind its pin with at most 30 ps of
+skew, so that the latest sink of both levels stays under 600 ps and the
+skew through both levels under 100 ps.
+
+2. Partition tree
+=================
+
+Release 1.x's partition tree, with its RVT buffers, measured 254 ps of mean
+leaf routed. The square outline puts the channel ends about 175 um of wire
+from the clock pin, so the same tree would have landed near 270 ps. The
+derivative keeps the tree's structure (an LVT BUFx24 at the pin, one per
+region for the port band and the two field channels, the banks one stage
+early) and builds every level of it from LVT buffers (BUFx8, BUFx12 and
+BUFx16f). The skew trim aims at 25 ps. Every leaf shares the LVT stages, so
+the change adds no skew between corners within the partition.
+
+The following table compares the tree with release 1.x's at the tree stage,
+on placement estimates at SS, midway between early and late arrival.
+
+.. table:: Partition tree after the clock-tree stage
+
+   ======================  =========  ============
+   Figure                  P27        release 1.x
+   ======================  =========  ============
+   register sinks          5,016      5,016
+   mean arrival (ps)       234.0      270.0
+   min arrival (ps)        226.4      257.4
+   max arrival (ps)        247.3      285.1
+   skew (ps)               20.9       27.7
+   ======================  =========  ============
+
+Placement estimates read the tree about 16 ps later than routed wires in
+release 1.x (270 ps against 254 ps), so the routed mean leaf is expected
+near 218 ps. Routed, the worst register clock pin slew at TT is 26.8 ps
+(limit 60 ps).
+
+3. Top clock trial
+==================
+
+The top's clock was tried on views written from the partition's clock-tree
+stage (run T38, ``make fcu8-clock-trial``) before either floorplan was fixed.
+The trunk runs from the corner pin north along the west strip and east
+along the central channel to the middle of the four partition columns, with
+LVT BUFx16f repeaters at most 150 um apart. At its end the split to the
+columns is a stage of its own: one driver for each half of the channel
+takes a branch of 147 um to the middle of its two columns, where one driver
+for each column takes it a further 73 um to the column's driver, which
+feeds the two partition pins north and south of the channel. No branch is
+longer than the repeater spacing, and every partition pin is behind the
+same six buffers.
+
+The first trial built the top's registers one tree from the channel's
+middle, as release 1.x does. The tool's H-tree over the 600 um wide die
+left leaf nets of up to 1.4 ns of slew, the registers spread from 703 to
+1,232 ps, and hold repair stopped at its buffer limit (RSZ-0060). The top's
+registers were therefore split into six regions (the west strip, the east
+strip, and one along the channel per partition column), each with a driver
+at the middle of its registers, fed from the trunk by repeaters at most
+150 um apart. The west strip takes its feed from the trunk where it passes
+the strip. Delay buffers ahead of each region's feed level its mean
+arrival 20 ps below the partition view's latest leaf, so that the latest
+sink of both levels is a partition leaf, and the skew trim then keeps the
+registers within 35 ps.
+
+.. table:: Top clock trial, placement estimates at SS
+
+   ===================================  ==========  ==========
+   Figure                               T38         T39
+   ===================================  ==========  ==========
+   partition pins, M6 estimate (ps)     349.4-350.4 349.1-350.2
+   register skew (ps)                   34.8        32.4
+   setup WNS after the tree (ps)        +8.5        +11.1
+   hold WNS at FF after the tree (ps)   +4.4        +5.1
+   ===================================  ==========  ==========
+
+The trunk's M6 estimate reads the partition pins about 6% later than the
+routed wires did in release 1.x (291 ps against 269 to 275 ps), which puts
+the derivative's pins near 328 ps routed, at the edge of the 320 ps budget.
+A trial with BUFx24 repeaters 110 um apart read 396 ps, since the larger
+input load slowed each stage more than the shorter wire saved.
+
+Every clock net of the top gets a non-default rule of double spacing on M5
+to M7, so signal routes keep a track away from the clock wires.
