@@ -522,7 +522,7 @@ abstract-fcu8-partition: eco-fcu8-partition
 T8_BASE = flow/fcu_top/$(1).tcl
 T8_COMMON := flow/fcu_top/setup.tcl $(P8_VIEWS)
 
-.PHONY: synth-fcu8-top floorplan-fcu8-top pdn-fcu8-top place-fcu8-top scan-fcu8-top cts-fcu8-top \
+.PHONY: finish-fcu8-top synth-fcu8-top floorplan-fcu8-top pdn-fcu8-top place-fcu8-top scan-fcu8-top cts-fcu8-top \
         route-fcu8-top eco-fcu8-top final-fcu8-top abstract-fcu8-top fcu8-clock-trial
 
 synth-fcu8-top: kit
@@ -571,29 +571,43 @@ eco-fcu8-top: route-fcu8-top
 	              env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8) $(OPENROAD) flow/lib/eco_vt.tcl'
 	@cat $(T8)/reports/eco_summary.txt $(T8)/reports/eco_vt_summary.txt
 
-final-fcu8-top: eco-fcu8-top eco-fcu8-partition
-	@$(STAGE) --stamp $(T8)/final.sha256 --log $(T8)/final.log \
-	    --output $(T8)/final.gds --output $(T8)/reports/routed.png \
-	    $(addprefix --input ,$(KIT_STAMP) $(STREAM_INPUTS) $(T8)/eco.def \
+# The last slew and shift hold misses of the routed top are mended on the
+# ECO's database, and the result is written beside it.
+T8F := build/fcu8_top_finish
+
+finish-fcu8-top: eco-fcu8-top
+	@$(STAGE) --stamp $(T8F)/finish.sha256 --log $(T8F)/finish.log \
+	    --output $(T8F)/eco.odb --output $(T8F)/eco.def --output $(T8F)/eco.spef \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/hardened.tcl flow/lib/eco_edits.tcl \
+	                         flow/fcu8_top/setup.tcl flow/fcu8_top/finish.tcl $(T8_COMMON) \
+	                         constraints/fcu8_top.sdc $(SIGNOFF_SDC) $(T8)/eco.odb $(T8)/eco.spef) \
+	    -- env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8F) FINISH_START_DIR=$(ROOT)/$(T8) \
+	           $(OPENROAD) flow/fcu8_top/finish.tcl
+	@cat $(T8F)/reports/finish_summary.txt
+
+final-fcu8-top: finish-fcu8-top eco-fcu8-partition
+	@$(STAGE) --stamp $(T8F)/final.sha256 --log $(T8F)/final.log \
+	    --output $(T8F)/final.gds --output $(T8F)/reports/routed.png \
+	    $(addprefix --input ,$(KIT_STAMP) $(STREAM_INPUTS) $(T8F)/eco.def \
 	                         $(P8_ABSTRACT)/fcu_partition.lef $(P8)/eco.gds) \
-	    -- sh -c '$(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(T8)/eco.def \
+	    -- sh -c '$(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(T8F)/eco.def \
 	                  --lef $(P8_ABSTRACT)/fcu_partition.lef --gds $(P8)/eco.gds \
-	                  --top fcu_top --out $(T8)/final.gds && \
-	              $(PYTHON) flow/lib/layout_picture.py $(T8)/final.gds $(T8)/reports/routed.png'
+	                  --top fcu_top --out $(T8F)/final.gds && \
+	              $(PYTHON) flow/lib/layout_picture.py $(T8F)/final.gds $(T8F)/reports/routed.png'
 
 fcu8: abstract-fcu8-partition final-fcu8-top
 
 # Views of the top for the chip from its ECO's database, one corner a
 # session, with the derivative's partition views for its instances
-abstract-fcu8-top: eco-fcu8-top abstract-fcu8-partition
-	$(call abstract_top,fcu8_top,$(T8),$(T8_COMMON) flow/fcu_top/abstract.tcl)
+abstract-fcu8-top: finish-fcu8-top abstract-fcu8-partition
+	$(call abstract_top,fcu8_top,$(T8F),$(T8_COMMON) flow/fcu_top/abstract.tcl)
 
 # ----------------------------------------------------------------------------
 # fcu8 hand-off
 # ----------------------------------------------------------------------------
 # The same files as release 1.x under the same names, in their own folder.
-# The derivative has no repeater ECO, so both levels deliver their ECO
-# databases with their own SDC alone.
+# The derivative has no repeater ECO, so the partition delivers its ECO
+# database and the top its finished one, each with its own SDC alone.
 HANDOFF8 := build/handoff8
 
 .PHONY: handoff-fcu8-views
@@ -605,10 +619,10 @@ HANDOFF_SPEF_fcu8_partition     := $(P8_ABSTRACT)/fcu_partition_slow.spef
 HANDOFF_INPUTS_fcu8_partition   := flow/fcu_partition/setup.tcl
 HANDOFF_SDC_fcu8_partition      :=
 
-HANDOFF_DB_fcu8_top       := $(T8)
-HANDOFF_GDS_fcu8_top      := $(T8)/final.gds
-HANDOFF_ABSTRACT_fcu8_top := $(T8)/abstract
-HANDOFF_SPEF_fcu8_top     := $(T8)/eco.spef
+HANDOFF_DB_fcu8_top       := $(T8F)
+HANDOFF_GDS_fcu8_top      := $(T8F)/final.gds
+HANDOFF_ABSTRACT_fcu8_top := $(T8F)/abstract
+HANDOFF_SPEF_fcu8_top     := $(T8F)/eco.spef
 HANDOFF_INPUTS_fcu8_top   := $(T8_COMMON)
 HANDOFF_SDC_fcu8_top      :=
 
@@ -617,7 +631,7 @@ handoff-fcu8: fcu8 abstract-fcu8-top
 
 # The same from the databases as they stand, without rebuilding them
 handoff-fcu8-views:
-	$(call abstract_top,fcu8_top,$(T8),$(T8_COMMON) flow/fcu_top/abstract.tcl)
+	$(call abstract_top,fcu8_top,$(T8F),$(T8_COMMON) flow/fcu_top/abstract.tcl)
 	$(call handoff_views,$(HANDOFF8),fcu8,fcu8_partition,fcu8_top)
 
 # Top clock trial on views of the partition's tree stage, with placement

@@ -67,8 +67,8 @@ PRODUCTS = {
             Level("fcu_partition", "fcu8_partition", "build/fcu8_partition/eco.odb", "eco-fcu8-partition",
                   "abstract-fcu8-partition", "abstract-fcu8-partition", f"{EXTRACTION}, slow session",
                   SDC_WRITER),
-            Level("fcu_top", "fcu8_top", "build/fcu8_top/eco.odb", "final-fcu8-top", "abstract-fcu8-top",
-                  "eco-fcu8-top", EXTRACTION, SDC_WRITER),
+            Level("fcu_top", "fcu8_top", "build/fcu8_top_finish/eco.odb", "final-fcu8-top", "abstract-fcu8-top",
+                  "finish-fcu8-top", EXTRACTION, SDC_WRITER),
         ),
         about=(
             "The files are those of the eight-partition unit (product ``fcu8``), built",
@@ -77,8 +77,8 @@ PRODUCTS = {
             "release 1.x.",
         ),
         sources=(
-            "The partition's views come from its ECO database, and the top's from its",
-            "own ECO database. The derivative has no repeater ECO, so each level's SDC",
+            "The partition's views come from its ECO database, and the top's from the",
+            "database of its finishing ECO. The derivative has no repeater ECO, so each level's SDC",
             "comes from its own constraints alone (``constraints/fcu8_partition.sdc``,",
             "``constraints/fcu8_top.sdc``).",
         ),

@@ -66,22 +66,26 @@ if [ "$product" = fcu8 ]; then
         tail -3 "build/checks/${level}_signoff.txt"
     done
 
+    # The top delivered is the finishing ECO's, beside the flow's own.
     partition_netlist=build/signoff/fcu8_partition/layout/final.v
     top_netlist=build/signoff/fcu8_top/layout/final.v
+    top_odb=build/fcu8_top_finish/eco.odb
+    top_spef=build/fcu8_top_finish/eco.spef
 
     step "scan shift fcu8_partition" scripts/scan_shift.sh fcu8_partition
-    step "scan shift fcu8_top" scripts/scan_shift.sh fcu8_top
+    step "scan shift fcu8_top" scripts/scan_shift.sh fcu8_top --odb "$top_odb" \
+        --chains build/fcu8_top/reports/scan_chains.txt
     step "reset check fcu8_partition" scripts/reset_check.sh fcu8_partition --netlist "$partition_netlist"
     step "reset check fcu8_top" scripts/reset_check.sh fcu8_top --netlist "$top_netlist" --netlist "$partition_netlist"
-    step "flat timing fcu8_top" scripts/flat_timing.sh --level fcu8_top
-    step "clock hierarchy fcu8_top" scripts/clock_hierarchy.sh --level fcu8_top
+    step "flat timing fcu8_top" scripts/flat_timing.sh --level fcu8_top --top "$top_odb" --top-spef "$top_spef"
+    step "clock hierarchy fcu8_top" scripts/clock_hierarchy.sh --level fcu8_top --top "$top_odb" --top-spef "$top_spef"
     step "ir share fcu8_top" python3 scripts/ir_share.py --level fcu8_top
     step "floorplan fcu8_partition" scripts/check_floorplan.sh fcu8_partition build/fcu8_partition/eco.odb
-    step "floorplan fcu8_top" scripts/check_floorplan.sh fcu8_top build/fcu8_top/eco.odb
+    step "floorplan fcu8_top" scripts/check_floorplan.sh fcu8_top "$top_odb"
     step "vt census fcu8_partition" python3 scripts/vt_census.py --level fcu8_partition \
         --netlist "$partition_netlist" --gds build/fcu8_partition/eco.gds
     step "vt census fcu8_top" python3 scripts/vt_census.py --level fcu8_top --block fcu_partition \
-        --netlist "$top_netlist" --gds build/fcu8_top/final.gds
+        --netlist "$top_netlist" --gds build/fcu8_top_finish/final.gds
     summary
     exit
 fi

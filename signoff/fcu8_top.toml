@@ -115,8 +115,8 @@ reason = "bit 1 of each partition's out-of-window count is a constant 0, since o
 
 [files]
 synth = "build/fcu8_top/synth.v"
-odb   = "build/fcu8_top/eco.odb"
-gds   = "build/fcu8_top/final.gds"
+odb   = "build/fcu8_top_finish/eco.odb"
+gds   = "build/fcu8_top_finish/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -23,7 +23,7 @@ PRODUCTS = {
     "fcu": ("handoff", ("fcu_partition", "fcu_top"),
             ("build/fcu_partition/eco.odb", "build/fcu_top_eco/eco.odb")),
     "fcu8": ("handoff8", ("fcu8_partition", "fcu8_top"),
-             ("build/fcu8_partition/eco.odb", "build/fcu8_top/eco.odb")),
+             ("build/fcu8_partition/eco.odb", "build/fcu8_top_finish/eco.odb")),
 }
 
 
@@ -143,7 +143,7 @@ def test_manifest_names_derivative_product_and_level(tmp_path):
     assert files["``fcu_partition/fcu_partition.gds``"][1:5] == \
         ["fcu8", "fcu8_partition", "``build/fcu8_partition/eco.odb``", "eco-fcu8-partition"]
     assert files["``fcu_top/fcu_top.gds``"][1:5] == \
-        ["fcu8", "fcu8_top", "``build/fcu8_top/eco.odb``", "final-fcu8-top"]
+        ["fcu8", "fcu8_top", "``build/fcu8_top_finish/eco.odb``", "final-fcu8-top"]
     assert files["``fcu_top/fcu_top.lef``"][4] == "abstract-fcu8-top"
     assert files["``fcu_top/fcu_top_func.sdc``"][4] == "handoff-fcu8"
     assert "fcu_top_eco" not in text and "eco-repeaters" not in text
@@ -157,7 +157,7 @@ def test_derivative_handoff_names_modules_and_reads_its_levels():
     for module in MODULES:
         for suffix in SUFFIXES:
             assert f"--output build/handoff8/{module}/{module}{suffix}" in commands
-    assert "cp build/fcu8_top/final.gds build/handoff8/fcu_top/fcu_top.gds" in commands
+    assert "cp build/fcu8_top_finish/final.gds build/handoff8/fcu_top/fcu_top.gds" in commands
     assert "cp build/fcu8_partition/abstract/fcu_partition_slow.spef " \
            "build/handoff8/fcu_partition/fcu_partition.spef" in commands
     assert "LEVEL=fcu8_top BUILD_DIR=" in commands and "VIEW_CORNER=$corner" in commands
