@@ -378,12 +378,12 @@ yet.
    |     |                                    |          | stage before the floorplans    |                    |             |
    |     |                                    |          | are fixed.                     |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 15  | Changing the sizing values alone   | minor    | Defines with release 1.x's     | top run regs at    | bench and   |
-   |     | gave no working unit. The          |          | values as defaults, passed by  | both sizes, the    | model pass, |
-   |     | package's localparams cannot be    |          | each design file and read by   | model's cases of   | rebuild not |
-   |     | overridden by a design file, the   |          | synthesis. The bench takes its | both sizes, the    | recorded    |
-   |     | top bench expected the iteration   |          | expectations from the          | release 1.x        | yet         |
-   |     | register to reset and saturate at  |          | parameters, and the model      | rebuild            |             |
+   | 15  | Changing the sizing values alone   | minor    | Defines with release 1.x's     | top run regs at    | passes: the |
+   |     | gave no working unit. The          |          | values as defaults, passed by  | both sizes, the    | bench and   |
+   |     | package's localparams cannot be    |          | each design file and read by   | model's cases of   | model, and  |
+   |     | overridden by a design file, the   |          | synthesis. The bench takes its | both sizes, the    | runs P31,   |
+   |     | top bench expected the iteration   |          | expectations from the          | release 1.x        | T42 and T43 |
+   |     | register to reset and saturate at  |          | parameters, and the model      | rebuild            | equal 1.1.2 |
    |     | 5, and the model fixed six         |          | takes the partition count.     |                    |             |
    |     | partitions, so its committed cases |          | Release 1.x is rebuilt and     |                    |             |
    |     | had 28-beat group rows. Editing    |          | signed off once on the changed |                    |             |

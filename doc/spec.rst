@@ -1404,7 +1404,11 @@ at the middle of its registers, fed from the trunk by repeaters at most 150
 um apart, and the west strip takes its feed from the trunk beside it. The
 tool builds each region's tree from its driver. Delay buffers ahead of a
 region's feed set its mean arrival 20 ps below the latest leaf of the
-partition view, and a skew trim then keeps the registers within 35 ps. A
+partition view, read with the clock wires estimated as M6, which the trunk
+and the feeds take. A skew trim then keeps the registers within 35 ps.
+Levelled on the M5 estimate, the regions came out routed from 534 to 613 ps
+late at SS (run T40), because the estimate overstates the long feeds; on
+the M6 estimate they came out from 529 to 562 ps (run T41). A
 first trial with a single register tree from the middle of the channel gave
 leaf nets of 1.4 ns of slew and 500 ps of register skew, which is why the
 registers are split into regions. The top's ECO puts the buffers of register
@@ -1473,6 +1477,8 @@ eight-partition flow closes them as listed below.
                      top's ECO                                 inputs in the top's tree stage
    Clock coupling    the ECO's rerouted nets kept 0.6 um       double spacing on M5 to M7 for every
                      clear of the clock wires                  clock net of the top
+   Last misses       the repeater ECO on the released top      the finishing ECO, a stage of the
+                                                               derivative's own flow
    ================  ========================================  ========================================
 
 The partition's views are written one corner a session, without the clock
@@ -1482,9 +1488,23 @@ fcu8-clock-trial``), so the top's clock can be tried before either floorplan
 is fixed.
 
 The routed partition of run P27 kept 4.1 ps of hold at FF, its worst paths
-running from the scan inputs to the first flop of each chain. The second
-buffer on each scan input is first built in run P28 and aims at 6 ps or
-more at FF.
+running from the scan inputs to the first flop of each chain. With the
+second buffer on each scan input, run P28 kept 13.7 ps at sign-off. The
+release build (run P30) keeps 0.7 ps, since its worst hold paths moved to
+the fill inputs of the port band (``fill_data`` into ``beat_data``), where
+the skew trim delays the capturing leaf. The aim of 6 ps is missed there.
+
+The top's ECO routes every signal net again after it has sized the slow
+drivers, and repairs hold in the flow's constraints, whose two clocks have
+no common period. On run T40 that left seven pins over the 320 ps limit
+(398 ps worst, on 195 um of channel wire) and 42 ps of hold missing in
+shift, where the raw fabric reset reaches the core's fabric-running
+synchroniser through its test bypass. A finishing ECO (``make
+finish-fcu8-top``) therefore works on the ECO's routed database in shift
+mode: delay cells go ahead of every endpoint under 10 ps of hold at FF, and
+in two rounds a repeater goes halfway along every net over 250 ps at SS.
+Only the changed nets are routed again. The top is delivered from this
+database.
 
 15.6 Scan
 ---------

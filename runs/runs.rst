@@ -16,73 +16,84 @@ router's marker count. Each run's record is named in the last column.
 
 .. table:: Flow runs
 
-   ===  =============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
-   Run  Level          Stage reached  WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util %  Cells   Record
-   ===  =============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
-   P1   fcu_partition  placement      -215.7    -30,946     -2.6       n/a       n/a  57.9    62,824  partition first placement
-   P2   fcu_partition  placement      -9.3      -21.1       -2.4       n/a       n/a  55.2    55,326  partition first placement
-   P3   fcu_partition  placement      +58.1     0           -3.4       0.194     n/a  53.2    52,573  partition first placement
-   T1   fcu_top        placement      -2,786.2  -1,586,506  -3,103.9   n/a       n/a  7.0     17,824  top first placement
-   T2   fcu_top        placement      -194.3    -3,796      -172       n/a       n/a  6.8     17,415  top first placement
-   T3   fcu_top        placement      stopped   n/a         n/a        n/a       n/a  n/a     n/a     top first placement
-   P4   fcu_partition  scan           +38.1     0           n/a        n/a       n/a  56.9    n/a     partition back end
-   P5   fcu_partition  clock tree     +20.1     0           +3.4       n/a       n/a  58.1    n/a     partition back end
-   P6   fcu_partition  route, GDS     +20.0     0           +8.0       0         4    58.6    n/a     partition back end
-   P7   fcu_partition  route, GDS     +26.1     0           +11.6      0         0    58.7    n/a     partition back end
-   T4   fcu_top        placement      -669.9    -1,742      -15.0      n/a       n/a  6.8     17,390  top placement on routed views
-   T5   fcu_top        scan           -230.4    -510        -7.8       n/a       n/a  6.8     n/a     top placement on routed views
-   T6   fcu_top        scan           +4.0      0           -7.8       n/a       n/a  6.8     n/a     top placement on routed views
-   P8   fcu_partition  route, GDS     +27.2     0           +11.3      0         0    58.7    54,699  partition back end
-   P9   fcu_partition  ECO            n/a       n/a         n/a        n/a       0    58.7    n/a     partition back end
-   T7   fcu_top        clock tree     -120.9    -18,374     -133.2     n/a       n/a  n/a     n/a     top clock tree and routing
-   T8   fcu_top        global route   -39.0     n/a         +16.1      0         n/a  n/a     n/a     top clock tree and routing
-   P10  fcu_partition  clock tree     +9.3      0           +8.1       n/a       n/a  n/a     n/a     partition back end
-   P11  fcu_partition  ECO            +11.0     0           +7.8       n/a       0    n/a     n/a     partition back end
-   P12  fcu_partition  ECO            n/a       n/a         n/a        n/a       n/a  n/a     n/a     partition back end
-   P13  fcu_partition  route, GDS     +9.3      0           +13.1      0         0    58.9    n/a     partition back end
-   P14  fcu_partition  ECO, GDS       +9.3      0           +13.1      0         0    58.9    n/a     partition back end
-   T9   fcu_top        route, GDS     -10.0     -19.2       -54.7      0         0    8.8     20,783  top clock tree and routing
-   T10  fcu_top        route, GDS     -53.0     -7,305.1    -16.5      0         0    9.7     22,525  top clock tree and routing
-   T11  fcu_top        route, GDS     -4.2      -6.0        -77.4      0         0    n/a     n/a     top clock tree and routing
-   T12  fcu_top        ECO, GDS       -90.6     -1,920.3    -90.1      0         0    9.6     22,211  top clock tree and routing
-   P15  fcu_partition  ECO, GDS       +9.3      0           +13.1      0         0    58.9    52,413  partition back end
-   T13  fcu_top        ECO, GDS       -2.2      -2.2        +8.8       0         0    8.2     20,063  top clock tree and routing
-   P16  fcu_partition  clock tree     +38.8     0           -3.6       n/a       n/a  48.4    52,452  partition closure
-   P17  fcu_partition  clock tree     -28.2     -92.8       +9.1       n/a       n/a  48.9    55,089  partition closure
-   P18  fcu_partition  ECO, views     -20.5     -40.3       +15.2      0         0    n/a     n/a     partition closure
-   P19  fcu_partition  clock tree     -18.5     -32.6       +10.0      n/a       n/a  n/a     n/a     partition closure
-   P20  fcu_partition  clock tree     -8.3      -12.2       +9.2       n/a       n/a  48.4    54,472  partition closure
-   T14  fcu_top        ECO            +8.0      0           +9.4       0         0    n/a     n/a     core clock structure
-   P21  fcu_partition  ECO, GDS       -8.3      -16.2       +3.4       0         0    52.4    53,763  release 1.0
-   T15  fcu_top        ECO, GDS       -0.4      -0.4        +8.0       0         0    n/a     14,010  release 1.0
-   P22  fcu_partition  ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  partition closure
-   T16  fcu_top        ECO, GDS       +13.0     0           +6.5       0         0    n/a     14,105  top closure
-   P23  fcu_partition  ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.0
-   T17  fcu_top        ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.0
-   T18  fcu_top        repeater ECO   +9.7      0           +5.5       0         0    n/a     14,226  top repeater ECO
-   T19  fcu_top        repeater ECO   +14.7     0           +6.6       0         0    n/a     14,282  top repeater ECO
-   T20  fcu_top        repeater ECO   stopped   n/a         n/a        n/a       n/a  n/a     n/a     top repeater ECO
-   P24  fcu_partition  ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.1
-   T21  fcu_top        ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.1
-   T22  fcu_top        repeater ECO   +14.7     0           +6.6       0         0    n/a     14,282  release 1.1
-   T23  fcu_top        repeater ECO   +12.8     0           +0.8       0         0    n/a     14,282  top repeater ECO
-   T24  fcu_top        repeater ECO   +14.8     0           +2.3       0         0    n/a     14,282  top repeater ECO
-   T25  fcu_top        repeater ECO   +16.2     0           +8.0       0         0    n/a     14,330  top repeater ECO
-   T26  fcu_top        repeater ECO   +15.5     0           +8.0       0         0    n/a     14,330  top repeater ECO
-   P25  fcu_partition  ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.1.1
-   T27  fcu_top        ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.1.1
-   T28  fcu_top        repeater ECO   +16.2     0           +8.0       0         0    n/a     14,330  release 1.1.1
-   T29  fcu_top        repeater ECO   stopped   n/a         n/a        n/a       n/a  n/a     n/a     top repeater ECO
-   T30  fcu_top        repeater ECO   stopped   n/a         n/a        n/a       n/a  n/a     n/a     top repeater ECO
-   T31  fcu_top        repeater ECO   +2.6      n/a         +4.9       n/a       0    n/a     14,330  top repeater ECO
-   T32  fcu_top        repeater ECO   +14.8     n/a         +5.8       n/a       0    n/a     14,330  top repeater ECO
-   T33  fcu_top        repeater ECO   +17.5     n/a         +5.1       n/a       0    n/a     14,330  top repeater ECO
-   T34  fcu_top        repeater ECO   +14.5     0           +8.0       n/a       0    n/a     14,330  top repeater ECO
-   T35  fcu_top        repeater ECO   +14.5     0           +8.0       n/a       0    n/a     14,330  top repeater ECO
-   P26  fcu_partition  ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.1.2
-   T36  fcu_top        ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.1.2
-   T37  fcu_top        repeater ECO   +14.5     0           +8.0       0         0    n/a     14,330  release 1.1.2
-   ===  =============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
+   ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
+   Run  Level           Stage reached  WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util %  Cells   Record
+   ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
+   P1   fcu_partition   placement      -215.7    -30,946     -2.6       n/a       n/a  57.9    62,824  partition first placement
+   P2   fcu_partition   placement      -9.3      -21.1       -2.4       n/a       n/a  55.2    55,326  partition first placement
+   P3   fcu_partition   placement      +58.1     0           -3.4       0.194     n/a  53.2    52,573  partition first placement
+   T1   fcu_top         placement      -2,786.2  -1,586,506  -3,103.9   n/a       n/a  7.0     17,824  top first placement
+   T2   fcu_top         placement      -194.3    -3,796      -172       n/a       n/a  6.8     17,415  top first placement
+   T3   fcu_top         placement      stopped   n/a         n/a        n/a       n/a  n/a     n/a     top first placement
+   P4   fcu_partition   scan           +38.1     0           n/a        n/a       n/a  56.9    n/a     partition back end
+   P5   fcu_partition   clock tree     +20.1     0           +3.4       n/a       n/a  58.1    n/a     partition back end
+   P6   fcu_partition   route, GDS     +20.0     0           +8.0       0         4    58.6    n/a     partition back end
+   P7   fcu_partition   route, GDS     +26.1     0           +11.6      0         0    58.7    n/a     partition back end
+   T4   fcu_top         placement      -669.9    -1,742      -15.0      n/a       n/a  6.8     17,390  top placement on routed views
+   T5   fcu_top         scan           -230.4    -510        -7.8       n/a       n/a  6.8     n/a     top placement on routed views
+   T6   fcu_top         scan           +4.0      0           -7.8       n/a       n/a  6.8     n/a     top placement on routed views
+   P8   fcu_partition   route, GDS     +27.2     0           +11.3      0         0    58.7    54,699  partition back end
+   P9   fcu_partition   ECO            n/a       n/a         n/a        n/a       0    58.7    n/a     partition back end
+   T7   fcu_top         clock tree     -120.9    -18,374     -133.2     n/a       n/a  n/a     n/a     top clock tree and routing
+   T8   fcu_top         global route   -39.0     n/a         +16.1      0         n/a  n/a     n/a     top clock tree and routing
+   P10  fcu_partition   clock tree     +9.3      0           +8.1       n/a       n/a  n/a     n/a     partition back end
+   P11  fcu_partition   ECO            +11.0     0           +7.8       n/a       0    n/a     n/a     partition back end
+   P12  fcu_partition   ECO            n/a       n/a         n/a        n/a       n/a  n/a     n/a     partition back end
+   P13  fcu_partition   route, GDS     +9.3      0           +13.1      0         0    58.9    n/a     partition back end
+   P14  fcu_partition   ECO, GDS       +9.3      0           +13.1      0         0    58.9    n/a     partition back end
+   T9   fcu_top         route, GDS     -10.0     -19.2       -54.7      0         0    8.8     20,783  top clock tree and routing
+   T10  fcu_top         route, GDS     -53.0     -7,305.1    -16.5      0         0    9.7     22,525  top clock tree and routing
+   T11  fcu_top         route, GDS     -4.2      -6.0        -77.4      0         0    n/a     n/a     top clock tree and routing
+   T12  fcu_top         ECO, GDS       -90.6     -1,920.3    -90.1      0         0    9.6     22,211  top clock tree and routing
+   P15  fcu_partition   ECO, GDS       +9.3      0           +13.1      0         0    58.9    52,413  partition back end
+   T13  fcu_top         ECO, GDS       -2.2      -2.2        +8.8       0         0    8.2     20,063  top clock tree and routing
+   P16  fcu_partition   clock tree     +38.8     0           -3.6       n/a       n/a  48.4    52,452  partition closure
+   P17  fcu_partition   clock tree     -28.2     -92.8       +9.1       n/a       n/a  48.9    55,089  partition closure
+   P18  fcu_partition   ECO, views     -20.5     -40.3       +15.2      0         0    n/a     n/a     partition closure
+   P19  fcu_partition   clock tree     -18.5     -32.6       +10.0      n/a       n/a  n/a     n/a     partition closure
+   P20  fcu_partition   clock tree     -8.3      -12.2       +9.2       n/a       n/a  48.4    54,472  partition closure
+   T14  fcu_top         ECO            +8.0      0           +9.4       0         0    n/a     n/a     core clock structure
+   P21  fcu_partition   ECO, GDS       -8.3      -16.2       +3.4       0         0    52.4    53,763  release 1.0
+   T15  fcu_top         ECO, GDS       -0.4      -0.4        +8.0       0         0    n/a     14,010  release 1.0
+   P22  fcu_partition   ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  partition closure
+   T16  fcu_top         ECO, GDS       +13.0     0           +6.5       0         0    n/a     14,105  top closure
+   P23  fcu_partition   ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.0
+   T17  fcu_top         ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.0
+   T18  fcu_top         repeater ECO   +9.7      0           +5.5       0         0    n/a     14,226  top repeater ECO
+   T19  fcu_top         repeater ECO   +14.7     0           +6.6       0         0    n/a     14,282  top repeater ECO
+   T20  fcu_top         repeater ECO   stopped   n/a         n/a        n/a       n/a  n/a     n/a     top repeater ECO
+   P24  fcu_partition   ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.1
+   T21  fcu_top         ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.1
+   T22  fcu_top         repeater ECO   +14.7     0           +6.6       0         0    n/a     14,282  release 1.1
+   T23  fcu_top         repeater ECO   +12.8     0           +0.8       0         0    n/a     14,282  top repeater ECO
+   T24  fcu_top         repeater ECO   +14.8     0           +2.3       0         0    n/a     14,282  top repeater ECO
+   T25  fcu_top         repeater ECO   +16.2     0           +8.0       0         0    n/a     14,330  top repeater ECO
+   T26  fcu_top         repeater ECO   +15.5     0           +8.0       0         0    n/a     14,330  top repeater ECO
+   P25  fcu_partition   ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.1.1
+   T27  fcu_top         ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.1.1
+   T28  fcu_top         repeater ECO   +16.2     0           +8.0       0         0    n/a     14,330  release 1.1.1
+   T29  fcu_top         repeater ECO   stopped   n/a         n/a        n/a       n/a  n/a     n/a     top repeater ECO
+   T30  fcu_top         repeater ECO   stopped   n/a         n/a        n/a       n/a  n/a     n/a     top repeater ECO
+   T31  fcu_top         repeater ECO   +2.6      n/a         +4.9       n/a       0    n/a     14,330  top repeater ECO
+   T32  fcu_top         repeater ECO   +14.8     n/a         +5.8       n/a       0    n/a     14,330  top repeater ECO
+   T33  fcu_top         repeater ECO   +17.5     n/a         +5.1       n/a       0    n/a     14,330  top repeater ECO
+   T34  fcu_top         repeater ECO   +14.5     0           +8.0       n/a       0    n/a     14,330  top repeater ECO
+   T35  fcu_top         repeater ECO   +14.5     0           +8.0       n/a       0    n/a     14,330  top repeater ECO
+   P26  fcu_partition   ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 1.1.2
+   T36  fcu_top         ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 1.1.2
+   T37  fcu_top         repeater ECO   +14.5     0           +8.0       0         0    n/a     14,330  release 1.1.2
+   P27  fcu8_partition  ECO, GDS       +14.5     0           +4.1       0         0    52.0    n/a     eight-partition floorplans
+   T38  fcu8_top        clock tree     +8.5      0           +4.4       n/a       n/a  n/a     16,186  eight-partition clock trees
+   P28  fcu8_partition  ECO, GDS       +17.2     0           +13.7      0         0    n/a     n/a     release 2.0
+   T39  fcu8_top        route          -5.1      -6.1        +7.4       0         0    n/a     n/a     eight-partition clock trees
+   P29  fcu8_partition  placement      stopped   n/a         n/a        n/a       n/a  n/a     n/a     release 2.0
+   T40  fcu8_top        ECO            +10.3     0           +6.6       0         0    n/a     n/a     eight-partition clock trees
+   T41  fcu8_top        route          +2.2      0           +5.2       0         0    n/a     n/a     eight-partition clock trees
+   P30  fcu8_partition  ECO, GDS       +13.4     0           +0.7       0         0    n/a     n/a     release 2.0
+   P31  fcu_partition   ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 2.0
+   T42  fcu_top         ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 2.0
+   T43  fcu_top         repeater ECO   +14.5     0           +8.0       0         0    n/a     14,330  release 2.0
+   ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
 ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the
