@@ -93,6 +93,7 @@ router's marker count. Each run's record is named in the last column.
    P31  fcu_partition   ECO, GDS       +11.2     0           +3.4       0         0    52.4    53,763  release 2.0
    T42  fcu_top         ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 2.0
    T43  fcu_top         repeater ECO   +14.5     0           +8.0       0         0    n/a     14,330  release 2.0
+   T44  fcu8_top        finishing ECO  +14.3     0           +10.0      0         0    n/a     13,968  release 2.0
    ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
@@ -182,3 +183,15 @@ in the main work tree, at eight threads, on its rebuild of the release
 (SIGNOFF PASS, with the partition's sign-off of that rebuild beside it).
 P26, T36 and T37 are the release 1.1.2 build, one ``make signoff`` in a
 clean clone at commit 70e904f (Release 1.1.2).
+
+P27 to P30 are the eight-partition unit's partition and T38 to T41 and
+T44 its top (Eight-partition unit floorplans, Eight-partition unit clock
+trees). T38 is the top's clock trial on views of P27's tree stage; T39 ran
+in a separate work tree on P27's views, T40 in the main work tree on P28's,
+and T41 is T40's tree and route again with the regions levelled on M6
+estimates; their timing is the flow stages' own reports. P29 was stopped in
+placement when the partition's SDC gained its transition limit. P30 and T44
+are the release 2.0 build in a fresh clone, with sign-off timing (Release
+2.0). P31, T42 and T43 are release 1.x built again on the changed files in a
+clone at commit a665c56, and equal P26, T36 and T37 in every figure.
+

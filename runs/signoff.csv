@@ -1,4 +1,31 @@
 name,figure,value
+fcu8_partition,bench_vector_passes_per_kcycle,464.3
+fcu8_partition,cell_area_um2,7079.57
+fcu8_partition,core_area_um2,19399.6
+fcu8_partition,die_area_um2,20015.4
+fcu8_partition,excepted_endpoints,0
+fcu8_partition,exceptions,4
+fcu8_partition,hold_slack_ns,0.000728
+fcu8_partition,period_ns,1.122
+fcu8_partition,power_mw,62.0797
+fcu8_partition,setup_slack_ns,0.013375
+fcu8_partition,synth_cells,52741
+fcu8_partition,timed_endpoints,21392
+fcu8_partition,wire_length_um,288522
+fcu8_top,bench_vectors_per_kcycle,384.7
+fcu8_top,cell_area_um2,2026.78
+fcu8_top,core_area_um2,181422
+fcu8_top,die_area_um2,184842
+fcu8_top,excepted_endpoints,273
+fcu8_top,exceptions,9
+fcu8_top,hold_slack_ns,0.010007
+fcu8_top,max_delays_ns,1.122
+fcu8_top,period_ns,1.122
+fcu8_top,power_mw,502.418
+fcu8_top,setup_slack_ns,0.014342
+fcu8_top,synth_cells,11194
+fcu8_top,timed_endpoints,12896
+fcu8_top,wire_length_um,198097
 fcu_partition,bench_vector_passes_per_kcycle,464.3
 fcu_partition,cell_area_um2,7159.55
 fcu_partition,core_area_um2,19399.6
