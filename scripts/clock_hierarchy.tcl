@@ -80,6 +80,12 @@ foreach pin [all_registers -clock_pins] {
 puts ""
 puts "Register and SRAM clock pins: [llength [all_registers -clock_pins]], $skipped of them clock gates or without a clock-to-output arc"
 
+set bank_pins {}
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x64"] {
+    dict set bank_pins [get_full_name $cell]/clk 1
+}
+puts "SRAM clock pins: [dict size $bank_pins]"
+
 # ----------------------------------------------------------------------------
 # Statistics
 # ----------------------------------------------------------------------------
@@ -152,10 +158,22 @@ proc report_clock {clock_name enforced} {
     puts "  every sink in $listing"
 
     # Per partition and for the top's own registers
+    # The partition's tree budget is its registers'. Its banks are clocked a
+    # stage early by design, so they count as leaves for the top's level and
+    # the totals, but not for the partition's mean and skew.
+    global bank_pins
     set groups {}
+    set register_groups {}
+    set bank_groups {}
     dict for {pin time} $pins {
         set owner [partition_of $pin]
-        dict lappend groups [expr {$owner eq "" ? "top registers" : $owner}] $time
+        set group [expr {$owner eq "" ? "top registers" : $owner}]
+        dict lappend groups $group $time
+        if {$owner ne "" && [dict exists $bank_pins $pin]} {
+            dict lappend bank_groups $owner $time
+        } else {
+            dict lappend register_groups $group $time
+        }
     }
     set source_port [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
     set ported 0
@@ -165,7 +183,7 @@ proc report_clock {clock_name enforced} {
     set tree_skews {}
     set leaf_times {}
     puts ""
-    puts [format "  %-30s %6s %8s %8s %8s %8s %8s %8s" Group Sinks Mean Min Max Spread Port Inside]
+    puts [format "  %-30s %6s %8s %8s %8s %8s %8s %8s %8s" Group Registers Mean Min Max Spread Port Inside Banks]
     foreach inst $partitions {
         set name [get_full_name $inst]
         set port [port_arrival $inst $source_port $clock_name]
@@ -176,25 +194,31 @@ proc report_clock {clock_name enforced} {
         } else {
             lappend unported $name
         }
-        if {![dict exists $groups $name]} {
-            if {$port ne ""} { puts [format "  %-30s %6d %8s %8s %8s %8s %8s %8s" $name 0 - - - - $port_text -] }
+        set banks_text -
+        if {[dict exists $bank_groups $name]} {
+            lassign [summary [dict get $bank_groups $name]] bank_count bank_least bank_most bank_mean
+            set banks_text [format %.1f $bank_mean]
+        }
+        if {![dict exists $register_groups $name]} {
+            if {$port ne ""} { puts [format "  %-30s %6d %8s %8s %8s %8s %8s %8s %8s" $name 0 - - - - $port_text - $banks_text] }
             continue
         }
-        lassign [summary [dict get $groups $name]] group_count group_least group_most group_mean
+        lassign [summary [dict get $register_groups $name]] group_count group_least group_most group_mean
         set inside [expr {$port eq "" ? "-" : [format %.1f [expr {$group_mean - [lindex $port 0]}]]}]
         if {$inside ne "-"} { lappend inside_times $inside }
         lappend tree_skews [expr {$group_most - $group_least}]
         lappend leaf_times {*}[dict get $groups $name]
-        puts [format "  %-30s %6d %8.1f %8.1f %8.1f %8.1f %8s %8s" $name $group_count $group_mean \
-                  $group_least $group_most [expr {$group_most - $group_least}] $port_text $inside]
+        puts [format "  %-30s %6d %8.1f %8.1f %8.1f %8.1f %8s %8s %8s" $name $group_count $group_mean \
+                  $group_least $group_most [expr {$group_most - $group_least}] $port_text $inside $banks_text]
     }
     if {[dict exists $groups "top registers"]} {
         lassign [summary [dict get $groups "top registers"]] group_count group_least group_most group_mean
-        puts [format "  %-30s %6d %8.1f %8.1f %8.1f %8.1f %8s %8s" "top registers" $group_count $group_mean \
-                  $group_least $group_most [expr {$group_most - $group_least}] - -]
+        puts [format "  %-30s %6d %8.1f %8.1f %8.1f %8.1f %8s %8s %8s" "top registers" $group_count $group_mean \
+                  $group_least $group_most [expr {$group_most - $group_least}] - - -]
     }
     if {$ported} {
-        puts "  Port is the arrival at the first cell behind each partition's $source_port pin, Inside the mean less Port."
+        puts "  Port is the arrival at the first cell behind each partition's $source_port pin, Inside the mean less Port,"
+        puts "  Banks the mean arrival at the partition's SRAM clock pins."
     }
 
     # Partition pins, partition trees and the top's registers between them
@@ -215,7 +239,7 @@ proc report_clock {clock_name enforced} {
         if {[llength $inside_times] > 0} {
             lappend figures "partition mean leaf behind its pin" [tcl::mathfunc::max {*}$inside_times] inside
         }
-        lappend figures "partition tree skew" [tcl::mathfunc::max {*}$tree_skews] tree_skew
+        lappend figures "partition register skew" [tcl::mathfunc::max {*}$tree_skews] tree_skew
 
         puts ""
         foreach {what value key} $figures {

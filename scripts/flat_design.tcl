@@ -127,18 +127,57 @@ dict for {section drivers} $missing {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The SDC takes its port budgets from the mean clock arrival, which the
-# sign-off procedures measure only once the clock tree is marked as built.
+# The port budgets count from the top's own registers, as in the top's
+# sign-off, where the partitions are macros and none of their sinks is
+# averaged. Flat, the SDC's mean clock arrival would take in every
+# partition register and move the budgets some 18 ps later (run T44), so
+# the reference is taken here from the top's registers alone: the one
+# nearest their mean, midway between early and late arrival.
+proc top_register_reference {clock_name} {
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_propagated]} { set_propagated_clock $clock }
+    }
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock_name]] {
+        set name [get_full_name $pin]
+        if {[inside_partition $name]} continue
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} continue
+        dict set times $name [expr {($late + $early) / 2.0}]
+    }
+    if {![dict size $times]} { error "flat constraints: $clock_name reaches no register of the top" }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set nearest ""
+    dict for {name time} [lsort -stride 2 -index 0 $times] {
+        if {$nearest eq "" || abs($time - $mean) < $offset} {
+            set nearest $name
+            set offset [expr {abs($time - $mean)}]
+        }
+    }
+    puts [format "Port budgets of %s count from %s, %.1f ps from the mean of %d top registers" \
+              $clock_name $nearest $offset [dict size $times]]
+    return [list -clock $clock_name -reference_pin [get_pins $nearest]]
+}
+
+set channel [open $::env(FLAT_SDC)]
+set sdc_text [read $channel]
+close $channel
+set references [regsub -all {\[at_mean_arrival } $sdc_text {[top_register_reference } sdc_text]
+puts "Port budgets counted from the top's registers: $references"
+set flat_sdc $::env(FLAT_WORK)/flat_[file tail $::env(FLAT_SDC)]
+set channel [open $flat_sdc w]
+puts -nonewline $channel $sdc_text
+close $channel
+
 set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $flat_sdc
 
 foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} { set_propagated_clock $clock }
-}
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $key ,] clock pin
-    puts "Port budgets of $clock count from $pin"
 }
 
 # The 5% OCV is set again here, so the check holds it whatever the SDC says.

@@ -14,10 +14,11 @@ CLOCKS = ROOT / "scripts" / "clock_hierarchy.sh"
 
 
 # The case holds two partition instances.
-def run(script, work, *options, top_spef="top.spef", partition_spef="partition.spef", count=2):
+def run(script, work, *options, top_spef="top.spef", partition_spef="partition.spef", count=2,
+        sdc="constraints.sdc"):
     command = [str(script), "--work", str(work),
                "--top", str(CASES / "top.v"), "--partition", str(CASES / "partition.v"),
-               "--partition-spef", str(CASES / partition_spef), "--sdc", str(CASES / "constraints.sdc")]
+               "--partition-spef", str(CASES / partition_spef), "--sdc", str(CASES / sdc)]
     if top_spef:
         command += ["--top-spef", str(CASES / top_spef)]
     if count:
@@ -50,7 +51,7 @@ def test_good_clocks_pass(tmp_path):
     assert core, result.stdout
     assert 100 < float(core.group(1)) < 300 and 20 < float(core.group(2)) < 80
     assert "(report only)" in result.stdout
-    assert re.search(r"partition tree skew +1\.0 ps \(report only\)", result.stdout), result.stdout
+    assert re.search(r"partition register skew +0\.0 ps \(report only\)", result.stdout), result.stdout
 
 
 # ----------------------------------------------------------------------------
@@ -114,8 +115,8 @@ def test_fcu8_clock_limits(tmp_path):
     assert verdict(result) == "CLOCK HIERARCHY FAIL"
     for line in ("partition pin latency                    56.9 ps, within 320 ps",
                  "partition pin spread                      0.0 ps, within 10 ps",
-                 "partition mean leaf behind its pin       98.0 ps, within 230 ps",
-                 "partition tree skew                       1.0 ps, within 30 ps"):
+                 "partition mean leaf behind its pin       97.7 ps, within 230 ps",
+                 "partition register skew                   0.0 ps, within 30 ps"):
         assert line in result.stdout, result.stdout
     # The case's top registers are clocked ahead of every partition leaf.
     assert "FAIL  core_clk top registers' mean 110.1 ps is outside the partitions' earliest leaf 154.6 ps " \
@@ -127,15 +128,39 @@ def test_fcu8_skewed_partition_pins_fail(tmp_path):
     assert verdict(result) == "CLOCK HIERARCHY FAIL"
     for message in ("partition pin latency 328.1 ps over the limit of 320 ps",
                     "partition pin spread 270.1 ps over the limit of 10 ps",
-                    "partition mean leaf behind its pin 250.4 ps over the limit of 230 ps"):
+                    "partition mean leaf behind its pin 250.0 ps over the limit of 230 ps"):
         assert f"FAIL  core_clk {message}" in result.stdout, result.stdout
 
 
 def test_fcu8_skewed_partition_tree_fails(tmp_path):
-    result = run(CLOCKS, tmp_path, "--level", "fcu8_top", partition_spef="partition_tree_skewed.spef")
+    result = run(CLOCKS, tmp_path, "--level", "fcu8_top", partition_spef="partition_register_skewed.spef")
     assert verdict(result) == "CLOCK HIERARCHY FAIL"
-    assert "FAIL  core_clk partition tree skew 128.1 ps over the limit of 30 ps" in result.stdout
+    assert re.search(r"FAIL  core_clk partition register skew \d+\.\d ps over the limit of 30 ps", result.stdout), \
+        result.stdout
 
-    release = run(CLOCKS, tmp_path / "release", partition_spef="partition_tree_skewed.spef")
-    assert "partition tree skew" in release.stdout
-    assert "FAIL  core_clk partition tree skew" not in release.stdout
+    release = run(CLOCKS, tmp_path / "release", partition_spef="partition_register_skewed.spef")
+    assert "partition register skew" in release.stdout
+    assert "FAIL  core_clk partition register skew" not in release.stdout
+
+
+# A bank clocked late moves the totals but not the partition's register tree.
+def test_fcu8_late_bank_is_no_register_skew(tmp_path):
+    result = run(CLOCKS, tmp_path, "--level", "fcu8_top", partition_spef="partition_tree_skewed.spef")
+    assert "partition register skew                   0.0 ps, within 30 ps" in result.stdout, result.stdout
+    assert re.search(r"g_partition\[0\]\.u_partition +2 +119\.8 .* 247\.9\n", result.stdout), result.stdout
+    assert "FAIL  core_clk skew 137.7 ps over the limit of 100 ps" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Port budgets from the mean clock arrival
+# ----------------------------------------------------------------------------
+# Flat, the budgets count from the top's registers, never from a partition's.
+def test_port_budgets_count_from_top_registers(tmp_path):
+    result = run(TIMING, tmp_path, "--modes", "func", sdc="constraints_mean.sdc")
+    assert "Port budgets counted from the top's registers: 2" in result.stdout, result.stdout + result.stderr
+    references = re.findall(r"Port budgets of (\S+) count from (\S+),", result.stdout)
+    assert references, result.stdout
+    for clock, pin in references:
+        assert not pin.startswith("g_partition"), pin
+    assert ("core_clk", "in_reg/CLK") in references or ("core_clk", "out_reg/CLK") in references
+    assert ("fab_clk", "fab_reg/CLK") in references
