@@ -40,7 +40,112 @@ the mutant build leaves them out.
    top 106      fill-bus stages not cleared by reset         a stale beat reaches each partition with its own reset
    ===========  ===========================================  =======================================================
 
-The partition's survivor of ``readout_row < rows_filled`` at the top (top 8)
-matters only when a sender holds banked result credits at a stripe start,
-which the merge never does; the partition bench's ``sequence`` run, whose
-sender does, catches it there.
+The partition's survivor of ``readout_row < rows_filled`` at the top (top 8,
+in partition 2) matters only when the partition holds result credits between
+two stripes after the iteration count has fallen. The merge never credits
+partition 2 there (section 2.2). The partition bench's ``sequence`` run,
+whose sender banks credits across every change of N, catches it at the
+partition level.
+
+2. Eight-partition unit
+=======================
+
+2.1 Figures
+-----------
+
+The mutants check of ``fcu8_top`` leaves three survivors: 11, 91 and 92.
+Mutants 11 and 92 are top 8 and top 91 of the six-partition unit, and 91
+is of the kind of partition 107 (a centre stage register that loads a cycle
+off). None of them changes an output of the top in any cycle, so no bench
+run can catch them, and the bench, the cases and the RTL were left as they
+were. The mutation runs of this change
+are ``mut_before`` and ``mut_after8`` at eight partitions and ``mut_after6``
+at six, each ``--only design,bench,mutants``. Their figures are given below.
+
+.. table:: Mutation runs of this change
+
+   ========  ==========  =============  =============  ================  =========
+   Level     Run         All mutants    Control        Survivors         Bench
+   ========  ==========  =============  =============  ================  =========
+   fcu8_top  mut_before  96.7% (29/30)  90.0% (18/20)  11, 91, 92        8.5 s
+   fcu8_top  mut_after8  96.7% (29/30)  90.0% (18/20)  11, 91, 92        7.2 s
+   fcu_top   mut_after6  93.3% (28/30)  90.0% (18/20)  8, 28, 91, 106    4.2 s
+   ========  ==========  =============  =============  ================  =========
+
+The bench column is the sum of the twelve runs' wall times, against the 30 s
+budget of the design file. Both levels keep the bars (85% and 70%).
+
+2.2 Survivors
+-------------
+
+The three survivors are described below, each with the cycles in which it
+differs from the RTL and the reason that no output sees it.
+
+.. table:: Survivors at eight partitions
+
+   ======  ============================================  =========================================================
+   Mutant  Change                                        Why no output shows it
+   ======  ============================================  =========================================================
+   11      ``readout_row < rows_filled`` stuck at 1 in   It differs only between two stripes, once a frame with a
+           ``current_finished`` of partition 2           smaller N has loaded its configuration. Partition 2 has
+                                                         no credit then. The merge credits it only after row 0 of
+                                                         partitions 0 and 1, and fill beats 8 to 11, which
+                                                         partition 1 needs for that row, start partition 2's
+                                                         stripe first.
+   91      ``centre_stage[3]`` inverted as the load of   ``centre_row[2]`` follows ``centre_row[1]`` a cycle late.
+           ``centre_row[2]``, backward engine of         It is read only at ``centre_stage[5]``, where it can hold
+           partition 6                                   the row of a window emitted two cycles later. Such
+                                                         windows belong to one run and share the centre row, and
+                                                         the windows of two runs are at least six cycles apart
+                                                         (two priming columns).
+   92      ``column_stage[4]`` inverted as the load of   ``middle_sum`` loads in every cycle but the
+           ``middle_sum``, forward engine of             ``column_stage[4]`` ones, which are the only cycles that
+           partition 1                                   read it. Upper reads fall on phase 1 only, so those
+                                                         cycles are never adjacent, and in the cycle before each
+                                                         ``column_sum`` still holds the previous column's sum,
+                                                         the value that the RTL holds.
+   ======  ============================================  =========================================================
+
+Between stripes the read-out row of a partition equals ``rows_filled`` (H)
+and the step stands at H + D of the last stripe, so the mutated test of 11
+reads true as soon as D falls. Within a stripe the step never passes
+``rows_filled``, or ``rows_filled`` + D after the last row, and the term is
+redundant.
+
+2.3 Evidence
+------------
+
+Each survivor's replay passes. To show that no output changes in any
+cycle, valid or not, the mutant build was run with a probe bound to
+``fcu_top`` that folds every output port into a digest on each core and
+fabric edge. For 11, 91 and 92 the digests of all twelve runs equal those of
+the build with no mutant on. Mutant 0, which the bench catches, changes them
+in eight runs.
+
+A second probe, bound into the unmutated build, models each survivor beside
+the real register over the twelve runs, counted from the first partition
+reset. Its counts are given below.
+
+.. table:: Probe of the survivors, twelve runs at eight partitions
+
+   ======  ==================================  ==============  ===============================
+   Mutant  Register differs                    Reads checked   Reads that differ
+   ======  ==================================  ==============  ===============================
+   11      122 cycles (cfg_change 52,          every cycle     0 read requests (no cycle of
+           fab_reset 70)                                       the 122 has a credit)
+   91      836 cycles                          16,732 loads    0
+   92      15,988 cycles                       18,784 cycles   0, and 0 of 17,072 window sums
+   ======  ==================================  ==============  ===============================
+
+The same probe at six partitions shows where the term of 11 does matter at
+the top. At a frame start after N has fallen, the first credit of the frame
+reaches partition 0 inside that window in the ``cfg_change`` and
+``fab_reset`` runs, and the modelled test requests a read of row 0 before
+the row is filled. At eight partitions the credit path is one stage longer,
+and the first fill beat restarts the stripe before the credit arrives. In the ``edge_frame`` run the merge also
+banks 8 credits at partition 0 before its second stripe, but N is
+unchanged there and the mutated test gives the RTL's answer.
+
+The probes are not part of the bench, which may not reach inside the
+design. Coverage and the partition bench were not run again, since no
+source of either changed.
