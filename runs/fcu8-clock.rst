@@ -93,3 +93,38 @@ input load slowed each stage more than the shorter wire saved.
 
 Every clock net of the top gets a non-default rule of double spacing on M5
 to M7, so signal routes keep a track away from the clock wires.
+
+4. Routed partition pins
+========================
+
+Routed, the partition pins of the release build arrive at 325.6 to 331.7 ps
+at SS in the route stage's report, and at 331.1 ps in the clock hierarchy
+check (runs T44 and T45), 11 ps over the 320 ps budget. Three trunks were
+tried, each on the same floorplan and the same partition views.
+
+.. table:: Trunk trials
+
+   ==========================================  ========  ===================  =====================
+   Trunk                                       Run       M6 estimate          Routed
+   ==========================================  ========  ===================  =====================
+   BUFx16f every 150 um, default-width wires   T44, T45  349.3 to 350.4 ps    325.6 to 331.7 ps
+   BUFx24 every 110 um                         T38       396 ps               not routed
+   BUFx16f every 150 um, wide wires            T46       349.3 to 350.4 ps    333.1 to 335.9 ps
+   ==========================================  ========  ===================  =====================
+
+Run T46 gave the trunk, split, branch and feed nets a non-default rule of
+0.12 um wires on M5 and 0.16 um wires on M6 and M7, the wider widths of the
+kit's width tables. With the wide spacing written into the rule as well,
+global routing stopped with GRT-0228 on an edge whose usage had wrapped
+below zero (65,477 against a limit of 3,300), so the rule sets the widths
+alone and the spacing tables keep 0.072 um around each wire. The router
+ended with no violation (5,876 in the first pass against 5,075). The pins
+came out 2 to 8 ps later than with default wires, and the route stage read
+setup at -34.1 ps against -22.1 ps. The likely cause is that each 150 um
+stage gains more capacitance at its driver than it saves in resistance, as
+the BUFx24 trial had shown for a larger input load. The run was stopped
+after the route stage, and the rule was not kept.
+
+After three trials the partition pins stay 11 ps over their budget. The
+whole hierarchy keeps its limits, with 574.8 ps of insertion and 68.5 ps of
+skew at SS (run T44).
