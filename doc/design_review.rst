@@ -352,24 +352,23 @@ The review of the plan of the eight-partition unit (specification, section
 of that review, so a citation names this section with the row, which keeps
 them apart from rows 14 and 15 of section 2.
 
-The unit has no routed build yet. The status column gives the state in the
-runs made so far, and a check that needs a routed build is marked not run
-yet.
+The status column gives the state in the release build (runs P32 and
+T45).
 
 .. table:: Findings of the review of the eight-partition unit
 
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
    | No. | Failing case                       | Severity | Fix                            | Covered by         | Status      |
    +=====+====================================+==========+================================+====================+=============+
-   | 14  | The clock budget did not meet 600  | serious  | The top's budget is 320 ps to  | top clock trial    | trial T38,  |
-   |     | ps. The balanced route from the    |          | the partition pins, with the   | (run T38), clock   | check not   |
-   |     | corner to the outer partition pins |          | split to the four columns as a | hierarchy check of | run yet     |
-   |     | is 682 um, 107 um more than        |          | stage of its own and no branch | every build of the |             |
-   |     | release 1.x's 575 um. At release   |          | longer than the repeater       | unit               |             |
-   |     | 1.x's routed rates the pins arrive |          | spacing. The partition tree is |                    |             |
-   |     | at about 315 ps, and with the      |          | capped at 230 ps of mean leaf. |                    |             |
-   |     | partition tree at 254 ps the       |          | The top's registers are set    |                    |             |
-   |     | latest sink arrives at about 607   |          | between the partitions'        |                    |             |
+   | 14  | The clock budget did not meet 600  | serious  | The top's budget is 320 ps to  | top clock trial    | latest sink |
+   |     | ps. The balanced route from the    |          | the partition pins, with the   | (run T38), clock   | 574.8 ps,   |
+   |     | corner to the outer partition pins |          | split to the four columns as a | hierarchy check of | skew 68.5   |
+   |     | is 682 um, 107 um more than        |          | stage of its own and no branch | every build of the | ps (T45);   |
+   |     | release 1.x's 575 um. At release   |          | longer than the repeater       | unit               | partition   |
+   |     | 1.x's routed rates the pins arrive |          | spacing. The partition tree is |                    | pins 331.1  |
+   |     | at about 315 ps, and with the      |          | capped at 230 ps of mean leaf. |                    | ps, over    |
+   |     | partition tree at 254 ps the       |          | The top's registers are set    |                    | 320 ps      |
+   |     | latest sink arrives at about 607   |          | between the partitions'        |                    | (pending)   |
    |     | ps.                                |          | earliest and mean leaves, so   |                    |             |
    |     |                                    |          | the latest sink is a partition |                    |             |
    |     |                                    |          | leaf at about 565 ps. A top    |                    |             |

@@ -506,9 +506,9 @@ The eight-partition unit holds eight copies of the partition in two rows of
 four and accepts N up to 6. Its modules keep the names ``fcu_partition`` and
 ``fcu_top``, so the chip sees the cells, ports, clocks, resets and modes of
 release 1.x, with scan ports of 68 bits (Montbard-FCU interface, section 7).
-Its routed and sign-off figures have not been measured yet. The figures
-below come from its first partition build (run P27) and its top clock trial
-(run T38), and section 14.7 lists what is still to be measured.
+Its figures come from the release build (runs P32 and T45, the Release
+2.0 record) unless a run is named, and section 14.7 gives the measured
+figures that the chip's integration needs.
 
 14.1 Levels and hand-off
 ------------------------
@@ -573,11 +573,10 @@ of section 4.1 is built with LVT buffers throughout.
 The insertion delay of the latest sink through both levels is limited to
 600 ps at SS and the skew to 100 ps, as in release 1.x. The top and the
 partition share the delay as the specification gives in section 15.4 (320
-ps to the partition pins and 230 ps of mean leaf in the partition). In the
-top clock trial (run T38) the partition pins read 349.4 to 350.4 ps on the
-trunk's M6 estimate, where release 1.x's pins read about 20 ps above their
-routed arrival. The routed figures decide the budget and have not been
-measured. A neighbour on the same clock root balances its sinks against the
+ps to the partition pins and 230 ps of mean leaf in the partition). Routed,
+the latest sink arrives at 574.8 ps with 68.5 ps of skew. The partition
+pins arrive at 331.1 ps, 11 ps over their share, which three trunk trials
+did not recover (Eight-partition unit clock trees, section 4). A neighbour on the same clock root balances its sinks against the
 clock tree path arcs of the hand-off Liberty views, as in section 4.1.
 
 ``fab_clk``, the crossings and their constraints are those of sections 4.2
@@ -593,9 +592,10 @@ top's tree stage places one BUFx2 ahead of each of the 64 partition scan
 inputs, as release 1.x's ECO did for 48. The routed partition of run P27
 kept 4.1 ps of hold at FF inside the partition, on the paths from its scan
 inputs to the first flop of each chain, so the partition's scan stage puts
-a second buffer on each scan input. Run P28 is the first build with it, and
-it aims at 6 ps or more at FF. The flat hold through both levels has not
-been measured.
+a second buffer on each scan input. Alone, the released partition keeps
+0.7 ps of hold at FF against its own port budgets, on its fill inputs,
+which misses the aim of 6 ps. Through both levels, where the top's drivers
+replace those budgets, flat hold at FF is +3.6 ps in func mode.
 
 14.5 Scan and resets
 --------------------
@@ -630,24 +630,25 @@ The IR-drop shares are those of section 6.2, 0.75% in a partition and 2.25%
 at the top, and the IR share check counts the eight partition copies. At
 2.5 mW for each SRAM the unit's 64 banks are estimated at 160 mW.
 
-14.7 Figures still to be measured
----------------------------------
+14.7 Measured figures
+---------------------
 
-The figures below need a routed build of both levels of the eight-partition
-unit and will be added when it has been made and signed off.
+The figures that the chip's integration needs are given below, from the
+release build (runs P32 and T45) and its own checks.
 
-.. table:: Figures not yet measured
+.. table:: Measured figures, eight-partition unit
 
-   ===================================================  ====================================
-   Figure                                               Release 1.x section
-   ===================================================  ====================================
-   Sign-off of both levels                              13
-   Insertion delay and skew through both levels         4.1
-   Partition clock pins and mean leaf, routed           4.1
-   Partition hold at FF with the second scan buffer     13
-   Flat timing through both levels                      11, 12
-   Static IR drop of both levels                        6.2
-   Power of the partition and the unit                  10
-   Hand-off read-back and Vt census                     11
-   Scan shift simulation of the routed top              7
-   ===================================================  ====================================
+   ===============================================  ================================================
+   Figure                                           Value
+   ===============================================  ================================================
+   Sign-off, partition and top                      SIGNOFF PASS at both levels
+   Setup at SS, partition and top                   +13.4 and +14.3 ps
+   Hold at FF, partition and top                    +0.7 and +10.0 ps
+   Insertion delay and skew through both levels     574.8 and 68.5 ps at SS
+   Partition clock pins                             331.1 ps at SS (budget 320 ps)
+   Flat timing, func                                setup +12.2 ps at SS, hold +3.6 ps at FF
+   Static IR drop, partition plus top               VDD 0.486 + 1.300 = 1.786%, VSS 0.468 + 1.292 = 1.759%
+   Power, partition and top                         62.1 and 502.4 mW
+   Scan shift simulation                            68 chains, longest 773 flops
+   Vt census                                        no SLVT cell
+   ===============================================  ================================================

@@ -1207,9 +1207,8 @@ same RTL as release 1.x. It has eight partitions in two rows of four, 64
 banks in all, accepts N up to 6, and carries 8K120 with six iterations.
 Its formats, function, registers, clocks, resets, modes, port prefixes and
 figure names are those of sections 1 to 14. This section gives what
-differs. The routed and sign-off figures of the unit have not been
-measured yet, so the figures below come from its first partition build
-and its top clock trial.
+differs. Routed and sign-off figures come from the release build (runs P32
+and T45, the Release 2.0 record) unless a run is named.
 
 15.1 Sizes
 ----------
@@ -1427,10 +1426,11 @@ partition needs the speed because release 1.x's tree measured 254 ps of
 mean leaf routed (run P26) and the square outline puts the channel ends
 about 175 um of wire from the pin.
 
-The clock figures measured so far are given below. They come from the
-partition's tree stage and the top's clock trial on views of that stage, on
-placement estimates. The routed figures of the unit have not been measured
-yet.
+The clock figures are given below, from the partition's tree stage and the
+top's clock trial on placement estimates, and from the routed release
+build. The partition's mean and skew count its registers, whose tree the
+budget covers; its banks are clocked a stage early by design and count in
+the figures through both levels.
 
 .. table:: Core clock trials
 
@@ -1440,18 +1440,28 @@ yet.
    Partition mean leaf, tree stage                 234.0 ps (run P27)          270.0 ps
    Partition leaves, tree stage                    226.4 to 247.3 ps (P27)
    Partition skew, tree stage                      20.9 ps (P27)               27.7 ps
-   Partition mean leaf, routed                     not measured                254 ps (P26)
+   Partition mean leaf, routed                     229.0 ps (T45)              254 ps (P26)
+   Partition register skew, routed                 28.6 ps (T45)               26.2 ps (P26)
    Worst clock pin slew at TT, routed partition    26.8 ps (P27)
    Partition clock pins, M6 estimate of the trunk  349.4 to 350.4 ps (T38)     291 ps
-   Partition clock pins, routed                    not measured                269.2 to 274.5 ps
+   Partition clock pins, routed                    331.1 ps, spread 3.2 ps     269.2 to 274.5 ps
                                                                                (T37)
    Top register skew after the tree                34.8 ps (T38)
    Top setup and hold after the tree               +8.5 and +4.4 ps (T38)
+   Latest sink and skew, both levels, routed       574.8 and 68.5 ps (T45)     565.0 and 92.1 ps
+                                                                               (T37)
    ==============================================  ==========================  ===================
 
 On placement estimates release 1.x's partition tree read 16 ps above its
 routed mean leaf, and its partition pins about 20 ps above their routed
 arrival. The 230 and 320 ps limits apply to the routed figures.
+
+Routed, the partition pins miss their 320 ps share by 11 ps. Three trunks
+were tried on the same floorplan: BUFx16f repeaters 150 um apart, BUFx24
+repeaters 110 um apart and BUFx16f repeaters on 0.12 to 0.16 um wide wires.
+The first is kept as the fastest (Eight-partition unit clock trees, section
+4). The latest sink and the skew through both levels stay within 600 and
+100 ps.
 
 15.5 Flow gaps closed
 ---------------------
@@ -1490,7 +1500,7 @@ is fixed.
 The routed partition of run P27 kept 4.1 ps of hold at FF, its worst paths
 running from the scan inputs to the first flop of each chain. With the
 second buffer on each scan input, run P28 kept 13.7 ps at sign-off. The
-release build (run P30) keeps 0.7 ps, since its worst hold paths moved to
+release build (runs P30 and P32) keeps 0.7 ps, since its worst hold paths moved to
 the fill inputs of the port band (``fill_data`` into ``beat_data``), where
 the skew trim delays the capturing leaf. The aim of 6 ps is missed there.
 

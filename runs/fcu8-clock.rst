@@ -76,14 +76,14 @@ registers within 35 ps.
 
 .. table:: Top clock trial, placement estimates at SS
 
-   ===================================  ==========  ==========
-   Figure                               T38         T39
-   ===================================  ==========  ==========
-   partition pins, M6 estimate (ps)     349.4-350.4 349.1-350.2
-   register skew (ps)                   34.8        32.4
-   setup WNS after the tree (ps)        +8.5        +11.1
-   hold WNS at FF after the tree (ps)   +4.4        +5.1
-   ===================================  ==========  ==========
+   ===================================  ==============  ==============
+   Figure                               T38             T39
+   ===================================  ==============  ==============
+   partition pins, M6 estimate (ps)     349.4 to 350.4  349.1 to 350.2
+   register skew (ps)                   34.8            32.4
+   setup WNS after the tree (ps)        +8.5            +11.1
+   hold WNS at FF after the tree (ps)   +4.4            +5.1
+   ===================================  ==============  ==============
 
 The trunk's M6 estimate reads the partition pins about 6% later than the
 routed wires did in release 1.x (291 ps against 269 to 275 ps), which puts

@@ -62,26 +62,33 @@ was not built again on it.
 3. Release build
 ================
 
-Release 2.0 was built in a fresh clone with an empty build folder, at
-eight threads. ``make signoff-fcu8`` at commit f5d78f1 built the partition
-(run P30) and the top up to its ECO (run T44); the finishing ECO was then
-added to the flow, and ``make signoff-fcu8`` at commit 15988ae, in the same
-clone, found every earlier stage unchanged by content, ran the finishing
-ECO, the GDS, the views and the hand-off, signed off both levels and ran
-every own check. A first clone at commit 40272ed was stopped in the
-partition's route when the top's clock levelling changed, and a make at
-f5d78f1 was stopped after the hand-off, before its sign-off, when the
-finishing ECO was added.
+Release 2.0 was first built in a fresh clone with an empty build folder at
+eight threads (runs P30 and T44): ``make signoff-fcu8`` at commit f5d78f1
+built the partition and the top up to its ECO, and at commit 15988ae, in
+the same clone, the finishing ECO, the GDS, the views, the hand-off,
+sign-off of both levels and the own checks. A first clone at commit 40272ed
+was stopped in the partition's route when the top's clock levelling
+changed, and a make at f5d78f1 was stopped after the hand-off, before its
+sign-off, when the finishing ECO was added.
+
+The databases of that build were lost with its machine, so release 2.0 was
+built again (runs P32 and T45): ``make signoff-fcu8`` in a fresh clone with
+an empty build folder at eight threads, started at commit 6d731b1, whose
+flow inputs equal 15988ae's. Before its own checks ran, the clone moved to
+commit ea12439, which changes only the flat timing and clock hierarchy
+scripts, their tests and the records (section 4). Every flow and sign-off
+figure of P32 and T45 equals that of P30 and T44, so the rebuild repeats
+exactly at eight threads.
 
 The following table gives the sign-off runs.
 
 .. table:: Sign-off of release 2.0
 
    ==================================  ======================  ======================
-   Figure                              partition (P30)         top (T44)
+   Figure                              partition (P32)         top (T45)
    ==================================  ======================  ======================
    verdict                             SIGNOFF PASS, 27        SIGNOFF PASS, 28
-   release bars                        SIGNOFF PASS, 28             not finished   
+   release bars                        PASS, 28 (P30)          not run
    setup at SS (ps)                    +13.4                   +14.3
    hold at FF (ps)                     +0.7                    +10.0
    clock latency at SS (ps)            219.2                   501.1
@@ -94,8 +101,7 @@ The following table gives the sign-off runs.
    wire (um)                           288,522                 198,097
    ==================================  ======================  ======================
 
-The own checks ran on the same databases in the same make (11 of 13
-passed).
+The own checks ran on the same databases in the same make.
 
 .. table:: Own checks of release 2.0
 
@@ -105,13 +111,13 @@ passed).
    scan shift, partition           pass    8 chains of 627 flops
    scan shift, top                 pass    68 chains on 68 ports, longest 773 flops (800 allowed)
    reset check, both levels        pass    no control output unknown after reset
-   flat timing                     fail    func setup -3.9 ps at SS (10 endpoints), func hold +10.0 ps
-                                           at FF, shift setup +1,457.1 ps, shift hold +10.0 ps
+   flat timing                     pass    func setup +12.2 ps at SS, func hold +3.6 ps at FF, shift
+                                           setup +1,457.1 ps, shift hold +3.6 ps
    clock hierarchy                 fail    insertion 574.8 ps (600), skew 68.5 ps (100), partition
-                                           pins 331.1 ps (320) with 3.2 ps of spread (10), mean leaf
-                                           229.0 ps behind the pin (230), partition sinks' skew
-                                           64.9 ps (30), top registers' mean 538.6 ps with 2,301 of
-                                           2,323 between the partitions' earliest leaf (506.3 ps)
+                                           pins 331.1 ps (320) with 3.2 ps of spread (10), mean
+                                           register 229.0 ps behind the pin (230), partition register
+                                           skew 28.6 ps (30), top registers' mean 538.6 ps with 2,301
+                                           of 2,323 between the partitions' earliest leaf (506.3 ps)
                                            and mean leaf (558.4 ps)
    IR share                        pass    VDD 0.486 + 1.300 = 1.786%, VSS 0.468 + 1.292 = 1.759%
    floorplan, partition            pass    20,015 um^2, 1.02:1, utilisation 51.9%
@@ -119,37 +125,61 @@ passed).
    Vt census, both levels          pass    0 SLVT; LVT 22.1% of the partition, 7.3% of the top's own
    ==============================  ======  ==============================================================
 
-4. Open items
+4. Own checks corrected
+=======================
+
+Two own checks measured something other than the specification's budget in
+run T44, and were corrected before the rebuild's checks ran.
+
+Flat timing read the SDC's port budgets against the mean clock arrival of
+every register of the flat design. Flat, that mean is a partition
+register's, about 18 ps later than the mean of the top's own registers,
+from which the top's sign-off counts the same budgets. Ten paths from the
+``out_bwd_ready`` port into the east strip's output registers read -3.9 ps
+of setup there. The check now takes the reference from the top's own
+registers, the one nearest their mean, as the top's sign-off does. Setup
+then reads +12.2 ps, and hold at FF falls from +10.0 to +3.6 ps, on the
+scan inputs into the partitions in func mode.
+
+The clock hierarchy check judged the partition's mean leaf and skew over
+every clock sink behind the partition pin, the banks included. The banks
+are clocked a stage early by design, and the 30 ps budget derives from
+release 1.x's register skew (26.2 ps in sign-off, run P23). With the banks
+the skew read 64.9 ps (76.6 ps in release 1.x). The check now judges the
+partition's registers and lists the banks' mean arrival apart. The
+partition's register skew is 28.6 ps. The banks still count in the
+insertion and skew through both levels and in the top's register level.
+
+Each change has a test case that fails on a bad input: a register clocked
+late through a 3 kOhm branch fails the register skew, a late bank alone
+does not, and port budgets from the mean arrival count from a top
+register in the two-partition case.
+
+5. Open items
 =============
 
-The three misses stand in ``signoff/pending``.
-
-The partition clock pins arrive at 331.1 ps at SS, 11 ps over the 320 ps
-budget. The balanced route from the corner pin to every partition pin is
-672 um, and the trunk's two trials (BUFx16f repeaters 150 um apart, and
-BUFx24 repeaters 110 um apart, which read 396 ps on the same estimate) did
-not reach it. The whole hierarchy still meets its limits: 574.8 ps of
-insertion and 68.5 ps of skew, against 600 and 100 ps.
-
-The clock hierarchy check reads 64.9 ps of skew across the partition's
-clock sinks. It counts the banks, which the partition's tree clocks one
-stage early on purpose, as release 1.x's does (76.6 ps on the same measure
-in run T43). The partition's register skew in sign-off is 27.7 ps, inside
-the 30 ps budget.
-
-Flat timing misses setup by 3.9 ps on ten paths from the ``out_bwd_ready``
-port into the east strip's output registers. Flat, the port budgets count
-from a partition register's clock arrival, which lies later than the top's
-own mean; the top's sign-off, on the partition views, gives +14.3 ps.
+The partition clock pins stand in ``signoff/pending``. They arrive at
+331.1 ps at SS, 11 ps over the 320 ps budget. The balanced route from the
+corner pin to every partition pin is 672 um, and three trunks did not reach
+the budget: BUFx16f repeaters 150 um apart (331.1 ps routed), BUFx24
+repeaters 110 um apart (396 ps on the M6 estimate, against 349 ps) and
+BUFx16f repeaters on 0.12 to 0.16 um wide wires (333.1 to 335.9 ps routed,
+run T46, Eight-partition unit clock trees, section 4). The whole hierarchy
+still meets its limits, with 574.8 ps of insertion and 68.5 ps of skew.
 
 The partition keeps 0.7 ps of hold at FF in sign-off, short of the 6 ps
 aimed at. Its worst paths are the fill inputs of the port band
 (``fill_data`` into ``beat_data``), where the skew trim delays the
 capturing leaf. Run P28, with the same flow but for the SDC's transition
-limit, kept 13.7 ps. Flat, the hold through both levels is +10.0 ps.
+limit, kept 13.7 ps. Flat, the hold through both levels is +3.6 ps.
+
+The top's ``--release`` run was not finished on either build.
+
+Release 1.x's rebuild (section 2) ran the own checks before their
+correction. A rebuild of release 1.x at commit ea12439 was started and had
+not finished when this was written, so its flat timing on the corrected
+port budgets is not measured.
 
 At eight partitions three mutants of the top's bench survive (11, 91 and
-92, in ``fcu_part_result`` and two stage enables of ``fcu_mask_conv``), of
-the same kinds as the survivors listed in the Surviving mutants record. No
-new test was written for them. The mutation bars pass at both levels.
-
+92). None changes an output of the top in any cycle (Surviving mutants,
+section 2).

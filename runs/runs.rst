@@ -94,6 +94,9 @@ router's marker count. Each run's record is named in the last column.
    T42  fcu_top         ECO, GDS       +14.5     0           +7.1       0         0    n/a     14,098  release 2.0
    T43  fcu_top         repeater ECO   +14.5     0           +8.0       0         0    n/a     14,330  release 2.0
    T44  fcu8_top        finishing ECO  +14.3     0           +10.0      0         0    n/a     13,968  release 2.0
+   P32  fcu8_partition  ECO, GDS       +13.4     0           +0.7       0         0    n/a     n/a     release 2.0
+   T45  fcu8_top        finishing ECO  +14.3     0           +10.0      0         0    n/a     13,968  release 2.0
+   T46  fcu8_top        route          -34.1     -289.8      -2.4       0         0    n/a     n/a     eight-partition clock trees
    ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
@@ -194,4 +197,8 @@ placement when the partition's SDC gained its transition limit. P30 and T44
 are the release 2.0 build in a fresh clone, with sign-off timing (Release
 2.0). P31, T42 and T43 are release 1.x built again on the changed files in a
 clone at commit a665c56, and equal P26, T36 and T37 in every figure.
+P32 and T45 are release 2.0 built again in a fresh clone, with sign-off
+timing, and equal P30 and T44 in every figure. T46 is a trial of wide
+trunk wires on P32's views in the main work tree, stopped after its route
+stage; its timing is that stage's own report.
 

@@ -122,56 +122,60 @@ partitions of 142.56 x 140.40 um in two rows of four, 64 SRAMs, at most six
 iterations, carrying 8K120. It is built from release 1.x's RTL with the
 sizing defines `FCU_NUM_PARTITIONS` = 8 and `FCU_MAX_ITERATIONS` = 6. Its
 figures come from `make signoff-fcu8` in a fresh clone with an empty build
-folder, at eight threads (runs P30 and T44, the Release 2.0 record): the
-flow up to the top's ECO at commit f5d78f1, then the finishing ECO, the
-hand-off, sign-off of both levels and the own checks at commit 15988ae in
-the same clone, where every earlier stage was unchanged by content.
+folder, at eight threads (runs P32 and T45, the Release 2.0 record). The
+flow ran at commit 6d731b1; before the own checks ran, the clone moved to
+commit ea12439, which changes only the flat timing and clock hierarchy
+scripts, their tests and the records. Every figure of the flow and of
+sign-off equals the first release build's (runs P30 and T44).
 
 ![Routed eight-partition top](runs/fcu8_top_routed.png)
 
-The routed top of release 2.0 (run T44); the routed partition is in
-`runs/fcu8_partition_routed.png`.
+The routed top of release 2.0 (run T44, equal to T45); the routed partition
+is in `runs/fcu8_partition_routed.png`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +13.4 ps at SS, hold +0.7 ps at FF; `--release` PASS, 28 checks | run P30 |
-| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | SIGNOFF PASS, 28 checks; setup +14.3 ps at SS, hold +10.0 ps at FF; `--release` not finished when this was written | run T44 |
-| Threshold flavours | no SLVT | 0 SLVT in both netlists and GDS; LVT 22.1% of the partition's cells, 7.3% of the top's own | Vt census, runs P30 and T44 |
-| Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P30 |
-| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles | 384.7 (the plan expected 353 from 425 passes a partition) | sign-off bench, run T44 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +13.4 ps at SS, hold +0.7 ps at FF; `--release` PASS, 28 checks (run P30) | run P32 |
+| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | SIGNOFF PASS, 28 checks; setup +14.3 ps at SS, hold +10.0 ps at FF | run T45 |
+| Threshold flavours | no SLVT | 0 SLVT in both netlists and GDS; LVT 22.1% of the partition's cells, 7.3% of the top's own | Vt census, runs P32 and T45 |
+| Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P32 |
+| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles | 384.7 (the plan expected 353 from 425 passes a partition) | sign-off bench, run T45 |
 | Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9% | sign-off coverage check |
-| Partition outline | 19,100 to 20,300 um^2, near-square | 142.56 x 140.40 um, 20,015 um^2, 1.02:1 | floorplan check, run P30 |
-| Partition utilisation | 53% | 51.9% | floorplan check, run P30 |
-| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | floorplan check, run T44 |
-| Channels | <= 12 um | 4.32 um in a row, 11.88 um between the rows | floorplan check, run T44 |
-| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 per partition; top 3 core chains of at most 773 and 1 fabric chain of 261; shift simulation passes on all 68 chains | scan shift check, run T44 |
-| Insertion delay, skew through both levels | <= 600 ps, <= 100 ps at SS | 574.8 ps, 68.5 ps | clock hierarchy check, run T44 |
-| Partition clock pins | <= 320 ps from the port, within 10 ps | **331.1 ps** (missed), spread 3.2 ps | clock hierarchy check, run T44 |
-| Partition tree | mean leaf <= 230 ps, skew <= 30 ps | mean leaf 229.0 ps; skew 27.7 ps over the registers (sign-off), **64.9 ps** over all sinks with the banks (own check, missed) | runs P30 and T44 |
-| Top registers | between the partitions' earliest and mean leaves | mean 538.6 ps; 2,301 of 2,323 between 506.3 and 558.4 ps | clock hierarchy check, run T44 |
-| Flat timing | met | **func setup -3.9 ps** at SS (10 port-budget paths, missed), func hold +10.0 ps, shift setup +1,457.1 ps, shift hold +10.0 ps | flat timing check, run T44 |
-| Static IR drop | 3% (0.75% partition, 2.25% top) | VDD 0.486% + 1.300% = 1.786%, VSS 0.468% + 1.292% = 1.759% | IR share check, runs P30 and T44 |
-| Partition hold (aim) | >= 6 ps at FF | 0.7 ps (13.7 ps in run P28) | run P30 |
+| Mutants | survivors get a better test | top 96.7% killed; survivors 11, 91 and 92 change no output in any cycle (Surviving mutants record, section 2) | sign-off mutants check |
+| Partition outline | 19,100 to 20,300 um^2, near-square | 142.56 x 140.40 um, 20,015 um^2, 1.02:1 | floorplan check, run P32 |
+| Partition utilisation | 53% | 51.9% | floorplan check, run P32 |
+| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | floorplan check, run T45 |
+| Channels | <= 12 um | 4.32 um in a row, 11.88 um between the rows | floorplan check, run T45 |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 per partition; top 3 core chains of at most 773 and 1 fabric chain of 261; shift simulation passes on all 68 chains | scan shift check, run T45 |
+| Insertion delay, skew through both levels | <= 600 ps, <= 100 ps at SS | 574.8 ps, 68.5 ps | clock hierarchy check, run T45 |
+| Partition clock pins | <= 320 ps from the port, within 10 ps | **331.1 ps** (missed after three trunk trials, runs T44 to T46), spread 3.2 ps | clock hierarchy check, run T45 |
+| Partition tree | mean leaf <= 230 ps, skew <= 30 ps | mean register 229.0 ps behind the pin, register skew 28.6 ps | clock hierarchy check, run T45 |
+| Top registers | between the partitions' earliest and mean leaves | mean 538.6 ps; 2,301 of 2,323 between the earliest leaf (506.3 ps) and the mean leaf (558.4 ps) | clock hierarchy check, run T45 |
+| Flat timing | met | func setup +12.2 ps at SS, func hold +3.6 ps at FF, shift setup +1,457.1 ps, shift hold +3.6 ps | flat timing check, run T45 |
+| Static IR drop | 3% (0.75% partition, 2.25% top) | VDD 0.486 + 1.300 = 1.786%, VSS 0.468 + 1.292 = 1.759% | IR share check, runs P32 and T45 |
+| Partition hold (aim) | >= 6 ps at FF | 0.7 ps alone (13.7 ps in run P28); flat hold through both levels +3.6 ps | runs P32 and T45 |
 
-Both levels of release 2.0 give SIGNOFF PASS, and the partition passes its
-release bars. Release 2.0 is not closed: three own checks miss, and each
-stands in `signoff/pending`.
+Both levels of release 2.0 give SIGNOFF PASS. Release 2.0 is not closed: the partition clock pins miss their budget, and that item stands in `signoff/pending`. Every other own check passes.
 
-- The partition clock pins arrive at 331.1 ps, over the 320 ps budget
-  (row 14 of the review of the eight-partition unit). The balanced route
-  to every pin is 672 um; two trunk trials did not reach the budget, and
-  the whole hierarchy stays at 574.8 ps of insertion and 68.5 ps of skew.
-- The clock hierarchy check reads 64.9 ps of skew across the partition's
-  sinks because it counts the banks, which are clocked a stage early by
-  design; the register skew in sign-off is 27.7 ps.
-- Flat timing misses setup by 3.9 ps on ten paths from `out_bwd_ready`,
-  whose port budget flat timing counts from a partition register's clock.
-- The partition's hold is 0.7 ps at FF, short of the 6 ps aimed at.
-- Three mutants of the top's bench survive at eight partitions, of the
-  kinds listed in the Surviving mutants record; no new test was written.
-
-Release 1.x was built and signed off again on the changed files (runs P31,
-T42 and T43): every figure equals release 1.1.2's.
+- The partition clock pins arrive at 331.1 ps, 11 ps over their 320 ps
+  budget (row 14 of the review of the eight-partition unit). The balanced
+  route to every pin is 672 um, and three trunks (BUFx16f repeaters every
+  150 um, BUFx24 every 110 um, and BUFx16f on 0.12 to 0.16 um wide wires)
+  did not reach the budget. The item stands in `signoff/pending`. The whole
+  hierarchy stays at 574.8 ps of insertion and 68.5 ps of skew.
+- The partition alone keeps 0.7 ps of hold at FF on its fill inputs,
+  short of the 6 ps aimed at. Through both levels, where the top's drivers
+  replace the partition's port budgets, flat hold is +3.6 ps.
+- Two own checks were corrected in this release and now measure what the
+  specification budgets. Flat timing counts the port budgets from the
+  top's own registers, as the top's sign-off does; counted from the mean of
+  every register of the flat design, a partition register, it read
+  -3.9 ps of setup on ten `out_bwd_ready` paths (run T44). The clock
+  hierarchy check judges the partition's mean and skew over its registers,
+  as the budget's derivation does; with the banks, which are clocked a
+  stage early by design, it read 64.9 ps of skew (run T44).
+- The top's `--release` run was not finished on this build.
+- Release 1.x was built and signed off again on the changed files (runs P31, T42 and T43), and every figure equals release 1.1.2's. That rebuild ran the own checks before their correction. A rebuild of release 1.x with the corrected checks was started at commit ea12439 and had not finished when this was written, so release 1.x's flat timing on the corrected port budgets is not measured.
 
 ## Tools
 
