@@ -61,7 +61,11 @@ power estimate are estimates.
 Both levels are signed off: the release 1.1.2 build gave SIGNOFF PASS for
 the partition (P26), the release 1.0 top (T36) and the ECO top (T37), and
 every own check passed on the ECO top. Only SIGNOFF PASS counts.
-The release bars (`signoff run --release`) pass on the partition (28 checks) and the ECO top (30 checks). `signoff/pending` is empty. The RTL is frozen at
+The release bars (`signoff run --release`) pass on the partition (28 checks) and the ECO top (30 checks). `signoff/pending` holds no item of
+release 1.x; its one item belongs to release 2.0. The flat timing and
+clock hierarchy checks were corrected for release 2.0 (section Release
+2.0), and release 1.x's figures in the table above come from those checks
+before the correction. The RTL is frozen at
 commit cd29bce (specification, section 14). Release 1.0 is tagged `v1.0`,
 and `make` still rebuilds its databases to the figures of runs P23 and
 T17. Release 1.1 is tagged `v1.1`, release 1.1.1 `v1.1.1` and release
