@@ -101,7 +101,10 @@ The following table gives the sign-off runs.
    wire (um)                           288,522                 198,097
    ==================================  ======================  ======================
 
-The own checks ran on the same databases in the same make.
+The own checks ran on the same databases in the same make. Twelve of 13
+passed, and the clock hierarchy check failed on the partition pins alone
+(``FAIL  core_clk partition pin latency 331.1 ps over the limit of 320
+ps``), so the make ended with an error.
 
 .. table:: Own checks of release 2.0
 
