@@ -179,9 +179,14 @@ limit, kept 13.7 ps. Flat, the hold through both levels is +3.6 ps.
 The top's ``--release`` run was not finished on either build.
 
 Release 1.x's rebuild (section 2) ran the own checks before their
-correction. A rebuild of release 1.x at commit ea12439 was started and had
-not finished when this was written, so its flat timing on the corrected
-port budgets is not measured.
+correction. A second rebuild of release 1.x at commit ea12439, at five
+threads, reached the repeater ECO top (run T47), and the corrected checks
+were run on its databases by hand. Flat timing passes with func setup
++11.2 ps and hold +6.6 ps at FF (+8.0 ps before the correction, on the
+scan inputs into the partitions), shift setup +1,405.2 ps and shift hold
++6.6 ps. The clock hierarchy check passes with 565.0 ps of insertion and
+92.1 ps of skew, as before. Its sign-off had not finished when this was
+written.
 
 At eight partitions three mutants of the top's bench survive (11, 91 and
 92). None changes an output of the top in any cycle (Surviving mutants,

@@ -97,6 +97,7 @@ router's marker count. Each run's record is named in the last column.
    P32  fcu8_partition  ECO, GDS       +13.4     0           +0.7       0         0    n/a     n/a     release 2.0
    T45  fcu8_top        finishing ECO  +14.3     0           +10.0      0         0    n/a     13,968  release 2.0
    T46  fcu8_top        route          -34.1     -289.8      -2.4       0         0    n/a     n/a     eight-partition clock trees
+   T47  fcu_top         repeater ECO   +11.2     0           +6.6       n/a       n/a  n/a     n/a     release 2.0
    ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
@@ -201,4 +202,7 @@ P32 and T45 are release 2.0 built again in a fresh clone, with sign-off
 timing, and equal P30 and T44 in every figure. T46 is a trial of wide
 trunk wires on P32's views in the main work tree, stopped after its route
 stage; its timing is that stage's own report.
+T47 is release 1.x's repeater ECO top rebuilt at commit ea12439; its
+timing is the corrected flat timing check's, through both levels, and its
+sign-off had not finished.
 

@@ -52,7 +52,7 @@ power estimate are estimates.
 | Channels | <= 12 um | 4.32 um in a row, 11.88 um between the rows | floorplan check, run T37 |
 | Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 627 per partition; top 3 x 718-719 core, 1 x 261 fabric; shift simulation passes on all 52 chains | scan shift check, run T37 |
 | Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 565.0 ps and 92.1 ps at SS through both levels (575.5 and 90.3 ps in release 1.0, 572.6 and 93.6 ps in release 1.1.1); partition pins 269.2 to 274.5 ps; partition alone 253.7 ps and 26.2 ps | clock hierarchy check, run T37 |
-| Flat timing | met | func setup +11.2 ps at SS, func hold +8.0 ps at FF (+4.6 ps in release 1.0, +0.5 ps in release 1.1), shift setup +1,405.2 ps, shift hold +8.0 ps | flat timing check, run T37 |
+| Flat timing | met | func setup +11.2 ps at SS, func hold +8.0 ps at FF (+4.6 ps in release 1.0, +0.5 ps in release 1.1), shift setup +1,405.2 ps, shift hold +8.0 ps; with the port budgets counted from the top's registers (the corrected check), func hold +6.6 ps and shift hold +6.6 ps, setup unchanged | flat timing check, runs T37 and T47 |
 | Static IR drop | 3% (0.75% partition, 2.25% top) | VDD 0.409% + 1.334% = 1.743%, VSS 0.423% + 1.677% = 2.099% | IR share check, runs P26 and T37 |
 | Worst clock pin slew at TT | <= 60 ps, and not above release 1.0's 57.7 ps | 57.4 ps (57.7 ps in release 1.0, 58.1 ps in release 1.1.1) | run T37 |
 
@@ -179,7 +179,7 @@ Both levels of release 2.0 give SIGNOFF PASS. Release 2.0 is not closed: the par
   as the budget's derivation does; with the banks, which are clocked a
   stage early by design, it read 64.9 ps of skew (run T44).
 - The top's `--release` run was not finished on this build.
-- Release 1.x was built and signed off again on the changed files (runs P31, T42 and T43), and every figure equals release 1.1.2's. That rebuild ran the own checks before their correction. A rebuild of release 1.x with the corrected checks was started at commit ea12439 and had not finished when this was written, so release 1.x's flat timing on the corrected port budgets is not measured.
+- Release 1.x was built and signed off again on the changed files (runs P31, T42 and T43), and every figure equals release 1.1.2's. That rebuild ran the own checks before their correction. A second rebuild at commit ea12439 (run T47, five threads) reached the repeater ECO top, where the corrected checks pass: flat setup +11.2 ps and hold +6.6 ps (+8.0 ps before the correction), insertion 565.0 ps and skew 92.1 ps. Its sign-off had not finished when this was written.
 
 ## Tools
 
