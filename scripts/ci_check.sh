@@ -69,6 +69,7 @@ derivative_job=$!
 step "partition placement" make THREADS="$THREADS" place-partition
 step "top synthesis" make THREADS="$THREADS" synth-top
 step "fcu8 top synthesis" make THREADS="$THREADS" synth-fcu8-top
+step "fcu8 partition synthesis" make THREADS="$THREADS" synth-fcu8-partition
 
 wait $function_job
 wait $derivative_job
@@ -77,13 +78,16 @@ step "top lock, design, bench, coverage, mutants" sh -c 'cat build/ci/top_functi
 step "fcu8 partition lock, design, bench" sh -c 'cat build/ci/fcu8_partition_function.log; test "$(cat build/ci/fcu8_partition_function.rc)" = 0'
 step "fcu8 top lock, design, bench" sh -c 'cat build/ci/fcu8_top_function.log; test "$(cat build/ci/fcu8_top_function.rc)" = 0'
 
-# Constraints and taps before routing
+# Constraints and taps before routing. The eight-partition unit's partition
+# is judged on its netlist, so its taps wait for the full run.
 step "partition early" signoff_step build/ci/partition_early.log \
     signoff/fcu_partition.toml --early build/fcu_partition/placed.odb --out build/signoff/ci_partition_early -j "$THREADS"
 step "top early" signoff_step build/ci/top_early.log \
     signoff/fcu_top.toml --early build/fcu_top/synth.v --out build/signoff/ci_top_early -j "$THREADS"
 step "top ECO early" signoff_step build/ci/top_eco_early.log \
     signoff/fcu_top_eco.toml --early build/fcu_top/synth.v --out build/signoff/ci_top_eco_early -j "$THREADS"
+step "fcu8 partition early" signoff_step build/ci/fcu8_partition_early.log \
+    signoff/fcu8_partition.toml --early build/fcu8_partition/synth.v --out build/signoff/ci_fcu8_partition_early -j "$THREADS"
 step "fcu8 top early" signoff_step build/ci/fcu8_top_early.log \
     signoff/fcu8_top.toml --early build/fcu8_top/synth.v --out build/signoff/ci_fcu8_top_early -j "$THREADS"
 
