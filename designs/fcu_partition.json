@@ -52,7 +52,8 @@
       "+test=conflict",
       "+test=stalls",
       "+test=sequence",
-      "+test=reset"
+      "+test=reset",
+      "+test=short_stripes"
     ]
   },
   "spec": "doc/spec.rst",

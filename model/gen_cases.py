@@ -207,15 +207,31 @@ def scene_reset_tail(rng):
     return [(busy_scene(rng, 32, 14), ())]
 
 
+# Stripes of up to six rows leave steps without work between the last pass 0
+# and the first iteration run. Every column is in frame, so the halo columns
+# are weighted and read by the iterations as in an inner partition.
+def scene_short_stripes(rng):
+    scenes = []
+    for height in (6, 5, 4, 3, 2, 1, 6):
+        scene = Scene(rng, 32, height)
+        scene.background(scene.smooth_motion(120))
+        scene.scramble(range(height), range(20, 32), fields=model.FIELDS, scale=300)
+        scenes.append((scene, ()))
+    return scenes
+
+
 PARTITION_CASES = {
-    "workload":      (6, scene_workload),
-    "iter0":         (0, scene_iter0),
-    "edges":         (3, scene_edges),
-    "upward":        (6, scene_upward),
-    "occluded_band": (6, scene_occluded_band),
-    "pan":           (2, scene_pan),
-    "conflict":      (6, scene_conflict),
-    "reset_tail":    (4, scene_reset_tail),
+    "workload":      (model.Config(iterations=6), scene_workload),
+    "iter0":         (model.Config(iterations=0), scene_iter0),
+    "edges":         (model.Config(iterations=3), scene_edges),
+    "upward":        (model.Config(iterations=6), scene_upward),
+    "occluded_band": (model.Config(iterations=6), scene_occluded_band),
+    "pan":           (model.Config(iterations=2), scene_pan),
+    "conflict":      (model.Config(iterations=6), scene_conflict),
+    "reset_tail":    (model.Config(iterations=4), scene_reset_tail),
+    "short_n3":      (model.Config(iterations=3, alpha=2, low_weight=127), scene_short_stripes),
+    "short_n4":      (model.Config(iterations=4, alpha=2, low_weight=127), scene_short_stripes),
+    "short_n1":      (model.Config(iterations=1, low_weight=127), scene_short_stripes),
 }
 
 
@@ -333,9 +349,8 @@ def histogram(results):
 
 
 def generate_partition(root, name, seed):
-    iterations, build = PARTITION_CASES[name]
+    config, build = PARTITION_CASES[name]
     rng = random.Random(seed)
-    config = model.Config(iterations=iterations)
     beats = []
     for scene, junk_columns in build(rng):
         forward, backward = scene.window()
@@ -360,7 +375,7 @@ def generate_partition(root, name, seed):
     statistics = partition.statistics
     parity = "/".join(f"{100 * max(counts.values()) / sum(counts.values()):.0f}%"
                       for counts in statistics.parity)
-    print(f"partition/{name:<14} N={iterations} stripes={stripes} fill={len(beats)} "
+    print(f"partition/{name:<14} N={config.iterations} stripes={stripes} fill={len(beats)} "
           f"results={len(results)} passes={statistics.vector_passes} "
           f"oow={flagged[0]}/{flagged[1]} same_parity={parity}")
     print(f"    weights {text}")

@@ -408,6 +408,9 @@ module fcu_partition_tb;
     //   sequence       five cases      N changed between stripes without a reset, result
     //                                  credits banked across each change, fill gaps
     //   reset          workload        core reset in mid-traffic, then reset_tail
+    //   short_stripes  short_n3,       stripes of 1 to 6 rows, steps without work between
+    //                  short_n4,       the last pass 0 and the first iteration run, halo
+    //                  short_n1        columns in frame
 
     known = 1'b1;
     case (test_name)
@@ -430,6 +433,8 @@ module fcu_partition_tb;
         case_names = '{"workload"};
         reset_test = 1'b1;
       end
+      "short_stripes":
+        case_names = '{"short_n3", "short_n4", "short_n1"};
       default:
         known = 1'b0;
     endcase
