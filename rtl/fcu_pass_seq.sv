@@ -62,6 +62,7 @@ module fcu_pass_seq (
   logic [1:0]  primed;
   logic        upper_issued;
   logic [2:0]  guard;
+  logic [3:0]  pass_tail;
   logic [4:0]  since_upper;
   logic [2:0]  tail_iteration;
   logic [4:0]  position;
@@ -165,6 +166,21 @@ module fcu_pass_seq (
   end
 
   // ==========================================================================
+  // Gap after pass 0
+  // ==========================================================================
+
+  // The next iteration column read waits for guard, because the warp reads
+  // of pass 0 take every bank of a field up to three cycles after the last
+  // own read. The weight write-backs go on for eight cycles, on the phase of
+  // the below-row reads. A run of the next step reads its below rows on the
+  // other row parity. After steps without work a run can read on the parity
+  // of the pass-0 row, and it then waits for pass_tail as well. The below
+  // row of every run has the parity of step.
+  logic guard_clear;
+
+  assign guard_clear = guard == 3'd0 && (pass_tail == 4'd0 || step[0] != run_row[0]);
+
+  // ==========================================================================
   // Pass 0 column order
   // ==========================================================================
 
@@ -179,15 +195,13 @@ module fcu_pass_seq (
   // Step state machine
   // ==========================================================================
 
-  // After pass 0 the next iteration column read waits for guard, because the
-  // warp reads of pass 0 take every bank of a field up to three cycles after
-  // the last own read.
   always_ff @(posedge clk) begin
     if (!rst_n || stripe_start) begin
       state            <= WAIT_SETTLE;
       step             <= 12'd0;
       iteration        <= 3'd1;
       guard            <= 3'd0;
+      pass_tail        <= 4'd0;
       upper_issued     <= 1'b0;
       own_read_valid   <= 1'b0;
       upper_read_valid <= 1'b0;
@@ -199,6 +213,10 @@ module fcu_pass_seq (
 
       if (guard != 3'd0) begin
         guard <= guard - 3'd1;
+      end
+
+      if (pass_tail != 4'd0) begin
+        pass_tail <= pass_tail - 4'd1;
       end
 
       unique case (state)
@@ -216,7 +234,7 @@ module fcu_pass_seq (
         ITERATION_SETUP: begin
           if (!run_found) begin
             state <= PASS_SETUP;
-          end else if ((!phase && guard == 3'd0 && overlap_ok) || !tail_pending || same_parity) begin
+          end else if ((!phase && guard_clear && overlap_ok) || !tail_pending || same_parity) begin
             iteration        <= run_iteration;
             column           <= 5'd8 - 5'(margin);
             last_column      <= 5'd24 + 5'(margin);
@@ -232,7 +250,7 @@ module fcu_pass_seq (
             tail_row         <= run_centre;
             tail_iteration   <= run_iteration;
             state            <= ITERATION_RUN;
-            if (!phase && guard == 3'd0 && overlap_ok) begin
+            if (!phase && guard_clear && overlap_ok) begin
               upper_read_valid <= 1'b1;
               upper_issued     <= 1'b1;
             end else begin
@@ -245,7 +263,7 @@ module fcu_pass_seq (
 
         ITERATION_RUN: begin
           if (!upper_issued) begin
-            if (!phase && guard == 3'd0) begin
+            if (!phase && guard_clear) begin
               upper_read_valid <= 1'b1;
               upper_issued     <= 1'b1;
               iteration_column <= column;
@@ -293,7 +311,8 @@ module fcu_pass_seq (
             own_read_column <= pass_column;
             position        <= position + 5'd1;
             if (position == last_position) begin
-              guard <= 3'd4;
+              guard     <= 3'd4;
+              pass_tail <= 4'd8;
               if (iterations == 3'd0) begin
                 state <= DRAIN;
               end else begin
