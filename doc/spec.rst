@@ -336,10 +336,15 @@ The sequencer keeps three gaps between the engines. Pass 0 issues its first
 own read three cycles after the upper read of the last iteration column. An
 iteration run issues its first upper read no earlier than five cycles after
 the last own read of pass 0, because the backward field's last warp read
-takes every forward bank up to three cycles after that own read. The
-write-backs of pass 0 still on their way then fall on rows of the other
-parity. The partition's bank arbiter asserts in simulation that no two
-engine accesses meet on one bank.
+takes every forward bank up to three cycles after that own read. The below
+rows of a run have the parity of its step. A run of the step after the pass
+therefore reads its below rows on the other parity from the write-backs of
+pass 0 still on their way. When steps without work lie between the pass and
+the run, the below rows can have the parity of the pass-0 row, and the first
+upper read then waits until nine cycles after the last own read, so that the
+first below-row read of each field follows its last write-back. The
+partition's bank arbiter asserts in simulation that no two engine accesses
+meet on one bank.
 
 A row is read out only when no write-back of its last pass (iteration N, or
 pass 0 for N = 0) can still be on its way. The fill writes a row into the ring
