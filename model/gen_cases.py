@@ -257,9 +257,11 @@ class Unit:
 UNITS = (Unit("top", 6, 5, 200), Unit("top8", 8, 6, 300))
 
 
+# A full group of 300 rows, so that the measured rows lie far from the first
+# and last steps of the stripe.
 def frames_workload(rng, unit):
     config = model.Config(iterations=unit.max_iterations)
-    return [(unit.frame(unit.partitions, 40, config), busy_scene(rng, unit.columns, 40, 5))]
+    return [(unit.frame(unit.partitions, 300, config), busy_scene(rng, unit.columns, 300, 12))]
 
 
 def frames_partial(rng, unit):

@@ -6,7 +6,7 @@
 module fcu_top_tb;
   import fcu_pkg::*;
 
-  localparam int CASE_DEPTH  = 8192;
+  localparam int CASE_DEPTH  = 16384;
   localparam int MAX_FRAMES  = 4;
   localparam int MAX_REPORTS = 8;
 
@@ -649,6 +649,9 @@ module fcu_top_tb;
   initial begin
     string case_name;
     real   rate;
+    real   unit_floor;
+    int    iterations;
+    int    row_passes;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -656,7 +659,8 @@ module fcu_top_tb;
 
     // runs
     //   run           case         covers
-    //   workload      workload     N = MAX_ITERATIONS at full rate, vectors_per_kcycle,
+    //   workload      workload     full group of 300 rows, N = MAX_ITERATIONS at full rate,
+    //                              vectors_per_kcycle over the middle half of the stripe,
     //                              group rows of 4 x NUM_PARTITIONS + 4 beats, BUSY
     //                              while a frame runs
     //   partial       partial      partial last group of four (4S+4 beats in, 4S out)
@@ -958,10 +962,11 @@ module fcu_top_tb;
             hold_index[s] = input_start[s][0] + group_beats + 4 * config_value(0, 1);
         sources_on = 1'b1;
         stall_bwd  = (test_name == "backpressure");
+        // middle half of the stripe
         if (test_name == "workload") begin
           measure       = 1'b1;
-          measure_first = 8 * 4 * ((config_value(0, 0) < NUM_PARTITIONS) ? config_value(0, 0) : NUM_PARTITIONS);
-          measure_last  = (config_value(0, 1) - 8) * measure_first / 8;
+          measure_first = (config_value(0, 1) / 4) * 4 * NUM_PARTITIONS;
+          measure_last  = (3 * config_value(0, 1) / 4) * 4 * NUM_PARTITIONS;
         end
         program_frame(0);
         reg_write(REG_CTRL, CTRL_ENABLE | CTRL_IRQ_DONE_EN);
@@ -986,15 +991,25 @@ module fcu_top_tb;
         reg_expect(REG_DISCARDED, {16'(junk[1]), 16'(junk[0])}, "discarded beats");
 
         if (measure) begin
-          if (measure_end <= measure_start || measure_last <= measure_first) begin
+          if (config_value(0, 0) != NUM_PARTITIONS || measure_end <= measure_start
+              || measure_last <= measure_first) begin
             fail("no steady-state window for the figure");
           end else begin
-            rate = 4000.0 * real'(measure_last - measure_first) / real'(measure_end - measure_start);
+            iterations = config_value(0, 2);
+            row_passes = CORE_COLUMNS * (iterations + 1) + iterations * iterations + iterations;
+            unit_floor = NUM_PARTITIONS * CORE_COLUMNS * 425.0 / real'(row_passes);
+            rate       = 4000.0 * real'(measure_last - measure_first) / real'(measure_end - measure_start);
             $display("steady state: %0d output beats in %0d cycles", measure_last - measure_first,
                      measure_end - measure_start);
             $display("FIGURE vectors_per_kcycle %0.1f", rate);
+            $display("vector passes per 1000 cycles in each partition: %0.1f",
+                     rate * real'(row_passes) / real'(NUM_PARTITIONS * CORE_COLUMNS));
             if (rate < 279.3)
               fail("vectors_per_kcycle below 279.3");
+
+            // 425 vector passes per 1000 cycles in every partition
+            if (rate < unit_floor)
+              fail($sformatf("vectors_per_kcycle %0.1f below the unit rate of %0.1f", rate, unit_floor));
           end
         end
       end
