@@ -25,8 +25,8 @@ module fcu_merge
   // result bus
   output logic                        grant_valid,
   output logic [2:0]                  grant_partition,
-  input  logic                        result_valid,
-  input  logic [RES_DATA_BITS-1:0]    result_data,
+  input  logic [1:0]                  result_valid,
+  input  logic [RES_DATA_BITS-1:0]    result_data [2],
 
   // output FIFOs
   output logic                        write_valid,
@@ -44,9 +44,12 @@ module fcu_merge
   logic [10:0] row_q;
   logic [2:0]  partition_q;
   logic [4:0]  granted_q;
+  logic [4:0]  next_granted_q;
   logic [3:0]  received_q;
   logic [3:0]  outstanding_q;
   logic        first_q;
+  logic        last_partition;
+  logic        last_row;
 
   // --------------------------------------------------------------------------
   // Credits
@@ -54,14 +57,76 @@ module fcu_merge
 
   // Credits go out only while both FIFOs can take every result in flight, so
   // a stalled stream stops the merge when its FIFO is full and not before.
-  logic [3:0] room;
-  logic       grant;
+  // Once the current partition has all 16 credits, the next one in stripe
+  // order gets up to QUEUE_DEPTH of its own while the current results are
+  // still on their way. The two must return on different lanes, so this
+  // stops at a wrap to a partition of the same lane (odd stripe count) and
+  // at the end of a group.
+  localparam int QUEUE_DEPTH = 4;
 
-  assign room  = (free_fwd < free_bwd) ? free_fwd : free_bwd;
-  assign grant = active_q & ~granted_q[4] & (outstanding_q < room);
+  logic [3:0] room;
+  logic [2:0] next_partition;
+  logic       next_open;
+  logic       grant_current;
+  logic       grant_next;
+  logic       grant;
+  logic       write;
+
+  assign room           = (free_fwd < free_bwd) ? free_fwd : free_bwd;
+  assign next_partition = last_partition ? 3'd0 : partition_q + 3'd1;
+  assign next_open      = ~(last_partition & last_row) & (next_partition[0] != partition_q[0]);
+  assign grant_current  = active_q & ~granted_q[4];
+  assign grant_next     = active_q & granted_q[4] & next_open & (next_granted_q < 5'(QUEUE_DEPTH));
+  assign grant          = (grant_current | grant_next) & (outstanding_q < room);
 
   assign grant_valid     = grant;
-  assign grant_partition = partition_q;
+  assign grant_partition = grant_current ? partition_q : next_partition;
+
+  // --------------------------------------------------------------------------
+  // Lane queues
+  // --------------------------------------------------------------------------
+
+  // A lane holds its results until its partition is the current one. The
+  // current lane is emptied a result a cycle, and the other lane receives
+  // at most QUEUE_DEPTH results before it becomes current.
+  logic [RES_DATA_BITS-1:0] queue_q       [2][QUEUE_DEPTH];
+  logic [1:0]               queue_write_q [2];
+  logic [1:0]               queue_read_q  [2];
+  logic [2:0]               queue_count_q [2];
+  logic                     lane;
+  logic [RES_DATA_BITS-1:0] write_data;
+
+  assign lane       = partition_q[0];
+  assign write      = queue_count_q[lane] != 3'd0;
+  assign write_data = queue_q[lane][queue_read_q[lane]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 2; l++) begin
+        queue_write_q[l] <= 2'd0;
+        queue_read_q[l]  <= 2'd0;
+        queue_count_q[l] <= 3'd0;
+      end
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (result_valid[l]) begin
+          queue_write_q[l] <= queue_write_q[l] + 2'd1;
+        end
+        if (write && lane == 1'(l)) begin
+          queue_read_q[l] <= queue_read_q[l] + 2'd1;
+        end
+        queue_count_q[l] <= queue_count_q[l] + 3'(result_valid[l]) - 3'(write && lane == 1'(l));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (result_valid[l]) begin
+        queue_q[l][queue_write_q[l]] <= result_data[l];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Stripe order
@@ -70,11 +135,9 @@ module fcu_merge
   logic       advance_partition;
   logic       advance_row;
   logic       advance_group;
-  logic       last_partition;
-  logic       last_row;
   logic [7:0] remaining_next;
 
-  assign advance_partition = result_valid & (received_q == 4'd15);
+  assign advance_partition = write & (received_q == 4'd15);
   assign last_partition    = {1'b0, partition_q} == stripes_q - 4'd1;
   assign last_row          = row_q == cfg_height - 11'd1;
   assign advance_row       = advance_partition & last_partition;
@@ -91,24 +154,28 @@ module fcu_merge
       end else if (advance_group & last_group_q) begin
         active_q <= 1'b0;
       end
-      outstanding_q <= outstanding_q + 4'(grant) - 4'(result_valid);
+      outstanding_q <= outstanding_q + 4'(grant) - 4'(write);
     end
   end
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      row_q       <= 11'd0;
-      partition_q <= 3'd0;
-      granted_q   <= 5'd0;
-      received_q  <= 4'd0;
-      first_q     <= 1'b1;
+      row_q          <= 11'd0;
+      partition_q    <= 3'd0;
+      granted_q      <= 5'd0;
+      next_granted_q <= 5'd0;
+      received_q     <= 4'd0;
+      first_q        <= 1'b1;
     end else begin
       if (advance_partition) begin
-        granted_q <= 5'd0;
-      end else if (grant) begin
+        granted_q      <= next_granted_q + 5'(grant);
+        next_granted_q <= 5'd0;
+      end else if (grant & grant_current) begin
         granted_q <= granted_q + 5'd1;
+      end else if (grant) begin
+        next_granted_q <= next_granted_q + 5'd1;
       end
-      if (result_valid) begin
+      if (write) begin
         received_q <= received_q + 4'd1;
         first_q    <= 1'b0;
       end
@@ -140,9 +207,9 @@ module fcu_merge
   // FIFO writes
   // --------------------------------------------------------------------------
 
-  assign write_valid = result_valid;
-  assign write_fwd   = result_data[RESULT_BITS-1:0];
-  assign write_bwd   = result_data[2*RESULT_BITS-1:RESULT_BITS];
+  assign write_valid = write;
+  assign write_fwd   = write_data[RESULT_BITS-1:0];
+  assign write_bwd   = write_data[2*RESULT_BITS-1:RESULT_BITS];
   assign write_sof   = first_q;
 
   // --------------------------------------------------------------------------

@@ -346,8 +346,8 @@ module fcu_top
 
   logic                     grant_valid;
   logic [2:0]               grant_partition;
-  logic                     result_valid;
-  logic [RES_DATA_BITS-1:0] result_data;
+  logic [1:0]               result_valid;
+  logic [RES_DATA_BITS-1:0] result_data [2];
 
   fcu_top_result_bus u_result_bus (
     .clk             (core_clk),

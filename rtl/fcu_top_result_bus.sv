@@ -18,9 +18,9 @@ module fcu_top_result_bus
   input  logic [NUM_PARTITIONS-1:0] res_valid,
   input  logic [RES_DATA_BITS-1:0]  res_data [NUM_PARTITIONS],
 
-  // results to the merge
-  output logic                      result_valid,
-  output logic [RES_DATA_BITS-1:0]  result_data
+  // results to the merge, one lane for even and one for odd partitions
+  output logic [1:0]                result_valid,
+  output logic [RES_DATA_BITS-1:0]  result_data [2]
 );
 
   localparam int COLUMNS = NUM_PARTITIONS / 2;
@@ -60,46 +60,63 @@ module fcu_top_result_bus
   end
 
   // --------------------------------------------------------------------------
-  // Result pipeline
+  // Result pipelines
   // --------------------------------------------------------------------------
 
-  // The merge holds credits at one partition at a time and moves on only
-  // when all of them have come back, so at most one partition drives the
-  // bus and the stages merge by OR. Idle stages carry zero data.
-  logic                     valid_q [COLUMNS];
-  logic [RES_DATA_BITS-1:0] data_q  [COLUMNS];
-  logic                     column_valid [COLUMNS];
-  logic [RES_DATA_BITS-1:0] column_data  [COLUMNS];
+  // Even partitions return on lane 0 and odd ones on lane 1. The merge holds
+  // credits at no more than one partition of each lane, so each lane has at
+  // most one driver and its stages merge by OR. Idle stages carry zero data.
+  logic                     valid_q      [2][COLUMNS];
+  logic [RES_DATA_BITS-1:0] data_q       [2][COLUMNS];
+  logic                     column_valid [2][COLUMNS];
+  logic [RES_DATA_BITS-1:0] column_data  [2][COLUMNS];
 
   always_comb begin
-    for (int k = 0; k < COLUMNS; k++) begin
-      column_valid[k] = res_valid[k] | res_valid[k + COLUMNS];
-      column_data[k]  = ({RES_DATA_BITS{res_valid[k]}} & res_data[k])
-                      | ({RES_DATA_BITS{res_valid[k + COLUMNS]}} & res_data[k + COLUMNS]);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int k = 0; k < COLUMNS; k++) begin
+        column_valid[lane][k] = 1'b0;
+        column_data[lane][k]  = '0;
+        for (int p = k; p < NUM_PARTITIONS; p += COLUMNS) begin
+          if (p % 2 == lane) begin
+            column_valid[lane][k] = column_valid[lane][k] | res_valid[p];
+            column_data[lane][k]  = column_data[lane][k] | ({RES_DATA_BITS{res_valid[p]}} & res_data[p]);
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < COLUMNS; k++) begin
-        valid_q[k] <= 1'b0;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int k = 0; k < COLUMNS; k++) begin
+          valid_q[lane][k] <= 1'b0;
+        end
       end
     end else begin
-      valid_q[0] <= column_valid[0];
-      for (int k = 1; k < COLUMNS; k++) begin
-        valid_q[k] <= valid_q[k-1] | column_valid[k];
+      for (int lane = 0; lane < 2; lane++) begin
+        valid_q[lane][0] <= column_valid[lane][0];
+        for (int k = 1; k < COLUMNS; k++) begin
+          valid_q[lane][k] <= valid_q[lane][k-1] | column_valid[lane][k];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    data_q[0] <= column_data[0];
-    for (int k = 1; k < COLUMNS; k++) begin
-      data_q[k] <= data_q[k-1] | column_data[k];
+    for (int lane = 0; lane < 2; lane++) begin
+      data_q[lane][0] <= column_data[lane][0];
+      for (int k = 1; k < COLUMNS; k++) begin
+        data_q[lane][k] <= data_q[lane][k-1] | column_data[lane][k];
+      end
     end
   end
 
-  assign result_valid = valid_q[COLUMNS-1];
-  assign result_data  = data_q[COLUMNS-1];
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      result_valid[lane] = valid_q[lane][COLUMNS-1];
+      result_data[lane]  = data_q[lane][COLUMNS-1];
+    end
+  end
 
 endmodule
