@@ -313,14 +313,23 @@ def frames_large(rng, unit):
     return [(unit.frame(unit.partitions, 12, model.Config(iterations=2, alpha=255, beta=256)), scene)]
 
 
+# Four frames of one size, so that a frame joined from the fields of two
+# different frames still has the expected length.
+def frames_pairing(rng, unit):
+    config = model.Config(iterations=2)
+    return [(unit.frame(unit.partitions, 4, config), busy_scene(rng, unit.columns, 4, 0))
+            for _ in range(4)]
+
+
 TOP_CASES = {
-    "workload":   (frames_workload, (0, 0)),
-    "partial":    (frames_partial, (0, 0)),
-    "cfg_change": (frames_cfg_change, (0, 0)),
-    "misaligned": (frames_misaligned, (5, 3)),
-    "iter0":      (frames_iter0, (0, 0)),
-    "edge_frame": (frames_edge_frame, (0, 0)),
-    "large":      (frames_large, (0, 0)),
+    "workload":    (frames_workload, (0, 0)),
+    "partial":     (frames_partial, (0, 0)),
+    "cfg_change":  (frames_cfg_change, (0, 0)),
+    "misaligned":  (frames_misaligned, (5, 3)),
+    "iter0":       (frames_iter0, (0, 0)),
+    "edge_frame":  (frames_edge_frame, (0, 0)),
+    "large":       (frames_large, (0, 0)),
+    "pairing":     (frames_pairing, (0, 0)),
 }
 
 
@@ -430,7 +439,7 @@ def generate_top(root, unit, name, seed):
     for index, (frame, report) in enumerate(zip(frames, reports)):
         flagged, text = histogram(report.results)
         config = frame.config
-        print(f"{unit.folder}/{name:<10} frame {index}: W={frame.width} H={frame.height} "
+        print(f"{unit.folder}/{name:<11} frame {index}: W={frame.width} H={frame.height} "
               f"N={config.iterations} alpha={config.alpha} beta={config.beta} "
               f"in={frame.input_beats()} out={frame.output_beats()} "
               f"oow={flagged[0]}/{flagged[1]}")

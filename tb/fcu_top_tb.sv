@@ -312,6 +312,9 @@ module fcu_top_tb;
   bit           count_discards;
   int           discard_limit   [2];
   int           discarded       [2];
+  bit           frame_search;
+  int           search_first    [2];
+  int           frames_seen     [2][$];
 
   assign in_fwd_valid  = source_valid[0];
   assign in_fwd_data   = source_data[0];
@@ -341,6 +344,8 @@ module fcu_top_tb;
       junk[s]          = 0;
     end
     count_discards = 1'b0;
+    frame_search   = 1'b0;
+    search_first   = '{0, 0};
   end
 
   // ==========================================================================
@@ -359,6 +364,25 @@ module fcu_top_tb;
       fail($sformatf("%s: unexpected beat %0d:%s", name, index, beat_text(beat)));
       return;
     end
+    // After a core reset that can cost whole frames, each start-of-frame beat
+    // picks the next sent frame whose first beat it equals.
+    if (frame_search && beat[28] === 1'b1) begin
+      int found;
+      found = -1;
+      for (int f = search_first[stream]; f < frame_total && found < 0; f++)
+        if (beat === expected_beat(stream, output_start[f]))
+          found = f;
+      if (found < 0) begin
+        fail($sformatf("%s: frame starting with beat%s is none of the sent frames %0d to %0d", name,
+                       beat_text(beat), search_first[stream], frame_total - 1));
+      end else begin
+        index                = output_start[found];
+        sink_index[stream]   = index;
+        search_first[stream] = found + 1;
+        frames_seen[stream].push_back(found);
+      end
+    end
+
     frame    = frame_of_output(index);
     expected = expected_beat(stream, index);
 
@@ -606,6 +630,49 @@ module fcu_top_tb;
     wait (sink_index[0] >= index && sink_index[1] >= index);
   endtask
 
+  task automatic wait_outputs_for(input int index, input int cycles, input string what);
+    longint limit;
+    limit = cycle + cycles;
+    wait ((sink_index[0] >= index && sink_index[1] >= index) || cycle > limit);
+    if (sink_index[0] < index || sink_index[1] < index) begin
+      fail($sformatf("%s: output beats %0d/%0d of %0d after %0d cycles", what, sink_index[0], sink_index[1],
+                     index, cycles));
+      finish_run();
+    end
+  endtask
+
+  // Sends the loaded case again from its first input beat. Called with both
+  // sources idle.
+  task automatic rewind_case();
+    wait (!offered[0] && !offered[1]);
+    for (int s = 0; s < 2; s++) begin
+      source_index[s]  = 0;
+      sink_index[s]    = 0;
+      hold_index[s]    = -1;
+      mark_index[s]    = -1;
+      source_paused[s] = 1'b0;
+      source_gaps[s]   = 1'b0;
+      search_first[s]  = 0;
+      frames_seen[s].delete();
+    end
+    count_discards = 1'b0;
+  endtask
+
+  // Asserts core_rst_n at 0.3 of the current core cycle, for the given
+  // number of rising edges.
+  task automatic core_reset_pulse(input int edges);
+    int previous;
+    previous = core_resets;
+    #(period_ns * 0.3 * 1ns);
+    core_rst_n        = 1'b0;
+    core_reset_cycles = edges;
+    wait (core_resets == previous + 1);
+  endtask
+
+  task automatic wait_core_ready();
+    repeat (READY_EDGES + 4) @(posedge core_clk);
+  endtask
+
   // each later frame programmed after the first output beat of the one before
   task automatic program_following_frames();
     for (int f = 1; f < frame_total; f++) begin
@@ -629,6 +696,18 @@ module fcu_top_tb;
       reg_expect(REG_IRQ_STATUS, 32'h1, "frame done");
       expect_irq(1'b1, "frame done with IRQ_DONE_EN");
     end
+  endtask
+
+  // Every frame computed after a reset joins both fields of one sent frame,
+  // and the last frame comes out whole.
+  task automatic check_pairing(input string what);
+    repeat (50) @(posedge core_clk);
+    $display("%s: frames out on out_fwd %p, on out_bwd %p", what, frames_seen[0], frames_seen[1]);
+    if (frames_seen[0] != frames_seen[1])
+      fail($sformatf("%s: out_fwd and out_bwd carry different frames", what));
+    for (int s = 0; s < 2; s++)
+      if (source_index[s] != input_total[s])
+        fail($sformatf("%s: stream %0d: %0d of %0d input beats taken", what, s, source_index[s], input_total[s]));
   endtask
 
   task automatic start_core();
@@ -666,8 +745,11 @@ module fcu_top_tb;
     //   partial       partial      partial last group of four (4S+4 beats in, 4S out)
     //   cfg_change    cfg_change   next frame programmed while frame 0 is in the partitions
     //   misaligned    misaligned   junk ahead of both streams, DISCARDED, start-of-frame mark
-    //   core_reset    cfg_change   core reset in frame 0 with the streams misaligned,
-    //                              beat offered in the first cycle after it, frame 1 exact
+    //   core_reset    cfg_change,  core reset in frame 0 with the streams misaligned,
+    //                 pairing      beat offered in the first cycle after it, frame 1 exact,
+    //                              then frames A to D with a reset after the mark of A on
+    //                              in_fwd alone, and after the mark of B on in_fwd while
+    //                              in_bwd still sends A
     //   fab_reset     cfg_change   fabric reset in frame 0 and during a configuration
     //                              transfer, access in the first cycle after each reset
     //   backpressure  iter0        bursts of stalls on out_bwd_ready alone
@@ -888,6 +970,34 @@ module fcu_top_tb;
         $display("discarded after the reset: %0d fwd, %0d bwd", discarded[0], discarded[1]);
         check_end(1, 1'b1);
         reg_expect(REG_DISCARDED, {16'(discarded[1]), 16'(discarded[0])}, "discarded beats");
+
+        // mark of frame A taken on in_fwd alone
+        load_case("pairing");
+        program_frame(0);
+        rewind_case();
+        frame_search     = 1'b1;
+        source_paused[1] = 1'b1;
+        for (int i = 0; i < 200 && source_index[0] == 0; i++)
+          @(posedge core_clk);
+        $display("core reset with %0d fwd and %0d bwd beats of frame A taken", source_index[0], source_index[1]);
+        core_reset_pulse(4);
+        source_paused[1] = 1'b0;
+        wait_outputs_for(output_total, 40000, "frames B to D after a reset between the marks of A");
+        check_pairing("reset between the marks of A");
+
+        // mark of frame B taken on in_fwd while in_bwd still sends A
+        rewind_case();
+        wait (source_index[1] == input_start[1][1] - 2);
+        source_paused[1] = 1'b1;
+        for (int i = 0; i < 200 && source_index[0] <= input_start[0][1]; i++)
+          @(posedge core_clk);
+        $display("core reset with in_fwd at beat %0d and in_bwd at beat %0d, frame B starts at %0d",
+                 source_index[0], source_index[1], input_start[0][1]);
+        core_reset_pulse(4);
+        source_paused[1] = 1'b0;
+        wait_outputs_for(output_total, 40000, "frames after a reset between the marks of B");
+        check_pairing("reset between the marks of B");
+        frame_search = 1'b0;
       end
 
       // ----------------------------------------------------------------------
