@@ -73,9 +73,9 @@
       "+test=cfg_change",
       "+test=misaligned",
       "+test=core_reset",
+      "+test=short_reset",
       "+test=fab_reset",
       "+test=backpressure",
-      "+test=iter0",
       "+test=edge_frame",
       "+test=regs",
       "+test=stream_error",

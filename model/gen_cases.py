@@ -321,6 +321,20 @@ def frames_pairing(rng, unit):
             for _ in range(4)]
 
 
+def frames_short_reset(rng, unit):
+    config = model.Config(iterations=0)
+    return [(unit.frame(3, 8, config), busy_scene(rng, 3 * model.CORE_COLUMNS, 8, 1))
+            for _ in range(2)]
+
+
+# N one below the limit, so that ITER at its reset value differs from the
+# count that the partitions run.
+def frames_late_reset(rng, unit):
+    config = model.Config(iterations=unit.max_iterations - 1)
+    return [(unit.frame(8, 8, config), busy_scene(rng, 8 * model.CORE_COLUMNS, 8, 2))
+            for _ in range(2)]
+
+
 TOP_CASES = {
     "workload":    (frames_workload, (0, 0)),
     "partial":     (frames_partial, (0, 0)),
@@ -330,6 +344,8 @@ TOP_CASES = {
     "edge_frame":  (frames_edge_frame, (0, 0)),
     "large":       (frames_large, (0, 0)),
     "pairing":     (frames_pairing, (0, 0)),
+    "short_reset": (frames_short_reset, (0, 0)),
+    "late_reset":  (frames_late_reset, (0, 0)),
 }
 
 

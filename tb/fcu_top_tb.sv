@@ -641,8 +641,16 @@ module fcu_top_tb;
     end
   endtask
 
-  // Sends the loaded case again from its first input beat. Called with both
-  // sources idle.
+  // The sources stop first, because the new case can be longer than the old
+  // one and its beats would be sent from the old position.
+  task automatic next_case(input string name);
+    sources_on = 1'b0;
+    wait (!offered[0] && !offered[1]);
+    load_case(name);
+    program_frame(0);
+  endtask
+
+  // Sends the loaded case again from its first input beat
   task automatic rewind_case();
     wait (!offered[0] && !offered[1]);
     for (int s = 0; s < 2; s++) begin
@@ -656,6 +664,7 @@ module fcu_top_tb;
       frames_seen[s].delete();
     end
     count_discards = 1'b0;
+    sources_on     = 1'b1;
   endtask
 
   // Asserts core_rst_n at 0.3 of the current core cycle, for the given
@@ -752,8 +761,10 @@ module fcu_top_tb;
     //                              in_bwd still sends A
     //   fab_reset     cfg_change   fabric reset in frame 0 and during a configuration
     //                              transfer, access in the first cycle after each reset
-    //   backpressure  iter0        bursts of stalls on out_bwd_ready alone
-    //   iter0         iter0        N = 0
+    //   short_reset   short_reset, core reset across one and two edges while frame 0
+    //                 late_reset   leaves the unit, five cycles late in an eight-stripe
+    //                              frame, then frame 1 exact
+    //   backpressure  iter0        N = 0, bursts of stalls on out_bwd_ready alone
     //   edge_frame    edge_frame   two groups, halo outside both frame edges, streams
     //                              held between the groups with BUSY still set
     //   regs          iter0        register reset values, fields, saturation, W1C,
@@ -763,10 +774,12 @@ module fcu_top_tb;
     //   large         large        mismatch energy above 2^24 under the threshold
 
     case (test_name)
-      "workload", "partial", "cfg_change", "misaligned", "iter0", "edge_frame", "large":
+      "workload", "partial", "cfg_change", "misaligned", "edge_frame", "large":
         case_name = test_name;
       "core_reset", "fab_reset":
         case_name = "cfg_change";
+      "short_reset":
+        case_name = "short_reset";
       "backpressure", "regs", "stream_error":
         case_name = "iter0";
       default: begin
@@ -779,6 +792,8 @@ module fcu_top_tb;
     watchdog_cycles = 30000 + 40 * longint'(output_total);
     if (test_name inside {"backpressure", "core_reset", "fab_reset"})
       watchdog_cycles = 2 * watchdog_cycles;
+    if (test_name == "short_reset")
+      watchdog_cycles = 300000;
 
     ahb_hold = 1'b1;
     case (test_name)
@@ -972,8 +987,7 @@ module fcu_top_tb;
         reg_expect(REG_DISCARDED, {16'(discarded[1]), 16'(discarded[0])}, "discarded beats");
 
         // mark of frame A taken on in_fwd alone
-        load_case("pairing");
-        program_frame(0);
+        next_case("pairing");
         rewind_case();
         frame_search     = 1'b1;
         source_paused[1] = 1'b1;
@@ -998,6 +1012,67 @@ module fcu_top_tb;
         wait_outputs_for(output_total, 40000, "frames after a reset between the marks of B");
         check_pairing("reset between the marks of B");
         frame_search = 1'b0;
+      end
+
+      // ----------------------------------------------------------------------
+      "short_reset": begin
+        int offsets [10] = '{590, 530, 470, 410, 350, 290, 230, 170, 110, 50};
+        int delays  [3]  = '{2012, 2092, 2119};
+        longint first;
+        longint span;
+
+        start_fabric();
+        start_core();
+        program_frame(0);
+        reg_write(REG_CTRL, CTRL_ENABLE);
+
+        // reference timing of frame 0, W 3, H 8, N 0
+        rewind_case();
+        hold_index = '{input_start[0][1], input_start[1][1]};
+        wait (source_index[0] > 0);
+        first = cycle;
+        wait_outputs_for(output_start[1], 40000, "frame 0 without reset");
+        span = cycle - first;
+        hold_index = '{-1, -1};
+        wait_outputs_for(output_total, 40000, "frame 1 without reset");
+        $display("frame 0 ends %0d cycles after its first input beat", span);
+
+        // one and two edges of reset while frame 0 leaves the unit
+        foreach (offsets[i]) begin
+          for (int edges = 1; edges <= 2; edges++) begin
+            rewind_case();
+            hold_index = '{input_start[0][1], input_start[1][1]};
+            wait (source_index[0] > 0);
+            first = cycle;
+            wait (cycle >= first + span - offsets[i]);
+            core_reset_pulse(edges);
+            sink_index = '{output_start[1], output_start[1]};
+            wait_core_ready();
+            hold_index = '{-1, -1};
+            wait_outputs_for(output_total, 40000,
+                             $sformatf("frame after a core reset of %0d edges %0d cycles before the end of frame 0",
+                                       edges, offsets[i]));
+          end
+        end
+
+        // five cycles of reset late in an eight-stripe frame, N one below the limit
+        next_case("late_reset");
+        foreach (delays[i]) begin
+          rewind_case();
+          hold_index = '{input_start[0][1], input_start[1][1]};
+          wait (source_index[0] > 0);
+          first = cycle;
+          wait (cycle >= first + delays[i]);
+          $display("core reset %0d cycles after the first beat, output beat %0d", delays[i], sink_index[0]);
+          core_reset_pulse(5);
+          sink_index = '{output_start[1], output_start[1]};
+          wait_core_ready();
+          hold_index = '{-1, -1};
+          wait_outputs_for(output_total, 40000,
+                           $sformatf("frame after a core reset %0d cycles into frame 0", delays[i]));
+        end
+        check_pairing("after the last reset");
+        reg_expect(REG_STATUS, 32'h0, "idle at the end");
       end
 
       // ----------------------------------------------------------------------
