@@ -71,6 +71,8 @@ module fcu_top
   );
 
   logic [COLUMNS-1:0] column_rst_n;
+  logic               hold_rst_n;
+  logic               shadow_rst_n;
   logic               partitions_released;
 
   fcu_top_reset_pipe #(
@@ -79,6 +81,8 @@ module fcu_top
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
     .column_rst_n (column_rst_n),
+    .hold_rst_n   (hold_rst_n),
+    .shadow_rst_n (shadow_rst_n),
     .released     (partitions_released)
   );
 
@@ -213,7 +217,7 @@ module fcu_top
     .fab_busy          (status_busy),
     .fab_core_reset    (status_core_reset),
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_sync_n),
+    .core_rst_n        (shadow_rst_n),
     .core_ready        (partitions_released),
     .cfg_request       (start_request),
     .cfg_loaded        (cfg_loaded),
@@ -248,7 +252,7 @@ module fcu_top
 
   fcu_scheduler u_scheduler (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (hold_rst_n),
     .cfg_enable        (cfg_enable),
     .cfg_width         (cfg_width),
     .cfg_height        (cfg_height),
@@ -283,7 +287,7 @@ module fcu_top
 
   fcu_fill_bus u_fill_bus (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (hold_rst_n),
     .beat_take         (fill_take),
     .beat_chunk        (fill_chunk),
     .beat_column       (fill_column),
@@ -351,7 +355,7 @@ module fcu_top
 
   fcu_top_result_bus u_result_bus (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (hold_rst_n),
     .grant_valid     (grant_valid),
     .grant_partition (grant_partition),
     .res_ready       (partition_res_ready),
@@ -370,7 +374,7 @@ module fcu_top
 
   fcu_merge u_merge (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (hold_rst_n),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .frame_start     (frame_start),

@@ -9,6 +9,8 @@ module fcu_top_reset_pipe #(
   input  logic               clk,
   input  logic               rst_n,
   output logic [COLUMNS-1:0] column_rst_n,
+  output logic               hold_rst_n,
+  output logic               shadow_rst_n,
   output logic               released
 );
 
@@ -45,5 +47,26 @@ module fcu_top_reset_pipe #(
   end
 
   assign released = count_q == RELEASE_CYCLES;
+
+  // --------------------------------------------------------------------------
+  // Top logic resets
+  // --------------------------------------------------------------------------
+
+  // The scheduler, fill bus, result bus and merge stay in reset from the
+  // assertion until the last column has released its internal flop. A short
+  // reset otherwise lets them leave reset before the far partitions enter
+  // it, and a late result then corrupts the merge's credit count.
+  assign hold_rst_n = rst_n & (count_q > 3'(COLUMNS));
+
+  // The configuration shadow enters reset only after the internal reset of
+  // the last column, so no partition sees its configuration change while it
+  // still holds a stripe.
+  logic [COLUMNS:0] shadow_q;
+
+  always_ff @(posedge clk) begin
+    shadow_q <= {shadow_q[COLUMNS-1:0], rst_n};
+  end
+
+  assign shadow_rst_n = shadow_q[COLUMNS];
 
 endmodule
