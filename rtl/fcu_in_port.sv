@@ -14,7 +14,8 @@ module fcu_in_port (
 
   output logic         head_valid,
   output logic [112:0] head_data,
-  input  logic         head_pop
+  input  logic         head_pop,
+  output logic         skid_mark
 );
 
   // Beat as stored: {start of frame, vector 3, vector 2, vector 1, vector 0}.
@@ -79,5 +80,6 @@ module fcu_in_port (
   assign in_ready   = ready_q & rst_n;
   assign head_valid = head_valid_q;
   assign head_data  = head_data_q;
+  assign skid_mark  = skid_valid_q & skid_data_q[112];
 
 endmodule

@@ -8,6 +8,7 @@ module fcu_scheduler
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      fabric_reset,
 
   // configuration shadow
   input  logic                      cfg_enable,
@@ -24,9 +25,11 @@ module fcu_scheduler
   // input streams
   input  logic                      fwd_valid,
   input  logic [112:0]              fwd_data,
+  input  logic                      fwd_skid_mark,
   output logic                      fwd_pop,
   input  logic                      bwd_valid,
   input  logic [112:0]              bwd_data,
+  input  logic                      bwd_skid_mark,
   output logic                      bwd_pop,
 
   // events
@@ -61,6 +64,8 @@ module fcu_scheduler
 
   logic        fwd_sof;
   logic        bwd_sof;
+  logic        fwd_drop;
+  logic        bwd_drop;
 
   assign fwd_sof = fwd_data[SOF_BIT];
   assign bwd_sof = bwd_data[SOF_BIT];
@@ -71,7 +76,8 @@ module fcu_scheduler
 
   logic cfg_usable;
 
-  assign start_request = ~in_frame_q & fwd_valid & fwd_sof & bwd_valid & bwd_sof & merge_idle;
+  assign start_request = ~in_frame_q & fwd_valid & fwd_sof & ~fwd_drop & bwd_valid & bwd_sof & ~bwd_drop
+                       & merge_idle;
   assign cfg_usable    = cfg_enable & (cfg_width != 8'd0) & (cfg_height != 11'd0);
   assign frame_start   = start_request & cfg_loaded & cfg_usable;
   assign frame_active  = in_frame_q;
@@ -184,13 +190,51 @@ module fcu_scheduler
   end
 
   // --------------------------------------------------------------------------
+  // Marks lost at a core reset
+  // --------------------------------------------------------------------------
+
+  // A core reset empties the skid registers, so a mark that one stream has
+  // taken is lost while the other stream's mark of the same frame can still
+  // be at the sender. mark_lead_q counts the forward marks lost ahead of the
+  // backward ones, and the stream behind drops that many marks as junk. It
+  // keeps its value through a core reset and is cleared only while both
+  // domains are in reset.
+  logic              frame_end;
+  logic              fwd_lost;
+  logic              bwd_lost;
+  logic signed [2:0] mark_lead_q;
+
+  // Inside a frame, only a mark behind the frame's last beat is the next frame's.
+  assign frame_end = last_beat & last_row & last_group_q;
+  assign fwd_lost  = in_frame_q ? frame_end & fwd_skid_mark : (fwd_valid & fwd_sof) | fwd_skid_mark;
+  assign bwd_lost  = in_frame_q ? frame_end & bwd_skid_mark : (bwd_valid & bwd_sof) | bwd_skid_mark;
+  assign fwd_drop  = ~in_frame_q & (mark_lead_q < 0);
+  assign bwd_drop  = ~in_frame_q & (mark_lead_q > 0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n & fabric_reset) begin
+      mark_lead_q <= 3'sd0;
+    end else if (!rst_n) begin
+      if (fwd_lost & ~bwd_lost & (mark_lead_q != 3'sd3)) begin
+        mark_lead_q <= mark_lead_q + 3'sd1;
+      end else if (bwd_lost & ~fwd_lost & (mark_lead_q != -3'sd3)) begin
+        mark_lead_q <= mark_lead_q - 3'sd1;
+      end
+    end else if (fwd_drop & fwd_valid & fwd_sof) begin
+      mark_lead_q <= mark_lead_q + 3'sd1;
+    end else if (bwd_drop & bwd_valid & bwd_sof) begin
+      mark_lead_q <= mark_lead_q - 3'sd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Stream heads
   // --------------------------------------------------------------------------
 
-  assign fwd_pop      = in_frame_q ? advance_beat : fwd_valid & ~fwd_sof;
-  assign bwd_pop      = in_frame_q ? advance_beat : bwd_valid & ~bwd_sof;
-  assign discard_fwd  = ~in_frame_q & fwd_valid & ~fwd_sof;
-  assign discard_bwd  = ~in_frame_q & bwd_valid & ~bwd_sof;
+  assign fwd_pop      = in_frame_q ? advance_beat : fwd_valid & (~fwd_sof | fwd_drop);
+  assign bwd_pop      = in_frame_q ? advance_beat : bwd_valid & (~bwd_sof | bwd_drop);
+  assign discard_fwd  = ~in_frame_q & fwd_valid & (~fwd_sof | fwd_drop);
+  assign discard_bwd  = ~in_frame_q & bwd_valid & (~bwd_sof | bwd_drop);
   assign stream_error = advance_beat & ~first_beat_q & (fwd_sof | bwd_sof);
 
   // --------------------------------------------------------------------------

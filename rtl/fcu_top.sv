@@ -86,6 +86,16 @@ module fcu_top
     .released     (partitions_released)
   );
 
+  // fabric reset seen by the scheduler
+  logic fabric_running;
+
+  fcu_sync u_fabric_running_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (fab_rst_sync_n),
+    .q     (fabric_running)
+  );
+
   // ==========================================================================
   // West streams
   // ==========================================================================
@@ -93,9 +103,11 @@ module fcu_top
   logic         fwd_head_valid;
   logic [112:0] fwd_head_data;
   logic         fwd_head_pop;
+  logic         fwd_skid_mark;
   logic         bwd_head_valid;
   logic [112:0] bwd_head_data;
   logic         bwd_head_pop;
+  logic         bwd_skid_mark;
 
   fcu_in_port u_in_fwd (
     .clk        (core_clk),
@@ -106,7 +118,8 @@ module fcu_top
     .in_ready   (in_fwd_ready),
     .head_valid (fwd_head_valid),
     .head_data  (fwd_head_data),
-    .head_pop   (fwd_head_pop)
+    .head_pop   (fwd_head_pop),
+    .skid_mark  (fwd_skid_mark)
   );
 
   fcu_in_port u_in_bwd (
@@ -118,7 +131,8 @@ module fcu_top
     .in_ready   (in_bwd_ready),
     .head_valid (bwd_head_valid),
     .head_data  (bwd_head_data),
-    .head_pop   (bwd_head_pop)
+    .head_pop   (bwd_head_pop),
+    .skid_mark  (bwd_skid_mark)
   );
 
   // ==========================================================================
@@ -253,6 +267,7 @@ module fcu_top
   fcu_scheduler u_scheduler (
     .clk               (core_clk),
     .rst_n             (hold_rst_n),
+    .fabric_reset      (~fabric_running),
     .cfg_enable        (cfg_enable),
     .cfg_width         (cfg_width),
     .cfg_height        (cfg_height),
@@ -263,9 +278,11 @@ module fcu_top
     .frame_active      (frame_active),
     .fwd_valid         (fwd_head_valid),
     .fwd_data          (fwd_head_data),
+    .fwd_skid_mark     (fwd_skid_mark),
     .fwd_pop           (fwd_head_pop),
     .bwd_valid         (bwd_head_valid),
     .bwd_data          (bwd_head_data),
+    .bwd_skid_mark     (bwd_skid_mark),
     .bwd_pop           (bwd_head_pop),
     .discard_fwd       (discard_fwd),
     .discard_bwd       (discard_bwd),
