@@ -335,6 +335,11 @@ def frames_late_reset(rng, unit):
             for _ in range(2)]
 
 
+def frames_status(rng, unit):
+    return [(unit.frame(1, 1, model.Config(iterations=0)),
+             busy_scene(rng, model.CORE_COLUMNS, 1, 0))]
+
+
 TOP_CASES = {
     "workload":    (frames_workload, (0, 0)),
     "partial":     (frames_partial, (0, 0)),
@@ -346,6 +351,7 @@ TOP_CASES = {
     "pairing":     (frames_pairing, (0, 0)),
     "short_reset": (frames_short_reset, (0, 0)),
     "late_reset":  (frames_late_reset, (0, 0)),
+    "status":      (frames_status, (0, 0)),
 }
 
 

@@ -767,8 +767,10 @@ module fcu_top_tb;
     //   backpressure  iter0        N = 0, bursts of stalls on out_bwd_ready alone
     //   edge_frame    edge_frame   two groups, halo outside both frame edges, streams
     //                              held between the groups with BUSY still set
-    //   regs          iter0        register reset values, fields, saturation, W1C,
-    //                              fab_irq, ERROR on byte access, unmapped reads
+    //   regs          iter0,       register reset values, fields, saturation, W1C,
+    //                 status       fab_irq, ERROR on byte access, unmapped reads, then
+    //                              DISCARDED, FRAMES, FRAME_DONE and OOW_COUNT kept over
+    //                              a core reset just after the event
     //   stream_error  iter0        two marks in a row, the first cleared before the
     //                              second is reported (core clock stopped between)
     //   large         large        mismatch energy above 2^24 under the threshold
@@ -801,9 +803,11 @@ module fcu_top_tb;
       // ----------------------------------------------------------------------
       "regs": begin
         logic [31:0] value;
+        logic [31:0] count_before;
         bit          error;
         int          number;
         int          resets;
+        string       what;
 
         // first access after the fabric reset, core still in reset
         ahb.post(1'b0, REG_ID, '0, 3'b010, number);
@@ -910,6 +914,38 @@ module fcu_top_tb;
         expect_irq(1'b0, "STREAM_ERROR cleared");
         check_end(1, 1'b0);
         reg_expect(REG_DISCARDED, {16'(junk[1]), 16'(junk[0])}, "discarded beats");
+
+        // four discarded beats on in_fwd, then a core reset d cycles later
+        next_case("status");
+        for (int delay = 0; delay <= 14; delay++) begin
+          reg_read(REG_DISCARDED, count_before);
+          rewind_case();
+          source_index     = '{1, input_total[1]};
+          hold_index       = '{5, -1};
+          wait (source_index[0] == 5);
+          repeat (delay) @(posedge core_clk);
+          core_reset_pulse(4);
+          wait_core_ready();
+          repeat (10) @(posedge fab_clk);
+          reg_expect(REG_DISCARDED, count_before + 32'd4,
+                     $sformatf("four discarded beats, core reset %0d cycles after the last", delay));
+        end
+
+        // W 1, H 1, N 0 frame, then a core reset d cycles after its last output beat
+        for (int delay = 0; delay <= 3; delay++) begin
+          reg_write(REG_IRQ_STATUS, 32'h1);
+          reg_read(REG_FRAMES, count_before);
+          rewind_case();
+          wait_outputs(output_total);
+          repeat (delay) @(posedge core_clk);
+          core_reset_pulse(4);
+          wait_core_ready();
+          repeat (10) @(posedge fab_clk);
+          what = $sformatf("frame delivered, core reset %0d cycles after its last output beat", delay);
+          reg_expect(REG_FRAMES, count_before + 32'd1, what);
+          reg_expect(REG_IRQ_STATUS, 32'h1, what);
+          reg_expect(REG_OOW_COUNT, 32'(frame_oow[0]), what);
+        end
       end
 
       // ----------------------------------------------------------------------
