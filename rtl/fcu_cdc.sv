@@ -63,6 +63,7 @@ module fcu_cdc (
   logic fab_running_sync;
   logic core_busy_q;
   logic core_reset_q;
+  logic crossing_rst_n;
 
   // The request synchronisers stay out of the fabric reset. The status
   // acknowledge then follows the request through a fabric reset, so a status
@@ -97,24 +98,29 @@ module fcu_cdc (
 
   fcu_sync u_cfg_ack_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (crossing_rst_n),
     .d     (cfg_ack_q),
     .q     (cfg_ack_sync)
   );
 
   fcu_sync u_status_ack_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (crossing_rst_n),
     .d     (status_ack_q),
     .q     (status_ack_sync)
   );
 
   fcu_sync u_fab_running_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (fab_rst_n),
     .q     (fab_running_sync)
   );
+
+  // The core side of both handshakes is reset only while the fabric domain
+  // is in reset as well. A core reset alone would otherwise drop a request
+  // or a status word that the fabric is about to take.
+  assign crossing_rst_n = core_rst_n | fab_running_sync;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -180,9 +186,10 @@ module fcu_cdc (
   // A transfer is judged only two cycles after the acknowledge has fallen, so
   // that a fabric reset that cleared the acknowledge is seen first. No new
   // request is raised in the cycle of cfg_loaded, because the frame it starts
-  // drops cfg_request only a cycle later.
+  // drops cfg_request only a cycle later. A core reset during a transfer lets
+  // the handshake finish and discards the result.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!crossing_rst_n) begin
       cfg_state_q <= CFG_IDLE;
       cfg_req_q   <= 1'b0;
       poisoned_q  <= 1'b0;
@@ -191,31 +198,31 @@ module fcu_cdc (
       loaded_q <= 1'b0;
       case (cfg_state_q)
         CFG_IDLE: begin
-          if (cfg_request & core_ready & ~loaded_q & ~status_blocking & ~cfg_ack_sync) begin
+          if (core_rst_n & cfg_request & core_ready & ~loaded_q & ~status_blocking & ~cfg_ack_sync) begin
             cfg_req_q   <= 1'b1;
             poisoned_q  <= ~fab_running_sync;
             cfg_state_q <= CFG_WAIT_ACK;
           end
         end
         CFG_WAIT_ACK: begin
-          poisoned_q <= poisoned_q | ~fab_running_sync;
+          poisoned_q <= poisoned_q | ~fab_running_sync | ~core_rst_n;
           if (cfg_ack_sync) begin
             cfg_req_q   <= 1'b0;
             cfg_state_q <= CFG_WAIT_RELEASE;
           end
         end
         CFG_WAIT_RELEASE: begin
-          poisoned_q <= poisoned_q | ~fab_running_sync;
+          poisoned_q <= poisoned_q | ~fab_running_sync | ~core_rst_n;
           if (~cfg_ack_sync) begin
             cfg_state_q <= CFG_SETTLE;
           end
         end
         CFG_SETTLE: begin
-          poisoned_q  <= poisoned_q | ~fab_running_sync;
+          poisoned_q  <= poisoned_q | ~fab_running_sync | ~core_rst_n;
           cfg_state_q <= CFG_CHECK;
         end
         default: begin
-          loaded_q    <= ~poisoned_q & fab_running_sync;
+          loaded_q    <= ~poisoned_q & fab_running_sync & core_rst_n;
           cfg_state_q <= CFG_IDLE;
         end
       endcase
@@ -262,18 +269,19 @@ module fcu_cdc (
   logic [5:0] discard_bwd_base;
 
   assign status_idle = status_req_q == status_ack_sync;
-  assign status_send = status_idle & core_ready
+  assign status_send = status_idle
                      & (done_pending_q | error_pending_q | (discard_fwd_q != 6'd0) | (discard_bwd_q != 6'd0));
 
   // A frame-done word must reach the fabric before the next frame starts,
   // because the fabric reads the out-of-window total straight from the merge.
+  // The merge keeps that total through a core reset for the same reason.
   assign status_blocking = done_pending_q | (sent_done_q & ~status_idle);
 
   assign discard_fwd_base = status_send ? 6'd0 : discard_fwd_q;
   assign discard_bwd_base = status_send ? 6'd0 : discard_bwd_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!crossing_rst_n) begin
       status_req_q       <= 1'b0;
       done_pending_q     <= 1'b0;
       error_pending_q    <= 1'b0;

@@ -230,17 +230,21 @@ module fcu_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      oow_q       <= '0;
-      oow_sum_q   <= 5'd0;
-      oow_total_q <= 24'd0;
+      oow_q     <= '0;
+      oow_sum_q <= 5'd0;
     end else begin
       oow_q     <= partition_oow;
       oow_sum_q <= oow_sum;
-      if (frame_start) begin
-        oow_total_q <= 24'd0;
-      end else if (active_q) begin
-        oow_total_q <= oow_total_q + 24'(oow_sum_q);
-      end
+    end
+  end
+
+  // The total has no reset. The fabric reads it after the frame has ended,
+  // which can be during a core reset, and a frame start clears it.
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      oow_total_q <= 24'd0;
+    end else if (active_q) begin
+      oow_total_q <= oow_total_q + 24'(oow_sum_q);
     end
   end
 
