@@ -67,7 +67,9 @@ module fcu_cdc (
 
   // The request synchronisers stay out of the fabric reset. The status
   // acknowledge then follows the request through a fabric reset, so a status
-  // word sent before the reset is never applied to the reset registers.
+  // word sent before the reset is never applied to the reset registers. The
+  // acknowledge synchronisers likewise stay out of the core reset, so the core
+  // always sees where the fabric is in each handshake.
   fcu_sync u_cfg_req_sync (
     .clk   (fab_clk),
     .rst_n (1'b1),
@@ -98,14 +100,14 @@ module fcu_cdc (
 
   fcu_sync u_cfg_ack_sync (
     .clk   (core_clk),
-    .rst_n (crossing_rst_n),
+    .rst_n (1'b1),
     .d     (cfg_ack_q),
     .q     (cfg_ack_sync)
   );
 
   fcu_sync u_status_ack_sync (
     .clk   (core_clk),
-    .rst_n (crossing_rst_n),
+    .rst_n (1'b1),
     .d     (status_ack_q),
     .q     (status_ack_sync)
   );
