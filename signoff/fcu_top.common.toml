@@ -95,13 +95,13 @@ reason = "request and acknowledge of the configuration and status transfers, the
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.snapshot_q"]
-reason = "configuration snapshot, held from the request until the acknowledge and taken by the core on the synchronised request"
+reason = "configuration snapshot, loaded by the fabric on the synchronised request and held until the next request, which the core raises only after the synchronised acknowledge has fallen. The core takes it on the synchronised acknowledge, and a core reset never cuts a request short"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.sent_error_q", "u_cdc.sent_done_q", "u_cdc.sent_discard_fwd_q",
           "u_cdc.sent_discard_bwd_q", "oow_total"]
-reason = "status words, held by the core from the status request until the acknowledge and taken by the fabric on the synchronised acknowledge"
+reason = "status words, held by the core (sent_*) and by the merge (oow_total) from the toggle of the status request until the synchronised acknowledge returns, and taken by the fabric on the synchronised request. A core reset clears none of them, and no frame starts, which would clear oow_total, while a frame-done word is unacknowledged"
 
 [[crossing]]
 scheme = "static"
