@@ -6,12 +6,12 @@ Montbard-FCU interface
 =========
 
 ``fcu_top`` has two clock domains. The four stream ports run on ``core_clk``
-(891 MHz). The AHB-Lite register slave and ``fab_irq`` run on ``fab_clk`` (400
-MHz), which is asynchronous to ``core_clk``. Each domain has its own reset.
+(891 MHz). The AHB-Lite register slave and ``fab_irq`` run on ``fab_clk``,
+which is asynchronous to ``core_clk`` and runs at 80 to 400 MHz. Each domain has its own reset.
 The six ``fcu_partition`` instances are reached only through the partition
 ports of section 4, all on ``core_clk``.
 
-The eight-partition unit (release 2.0) has the same ports, registers and
+The eight-partition unit (releases 2.0 and 2.1) has the same ports, registers and
 resets, with eight partition instances and N up to 6. The widths, beat
 counts and register values that differ between the two products are given
 in section 7. Elsewhere this document gives release 1.x's values.
@@ -39,7 +39,7 @@ a rising edge of the clock given in the table.
    core_clk       in   1      n/a       south-west corner  core clock, 891 MHz
    core_rst_n     in   1      async     south              core reset, active low
    fab_clk        in   1      n/a       south              fabric clock, 400 MHz
-   fab_rst_n      in   1      async     south              fabric reset, active low
+   fab_rst_n      in   1      fab_clk   south              fabric reset, active low
    in_fwd_valid   in   1      core_clk  west               forward beat valid
    in_fwd_data    in   128    core_clk  west               forward field beat (section 2.2 of the
                                                            specification)
@@ -104,11 +104,13 @@ the beat counts of section 7.
 
 The input streams are handled as follows.
 
-1. Each input stream has its own skid register and handshake. Outside a frame,
-   that is after a core reset or after the last input beat of a frame, each
-   stream takes and discards beats until a beat with bit 28 of slot 0 set is
-   at its head. That beat is held, and the stream's ready goes low once its
-   skid register is full. Every discarded beat is counted in DISCARDED.
+1. Each input stream has its own handshake and a skid register of two
+   beats. Outside a frame, that is after a core reset or after the last input
+   beat of a frame, each stream takes and discards beats until a beat with
+   bit 28 of slot 0 set is at its head. That beat is held, and the stream's
+   ready goes low once its skid register is full. Every discarded beat is
+   counted in DISCARDED. After a core reset a stream can also discard marked
+   beats, as section 5.1 states.
 2. A frame starts as section 5.1 of the specification (Frame start and
    configuration) states. Within the frame the scheduler takes one beat of
    each stream together, so one stream can run ahead of the other only by
@@ -116,7 +118,8 @@ The input streams are handled as follows.
 3. The frame ends for the input streams with their last beat as counted from
    FRAME. A later beat that carries no start-of-frame mark is discarded.
 4. Bits 31:29 of every input slot and bit 28 of slots 1 to 3 are ignored.
-   Halo columns outside the frame may carry any value.
+   Halo columns outside the frame may carry any vector, and bit 28 of slot 0
+   keeps its meaning on every beat.
 
 Each output slot carries one result, placed as the Result table of section 4.3
 shows, so slot bits 27:0 hold the vector, bit 29 the out-of-window flag and
@@ -155,7 +158,7 @@ The ERROR response holds ``fab_hreadyout`` low and ``fab_hresp`` high in the
 first cycle of the data phase, and ``fab_hreadyout`` and ``fab_hresp`` high in
 the second. ``fab_hreadyout`` is low at no other time except after a fabric
 reset (section 5.2). A read whose data phase directly follows the data phase
-of a write to the same register returns the written value.
+of a write to the same register returns the value that the write stored.
 
 2.4 Interrupt
 -------------
@@ -223,8 +226,12 @@ In the eight-partition unit ITER.COUNT resets to 6, and a write above 6
 stores 6.
 
 A write of 1 to an IRQ_STATUS bit clears it, and a write of 0 has no effect.
-The status fields follow the core through synchronisers, so they change a few
-``fab_clk`` cycles after the event in the core.
+The status fields follow the core through synchronisers. They change at most
+seven ``fab_clk`` cycles plus three ``core_clk`` cycles after the event in the
+core, or nine plus four where each synchroniser resolves a cycle late, and
+``fab_irq`` follows one ``fab_clk`` cycle later. A status word carries at most
+63 discarded beats of each stream, so DISCARDED counts every beat discarded at
+one a cycle while ``fab_clk`` runs at 61 MHz or more.
 
 3.2 Frame events
 ----------------
@@ -241,6 +248,12 @@ IRQ_STATUS.FRAME_DONE is set and STATUS.BUSY is cleared unless the next frame
 starts at once. Note that the last output beats of the frame can still be in
 the output FIFOs at that time. OOW_COUNT is the sum over both fields of the
 in-frame core positions that pass 0 flagged out of window.
+
+The frame's first fill beat is issued between two ``fab_clk`` plus eight
+``core_clk`` cycles and three ``fab_clk`` plus ten ``core_clk`` cycles after
+the copy, or four plus twelve where each synchroniser resolves a cycle late.
+A write that clears CTRL.ENABLE, or a fabric reset (section 5.2), after the
+copy can therefore still let that one frame through.
 
 A register write therefore takes effect at the first frame start after the
 write completes. A write that completes in the cycle of the copy is taken
@@ -413,25 +426,45 @@ and 3 take it one cycle after the synchroniser, 1 and 4 two cycles and 2 and
 stages, and partitions 0 and 4 take the reset one cycle after the
 synchroniser, up to partitions 3 and 7 after four cycles.
 
-From the first ``core_clk`` edge after ``core_rst_n`` falls, ``in_fwd_ready``,
-``in_bwd_ready``, ``out_fwd_valid`` and ``out_bwd_valid`` are low. The frame
-in progress is discarded, and every partition, skid register and FIFO is
-emptied, so beats still in the output FIFOs are lost. A beat transferred at
-that edge is lost with the frame. The fabric registers keep their values,
-STATUS.CORE_RESET reads 1 and STATUS.BUSY reads 0. The AHB-Lite slave works as
-usual throughout.
+The scheduler, fill bus, result bus and merge are held in reset from the
+synchronised assertion until the last column has left reset. The
+configuration shadow enters reset one stage after the last column, so no
+partition sees its ``cfg_*`` inputs change while it holds a stripe.
+
+``in_fwd_ready`` and ``in_bwd_ready`` fall with the assertion of
+``core_rst_n``. ``out_fwd_valid`` and ``out_bwd_valid`` are low after the
+first ``core_clk`` edge, and an output beat transferred at that edge belongs
+to the discarded frame. The frame in progress is discarded, and every
+partition, skid register and FIFO is emptied, so beats still in the output
+FIFOs are lost. A marked beat that the reset discards before the scheduler
+takes it sets no STREAM_ERROR. The fabric registers keep their values, and
+every status event before the reset is recorded, including one whose status
+word is still in the crossing. STATUS.CORE_RESET reads 1 and STATUS.BUSY
+reads 0. The AHB-Lite slave works as usual throughout.
 
 After the release, the input ready outputs stay low until every partition has
-left reset, which the top counts as five ``core_clk`` cycles after the
-synchronised release (six in the eight-partition unit), and
-STATUS.CORE_RESET then reads 0. Both streams then
-discard beats until their own start-of-frame mark. The next frame starts with
-a new copy of the registers.
+left reset. The first input beat can be transferred at the ``core_clk`` edge
+that section 7 gives, counted from the rise of ``core_rst_n`` (one edge
+later where the synchroniser resolves late), and
+STATUS.CORE_RESET then reads 0. Both streams then discard beats until their
+own start-of-frame mark. The next frame starts with a new copy of the
+registers.
+
+The sender may carry on after a core reset. The unit joins the two fields of
+one frame again from the next frame whose start-of-frame beats it takes on
+both streams. Where the reset removed a mark that one stream had taken while
+the same frame's mark on the other stream was still at the sender, the other
+stream discards that mark with its frame, so a sender that restarts both
+streams from a new frame after a core reset instead loses one frame on one
+stream and pairs every later frame one apart.
 
 5.2 Fabric reset alone
 ----------------------
 
-``fab_rst_n`` is asserted asynchronously and released through a two-stage
+``fab_rst_n`` is a synchronous input of ``fab_clk``, asserted and released
+within its 1.0 ns budget of the integration notes (Montbard-FCU integration
+notes), section 5. The register block takes it as the reset of its bus
+handshake, and the rest of the fabric domain through a two-stage
 synchroniser. While it is low the registers hold their reset values,
 ``fab_irq`` is low, and the slave drives ``fab_hreadyout`` high and
 ``fab_hresp`` OKAY and performs no transfer. A master must not start a
@@ -440,19 +473,24 @@ transfer then.
 The core finishes its current frame from its shadow copy and starts no new
 frame, since ENABLE is then clear. A configuration transfer that overlaps the
 fabric reset is discarded, and no frame starts until a later, complete
-transfer. Status events of the core that fall while the fabric domain is in
+transfer, unless the reset is asserted within the last three ``core_clk``
+cycles before the frame would start. That one frame then starts from the
+copy taken before the reset. Status events of the core that fall while the fabric domain is in
 reset are lost, and those after the release are recorded as usual.
 
 An access whose address phase falls in the first cycle after ``fab_rst_n``
 rises, or in any later cycle, is performed. Its address phase is captured
 while the internal reset is still being released, and ``fab_hreadyout`` is
-held low in its data phase until the release.
+held low in its data phase until the release, for at most two cycles (one
+for an address phase in the second cycle).
 
 5.3 Both resets
 ---------------
 
-When both domains are reset, the unit returns to its state after power-up, and
-each release follows sections 5.1 and 5.2.
+When both domains are in reset together for at least three ``core_clk``
+cycles, the unit returns to its state after power-up, and each release
+follows sections 5.1 and 5.2. The power-up reset must meet this overlap,
+because the count of lost marks (section 5.1) is cleared only then.
 
 5.4 First access after each reset
 ---------------------------------
@@ -465,8 +503,9 @@ The first access at each port after a reset has the outcome given below.
    Reset   Access                                            Outcome
    ======  ================================================  ================================================
    core    first in_fwd or in_bwd beat                       taken once ready rises after every partition has
-                                                             left reset, and discarded unless it carries the
-                                                             start-of-frame mark
+                                                             left reset, and discarded unless it carries a
+                                                             start-of-frame mark that section 5.1 does not
+                                                             discard
    core    first out_fwd or out_bwd beat                     first beat of the next complete frame, with the
                                                              start-of-frame mark
    core    AHB-Lite access                                   unaffected, including during the reset
@@ -505,20 +544,22 @@ below, or the order is stated to be free.
    AHB-Lite access of a size other than word                Two-cycle ERROR response, no write.
    Access to an unmapped address                            A read returns 0, a write is ignored, OKAY.
    Write to a read-only field or reserved bits              Ignored, OKAY.
-   Read directly after a write to one register              Returns the written value.
+   Read directly after a write to one register              Returns the value that the write stored.
    Back-pressure on one output stream                       The other stream continues, and the merge stops only when
                                                             the stalled stream's FIFO is full. No beat is lost or
                                                             reordered.
    Fabric reset during a configuration transfer             The transfer is discarded, and no frame starts until a
-                                                            later, complete transfer.
+                                                            later, complete transfer, unless the reset falls in the
+                                                            last three core_clk cycles before the frame start
+                                                            (section 5.2).
    First access after each reset                            As section 5.4 gives.
    =======================================================  ==========================================================
 
 7. Sizes of both products
 =========================
 
-Release 1.x (versions 1.0 to 1.1.2) has six partitions and N up to 5. The
-eight-partition unit (release 2.0) is built from the same RTL with eight
+Release 1.x (versions 1.0 to 1.2) has six partitions and N up to 5. The
+eight-partition unit (releases 2.0 and 2.1) is built from the same RTL with eight
 partitions and N up to 6. Both have the ports, registers and partition
 ports of sections 2 to 4. The values at the ports that follow from the two
 sizes are given below.
@@ -543,7 +584,8 @@ sizes are given below.
    Partition chain pins, south edge        partitions 3 to 5    partitions 4 to 7
    ITER.COUNT at reset and largest value   5                    6
    Core reset pipeline stages              3                    4
-   Core cycles, reset release to ready     5                    6
+   core_clk edge of the first input beat   9 (7 with            10 (8 with
+   after core_rst_n rises                  scan_mode set)       scan_mode set)
    ======================================  ===================  ====================
 
 A group row of S stripes is 4S + 4 input beats and 4S output beats in both
