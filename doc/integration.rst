@@ -204,18 +204,24 @@ listed below.
    =============  ============================================================  =========================
    synchroniser   u_cdc.cfg_ack_q, cfg_req_q, core_busy_q, core_reset_q,        two flops each
                   status_ack_q, status_req_q, u_fab_reset_sync.stage2
-   qualified      u_cdc.snapshot_q                                              configuration request
-                                                                                until its acknowledge
-   qualified      u_cdc.sent_error_q, sent_done_q, sent_discard_fwd_q,          status request until
-                  sent_discard_bwd_q, oow_total                                 its acknowledge
+   qualified      u_cdc.snapshot_q                                              fabric, from the
+                                                                                synchronised request
+                                                                                until the next request
+   qualified      u_cdc.sent_error_q, sent_done_q, sent_discard_fwd_q,          core and merge, from the
+                  sent_discard_bwd_q, oow_total                                 request until the
+                                                                                synchronised acknowledge
    static         sts_oow_count bit 1 of each partition                         constant 0
    reset          core_rst_n                                                    core reset synchroniser
    =============  ============================================================  =========================
 
-The constraints bound every crossing to one core period (1,122 ps) without
-clock latency and drop its hold check. ``fab_rst_n`` is timed against
-``fab_clk``, because the register block takes it as a synchronous reset two
-edges ahead of its synchronised copy. In shift mode both clocks run at
+The core takes the configuration snapshot on the synchronised acknowledge,
+and the fabric takes the status words on the synchronised request. A core
+reset clears none of the held registers, so both holds last through it. The
+constraints bound every crossing to one core period (1,122 ps) without
+clock latency and drop its hold check. ``fab_rst_n`` is a synchronous input
+of ``fab_clk`` and is timed against it, because the register block takes it
+as a synchronous reset of its bus handshake two edges ahead of its
+synchronised copy. In shift mode both clocks run at
 10 ns with one waveform and are timed as one test source.
 
 5. Port budgets
@@ -336,8 +342,10 @@ T17.
 8. Resets
 =========
 
-Each domain has its own reset, asserted asynchronously and released through
-a two-stage synchroniser. Either can be asserted alone, as listed below.
+Each domain has its own reset. ``core_rst_n`` is asserted asynchronously
+and released through a two-stage synchroniser. ``fab_rst_n`` is a
+synchronous input of ``fab_clk``, asserted and released within its 1.0 ns
+budget of section 5. Either can be asserted alone, as listed below.
 
 .. table:: Reset of one domain
 

@@ -363,7 +363,8 @@ start. A frame starts when CTRL.ENABLE is set, both input streams hold a beat
 with the start-of-frame mark at their heads, and the previous frame's last
 result has reached the merge. The transfer uses a request and acknowledge pair
 across the clock domains. A transfer that overlaps a fabric reset is discarded
-and no frame starts until a later, complete transfer. The configuration is
+and no frame starts until a later, complete transfer. A transfer that a core
+reset cuts is completed and discarded, and the next frame takes a new copy. The configuration is
 static for the whole frame, because no shadow register changes until the merge
 has received the frame's last result.
 
@@ -377,6 +378,14 @@ Each discarded beat is counted in register DISCARDED. Within a frame a beat is
 taken from both streams together. A start-of-frame mark on a later beat of a
 frame sets IRQ_STATUS.STREAM_ERROR, and the beat is used as data in its
 position.
+
+A core reset empties the skid registers. Where it removes the mark of the
+next frame from one stream while the same frame's mark on the other stream
+is still at the sender, the scheduler counts the lost mark (up to three
+either way). The stream that is behind then discards that many marks with
+their frames, so both streams start with the same frame. The count keeps its
+value through a core reset and is cleared only while both domains are in
+reset.
 
 5.3 Dealing
 -----------
@@ -392,7 +401,11 @@ and the scheduler holds a credit counter for each partition.
 
 The merge takes result beats in stream order: for each group row, the 16
 results of partition 0, then of partition 1, up to partition S-1. Each
-partition sends a result beat only against a credit from the merge. The merge
+partition sends a result beat only against a credit from the merge. Even
+partitions return on lane 0 of the result bus and odd ones on lane 1. Once
+the current partition holds its 16 credits, the next partition of the group
+gets up to four credits if it returns on the other lane, and its results
+wait in a four-entry queue of that lane until its turn. The merge
 packs four results into one beat of each output stream, marks the first beat of
 the frame and writes each stream into its own FIFO. The two output streams are
 independent, so a stall on one stops the merge only when that stream's FIFO is
@@ -436,9 +449,12 @@ IRQ_ERROR_EN, are both set.
 7. Resets
 =========
 
-Each domain has its own reset. ``core_rst_n`` and ``fab_rst_n`` are
-asserted asynchronously and released through a two-stage synchroniser. Every
-other flop that has a reset uses a synchronous one.
+Each domain has its own reset. ``core_rst_n`` is asserted asynchronously
+and released through a two-stage synchroniser. ``fab_rst_n`` is a
+synchronous input of ``fab_clk``. The register block takes the pin as the
+reset of its bus handshake, and the rest of the fabric domain takes it
+through a two-stage synchroniser. Every other flop that has a reset uses a
+synchronous one.
 
 The synchronised core reset reaches the partitions through a register
 pipeline in the central channel (``fcu_top_reset_pipe``), one stage for each
@@ -450,12 +466,24 @@ edge at which the pin is low. The capture flops of ``fill_valid`` and
 ``res_ready`` take the pin alone, so a fill beat or result credit in the first
 cycle after the release is kept.
 
+The scheduler, fill bus, result bus and merge are held in reset from the
+synchronised assertion until the last column has released its internal
+reset, so none of them runs while a partition is in reset. The configuration
+shadow enters reset one stage after the last column, four core cycles after
+the synchroniser (five in the eight-partition unit), when every partition is
+in reset, so no partition sees its configuration change while it holds a
+stripe.
+
 A core reset alone discards the frame in progress, empties every partition and
-FIFO, and keeps the fabric registers. The top counts five core cycles from the
+FIFO, and keeps the fabric registers. The core side of the configuration and
+status transfers is reset only while both domains are in reset, so a
+transfer in progress finishes, a configuration copy taken across the reset is
+discarded, and every status event before the reset is recorded. The top counts five core cycles from the
 synchronised release, after which every partition has seen its reset high at
 a clock edge, and the west ready outputs stay low until then. Both streams
-then discard beats until their next start-of-frame mark. The
-eight-partition unit has four pipeline stages and counts six cycles.
+then discard beats until their next start-of-frame mark, and the stream
+behind discards the marks that the reset took from the other (section 5.2).
+The eight-partition unit has four pipeline stages and counts six cycles.
 
 A fabric reset alone returns the registers to their reset values. The core
 finishes its current frame from its shadow copy and starts no new frame, since
@@ -1104,9 +1132,13 @@ A row of 16 core columns needs 16(N+1) + N^2 + N vector passes in each field
 
 The need of 279.3 is the specification's limit for the figure
 ``vectors_per_kcycle`` of the top workload run. The derivation rests on the
-85% allowance for conflicts. The sign-off bench check at commit 90614ae
-measures 361.2 vectors per 1000 cycles in the top workload run (N = 5, six
-partitions), against the need of 279.3, a margin of 29%.
+85% allowance for conflicts. The top workload run sends one frame of a full
+group and 300 rows with every port at full rate, and counts the output
+vectors over the middle half of the frame, away from the start and end of
+the stripe. At N = 5 and six partitions it measures 347.8 vectors per 1000
+cycles, which is 456.5 vector passes per 1000 cycles in each partition,
+against the unit rate of 324 and the need of 279.3 (margin 25%). The run
+fails below the unit rate.
 
 At the start of each stripe the engine waits for the fill of the first rows,
 since step r needs row r. This costs at most about 26 group rows of fill time
@@ -1548,14 +1580,14 @@ below.
    Margin                        26%                            353 / 279.3
    ============================  =============================  =====================================
 
-The partition measures 464.3 vector passes per 1000 cycles (section 12.1),
-which gives 8 x 16 x 464.3 / 154 = 386. The top workload run at eight
-partitions (N = 6) measures 384.7 vectors per 1000 cycles against the need
-of 279.3, and every top run passes, the cases of the design review included
-(top bench, commit ee318f5). Line and branch coverage at eight partitions is
-99.92% and 98.86% at the top and 99.87% and 99.58% in the partition. In a
-group row of 362 cycles the fill bus carries 144 beats (40%) and the result
-bus 128 (35%).
+The merge overlaps the credit rounds of partitions on the two lanes of the
+result bus (section 5.4), so a round of read-outs takes less than a step.
+The top workload run at eight partitions (N = 6, section 12.2) measures
+381.0 vectors per 1000 cycles, 336 cycles a group row, which is 458.3
+vector passes per 1000 cycles in each partition, against the unit rate of
+353 and the need of 279.3, and every top run passes. Line and branch
+coverage at eight partitions is COVERAGE8. In a group row of 336 cycles the
+fill bus carries 144 beats (43%) and each lane of the result bus 64 (19%).
 
 15.8 Power
 ----------
