@@ -404,8 +404,8 @@ results of partition 0, then of partition 1, up to partition S-1. Each
 partition sends a result beat only against a credit from the merge. Even
 partitions return on lane 0 of the result bus and odd ones on lane 1. Once
 the current partition holds its 16 credits, the next partition of the group
-gets up to four credits if it returns on the other lane, and its results
-wait in a four-entry queue of that lane until its turn. The merge
+gets up to two credits if it returns on the other lane, and its results wait
+in a two-entry queue of that lane until its turn. The merge
 packs four results into one beat of each output stream, marks the first beat of
 the frame and writes each stream into its own FIFO. The two output streams are
 independent, so a stall on one stops the merge only when that stream's FIFO is

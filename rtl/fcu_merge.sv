@@ -62,7 +62,7 @@ module fcu_merge
   // still on their way. The two must return on different lanes, so this
   // stops at a wrap to a partition of the same lane (odd stripe count) and
   // at the end of a group.
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
 
   logic [3:0] room;
   logic [2:0] next_partition;
