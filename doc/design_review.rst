@@ -409,3 +409,51 @@ those before the change (commit afd9a30). The netlists of both release 1.x
 levels are byte-identical to those of release 1.1.2 (commit a3c0d38). The
 rebuild and sign-off of release 1.x on the changed files is not in the run
 register yet.
+
+7. Faults found at the top ports
+================================
+
+The faults below were found by driving the top ports of both units, after
+both were laid out. Each has a run of the project's benches that fails
+without its fix, and each fix holds in both units. The status column gives
+the state in the rebuild of both units (section 5 of the run record of
+release 1.2 and 2.1).
+
+.. table:: Faults found at the top ports
+
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | No. | Failing case                       | Severity | Fix                            | Covered by         | Status      |
+   +=====+====================================+==========+================================+====================+=============+
+   | 37  | Two engine accesses met on one     | serious  | The sequencer counts the eight | partition run      | passes      |
+   |     | bank (W 9, H 6, N 3). Step 14 has  |          | cycles of write-backs after    | short_stripes      |             |
+   |     | no work, so the iteration of step  |          | the last own read, and a run   |                    |             |
+   |     | 15 read row 1 while the pass-0     |          | whose below rows have the      |                    |             |
+   |     | write-backs of row 5 were still on |          | pass-0 parity waits for them   |                    |             |
+   |     | their way, and read an old word.   |          | (specification 4.6).           |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 38  | A core reset between the two       | serious  | The scheduler counts the marks | top run core_reset | passes      |
+   |     | streams' start-of-frame beats      |          | that a reset takes from one    |                    |             |
+   |     | paired every later frame one       |          | stream alone, and the other    |                    |             |
+   |     | apart (forward B with backward A), |          | stream discards as many        |                    |             |
+   |     | with no stream error.              |          | (specification 5.2).           |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 39  | A core reset of one edge hung the  | serious  | The scheduler, fill bus,       | top run            | passes      |
+   |     | next frame (W 3, H 8, N 0): the    |          | result bus and merge stay in   | short_reset        |             |
+   |     | top left reset before the far      |          | reset until the last column    |                    |             |
+   |     | partitions entered it. The shadow  |          | leaves it, and the shadow      |                    |             |
+   |     | reset ITER while they still held a |          | enters reset one stage after   |                    |             |
+   |     | stripe.                            |          | the last column.               |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 40  | A core reset lost status words in  | minor    | The core side of both          | top run regs       | passes      |
+   |     | the crossing: four discarded beats |          | crossings and the merge's      |                    |             |
+   |     | counted 0 or 1, and a delivered    |          | out-of-window total are reset  |                    |             |
+   |     | frame was not counted in FRAMES.   |          | only while both domains are in |                    |             |
+   |     |                                    |          | reset.                         |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 41  | The eight-partition unit ran 418.5 | serious  | Two result lanes (even and odd | top run workload   | passes,     |
+   |     | vector passes per 1000 cycles a    |          | partitions). The next          | (W 8, H 300, N 6)  | 458.3 a     |
+   |     | partition in full groups, under    |          | partition gets two early       |                    | partition,  |
+   |     | 425: the merge granted a           |          | credits and a two-entry queue  |                    | 381.0 for   |
+   |     | partition's credits only after the |          | while the current one's        |                    | the unit    |
+   |     | previous one's 16th result.        |          | results are on their way.      |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+

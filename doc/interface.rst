@@ -489,8 +489,9 @@ for an address phase in the second cycle).
 
 When both domains are in reset together for at least three ``core_clk``
 cycles, the unit returns to its state after power-up, and each release
-follows sections 5.1 and 5.2. The power-up reset must meet this overlap,
-because the count of lost marks (section 5.1) is cleared only then.
+follows sections 5.1 and 5.2. The count of lost marks (section 5.1) is
+cleared only then, so the power-up reset must meet this overlap, and after
+both resets the sender must start both streams with the same frame.
 
 5.4 First access after each reset
 ---------------------------------
