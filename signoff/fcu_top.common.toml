@@ -66,6 +66,11 @@ names  = ["out_fwd_data[60]", "out_fwd_data[92]", "out_fwd_data[124]",
           "out_bwd_data[60]", "out_bwd_data[92]", "out_bwd_data[124]"]
 reason = "bit 28 of output slots 1 to 3 is defined as 0, since only slot 0 carries the start-of-frame mark"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_fabric", "scan_lockup_core"]
+reason = "lockup latches of scan chain 3 where it passes from fabric to core flops and back, each open while its launching clock is low"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

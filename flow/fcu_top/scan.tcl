@@ -26,8 +26,6 @@ set flops [scan_swap_flops $scan_twins {*_sync.stage*}]
 # ----------------------------------------------------------------------------
 # Clock domains
 # ----------------------------------------------------------------------------
-# Chains 0 to 2 hold the core flops and chain 3 the fabric flops, so no chain
-# changes clock and none needs a lockup latch.
 proc clock_source {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -57,29 +55,65 @@ foreach inst $flops {
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
+# Chains 0 to 2 hold core flops. Chain 3 starts and ends on fabric flops, so
+# its ports keep fab_clk, and carries the core flops beyond three equal
+# chains in its middle, behind a lockup latch at each change of clock.
 set chain_limit 800
 set strip_width 4.32
-set core_in   [list {scan_in[0]} {scan_in[1]} {scan_in[2]}]
-set core_out  [list {scan_out[0]} {scan_out[1]} {scan_out[2]}]
-set fabric_in  [list {scan_in[3]}]
-set fabric_out [list {scan_out[3]}]
+set lockup_cell DLLx1_ASAP7_75t_R
+set in_ports  [list {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]}]
+set out_ports [list {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]}]
+set in_points  [lmap port $in_ports {scan_port_point $port}]
+set out_points [lmap port $out_ports {scan_port_point $port}]
 
-set core_chains [scan_order $core_flops 3 $strip_width \
-                     [lmap port $core_in {scan_port_point $port}] \
-                     [lmap port $core_out {scan_port_point $port}]]
-set fabric_chains [scan_order $fabric_flops 1 $strip_width \
-                       [lmap port $fabric_in {scan_port_point $port}] \
-                       [lmap port $fabric_out {scan_port_point $port}]]
-set chains    [concat $core_chains $fabric_chains]
-set in_ports  [concat $core_in $fabric_in]
-set out_ports [concat $core_out $fabric_out]
+set chain_size [expr {([llength $core_flops] + [llength $fabric_flops] + 3) / 4}]
+set core_runs {}
+set snake [lindex [scan_order $core_flops 1 $strip_width \
+                       [lrange $in_points 0 0] [lrange $out_points 0 0]] 0]
+for {set chain 0} {$chain < 4} {incr chain} {
+    set first [expr {$chain * $chain_size}]
+    set last  [expr {$chain < 3 ? $first + $chain_size - 1 : [llength $snake] - 1}]
+    lappend core_runs [lindex [scan_order [lrange $snake $first $last] 1 $strip_width \
+                                   [lrange $in_points $chain $chain] \
+                                   [lrange $out_points $chain $chain]] 0]
+}
+
+set fabric_run [lindex [scan_order $fabric_flops 1 $strip_width \
+                            [lrange $in_points 3 3] [lrange $out_points 3 3]] 0]
+set half [expr {[llength $fabric_run] / 2}]
+set fabric_head [lrange $fabric_run 0 [expr {$half - 1}]]
+set fabric_tail [lrange $fabric_run $half end]
+set middle [lindex $core_runs 3]
+
+set chains [concat [lrange $core_runs 0 2] [list [concat $fabric_head $middle $fabric_tail]]]
 foreach run $chains {
     if {[llength $run] > $chain_limit} {
         error "scan: a chain of [llength $run] flops exceeds $chain_limit"
     }
 }
 
-scan_stitch $chains $in_ports $out_ports BUFx2_ASAP7_75t_R
+scan_stitch [lrange $chains 0 2] [lrange $in_ports 0 2] [lrange $out_ports 0 2] BUFx2_ASAP7_75t_R
+
+# Chain 3 by hand, since its lockup latches pass D to Q
+set block [ord::get_db_block]
+set previous [[$block findBTerm {scan_in[3]}] getNet]
+foreach inst [concat $fabric_head [list lockup_fabric] $middle [list lockup_core] $fabric_tail] {
+    if {$inst in {lockup_fabric lockup_core}} {
+        set after [expr {$inst eq "lockup_fabric" ? [lindex $fabric_head end] : [lindex $middle end]}]
+        set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] scan_$inst]
+        lassign [scan_center $after] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        [$latch findITerm CLK] connect [[$after findITerm CLK] getNet]
+        [$latch findITerm D] connect $previous
+        set previous [odb::dbNet_create $block scan_${inst}_q]
+        [$latch findITerm Q] connect $previous
+        continue
+    }
+    [$inst findITerm SI] connect $previous
+    set previous [scan_output_net $inst]
+}
+scan_drive_output {scan_out[3]} $previous BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Enable tree and port buffers
@@ -131,7 +165,7 @@ set channel [open $report_dir/scan_summary.txt w]
 puts $channel [format "%-6s %-8s %6s %10s" chain domain flops "length um"]
 set chain 0
 foreach run $chains in_port $in_ports out_port $out_ports {
-    set domain [expr {$chain < 3 ? "core" : "fabric"}]
+    set domain [expr {$chain < 3 ? "core" : "mixed"}]
     set length [scan_chain_length $run [scan_port_point $in_port] [scan_port_point $out_port]]
     puts $channel [format "%-6d %-8s %6d %10.1f" $chain $domain [llength $run] $length]
     incr chain
