@@ -50,6 +50,7 @@ module fcu_merge
   logic        first_q;
   logic        last_partition;
   logic        last_row;
+  logic [10:0] last_row_index_q;
 
   // --------------------------------------------------------------------------
   // Credits
@@ -139,10 +140,17 @@ module fcu_merge
 
   assign advance_partition = write & (received_q == 4'd15);
   assign last_partition    = {1'b0, partition_q} == stripes_q - 4'd1;
-  assign last_row          = row_q == cfg_height - 11'd1;
+  assign last_row          = row_q == last_row_index_q;
   assign advance_row       = advance_partition & last_partition;
   assign advance_group     = advance_row & last_row;
   assign remaining_next    = frame_start ? cfg_width : remaining_q - 8'(NUM_PARTITIONS);
+
+  // The shadow register sits across the die, so the merge keeps its own copy
+  // of the last row. The configuration is loaded cycles before the frame
+  // starts and holds until its last result.
+  always_ff @(posedge clk) begin
+    last_row_index_q <= cfg_height - 11'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
