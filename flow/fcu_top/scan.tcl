@@ -68,8 +68,10 @@ set out_points [lmap port $out_ports {scan_port_point $port}]
 
 set chain_size [expr {([llength $core_flops] + [llength $fabric_flops] + 3) / 4}]
 set core_runs {}
+set core_box [[ord::get_db_block] getCoreArea]
 set snake [lindex [scan_order $core_flops 1 $strip_width \
-                       [lrange $in_points 0 0] [lrange $out_points 0 0]] 0]
+                       [list [list [$core_box xMin] [$core_box yMin]]] \
+                       [list [list [$core_box xMax] [$core_box yMin]]]] 0]
 for {set chain 0} {$chain < 4} {incr chain} {
     set first [expr {$chain * $chain_size}]
     set last  [expr {$chain < 3 ? $first + $chain_size - 1 : [llength $snake] - 1}]
