@@ -307,17 +307,22 @@ section 10.
 
 The unit has 52 scan chains on the ports ``scan_in`` and ``scan_out``.
 Bits 0 to 3 are the top's own chains, and bit 4 + 8p + c is chain c of
-partition p. The chains of runs P23 and T17 are given below.
+partition p. The chains of runs P33 and T48 are given below.
 
-.. table:: Scan chains, runs P23 and T17
+.. table:: Scan chains, runs P33 and T48
 
-   ==================  ======  ==============  ========  ============================
-   Chains              Count   Flops a chain   Clock     Ports
-   ==================  ======  ==============  ========  ============================
-   Top, 0 to 2         3       718 to 719      core_clk  north-west in, south-west out
-   Top, 3              1       261             fab_clk   north-west in, south-west out
-   Each partition      8       627             core_clk  over or under the partition
-   ==================  ======  ==============  ========  ============================
+   ==================  ======  ==============  ==========  ============================
+   Chains              Count   Flops a chain   Clock       Ports
+   ==================  ======  ==============  ==========  ============================
+   Top, 0 to 2         3       722             core_clk    north-west in, south-west out
+   Top, 3              1       720             fab_clk,    north-west in, south-west out
+                                               core_clk
+   Each partition      8       627             core_clk    over or under the partition
+   ==================  ======  ==============  ==========  ============================
+
+Chain 3 starts with 130 fabric flops and ends with 131, so its ports stay on
+``fab_clk``, and it carries 459 core flops between them. A DLLx1 lockup
+latch stands at each change of clock, clocked by the flop before it.
 
 ``scan_mode`` is static. It is held at 1 for the whole test and at 0 in
 functional mode, and it makes the reset pins bypass the reset synchronisers.
@@ -332,8 +337,8 @@ A pattern is shifted as follows.
 
 1. Set ``scan_mode`` to 1 and hold it for the whole test.
 2. Run ``core_clk`` and ``fab_clk`` at 100 MHz with one waveform.
-3. Set ``scan_en`` to 1 and apply 719 clock cycles, one for each flop of
-   the longest chain, which takes 7.19 us.
+3. Set ``scan_en`` to 1 and apply 722 clock cycles, one for each flop of
+   the longest chain, which takes 7.22 us.
 4. Set ``scan_en`` to 0 for the capture cycles, then shift again to unload.
 
 The scan shift simulation passes on all 52 chains of the routed top of run
@@ -614,15 +619,17 @@ below.
 
 .. table:: Scan chains, eight-partition unit
 
-   ==================  ======  ==============  ========  ===========================
-   Chains              Count   Flops a chain   Clock     Ports
-   ==================  ======  ==============  ========  ===========================
-   Top, 0 to 2         3       772 to 773      core_clk  north-west in, south-west out
-   Top, 3              1       261             fab_clk   north-west in, south-west out
-   Each partition      8       627 (run P27)   core_clk  over or under the partition
-   ==================  ======  ==============  ========  ===========================
+   ==================  ======  ==============  ==========  ===========================
+   Chains              Count   Flops a chain   Clock       Ports
+   ==================  ======  ==============  ==========  ===========================
+   Top, 0 to 2         3       763             core_clk    north-west in, south-west out
+   Top, 3              1       760             fab_clk,    north-west in, south-west out
+                                               core_clk
+   Each partition      8       627             core_clk    over or under the partition
+   ==================  ======  ==============  ==========  ===========================
 
-A pattern is shifted as in section 7, with 773 clock cycles a shift, 7.73 us
+Chain 3 carries 499 core flops between its fabric flops, as in section 7.
+A pattern is shifted as in section 7, with 763 clock cycles a shift, 7.63 us
 at 100 MHz. The port budgets of section 5 apply, with ``scan_in`` and
 ``scan_out`` bits 0 to 2 and 4 to 67 on ``core_clk``.
 

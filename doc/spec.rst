@@ -1042,9 +1042,10 @@ no scan flops. The chain figures are given below.
    Flops per chain, at most        800        800
    Flop budget                     6,400      3,200
    Planned flops, at most (90%)    5,760      2,880
-   Flops at synthesis (9135f95)    5,627      2,423, and 4 reset
-                                              synchroniser flops
-   Clock domains on the chains     core_clk   core_clk, fab_clk
+   Flops at synthesis (d39711e)    5,020      2,897 (2,886 on the
+                                              chains in run T48)
+   Clock domains on the chains     core_clk   core_clk, fab_clk (chain 3
+                                              changes clock twice)
    ==============================  =========  ===========================
 
 The eight-partition unit's chains are given in section 15.6.
@@ -1557,10 +1558,11 @@ database.
 ---------
 
 The chains follow section 11. Each partition has eight chains, of 627 flops
-in run P27. The top has four chains, three core chains of 772, 773 and 773
-flops and one fabric chain of 261 flops, none over 800. The ports are 68
-bits wide, with bits 0 to 3 for the top's chains and bit 4 + 8p + c for
-chain c of partition p. A shift of the longest chain takes 773 cycles.
+in run P34. The top has four chains of 763, 763, 763 and 760 flops, none
+over 800. Chain 3 holds the 261 fabric flops, split at its two ends, and
+499 core flops between two lockup latches. The ports are 68 bits wide,
+with bits 0 to 3 for the top's chains and bit 4 + 8p + c for chain c of
+partition p. A shift of the longest chain takes 763 cycles.
 
 15.7 Throughput
 ---------------
