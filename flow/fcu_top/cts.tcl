@@ -195,7 +195,22 @@ report_clock_tree $report_dir/cts_tree_built.txt core_clk ss core_clk
 # bring the spread to the partition's 40 ps. Each round delays an early
 # leaf by one buffer only: four rounds left 133 ps of spread in run T10,
 # and eight left 43 ps in run T11.
+# The lockup latches of chain 3 open on the falling edge, and their clock
+# pins read about 60 ps after their neighbours, so every leaf fell below
+# the trim's floor in every round. They leave the tree for the trim and
+# return to their leaves after it.
+set lockup_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+        set iterm [$inst findITerm CLK]
+        lappend lockup_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
 trim_clock_skew core_clk ss 35 BUFx4f_ASAP7_75t_R 8 1 BUFx12f_ASAP7_75t_R
+foreach {iterm net} $lockup_clocks {
+    $iterm connect $net
+}
 report_clock_tree $report_dir/cts_tree_trimmed.txt core_clk ss core_clk
 
 # ----------------------------------------------------------------------------
