@@ -76,6 +76,7 @@ set north_length [expr {$channel_y - $start_y}]
 set path_length [expr {$north_length + $middle_x - $strip_x}]
 set stages [expr {int(ceil($path_length / ($repeater_spacing * $dbu)))}]
 set driven $clock_net
+set trunk_repeaters {}
 for {set stage 0} {$stage < $stages} {incr stage} {
     set along [expr {$stage * $path_length / double($stages)}]
     if {$along <= $north_length} {
@@ -88,6 +89,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
     set repeater [place_clock_buffer core_clk_trunk_$stage $repeater_master $x $y]
     [$repeater findITerm A] connect $driven
     set driven [[$repeater findITerm Y] getNet]
+    lappend trunk_repeaters $repeater
 }
 set trunk_end $driven
 
@@ -104,11 +106,99 @@ foreach column_x $column_xs {
     incr column_index
 }
 
-# Register tree root at the trunk's end
+# Register regions and their feeds
+# The top's registers lie in the west and east strips and along the central
+# channel. One H-tree from the channel's middle spread them from 501.5 to
+# 667.8 ps once the two-lane result bus and its queues had filled the east
+# strip, so each region gets a driver of its own at the middle of its
+# registers, fed from the trunk's end by repeaters at most the repeater
+# spacing apart, as in the eight-partition top. The builder then makes each
+# region's tree from its driver.
 set register_root [place_clock_buffer core_clk_registers $repeater_master $middle_x $channel_y]
 [$register_root findITerm A] connect $trunk_end
-foreach iterm $register_pins { $iterm connect [[$register_root findITerm Y] getNet] }
-set register_net [[[$register_root findITerm Y] getNet] getName]
+set register_feed [[$register_root findITerm Y] getNet]
+
+set partition_xs [lmap inst [instances_of fcu_partition] {[$inst getBBox] xMin}]
+set partition_ends [lmap inst [instances_of fcu_partition] {[$inst getBBox] xMax}]
+set west_edge [tcl::mathfunc::min {*}$partition_xs]
+set east_edge [tcl::mathfunc::max {*}$partition_ends]
+set regions {}
+foreach iterm $register_pins {
+    lassign [$iterm getAvgXY] found x y
+    if {$x < $west_edge} {
+        set region west
+    } elseif {$x > $east_edge} {
+        set region east
+    } else {
+        set nearest 0
+        foreach column_x $column_xs {
+            if {abs($x - $column_x) < abs($x - [lindex $column_xs $nearest])} {
+                set nearest [lsearch $column_xs $column_x]
+            }
+        }
+        set region channel_$nearest
+    }
+    dict lappend regions $region [list $iterm $x $y]
+}
+
+set region_nets {}
+set region_starts {}
+dict for {region members} $regions {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set count [llength $members]
+    set region_x [expr {$sum_x / $count}]
+    set region_y [expr {$sum_y / $count}]
+
+    # A region beside the trunk takes its feed there, since one from the
+    # channel's middle left the west strip 25 ps behind the other regions.
+    set feed_net $register_feed
+    set feed_x $middle_x
+    set feed_y $channel_y
+    foreach repeater $trunk_repeaters {
+        set box [$repeater getBBox]
+        set repeater_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set repeater_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($repeater_x - $region_x) + abs($repeater_y - $region_y) < 30 * $dbu} {
+            set feed_net [[$repeater findITerm Y] getNet]
+            set feed_x $repeater_x
+            set feed_y $repeater_y
+        }
+    }
+
+    # Feed along the channel, then along the strip
+    set start [place_clock_buffer core_clk_${region}_feed_0 $repeater_master $feed_x $feed_y]
+    [$start findITerm A] connect $feed_net
+    dict set region_starts $region [$start getName]
+    set length [expr {abs($region_x - $feed_x) + abs($region_y - $feed_y)}]
+    set hops [expr {max(1, int(ceil($length / ($repeater_spacing * $dbu))))}]
+    set driven [[$start findITerm Y] getNet]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+        set along [expr {$hop * $length / double($hops)}]
+        set across [expr {abs($region_x - $feed_x)}]
+        if {$along <= $across} {
+            set x [expr {$feed_x + ($region_x >= $feed_x ? $along : -$along)}]
+            set y $feed_y
+        } else {
+            set x $region_x
+            set y [expr {$feed_y + ($region_y >= $feed_y ? 1 : -1) * ($along - $across)}]
+        }
+        set name [expr {$hop == $hops ? "core_clk_$region" : "core_clk_${region}_feed_$hop"}]
+        set repeater [place_clock_buffer $name $repeater_master $x $y]
+        [$repeater findITerm A] connect $driven
+        set driven [[$repeater findITerm Y] getNet]
+    }
+    foreach member $members {
+        [lindex $member 0] connect $driven
+    }
+    lappend region_nets [$driven getName]
+    puts [format "cts: region %-10s %5d registers, driver at %.1f %.1f um, %d feed repeaters" $region $count \
+              [microns $region_x] [microns $region_y] $hops]
+}
 
 # Double spacing on the trunk, branches and stubs, on M6 and M7. The kit's
 # width tables allow M6 and M7 wires of 0.032 or 0.16 um and M5 wires of
@@ -171,19 +261,71 @@ for {set pad 0} {$pad < 4} {incr pad} {
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# The builder's H-tree starts at the trunk's end and reaches the six
-# partition pins. It counts the partitions' own latency in, from the
-# clock-tree arcs of their views, so the top's registers are balanced to
-# the partitions' leaves and not to their pins.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [list $register_net fab_clk] -root_buf BUFx24_ASAP7_75t_R \
+clock_tree_synthesis -clk_nets [concat $region_nets fab_clk] -root_buf BUFx24_ASAP7_75t_R \
     -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
     -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 40 \
     -distance_between_buffers 50 -apply_ndr none
 set_propagated_clock [all_clocks]
-split_long_clock_nets clknet_*_regs 100 50 BUFx16f_ASAP7_75t_R
 estimate_parasitics -placement
 report_clock_tree $report_dir/cts_tree_built.txt core_clk ss core_clk
+
+# ----------------------------------------------------------------------------
+# Register level
+# ----------------------------------------------------------------------------
+# The top's registers are set between the partitions' earliest and mean
+# leaves, so that the latest sink of both levels is a partition leaf. The
+# partition's view gives its latest leaf from its clock pin, and the
+# registers' mean is aimed 20 ps below it. Delay buffers go ahead of a
+# region's feed while its mean lies more than 10 ps below that level.
+# The levels are read with clock wires estimated as M6, which the trunk's
+# and feeds' routes take. Levelled on the M5 estimate, the regions fed by
+# long wires came out routed up to 80 ps earlier than the one levelled with
+# delay buffers (eight-partition run T40: east strip 534 ps, west strip
+# 613 ps late at SS), while the M6 estimate of the partition pins read within 3% of their
+# routed arrival.
+proc view_clock_paths {lib_file} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set paths {}
+    foreach kind {min max} {
+        set pattern [string map [list KIND $kind] \
+            {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+        if {![regexp $pattern $text -> value]} {
+            error "cts: no ${kind}_clock_tree_path in $lib_file"
+        }
+        lappend paths $value
+    }
+    return $paths
+}
+lassign [view_clock_paths [lindex [dict get $macro_libs ss] 0]] leaf_earliest leaf_latest
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+proc mean_pin_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+set partition_clock_pins [lmap iterm $partition_pins {get_pins "[[$iterm getInst] getName]/core_clk"}]
+set register_level [expr {[mean_pin_arrival $partition_clock_pins] + $leaf_latest - 20.0}]
+puts [format "cts: partition leaves %.1f to %.1f ps from the pin, top registers aimed at %.1f ps" \
+          $leaf_earliest $leaf_latest $register_level]
+dict for {region members} $regions {
+    set clock_pins [lmap member $members {get_pins "[[[lindex $member 0] getInst] getName]/CLK"}]
+    set start [dict get $region_starts $region]
+    for {set pad 0} {$pad < 24} {incr pad} {
+        set gap [expr {$register_level - [mean_pin_arrival $clock_pins]}]
+        if {$gap < 10.0} break
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $start/A] \
+            -buffer_name ${start}_delay_$pad -net_name ${start}_delay_${pad}_net
+        estimate_parasitics -placement
+    }
+    puts [format "cts: region %-10s mean %.1f ps after %d delay buffers" $region [mean_pin_arrival $clock_pins] $pad]
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {2000 600}
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Skew trim
