@@ -141,7 +141,9 @@ about 130 um apart carry it north in the west strip and east along the
 central channel to the middle column of partition pins, with double
 spacing on M6 and M7. There a branch driver for each column and a column
 driver between each pair of pins put every partition pin four stages from
-the port, and a fifth driver starts the tool's tree for the top's registers.
+the port. The top's registers are fed in five regions from the trunk, the
+west and east strips and one along the channel per partition column, each
+with its own driver and the tool's tree.
 Inside each partition an LVT root at the pin drives one LVT driver for the
 port band and one for each logic channel, and the tool's tree of each
 region reaches 5,015 registers; the eight SRAM clock pins run one tree

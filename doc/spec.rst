@@ -829,10 +829,11 @@ partition pins and the channel by query. The segments are given below.
                                       stands at the trunk's end and is sized to match
    Stubs                 about 6 um   a BUFx16f at each column drives the two partition
                                       pins north and south of the channel
-   Register tree         ---          the tool's tree for the top's registers, from its
-                                      own driver at the trunk's end, with delay buffers
-                                      that bring the registers to the partitions' mean
-                                      leaf arrival
+   Register regions      ---          five regions (west strip, east strip and one along
+                                      the channel per column), each fed from the trunk by
+                                      repeaters and built by the tool from its own driver,
+                                      with delay buffers that set each region's mean 20 ps
+                                      below the partition view's latest leaf
    ====================  ===========  =====================================================
 
 The trunk, branches and stubs carry a non-default rule of double spacing on
