@@ -261,6 +261,9 @@ foreach {round level} $rounds {
     detailed_placement -max_displacement {40 10}
     foreach inst $held { $inst setPlacementStatus PLACED }
 
+    # The detailed router keeps the instances of its first run by name, so a
+    # fill cell renamed in a later round stopped it (DRT-0297, run T29).
+    # Fill keeps the filler's names after round 1.
     filler_placement -prefix ECO_FILL_${round}_ $fill_masters
     set kept_names {}
     set count 0
@@ -268,9 +271,9 @@ foreach {round level} $rounds {
         if {![string match ECO_FILL_${round}_* [$inst getName]]} continue
         set key [list [[$inst getMaster] getName] {*}[$inst getLocation]]
         if {[dict exists $fills $key]} {
-            $inst rename [dict get $fills $key]
+            if {$round == 1} { $inst rename [dict get $fills $key] }
             dict set kept_names [dict get $fills $key] 1
-        } else {
+        } elseif {$round == 1} {
             $inst rename ECO_FILL_${round}_[incr count]
         }
     }
