@@ -64,6 +64,7 @@ module fcu_merge
   // stops at a wrap to a partition of the same lane (odd stripe count) and
   // at the end of a group.
   localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
   logic [3:0] room;
   logic [2:0] next_partition;
@@ -91,8 +92,8 @@ module fcu_merge
   // current lane is emptied a result a cycle, and the other lane receives
   // at most QUEUE_DEPTH results before it becomes current.
   logic [RES_DATA_BITS-1:0] queue_q       [2][QUEUE_DEPTH];
-  logic [1:0]               queue_write_q [2];
-  logic [1:0]               queue_read_q  [2];
+  logic [QUEUE_BITS-1:0]    queue_write_q [2];
+  logic [QUEUE_BITS-1:0]    queue_read_q  [2];
   logic [2:0]               queue_count_q [2];
   logic                     lane;
   logic [RES_DATA_BITS-1:0] write_data;
@@ -104,17 +105,17 @@ module fcu_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int l = 0; l < 2; l++) begin
-        queue_write_q[l] <= 2'd0;
-        queue_read_q[l]  <= 2'd0;
+        queue_write_q[l] <= '0;
+        queue_read_q[l]  <= '0;
         queue_count_q[l] <= 3'd0;
       end
     end else begin
       for (int l = 0; l < 2; l++) begin
         if (result_valid[l]) begin
-          queue_write_q[l] <= queue_write_q[l] + 2'd1;
+          queue_write_q[l] <= queue_write_q[l] + QUEUE_BITS'(1);
         end
         if (write && lane == 1'(l)) begin
-          queue_read_q[l] <= queue_read_q[l] + 2'd1;
+          queue_read_q[l] <= queue_read_q[l] + QUEUE_BITS'(1);
         end
         queue_count_q[l] <= queue_count_q[l] + 3'(result_valid[l]) - 3'(write && lane == 1'(l));
       end
