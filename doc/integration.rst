@@ -309,21 +309,21 @@ section 10.
 
 The unit has 52 scan chains on the ports ``scan_in`` and ``scan_out``.
 Bits 0 to 3 are the top's own chains, and bit 4 + 8p + c is chain c of
-partition p. The chains of runs P33 and T48 are given below.
+partition p. The chains of runs P33 and T56 are given below.
 
-.. table:: Scan chains, runs P33 and T48
+.. table:: Scan chains, runs P33 and T56
 
    ==================  ======  ==============  ==========  ============================
    Chains              Count   Flops a chain   Clock       Ports
    ==================  ======  ==============  ==========  ============================
-   Top, 0 to 2         3       722             core_clk    north-west in, south-west out
-   Top, 3              1       720             fab_clk,    north-west in, south-west out
+   Top, 0 to 2         3       721             core_clk    north-west in, south-west out
+   Top, 3              1       721             fab_clk,    north-west in, south-west out
                                                core_clk
    Each partition      8       627             core_clk    over or under the partition
    ==================  ======  ==============  ==========  ============================
 
 Chain 3 starts with 130 fabric flops and ends with 131, so its ports stay on
-``fab_clk``, and it carries 459 core flops between them. A DLLx1 lockup
+``fab_clk``, and it carries 460 core flops between them. A DLLx1 lockup
 latch stands at each change of clock, clocked by the flop before it.
 
 ``scan_mode`` is static. It is held at 1 for the whole test and at 0 in
@@ -339,8 +339,8 @@ A pattern is shifted as follows.
 
 1. Set ``scan_mode`` to 1 and hold it for the whole test.
 2. Run ``core_clk`` and ``fab_clk`` at 100 MHz with one waveform.
-3. Set ``scan_en`` to 1 and apply 722 clock cycles, one for each flop of
-   the longest chain, which takes 7.22 us.
+3. Set ``scan_en`` to 1 and apply 721 clock cycles, one for each flop of
+   the longest chain, which takes 7.21 us.
 4. Set ``scan_en`` to 0 for the capture cycles, then shift again to unload.
 
 The scan shift simulation passes on all 52 chains of the routed top of run
@@ -624,14 +624,14 @@ below.
    ==================  ======  ==============  ==========  ===========================
    Chains              Count   Flops a chain   Clock       Ports
    ==================  ======  ==============  ==========  ===========================
-   Top, 0 to 2         3       763             core_clk    north-west in, south-west out
-   Top, 3              1       760             fab_clk,    north-west in, south-west out
+   Top, 0 to 2         3       762             core_clk    north-west in, south-west out
+   Top, 3              1       761             fab_clk,    north-west in, south-west out
                                                core_clk
    Each partition      8       627             core_clk    over or under the partition
    ==================  ======  ==============  ==========  ===========================
 
-Chain 3 carries 499 core flops between its fabric flops, as in section 7.
-A pattern is shifted as in section 7, with 763 clock cycles a shift, 7.63 us
+Chain 3 carries 500 core flops between its fabric flops, as in section 7.
+A pattern is shifted as in section 7, with 762 clock cycles a shift, 7.62 us
 at 100 MHz. The port budgets of section 5 apply, with ``scan_in`` and
 ``scan_out`` bits 0 to 2 and 4 to 67 on ``core_clk``.
 

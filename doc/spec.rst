@@ -1043,8 +1043,8 @@ no scan flops. The chain figures are given below.
    Flops per chain, at most        800        800
    Flop budget                     6,400      3,200
    Planned flops, at most (90%)    5,760      2,880
-   Flops at synthesis (d39711e)    5,020      2,897 (2,886 on the
-                                              chains in run T48)
+   Flops at synthesis (c502e80)    5,020      2,895 (2,884 on the
+                                              chains in run T55)
    Clock domains on the chains     core_clk   core_clk, fab_clk (chain 3
                                               changes clock twice)
    ==============================  =========  ===========================
@@ -1233,6 +1233,18 @@ The modules keep their names, and ``fcu_top`` instantiates
 ``fcu_partition`` without a parameter override. The netlists of both
 release 1.x levels built after the change are byte-identical to those of
 release 1.1.2 (commit a3c0d38).
+
+Releases 1.2 and 2.1 change the RTL for the five faults of design review
+section 7 (rows 37 to 41), each with a bench run that fails without its
+change: the sequencer's wait for the pass-0 write-backs (section 4.6), the
+count of marks lost at a core reset (section 5.2), the reset order of the
+top (section 7), the status and configuration crossings through a core
+reset (section 7), and the two-lane result bus with its queues (section
+5.4). Two changes followed from the layout: the merge keeps its own copy of
+the last row, because the path from the shadow register across the die
+missed by 114.8 ps, and the queue pointers are sized to the queue, which
+the sign-off mutants check showed. The RTL of both levels is frozen as it
+stands at commit c502e80.
 
 Line and branch coverage of both benches is at least 90% and is checked on
 every landing. The coverage and mutation figures of the frozen RTL are
@@ -1559,11 +1571,11 @@ database.
 ---------
 
 The chains follow section 11. Each partition has eight chains, of 627 flops
-in run P34. The top has four chains of 763, 763, 763 and 760 flops, none
+in run P34. The top has four chains of 762, 762, 762 and 761 flops, none
 over 800. Chain 3 holds the 261 fabric flops, split at its two ends, and
-499 core flops between two lockup latches. The ports are 68 bits wide,
+500 core flops between two lockup latches. The ports are 68 bits wide,
 with bits 0 to 3 for the top's chains and bit 4 + 8p + c for chain c of
-partition p. A shift of the longest chain takes 763 cycles.
+partition p. A shift of the longest chain takes 762 cycles.
 
 15.7 Throughput
 ---------------

@@ -98,7 +98,28 @@ router's marker count. Each run's record is named in the last column.
    T45  fcu8_top        finishing ECO  +14.3     0           +10.0      0         0    n/a     13,968  release 2.0
    T46  fcu8_top        route          -34.1     -289.8      -2.4       0         0    n/a     n/a     eight-partition clock trees
    T47  fcu_top         repeater ECO   +11.2     0           +6.6       n/a       n/a  n/a     n/a     release 2.0
-   ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
+   P33  fcu_partition   ECO, GDS       +6.0      0           +7.1       0         0    n/a     n/a     releases 1.2 and 2.1
+   P34  fcu8_partition  ECO, GDS       +15.4     0           +10.2      0         0    n/a     n/a     releases 1.2 and 2.1
+   T48  fcu_top         scan           stopped   n/a         n/a        n/a       n/a  n/a     n/a     releases 1.2 and 2.1
+   T49  fcu8_top        scan           -242.0    -991.1      -0.5       n/a       n/a  n/a     n/a     releases 1.2 and 2.1
+   T50  fcu_top         clock tree     -5.1      -7.4        -331.2     n/a       n/a  n/a     n/a     releases 1.2 and 2.1
+   T51  fcu8_top        clock tree     +1.3      0           +3.4       n/a       n/a  n/a     n/a     releases 1.2 and 2.1
+   T52  fcu_top         clock tree     +4.3      0           -2.4       n/a       n/a  n/a     n/a     releases 1.2 and 2.1
+   T53  fcu_top         repeater ECO   stopped   n/a         n/a        n/a       n/a  n/a     n/a     releases 1.2 and 2.1
+   T54  fcu8_top        ECO            +11.3     0           +9.5       0         0    n/a     n/a     releases 1.2 and 2.1
+ROWS_FINAL   ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
+
+Runs P33 to T54 are recorded in the record of releases 1.2 and 2.1,
+section 3. P33 and P34 are the release build's partitions. T48 stopped in
+scan on a chain of 871 flops, and the eight-partition top on one of 925. T49 is timed with ideal clocks after scan. T50
+and T52 are the clock tree stage, placement parasitics, T50 with the trim
+that delayed every leaf and T52 with one register H-tree. T51 is the
+eight-partition top's tree stage with the same trim (registers at 704.1 ps
+mean). T53 reached
+setup +12.6 ps and hold +9.6 ps in the top's ECO and stopped in the
+repeater ECO on DRT-0297. T54 is the eight-partition top's ECO (routed at setup -0.4 ps and hold
+-9.1 ps) on the RTL before the queue pointers were sized to the queue,
+stopped for that change.
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
 ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the

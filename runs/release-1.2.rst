@@ -1,0 +1,125 @@
+=========================
+Releases 1.2 and 2.1
+=========================
+
+1. Product
+==========
+
+Releases 1.2 (six partitions) and 2.1 (eight partitions) are releases 1.1.2
+and 2.0 with five repairs of the RTL, found by driving the top ports of
+both units (design review, section 7, rows 37 to 41). Both units are built
+again from the RTL through every stage of the flow, its ECO stages
+included, and signed off again. The partition RTL changes in the sequencer
+alone, and the top RTL in the reset pipeline, the scheduler, the input
+ports, the status and configuration crossings, the result bus and the
+merge.
+
+2. Repairs and their tests
+==========================
+
+Each repair has a run of the project's benches that fails without it. The
+runs and what they gave on the RTL before each repair are listed below.
+Each repair holds in both units.
+
+.. table:: Repairs and failing runs
+
+   ===  ==========================  ================  ================================================
+   Row  Repair                      Bench run         Before the repair
+   ===  ==========================  ================  ================================================
+   37   sequencer waits for the     partition         "2 engine accesses meet on bank 3" (assertion),
+        pass-0 write-backs          short_stripes     result 768 of case short_n4 differs from the
+                                                      model
+   38   stream pairing after a      top core_reset    "out_bwd: frame starting with beat ... is none
+        core reset                                    of the sent frames 0 to 3", both units
+   39   top held in reset across    top short_reset   "output beats 96/96 of 192 after 40000 cycles"
+        the partition columns                         after a reset of one edge, both units
+   40   status words kept through   top regs          DISCARDED gains 0 where 4 beats were discarded,
+        a core reset                                  FRAMES 1 where 2, both units
+   41   two-lane result bus and     top workload      "vectors_per_kcycle 347.8 below the unit rate
+        early credits                                 of 353.2" at eight partitions
+   ===  ==========================  ================  ================================================
+
+The second part of short_reset (eight partitions, W 8, H 8, a five-cycle
+reset 2,012, 2,092 and 2,119 cycles after the first beat) did not fail
+before the repair at the bench's clock phase. In scratch runs the
+configuration change under busy partitions showed in 604 of 604 points of a
+sweep over those times, and the bank assertion fired once, at 2,123 cycles.
+The iter0 run was folded into other runs to keep twelve runs, and its case
+is still run, with stalls, by backpressure, regs and stream_error.
+
+The top workload run now sends one frame of a full group and 300 rows at
+full rate on every port and counts the output vectors over the middle half
+of the frame. Its figures are given below.
+
+.. table:: Sustained rate, top workload run
+
+   =============================  ==================  ==================
+   Figure                         six partitions      eight partitions
+   =============================  ==================  ==================
+   vectors per 1000 cycles        347.8               381.0
+   (before the rate repair)       347.8               347.8
+   cycles per group row           276                 336
+   vector passes per partition    456.5               458.3
+   unit rate from 425             324                 353
+   =============================  ==================  ==================
+
+The merge's queues hold two results a lane. Four gave the same figures
+for 1,454 more cells in the six-partition top (14,474 synthesised in place
+of 13,020).
+
+A scratch review of the changed RTL (scratch benches in a build folder, both
+units) found no further fault. It ran back-to-back stripes of H 1 to 12 at
+every N, odd stripe counts and frames of one to three groups under random
+back-pressure, one- and two-edge core resets at every cycle over the end of
+a frame, status events at every reset offset, and repeated stream-pairing
+resets. One case fails by design: a fabric and a core reset together, with
+a forward mark lost, pair the next frames one apart, because the count of
+lost marks is cleared with both resets. The interface, section 5.3, now
+states that after both resets the sender starts both streams with the same
+frame.
+
+3. Build
+========
+
+Both units were built with ``make signoff`` and ``make signoff-fcu8`` in
+the main work tree, side by side at six threads each, from the committed
+files of commit COMMIT, with an empty build folder at the start of the
+session. The partitions were built first (runs P33 and P34). The tops then
+needed four changes before they could close, each found in its own stage's
+report and each a commit of its own. They are listed below as the runs that
+found them.
+
+.. table:: Top runs before the release build
+
+   ====  ========  ==========  ==================================================  ==========================================
+   Run   Level     Stage       Finding                                             Change
+   ====  ========  ==========  ==================================================  ==========================================
+   T48   fcu_top   scan        "a chain of 871 flops exceeds 800": the two-lane    chain 3 carries the core flops beyond
+                               result bus and its queues raised the top's core     three equal chains between two DLLx1
+                               flops to 2,625 on three chains                      lockup latches, its ends on fabric flops
+   T49   fcu8_top  scan        cfg_height[2] to u_merge.granted_q[4] -114.8 ps     the merge keeps a registered copy of the
+                               with ideal clocks: the shadow register sits across  last row
+                               the die from the merge's new credit logic
+   T50   fcu_top   clock tree  the skew trim delayed every leaf in all eight       the lockup latches leave the tree during
+                               rounds, registers at 716.9 ps mean: the latches'    the trim
+                               clock pins read 60 ps after their leaves
+   T51   fcu8_top  clock tree  the same, registers at 704.1 ps mean                the same
+   T52   fcu_top   clock tree  one H-tree from the channel's middle spread the     five register regions fed from the trunk,
+                               registers from 501.5 to 667.8 ps, 584.2 ps mean     as in the eight-partition top
+                               after the trim, after the partitions' leaves
+   ====  ========  ==========  ==================================================  ==========================================
+
+The scan stage of T48 also showed that the core snake had been turned to
+chain 0's ports before it was cut, so chain 0 took the east end and its
+last flop drove scan_out[0] across the die (-242.0 ps in T49). The snake is
+now cut from west to east first, as before.
+
+4. Results
+==========
+
+RESULTS
+
+5. Open items
+=============
+
+OPEN
