@@ -302,14 +302,18 @@ foreach {round level} $rounds {
     # A pin without an access point can stop the router on a net that it
     # never touched (DRT-1231): that net's wire goes too, and the route
     # runs again.
+    # The error carries only its number, so the pins are read from the
+    # router's own lines.
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $report_dir/repeaters_drc.rpt -verbose 1} message]
+        set route_text [utl::teeStringEnd]
         if {!$failed} break
         if {![string match *DRT-1231* $message]} { error $message }
         set found 0
-        foreach token [regexp -all -inline {\S+/\S+} $message] {
-            lassign [split $token /] inst_name pin_name
+        foreach {line inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $route_text] {
             set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
             if {$inst eq "NULL"} continue
             set iterm [$inst findITerm $pin_name]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
