@@ -726,17 +726,19 @@ counted below for six partitions.
    Group          Wires  Content
    =============  =====  ===========================================================
    Fill bus       76     fill_data and fill_tag (64), fill_valid (6), fill_ready (6)
-   Result bus     76     res_data and res_tag (64), res_valid (6), res_ready (6)
+   Result bus     140    two lanes of res_data and res_tag (128), res_valid (6),
+                         res_ready (6)
    Configuration  41     cfg_* broadcast
    Status         18     sts_busy (6), sts_oow_count (12)
    Reset          1      core reset pipeline
-   Total          212    clock tree in addition
+   Total          276    clock tree in addition
    =============  =====  ===========================================================
 
 The 11.88 um channel holds 247 M4 tracks (0.048 um pitch) and 185 M6 tracks
 (0.064 um pitch), 432 in all, and 324 after the global-route adjustment of
-25%. The 212 signal wires use about 65% of the adjusted tracks, which leaves
-room for the clock tree.
+25%. The 276 signal wires use about 85% of the adjusted tracks. The second
+result lane came with the repair of the eight-partition rate, and the top
+routed with it without overflow (run T55).
 
 8.6 Layers
 ----------

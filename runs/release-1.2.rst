@@ -83,8 +83,9 @@ frame.
 
 Both units were built with ``make signoff`` and ``make signoff-fcu8`` in
 the main work tree, side by side at six threads each, from the committed
-files of commit COMMIT, with an empty build folder at the start of the
-session. The partitions were built first (runs P33 and P34). The tops then
+files of each commit named below, in a build folder that was empty at
+the start of the session. A stage ran again only where the content of its
+inputs had changed. The partitions were built first (runs P33 and P34). The tops then
 needed four changes before they could close, each found in its own stage's
 report and each a commit of its own. They are listed below as the runs that
 found them.
@@ -117,7 +118,66 @@ now cut from west to east first, as before.
 4. Results
 ==========
 
-RESULTS
+The partitions were built at commit 61f261a and are unchanged since, as
+their stages found on every later ``make`` (the later commits change top
+RTL, top scripts and documents; the partition's synthesis ran again on
+each and wrote the same netlist). The tops were built at commit c502e80,
+and the repeater ECO ran at commit 64335a1. The figures of each run are
+given below.
+
+.. table:: Release build
+
+   ====================================  ==================  ==================  ==================
+   Figure                                P33 / P34           T55 (fcu_top)       T57 (fcu8_top)
+   ====================================  ==================  ==================  ==================
+   sign-off                              PASS / PASS         T55SO               T57SO
+   setup at SS, sign-off (ps)            +6.0 / +15.4        T55SETUP            T57SETUP
+   hold at FF, sign-off (ps)             +3.2 / +11.8        T55HOLD             T57HOLD
+   power (mW)                            62.4 / 62.3         T55POWER            T57POWER
+   routed, flow's report (ps)            -13.3 / +15.4       -18.7 / -10.3       -0.3 / -12.7
+   after the ECO stage (ps)              +6.0 / +15.4        +13.1 / +9.1        +10.2 / +6.9
+   top registers at the tree stage (ps)  n/a                 483.5 to 534.4      511.7 to 556.9
+   ====================================  ==================  ==================  ==================
+
+The partition rows give setup and hold, the top rows setup over hold. The
+partition's route ran at six threads for 31 minutes, the top's for 15
+(six partitions) and 28 minutes (eight).
+
+The repeater ECO on T55 (run T56) stopped. Round 1 placed 215 repeaters on
+221 nets and 48 hold buffers, and the detailed route stopped on DRT-1231 at
+``fwd_head_data[48]`` (a D pin without an access point). The retry, which
+before this build could not read the pin from the error, destroyed that
+net's wire and routed again: 64 iterations left 121 markers (62 cut
+spacing, 38 shorts, 15 end-of-line keep-outs, 6 spacing) spread along the
+central channel from x = 26 to 430 um. Round 2 placed 3 repeaters. The ECO
+then measured no net over 320 ps, setup +3.0 ps and hold -1.5 ps, and the
+wire comparison found one clock net rerouted, so the stage failed. The
+central channel holds about 85% of its adjusted tracks with the second
+result lane, against 65% before, and the ECO reroutes 481 nets through it.
+
+The own checks of the six-partition unit ran on the flow's top (T55), with
+the build's ECO database of the top, since the repeater ECO did not finish:
+
+.. table:: Own checks on T55
+
+   =======================  ======  ====================================================
+   Check                    Result  Figures
+   =======================  ======  ====================================================
+   scan shift, partition    pass    8 chains of 627 and 628 flops
+   scan shift, top          pass    52 chains, the top's four of 721 flops
+   flat timing              FAIL    func setup +6.0 ps, func hold -5.1 ps (8 endpoints,
+                                    out_bwd_ready), shift hold -46.8 ps (fab_rst_n into
+                                    u_cdc.u_fab_running_sync.stage1)
+   clock hierarchy          FAIL    insertion 592.1 ps, skew 106.9 ps over 100; partition
+                                    pins 291.7 ps; top registers 499.7 to 592.1 ps
+   floorplan, partition     pass    utilisation 52.8%
+   floorplan, top           pass    channels 4.32 and 11.88 um
+   =======================  ======  ====================================================
+
+The reset check, the IR share and the Vt census need the top's sign-off
+netlist and report of the delivered top and were not run for release 1.2.
+
+FCU8RESULTS
 
 5. Open items
 =============

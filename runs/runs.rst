@@ -107,9 +107,12 @@ router's marker count. Each run's record is named in the last column.
    T52  fcu_top         clock tree     +4.3      0           -2.4       n/a       n/a  n/a     n/a     releases 1.2 and 2.1
    T53  fcu_top         repeater ECO   stopped   n/a         n/a        n/a       n/a  n/a     n/a     releases 1.2 and 2.1
    T54  fcu8_top        ECO            +11.3     0           +9.5       0         0    n/a     n/a     releases 1.2 and 2.1
-ROWS_FINAL   ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
+   T55  fcu_top         ECO, GDS       +13.1     0           +9.1       0         0    n/a     n/a     releases 1.2 and 2.1
+   T56  fcu_top         repeater ECO   +3.0      0           -1.5       n/a       121  n/a     n/a     releases 1.2 and 2.1
+   T57  fcu8_top        finishing ECO  +10.2     0           +10.4      0         0    n/a     n/a     releases 1.2 and 2.1
+   ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
-Runs P33 to T54 are recorded in the record of releases 1.2 and 2.1,
+Runs P33 to T57 are recorded in the record of releases 1.2 and 2.1,
 section 3. P33 and P34 are the release build's partitions. T48 stopped in
 scan on a chain of 871 flops, and the eight-partition top on one of 925. T49 is timed with ideal clocks after scan. T50
 and T52 are the clock tree stage, placement parasitics, T50 with the trim
@@ -119,7 +122,9 @@ mean). T53 reached
 setup +12.6 ps and hold +9.6 ps in the top's ECO and stopped in the
 repeater ECO on DRT-0297. T54 is the eight-partition top's ECO (routed at setup -0.4 ps and hold
 -9.1 ps) on the RTL before the queue pointers were sized to the queue,
-stopped for that change.
+stopped for that change. T55 and T57 are the release build's tops, T55
+after its ECO stage. T56 is the repeater ECO on T55, which stopped with
+121 router markers, one clock net rerouted and hold -1.5 ps at FF.
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
 ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the

@@ -1,17 +1,17 @@
 name,figure,value
 fcu8_partition,bench_vector_passes_per_kcycle,464.3
-fcu8_partition,cell_area_um2,7079.57
+fcu8_partition,cell_area_um2,7149.8
 fcu8_partition,core_area_um2,19399.6
 fcu8_partition,die_area_um2,20015.4
 fcu8_partition,excepted_endpoints,0
 fcu8_partition,exceptions,4
-fcu8_partition,hold_slack_ns,0.000728
+fcu8_partition,hold_slack_ns,0.011758
 fcu8_partition,period_ns,1.122
-fcu8_partition,power_mw,62.0797
-fcu8_partition,setup_slack_ns,0.013375
-fcu8_partition,synth_cells,52741
-fcu8_partition,timed_endpoints,21392
-fcu8_partition,wire_length_um,288522
+fcu8_partition,power_mw,62.3027
+fcu8_partition,setup_slack_ns,0.015368
+fcu8_partition,synth_cells,52727
+fcu8_partition,timed_endpoints,21408
+fcu8_partition,wire_length_um,293129
 fcu8_top,bench_vectors_per_kcycle,384.7
 fcu8_top,cell_area_um2,2026.78
 fcu8_top,core_area_um2,181422
