@@ -416,8 +416,10 @@ register yet.
 The faults below were found by driving the top ports of both units, after
 both were laid out. Each has a run of the project's benches that fails
 without its fix, and each fix holds in both units. The status column gives
-the state in the rebuild of both units (section 5 of the run record of
-release 1.2 and 2.1).
+the state of the benches at commit c502e80. The layouts of both units were
+rebuilt with the repairs: both partitions give SIGNOFF PASS (runs P33 and
+P34), and both tops give SIGNOFF FAIL on checks that the record of
+releases 1.2 and 2.1 lists in its section 4.
 
 .. table:: Faults found at the top ports
 

@@ -1209,6 +1209,12 @@ typical-only SRAM view are estimates.
                                                     partition's tree stage, figures
                                                     estimates
    Top bench, eight partitions      ee318f5         all runs pass, workload figure 384.7
+                                                    (the earlier 40-row workload)
+   Partition P33 and P34            61f261a         releases 1.2 and 2.1; SIGNOFF PASS
+   Tops T55 and T57                 c502e80         releases 1.2 and 2.1; SIGNOFF FAIL (the
+                                                    record of releases 1.2 and 2.1)
+   Top benches, both units          c502e80         all runs pass, sustained workload 347.8
+                                                    (six partitions) and 381.0 (eight)
    ===============================  ==============  ==========================================
 
 14. RTL freeze

@@ -130,10 +130,9 @@ given below.
    ====================================  ==================  ==================  ==================
    Figure                                P33 / P34           T55 (fcu_top)       T57 (fcu8_top)
    ====================================  ==================  ==================  ==================
-   sign-off                              PASS / PASS         T55SO               T57SO
-   setup at SS, sign-off (ps)            +6.0 / +15.4        T55SETUP            T57SETUP
-   hold at FF, sign-off (ps)             +3.2 / +11.8        T55HOLD             T57HOLD
-   power (mW)                            62.4 / 62.3         T55POWER            T57POWER
+   sign-off                              PASS / PASS         FAIL, 3 checks      FAIL, 4 checks
+   setup at SS, sign-off (ps)            +6.0 / +15.4        T55SETUP            -36.5
+   hold at FF, sign-off (ps)             +3.2 / +11.8        -5.3 (func)         T57HOLD
    routed, flow's report (ps)            -13.3 / +15.4       -18.7 / -10.3       -0.3 / -12.7
    after the ECO stage (ps)              +6.0 / +15.4        +13.1 / +9.1        +10.2 / +6.9
    top registers at the tree stage (ps)  n/a                 483.5 to 534.4      511.7 to 556.9
@@ -177,9 +176,60 @@ the build's ECO database of the top, since the repeater ECO did not finish:
 The reset check, the IR share and the Vt census need the top's sign-off
 netlist and report of the delivered top and were not run for release 1.2.
 
-FCU8RESULTS
+The sign-off runs of both tops fail. Their failed items are listed below,
+from the sign-off reports.
+
+.. table:: Failed sign-off items
+
+   ======  ==========  ========================================================================
+   Run     Check       Item
+   ======  ==========  ========================================================================
+   T55     slack       hold func FF -5.3 ps, ``out_bwd_ready`` to ``out_bwd_valid``, 8 endpoints;
+                       hold shift FF -46.8 ps, ``fab_rst_n`` to
+                       ``u_cdc.u_fab_running_sync.stage1``
+   T55     clocks      port skew func FF 64.9 ps (56.1 ps allowed), 50 of 721 port registers
+   T55     rtl         67 of 2,921 registers differ from the RTL (``cfg_loaded``,
+                       ``u_cdc.cfg_req_q``, ``u_cdc.cfg_state_q``, ``u_cdc.poisoned_q``)
+   T57     slack       setup func SS -36.5 ps, ``scan_lockup_fabric/Q`` to
+                       ``u_fifo_fwd.slot_q[1][86]`` SI, one endpoint
+   T57     routing     minimum area and corner spacing markers on M2 to M6 (12,274 minimum
+                       area on M2), with the note that no wire has a patch
+   T57     clocks      port skew func FF 59.6 ps (56.1 ps allowed), 37 of 721 port registers
+   T57     rtl         1,362 of 3,080 registers differ or have no partner
+   ======  ==========  ========================================================================
+
+The shift hold miss of T55 lies on a synchroniser's D pin, whose hold the
+flow's SDC keeps in shift and the repeater ECO's hold buffers used to mend.
+The lockup latch path of T57 is timed in func, where the flow's SDC drops
+setup on every SI pin. Gate-level simulation of every bench run passes on
+both tops' netlists, and equivalence with synthesis passes, so the rtl
+failures lie between the RTL as that check reads it and synthesis; they
+were not traced further in this session.
+
+OWN8
 
 5. Open items
 =============
 
-OPEN
+Releases 1.2 and 2.1 are not closed. Both partitions give SIGNOFF PASS,
+and both tops give SIGNOFF FAIL (section 4), and the six-partition unit's
+repeater ECO stopped. Each open item below has its cause where it was
+read.
+
+- The repeater ECO on the new layout (run T56), with the central channel
+  at about 85% of its adjusted tracks.
+- Hold in func and shift, port register skew and the rtl comparison at
+  the six-partition top (T55).
+- The lockup latch path, the finishing stage's routing patches, port
+  register skew and the rtl comparison at the eight-partition top (T57).
+- The own checks of the six-partition unit on T55: clock skew 106.9 ps
+  through both levels, flat hold -5.1 ps in func and -46.8 ps in shift.
+  The reset check, the IR share and the Vt census were not run.
+- The top's flops exceed the plan's 90% of the chain budget (2,895 and
+  3,058 against 2,880).
+- The weaknesses of the repairs that the README lists: a sender that
+  restarts both streams after a core reset, a stream-error mark behind a
+  frame at a reset, a very short fabric reset overlapping a core reset
+  (found by reasoning), and part B of ``short_reset``, which did not fail
+  before its repair at the bench's clock phase.
+- The top ``--release`` runs were not made.

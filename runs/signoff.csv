@@ -27,18 +27,18 @@ fcu8_top,synth_cells,11194
 fcu8_top,timed_endpoints,12896
 fcu8_top,wire_length_um,198097
 fcu_partition,bench_vector_passes_per_kcycle,464.3
-fcu_partition,cell_area_um2,7159.55
+fcu_partition,cell_area_um2,7218.72
 fcu_partition,core_area_um2,19399.6
 fcu_partition,die_area_um2,20118.1
 fcu_partition,excepted_endpoints,0
 fcu_partition,exceptions,4
-fcu_partition,hold_slack_ns,0.003357
+fcu_partition,hold_slack_ns,0.003155
 fcu_partition,period_ns,1.122
-fcu_partition,power_mw,62.2983
-fcu_partition,setup_slack_ns,0.011224
-fcu_partition,synth_cells,52741
-fcu_partition,timed_endpoints,21392
-fcu_partition,wire_length_um,296551
+fcu_partition,power_mw,62.4094
+fcu_partition,setup_slack_ns,0.005958
+fcu_partition,synth_cells,52727
+fcu_partition,timed_endpoints,21408
+fcu_partition,wire_length_um,298713
 fcu_top,bench_vectors_per_kcycle,361.2
 fcu_top,cell_area_um2,1971.29
 fcu_top,core_area_um2,138158

@@ -28,7 +28,7 @@ the pairing of the two streams after a core reset, the top's reset order
 against the partition columns, status events lost at a core reset, and the
 eight-partition unit's rate in full groups, which now runs on a two-lane
 result bus. Both units were laid out again from the RTL. The figures come
-from `make signoff` and `make signoff-fcu8` at commit {COMMIT}, run side by
+from `make signoff` and `make signoff-fcu8` at commit c502e80 (the repeater ECO at 64335a1), run side by
 side at six threads in the main work tree from an empty build folder (runs
 P33, T55 and T56 for release 1.2, P34 and T57 for release 2.1; record of
 releases 1.2 and 2.1). T55 is the flow's top. T56, the repeater ECO that
@@ -37,11 +37,11 @@ typical-only view or its 2.5 mW power estimate are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | {P33_V}; setup +6.0 ps at SS, hold +3.2 ps at FF | run P33 |
-| Top sign-off (flow's top) | SIGNOFF PASS | {T55_V} | run T55 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +6.0 ps at SS, hold +3.2 ps at FF | run P33 |
+| Top sign-off (flow's top) | SIGNOFF PASS | **SIGNOFF FAIL** on three checks: hold -5.3 ps at FF in func (8 endpoints, `out_bwd_ready` into the output registers) and -46.8 ps in shift (`fab_rst_n` into `u_cdc.u_fab_running_sync.stage1`), port register skew 64.9 ps at FF (56.1 ps allowed), and the rtl comparison (67 of 2,921 registers, in the configuration crossing) | run T55 |
 | Top sign-off (repeater ECO top, delivered) | SIGNOFF PASS | **not run: the repeater ECO stopped** with 121 router markers in the central channel, one clock net rerouted and hold -1.5 ps at FF | run T56 |
 | Transition at every top pin | <= 320 ps (the kit's table end) | **missed**: 144 partition pins over, worst 1,228.5 ps at SS, on the flow's top; 278.0 ps worst routed in the stopped ECO | run T55, ECO measurement |
-| Threshold flavours | no SLVT | {VT6} | Vt census |
+| Threshold flavours | no SLVT | not run on this build: the census reads the delivered top's netlist | Vt census |
 | Warp lookup, own read to weight | <= 9 cycles | 8 cycles, checked by an assertion on every pass-0 position of every partition run | partition bench |
 | Partition throughput | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P33 |
 | Unit throughput (8K120) | >= 279.3 vectors / 1000 cycles | 347.8 sustained (W 6, H 300, N 5, middle half of the frame; 456.5 vector passes a partition) | sign-off bench |
@@ -60,7 +60,8 @@ typical-only view or its 2.5 mW power estimate are estimates.
 Release 1.2 is not closed. The partition gives SIGNOFF PASS, but the
 repeater ECO, which makes the delivered top, stopped on the new layout, so
 the delivered top has no sign-off run. The flow's top (T55) is laid out and
-routed clean, and {T55_SHORT}. Its own checks fail on the clock skew
+routed clean, but its sign-off fails on hold, port register skew and the
+rtl comparison (table above). Its own checks fail on the clock skew
 through both levels (106.9 ps) and on flat hold, which the repeater ECO's
 hold buffers and leaf swaps used to close. The RTL is frozen at commit
 c502e80 (specification, section 14). Release 1.1.2, the earlier layout of
@@ -128,9 +129,39 @@ The routed top of release 2.1 (run T57); the routed partition is in
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-{TABLE8}
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +15.4 ps at SS, hold +11.8 ps at FF | run P34 |
+| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | **SIGNOFF FAIL** on four checks: setup -36.5 ps at SS on one path (the fabric lockup latch into a core flop's SI pin, timed in func), 14,000 routing markers (minimum area and corner spacing, from wires whose patches the finishing stage's extraction dropped before the database was saved), port register skew 59.6 ps at FF (56.1 ps allowed), and the rtl comparison (1,362 of 3,080 registers) | run T57 |
+| Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P34 |
+| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T57 |
+| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top COV8TOP | sign-off coverage check, runs P34 and T57 |
+| Partition outline | 19,100 to 20,300 um^2, near-square | 142.56 x 140.40 um, 20,015 um^2, 1.02:1 | run P34 |
+| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T57 |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 762, 762, 762 and 761, chain 3 with the fabric flops at its ends | scan stage, run T57 |
+| Top registers at the tree stage | between the partitions' earliest and mean leaves | 511.7 to 556.9 ps (527.1 ps mean) on placement estimates | run T57 |
+| Partition clock pins | <= 320 ps from the port, within 10 ps | PINS8 | PINS8SRC |
 
-{STATUS8}
+Release 2.1 is not closed: its partition gives SIGNOFF PASS, and its top
+gives SIGNOFF FAIL on the four checks in the table. Release 2.0 (runs P32
+and T45, its record) stays the last signed-off eight-partition unit, and
+the hand-off manifest `runs/handoff-fcu8.rst` is still its. The causes as
+far as they were read:
+
+- The lockup latch's path into a core flop's SI pin is timed in func at SS
+  (-36.5 ps). The flow's own SDC drops setup on SI pins, so the flow never
+  saw it. Placing the fabric half of chain 3 next to the core flops that
+  follow it, or a latch beside the capturing flop, is the next step.
+- The finishing stage routed 37 nets again for 11 repeaters and 10 hold
+  cells. The routing check's own note reads that no wire has a patch,
+  because extraction drops them, so the database must be written before
+  extraction.
+- The port registers of the west strip arrive up to 60 ps before the mean
+  of the top's registers at FF (`u_in_fwd.skid_data_q`), against 56.1 ps.
+- The rtl check pairs registers by name, and 1,362 of them differ or have
+  no partner; both tops fail it, the six-partition top on 67 registers of
+  the configuration crossing. Gate-level simulation of every bench run
+  passes on both netlists, and equivalence with synthesis passes, so the
+  difference lies between the RTL as the check reads it and synthesis. It
+  was not traced further.
 
 ## Tools
 
