@@ -1609,7 +1609,8 @@ The top workload run at eight partitions (N = 6, section 12.2) measures
 381.0 vectors per 1000 cycles, 336 cycles a group row, which is 458.3
 vector passes per 1000 cycles in each partition, against the unit rate of
 353 and the need of 279.3, and every top run passes. Line and branch
-coverage at eight partitions is COVERAGE8. In a group row of 336 cycles the
+coverage at eight partitions is 99.6% and 98.5% at the top (commit c502e80)
+and 99.87% and 99.58% in the partition. In a group row of 336 cycles the
 fill bus carries 144 beats (43%) and each lane of the result bus 64 (19%).
 
 15.8 Power

@@ -131,8 +131,8 @@ given below.
    Figure                                P33 / P34           T55 (fcu_top)       T57 (fcu8_top)
    ====================================  ==================  ==================  ==================
    sign-off                              PASS / PASS         FAIL, 3 checks      FAIL, 4 checks
-   setup at SS, sign-off (ps)            +6.0 / +15.4        T55SETUP            -36.5
-   hold at FF, sign-off (ps)             +3.2 / +11.8        -5.3 (func)         T57HOLD
+   setup at SS, sign-off (ps)            +6.0 / +15.4        +30.2               -36.5
+   hold at FF, sign-off (ps)             +3.2 / +11.8        -5.3 (func)         +0.2
    routed, flow's report (ps)            -13.3 / +15.4       -18.7 / -10.3       -0.3 / -12.7
    after the ECO stage (ps)              +6.0 / +15.4        +13.1 / +9.1        +10.2 / +6.9
    top registers at the tree stage (ps)  n/a                 483.5 to 534.4      511.7 to 556.9
@@ -206,7 +206,9 @@ both tops' netlists, and equivalence with synthesis passes, so the rtl
 failures lie between the RTL as that check reads it and synthesis; they
 were not traced further in this session.
 
-OWN8
+The eight-partition unit's own checks run after its top's sign-off, which
+had not finished its DRC when this record was written, so they are not
+recorded here.
 
 5. Open items
 =============

@@ -28,12 +28,18 @@ the pairing of the two streams after a core reset, the top's reset order
 against the partition columns, status events lost at a core reset, and the
 eight-partition unit's rate in full groups, which now runs on a two-lane
 result bus. Both units were laid out again from the RTL. The figures come
-from `make signoff` and `make signoff-fcu8` at commit c502e80 (the repeater ECO at 64335a1), run side by
-side at six threads in the main work tree from an empty build folder (runs
-P33, T55 and T56 for release 1.2, P34 and T57 for release 2.1; record of
-releases 1.2 and 2.1). T55 is the flow's top. T56, the repeater ECO that
-makes the delivered top, stopped (section Status). Figures that rest on the SRAM's
-typical-only view or its 2.5 mW power estimate are estimates.
+from `make signoff` and `make signoff-fcu8` at commit c502e80 (the
+repeater ECO at 64335a1), run side by side at six threads in the main work
+tree, whose build folder was empty at the start of the session (runs P33,
+T55 and T56 for release 1.2, P34 and T57 for release 2.1; record of
+releases 1.2 and 2.1). The partitions' sign-off runs were made with
+`--record` beside the tops' flows, and the other steps of
+`scripts/signoff_all.sh` ran by hand after `make` had built the
+eight-partition hand-off. For the six-partition unit `make` stopped at the
+repeater ECO, and the flow's top was signed off by hand with
+`signoff/fcu_top.toml`. T55 is the flow's top. T56, the repeater ECO that makes the delivered top,
+stopped (section Status). Figures that rest on the SRAM's typical-only
+view or its 2.5 mW power estimate are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -133,7 +139,7 @@ The routed top of release 2.1 (run T57); the routed partition is in
 | Top sign-off | SIGNOFF PASS, func and shift, SS and FF | **SIGNOFF FAIL** on four checks: setup -36.5 ps at SS on one path (the fabric lockup latch into a core flop's SI pin, timed in func), 14,000 routing markers (minimum area and corner spacing, from wires whose patches the finishing stage's extraction dropped before the database was saved), port register skew 59.6 ps at FF (56.1 ps allowed), and the rtl comparison (1,362 of 3,080 registers) | run T57 |
 | Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P34 |
 | Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T57 |
-| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top COV8TOP | sign-off coverage check, runs P34 and T57 |
+| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.6% / 98.5% | sign-off coverage check, runs P34 and T57 |
 | Partition outline | 19,100 to 20,300 um^2, near-square | 142.56 x 140.40 um, 20,015 um^2, 1.02:1 | run P34 |
 | Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T57 |
 | Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 762, 762, 762 and 761, chain 3 with the fabric flops at its ends | scan stage, run T57 |
