@@ -144,7 +144,7 @@ The routed top of release 2.1 (run T57); the routed partition is in
 | Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T57 |
 | Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 762, 762, 762 and 761, chain 3 with the fabric flops at its ends | scan stage, run T57 |
 | Top registers at the tree stage | between the partitions' earliest and mean leaves | 511.7 to 556.9 ps (527.1 ps mean) on placement estimates | run T57 |
-| Partition clock pins | <= 320 ps from the port, within 10 ps | PINS8 | PINS8SRC |
+| Partition clock pins | <= 320 ps from the port, within 10 ps | not measured on this build (its own checks had not run); **331.1 ps** in release 2.0, pending in `signoff/pending` | clock hierarchy check, run T45 |
 
 Release 2.1 is not closed: its partition gives SIGNOFF PASS, and its top
 gives SIGNOFF FAIL on the four checks in the table. Release 2.0 (runs P32
