@@ -130,7 +130,7 @@ given below.
    ====================================  ==================  ==================  ==================
    Figure                                P33 / P34           T55 (fcu_top)       T57 (fcu8_top)
    ====================================  ==================  ==================  ==================
-   sign-off                              PASS / PASS         FAIL, 3 checks      FAIL, 4 checks
+   sign-off                              PASS / PASS         FAIL, 3 of 29       FAIL, 4 checks
    setup at SS, sign-off (ps)            +6.0 / +15.4        +30.2               -36.5
    hold at FF, sign-off (ps)             +3.2 / +11.8        -5.3 (func)         +0.2
    routed, flow's report (ps)            -13.3 / +15.4       -18.7 / -10.3       -0.3 / -12.7
@@ -176,8 +176,11 @@ the build's ECO database of the top, since the repeater ECO did not finish:
 The reset check, the IR share and the Vt census need the top's sign-off
 netlist and report of the delivered top and were not run for release 1.2.
 
-The sign-off runs of both tops fail. Their failed items are listed below,
-from the sign-off reports.
+The sign-off runs of both tops fail. T55 gave SIGNOFF FAIL with 26 checks
+passed, DRC and LVS among them, at 380.7 mW and 199,800 um of wire. T57's
+DRC was still running when this record was written, and its four failed
+checks had been printed. The failed items are listed below, from the
+sign-off reports.
 
 .. table:: Failed sign-off items
 

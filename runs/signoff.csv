@@ -39,20 +39,20 @@ fcu_partition,setup_slack_ns,0.005958
 fcu_partition,synth_cells,52727
 fcu_partition,timed_endpoints,21408
 fcu_partition,wire_length_um,298713
-fcu_top,bench_vectors_per_kcycle,361.2
-fcu_top,cell_area_um2,1971.29
+fcu_top,bench_vectors_per_kcycle,347.8
+fcu_top,cell_area_um2,2182.41
 fcu_top,core_area_um2,138158
 fcu_top,die_area_um2,141151
-fcu_top,excepted_endpoints,273
+fcu_top,excepted_endpoints,277
 fcu_top,exceptions,9
-fcu_top,hold_slack_ns,0.00706
+fcu_top,hold_slack_ns,-0.046826
 fcu_top,max_delays_ns,1.122
 fcu_top,period_ns,1.122
-fcu_top,power_mw,379.525
-fcu_top,setup_slack_ns,0.014513
-fcu_top,synth_cells,11141
-fcu_top,timed_endpoints,11752
-fcu_top,wire_length_um,176566
+fcu_top,power_mw,380.722
+fcu_top,setup_slack_ns,0.030209
+fcu_top,synth_cells,13041
+fcu_top,timed_endpoints,13628
+fcu_top,wire_length_um,199797
 fcu_top_eco,bench_vectors_per_kcycle,361.2
 fcu_top_eco,cell_area_um2,1996.25
 fcu_top_eco,core_area_um2,138158

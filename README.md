@@ -44,7 +44,7 @@ view or its 2.5 mW power estimate are estimates.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +6.0 ps at SS, hold +3.2 ps at FF | run P33 |
-| Top sign-off (flow's top) | SIGNOFF PASS | **SIGNOFF FAIL** on three checks: hold -5.3 ps at FF in func (8 endpoints, `out_bwd_ready` into the output registers) and -46.8 ps in shift (`fab_rst_n` into `u_cdc.u_fab_running_sync.stage1`), port register skew 64.9 ps at FF (56.1 ps allowed), and the rtl comparison (67 of 2,921 registers, in the configuration crossing) | run T55 |
+| Top sign-off (flow's top) | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks pass (DRC and LVS among them), setup +30.2 ps at SS, 380.7 mW; three fail: hold -5.3 ps at FF in func (8 endpoints, `out_bwd_ready` into the output registers) and -46.8 ps in shift (`fab_rst_n` into `u_cdc.u_fab_running_sync.stage1`), port register skew 64.9 ps at FF (56.1 ps allowed), and the rtl comparison (67 of 2,921 registers, in the configuration crossing) | run T55 |
 | Top sign-off (repeater ECO top, delivered) | SIGNOFF PASS | **not run: the repeater ECO stopped** with 121 router markers in the central channel, one clock net rerouted and hold -1.5 ps at FF | run T56 |
 | Transition at every top pin | <= 320 ps (the kit's table end) | **missed**: 144 partition pins over, worst 1,228.5 ps at SS, on the flow's top; 278.0 ps worst routed in the stopped ECO | run T55, ECO measurement |
 | Threshold flavours | no SLVT | not run on this build: the census reads the delivered top's netlist | Vt census |
@@ -136,7 +136,7 @@ The routed top of release 2.1 (run T57); the routed partition is in
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +15.4 ps at SS, hold +11.8 ps at FF | run P34 |
-| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | **SIGNOFF FAIL** on four checks: setup -36.5 ps at SS on one path (the fabric lockup latch into a core flop's SI pin, timed in func), 14,000 routing markers (minimum area and corner spacing, from wires whose patches the finishing stage's extraction dropped before the database was saved), port register skew 59.6 ps at FF (56.1 ps allowed), and the rtl comparison (1,362 of 3,080 registers) | run T57 |
+| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | **SIGNOFF FAIL** on four checks (its DRC was still running when this was written): setup -36.5 ps at SS on one path (the fabric lockup latch into a core flop's SI pin, timed in func), 14,000 routing markers (minimum area and corner spacing, from wires whose patches the finishing stage's extraction dropped before the database was saved), port register skew 59.6 ps at FF (56.1 ps allowed), and the rtl comparison (1,362 of 3,080 registers) | run T57 |
 | Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P34 |
 | Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T57 |
 | Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.6% / 98.5% | sign-off coverage check, runs P34 and T57 |
