@@ -21,6 +21,9 @@ set synth_flavours    {RVT LVT}
 set synth_keep_cost   4000
 set synth_abc_target  1088
 set synth_abc_module_targets {}
+# Registers keep the RTL's names and encoding (see synth.tcl), so that
+# sign-off's comparison with the RTL pairs every register.
+set synth_rtl_registers 1
 
 # ----------------------------------------------------------------------------
 # Hardened views read beside the kit

@@ -54,7 +54,20 @@ hierarchy -check -top $design
 # ----------------------------------------------------------------------------
 # Large units keep their boundary, so timing repair sees them whole and
 # their cells keep the module name. Small glue is flattened into its parent.
-synth -top $design -run :fine
+# A top keeps each register as the RTL names it, so that sign-off can pair
+# its registers with the RTL's: no FSM recoding (the configuration
+# crossing's state register came out one-hot), and arrays held in
+# registers are mapped a word at a time ahead of synthesis, since port
+# widening merged the eight-partition scheduler's eight 4-bit credit
+# counts into two 16-bit words.
+if {[info exists synth_rtl_registers] && $synth_rtl_registers} {
+    yosys proc
+    opt_clean
+    memory -nowiden
+    synth -top $design -nofsm -run :fine
+} else {
+    synth -top $design -run :fine
+}
 
 # Library cells and black boxes count as one gate each, as the cost estimate
 # has no figure for an instanced black box.
