@@ -96,14 +96,20 @@ foreach run $chains {
 
 scan_stitch [lrange $chains 0 2] [lrange $in_ports 0 2] [lrange $out_ports 0 2] BUFx2_ASAP7_75t_R
 
-# Chain 3 by hand, since its lockup latches pass D to Q
+# Chain 3 by hand, since its lockup latches pass D to Q. Each latch takes
+# the clock of the flop before it and stands beside the flop after it, so
+# the long wire between the domains lies inside one clock domain: functional
+# mode times the latch's output into the next scan input against one core
+# period, and from beside the launching flop that link took 1.14 ns on the
+# eight-partition top (run T57).
 set block [ord::get_db_block]
 set previous [[$block findBTerm {scan_in[3]}] getNet]
 foreach inst [concat $fabric_head [list lockup_fabric] $middle [list lockup_core] $fabric_tail] {
     if {$inst in {lockup_fabric lockup_core}} {
         set after [expr {$inst eq "lockup_fabric" ? [lindex $fabric_head end] : [lindex $middle end]}]
+        set next  [expr {$inst eq "lockup_fabric" ? [lindex $middle 0] : [lindex $fabric_tail 0]}]
         set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] scan_$inst]
-        lassign [scan_center $after] x y
+        lassign [scan_center $next] x y
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED
         [$latch findITerm CLK] connect [[$after findITerm CLK] getNet]
