@@ -75,7 +75,6 @@ set north_length [expr {$channel_y - $start_y}]
 set path_length [expr {$north_length + $middle_x - $strip_x}]
 set stages [expr {int(ceil($path_length / ($repeater_spacing * $dbu)))}]
 set driven $clock_net
-set trunk_repeaters {}
 for {set stage 0} {$stage < $stages} {incr stage} {
     set along [expr {$stage * $path_length / double($stages)}]
     if {$along <= $north_length} {
@@ -86,7 +85,6 @@ for {set stage 0} {$stage < $stages} {incr stage} {
         set y $channel_y
     }
     set repeater [place_clock_buffer core_clk_trunk_$stage $repeater_master $x $y]
-    lappend trunk_repeaters $repeater
     [$repeater findITerm A] connect $driven
     set driven [[$repeater findITerm Y] getNet]
 }
@@ -156,21 +154,16 @@ dict for {region members} $regions {
     set region_x [expr {$sum_x / $count}]
     set region_y [expr {$sum_y / $count}]
 
-    # A region beside the trunk takes its feed there, since one from the
-    # channel's middle left the west strip 25 ps behind the other regions.
+    # Every region takes its feed at the trunk's end. The west strip fed
+    # from the trunk repeater beside it needed ten delay buffers to reach
+    # the level, and those shrink more from the slow to the fast corner
+    # than the wire of the east strip's feed: the input port registers
+    # then ran 52 ps ahead of the port registers' mean at FF (run T55).
+    # Fed from the middle, both strips reach their registers over the same
+    # kind of stages.
     set feed_net $register_feed
     set feed_x $middle_x
     set feed_y $channel_y
-    foreach repeater $trunk_repeaters {
-        set box [$repeater getBBox]
-        set repeater_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set repeater_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {abs($repeater_x - $region_x) + abs($repeater_y - $region_y) < 30 * $dbu} {
-            set feed_net [[$repeater findITerm Y] getNet]
-            set feed_x $repeater_x
-            set feed_y $repeater_y
-        }
-    }
 
     # Feed along the channel, then along the strip
     set start [place_clock_buffer core_clk_${region}_feed_0 $repeater_master $feed_x $feed_y]
