@@ -28,8 +28,7 @@ PARTITION_VIEWS := $(PARTITION)/fcu_partition.lef $(PARTITION)/fcu_partition_ss.
 .PHONY: all check kit signoff handoff handoff-views abstract-top scan-shift flat-timing clock-hierarchy \
         synth-partition floorplan-partition pdn-partition place-partition abstract-partition \
         synth-top floorplan-top pdn-top place-top scan-top \
-        scan-partition cts-partition route-partition final-partition eco-partition cts-top route-top eco-top final-top \
-        eco-repeaters
+        scan-partition cts-partition route-partition final-partition eco-partition cts-top route-top eco-top finish-top final-top
 
 all: abstract-partition final-top
 
@@ -225,62 +224,43 @@ eco-top: route-top
 	              env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP) $(OPENROAD) flow/lib/eco_vt.tcl'
 	@cat $(TOP)/reports/eco_summary.txt $(TOP)/reports/eco_vt_summary.txt
 
-# The partitions' layout comes from their own GDS, read over the abstract.
-final-top: eco-top eco-partition
-	@$(STAGE) --stamp $(TOP)/final.sha256 --log $(TOP)/final.log \
-	    --output $(TOP)/final.gds --output $(TOP)/reports/routed.png \
-	    $(addprefix --input ,$(KIT_STAMP) $(STREAM_INPUTS) $(TOP)/eco.def \
-	                         $(ABSTRACT)/fcu_partition.lef $(PARTITION)/eco.gds) \
-	    -- sh -c '$(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(TOP)/eco.def \
-	                  --lef $(ABSTRACT)/fcu_partition.lef --gds $(PARTITION)/eco.gds \
-	                  --top fcu_top --out $(TOP)/final.gds && \
-	              $(PYTHON) flow/lib/layout_picture.py $(TOP)/final.gds $(TOP)/reports/routed.png'
-
-# ----------------------------------------------------------------------------
-# Repeater ECO of the top
-# ----------------------------------------------------------------------------
-# Read from the top's released database, written beside it. The router's
-# result follows its thread count, so the stage pins its own.
-TOP_ECO     := build/fcu_top_eco
-ECO_THREADS := 8
-ECO_INPUTS  := $(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/fcu_top/setup.tcl \
-               eco/route_query.tcl constraints/fcu_top.sdc $(SIGNOFF_SDC) $(PARTITION_VIEWS)
-
-# $(call measure_transitions,DIR,REPORT)
-define measure_transitions
-	@$(STAGE) --stamp $(TOP_ECO)/$(2).sha256 --log $(TOP_ECO)/$(2).log \
-	    --output $(TOP_ECO)/reports/$(2).txt \
-	    $(addprefix --input ,$(ECO_INPUTS) eco/measure_transitions.tcl $(1)/eco.odb $(1)/eco.spef) \
-	    -- env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP_ECO) MEASURE_ODB=$(ROOT)/$(1)/eco.odb \
-	           MEASURE_SPEF=$(ROOT)/$(1)/eco.spef MEASURE_OUT=$(ROOT)/$(TOP_ECO)/reports/$(2).txt \
-	           openroad -no_init -exit -threads $(ECO_THREADS) eco/measure_transitions.tcl
-	@head -9 $(TOP_ECO)/reports/$(2).txt
+# The last slew and shift hold misses of the routed top are mended on the
+# ECO's database, in two rounds of a session each, and the result is
+# written beside it. Extraction drops the router's patches, so each round
+# saves its database before it extracts.
+# $(call finish,LEVEL,START_DIR,DIR,INPUTS)
+define finish
+	@$(STAGE) --stamp $(3)/finish.sha256 --log $(3)/finish.log \
+	    --output $(3)/eco.odb --output $(3)/eco.def --output $(3)/eco.spef \
+	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/hardened.tcl flow/lib/eco_edits.tcl \
+	                         flow/$(1)/setup.tcl flow/$(1)/finish.tcl flow/fcu_top/finish.tcl $(4) \
+	                         constraints/$(1).sdc $(SIGNOFF_SDC) $(2)/eco.odb $(2)/eco.spef) \
+	    -- sh -c 'for round in 1 2; do \
+	                  env LEVEL=$(1) BUILD_DIR=$(ROOT)/$(3) FINISH_START_DIR=$(ROOT)/$(2) FINISH_ROUND=$$round \
+	                      $(OPENROAD) flow/$(1)/finish.tcl || exit 1; \
+	              done'
+	@cat $(3)/reports/finish_summary.txt
 endef
 
-eco-repeaters: eco-top final-top
-	$(call measure_transitions,$(TOP),transitions_before)
-	@$(STAGE) --stamp $(TOP_ECO)/eco.sha256 --log $(TOP_ECO)/eco.log \
-	    --output $(TOP_ECO)/eco.odb --output $(TOP_ECO)/eco.def --output $(TOP_ECO)/eco.spef \
-	    $(addprefix --input ,$(ECO_INPUTS) eco/repeaters.tcl eco/scan_hold.tcl eco/fcu_top_eco.sdc $(TOP)/eco.odb $(TOP)/eco.spef) \
-	    -- env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP_ECO) ECO_START_DIR=$(ROOT)/$(TOP) \
-	           openroad -no_init -exit -threads $(ECO_THREADS) eco/repeaters.tcl
-	@cat $(TOP_ECO)/reports/repeaters_summary.txt
-	$(PYTHON) eco/compare_wires.py $(TOP_ECO)/reports/wires_start.txt $(TOP_ECO)/reports/wires_eco.txt \
-	    $(TOP_ECO)/reports/repeaters_changed_nets.txt --clock-nets $(TOP_ECO)/reports/clock_nets.txt \
-	    --report $(TOP_ECO)/reports/wires_compare.txt
-	@$(STAGE) --stamp $(TOP_ECO)/final.sha256 --log $(TOP_ECO)/final.log \
-	    --output $(TOP_ECO)/final.gds --output $(TOP_ECO)/reports/routed.png \
-	    $(addprefix --input ,$(KIT_STAMP) $(STREAM_INPUTS) $(TOP_ECO)/eco.def \
-	                         $(ABSTRACT)/fcu_partition.lef $(PARTITION)/eco.gds) \
-	    -- sh -c '$(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(TOP_ECO)/eco.def \
-	                  --lef $(ABSTRACT)/fcu_partition.lef --gds $(PARTITION)/eco.gds \
-	                  --top fcu_top --out $(TOP_ECO)/final.gds && \
-	              $(PYTHON) flow/lib/layout_picture.py $(TOP_ECO)/final.gds $(TOP_ECO)/reports/routed.png'
-	$(call measure_transitions,$(TOP_ECO),transitions_after)
+TOP_FINISH := build/fcu_top_finish
 
-# Views of the top for the chip from the repeater ECO's database, one
-# corner a session, with the partition's views for its instances
-TOP_ABSTRACT := $(TOP_ECO)/abstract
+finish-top: eco-top
+	$(call finish,fcu_top,$(TOP),$(TOP_FINISH),$(PARTITION_VIEWS))
+
+# The partitions' layout comes from their own GDS, read over the abstract.
+final-top: finish-top eco-partition
+	@$(STAGE) --stamp $(TOP_FINISH)/final.sha256 --log $(TOP_FINISH)/final.log \
+	    --output $(TOP_FINISH)/final.gds --output $(TOP_FINISH)/reports/routed.png \
+	    $(addprefix --input ,$(KIT_STAMP) $(STREAM_INPUTS) $(TOP_FINISH)/eco.def \
+	                         $(ABSTRACT)/fcu_partition.lef $(PARTITION)/eco.gds) \
+	    -- sh -c '$(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(TOP_FINISH)/eco.def \
+	                  --lef $(ABSTRACT)/fcu_partition.lef --gds $(PARTITION)/eco.gds \
+	                  --top fcu_top --out $(TOP_FINISH)/final.gds && \
+	              $(PYTHON) flow/lib/layout_picture.py $(TOP_FINISH)/final.gds $(TOP_FINISH)/reports/routed.png'
+
+# Views of the top for the chip from the finished database, one corner a
+# session, with the partition's views for its instances
+TOP_ABSTRACT := $(TOP_FINISH)/abstract
 
 # $(call abstract_top,LEVEL,DIR,INPUTS)
 define abstract_top
@@ -295,8 +275,8 @@ define abstract_top
 	              done'
 endef
 
-abstract-top: eco-repeaters abstract-partition
-	$(call abstract_top,fcu_top,$(TOP_ECO),$(PARTITION_VIEWS))
+abstract-top: final-top abstract-partition
+	$(call abstract_top,fcu_top,$(TOP_FINISH),$(PARTITION_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -315,12 +295,12 @@ HANDOFF_SPEF_fcu_partition     := $(ABSTRACT)/fcu_partition_slow.spef
 HANDOFF_INPUTS_fcu_partition   :=
 HANDOFF_SDC_fcu_partition      :=
 
-HANDOFF_DB_fcu_top       := $(TOP_ECO)
-HANDOFF_GDS_fcu_top      := $(TOP_ECO)/final.gds
+HANDOFF_DB_fcu_top       := $(TOP_FINISH)
+HANDOFF_GDS_fcu_top      := $(TOP_FINISH)/final.gds
 HANDOFF_ABSTRACT_fcu_top := $(TOP_ABSTRACT)
-HANDOFF_SPEF_fcu_top     := $(TOP_ECO)/eco.spef
+HANDOFF_SPEF_fcu_top     := $(TOP_FINISH)/eco.spef
 HANDOFF_INPUTS_fcu_top   := $(PARTITION_VIEWS)
-HANDOFF_SDC_fcu_top      := eco/fcu_top_eco.sdc
+HANDOFF_SDC_fcu_top      :=
 
 # $(call handoff_netlist,FOLDER,MODULE,LEVEL,DIR,INPUTS,EXTRA_SDC)
 # Verilog and one SDC for each mode, from the ECO's database, with an ECO's
@@ -392,13 +372,13 @@ define handoff_views
 	$(PYTHON) scripts/handoff_manifest.py --product $(2) --handoff $(1) --run '$(RUN)' --out $(1)/handoff.rst
 endef
 
-# Release 1.x, with the top of the repeater ECO
+# The six-partition unit, with the finished top
 handoff: all abstract-top
 	$(call handoff_views,$(HANDOFF),fcu,fcu_partition,fcu_top)
 
 # The same from the databases as they stand, without rebuilding them
 handoff-views:
-	$(call abstract_top,fcu_top,$(TOP_ECO),$(PARTITION_VIEWS))
+	$(call abstract_top,fcu_top,$(TOP_FINISH),$(PARTITION_VIEWS))
 	$(call handoff_views,$(HANDOFF),fcu,fcu_partition,fcu_top)
 
 # ----------------------------------------------------------------------------
@@ -576,14 +556,7 @@ eco-fcu8-top: route-fcu8-top
 T8F := build/fcu8_top_finish
 
 finish-fcu8-top: eco-fcu8-top
-	@$(STAGE) --stamp $(T8F)/finish.sha256 --log $(T8F)/finish.log \
-	    --output $(T8F)/eco.odb --output $(T8F)/eco.def --output $(T8F)/eco.spef \
-	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/hardened.tcl flow/lib/eco_edits.tcl \
-	                         flow/fcu8_top/setup.tcl flow/fcu8_top/finish.tcl $(T8_COMMON) \
-	                         constraints/fcu8_top.sdc $(SIGNOFF_SDC) $(T8)/eco.odb $(T8)/eco.spef) \
-	    -- env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8F) FINISH_START_DIR=$(ROOT)/$(T8) \
-	           $(OPENROAD) flow/fcu8_top/finish.tcl
-	@cat $(T8F)/reports/finish_summary.txt
+	$(call finish,fcu8_top,$(T8),$(T8F),$(T8_COMMON))
 
 final-fcu8-top: finish-fcu8-top eco-fcu8-partition
 	@$(STAGE) --stamp $(T8F)/final.sha256 --log $(T8F)/final.log \

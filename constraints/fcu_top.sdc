@@ -73,6 +73,9 @@ if {$sdc_mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The end of the kit's slew tables, on every net and on the partitions' pins
+set_max_transition 320 [current_design]
+
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95

@@ -93,33 +93,22 @@ fi
 # ----------------------------------------------------------------------------
 # Sign-off command
 # ----------------------------------------------------------------------------
-# The tops' level checks read the partition's run, so it goes first. The
-# two tops then go side by side, seven threads each at eight: much of a
-# run is single-threaded (the decks, LVS).
+# The top's level check reads the partition's run, so it goes first.
 SIGNOFF_JOBS=$THREADS
-step "fcu_partition signoff" signoff_level fcu_partition
-tail -3 build/checks/fcu_partition_signoff.txt
-SIGNOFF_JOBS=$(( THREADS * 7 / 8 > 0 ? THREADS * 7 / 8 : 1 ))
-declare -A started
-for level in fcu_top fcu_top_eco; do
-    signoff_level "$level" &
-    started[$level]=$!
-    sleep 120
-done
-for level in fcu_top fcu_top_eco; do
-    step "$level signoff" wait "${started[$level]}"
+for level in fcu_partition fcu_top; do
+    step "$level signoff" signoff_level "$level"
     tail -3 "build/checks/${level}_signoff.txt"
 done
 
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-# The top's checks read the repeater ECO's database, which is the one
+# The top's checks read the finishing ECO's database, which is the one
 # delivered.
 partition_netlist=build/signoff/fcu_partition/layout/final.v
-top_netlist=build/signoff/fcu_top_eco/layout/final.v
-top_odb=build/fcu_top_eco/eco.odb
-top_spef=build/fcu_top_eco/eco.spef
+top_netlist=build/signoff/fcu_top/layout/final.v
+top_odb=build/fcu_top_finish/eco.odb
+top_spef=build/fcu_top_finish/eco.spef
 
 step "scan shift fcu_partition" scripts/scan_shift.sh fcu_partition
 step "scan shift fcu_top" scripts/scan_shift.sh fcu_top --odb "$top_odb" \
@@ -128,12 +117,12 @@ step "reset check fcu_partition" scripts/reset_check.sh fcu_partition --netlist 
 step "reset check fcu_top" scripts/reset_check.sh fcu_top --netlist "$top_netlist" --netlist "$partition_netlist"
 step "flat timing" scripts/flat_timing.sh --top "$top_odb" --top-spef "$top_spef"
 step "clock hierarchy" scripts/clock_hierarchy.sh --top "$top_odb" --top-spef "$top_spef"
-step "ir share" python3 scripts/ir_share.py --top build/signoff/fcu_top_eco/report.json
+step "ir share" python3 scripts/ir_share.py --top build/signoff/fcu_top/report.json
 step "floorplan fcu_partition" scripts/check_floorplan.sh fcu_partition build/fcu_partition/eco.odb
 step "floorplan fcu_top" scripts/check_floorplan.sh fcu_top "$top_odb"
 step "vt census fcu_partition" python3 scripts/vt_census.py --level fcu_partition \
     --netlist "$partition_netlist" --gds build/fcu_partition/eco.gds
 step "vt census fcu_top" python3 scripts/vt_census.py --level fcu_top --block fcu_partition \
-    --netlist "$top_netlist" --gds build/fcu_top_eco/final.gds
+    --netlist "$top_netlist" --gds build/fcu_top_finish/final.gds
 
 summary

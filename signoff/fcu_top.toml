@@ -6,8 +6,8 @@ include = ["signoff/fcu_top.limits.toml", "signoff/fcu_top.common.toml"]
 
 [files]
 synth = "build/fcu_top/synth.v"
-odb   = "build/fcu_top/eco.odb"
-gds   = "build/fcu_top/final.gds"
+odb   = "build/fcu_top_finish/eco.odb"
+gds   = "build/fcu_top_finish/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -20,3 +20,11 @@ sdc  = ["constraints/fcu_top.sdc"]
 name = "shift"
 sdc  = ["constraints/fcu_top.sdc"]
 
+
+# ----------------------------------------------------------------------------
+# Transition limit
+# ----------------------------------------------------------------------------
+# The kit's tables end at 320 ps, and the partition's views carry no limit
+# of their own, so every pin of the top is held to that end.
+[timing]
+max_slew_ns = 0.32

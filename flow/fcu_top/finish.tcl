@@ -1,0 +1,199 @@
+# ============================================================================
+# finish.tcl
+# Top slew and shift hold ECO on the routed database, one round a session
+# ============================================================================
+
+source [file dirname [file dirname [file normalize [info script]]]]/lib/common.tcl
+source $flow_dir/lib/backend.tcl
+source $flow_dir/lib/hardened.tcl
+source $flow_dir/lib/eco_edits.tcl
+
+set stage_start [clock seconds]
+set start_dir $::env(FINISH_START_DIR)
+
+# Each round is a session of its own. Extraction drops the router's patches
+# from the database in memory, so a second round in the session that had
+# extracted wrote a database whose patched nets had lost them (run T57:
+# 12,274 minimum-area markers on M2 at sign-off). Round 1 reads the ECO's
+# database and round 2 the database and extraction of round 1.
+set round $::env(FINISH_ROUND)
+if {$round ni {1 2}} {
+    error "finish: FINISH_ROUND is $round, 1 or 2 expected"
+}
+set from_dir [expr {$round == 1 ? $start_dir : $build_dir}]
+
+# Shift mode, where the raw fabric reset reaches the core's fabric-running
+# synchroniser through its test bypass and both clocks share one edge
+set ::SIGNOFF_MODE shift
+set ::clock_tree_built 1
+read_timing_views
+read_db $from_dir/eco.odb
+read_sdc_strict $sdc_file
+set_dont_use $dont_use_cells
+set_kit_parasitics
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules
+foreach corner {ss ff} {
+    read_spef -corner $corner $from_dir/eco.spef
+}
+report_corner_timing $report_dir/finish_timing_before_$round.txt "shift mode, before round $round of the finish"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Shift hold
+# ----------------------------------------------------------------------------
+# The ECO repairs hold in the flow's constraints, whose clocks have no
+# common period, so a crossing that shift times edge to edge is left short
+# (run T40: fab_rst_n into u_cdc.u_fab_running_sync.stage1, -42 ps at FF).
+# Delay cells go straight ahead of such a pin.
+set hold_mended [mend_hold_endpoints ff 10.0 BUFx2_ASAP7_75t_R 6]
+
+# ----------------------------------------------------------------------------
+# Long nets
+# ----------------------------------------------------------------------------
+# The ECO routes every signal net again after it has sized the slow
+# drivers, and a few central-channel nets came out over the 320 ps limit at
+# sign-off (run T40: 398 ps on a 195 um net). Each net over 250 ps at SS
+# takes a repeater halfway between its driver and its far loads, which
+# halves the wire that each stage drives. A repeater that lands over a
+# partition is moved off it and can leave one side long, so round 2 reads
+# round 1's extraction.
+set repeater_cell BUFx8_ASAP7_75t_R
+set repeated {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]} continue
+    if {[net_worst_slew $net] <= 250.0} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set far_x 0
+    set far_y 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) < 40 * $dbu} continue
+        lappend far [get_pins [string map {[ \[ ] \]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        set far_x [expr {$far_x + $x}]
+        set far_y [expr {$far_y + $y}]
+    }
+    if {![llength $far]} continue
+    set x [expr {($driver_x + $far_x / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $far_y / [llength $far]) / 2.0 / $dbu}]
+    set index [llength $repeated]
+    insert_buffer -buffer_cell $repeater_cell -load_pins $far -location [list $x $y] \
+        -buffer_name finish_repeater_${round}_$index -net_name finish_repeater_${round}_${index}_net
+    lappend repeated [list [$net getName] [llength $far] $x $y]
+}
+puts "finish: round $round, [llength $hold_mended] hold cells, [llength $repeated] repeaters"
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+set edited {}
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend edited $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+move_off_macros $partition_halo_x $partition_halo_y
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement {200 60}
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+# Only the nets of new cells lose their wires, so every other route, the
+# clock trees' among them, stays as signed off in the ECO.
+set changed {}
+foreach inst $edited {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getName] ni $changed} { lappend changed [$net getName] }
+    }
+}
+foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "finish: [llength $edited] cells added, [llength $changed] nets routed again"
+set drc_report $report_dir/finish_drc_$round.rpt
+if {[llength $edited]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+    global_route -congestion_report_file $report_dir/finish_congestion_$round.rpt
+    detailed_route -output_drc $drc_report -verbose 1
+} else {
+    close [open $drc_report w]
+}
+filler_placement [concat $fill_cells [string map {_75t_R _75t_L} $fill_cells]]
+global_connect
+check_placement -verbose
+check_stage_health
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage eco
+write_def $build_dir/eco.def.partial
+file rename -force $build_dir/eco.def.partial $build_dir/eco.def
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef.partial
+file rename -force $build_dir/eco.spef.partial $build_dir/eco.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+report_corner_timing $report_dir/finish_timing_$round.txt "after round $round of the finish, shift mode, extracted parasitics"
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+# Each round writes its own lines; round 2 adds the figures of the result.
+set worst_slew 0.0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set worst_slew [expr {max($worst_slew, [net_worst_slew $net])}]
+}
+set channel [open $report_dir/finish_round_$round.txt w]
+puts $channel [format "%-32s %10d" "round $round: hold cells mended" [llength $hold_mended]]
+puts $channel [format "%-32s %10d" "round $round: repeaters" [llength $repeated]]
+puts $channel [format "%-32s %10d" "round $round: nets routed again" [llength $changed]]
+puts $channel [format "%-32s %10d" "round $round: router violations" [count_router_violations $drc_report]]
+puts $channel [format "%-32s %10.1f min" "round $round: session" [expr {([clock seconds] - $stage_start) / 60.0}]]
+close $channel
+foreach entry $repeated {
+    puts [format "finish: round %d, repeater on %-30s %3d loads at %.1f %.1f um" $round {*}$entry]
+}
+if {$round == 2} {
+    set channel [open $report_dir/finish_summary.txt w]
+    foreach done {1 2} {
+        set part [open $report_dir/finish_round_$done.txt]
+        puts -nonewline $channel [read $part]
+        close $part
+    }
+    puts $channel [format "%-32s %10.1f ps" "worst signal slew ss" $worst_slew]
+    puts $channel [format "%-32s %10.1f ps" "setup WNS ss (shift)" [sta::worst_slack -corner ss -max]]
+    puts $channel [format "%-32s %10.1f ps" "hold WNS ff (shift)" [sta::worst_slack -corner ff -min]]
+    close $channel
+    puts [exec cat $report_dir/finish_summary.txt]
+}
