@@ -84,8 +84,6 @@ step "partition early" signoff_step build/ci/partition_early.log \
     signoff/fcu_partition.toml --early build/fcu_partition/placed.odb --out build/signoff/ci_partition_early -j "$THREADS"
 step "top early" signoff_step build/ci/top_early.log \
     signoff/fcu_top.toml --early build/fcu_top/synth.v --out build/signoff/ci_top_early -j "$THREADS"
-step "top ECO early" signoff_step build/ci/top_eco_early.log \
-    signoff/fcu_top_eco.toml --early build/fcu_top/synth.v --out build/signoff/ci_top_eco_early -j "$THREADS"
 step "fcu8 partition early" signoff_step build/ci/fcu8_partition_early.log \
     signoff/fcu8_partition.toml --early build/fcu8_partition/synth.v --out build/signoff/ci_fcu8_partition_early -j "$THREADS"
 step "fcu8 top early" signoff_step build/ci/fcu8_top_early.log \

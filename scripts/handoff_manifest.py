@@ -50,14 +50,15 @@ PRODUCTS = {
         levels=(
             Level("fcu_partition", "fcu_partition", "build/fcu_partition/eco.odb", "eco-partition",
                   "abstract-partition", "abstract-partition", f"{EXTRACTION}, slow session", SDC_WRITER),
-            Level("fcu_top", "fcu_top", "build/fcu_top_eco/eco.odb", "eco-repeaters", "abstract-top",
-                  "eco-repeaters", EXTRACTION, f"{SDC_WRITER}, with eco/fcu_top_eco.sdc"),
+            Level("fcu_top", "fcu_top", "build/fcu_top_finish/eco.odb", "final-top", "abstract-top",
+                  "finish-top", EXTRACTION, SDC_WRITER),
         ),
         about=(),
         sources=(
             "The partition's views come from its ECO database, and the top's from the",
-            "database of its repeater ECO, which starts from the top's ECO database",
-            "(``build/fcu_top/eco.odb``).",
+            "database of its finishing ECO, which starts from the top's ECO database",
+            "(``build/fcu_top/eco.odb``). Each level's SDC comes from its own constraints",
+            "alone (``constraints/fcu_partition.sdc``, ``constraints/fcu_top.sdc``).",
         ),
     ),
     "fcu8": Product(
@@ -78,9 +79,8 @@ PRODUCTS = {
         ),
         sources=(
             "The partition's views come from its ECO database, and the top's from the",
-            "database of its finishing ECO. The derivative has no repeater ECO, so each level's SDC",
-            "comes from its own constraints alone (``constraints/fcu8_partition.sdc``,",
-            "``constraints/fcu8_top.sdc``).",
+            "database of its finishing ECO. Each level's SDC comes from its own",
+            "constraints alone (``constraints/fcu8_partition.sdc``, ``constraints/fcu8_top.sdc``).",
         ),
     ),
 }

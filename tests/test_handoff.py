@@ -21,7 +21,7 @@ SUFFIXES = (".gds", ".lef", ".v", ".spef", "_ss.lib", "_ff.lib", "_func.sdc", "_
 # folder, flow levels and source databases of each product
 PRODUCTS = {
     "fcu": ("handoff", ("fcu_partition", "fcu_top"),
-            ("build/fcu_partition/eco.odb", "build/fcu_top_eco/eco.odb")),
+            ("build/fcu_partition/eco.odb", "build/fcu_top_finish/eco.odb")),
     "fcu8": ("handoff8", ("fcu8_partition", "fcu8_top"),
              ("build/fcu8_partition/eco.odb", "build/fcu8_top_finish/eco.odb")),
 }
@@ -130,7 +130,8 @@ def test_manifest_release_keeps_its_columns(tmp_path):
     text = (tmp_path / "handoff.rst").read_text()
     assert "   File                                       Database " in text
     assert "Level" not in text
-    assert "eco-repeaters" in text and "with eco/fcu_top_eco.sdc" in text
+    assert "finish-top" in text
+    assert "fcu_top_eco" not in text and "eco-repeaters" not in text
 
 
 def test_manifest_names_derivative_product_and_level(tmp_path):
@@ -166,10 +167,10 @@ def test_derivative_handoff_names_modules_and_reads_its_levels():
     assert "fcu_top_eco" not in commands and "build/handoff/" not in commands
 
 
-def test_release_handoff_unchanged_in_its_sources():
+def test_release_handoff_reads_the_finished_top():
     commands = dry_run("handoff-views")
-    assert "cp build/fcu_top_eco/final.gds build/handoff/fcu_top/fcu_top.gds" in commands
-    assert "--input eco/fcu_top_eco.sdc" in commands
+    assert "cp build/fcu_top_finish/final.gds build/handoff/fcu_top/fcu_top.gds" in commands
+    assert "fcu_top_eco" not in commands and "eco/" not in commands
     assert "--level fcu_top --block fcu_partition" in commands
     assert "--product fcu --handoff build/handoff " in commands
     assert "fcu8" not in commands and "handoff8" not in commands

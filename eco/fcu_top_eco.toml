@@ -1,6 +1,8 @@
 # ============================================================================
 # fcu_top_eco.toml
 # Sign-off configuration of the top after the repeater ECO
+# Kept with the repeater ECO, outside the build. The top that the build
+# delivers is signed off by signoff/fcu_top.toml.
 # ============================================================================
 include = ["signoff/fcu_top.limits.toml", "signoff/fcu_top.common.toml"]
 
