@@ -315,8 +315,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 trim_clock_skew core_clk ss 35 BUFx4f_ASAP7_75t_R 8 1 BUFx12f_ASAP7_75t_R
+# A lockup latch opens on the falling edge, which reaches the leaves about
+# 50 ps after the rising edge at SS (run T55: 592.1 ps at scan_lockup_core
+# against 542.7 ps for the rising edge at the flops of its leaf), so each
+# latch returns to the net ahead of its leaf buffer.
 foreach {iterm net} $lockup_clocks {
+    set leaf [$net getFirstDriverInst]
+    if {$leaf ne "NULL" && [$leaf findITerm A] ne "NULL"} {
+        set net [[$leaf findITerm A] getNet]
+    }
     $iterm connect $net
+    puts "cts: [[$iterm getInst] getName] clocked from [$net getName]"
 }
 report_clock_tree $report_dir/cts_tree_trimmed.txt core_clk ss core_clk
 
