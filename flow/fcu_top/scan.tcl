@@ -66,15 +66,26 @@ set out_ports [list {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]}]
 set in_points  [lmap port $in_ports {scan_port_point $port}]
 set out_points [lmap port $out_ports {scan_port_point $port}]
 
+# The core flops of chain 3 are the westernmost part of one snake over the
+# core, beside the fabric flops and the scan ports in the west strip, so
+# that both changes of clock are short links. Taken from the east end, they
+# left links of about 600 um across the die on each side of the core run
+# (run T59, after the tree: -22.8 ps of setup into the core lockup latch).
 set chain_size [expr {([llength $core_flops] + [llength $fabric_flops] + 3) / 4}]
+set middle_size [expr {[llength $core_flops] - 3 * $chain_size}]
 set core_runs {}
 set core_box [[ord::get_db_block] getCoreArea]
 set snake [lindex [scan_order $core_flops 1 $strip_width \
                        [list [list [$core_box xMin] [$core_box yMin]]] \
                        [list [list [$core_box xMax] [$core_box yMin]]]] 0]
 for {set chain 0} {$chain < 4} {incr chain} {
-    set first [expr {$chain * $chain_size}]
-    set last  [expr {$chain < 3 ? $first + $chain_size - 1 : [llength $snake] - 1}]
+    if {$chain < 3} {
+        set first [expr {$middle_size + $chain * $chain_size}]
+        set last  [expr {$first + $chain_size - 1}]
+    } else {
+        set first 0
+        set last  [expr {$middle_size - 1}]
+    }
     lappend core_runs [lindex [scan_order [lrange $snake $first $last] 1 $strip_width \
                                    [lrange $in_points $chain $chain] \
                                    [lrange $out_points $chain $chain]] 0]
