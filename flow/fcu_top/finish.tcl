@@ -52,8 +52,42 @@ foreach inst [$block getInsts] {
 # The ECO repairs hold in the flow's constraints, whose clocks have no
 # common period, so a crossing that shift times edge to edge is left short
 # (run T40: fab_rst_n into u_cdc.u_fab_running_sync.stage1, -42 ps at FF).
-# Delay cells go straight ahead of such a pin.
-set hold_mended [mend_hold_endpoints ff 10.0 BUFx2_ASAP7_75t_R 6]
+# Delay cells go straight ahead of such a pin, one a round, about 11 ps each
+# at FF (run T60: -87.2 ps on that pin). The endpoints of a round are
+# taken as pin names before the first cell goes in: the path objects that
+# the timer returns are stale once the netlist changes, and reading the
+# fifth of them after four insertions stopped the session (six-partition
+# top, run T60). The library's mend_hold_endpoints reads them so.
+proc mend_hold_pins {corner margin cell most} {
+    set added {}
+    for {set round 1} {$round <= $most} {incr round} {
+        set names {}
+        foreach end [find_timing_paths -path_delay min -corner $corner -sort_by_slack \
+                         -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+            lappend names [get_full_name [get_property $end endpoint]]
+        }
+        if {![llength $names]} break
+        set mended 0
+        foreach name $names {
+            set pin [get_pins $name]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set setup [get_property $pin slack_max]
+            if {![string is double -strict $setup] || $setup < 50.0} continue
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -buffer_name hold_mend_$round -net_name hold_mend_${round}_net
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} { lappend added [[$other getInst] getName] }
+            }
+            incr mended
+        }
+        puts [format "mend_hold_pins: round %d, %d endpoints under %.1f ps at %s, %d mended, WNS %.1f ps" \
+                  $round [llength $names] $margin $corner $mended [sta::worst_slack -corner $corner -min]]
+        if {!$mended} break
+    }
+    return $added
+}
+set hold_mended [mend_hold_pins ff 10.0 BUFx2_ASAP7_75t_R 12]
 
 # ----------------------------------------------------------------------------
 # Long nets
