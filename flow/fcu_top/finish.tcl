@@ -52,12 +52,38 @@ foreach inst [$block getInsts] {
 # The ECO repairs hold in the flow's constraints, whose clocks have no
 # common period, so a crossing that shift times edge to edge is left short
 # (run T40: fab_rst_n into u_cdc.u_fab_running_sync.stage1, -42 ps at FF).
-# Delay cells go straight ahead of such a pin, one a round, about 11 ps each
-# at FF (run T60: -87.2 ps on that pin). The endpoints of a round are
-# taken as pin names before the first cell goes in: the path objects that
-# the timer returns are stale once the netlist changes, and reading the
-# fifth of them after four insertions stopped the session (six-partition
-# top, run T60). The library's mend_hold_endpoints reads them so.
+# A delay cell goes in one a round, about 11 ps each at FF (run T60: -87.2 ps
+# on that pin), for up to twelve rounds. It goes ahead of the last pin of the
+# worst hold path that no path reaches while scan_mode is 0, its functional
+# value, so the delay lies on the test bypass alone and adds nothing to the
+# functional crossing into the same pin: ahead of the synchroniser's pin
+# itself, nine cells took that crossing to -13.5 ps of setup against its
+# 1122 ps bound (run T60, flat timing). A path with no such pin gets the
+# cell ahead of its endpoint, where shift leaves 50 ps of setup or more.
+# The endpoints of a round are taken as pin names before the first cell goes
+# in: the path objects that the timer returns are stale once the netlist
+# changes, and reading the fifth of them after four insertions stopped the
+# session (run T60). The library's mend_hold_endpoints reads them so.
+proc bypass_pin {pin corner} {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0]
+    set loads {}
+    foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        set load [get_pins -quiet $name]
+        if {$load ne "" && [get_property $load direction] eq "input"} { lappend loads $name }
+    }
+    set_case_analysis 0 [get_ports scan_mode]
+    set found ""
+    foreach name $loads {
+        set load [get_pins $name]
+        if {[get_property $load arrival_max_rise] eq "-INF" && [get_property $load arrival_max_fall] eq "-INF"} {
+            set found $name
+        }
+    }
+    set_case_analysis 1 [get_ports scan_mode]
+    return $found
+}
+
 proc mend_hold_pins {corner margin cell most} {
     set added {}
     for {set round 1} {$round <= $most} {incr round} {
@@ -70,15 +96,19 @@ proc mend_hold_pins {corner margin cell most} {
         set mended 0
         foreach name $names {
             set pin [get_pins $name]
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL" || $iterm eq ""} continue
-            set setup [get_property $pin slack_max]
-            if {![string is double -strict $setup] || $setup < 50.0} continue
-            insert_buffer -buffer_cell $cell -load_pins $pin \
+            set target [bypass_pin $pin $corner]
+            if {$target eq ""} {
+                set setup [get_property $pin slack_max]
+                if {![string is double -strict $setup] || $setup < 50.0} continue
+                set target $name
+            }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $target] \
                 -buffer_name hold_mend_$round -net_name hold_mend_${round}_net
+            set iterm [sta::sta_to_db_pin [get_pins $target]]
             foreach other [[$iterm getNet] getITerms] {
                 if {[$other isOutputSignal]} { lappend added [[$other getInst] getName] }
             }
+            puts "mend_hold_pins: round $round, $name, a cell ahead of $target"
             incr mended
         }
         puts [format "mend_hold_pins: round %d, %d endpoints under %.1f ps at %s, %d mended, WNS %.1f ps" \
