@@ -217,11 +217,12 @@ eco-top: route-top
 	@$(STAGE) --stamp $(TOP)/eco.sha256 --log $(TOP)/eco.log \
 	    --output $(TOP)/eco.odb --output $(TOP)/eco.def --output $(TOP)/eco.spef \
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/hardened.tcl flow/fcu_top/setup.tcl \
-	                         flow/fcu_top/eco.tcl flow/fcu_top/eco_clock.tcl flow/lib/eco_edits.tcl flow/lib/eco_vt.tcl \
+	                         flow/fcu_top/eco.tcl flow/fcu_top/eco_clock.tcl flow/lib/eco_edits.tcl \
+	                         flow/lib/eco_swaps.tcl flow/fcu_top/eco_vt.tcl \
 	                         constraints/fcu_top.sdc $(SIGNOFF_SDC) \
 	                         $(PARTITION_VIEWS) $(ABSTRACT)/fcu_partition_typical.lib $(TOP)/final.odb $(TOP)/final.spef) \
 	    -- sh -c '$(call eco_attempts,fcu_top,$(TOP)) && \
-	              env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP) $(OPENROAD) flow/lib/eco_vt.tcl'
+	              env LEVEL=fcu_top BUILD_DIR=$(ROOT)/$(TOP) $(OPENROAD) flow/fcu_top/eco_vt.tcl'
 	@cat $(TOP)/reports/eco_summary.txt $(TOP)/reports/eco_vt_summary.txt
 
 # The last slew and shift hold misses of the routed top are mended on the
@@ -544,11 +545,11 @@ eco-fcu8-top: route-fcu8-top
 	    --output $(T8)/eco.odb --output $(T8)/eco.def --output $(T8)/eco.spef \
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/hardened.tcl \
 	                         flow/fcu8_top/setup.tcl flow/fcu8_top/eco.tcl $(call T8_BASE,eco) flow/fcu_top/eco_clock.tcl \
-	                         flow/lib/eco_edits.tcl flow/lib/eco_vt.tcl $(T8_COMMON) \
+	                         flow/lib/eco_edits.tcl flow/lib/eco_swaps.tcl flow/fcu_top/eco_vt.tcl $(T8_COMMON) \
 	                         constraints/fcu8_top.sdc $(SIGNOFF_SDC) \
 	                         $(P8_ABSTRACT)/fcu_partition_typical.lib $(T8)/final.odb $(T8)/final.spef) \
 	    -- sh -c '$(call eco_attempts,fcu8_top,$(T8)) && \
-	              env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8) $(OPENROAD) flow/lib/eco_vt.tcl'
+	              env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8) $(OPENROAD) flow/fcu_top/eco_vt.tcl'
 	@cat $(T8)/reports/eco_summary.txt $(T8)/reports/eco_vt_summary.txt
 
 # The last slew and shift hold misses of the routed top are mended on the
