@@ -22,9 +22,15 @@ if {$round ni {1 2}} {
 }
 set from_dir [expr {$round == 1 ? $start_dir : $build_dir}]
 
-# Shift mode, where the raw fabric reset reaches the core's fabric-running
-# synchroniser through its test bypass and both clocks share one edge
-set ::SIGNOFF_MODE shift
+# Round 1 is timed in shift mode, where the raw fabric reset reaches the
+# core's fabric-running synchroniser through its test bypass and both clocks
+# share one edge. Round 2 is timed in functional mode: the flow's ECO
+# leaves functional hold at FF a few ps above zero, and sign-off, which
+# takes the port budgets' reference register at each corner on its own,
+# read the input ports' hold up to 16 ps below the flow (run T55: -5.3 ps
+# from out_bwd_ready, flow +11.1 ps).
+set mode [expr {$round == 1 ? "shift" : "func"}]
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_timing_views
 read_db $from_dir/eco.odb
@@ -36,7 +42,7 @@ define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules
 foreach corner {ss ff} {
     read_spef -corner $corner $from_dir/eco.spef
 }
-report_corner_timing $report_dir/finish_timing_before_$round.txt "shift mode, before round $round of the finish"
+report_corner_timing $report_dir/finish_timing_before_$round.txt "$mode mode, before round $round of the finish"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -96,7 +102,7 @@ proc mend_hold_pins {corner margin cell most} {
         set mended 0
         foreach name $names {
             set pin [get_pins $name]
-            set target [bypass_pin $pin $corner]
+            set target [expr {$::SIGNOFF_MODE eq "shift" ? [bypass_pin $pin $corner] : ""}]
             if {$target eq ""} {
                 set setup [get_property $pin slack_max]
                 if {![string is double -strict $setup] || $setup < 50.0} continue
@@ -117,7 +123,9 @@ proc mend_hold_pins {corner margin cell most} {
     }
     return $added
 }
-set hold_mended [mend_hold_pins ff 10.0 BUFx2_ASAP7_75t_R 12]
+# Shift keeps 10 ps; functional mode mends endpoints under 6 ps, the ECO's
+# own threshold-swap margin.
+set hold_mended [mend_hold_pins ff [expr {$mode eq "shift" ? 10.0 : 6.0}] BUFx2_ASAP7_75t_R 12]
 
 # ----------------------------------------------------------------------------
 # Long nets
@@ -227,7 +235,7 @@ file rename -force $build_dir/eco.spef.partial $build_dir/eco.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/eco.spef
 }
-report_corner_timing $report_dir/finish_timing_$round.txt "after round $round of the finish, shift mode, extracted parasitics"
+report_corner_timing $report_dir/finish_timing_$round.txt "after round $round of the finish, $mode mode, extracted parasitics"
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -239,7 +247,7 @@ foreach net [$block getNets] {
     set worst_slew [expr {max($worst_slew, [net_worst_slew $net])}]
 }
 set channel [open $report_dir/finish_round_$round.txt w]
-puts $channel [format "%-32s %10d" "round $round: hold cells mended" [llength $hold_mended]]
+puts $channel [format "%-32s %10d" "round $round: hold cells mended ($mode)" [llength $hold_mended]]
 puts $channel [format "%-32s %10d" "round $round: repeaters" [llength $repeated]]
 puts $channel [format "%-32s %10d" "round $round: nets routed again" [llength $changed]]
 puts $channel [format "%-32s %10d" "round $round: router violations" [count_router_violations $drc_report]]
@@ -256,8 +264,8 @@ if {$round == 2} {
         close $part
     }
     puts $channel [format "%-32s %10.1f ps" "worst signal slew ss" $worst_slew]
-    puts $channel [format "%-32s %10.1f ps" "setup WNS ss (shift)" [sta::worst_slack -corner ss -max]]
-    puts $channel [format "%-32s %10.1f ps" "hold WNS ff (shift)" [sta::worst_slack -corner ff -min]]
+    puts $channel [format "%-32s %10.1f ps" "setup WNS ss (func)" [sta::worst_slack -corner ss -max]]
+    puts $channel [format "%-32s %10.1f ps" "hold WNS ff (func)" [sta::worst_slack -corner ff -min]]
     close $channel
     puts [exec cat $report_dir/finish_summary.txt]
 }
