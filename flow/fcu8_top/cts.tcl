@@ -317,11 +317,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 trim_clock_skew core_clk ss 35 BUFx4f_ASAP7_75t_R 8 1 BUFx12f_ASAP7_75t_R
 # A lockup latch opens on the falling edge, which reaches the leaves about
 # 50 ps after the rising edge at SS (run T55: 592.1 ps at scan_lockup_core
-# against 542.7 ps for the rising edge at the flops of its leaf), so each
-# latch returns to the net ahead of its leaf buffer.
+# against 542.7 ps for the rising edge at the flops of its leaf), so the
+# core clock's latch returns to the net ahead of its leaf buffer, and the
+# skew through both levels keeps its limit. The fabric clock's latch
+# returns to its leaf: hung a level up, its clock pin read 60.5 ps of slew
+# at TT, over the limit of 60 (run T60).
+proc clock_port_of {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
 foreach {iterm net} $lockup_clocks {
     set leaf [$net getFirstDriverInst]
-    if {$leaf ne "NULL" && [$leaf findITerm A] ne "NULL"} {
+    if {[clock_port_of $net] eq "core_clk" && $leaf ne "NULL" && [$leaf findITerm A] ne "NULL"} {
         set net [[$leaf findITerm A] getNet]
     }
     $iterm connect $net
