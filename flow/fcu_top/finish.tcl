@@ -128,6 +128,59 @@ proc mend_hold_pins {corner margin cell most} {
 set hold_mended [mend_hold_pins ff [expr {$mode eq "shift" ? 10.0 : 6.0}] BUFx2_ASAP7_75t_R 12]
 
 # ----------------------------------------------------------------------------
+# Clock pin of the fabric lockup latch
+# ----------------------------------------------------------------------------
+# The latch stands beside the first core flop of chain 3, away from the
+# fabric tree's leaves, and its clock pin read 66.7 ps of slew at TT on its
+# leaf net (run T62, limit 60). Round 1 puts a clock buffer beside it, which
+# takes the leaf's long wire.
+if {$round == 1} {
+    set latch [$block findInst scan_lockup_fabric]
+    if {$latch eq "NULL"} { error "finish: no scan_lockup_fabric" }
+    lassign [$latch getLocation] latch_x latch_y
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins scan_lockup_fabric/CLK] \
+        -location [list [expr {$latch_x / double($dbu)}] [expr {$latch_y / double($dbu)}]] \
+        -buffer_name scan_lockup_fabric_clock -net_name scan_lockup_fabric_clock_net
+    [[$latch findITerm CLK] getNet] setSigType CLOCK
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves near the slew limit
+# ----------------------------------------------------------------------------
+# Sign-off holds register clock pins to 60 ps at TT, about 67 ps at SS. The
+# ECO's clock session resizes leaves on the routed database before its own
+# edits, and after them run T62 read 11 register clock pins at 58 to 66 ps
+# at SS. Round 1 gives every clock net driver whose register pins read over
+# 62 ps at SS the next drive, and both of its nets are routed again.
+set stronger {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+              BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_resized {}
+if {$round == 1} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+        }
+        if {$driver eq "" || $worst <= 62.0} continue
+        set master [[$driver getMaster] getName]
+        if {![dict exists $stronger $master]} {
+            puts [format "finish: clock net %s at %.1f ps has no stronger driver than %s" [$net getName] $worst $master]
+            continue
+        }
+        replace_cell [$driver getName] [lindex [get_lib_cells */[dict get $stronger $master]] 0]
+        lappend clock_resized [$driver getName]
+        puts [format "finish: %s to %s for %.1f ps at SS on %s" [$driver getName] [dict get $stronger $master] $worst [$net getName]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Long nets
 # ----------------------------------------------------------------------------
 # The ECO routes every signal net again after it has sized the slow
@@ -176,7 +229,7 @@ set edited {}
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} {
+    if {![dict exists $before $name] || $name in $clock_resized} {
         lappend edited $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -249,6 +302,7 @@ foreach net [$block getNets] {
 set channel [open $report_dir/finish_round_$round.txt w]
 puts $channel [format "%-32s %10d" "round $round: hold cells mended ($mode)" [llength $hold_mended]]
 puts $channel [format "%-32s %10d" "round $round: repeaters" [llength $repeated]]
+puts $channel [format "%-32s %10d" "round $round: clock drivers resized" [llength $clock_resized]]
 puts $channel [format "%-32s %10d" "round $round: nets routed again" [llength $changed]]
 puts $channel [format "%-32s %10d" "round $round: router violations" [count_router_violations $drc_report]]
 puts $channel [format "%-32s %10.1f min" "round $round: session" [expr {([clock seconds] - $stage_start) / 60.0}]]
