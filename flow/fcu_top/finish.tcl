@@ -128,20 +128,30 @@ proc mend_hold_pins {corner margin cell most} {
 set hold_mended [mend_hold_pins ff [expr {$mode eq "shift" ? 10.0 : 6.0}] BUFx2_ASAP7_75t_R 12]
 
 # ----------------------------------------------------------------------------
-# Clock pin of the fabric lockup latch
+# Clock pins of the lockup latches
 # ----------------------------------------------------------------------------
-# The latch stands beside the first core flop of chain 3, away from the
-# fabric tree's leaves, and its clock pin read 66.7 ps of slew at TT on its
-# leaf net (run T62, limit 60). Round 1 puts a clock buffer beside it, which
-# takes the leaf's long wire.
+# Each latch stands away from the leaves of its own clock's tree: the
+# fabric latch beside the first core flop of chain 3, and the core latch,
+# hung on the net ahead of its leaf, beside the first fabric flop after the
+# core run. Their clock pins read 66.7 ps of slew at TT (six-partition
+# fabric latch, run T62, limit 60) and 90.0 ps at SS (eight-partition core
+# latch, run T63). Round 1 puts a clock buffer beside each latch whose clock
+# pin reads over 62 ps at SS, which takes the long wire.
+set latch_buffers {}
 if {$round == 1} {
-    set latch [$block findInst scan_lockup_fabric]
-    if {$latch eq "NULL"} { error "finish: no scan_lockup_fabric" }
-    lassign [$latch getLocation] latch_x latch_y
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins scan_lockup_fabric/CLK] \
-        -location [list [expr {$latch_x / double($dbu)}] [expr {$latch_y / double($dbu)}]] \
-        -buffer_name scan_lockup_fabric_clock -net_name scan_lockup_fabric_clock_net
-    [[$latch findITerm CLK] getNet] setSigType CLOCK
+    foreach latch [$block getInsts] {
+        if {![string match scan_lockup_* [$latch getName]]} continue
+        set pin [get_pins "[$latch getName]/CLK"]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= 62.0} continue
+        lassign [$latch getLocation] latch_x latch_y
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pin \
+            -location [list [expr {$latch_x / double($dbu)}] [expr {$latch_y / double($dbu)}]] \
+            -buffer_name [$latch getName]_clock -net_name [$latch getName]_clock_net
+        [[$latch findITerm CLK] getNet] setSigType CLOCK
+        lappend latch_buffers [$latch getName]
+        puts [format "finish: a clock buffer beside %s, %.1f ps at SS" [$latch getName] $slew]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -303,6 +313,7 @@ set channel [open $report_dir/finish_round_$round.txt w]
 puts $channel [format "%-32s %10d" "round $round: hold cells mended ($mode)" [llength $hold_mended]]
 puts $channel [format "%-32s %10d" "round $round: repeaters" [llength $repeated]]
 puts $channel [format "%-32s %10d" "round $round: clock drivers resized" [llength $clock_resized]]
+puts $channel [format "%-32s %10d" "round $round: latch clock buffers" [llength $latch_buffers]]
 puts $channel [format "%-32s %10d" "round $round: nets routed again" [llength $changed]]
 puts $channel [format "%-32s %10d" "round $round: router violations" [count_router_violations $drc_report]]
 puts $channel [format "%-32s %10.1f min" "round $round: session" [expr {([clock seconds] - $stage_start) / 60.0}]]
