@@ -157,11 +157,12 @@ if {$round == 1} {
 # ----------------------------------------------------------------------------
 # Clock leaves near the slew limit
 # ----------------------------------------------------------------------------
-# Sign-off holds register clock pins to 60 ps at TT, about 67 ps at SS. The
+# Sign-off holds register clock pins to 60 ps at TT, about 65 ps at SS. The
 # ECO's clock session resizes leaves on the routed database before its own
 # edits, and after them run T62 read 11 register clock pins at 58 to 66 ps
 # at SS. Round 1 gives every clock net driver whose register pins read over
-# 62 ps at SS the next drive, and both of its nets are routed again.
+# 62 ps at SS the next drive, or splits its net where no stronger driver
+# is listed, and routes its nets again.
 set stronger {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
               BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_resized {}
@@ -181,7 +182,38 @@ if {$round == 1} {
         if {$driver eq "" || $worst <= 62.0} continue
         set master [[$driver getMaster] getName]
         if {![dict exists $stronger $master]} {
-            puts [format "finish: clock net %s at %.1f ps has no stronger driver than %s" [$net getName] $worst $master]
+            # No stronger driver: a second driver of the same master, fed
+            # from the same net, takes the far half of the register pins
+            # (run T62: 60.8 ps at TT behind a BUFx24, 65.7 ps at SS).
+            lassign [$driver getLocation] driver_x driver_y
+            set pins {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [$iterm getAvgXY] found x y
+                lappend pins [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+            }
+            set far [lrange [lsort -real -index 0 $pins] [expr {[llength $pins] / 2}] end]
+            set sum_x 0
+            set sum_y 0
+            foreach entry $far {
+                set sum_x [expr {$sum_x + [lindex $entry 1]}]
+                set sum_y [expr {$sum_y + [lindex $entry 2]}]
+            }
+            set split [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+            $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+            $split setPlacementStatus PLACED
+            [$split findITerm A] connect [[$driver findITerm A] getNet]
+            set split_net [odb::dbNet_create $block [$net getName]_split]
+            $split_net setSigType CLOCK
+            [$split findITerm Y] connect $split_net
+            foreach entry $far {
+                set iterm [lindex $entry 3]
+                $iterm disconnect
+                $iterm connect $split_net
+            }
+            lappend clock_resized [$driver getName]
+            puts [format "finish: %s at %.1f ps at SS split, %d of its %d pins to %s" [$net getName] $worst \
+                      [llength $far] [llength $pins] [$split getName]]
             continue
         }
         replace_cell [$driver getName] [lindex [get_lib_cells */[dict get $stronger $master]] 0]
