@@ -418,8 +418,8 @@ both were laid out. Each has a run of the project's benches that fails
 without its fix, and each fix holds in both units. The status column gives
 the state of the benches at commit c502e80. The layouts of both units were
 rebuilt with the repairs: both partitions give SIGNOFF PASS (runs P33 and
-P34), and both tops give SIGNOFF FAIL on checks that the record of
-releases 1.2 and 2.1 lists in its section 4.
+P34), and so do both tops of the release build (runs T62 and T63), after
+the flow changes of section 8.
 
 .. table:: Faults found at the top ports
 
@@ -459,3 +459,93 @@ releases 1.2 and 2.1 lists in its section 4.
    |     | partition's credits only after the |          | while the current one's        |                    | the unit    |
    |     | previous one's 16th result.        |          | results are on their way.      |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+
+8. Findings of the rebuild
+==========================
+
+The faults below were found when both units were laid out again with the
+repairs of section 7: by the sign-off runs of the first build (T55 and
+T57), by the project's own checks, and by tracing each miss of the second
+build's stages to its cause. Each fix is a commit of its own, and the
+record of releases 1.2 and 2.1 gives the runs. The status column gives the
+release build (runs T62 and T63).
+
+.. table:: Findings of the rebuild
+
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | No. | Failing case                       | Severity | Fix                            | Covered by         | Status      |
+   +=====+====================================+==========+================================+====================+=============+
+   | 42  | Sign-off's rtl comparison left 67  | serious  | The tops are synthesised       | sign-off rtl check | passes, T62 |
+   |     | registers unpaired at the          |          | without FSM recoding, and      | of both tops       | and T63     |
+   |     | six-partition top and 1,362 at the |          | arrays held in registers are   |                    | (rtl 7 of   |
+   |     | eight-partition top (runs T55 and  |          | mapped a word at a time ahead  |                    | 7)          |
+   |     | T57). Synthesis had recoded the    |          | of synthesis.                  |                    |             |
+   |     | configuration crossing's state     |          |                                |                    |             |
+   |     | register one-hot and widened the   |          |                                |                    |             |
+   |     | scheduler's eight 4-bit credit     |          |                                |                    |             |
+   |     | counts into two 16-bit words, and  |          |                                |                    |             |
+   |     | the check pairs registers by name. |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 43  | The link from chain 3's fabric     | serious  | Each lockup latch stands       | sign-off slack     | passes, T62 |
+   |     | lockup latch into a core flop's    |          | beside the flop after it, and  | check of both tops | and T63     |
+   |     | scan input crossed the die, and    |          | chain 3 takes the westernmost  |                    |             |
+   |     | functional mode times it against   |          | core flops, beside the fabric  |                    |             |
+   |     | one core period: setup -36.5 ps    |          | flops and the scan ports       |                    |             |
+   |     | (run T57).                         |          | (specification, section 11).   |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 44  | Port register skew at FF was 64.9  | serious  | Every register region takes    | sign-off clocks    | passes, T62 |
+   |     | and 59.6 ps against 56.1 (runs T55 |          | its feed at the trunk's end    | check of both tops | 24.7 ps,    |
+   |     | and T57). The west strip, fed from |          | (specification, section 15.4). |                    | T63 24.8 ps |
+   |     | the trunk beside it, needed ten    |          |                                |                    |             |
+   |     | delay buffers, which shrink more   |          |                                |                    |             |
+   |     | than wire from SS to FF.           |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 45  | The falling edge of the core       | minor    | The core clock's lockup latch  | clock hierarchy    | sign-off    |
+   |     | lockup latch arrived 592.1 ps      |          | hangs on the net ahead of its  | check, sign-off    | passes, T62 |
+   |     | after the clock pin, 50 ps after   |          | leaf buffer, and the fabric    | clocks check       | and T63;    |
+   |     | the rising edge at its neighbours, |          | clock's stays on its leaf. The |                    | T63         |
+   |     | and set the skew through both      |          | finish puts a clock buffer     |                    | insertion   |
+   |     | levels to 106.9 ps (run T55).      |          | beside each latch whose clock  |                    | 611.0 ps at |
+   |     |                                    |          | pin reads over 62 ps at SS,    |                    | the latch   |
+   |     |                                    |          | since the latches stand away   |                    | (own check) |
+   |     |                                    |          | from their own clock's leaves  |                    |             |
+   |     |                                    |          | (run T60: 60.5 ps of slew at   |                    |             |
+   |     |                                    |          | TT a level up; run T62: 66.7   |                    |             |
+   |     |                                    |          | ps on the leaf; run T63: 90.0  |                    |             |
+   |     |                                    |          | ps at SS).                     |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 46  | The finishing ECO's second round   | serious  | Each round of the finish is a  | sign-off routing   | passes, T62 |
+   |     | wrote a database without the       |          | session of its own and saves   | and DRC checks of  | and T63     |
+   |     | router's patches, since the first  |          | its database before it         | both tops          |             |
+   |     | round's extraction in the same     |          | extracts.                      |                    |             |
+   |     | session had dropped them: 12,274   |          |                                |                    |             |
+   |     | minimum-area markers on M2 (run    |          |                                |                    |             |
+   |     | T57).                              |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 47  | The six-partition top's shift hold | serious  | The six-partition flow sets    | sign-off slack and | passes, T62 |
+   |     | missed by 46.8 ps at a             |          | the 320 ps transition limit in | electrical checks  |             |
+   |     | synchroniser pin reached through   |          | its SDC and sign-off and ends  | of the             |             |
+   |     | the reset bypass (run T55), and    |          | with the finishing ECO of the  | six-partition top  |             |
+   |     | its slow nets into the partitions  |          | eight-partition flow. The      |                    |             |
+   |     | needed the repeater ECO, which     |          | repeater ECO stays in eco/,    |                    |             |
+   |     | stopped on the new layout (run     |          | outside the build.             |                    |             |
+   |     | T56).                              |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 48  | Nine hold cells that the finish    | serious  | A shift hold cell goes ahead   | flat timing check, | passes, T62 |
+   |     | put ahead of that synchroniser pin |          | of the last pin of the hold    | sign-off slack     | (flat setup |
+   |     | took its functional crossing to    |          | path that functional mode does | check              | +6.0 ps)    |
+   |     | -13.5 ps of setup against its      |          | not reach, here the bypass     |                    |             |
+   |     | 1,122 ps bound (run T60, flat      |          | gate's input.                  |                    |             |
+   |     | timing).                           |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 49  | Procedures that edit the netlist   | serious  | The tops' finish and threshold | the tops' ECO and  | ran to the  |
+   |     | read the timer's path objects      |          | swaps take every path's pins   | finish stages      | end, T62    |
+   |     | after their first edit. The finish |          | or instances as names before   |                    | and T63     |
+   |     | stopped with an assertion after    |          | the first edit. The library's  |                    |             |
+   |     | four hold cells (run T60), and the |          | procedures in eco_edits.tcl    |                    |             |
+   |     | eight-partition top's threshold    |          | stay as they are, since they   |                    |             |
+   |     | swaps with a segmentation fault    |          | are inputs of the partitions'  |                    |             |
+   |     | (run T61 before its restart).      |          | signed-off ECO stages, where   |                    |             |
+   |     |                                    |          | they ran to the end.           |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+

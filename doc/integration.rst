@@ -309,22 +309,24 @@ section 10.
 
 The unit has 52 scan chains on the ports ``scan_in`` and ``scan_out``.
 Bits 0 to 3 are the top's own chains, and bit 4 + 8p + c is chain c of
-partition p. The chains of runs P33 and T56 are given below.
+partition p. The chains of runs P33 and T62 are given below.
 
-.. table:: Scan chains, runs P33 and T56
+.. table:: Scan chains, runs P33 and T62
 
    ==================  ======  ==============  ==========  ============================
    Chains              Count   Flops a chain   Clock       Ports
    ==================  ======  ==============  ==========  ============================
-   Top, 0 to 2         3       721             core_clk    north-west in, south-west out
-   Top, 3              1       721             fab_clk,    north-west in, south-west out
+   Top, 0 to 2         3       720             core_clk    north-west in, south-west out
+   Top, 3              1       719             fab_clk,    north-west in, south-west out
                                                core_clk
    Each partition      8       627             core_clk    over or under the partition
    ==================  ======  ==============  ==========  ============================
 
-Chain 3 starts with 130 fabric flops and ends with 131, so its ports stay on
-``fab_clk``, and it carries 460 core flops between them. A DLLx1 lockup
-latch stands at each change of clock, clocked by the flop before it.
+Chain 3 starts and ends with fabric flops, so its ports stay on
+``fab_clk``, and it carries the westernmost core flops between them. A DLLx1
+lockup latch stands at each change of clock, clocked by the flop before it
+and placed beside the flop after it. The core clock's latch is clocked from
+the net ahead of its leaf buffer, since it opens on the falling edge.
 
 ``scan_mode`` is static. It is held at 1 for the whole test and at 0 in
 functional mode, and it makes the reset pins bypass the reset synchronisers.
@@ -339,12 +341,12 @@ A pattern is shifted as follows.
 
 1. Set ``scan_mode`` to 1 and hold it for the whole test.
 2. Run ``core_clk`` and ``fab_clk`` at 100 MHz with one waveform.
-3. Set ``scan_en`` to 1 and apply 721 clock cycles, one for each flop of
-   the longest chain, which takes 7.21 us.
+3. Set ``scan_en`` to 1 and apply 720 clock cycles, one for each flop of
+   the longest chain, which takes 7.20 us.
 4. Set ``scan_en`` to 0 for the capture cycles, then shift again to unload.
 
 The scan shift simulation passes on all 52 chains of the routed top of run
-T17.
+T62.
 
 8. Resets
 =========
@@ -427,9 +429,9 @@ The eight-partition unit is delivered by ``make handoff-fcu8`` into
 ``build/handoff8/``. Its modules keep the names ``fcu_partition`` and
 ``fcu_top``, so its files carry the same names as release 1.x's, and its
 manifest gives the product and the flow level (``fcu8_partition``,
-``fcu8_top``) of each file. It has no repeater ECO. The top's own
-constraints (``constraints/fcu8_top.sdc``) set the 320 ps transition
-limit, which release 1.x appends from the ECO's constraints.
+``fcu8_top``) of each file. The tops of both units come from their
+finished databases, and each level's SDC comes from its own constraints,
+which at both tops set the 320 ps transition limit.
 
 .. table:: Hand-off files of each level
 
@@ -448,11 +450,11 @@ limit, which release 1.x appends from the ECO's constraints.
    vt_census.txt                 RVT, LVT and SLVT counts of both levels
    ============================  =============================================================
 
-The hand-off of release 1.1.2 comes from the partition's database of run
-P26 and the top's ECO database of run T37 (section 12). The top's SDC
-of each mode carries the ECO's transition limit of 320 ps, appended to the
-constraints that the flow writes. The Vt census of the hand-off found no
-SLVT cell in either level.
+The hand-off of release 1.2 comes from the partition's database of run P33
+and the top's finished database of run T62. The Vt census of the hand-off
+found no SLVT cell in either level (Vt census of run T62: the top 14,413 RVT
+and 1,625 LVT cells, the partition 43,114 RVT and 11,337 LVT). The
+hand-off itself (``make handoff``) was not run on this build.
 
 The read-back of the views in OpenSTA, with both corners in one session,
 gives the top's hold at FF as 8.0 ps, equal to sign-off's +8.0 ps
@@ -467,52 +469,80 @@ into each corner it times.
 12. Transitions at the partition pins
 =====================================
 
-Release 1.1.2 delivers the top after an ECO on the release 1.0 database
-(Top repeater ECO). The configuration nets and the scan_en tree
-reached up to 0.8 ns and 1.1 ns of transition at SS at the partition pins,
-beyond the 320 ps at which the kit's tables end. The ECO places 184 RVT
-buffers along their routes, one for every 100 um of wire, 176 of them in
-the central channel and 4 in each edge band, and reroutes only the changed
-nets. Every pin of the top is now within 320 ps at SS, in both modes, and
-the top's hand-off SDC sets that limit on every pin
-(``set_max_transition 320``), so the chip's STA judges the same limit.
-The worst partition pin reads 256.5 ps and the worst pin of the top 261.0
-ps (run T37). The rerouted nets' global routes keep 0.6 um clear of every
-clock wire, so that they add little coupling to the tree (1.4 fF in all);
-the worst clock pin slew at TT is 57.4 ps, against 57.7 ps in release 1.0.
+Release 1.2 sets the 320 ps transition limit in the top's own constraints
+(``set_max_transition 320``), so the flow's repair buffers the long nets
+into the partitions, and the top's sign-off holds every pin of the top,
+the partitions' pins included, to 0.32 ns. Its finishing ECO puts a
+repeater halfway along every net still over 250 ps at SS after the ECO.
+The worst signal slew at SS after the finish is 270.4 ps (run T62). The
+partition's own Liberty view still carries no transition limit on its
+inputs, so a chip that drives the partition's pins directly must hold them
+to 320 ps itself.
 
-The same ECO puts one BUFx2 (RVT) in front of each of the 48 partition
-scan inputs, in the row nearest the pin. The partition's worst hold paths
-start there (+3.4 ps at FF inside the partition), and flat their margin
-follows the clock reference of the port budgets; with the buffers, flat
-hold through both levels is +8.0 ps, and its worst paths are the top's
-own (run T37).
-
-The cause is not removed from the flow. The partition's Liberty view
-carries no transition limit on its inputs, and the top's flow SDC sets
-none, so a full rebuild of the flow would bring the slow nets back until
-the ECO runs. The next full build of the flow should write the limit into
-the partition's views and set it in the top's SDC.
+Releases 1.1 to 1.1.2 reached the same limit with an ECO on the release 1.0
+database (Top repeater ECO), which placed 184 repeaters along the routes of
+the slow nets. That ECO stays in ``eco/`` outside the build, and the top of
+release 1.2 places no hold buffer at the partitions' scan inputs, which
+that ECO placed.
 
 13. Open items
 ==============
 
-Both levels are signed off: the partition of run P26 and the repeater ECO
-top of run T37 gave SIGNOFF PASS in the release build of version 1.1.2, and
-the project's own checks all passed on them. The items below are not
-sign-off items, but the chip may see them.
+Both levels of release 1.2 give SIGNOFF PASS: the partition of run P33 and
+the top of run T62. The project's own checks pass on both but the top's
+four-state reset check. The items below are open; the chip may see them.
 
-.. table:: Open items, runs P26 and T37
-
-   ==================================  ==========================================================
-   Item                                Figure
-   ==================================  ==========================================================
-   Partition hold margin at FF         +3.4 ps inside the partition, against 4 to 6 ps asked
-                                       for flat timing; flat +8.0 ps with the top's hold
-                                       buffers at the scan inputs (+4.6 ps in release 1.0)
-   Transition limit in the flow        set by the ECO's own SDC only (section 12)
-   Skew through both levels            92.1 ps against 100 ps, 1.8 ps above release 1.0's
-   ==================================  ==========================================================
+- The six-partition top's reset check: ``out_fwd_valid`` unknown from 15.7 ns
+  after reset (run T62 and both synthesised netlists); not traced.
+- The eight-partition unit's own checks: insertion 611.0 ps at the core
+  lockup latch's falling edge, partition pins 342.2 ps, partition P34's
+  mean leaf 230.2 ps and register skew 33.7 ps, and flat hold -5.6 ps on
+  the partition scan inputs (section Release 2.1).
+- The eight-partition unit's partition clock pins: 342.2 ps at SS against 320 ps (run T63; 331.1 ps in release 2.0), pending in ``signoff/pending``.
+- The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
+  synthesis in the six-partition top and 3,053 in the eight-partition top,
+  against 2,880. Chain 3 therefore carries core flops between two lockup
+  latches.
+- The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
+  of margin that flat timing was expected to take; flat hold through both
+  levels is +7.1 ps at FF in the six-partition unit (run T62) and -5.6 ps in the eight-partition unit (run T63).
+- The six-partition top places no buffer ahead of the partition scan
+  inputs, which the repeater ECO of release 1.1 placed, and its clock nets
+  below the trunk carry no spacing rule; the eight-partition flow has both.
+- The procedures of ``flow/lib/eco_edits.tcl`` read the timer's path objects
+  after their first edit, which stopped the tops' finish and threshold
+  swaps (design review, row 49). The tops use corrected copies
+  (``flow/lib/eco_swaps.tcl``, ``flow/fcu_top/finish.tcl``); the library file
+  is an input of the partitions' signed-off ECO stages and was left as it
+  stands, where it ran to the end (runs P33 and P34).
+- Code that repeats: the two tops' clock stage scripts (``flow/fcu_top/cts.tcl``
+  and ``flow/fcu8_top/cts.tcl``), the tops' threshold-swap session and the
+  library's (``flow/fcu_top/eco_vt.tcl``, ``flow/lib/eco_vt.tcl``), and the swap
+  procedures (``flow/lib/eco_swaps.tcl``, ``flow/lib/eco_edits.tcl``), as
+  ``duplicates --change`` lists them. The library copies are inputs of the
+  partitions' signed-off stages.
+- The finish mends the clock pins of the lockup latches and of one leaf
+  each top as an ECO on the routed database (a buffer beside each latch,
+  one leaf resized and, in the six-partition top, one leaf split), since
+  the tree stage places the latches away from their own clock's leaves.
+- A sender that restarts both streams from a new frame after a core reset,
+  where the reset took a mark from one stream alone, loses one frame on one
+  stream and is paired one frame apart from then on (interface, section
+  5.1). The repair assumes that the sender carries on.
+- A stream-error mark that sits in a skid register behind a frame's last
+  beat at a core reset is counted as the next frame's mark.
+- The second part of the ``short_reset`` run (eight partitions, reset 2,012,
+  2,092 and 2,119 cycles after the first beat) did not fail before the
+  repair at the bench's clock phase; the configuration change that it
+  guards showed only in scratch sweeps.
+- A core reset that overlaps a fabric reset shorter than about three
+  ``fab_clk`` cycles can still let a status word with cleared bits through
+  after the fabric release (found by reasoning, not by a run).
+- The bench counts the workload's passes from the specification's rule for
+  each stripe row, since it sees only the ports.
+- The sign-off runs with ``--release`` were not made, and the partitions'
+  sign-off runs of this build are those of P33 and P34, whose databases
+  and netlists are unchanged.
 
 14. Eight-partition unit
 ========================
@@ -521,9 +551,9 @@ The eight-partition unit holds eight copies of the partition in two rows of
 four and accepts N up to 6. Its modules keep the names ``fcu_partition`` and
 ``fcu_top``, so the chip sees the cells, ports, clocks, resets and modes of
 release 1.x, with scan ports of 68 bits (Montbard-FCU interface, section 7).
-Its figures come from the release build (runs P32 and T45, the Release
-2.0 record) unless a run is named, and section 14.7 gives the measured
-figures that the chip's integration needs.
+Its figures come from the build of release 2.1 (runs P34 and T63, the
+record of releases 1.2 and 2.1) unless a run is named, and section 14.7
+gives the measured figures that the chip's integration needs.
 
 14.1 Levels and hand-off
 ------------------------
@@ -543,7 +573,7 @@ The flow levels and targets of both products are given below.
    Sign-off            ``make signoff``            ``make signoff-fcu8``
    Hand-off            ``make handoff``            ``make handoff-fcu8``
    Hand-off folder     build/handoff               build/handoff8
-   Top delivered       repeater ECO top (T37)      the flow's own top
+   Top delivered       the flow's finished top     the flow's finished top
    Top clock trial     none                        ``make fcu8-clock-trial``
    ==================  ==========================  ==========================
 
@@ -588,10 +618,12 @@ of section 4.1 is built with LVT buffers throughout.
 The insertion delay of the latest sink through both levels is limited to
 600 ps at SS and the skew to 100 ps, as in release 1.x. The top and the
 partition share the delay as the specification gives in section 15.4 (320
-ps to the partition pins and 230 ps of mean leaf in the partition). Routed,
-the latest sink arrives at 574.8 ps with 68.5 ps of skew. The partition
-pins arrive at 331.1 ps, 11 ps over their share, which three trunk trials
-did not recover (Eight-partition unit clock trees, section 4). A neighbour on the same clock root balances its sinks against the
+ps to the partition pins and 230 ps of mean leaf in the partition). Routed
+(run T63), the latest register arrives at 592.1 ps and the falling edge of
+the core lockup latch of chain 3 at 611.0 ps, over the 600 ps limit, with
+95.9 ps of skew. The partition pins arrive at 342.2 ps, 22 ps over their
+share (331.1 ps in release 2.0), which three trunk trials did not recover
+(Eight-partition unit clock trees, section 4). A neighbour on the same clock root balances its sinks against the
 clock tree path arcs of the hand-off Liberty views, as in section 4.1.
 
 ``fab_clk``, the crossings and their constraints are those of sections 4.2
@@ -600,8 +632,8 @@ and 4.3.
 14.4 Transitions and hold
 -------------------------
 
-The eight-partition unit has no repeater ECO. Its flow limits every input
-pin of the partition to 320 ps, so the top's own repair buffers the long
+The eight-partition unit's flow limits every input pin of the partition to
+320 ps, so the top's own repair buffers the long
 nets into the partitions that release 1.x's ECO repaired (section 12). The
 top's tree stage places one BUFx2 ahead of each of the 64 partition scan
 inputs, as release 1.x's ECO did for 48. The routed partition of run P27
@@ -610,7 +642,9 @@ inputs to the first flop of each chain, so the partition's scan stage puts
 a second buffer on each scan input. Alone, the released partition keeps
 0.7 ps of hold at FF against its own port budgets, on its fill inputs,
 which misses the aim of 6 ps. Through both levels, where the top's drivers
-replace those budgets, flat hold at FF is +3.6 ps in func mode.
+replace those budgets, flat hold at FF is -5.6 ps on 13 paths from the
+partition scan inputs to the first flop of a partition chain (run T63),
+where sign-off, reading the partition's views, gives +6.7 ps.
 
 14.5 Scan and resets
 --------------------
@@ -624,15 +658,15 @@ below.
    ==================  ======  ==============  ==========  ===========================
    Chains              Count   Flops a chain   Clock       Ports
    ==================  ======  ==============  ==========  ===========================
-   Top, 0 to 2         3       762             core_clk    north-west in, south-west out
-   Top, 3              1       761             fab_clk,    north-west in, south-west out
+   Top, 0 to 2         3       761             core_clk    north-west in, south-west out
+   Top, 3              1       759             fab_clk,    north-west in, south-west out
                                                core_clk
    Each partition      8       627             core_clk    over or under the partition
    ==================  ======  ==============  ==========  ===========================
 
-Chain 3 carries 500 core flops between its fabric flops, as in section 7.
-A pattern is shifted as in section 7, with 762 clock cycles a shift, 7.62 us
-at 100 MHz. The port budgets of section 5 apply, with ``scan_in`` and
+Chain 3 carries the westernmost core flops between its fabric flops, as in
+section 7. A pattern is shifted as in section 7, with 761 clock cycles a
+shift, 7.61 us at 100 MHz. The port budgets of section 5 apply, with ``scan_in`` and
 ``scan_out`` bits 0 to 2 and 4 to 67 on ``core_clk``.
 
 The core reset reaches the four columns of partitions through a pipeline of
@@ -651,7 +685,7 @@ at the top, and the IR share check counts the eight partition copies. At
 ---------------------
 
 The figures that the chip's integration needs are given below, from the
-release build (runs P32 and T45) and its own checks.
+build of release 2.1 (runs P34 and T63) and its own checks.
 
 .. table:: Measured figures, eight-partition unit
 
@@ -659,13 +693,14 @@ release build (runs P32 and T45) and its own checks.
    Figure                                           Value
    ===============================================  ================================================
    Sign-off, partition and top                      SIGNOFF PASS at both levels
-   Setup at SS, partition and top                   +13.4 and +14.3 ps
-   Hold at FF, partition and top                    +0.7 and +10.0 ps
-   Insertion delay and skew through both levels     574.8 and 68.5 ps at SS
-   Partition clock pins                             331.1 ps at SS (budget 320 ps)
-   Flat timing, func                                setup +12.2 ps at SS, hold +3.6 ps at FF
-   Static IR drop, partition plus top               VDD 0.486 + 1.300 = 1.786%, VSS 0.468 + 1.292 = 1.759%
-   Power, partition and top                         62.1 and 502.4 mW
-   Scan shift simulation                            68 chains, longest 773 flops
+   Setup at SS, partition and top                   +15.4 and +8.8 ps
+   Hold at FF, partition and top                    +11.8 and +6.7 ps
+   Insertion delay and skew through both levels     611.0 ps (latch falling edge; 592.1 ps at the
+                                                    latest register) and 95.9 ps at SS
+   Partition clock pins                             342.2 ps at SS (budget 320 ps)
+   Flat timing, func                                setup +1.5 ps at SS, hold -5.6 ps at FF
+   Static IR drop, partition plus top               VDD 0.436 + 1.305 = 1.741%, VSS 0.453 + 1.296 = 1.750%
+   Power, partition and top                         62.3 and 505.5 mW
+   Scan shift simulation                            68 chains, longest 761 flops
    Vt census                                        no SLVT cell
    ===============================================  ================================================

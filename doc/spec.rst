@@ -738,7 +738,7 @@ The 11.88 um channel holds 247 M4 tracks (0.048 um pitch) and 185 M6 tracks
 (0.064 um pitch), 432 in all, and 324 after the global-route adjustment of
 25%. The 276 signal wires use about 85% of the adjusted tracks. The second
 result lane came with the repair of the eight-partition rate, and the top
-routed with it without overflow (run T55).
+routed with it without overflow (runs T55 and T62).
 
 8.6 Layers
 ----------
@@ -832,8 +832,8 @@ partition pins and the channel by query. The segments are given below.
    Stubs                 about 6 um   a BUFx16f at each column drives the two partition
                                       pins north and south of the channel
    Register regions      ---          five regions (west strip, east strip and one along
-                                      the channel per column), each fed from the trunk by
-                                      repeaters and built by the tool from its own driver,
+                                      the channel per column), each fed from the trunk's
+                                      end by repeaters and built by the tool from its own driver,
                                       with delay buffers that set each region's mean 20 ps
                                       below the partition view's latest leaf
    ====================  ===========  =====================================================
@@ -904,7 +904,10 @@ on the routed wires and puts the buffers of every leaf later than 535 ps
 (midway between early and late at SS) on LVT; the shared levels above keep
 their cells. In the release build (run T17) the top's registers arrive at
 530.4 to 575.5 ps, and the clock through both levels measures 575.5 ps of
-insertion and 90.3 ps of skew.
+insertion and 90.3 ps of skew. In release 1.2, whose top registers are fed
+in five regions from the trunk's end (section 9.1), it measures 578.9 ps of insertion and 90.6 ps of skew, with the top's registers from
+517.1 to 578.9 ps
+(run T62).
 
 9.3 Fabric clock
 ----------------
@@ -1045,8 +1048,8 @@ no scan flops. The chain figures are given below.
    Flops per chain, at most        800        800
    Flop budget                     6,400      3,200
    Planned flops, at most (90%)    5,760      2,880
-   Flops at synthesis (c502e80)    5,020      2,895 (2,884 on the
-                                              chains in run T55)
+   Flops at synthesis              5,020      2,890 (2,879 on the
+                                              chains in run T60)
    Clock domains on the chains     core_clk   core_clk, fab_clk (chain 3
                                               changes clock twice)
    ==============================  =========  ===========================
@@ -1056,7 +1059,13 @@ The eight-partition unit's chains are given in section 15.6.
 A chain changes between core and fabric flops only through a DLLx1 lockup
 latch, clocked by the clock of the flop before it. Without the latch the
 fabric flops (clock arrival about 100 ps) feed core flops (about 560 ps) with
-a hold violation of about 0.4 ns in shift.
+a hold violation of about 0.4 ns in shift. Each latch stands beside the flop
+after it, so the link that functional mode times from the latch into the
+other clock's scan input is short, and chain 3's core flops are the
+westernmost part of the top's core flops, beside the fabric flops and the
+scan ports, so the link into each latch is short too. The latch opens on the
+falling edge, which reaches the tree's leaves about 50 ps after the rising
+edge at SS, so its clock pin hangs on the net ahead of its leaf buffer.
 
 The flops of the reset synchronisers are left off the chains, because they are
 the only asynchronous flops and no scan flop of the kit has an asynchronous
@@ -1211,8 +1220,12 @@ typical-only SRAM view are estimates.
    Top bench, eight partitions      ee318f5         all runs pass, workload figure 384.7
                                                     (the earlier 40-row workload)
    Partition P33 and P34            61f261a         releases 1.2 and 2.1; SIGNOFF PASS
-   Tops T55 and T57                 c502e80         releases 1.2 and 2.1; SIGNOFF FAIL (the
-                                                    record of releases 1.2 and 2.1)
+   Tops T55 and T57                 c502e80         first build of releases 1.2 and 2.1;
+                                                    SIGNOFF FAIL (the record of releases 1.2
+                                                    and 2.1)
+   Tops T60 to T63                  9544c55 to      releases 1.2 and 2.1 (the record of
+                                    4c3feb6         releases 1.2 and 2.1); T62 and T63 are
+                                                    the release build
    Top benches, both units          c502e80         all runs pass, sustained workload 347.8
                                                     (six partitions) and 381.0 (eight)
    ===============================  ==============  ==========================================
@@ -1459,8 +1472,13 @@ behind the same stages.
 The top's 2,323 registers lie in six regions, the west strip, the east strip
 and one along the channel for each partition column. Each region has a driver
 at the middle of its registers, fed from the trunk by repeaters at most 150
-um apart, and the west strip takes its feed from the trunk beside it. The
-tool builds each region's tree from its driver. Delay buffers ahead of a
+um apart from the trunk's end, the west strip's included, so both strips
+reach their registers over the same kind of stages and their arrivals keep
+together from SS to FF. Fed from the trunk beside it, the west strip needed
+ten delay buffers, which shrink more than wire from SS to FF, and its port
+registers ran 52 ps ahead of the port registers' mean at FF in the
+six-partition top (run T55). The tool builds each region's tree from its
+driver. Delay buffers ahead of a
 region's feed set its mean arrival 20 ps below the latest leaf of the
 partition view, read with the clock wires estimated as M6, which the trunk
 and the feeds take. A skew trim then keeps the registers within 35 ps.
@@ -1515,12 +1533,17 @@ On placement estimates release 1.x's partition tree read 16 ps above its
 routed mean leaf, and its partition pins about 20 ps above their routed
 arrival. The 230 and 320 ps limits apply to the routed figures.
 
-Routed, the partition pins miss their 320 ps share by 11 ps. Three trunks
+Routed, the partition pins miss their 320 ps share by 11 ps in release 2.0
+(run T45) and by 22 ps in release 2.1 (342.2 ps, run T63). Three trunks
 were tried on the same floorplan: BUFx16f repeaters 150 um apart, BUFx24
 repeaters 110 um apart and BUFx16f repeaters on 0.12 to 0.16 um wide wires.
 The first is kept as the fastest (Eight-partition unit clock trees, section
-4). The latest sink and the skew through both levels stay within 600 and
-100 ps.
+4). In release 2.0 the latest sink and the skew through both levels stay
+within 600 and 100 ps. In release 2.1 the latest register arrives at 592.1
+ps and the skew is 95.9 ps, but the falling edge of the core lockup latch
+reaches 611.0 ps, over 600 ps, behind the clock buffer that the finish puts
+beside it for its slew (run T63). Partition P34 reads 230.2 ps of mean
+leaf behind its pin and 33.7 ps of register skew, over its 230 and 30 ps.
 
 15.5 Flow gaps closed
 ---------------------
@@ -1550,6 +1573,15 @@ eight-partition flow closes them as listed below.
                                                                derivative's own flow
    ================  ========================================  ========================================
 
+The six-partition unit's flow takes two of these gaps into its own flow
+from release 1.2 on: its top's SDC sets ``set_max_transition 320``, its
+sign-off judges 0.32 ns at every pin of the top, and the same finishing ECO
+ends its flow (``make finish-top``). Its partition is release 1.x's, so the
+partition's views carry no transition limit of their own, the top places no
+buffer ahead of the partition scan inputs, and the top's clock nets below
+the trunk carry no spacing rule. The repeater ECO of release 1.1 stays in
+``eco/`` outside the build.
+
 The partition's views are written one corner a session, without the clock
 port's driving cell. The views for the top's clock trial are written from
 the partition's tree stage on placement estimates (``make
@@ -1569,21 +1601,26 @@ no common period. On run T40 that left seven pins over the 320 ps limit
 (398 ps worst, on 195 um of channel wire) and 42 ps of hold missing in
 shift, where the raw fabric reset reaches the core's fabric-running
 synchroniser through its test bypass. A finishing ECO (``make
-finish-fcu8-top``) therefore works on the ECO's routed database in shift
-mode: delay cells go ahead of every endpoint under 10 ps of hold at FF, and
-in two rounds a repeater goes halfway along every net over 250 ps at SS.
-Only the changed nets are routed again. The top is delivered from this
-database.
+finish-fcu8-top``, and ``make finish-top`` for the six-partition top)
+therefore works on the ECO's routed database in shift mode, in two rounds of
+a session each: delay cells go ahead of every endpoint under 10 ps of hold at
+FF, one a round for up to twelve rounds, and a repeater goes halfway along
+every net over 250 ps at SS. Only the changed nets are routed again. Each
+round saves its database before it extracts, since extraction drops the
+router's patches: with both rounds in one session, the second round's
+database had lost them (run T57: 12,274 minimum-area markers on M2 at
+sign-off). The top is delivered from this database.
 
 15.6 Scan
 ---------
 
 The chains follow section 11. Each partition has eight chains, of 627 flops
-in run P34. The top has four chains of 762, 762, 762 and 761 flops, none
-over 800. Chain 3 holds the 261 fabric flops, split at its two ends, and
-500 core flops between two lockup latches. The ports are 68 bits wide,
-with bits 0 to 3 for the top's chains and bit 4 + 8p + c for chain c of
-partition p. A shift of the longest chain takes 762 cycles.
+in run P34. The top has four chains of 761, 761, 761 and 759 flops in run
+T61, none over 800. Chain 3 holds the fabric flops, split at its two ends,
+and the westernmost core flops between two lockup latches (section 11). The
+ports are 68 bits wide, with bits 0 to 3 for the top's chains and bit 4 +
+8p + c for chain c of partition p. A shift of the longest chain takes 761
+cycles.
 
 15.7 Throughput
 ---------------

@@ -78,8 +78,11 @@ lost marks is cleared with both resets. The interface, section 5.3, now
 states that after both resets the sender starts both streams with the same
 frame.
 
-3. Build
-========
+3. First build
+==============
+
+3.1 Runs before the first build
+-------------------------------
 
 Both units were built with ``make signoff`` and ``make signoff-fcu8`` in
 the main work tree, side by side at six threads each, from the committed
@@ -115,8 +118,8 @@ chain 0's ports before it was cut, so chain 0 took the east end and its
 last flop drove scan_out[0] across the die (-242.0 ps in T49). The snake is
 now cut from west to east first, as before.
 
-4. Results
-==========
+3.2 Results of the first build
+------------------------------
 
 The partitions were built at commit 61f261a and are unchanged since, as
 their stages found on every later ``make`` (the later commits change top
@@ -213,28 +216,177 @@ The eight-partition unit's own checks run after its top's sign-off, which
 had not finished its DRC when this record was written, so they are not
 recorded here.
 
+4. Second build
+===============
+
+The failures of the first build were traced to their causes in its
+reports and databases, and each cause was mended in a commit of its own.
+The tops were then built again with ``make`` in the main work tree at
+seven threads a level, from the stages that the changes touched. The
+partitions' stages found their inputs unchanged: the synthesis of each ran
+again on the changed ``flow/lib/synth.tcl`` and wrote the same netlist
+byte for byte. The changes and the runs that found them are listed below.
+
+.. table:: Changes of the second build
+
+   ====  ==========  ==================================================  ==========================================
+   Row   Found in    Cause                                               Change
+   ====  ==========  ==================================================  ==========================================
+   42    T55, T57    synthesis recoded the configuration crossing's      the tops keep the RTL's registers: no FSM
+                     state one-hot and widened the scheduler's credit    recoding, arrays mapped a word at a time
+                     array, so the rtl check could not pair registers    (rtl check 7 of 7 on both synthesised tops,
+                                                                         50 s)
+   43    T57, T59    chain 3's domain changes were links across the      each latch beside the flop after it, chain
+                     die (latch into SI: -36.5 ps; flop into the core    3 with the westernmost core flops
+                     latch: -22.8 ps after the tree)
+   44    T55, T57    the west strip's ten delay buffers shrink more      every register region fed from the
+                     than wire from SS to FF: port registers 52 ps       trunk's end
+                     ahead of the mean at FF
+   45    T55, T60    the core latch's falling edge at 592.1 ps; hung a   the core latch on the net ahead of its
+                     level up, the fabric latch's clock pin at 60.5 ps   leaf, the fabric latch on its leaf
+                     of slew at TT
+   46    T57         the finish's second round wrote a database          one round a session, each saved before
+                     without the router's patches                        extraction
+   47    T55, T56    no finishing ECO and no transition limit in the     the six-partition flow sets the limit and
+                     six-partition flow; the repeater ECO stopped        ends with the finishing ECO
+   48    T60         nine hold cells ahead of the synchroniser pin:      the shift hold cell goes on the test
+                     functional crossing -13.5 ps (flat timing)          bypass's own pin
+   49    T60, T61    stale path objects stopped the finish (assertion)   the tops' finish and swaps read every
+                     and the threshold swaps (segmentation fault)        path as names before the first edit
+   ====  ==========  ==================================================  ==========================================
+
+The row numbers are those of the design review, section 8.
+
+4.1 Runs of the second build
+----------------------------
+
+The tops of the second build are runs T58 to T63 (run register). T58 and
+T59 were stopped for the chain 3 change. T60 is the six-partition top
+through its sign-off, which failed on one clock pin (the fabric lockup
+latch, 60.5 ps at TT). T61 is the eight-partition top through its finish,
+stopped for the lockup latches' clock change. T62 and T63 are the release
+build, both from their tree stage at commit 4c3feb6. T63 was finished at
+commit 6a15dc1. T62's finish ran three times on its ECO database: at
+4c3feb6 (sign-off FAIL, the fabric latch's clock pin at 66.7 ps at TT), at
+6a15dc1 (sign-off FAIL, three pins of one leaf at up to 60.8 ps at TT
+behind a BUFx24) and at 4a3870f, which splits that leaf. Later commits
+change documents only. The finish of 4a3870f takes the same decisions on
+T63's database as that of 6a15dc1, since no clock net there needed a split.
+
+4.2 Results of the release build
+--------------------------------
+
+.. table:: Release build
+
+   ====================================  ==================  ==================  ==================
+   Figure                                P33 / P34           T62 (fcu_top)       T63 (fcu8_top)
+   ====================================  ==================  ==================  ==================
+   sign-off                              PASS / PASS         PASS, 29 checks     PASS, 29 checks
+   setup at SS, sign-off (ps)            +6.0 / +15.4        +20.0               +8.8
+   hold at FF, sign-off (ps)             +3.2 / +11.8        +7.4                +6.7
+   port register skew at FF (ps)         n/a                 24.7                24.8
+   worst clock pin slew at TT (ps)       n/a                 59.4                45.6
+   worst pin slew at SS (ps)             n/a                 270.4               270.2
+   power, sign-off (mW)                  62.4 / 62.3         380.8               505.5
+   wire length (um)                      298,713 / 293,129   207,595             233,682
+   routed, flow's report (ps)            -13.3 / +15.4       -20.1 / -12.1       -49.1 / -2.3
+   after the ECO stage (ps)              +6.0 / +15.4        +15.2 / +6.0        +10.1 / +7.9
+   after the finish, func (ps)           n/a                 +6.1 / +7.3         +8.8 / +9.0
+   ====================================  ==================  ==================  ==================
+
+The partition rows give setup and hold, the top rows setup over hold.
+
+.. table:: Own checks of the release build
+
+   =======================  ==============================  ==============================
+   Check                    T62 (six partitions)            T63 (eight partitions)
+   =======================  ==============================  ==============================
+   scan shift               pass, 52 chains                 pass, 68 chains
+   reset check              FAIL at the top:                pass, partition and top
+                            ``out_fwd_valid`` unknown
+                            from 15.7 ns in every
+                            scenario; partition pass
+   flat timing              pass: setup +6.0 ps, hold       FAIL: hold -5.6 ps at FF, 13
+                            +7.1 ps in func and shift       paths from the partition scan
+                                                            inputs; setup +1.5 ps
+   clock hierarchy          pass: insertion 578.9 ps,       FAIL: insertion 611.0 ps (the
+                            skew 90.6 ps; partition pins    core latch's falling edge),
+                            298.8 ps (report only)          skew 95.9 ps; partition pins
+                                                            342.2 ps; partition mean leaf
+                                                            230.2 ps, register skew 33.7 ps
+   IR share                 pass, VDD 1.777%, VSS 2.090%    pass, VDD 1.741%, VSS 1.750%
+   floorplan                pass, partition and top         pass, partition and top
+   Vt census                pass, no SLVT cell              pass, no SLVT cell
+   =======================  ==============================  ==============================
+
+The six-partition top's reset check fails the same way on its synthesised
+netlist and on a netlist synthesised without this release's options
+(``out_bwd_valid`` unknown too there), so the unknown comes from the RTL as
+built or from the check's bench, not from the layout. It was not traced in
+this session; the first build's reset check was not run.
+
+The eight-partition unit's partition checks read the netlist of run P34's
+sign-off run (``build/signoff/early_p34``), since the folder of the default
+name holds no finished run. The first attempt of
+the reset check, the IR share and the partition's Vt census failed for
+that missing file alone and were run again on P34's netlist and report.
+
 5. Open items
 =============
 
-Releases 1.2 and 2.1 are not closed. Both partitions give SIGNOFF PASS,
-and both tops give SIGNOFF FAIL (section 4), and the six-partition unit's
-repeater ECO stopped. Each open item below has its cause where it was
-read.
+Both levels of both units give SIGNOFF PASS in the release build (runs
+P33, P34, T62 and T63). The releases are not closed on the project's own
+checks, and the hand-off of this build was not made. The open items are
+listed below.
 
-- The repeater ECO on the new layout (run T56), with the central channel
-  at about 85% of its adjusted tracks.
-- Hold in func and shift, port register skew and the rtl comparison at
-  the six-partition top (T55).
-- The lockup latch path, the finishing stage's routing patches, port
-  register skew and the rtl comparison at the eight-partition top (T57).
-- The own checks of the six-partition unit on T55: clock skew 106.9 ps
-  through both levels, flat hold -5.1 ps in func and -46.8 ps in shift.
-  The reset check, the IR share and the Vt census were not run.
-- The top's flops exceed the plan's 90% of the chain budget (2,895 and
-  3,058 against 2,880).
-- The weaknesses of the repairs that the README lists: a sender that
-  restarts both streams after a core reset, a stream-error mark behind a
-  frame at a reset, a very short fabric reset overlapping a core reset
-  (found by reasoning), and part B of ``short_reset``, which did not fail
-  before its repair at the bench's clock phase.
-- The top ``--release`` runs were not made.
+- The six-partition top's reset check: ``out_fwd_valid`` unknown from 15.7 ns
+  after reset (run T62 and both synthesised netlists); not traced.
+- The eight-partition unit's own checks: insertion 611.0 ps at the core
+  lockup latch's falling edge, partition pins 342.2 ps, partition P34's
+  mean leaf 230.2 ps and register skew 33.7 ps, and flat hold -5.6 ps on
+  the partition scan inputs (section Release 2.1).
+- The eight-partition unit's partition clock pins: 342.2 ps at SS against 320 ps (run T63; 331.1 ps in release 2.0), pending in ``signoff/pending``.
+- The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
+  synthesis in the six-partition top and 3,053 in the eight-partition top,
+  against 2,880. Chain 3 therefore carries core flops between two lockup
+  latches.
+- The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
+  of margin that flat timing was expected to take; flat hold through both
+  levels is +7.1 ps at FF in the six-partition unit (run T62) and -5.6 ps in the eight-partition unit (run T63).
+- The six-partition top places no buffer ahead of the partition scan
+  inputs, which the repeater ECO of release 1.1 placed, and its clock nets
+  below the trunk carry no spacing rule; the eight-partition flow has both.
+- The procedures of ``flow/lib/eco_edits.tcl`` read the timer's path objects
+  after their first edit, which stopped the tops' finish and threshold
+  swaps (design review, row 49). The tops use corrected copies
+  (``flow/lib/eco_swaps.tcl``, ``flow/fcu_top/finish.tcl``); the library file
+  is an input of the partitions' signed-off ECO stages and was left as it
+  stands, where it ran to the end (runs P33 and P34).
+- Code that repeats: the two tops' clock stage scripts (``flow/fcu_top/cts.tcl``
+  and ``flow/fcu8_top/cts.tcl``), the tops' threshold-swap session and the
+  library's (``flow/fcu_top/eco_vt.tcl``, ``flow/lib/eco_vt.tcl``), and the swap
+  procedures (``flow/lib/eco_swaps.tcl``, ``flow/lib/eco_edits.tcl``), as
+  ``duplicates --change`` lists them. The library copies are inputs of the
+  partitions' signed-off stages.
+- The finish mends the clock pins of the lockup latches and of one leaf
+  each top as an ECO on the routed database (a buffer beside each latch,
+  one leaf resized and, in the six-partition top, one leaf split), since
+  the tree stage places the latches away from their own clock's leaves.
+- A sender that restarts both streams from a new frame after a core reset,
+  where the reset took a mark from one stream alone, loses one frame on one
+  stream and is paired one frame apart from then on (interface, section
+  5.1). The repair assumes that the sender carries on.
+- A stream-error mark that sits in a skid register behind a frame's last
+  beat at a core reset is counted as the next frame's mark.
+- The second part of the ``short_reset`` run (eight partitions, reset 2,012,
+  2,092 and 2,119 cycles after the first beat) did not fail before the
+  repair at the bench's clock phase; the configuration change that it
+  guards showed only in scratch sweeps.
+- A core reset that overlaps a fabric reset shorter than about three
+  ``fab_clk`` cycles can still let a status word with cleared bits through
+  after the fabric release (found by reasoning, not by a run).
+- The bench counts the workload's passes from the specification's rule for
+  each stripe row, since it sees only the ports.
+- The sign-off runs with ``--release`` were not made, and the partitions'
+  sign-off runs of this build are those of P33 and P34, whose databases
+  and netlists are unchanged.

@@ -110,6 +110,12 @@ router's marker count. Each run's record is named in the last column.
    T55  fcu_top         ECO, GDS       +13.1     0           +9.1       0         0    n/a     n/a     releases 1.2 and 2.1
    T56  fcu_top         repeater ECO   +3.0      0           -1.5       n/a       121  n/a     n/a     releases 1.2 and 2.1
    T57  fcu8_top        finishing ECO  +10.2     0           +10.4      0         0    n/a     n/a     releases 1.2 and 2.1
+   T58  fcu_top         route          -19.6     -96.1       -38.2      0         0    n/a     n/a     releases 1.2 and 2.1
+   T59  fcu8_top        clock tree     -175.9    -2,892.5    -116.8     n/a       n/a  n/a     n/a     releases 1.2 and 2.1
+   T60  fcu_top         finishing ECO  +4.5      0           +9.9       0         0    n/a     n/a     releases 1.2 and 2.1
+   T61  fcu8_top        finishing ECO  +10.1     0           +2.2       0         0    n/a     n/a     releases 1.2 and 2.1
+   T62  fcu_top         finishing ECO  +20.0     0           +7.4       0         0    n/a     n/a     releases 1.2 and 2.1
+   T63  fcu8_top        finishing ECO  +8.8      0           +6.7       0         0    n/a     n/a     releases 1.2 and 2.1
    ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 Runs P33 to T57 are recorded in the record of releases 1.2 and 2.1,
@@ -125,6 +131,16 @@ repeater ECO on DRT-0297. T54 is the eight-partition top's ECO (routed at setup 
 stopped for that change. T55 and T57 are the release build's tops, T55
 after its ECO stage. T56 is the repeater ECO on T55, which stopped with
 121 router markers, one clock net rerouted and hold -1.5 ps at FF.
+T58 to T63 are the tops of the second build of releases 1.2 and 2.1, from
+commit 9544c55 on. T58 (at its route) and T59 (after its tree) were
+stopped when chain 3 took the westernmost core flops, since its links
+crossed the die. T60's finish stopped on a stale path object once; its
+second attempt finished, and its sign-off failed on one clock pin slew
+only. T61's ECO stopped in its threshold swaps on a stale path object, ran
+again with the procedures of flow/lib/eco_swaps.tcl and was stopped in its
+finish for the fabric lockup latch's clock. T62 and T63 are the release
+build; their rows give sign-off's setup and hold. T62's finish ran three
+times on its ECO database (record of releases 1.2 and 2.1, section 4.1).
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
 ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the

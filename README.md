@@ -15,64 +15,62 @@ section Release 2.1 below.
 
 ![Routed top](runs/fcu_top_routed.png)
 
-The routed top of release 1.2 (run T55, the flow's top): six partitions of
-166.32 x 120.96 um in two rows of three around the central channel, the
-stream ports and scheduler in the west strip, the merge and output ports in
-the east strip.
+The routed top of release 1.2 (run T62): six partitions of 166.32 x 120.96
+um in two rows of three around the central channel, the stream ports and
+scheduler in the west strip, the merge and output ports in the east strip.
 
 ## Targets and results
 
 Releases 1.2 and 2.1 carry five repairs of the RTL found at the top ports
-(design review, section 7): a bank collision after a step with no work,
-the pairing of the two streams after a core reset, the top's reset order
-against the partition columns, status events lost at a core reset, and the
-eight-partition unit's rate in full groups, which now runs on a two-lane
-result bus. Both units were laid out again from the RTL. The figures come
-from `make signoff` and `make signoff-fcu8` at commit c502e80 (the
-repeater ECO at 64335a1), run side by side at six threads in the main work
-tree, whose build folder was empty at the start of the session (runs P33,
-T55 and T56 for release 1.2, P34 and T57 for release 2.1; record of
-releases 1.2 and 2.1). The partitions' sign-off runs were made with
-`--record` beside the tops' flows, and the other steps of
-`scripts/signoff_all.sh` ran by hand after `make` had built the
-eight-partition hand-off. For the six-partition unit `make` stopped at the
-repeater ECO, and the flow's top was signed off by hand with
-`signoff/fcu_top.toml`. T55 is the flow's top. T56, the repeater ECO that makes the delivered top,
-stopped (section Status). Figures that rest on the SRAM's typical-only
-view or its 2.5 mW power estimate are estimates.
+(design review, section 7) and the flow changes that closing the rebuilt
+tops needed (design review, section 8). The figures come from the release
+build of 25 December 2026 in the main work tree, at seven threads a level: the
+partitions of runs P33 and P34 (commit 61f261a, unchanged since, as every
+later `make` found), and the tops of runs T62 (six partitions) and T63
+(eight partitions), built by `make` from their tree stage at commit
+4c3feb6, with T62's finishing ECO at commit 4a3870f and T63's at 6a15dc1,
+whose decisions 4a3870f repeats on T63's database, and signed off with
+`signoff run signoff/LEVEL.toml --record`. Later commits change documents
+only. The own checks of `scripts/signoff_all.sh` ran by hand on the same
+databases; the
+partitions' sign-off runs are those of P33 and P34 (record of releases 1.2
+and 2.1). Figures that rest on the SRAM's typical-only view or its 2.5 mW
+power estimate are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +6.0 ps at SS, hold +3.2 ps at FF | run P33 |
-| Top sign-off (flow's top) | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks pass (DRC and LVS among them), setup +30.2 ps at SS, 380.7 mW; three fail: hold -5.3 ps at FF in func (8 endpoints, `out_bwd_ready` into the output registers) and -46.8 ps in shift (`fab_rst_n` into `u_cdc.u_fab_running_sync.stage1`), port register skew 64.9 ps at FF (56.1 ps allowed), and the rtl comparison (67 of 2,921 registers, in the configuration crossing) | run T55 |
-| Top sign-off (repeater ECO top, delivered) | SIGNOFF PASS | **not run: the repeater ECO stopped** with 121 router markers in the central channel, one clock net rerouted and hold -1.5 ps at FF | run T56 |
-| Transition at every top pin | <= 320 ps (the kit's table end) | **missed**: 144 partition pins over, worst 1,228.5 ps at SS, on the flow's top; 278.0 ps worst routed in the stopped ECO | run T55, ECO measurement |
-| Threshold flavours | no SLVT | not run on this build: the census reads the delivered top's netlist | Vt census |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (with --record); setup +20.0 ps at SS, hold +7.4 ps at FF, port register skew 24.7 ps at FF (56.1 allowed), worst clock pin slew 59.4 ps at TT (60 allowed), rtl comparison 2,913 of 2,918 registers proved and the rest on random cycles, 380.8 mW, 0 DRC violations | run T62 |
+| Transition at every top pin | <= 320 ps (the kit's table end) | 270.4 ps worst at SS, every pin of the top and the partitions' pins within 320 ps at every corner (sign-off electrical check) | run T62 |
+| Threshold flavours | no SLVT | no SLVT cell: top 14,413 RVT and 1,625 LVT, partition 43,114 RVT and 11,337 LVT | Vt census |
 | Warp lookup, own read to weight | <= 9 cycles | 8 cycles, checked by an assertion on every pass-0 position of every partition run | partition bench |
 | Partition throughput | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P33 |
-| Unit throughput (8K120) | >= 279.3 vectors / 1000 cycles | 347.8 sustained (W 6, H 300, N 5, middle half of the frame; 456.5 vector passes a partition) | sign-off bench |
+| Unit throughput (8K120) | >= 279.3 vectors / 1000 cycles | 347.8 sustained (W 6, H 300, N 5, middle half of the frame; 456.5 vector passes a partition) | sign-off bench, run T62 |
 | Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.6% / 98.5%; mutants killed 86.7% and 93.3% | sign-off coverage and mutants checks |
 | Partition outline | 19,100 to 20,300 um^2 | 166.32 x 120.96 um, 20,118 um^2 | run P33 |
 | Partition utilisation | 53% after routing | 52.8% | floorplan check, run P33 |
 | Partition size | about 52,000 cells (the specification's revised figure) | 54,451 cells placed (52,727 synthesised), 5,020 registers | run P33 |
-| Top outline | <= 153,000 um^2, about 2:1 | 537.84 x 262.44 um, 141,151 um^2, 2.05:1 | run T55 |
-| Channels | <= 12 um | 4.32 um in a row, 11.88 um between the rows | floorplan check, run T55 |
-| Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 627 to 628 per partition; top 4 x 721, chain 3 with the fabric flops at its ends; shift simulation passes on all 52 chains | scan shift check, run T55 |
-| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 592.1 ps, **106.9 ps** at SS; the top's registers spread from 499.7 to 592.1 ps routed | clock hierarchy check, run T55 |
-| Flat timing | met | func setup +6.0 ps at SS, **func hold -5.1 ps** at FF (out_bwd_ready), shift setup +1,473.7 ps, **shift hold -46.8 ps** (fab_rst_n into a synchroniser) | flat timing check, run T55 |
+| Top outline | <= 153,000 um^2, about 2:1 | 537.84 x 262.44 um, 141,151 um^2, 2.05:1 | run T62 |
+| Channels | <= 12 um | 4.32 um in a row, 11.88 um between the rows | floorplan check, run T62 |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 627 to 628 per partition; top 720, 720, 720 and 719, chain 3 with the fabric flops at its ends; shift simulation passes on all 52 chains | scan shift check, run T62 |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 578.9 ps and 90.6 ps at SS; the top's registers 517.1 to 578.9 ps, the partition pins 298.8 ps | clock hierarchy check, run T62 |
+| Flat timing | met | func setup +6.0 ps at SS, hold +7.1 ps at FF; shift setup +1,361.9 ps, hold +7.1 ps | flat timing check, run T62 |
+| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.441 + 1.336 = 1.777%, VSS 0.410 + 1.680 = 2.090% | IR share check, runs P33 and T62 |
+| Reset check | no control output unknown after reset | **FAIL** at the top: `out_fwd_valid` unknown from 15.7 ns in all three scenarios; the partition passes | reset check, runs P33 and T62 |
 
 ## Status
 
-Release 1.2 is not closed. The partition gives SIGNOFF PASS, but the
-repeater ECO, which makes the delivered top, stopped on the new layout, so
-the delivered top has no sign-off run. The flow's top (T55) is laid out and
-routed clean, but its sign-off fails on hold, port register skew and the
-rtl comparison (table above). Its own checks fail on the clock skew
-through both levels (106.9 ps) and on flat hold, which the repeater ECO's
-hold buffers and leaf swaps used to close. The RTL is frozen at commit
-c502e80 (specification, section 14). Release 1.1.2, the earlier layout of
-this unit, stays the last signed-off six-partition top; its figures are in
-its record.
+Both levels of release 1.2 give SIGNOFF PASS: the partition in run P33 and
+the top in run T62. The own checks pass but one: the four-state reset
+check of the top, in which `out_fwd_valid` stays unknown from 15.7 ns
+after every reset scenario (core, fabric and both). It fails the same way
+on both synthesised netlists of the top, with this release's synthesis
+options and without them, so it lies in the RTL as built or in the
+check's bench, not in the layout; it was not traced in this session. The
+eight-partition top passes the same check. Release 1.2 is therefore not
+closed, and the hand-off (`make handoff`) was not run on this build.
+Release 1.1.2 stays the last six-partition unit whose own checks all
+passed.
 
 Closed in releases 1.2 and 2.1:
 
@@ -86,26 +84,48 @@ Closed in releases 1.2 and 2.1:
   that follows from 425 vector passes a partition.
 - CI runs the early sign-off on every level, `fcu8_partition` included (on
   its synthesised netlist, so its taps wait for the full run).
-- The repeater ECO's retry on DRT-1231 reads the pins from the router's
-  own lines, and its second round no longer renames fill (DRT-0297).
+- The flow faults that the rebuilt tops showed (design review, section 8,
+  rows 42 to 49): register names for the rtl comparison, chain 3's links
+  across the clock domains, the west strip's clock feed, the lockup
+  latches' clocks, the finishing ECO's lost patches, the six-partition
+  flow's transition limit and finishing ECO, the shift hold cells on the
+  test bypass, and the stale path objects in the tops' ECO procedures.
 
 Open:
 
-- The repeater ECO on the new layout (run T56). Round 1 hit DRT-1231 on a
-  flop's D pin, the retry routed after 64 iterations with 121 markers left
-  along the central channel, which the second result lane has filled to
-  about 85% of its tracks, and the wire comparison found one clock net
-  rerouted. The lasting fix is the open item below: set the transition
-  limit in the flow, so that the slow nets are buffered before routing.
-- The cause of the slow nets stays in the flow: the partition's Liberty
-  view carries no transition limit on its inputs, and the top's SDC sets
-  none.
-- The top's flops have grown with the two-lane result bus: 2,895 at
-  synthesis against the plan's 90% of the 3,200-flop chain budget (2,880),
-  and 3,058 in the eight-partition top. Chain 3 therefore carries core
-  flops between two lockup latches.
-- The partition's own hold is 3.2 ps at FF (P33), below the 4 to 6 ps of
-  margin that flat timing was expected to take.
+- The six-partition top's reset check: `out_fwd_valid` unknown from 15.7 ns
+  after reset (run T62 and both synthesised netlists); not traced.
+- The eight-partition unit's own checks: insertion 611.0 ps at the core
+  lockup latch's falling edge, partition pins 342.2 ps, partition P34's
+  mean leaf 230.2 ps and register skew 33.7 ps, and flat hold -5.6 ps on
+  the partition scan inputs (section Release 2.1).
+- The eight-partition unit's partition clock pins: 342.2 ps at SS against 320 ps (run T63; 331.1 ps in release 2.0), pending in `signoff/pending`.
+- The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
+  synthesis in the six-partition top and 3,053 in the eight-partition top,
+  against 2,880. Chain 3 therefore carries core flops between two lockup
+  latches.
+- The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
+  of margin that flat timing was expected to take; flat hold through both
+  levels is +7.1 ps at FF in the six-partition unit (run T62) and -5.6 ps in the eight-partition unit (run T63).
+- The six-partition top places no buffer ahead of the partition scan
+  inputs, which the repeater ECO of release 1.1 placed, and its clock nets
+  below the trunk carry no spacing rule; the eight-partition flow has both.
+- The procedures of `flow/lib/eco_edits.tcl` read the timer's path objects
+  after their first edit, which stopped the tops' finish and threshold
+  swaps (design review, row 49). The tops use corrected copies
+  (`flow/lib/eco_swaps.tcl`, `flow/fcu_top/finish.tcl`); the library file
+  is an input of the partitions' signed-off ECO stages and was left as it
+  stands, where it ran to the end (runs P33 and P34).
+- Code that repeats: the two tops' clock stage scripts (`flow/fcu_top/cts.tcl`
+  and `flow/fcu8_top/cts.tcl`), the tops' threshold-swap session and the
+  library's (`flow/fcu_top/eco_vt.tcl`, `flow/lib/eco_vt.tcl`), and the swap
+  procedures (`flow/lib/eco_swaps.tcl`, `flow/lib/eco_edits.tcl`), as
+  `duplicates --change` lists them. The library copies are inputs of the
+  partitions' signed-off stages.
+- The finish mends the clock pins of the lockup latches and of one leaf
+  each top as an ECO on the routed database (a buffer beside each latch,
+  one leaf resized and, in the six-partition top, one leaf split), since
+  the tree stage places the latches away from their own clock's leaves.
 - A sender that restarts both streams from a new frame after a core reset,
   where the reset took a mark from one stream alone, loses one frame on one
   stream and is paired one frame apart from then on (interface, section
@@ -121,6 +141,9 @@ Open:
   after the fabric release (found by reasoning, not by a run).
 - The bench counts the workload's passes from the specification's rule for
   each stripe row, since it sees only the ports.
+- The sign-off runs with `--release` were not made, and the partitions'
+  sign-off runs of this build are those of P33 and P34, whose databases
+  and netlists are unchanged.
 
 ## Release 2.1
 
@@ -130,44 +153,50 @@ the same RTL with `FCU_NUM_PARTITIONS` = 8 and `FCU_MAX_ITERATIONS` = 6.
 
 ![Routed eight-partition top](runs/fcu8_top_routed.png)
 
-The routed top of release 2.1 (run T57); the routed partition is in
+The routed top of release 2.1 (run T63); the routed partition is in
 `runs/fcu8_partition_routed.png`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +15.4 ps at SS, hold +11.8 ps at FF | run P34 |
-| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | **SIGNOFF FAIL** on four checks (its DRC was still running when this was written): setup -36.5 ps at SS on one path (the fabric lockup latch into a core flop's SI pin, timed in func), 14,000 routing markers (minimum area and corner spacing, from wires whose patches the finishing stage's extraction dropped before the database was saved), port register skew 59.6 ps at FF (56.1 ps allowed), and the rtl comparison (1,362 of 3,080 registers) | run T57 |
+| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | SIGNOFF PASS, 29 checks (with --record); setup +8.8 ps at SS, hold +6.7 ps at FF, port register skew 24.8 ps at FF (56.1 allowed), worst clock pin slew 45.6 ps at TT, rtl comparison 3,146 of 3,149 registers proved and the rest on random cycles, 505.5 mW, 0 DRC violations | run T63 |
 | Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P34 |
-| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T57 |
-| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.6% / 98.5% | sign-off coverage check, runs P34 and T57 |
+| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T63 |
+| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.6% / 98.5%; mutants killed 93.3% (90.0% control) | sign-off coverage check, runs P34 and T63 |
 | Partition outline | 19,100 to 20,300 um^2, near-square | 142.56 x 140.40 um, 20,015 um^2, 1.02:1 | run P34 |
-| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T57 |
-| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 762, 762, 762 and 761, chain 3 with the fabric flops at its ends | scan stage, run T57 |
-| Top registers at the tree stage | between the partitions' earliest and mean leaves | 511.7 to 556.9 ps (527.1 ps mean) on placement estimates | run T57 |
-| Partition clock pins | <= 320 ps from the port, within 10 ps | not measured on this build (its own checks had not run); **331.1 ps** in release 2.0, pending in `signoff/pending` | clock hierarchy check, run T45 |
+| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T63 |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 761, 761, 761 and 759, chain 3 with the fabric flops at its ends; shift simulation passes on all 68 chains | scan shift check, run T63 |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | **insertion 611.0 ps** at SS, at the core lockup latch's falling edge (592.1 ps at the latest register); skew 95.9 ps | clock hierarchy check, run T63 |
+| Partition clock pins | <= 320 ps from the port, within 10 ps | **342.2 ps** at SS, spread 4.5 ps; partition mean leaf behind its pin **230.2 ps** (230 allowed), partition register skew **33.7 ps** (30 allowed), from partition P34 | clock hierarchy check, run T63 |
+| Flat timing | met | func setup +1.5 ps at SS; **hold -5.6 ps** at FF in func and shift, 13 endpoints, all from the partition scan inputs to the first flop of a partition chain | flat timing check, run T63 |
+| Threshold flavours | no SLVT | no SLVT cell: top 15,239 RVT and 1,320 LVT, partition 42,714 RVT and 10,987 LVT | Vt census |
+| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.436 + 1.305 = 1.741%, VSS 0.453 + 1.296 = 1.750% | IR share check, runs P34 and T63 |
+| Reset check | no control output unknown after reset | pass at both levels | reset check, runs P34 and T63 |
 
-Release 2.1 is not closed: its partition gives SIGNOFF PASS, and its top
-gives SIGNOFF FAIL on the four checks in the table. Release 2.0 (runs P32
-and T45, its record) stays the last signed-off eight-partition unit, and
-the hand-off manifest `runs/handoff-fcu8.rst` is still its. The causes as
-far as they were read:
+Both levels of release 2.1 give SIGNOFF PASS: the partition in run P34 and
+the top in run T63. The release is not closed on the project's own checks,
+which fail on four figures:
 
-- The lockup latch's path into a core flop's SI pin is timed in func at SS
-  (-36.5 ps). The flow's own SDC drops setup on SI pins, so the flow never
-  saw it. Placing the fabric half of chain 3 next to the core flops that
-  follow it, or a latch beside the capturing flop, is the next step.
-- The finishing stage routed 37 nets again for 11 repeaters and 10 hold
-  cells. The routing check's own note reads that no wire has a patch,
-  because extraction drops them, so the database must be written before
-  extraction.
-- The port registers of the west strip arrive up to 60 ps before the mean
-  of the top's registers at FF (`u_in_fwd.skid_data_q`), against 56.1 ps.
-- The rtl check pairs registers by name, and 1,362 of them differ or have
-  no partner; both tops fail it, the six-partition top on 67 registers of
-  the configuration crossing. Gate-level simulation of every bench run
-  passes on both netlists, and equivalence with synthesis passes, so the
-  difference lies between the RTL as the check reads it and synthesis. It
-  was not traced further.
+- Insertion delay through both levels is 611.0 ps at SS against 600 ps,
+  at the falling edge of the core lockup latch of chain 3 (the latest
+  register reads 592.1 ps). The latch hangs on the net ahead of its leaf,
+  and the finish put a clock buffer beside it for its 90.0 ps of slew at
+  SS, which gave the edge back its delay. Skew through both levels is 95.9
+  ps, within 100.
+- The partition clock pins read 342.2 ps at SS against 320 ps (331.1 ps in
+  release 2.0); this row stays pending in `signoff/pending`.
+- Partition P34's tree reads 230.2 ps of mean leaf behind its pin (230
+  allowed) and 33.7 ps of register skew (30 allowed), against 229.0 and
+  28.6 ps in release 2.0's partition.
+- Flat hold through both levels is -5.6 ps at FF on 13 paths from the
+  partition scan inputs to the first flop of a partition chain. Sign-off,
+  which reads the partition through its views, gives them +6.7 ps; flat
+  timing reads the partition's own clock tree and is 12 ps worse there.
+
+Release 2.0 (runs P32 and T45, its record) stays the last eight-partition
+unit whose own checks all passed, and the hand-off manifest
+`runs/handoff-fcu8.rst` is still its: `make handoff-fcu8` was not run on
+this build.
 
 ## Tools
 
@@ -183,13 +212,13 @@ files into `build/kit/` and reads only the copy.
 | Command | What it does |
 |---|---|
 | `make check` | the test command: sign-off lock, design, bench, coverage and mutants of both levels, the partition flow through placement, the early sign-off runs of every level (the eight-partition unit's partition on its synthesised netlist, so its taps are judged only by the full run) and the project's own tests |
-| `make` | both levels to GDS: the partition with its clock slew and threshold-swap ECO and its views for the top, then the top with its setup, hold, slew, scan_mode and threshold-swap ECO, each stage redone only when the content of its inputs changes |
-| `make eco-repeaters` | the top's ECO on its final database, in `build/fcu_top_eco/`: transitions measured at SS before and after, repeaters along the routes and hold buffers at the partitions' scan inputs, reroute of the changed nets, the wire comparison, extraction and GDS, at eight threads whatever `THREADS` says |
-| `make handoff` | the hand-off views in `build/handoff/`, the partition's from its ECO database and the top's from its repeater ECO database (GDS, LEF, Liberty at SS and FF, Verilog, one SPEF a level, `func` and `shift` SDC), the Vt census, the read-back of each file by the tool that consumes it, and the manifest |
+| `make` | both levels to GDS: the partition with its clock slew and threshold-swap ECO and its views for the top, then the top with its setup, hold, slew, scan_mode and threshold-swap ECO and its finishing ECO (shift and functional hold, long nets) in `build/fcu_top_finish/`, each stage redone only when the content of its inputs changes |
+| `make handoff` | the hand-off views in `build/handoff/`, the partition's from its ECO database and the top's from its finished database (GDS, LEF, Liberty at SS and FF, Verilog, one SPEF a level, `func` and `shift` SDC), the Vt census, the read-back of each file by the tool that consumes it, and the manifest |
 | `make handoff-views` | the same from the databases as they stand, without rebuilding them |
-| `make abstract-fcu8-top` | the eight-partition unit's top views for the chip (LEF, Liberty at SS and FF) from its ECO database, in `build/fcu8_top/abstract/` |
-| `make handoff-fcu8`, `make handoff-fcu8-views` | the same hand-off for the eight-partition unit, from `build/fcu8_partition/` and `build/fcu8_top/` into `build/handoff8/`, under the same file names as release 1.x |
-| `make signoff` | `make handoff`, the sign-off command with `--record` on the partition (`signoff/fcu_partition.toml`), the release 1.0 top (`signoff/fcu_top.toml`) and the ECO top (`signoff/fcu_top_eco.toml`), the two tops side by side after the partition, and every own check below on the partition and the ECO top |
+| `make abstract-fcu8-top` | the eight-partition unit's top views for the chip (LEF, Liberty at SS and FF) from its finished database, in `build/fcu8_top_finish/abstract/` |
+| `make handoff-fcu8`, `make handoff-fcu8-views` | the same hand-off for the eight-partition unit, from `build/fcu8_partition/` and `build/fcu8_top_finish/` into `build/handoff8/`, under the same file names as release 1.x |
+| `make signoff` | `make handoff`, the sign-off command with `--record` on the partition (`signoff/fcu_partition.toml`) and then the top (`signoff/fcu_top.toml`), and every own check below on both |
+| `make signoff-fcu8` | the same for the eight-partition unit (`signoff/fcu8_partition.toml`, `signoff/fcu8_top.toml`) |
 | `make place-partition`, `make place-top` | the flow up to placement of one level |
 | `make THREADS=N ...` | pins the thread count of the OpenROAD stages (8 by default) |
 | `python3 model/gen_cases.py` | regenerates the test cases: the partition cases, the six-partition top cases in `tests/cases/top` and the eight-partition top cases in `tests/cases/top8` |
@@ -207,8 +236,6 @@ what the sign-off command does not measure.
 | `scripts/check_floorplan.sh LEVEL` | utilisation, die area and aspect, channels and partition rows, keep-outs, pin sides, macro orientation, chains and layers |
 | `python3 scripts/vt_census.py` | threshold flavours in the final netlist and GDS, the top's own cells apart from the partition |
 | `scripts/handoff_readback.sh DIR` | reads each hand-off file back in KLayout, OpenROAD or OpenSTA |
-| `eco/compare_wires.py` | every routed wire of the ECO's database against its start, as metal and vias: fails if a clock net's wire moved, and lists the other nets that moved (run by `make eco-repeaters`) |
-| `eco/measure_transitions.tcl` | transition at SS at every partition pin, own cell pin and output port of a routed top, with each net's driver, length and layers (run by `make eco-repeaters`) |
 
 LEVEL is `fcu_partition`, `fcu_top`, `fcu8_partition` or `fcu8_top`, and TOP
 is `fcu_top` (the default) or `fcu8_top`. Each level's module, partition level
@@ -217,12 +244,16 @@ and partition count come from `scripts/levels.py`, which reads the count from
 between the two units are kept in the scripts by level. The partition clock
 figures are judged at `fcu8_top` and reported only at `fcu_top`.
 `scripts/signoff_all.sh fcu8` signs off `fcu8_partition` and then `fcu8_top`
-and runs every own check on the eight-partition unit's databases.
+and runs every own check on the eight-partition unit's databases. Each of
+these checks is seen to fail on bad inputs in `tests/`.
 
-Each of them but the last is seen to fail on bad inputs in `tests/`. The
-transition measurement needs a routed top, which CI does not build; it was
-seen to fail by hand on an empty SPEF and on a SPEF of another design (Top
-repeater ECO, section 2).
+The repeater ECO of releases 1.1 to 1.1.2 (`eco/`: the ECO, its SDC, its
+transition measurement, its wire comparison and its sign-off configuration
+`eco/fcu_top_eco.toml`) is no longer part of the build or of CI, since the
+six-partition flow sets the transition limit itself. It runs with `make
+eco-repeaters` at commit ea12439 (run T47, release 1.x with the corrected
+own checks), its last build that passed, and it stopped on the release 1.2
+layout at commit 64335a1 (run T56).
 
 ## Documents
 
@@ -236,4 +267,4 @@ repeater ECO, section 2).
 | `runs/handoff.rst` | the hand-off manifest (generated by `scripts/handoff_manifest.py`) |
 | `runs/vt-census.rst` | the Vt census of both levels |
 | `runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.1.1.rst`, `runs/release-1.1.2.rst`, `runs/release-2.0.rst`, `runs/release-1.2.rst` | the clean builds of the releases; the last holds releases 1.2 and 2.1 |
-| `runs/top-repeater-eco.rst` | the top's ECO: measurement, method, the tries on the clock tree's coupling and before-and-after figures |
+| `runs/top-repeater-eco.rst` | the repeater ECO of releases 1.1 to 1.1.2: measurement, method, the tries on the clock tree's coupling and before-and-after figures |
