@@ -210,7 +210,7 @@ The lockup latch path of T57 is timed in func, where the flow's SDC drops
 setup on every SI pin. Gate-level simulation of every bench run passes on
 both tops' netlists, and equivalence with synthesis passes, so the rtl
 failures lie between the RTL as that check reads it and synthesis; they
-were not traced further in this session.
+were not traced further in that build.
 
 The eight-partition unit's own checks run after its top's sign-off, which
 had not finished its DRC when this record was written, so they are not
@@ -322,8 +322,8 @@ The partition rows give setup and hold, the top rows setup over hold.
 The six-partition top's reset check fails the same way on its synthesised
 netlist and on a netlist synthesised without this release's options
 (``out_bwd_valid`` unknown too there), so the unknown comes from the RTL as
-built or from the check's bench, not from the layout. It was not traced in
-this session; the first build's reset check was not run.
+built or from the check's bench, not from the layout. It was not traced; the
+first build's reset check was not run.
 
 The eight-partition unit's partition checks read the netlist of run P34's
 sign-off run (``build/signoff/early_p34``), since the folder of the default

@@ -66,7 +66,7 @@ check of the top, in which `out_fwd_valid` stays unknown from 15.7 ns
 after every reset scenario (core, fabric and both). It fails the same way
 on both synthesised netlists of the top, with this release's synthesis
 options and without them, so it lies in the RTL as built or in the
-check's bench, not in the layout; it was not traced in this session. The
+check's bench, not in the layout; it was not traced. The
 eight-partition top passes the same check. Release 1.2 is therefore not
 closed, and the hand-off (`make handoff`) was not run on this build.
 Release 1.1.2 stays the last six-partition unit whose own checks all
