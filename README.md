@@ -194,9 +194,8 @@ which fail on four figures:
   timing reads the partition's own clock tree and is 12 ps worse there.
 
 Release 2.0 (runs P32 and T45, its record) stays the last eight-partition
-unit whose own checks all passed, and the hand-off manifest
-`runs/handoff-fcu8.rst` is still its: `make handoff-fcu8` was not run on
-this build.
+unit with a hand-off, and the hand-off manifest `runs/handoff-fcu8.rst` is
+still its: `make handoff-fcu8` was not run on this build.
 
 ## Tools
 
