@@ -321,9 +321,11 @@ The partition rows give setup and hold, the top rows setup over hold.
 
 The six-partition top's reset check fails the same way on its synthesised
 netlist and on a netlist synthesised without this release's options
-(``out_bwd_valid`` unknown too there), so the unknown comes from the RTL as
-built or from the check's bench, not from the layout. It was not traced; the
-first build's reset check was not run.
+(``out_bwd_valid`` unknown too there), and the RTL passes it, so the unknown
+comes from the gate-level netlist as synthesised, not from the layout:
+either a register without reset that the RTL reads optimistically, or the
+netlist's own pessimism. It was not traced; the first build's reset check
+was not run.
 
 The eight-partition unit's partition checks read the netlist of run P34's
 sign-off run (``build/signoff/early_p34``), since the folder of the default

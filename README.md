@@ -65,8 +65,10 @@ the top in run T62. The own checks pass but one: the four-state reset
 check of the top, in which `out_fwd_valid` stays unknown from 15.7 ns
 after every reset scenario (core, fabric and both). It fails the same way
 on both synthesised netlists of the top, with this release's synthesis
-options and without them, so it lies in the RTL as built or in the
-check's bench, not in the layout; it was not traced. The
+options and without them, while the RTL passes it, so the unknown comes
+from the gate-level netlist as synthesised from the RTL, not from the
+layout: either a register without reset that the RTL's `if` statements
+read optimistically, or the netlist's own pessimism. It was not traced. The
 eight-partition top passes the same check. Release 1.2 is therefore not
 closed, and the hand-off (`make handoff`) was not run on this build.
 Release 1.1.2 stays the last six-partition unit whose own checks all
