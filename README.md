@@ -96,7 +96,8 @@ Closed in releases 1.2 and 2.1:
 Open:
 
 - The six-partition top's reset check: `out_fwd_valid` unknown from 15.7 ns
-  after reset (run T62 and both synthesised netlists); not traced.
+  after reset (run T62 and both synthesised netlists; the RTL passes);
+  not traced.
 - The eight-partition unit's own checks: insertion 611.0 ps at the core
   lockup latch's falling edge, partition pins 342.2 ps, partition P34's
   mean leaf 230.2 ps and register skew 33.7 ps, and flat hold -5.6 ps on
