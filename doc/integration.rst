@@ -361,9 +361,9 @@ budget of section 5. Either can be asserted alone, as listed below.
    ==============  ==========================================================  =========================
    Reset           Effect                                                      Release
    ==============  ==========================================================  =========================
-   core_rst_n      frame in progress discarded, partitions, skid registers     input ready stays low
-                   and FIFOs emptied, ready and valid outputs low from the     five core cycles after
-                   first edge, fabric registers kept, AHB-Lite slave working   the synchronised release
+   core_rst_n      frame in progress discarded, partitions, skid registers     first input beat at the
+                   and FIFOs emptied, ready and valid outputs low from the     edge that interface
+                   first edge, fabric registers kept, AHB-Lite slave working   section 7 gives
    fab_rst_n       registers to reset values, fab_irq low, slave returns       an access in the first
                    OKAY and performs no transfer, core finishes its frame      cycle after the release
                                                                                is performed
@@ -526,10 +526,6 @@ four-state reset check. The items below are open; the chip may see them.
   each top as an ECO on the routed database (a buffer beside each latch,
   one leaf resized and, in the six-partition top, one leaf split), since
   the tree stage places the latches away from their own clock's leaves.
-- A sender that restarts both streams from a new frame after a core reset,
-  where the reset took a mark from one stream alone, loses one frame on one
-  stream and is paired one frame apart from then on (interface, section
-  5.1). The repair assumes that the sender carries on.
 - A stream-error mark that sits in a skid register behind a frame's last
   beat at a core reset is counted as the next frame's mark.
 - The second part of the ``short_reset`` run (eight partitions, reset 2,012,
@@ -671,8 +667,8 @@ shift, 7.61 us at 100 MHz. The port budgets of section 5 apply, with ``scan_in``
 ``scan_out`` bits 0 to 2 and 4 to 67 on ``core_clk``.
 
 The core reset reaches the four columns of partitions through a pipeline of
-four stages, and the input ready outputs stay low six core cycles after the
-synchronised release instead of five.
+four stages, so the first input beat after a core reset comes one edge later
+(Montbard-FCU interface, section 7).
 
 14.6 Power
 ----------

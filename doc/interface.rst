@@ -450,13 +450,15 @@ STATUS.CORE_RESET then reads 0. Both streams then discard beats until their
 own start-of-frame mark. The next frame starts with a new copy of the
 registers.
 
-The sender may carry on after a core reset. The unit joins the two fields of
-one frame again from the next frame whose start-of-frame beats it takes on
-both streams. Where the reset removed a mark that one stream had taken while
-the same frame's mark on the other stream was still at the sender, the other
-stream discards that mark with its frame, so a sender that restarts both
-streams from a new frame after a core reset instead loses one frame on one
-stream and pairs every later frame one apart.
+After a core reset alone the sender must carry on with the beats that it has
+not transferred, on both streams. A sender that restarts its streams needs
+both resets (section 5.3). The unit joins the two fields of one frame again
+from the next frame whose start-of-frame beats it takes on both streams.
+Where the reset removed a mark that one stream had taken while the same
+frame's mark on the other stream was still at the sender, the other stream
+discards that mark with its frame. The unit counts up to three such marks
+either way. While three are counted, the ready output of the stream that is
+ahead stays low until the other stream has discarded one of them.
 
 5.2 Fabric reset alone
 ----------------------

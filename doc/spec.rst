@@ -363,7 +363,9 @@ start. A frame starts when CTRL.ENABLE is set, both input streams hold a beat
 with the start-of-frame mark at their heads, and the previous frame's last
 result has reached the merge. The transfer uses a request and acknowledge pair
 across the clock domains. A transfer that overlaps a fabric reset is discarded
-and no frame starts until a later, complete transfer. A transfer that a core
+and no frame starts until a later, complete transfer, unless the reset is asserted
+within the last three ``core_clk`` cycles before the frame would start
+(Montbard-FCU interface, section 5.2). A transfer that a core
 reset cuts is completed and discarded, and the next frame takes a new copy. The configuration is
 static for the whole frame, because no shadow register changes until the merge
 has received the frame's last result.
@@ -381,11 +383,13 @@ position.
 
 A core reset empties the skid registers. Where it removes the mark of the
 next frame from one stream while the same frame's mark on the other stream
-is still at the sender, the scheduler counts the lost mark (up to three
-either way). The stream that is behind then discards that many marks with
-their frames, so both streams start with the same frame. The count keeps its
-value through a core reset and is cleared only while both domains are in
-reset.
+is still at the sender, the scheduler counts the lost mark. The stream that
+is behind then discards that many marks with their frames, so both streams
+start with the same frame. The count holds three marks either way. At three,
+the input port of the stream that is ahead takes no beat until the other
+stream has discarded a mark, so that stream cannot lose a fourth. The count
+keeps its value through a core reset and is cleared only while both domains
+are in reset.
 
 5.3 Dealing
 -----------
@@ -478,12 +482,12 @@ A core reset alone discards the frame in progress, empties every partition and
 FIFO, and keeps the fabric registers. The core side of the configuration and
 status transfers is reset only while both domains are in reset, so a
 transfer in progress finishes, a configuration copy taken across the reset is
-discarded, and every status event before the reset is recorded. The top counts five core cycles from the
-synchronised release, after which every partition has seen its reset high at
-a clock edge, and the west ready outputs stay low until then. Both streams
+discarded, and every status event before the reset is recorded. The west ready outputs stay
+low until every partition has seen its reset high at a clock edge. The
+``core_clk`` edge of the first input beat after the release is given in the
+Montbard-FCU interface, section 7. Both streams
 then discard beats until their next start-of-frame mark, and the stream
 behind discards the marks that the reset took from the other (section 5.2).
-The eight-partition unit has four pipeline stages and counts six cycles.
 
 A fabric reset alone returns the registers to their reset values. The core
 finishes its current frame from its shadow copy and starts no new frame, since
@@ -1328,8 +1332,8 @@ A full group row of the eight-partition unit holds 128 core columns and the
 16 halo columns. The stream order of section 3 holds with groups of eight
 stripes, G = ceil(W/8). A write of ITER.COUNT above the largest value stores
 that value. The core reset reaches partitions 0 and 4 after one pipeline
-stage and partitions 3 and 7 after four, and the top counts six core cycles
-from the synchronised release before the input ready outputs rise.
+stage and partitions 3 and 7 after four. The first input beat after a core
+reset follows the Montbard-FCU interface, section 7.
 
 15.2 Partition floorplan
 ------------------------

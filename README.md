@@ -129,10 +129,6 @@ Open:
   each top as an ECO on the routed database (a buffer beside each latch,
   one leaf resized and, in the six-partition top, one leaf split), since
   the tree stage places the latches away from their own clock's leaves.
-- A sender that restarts both streams from a new frame after a core reset,
-  where the reset took a mark from one stream alone, loses one frame on one
-  stream and is paired one frame apart from then on (interface, section
-  5.1). The repair assumes that the sender carries on.
 - A stream-error mark that sits in a skid register behind a frame's last
   beat at a core reset is counted as the next frame's mark.
 - The second part of the `short_reset` run (eight partitions, reset 2,012,
