@@ -340,6 +340,15 @@ def frames_status(rng, unit):
              busy_scene(rng, model.CORE_COLUMNS, 1, 0))]
 
 
+# Every warp of a one-row frame leaves the window, so each output carries the
+# input vectors of its own field, flagged out of window. A frame joined from the
+# fields of two sent frames then shows as a different frame on each output.
+def frames_mark_count(rng, unit):
+    config = model.Config(iterations=2)
+    return [(unit.frame(1, 1, config), busy_scene(rng, model.CORE_COLUMNS, 1, 0))
+            for _ in range(8)]
+
+
 TOP_CASES = {
     "workload":    (frames_workload, (0, 0)),
     "partial":     (frames_partial, (0, 0)),
@@ -352,6 +361,7 @@ TOP_CASES = {
     "short_reset": (frames_short_reset, (0, 0)),
     "late_reset":  (frames_late_reset, (0, 0)),
     "status":      (frames_status, (0, 0)),
+    "mark_count":  (frames_mark_count, (0, 0)),
 }
 
 

@@ -7,7 +7,7 @@ module fcu_top_tb;
   import fcu_pkg::*;
 
   localparam int CASE_DEPTH  = 16384;
-  localparam int MAX_FRAMES  = 4;
+  localparam int MAX_FRAMES  = 8;
   localparam int MAX_REPORTS = 8;
 
   // Edges from the core reset release to the first input ready: two
@@ -637,6 +637,8 @@ module fcu_top_tb;
     if (sink_index[0] < index || sink_index[1] < index) begin
       fail($sformatf("%s: output beats %0d/%0d of %0d after %0d cycles", what, sink_index[0], sink_index[1],
                      index, cycles));
+      if (frame_search)
+        $display("%s: frames out on out_fwd %p, on out_bwd %p", what, frames_seen[0], frames_seen[1]);
       finish_run();
     end
   endtask
@@ -755,10 +757,11 @@ module fcu_top_tb;
     //   cfg_change    cfg_change   next frame programmed while frame 0 is in the partitions
     //   misaligned    misaligned   junk ahead of both streams, DISCARDED, start-of-frame mark
     //   core_reset    cfg_change,  core reset in frame 0 with the streams misaligned,
-    //                 pairing      beat offered in the first cycle after it, frame 1 exact,
+    //                 pairing,     beat offered in the first cycle after it, frame 1 exact,
     //                              then frames A to D with a reset after the mark of A on
-    //                              in_fwd alone, and after the mark of B on in_fwd while
-    //                              in_bwd still sends A
+    //                 mark_count   in_fwd alone, and after the mark of B on in_fwd while
+    //                              in_bwd still sends A, then frames A to H with a reset
+    //                              after each of the marks of A to D on in_fwd alone
     //   fab_reset     cfg_change   fabric reset in frame 0 and during a configuration
     //                              transfer, access in the first cycle after each reset
     //   short_reset   short_reset, core reset across one and two edges while frame 0
@@ -1047,6 +1050,22 @@ module fcu_top_tb;
         source_paused[1] = 1'b0;
         wait_outputs_for(output_total, 40000, "frames after a reset between the marks of B");
         check_pairing("reset between the marks of B");
+
+        // marks of frames A to D taken on in_fwd alone, one core reset after each
+        next_case("mark_count");
+        rewind_case();
+        source_paused[1] = 1'b1;
+        for (int frame = 0; frame < 4; frame++) begin
+          for (int i = 0; i < 200 && source_index[0] <= input_start[0][frame]; i++)
+            @(posedge core_clk);
+          $display("core reset %0d with in_fwd at beat %0d, frame %0d starts at %0d", frame + 1,
+                   source_index[0], frame, input_start[0][frame]);
+          repeat (5) @(posedge core_clk);
+          core_reset_pulse(4);
+        end
+        source_paused[1] = 1'b0;
+        wait_outputs_for(output_total, 10000, "frames after four resets between the marks");
+        check_pairing("four resets between the marks");
         frame_search = 1'b0;
       end
 
