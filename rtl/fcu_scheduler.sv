@@ -31,6 +31,8 @@ module fcu_scheduler
   input  logic [112:0]              bwd_data,
   input  logic                      bwd_skid_mark,
   output logic                      bwd_pop,
+  output logic                      fwd_hold,
+  output logic                      bwd_hold,
 
   // events
   output logic                      discard_fwd,
@@ -198,7 +200,8 @@ module fcu_scheduler
   // be at the sender. mark_lead_q counts the forward marks lost ahead of the
   // backward ones, and the stream behind drops that many marks as junk. It
   // keeps its value through a core reset and is cleared only while both
-  // domains are in reset.
+  // domains are in reset. At three, the stream ahead is held until the other
+  // has dropped a mark, so it cannot lose a fourth.
   logic              frame_end;
   logic              fwd_lost;
   logic              bwd_lost;
@@ -210,6 +213,8 @@ module fcu_scheduler
   assign bwd_lost  = in_frame_q ? frame_end & bwd_skid_mark : (bwd_valid & bwd_sof) | bwd_skid_mark;
   assign fwd_drop  = ~in_frame_q & (mark_lead_q < 0);
   assign bwd_drop  = ~in_frame_q & (mark_lead_q > 0);
+  assign fwd_hold  = mark_lead_q == 3'sd3;
+  assign bwd_hold  = mark_lead_q == -3'sd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n & fabric_reset) begin

@@ -108,11 +108,13 @@ module fcu_top
   logic [112:0] bwd_head_data;
   logic         bwd_head_pop;
   logic         bwd_skid_mark;
+  logic         fwd_hold;
+  logic         bwd_hold;
 
   fcu_in_port u_in_fwd (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
-    .enable     (partitions_released),
+    .enable     (partitions_released & ~fwd_hold),
     .in_valid   (in_fwd_valid),
     .in_data    (in_fwd_data),
     .in_ready   (in_fwd_ready),
@@ -125,7 +127,7 @@ module fcu_top
   fcu_in_port u_in_bwd (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
-    .enable     (partitions_released),
+    .enable     (partitions_released & ~bwd_hold),
     .in_valid   (in_bwd_valid),
     .in_data    (in_bwd_data),
     .in_ready   (in_bwd_ready),
@@ -284,6 +286,8 @@ module fcu_top
     .bwd_data          (bwd_head_data),
     .bwd_skid_mark     (bwd_skid_mark),
     .bwd_pop           (bwd_head_pop),
+    .fwd_hold          (fwd_hold),
+    .bwd_hold          (bwd_hold),
     .discard_fwd       (discard_fwd),
     .discard_bwd       (discard_bwd),
     .stream_error      (stream_error),

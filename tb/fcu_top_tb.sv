@@ -313,6 +313,7 @@ module fcu_top_tb;
   int           discard_limit   [2];
   int           discarded       [2];
   bit           frame_search;
+  bit           ready_held      [2];
   int           search_first    [2];
   int           frames_seen     [2][$];
 
@@ -346,6 +347,7 @@ module fcu_top_tb;
     count_discards = 1'b0;
     frame_search   = 1'b0;
     search_first   = '{0, 0};
+    ready_held     = '{0, 0};
   end
 
   // ==========================================================================
@@ -442,9 +444,9 @@ module fcu_top_tb;
     end else if (!ready_checked && (in_fwd_ready === 1'b1 || in_bwd_ready === 1'b1
                                     || release_edges > READY_EDGES)) begin
       ready_checked = 1'b1;
-      if (release_edges != READY_EDGES || in_fwd_ready !== 1'b1 || in_bwd_ready !== 1'b1)
-        fail($sformatf("input ready %b/%b at edge %0d after the core reset release, expected both at edge %0d",
-                       in_fwd_ready, in_bwd_ready, release_edges, READY_EDGES));
+      if (release_edges != READY_EDGES || in_fwd_ready !== !ready_held[0] || in_bwd_ready !== !ready_held[1])
+        fail($sformatf("input ready %b/%b at edge %0d after the core reset release, expected %b/%b at edge %0d",
+                       in_fwd_ready, in_bwd_ready, release_edges, !ready_held[0], !ready_held[1], READY_EDGES));
     end
 
     for (int s = 0; s < 2; s++) begin
@@ -1061,8 +1063,14 @@ module fcu_top_tb;
           $display("core reset %0d with in_fwd at beat %0d, frame %0d starts at %0d", frame + 1,
                    source_index[0], frame, input_start[0][frame]);
           repeat (5) @(posedge core_clk);
+          // three lost marks hold in_fwd until in_bwd has discarded one
+          ready_held[0] = frame >= 2;
           core_reset_pulse(4);
         end
+        wait_core_ready();
+        if (in_fwd_ready !== 1'b0)
+          fail("in_fwd_ready high with three marks of in_fwd lost");
+        ready_held[0]    = 1'b0;
         source_paused[1] = 1'b0;
         wait_outputs_for(output_total, 10000, "frames after four resets between the marks");
         check_pairing("four resets between the marks");
