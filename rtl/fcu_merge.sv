@@ -167,10 +167,19 @@ module fcu_merge
     end
   end
 
+  // The lane select has a reset, so that the write enable, whose two lanes
+  // are both empty after a reset, is known in a four-state gate simulation.
+  always_ff @(posedge clk) begin
+    if (!rst_n | frame_start | advance_row) begin
+      partition_q <= 3'd0;
+    end else if (advance_partition) begin
+      partition_q <= partition_q + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (frame_start) begin
       row_q          <= 11'd0;
-      partition_q    <= 3'd0;
       granted_q      <= 5'd0;
       next_granted_q <= 5'd0;
       received_q     <= 4'd0;
@@ -187,11 +196,6 @@ module fcu_merge
       if (write) begin
         received_q <= received_q + 4'd1;
         first_q    <= 1'b0;
-      end
-      if (advance_row) begin
-        partition_q <= 3'd0;
-      end else if (advance_partition) begin
-        partition_q <= partition_q + 3'd1;
       end
       if (advance_group) begin
         row_q <= 11'd0;
