@@ -90,11 +90,12 @@ proc bypass_pin {pin corner} {
     return $found
 }
 
-proc mend_hold_pins {corner margin cell most} {
+proc mend_hold_pins {corner margin cell most {ends {}}} {
     set added {}
+    set to [expr {[llength $ends] ? [list -to $ends] : {}}]
     for {set round 1} {$round <= $most} {incr round} {
         set names {}
-        foreach end [find_timing_paths -path_delay min -corner $corner -sort_by_slack \
+        foreach end [find_timing_paths -path_delay min -corner $corner -sort_by_slack {*}$to \
                          -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
             lappend names [get_full_name [get_property $end endpoint]]
         }
@@ -127,6 +128,24 @@ proc mend_hold_pins {corner margin cell most} {
 # own threshold-swap margin.
 set hold_mended [mend_hold_pins ff [expr {$mode eq "shift" ? 10.0 : 6.0}] BUFx2_ASAP7_75t_R 12]
 
+# The partitions' scan inputs keep 35 ps in shift. Flat timing, which reads
+# the partition's own netlist and parasitics, read hold at the first flop of
+# a chain up to 18.6 ps under the partition's timing view (run T63:
+# scan_in[54], -5.6 ps flat against +13.0 ps at the partition pin, with
+# 13 chains under zero).
+if {$mode eq "shift"} {
+    set scan_inputs {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+                lappend scan_inputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    lappend hold_mended {*}[mend_hold_pins ff 35.0 BUFx2_ASAP7_75t_R 4 $scan_inputs]
+}
+
 # ----------------------------------------------------------------------------
 # Clock pins of the lockup latches
 # ----------------------------------------------------------------------------
@@ -136,8 +155,12 @@ set hold_mended [mend_hold_pins ff [expr {$mode eq "shift" ? 10.0 : 6.0}] BUFx2_
 # core run. Their clock pins read 66.7 ps of slew at TT (six-partition
 # fabric latch, run T62, limit 60) and 90.0 ps at SS (eight-partition core
 # latch, run T63). Round 1 puts a clock buffer beside each latch whose clock
-# pin reads over 62 ps at SS, which takes the long wire.
+# pin reads over 62 ps at SS, which takes the long wire. The core latch's
+# buffer takes its input one level up the tree, because behind its own net
+# the buffer made the latch the latest core clock sink (run T63: 611.0 ps
+# against 592.1 ps at the latest register, insertion limit 600 ps).
 set latch_buffers {}
+set latch_nets {}
 if {$round == 1} {
     foreach latch [$block getInsts] {
         if {![string match scan_lockup_* [$latch getName]]} continue
@@ -148,9 +171,28 @@ if {$round == 1} {
         insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pin \
             -location [list [expr {$latch_x / double($dbu)}] [expr {$latch_y / double($dbu)}]] \
             -buffer_name [$latch getName]_clock -net_name [$latch getName]_clock_net
-        [[$latch findITerm CLK] getNet] setSigType CLOCK
+        set buffer_net [[$latch findITerm CLK] getNet]
+        $buffer_net setSigType CLOCK
         lappend latch_buffers [$latch getName]
         puts [format "finish: a clock buffer beside %s, %.1f ps at SS" [$latch getName] $slew]
+
+        if {[$latch getName] ne "scan_lockup_core"} continue
+        foreach iterm [$buffer_net getITerms] {
+            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+        }
+        set input [$buffer findITerm A]
+        set tree_net [$input getNet]
+        set upper ""
+        foreach iterm [$tree_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+                set upper [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$upper eq ""} continue
+        $input disconnect
+        $input connect $upper
+        lappend latch_nets [$tree_net getName]
+        puts "finish: [$buffer getName] fed from [$upper getName] in place of [$tree_net getName]"
     }
 }
 
@@ -288,7 +330,7 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 # ----------------------------------------------------------------------------
 # Only the nets of new cells lose their wires, so every other route, the
 # clock trees' among them, stays as signed off in the ECO.
-set changed {}
+set changed $latch_nets
 foreach inst $edited {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
