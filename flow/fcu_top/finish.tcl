@@ -344,11 +344,43 @@ foreach name $changed {
 }
 puts "finish: [llength $edited] cells added, [llength $changed] nets routed again"
 set drc_report $report_dir/finish_drc_$round.rpt
+# The router can stop with DRT-1231 at a pin of a net that no edit touched
+# (run T65: the scan enable pin of u_fifo_fwd.slot_q[0][116], 70% into
+# the first round). That net's wire is destroyed and both routers run
+# again, twice, and a third time with every signal wire destroyed, as in
+# the ECO stage.
 if {[llength $edited]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-    global_route -congestion_report_file $report_dir/finish_congestion_$round.rpt
-    detailed_route -output_drc $drc_report -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        global_route -congestion_report_file $report_dir/finish_congestion_$round.rpt
+        set route_log $report_dir/finish_route_${round}_$attempt.log
+        utl::teeFileBegin $route_log
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        utl::teeFileEnd
+        if {!$failed} break
+        set channel [open $route_log]
+        set text [read $channel]
+        close $channel
+        if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+            error $message
+        }
+        set pin_name [string map {\\ {}} $pin_name]
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        set nets [list $net]
+        if {$attempt == 3} {
+            set nets {}
+            foreach other [$block getNets] {
+                if {[$other getSigType] ni {POWER GROUND CLOCK}} { lappend nets $other }
+            }
+        }
+        foreach other $nets {
+            if {[$other getWire] ne "NULL"} { odb::dbWire_destroy [$other getWire] }
+        }
+        puts "finish: attempt $attempt stopped at $pin_name, [llength $nets] nets from [$net getName] routed again"
+    }
 } else {
     close [open $drc_report w]
 }
