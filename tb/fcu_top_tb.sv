@@ -763,7 +763,8 @@ module fcu_top_tb;
     //                              then frames A to D with a reset after the mark of A on
     //                 mark_count   in_fwd alone, and after the mark of B on in_fwd while
     //                              in_bwd still sends A, then frames A to H with a reset
-    //                              after each of the marks of A to D on in_fwd alone
+    //                              after each of the marks of A to D on in_fwd alone, and
+    //                              the same on in_bwd alone
     //   fab_reset     cfg_change   fabric reset in frame 0 and during a configuration
     //                              transfer, access in the first cycle after each reset
     //   short_reset   short_reset, core reset across one and two edges while frame 0
@@ -1053,27 +1054,30 @@ module fcu_top_tb;
         wait_outputs_for(output_total, 40000, "frames after a reset between the marks of B");
         check_pairing("reset between the marks of B");
 
-        // marks of frames A to D taken on in_fwd alone, one core reset after each
+        // marks of frames A to D taken on one stream alone, one core reset
+        // after each, first on in_fwd and then on in_bwd
         next_case("mark_count");
-        rewind_case();
-        source_paused[1] = 1'b1;
-        for (int frame = 0; frame < 4; frame++) begin
-          for (int i = 0; i < 200 && source_index[0] <= input_start[0][frame]; i++)
-            @(posedge core_clk);
-          $display("core reset %0d with in_fwd at beat %0d, frame %0d starts at %0d", frame + 1,
-                   source_index[0], frame, input_start[0][frame]);
-          repeat (5) @(posedge core_clk);
-          // three lost marks hold in_fwd until in_bwd has discarded one
-          ready_held[0] = frame >= 2;
-          core_reset_pulse(4);
+        for (int ahead = 0; ahead < 2; ahead++) begin
+          rewind_case();
+          source_paused[1 - ahead] = 1'b1;
+          for (int frame = 0; frame < 4; frame++) begin
+            for (int i = 0; i < 200 && source_index[ahead] <= input_start[ahead][frame]; i++)
+              @(posedge core_clk);
+            $display("core reset %0d with stream %0d at beat %0d, frame %0d starts at %0d", frame + 1, ahead,
+                     source_index[ahead], frame, input_start[ahead][frame]);
+            repeat (5) @(posedge core_clk);
+            // three lost marks hold the stream ahead until the other has discarded one
+            ready_held[ahead] = frame >= 2;
+            core_reset_pulse(4);
+          end
+          wait_core_ready();
+          if ((ahead == 0 ? in_fwd_ready : in_bwd_ready) !== 1'b0)
+            fail($sformatf("stream %0d ready high with three of its marks lost", ahead));
+          ready_held[ahead]        = 1'b0;
+          source_paused[1 - ahead] = 1'b0;
+          wait_outputs_for(output_total, 10000, "frames after four resets between the marks");
+          check_pairing("four resets between the marks");
         end
-        wait_core_ready();
-        if (in_fwd_ready !== 1'b0)
-          fail("in_fwd_ready high with three marks of in_fwd lost");
-        ready_held[0]    = 1'b0;
-        source_paused[1] = 1'b0;
-        wait_outputs_for(output_total, 10000, "frames after four resets between the marks");
-        check_pairing("four resets between the marks");
         frame_search = 1'b0;
       end
 
