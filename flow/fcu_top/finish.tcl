@@ -347,8 +347,8 @@ set drc_report $report_dir/finish_drc_$round.rpt
 # The router can stop with DRT-1231 at a pin of a net that no edit touched
 # (run T65: the scan enable pin of u_fifo_fwd.slot_q[0][116], 70% into
 # the first round). That net's wire is destroyed and both routers run
-# again, twice, and a third time with every signal wire destroyed, as in
-# the ECO stage.
+# again, and if it stops again, every signal wire is destroyed, as in the
+# ECO stage, for a last attempt.
 if {[llength $edited]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -362,15 +362,17 @@ if {[llength $edited]} {
         set channel [open $route_log]
         set text [read $channel]
         close $channel
-        if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+        if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
             error $message
         }
-        set pin_name [string map {\\ {}} $pin_name]
         set slash [string last / $pin_name]
         set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+        }
         set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
         set nets [list $net]
-        if {$attempt == 3} {
+        if {$attempt == 2} {
             set nets {}
             foreach other [$block getNets] {
                 if {[$other getSigType] ni {POWER GROUND CLOCK}} { lappend nets $other }
