@@ -1268,8 +1268,12 @@ reset (section 7), and the two-lane result bus with its queues (section
 5.4). Two changes followed from the layout: the merge keeps its own copy of
 the last row, because the path from the shadow register across the die
 missed by 114.8 ps, and the queue pointers are sized to the queue, which
-the sign-off mutants check showed. The RTL of both levels is frozen as it
-stands at commit c502e80.
+the sign-off mutants check showed. Two more changes followed the layout
+of those repairs. The scheduler holds the input port of the stream that
+leads by three lost marks (section 5.2), which the top bench's
+``core_reset`` run shows, and the merge's lane select has a reset, without
+which the four-state reset check failed on the synthesised six-partition
+top. The RTL of both levels is frozen as it stands at commit 784be29.
 
 Line and branch coverage of both benches is at least 90% and is checked on
 every landing. The coverage and mutation figures of the frozen RTL are
