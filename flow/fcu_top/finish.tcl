@@ -344,11 +344,14 @@ foreach name $changed {
 }
 puts "finish: [llength $edited] cells added, [llength $changed] nets routed again"
 set drc_report $report_dir/finish_drc_$round.rpt
-# The router can stop with DRT-1231 at a pin of a net that no edit touched
-# (run T65: the scan enable pin of u_fifo_fwd.slot_q[0][116], 70% into
-# the first round). That net's wire is destroyed and both routers run
-# again, and if it stops again, every signal wire is destroyed, as in the
-# ECO stage, for a last attempt.
+# The incremental route can stop with DRT-1231 at a pin of a net that no
+# edit touched, or end with markers where the finish's repeaters split
+# channel nets (run T65: the scan enable pin of u_fifo_fwd.slot_q[0][116]
+# 70% into the first round, and 403 markers, 190 of them shorts, on the
+# repeated nets of the central channel once that net was rerouted). Either
+# way every signal wire is destroyed and routed again on fresh guides, as
+# in the ECO stage: the clock trees keep theirs, but for the root nets from
+# the clock pins.
 if {[llength $edited]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -358,30 +361,24 @@ if {[llength $edited]} {
         utl::teeFileBegin $route_log
         set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
         utl::teeFileEnd
-        if {!$failed} break
-        set channel [open $route_log]
-        set text [read $channel]
-        close $channel
-        if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-            error $message
+        if {$failed && $attempt > 1} { error $message }
+        if {$failed} {
+            set channel [open $route_log]
+            regexp {Pin (\S+) does not have access point} [read $channel] -> message
+            close $channel
+        } elseif {[count_router_violations $drc_report] == 0 || $attempt > 1} {
+            break
+        } else {
+            set message "[count_router_violations $drc_report] markers"
         }
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            if {[$net getSigType] eq "CLOCK" && [$net getName] ni {core_clk fab_clk}} continue
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
         }
-        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-        set nets [list $net]
-        if {$attempt == 2} {
-            set nets {}
-            foreach other [$block getNets] {
-                if {[$other getSigType] ni {POWER GROUND CLOCK}} { lappend nets $other }
-            }
-        }
-        foreach other $nets {
-            if {[$other getWire] ne "NULL"} { odb::dbWire_destroy [$other getWire] }
-        }
-        puts "finish: attempt $attempt stopped at $pin_name, [llength $nets] nets from [$net getName] routed again"
+        puts "finish: attempt $attempt ended with $message, $destroyed signal nets routed again"
     }
 } else {
     close [open $drc_report w]
