@@ -352,6 +352,23 @@ set drc_report $report_dir/finish_drc_$round.rpt
 # way every signal wire is destroyed and routed again on fresh guides, as
 # in the ECO stage: the clock trees keep theirs, but for the root nets from
 # the clock pins.
+proc destroy_signal_wires {block} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" && [$net getName] ni {core_clk fab_clk}} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    return $destroyed
+}
+
+# A level can ask for the full route from the start of round 1, in a
+# session whose router has not stopped before.
+if {[llength $edited] && $round == 1 && [info exists ::finish_route_every_wire] && $::finish_route_every_wire} {
+    puts "finish: [destroy_signal_wires $block] signal nets routed again from the start"
+}
+
 if {[llength $edited]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -371,14 +388,7 @@ if {[llength $edited]} {
         } else {
             set message "[count_router_violations $drc_report] markers"
         }
-        set destroyed 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-            if {[$net getSigType] eq "CLOCK" && [$net getName] ni {core_clk fab_clk}} continue
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
-        puts "finish: attempt $attempt ended with $message, $destroyed signal nets routed again"
+        puts "finish: attempt $attempt ended with $message, [destroy_signal_wires $block] signal nets routed again"
     }
 } else {
     close [open $drc_report w]
