@@ -10,4 +10,9 @@
 # ended clean.
 set finish_route_every_wire 1
 
+# That full route left functional setup at -1.3 ps in the flow and -9.5 ps
+# at sign-off (run T65, out_bwd_ready into the out_bwd output registers),
+# so round 2 swaps the paths under 20 ps at SS to LVT.
+set finish_setup_margin 20.0
+
 source [file dirname [file dirname [file normalize [info script]]]]/fcu_top/finish.tcl

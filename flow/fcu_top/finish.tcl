@@ -124,6 +124,15 @@ proc mend_hold_pins {corner margin cell most {ends {}}} {
     }
     return $added
 }
+# A level can ask round 2 to put the RVT cells of every functional path
+# under a setup margin at SS on their LVT twins, as the ECO stage does,
+# ahead of the hold mends. A swap moves no wire.
+set setup_swaps {}
+if {$round == 2 && [info exists ::finish_setup_margin]} {
+    source $flow_dir/lib/eco_swaps.tcl
+    set setup_swaps [vt_swap_setup ss $::finish_setup_margin 4]
+}
+
 # Shift keeps 10 ps; functional mode mends endpoints under 6 ps, the ECO's
 # own threshold-swap margin.
 set hold_mended [mend_hold_pins ff [expr {$mode eq "shift" ? 10.0 : 6.0}] BUFx2_ASAP7_75t_R 12]
@@ -429,6 +438,7 @@ puts $channel [format "%-32s %10d" "round $round: hold cells mended ($mode)" [ll
 puts $channel [format "%-32s %10d" "round $round: repeaters" [llength $repeated]]
 puts $channel [format "%-32s %10d" "round $round: clock drivers resized" [llength $clock_resized]]
 puts $channel [format "%-32s %10d" "round $round: latch clock buffers" [llength $latch_buffers]]
+puts $channel [format "%-32s %10d" "round $round: cells to LVT for setup" [llength $setup_swaps]]
 puts $channel [format "%-32s %10d" "round $round: nets routed again" [llength $changed]]
 puts $channel [format "%-32s %10d" "round $round: router violations" [count_router_violations $drc_report]]
 puts $channel [format "%-32s %10.1f min" "round $round: session" [expr {([clock seconds] - $stage_start) / 60.0}]]
