@@ -418,7 +418,7 @@ both were laid out. Each has a run of the project's benches that fails
 without its fix, and each fix holds in both units. The status column gives
 the state of the benches at commit c502e80. The layouts of both units were
 rebuilt with the repairs: both partitions give SIGNOFF PASS (runs P33 and
-P34), and so do both tops of the release build (runs T62 and T63), after
+P34), and so do both tops of the release build (runs T64 and T65), after
 the flow changes of section 8.
 
 .. table:: Faults found at the top ports
@@ -465,10 +465,12 @@ the flow changes of section 8.
 
 The faults below were found when both units were laid out again with the
 repairs of section 7: by the sign-off runs of the first build (T55 and
-T57), by the project's own checks, and by tracing each miss of the second
-build's stages to its cause. Each fix is a commit of its own, and the
-record of releases 1.2 and 2.1 gives the runs. The status column gives the
-release build (runs T62 and T63).
+T57), by the project's own checks, by tracing each miss of the second
+build's stages to its cause, and by the top bench (row 50). Each fix is a
+commit of its own, and the record of releases 1.2 and 2.1 gives the runs.
+The status column of rows 42 to 49 gives the second build (runs T62 and
+T63), and that of rows 50 to 55 the third, which is the release build
+(runs T64 and T65). Rows 42 to 49 hold in the third build too.
 
 .. table:: Findings of the rebuild
 
@@ -548,4 +550,53 @@ release build (runs T62 and T63).
    |     | (run T61 before its restart).      |          | signed-off ECO stages, where   |                    |             |
    |     |                                    |          | they ran to the end.           |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-
+   | 50  | Four core resets, each after one   | serious  | At three lost marks the        | top run core_reset | passes      |
+   |     | stream had taken the start-of-     |          | scheduler holds the input port |                    |             |
+   |     | frame beat of the next frame (W 1, |          | of the stream that is ahead    |                    |             |
+   |     | H 1): the count of lost marks      |          | until the other stream has     |                    |             |
+   |     | stopped at three, and every later  |          | discarded one (specification   |                    |             |
+   |     | frame joined fields one frame      |          | 5.2).                          |                    |             |
+   |     | apart.                             |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 51  | The six-partition top's reset      | minor    | The merge's lane select has a  | reset check of the | passes, T64 |
+   |     | check read out_fwd_valid unknown   |          | reset.                         | six-partition top  |             |
+   |     | from 15.7 ns (run T62, both        |          |                                |                    |             |
+   |     | synthesised netlists). The merge's |          |                                |                    |             |
+   |     | lane select had no reset, and the  |          |                                |                    |             |
+   |     | netlist forms the FIFO write       |          |                                |                    |             |
+   |     | enable so that an unknown lane     |          |                                |                    |             |
+   |     | gives an unknown, though both      |          |                                |                    |             |
+   |     | lanes are empty.                   |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 52  | The clock buffer that the finish   | minor    | The buffer beside the core     | clock hierarchy    | latch off   |
+   |     | put beside the core lockup latch   |          | latch takes its input one      | check              | the latest  |
+   |     | made the latch the latest core     |          | level up the tree.             |                    | sink; T65   |
+   |     | clock sink: 611.0 ps against 600   |          |                                |                    | insertion   |
+   |     | (run T63).                         |          |                                |                    | 609.3 ps at |
+   |     |                                    |          |                                |                    | a partition |
+   |     |                                    |          |                                |                    | register    |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 53  | Flat hold was -5.6 ps at FF on 13  | serious  | The finish mends shift hold at | flat timing check  | passes, T65 |
+   |     | paths from the partition scan      |          | the partition scan input pins  |                    | (flat hold  |
+   |     | inputs into the first flop of a    |          | to 35 ps.                      |                    | +6.4 ps)    |
+   |     | chain, where the partition's view  |          |                                |                    |             |
+   |     | gave +13.0 ps at the same pin (run |          |                                |                    |             |
+   |     | T63).                              |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 54  | The finish's detailed route        | minor    | The eight-partition finish     | routing and DRC    | passes, T65 |
+   |     | stopped with DRT-1231 (a pin       |          | routes every signal wire again | checks of T65      | (0 markers, |
+   |     | without access point) on a scan    |          | at the start of round 1, as    |                    | 0 DRC)      |
+   |     | enable net that no edit touched    |          | the ECO stage does in a        |                    |             |
+   |     | (run T65). The routes that         |          | session of its own. The full   |                    |             |
+   |     | followed in the same session, one  |          | route that still follows a     |                    |             |
+   |     | with that net rerouted and one of  |          | stop in the same session is no |                    |             |
+   |     | every signal wire, both ended on   |          | remedy, as run T65 showed.     |                    |             |
+   |     | the same 403 markers.              |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 55  | The eight-partition finish's full  | serious  | Round 2 of the eight-partition | sign-off slack     | passes, T65 |
+   |     | route of round 1 left functional   |          | finish puts the RVT cells of   | check of T65       | (setup +8.0 |
+   |     | setup at -9.5 ps at SS at sign-    |          | every functional path under 20 |                    | ps)         |
+   |     | off, from out_bwd_ready into the   |          | ps at SS on LVT, with the ECO  |                    |             |
+   |     | out_bwd output registers (run T65  |          | stage's procedures.            |                    |             |
+   |     | at commit 8261f72).                |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+

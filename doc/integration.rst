@@ -309,9 +309,9 @@ section 10.
 
 The unit has 52 scan chains on the ports ``scan_in`` and ``scan_out``.
 Bits 0 to 3 are the top's own chains, and bit 4 + 8p + c is chain c of
-partition p. The chains of runs P33 and T62 are given below.
+partition p. The chains of runs P33 and T64 are given below.
 
-.. table:: Scan chains, runs P33 and T62
+.. table:: Scan chains, runs P33 and T64
 
    ==================  ======  ==============  ==========  ============================
    Chains              Count   Flops a chain   Clock       Ports
@@ -346,7 +346,7 @@ A pattern is shifted as follows.
 4. Set ``scan_en`` to 0 for the capture cycles, then shift again to unload.
 
 The scan shift simulation passes on all 52 chains of the routed top of run
-T62.
+T64.
 
 8. Resets
 =========
@@ -451,14 +451,14 @@ which at both tops set the 320 ps transition limit.
    ============================  =============================================================
 
 The hand-off of release 1.2 comes from the partition's database of run P33
-and the top's finished database of run T62. The Vt census of the hand-off
-found no SLVT cell in either level (Vt census of run T62: the top 14,413 RVT
-and 1,625 LVT cells, the partition 43,114 RVT and 11,337 LVT). The
-hand-off itself (``make handoff``) was not run on this build.
+and the top's finished database of run T64 (``make handoff-views``). Its Vt
+census found no SLVT cell in either level: the top 15,362 RVT and 780 LVT
+cells, the partition 43,114 RVT and 11,337 LVT.
 
 The read-back of the views in OpenSTA, with both corners in one session,
-gives the top's hold at FF as 8.0 ps, equal to sign-off's +8.0 ps
-(release 1.1.2, as in release 1.1.1); in release 1.1 it gave 6.3 ps against +6.6 ps. A gap
+gives the top's hold at FF as 10.4 ps against sign-off's +9.7 ps, and its
+setup at SS as 6.1 ps against +4.3 ps (release 1.2, run T64). Release
+1.1.2 read 8.0 ps of hold against +8.0 ps. A gap
 there comes from the standalone SDC, which fixes the port budgets' reference register as it was
 chosen when the file was written, while sign-off chooses it again at each
 corner. Release 1.0's read-back read 1.2 ps against sign-off's +7.1 ps,
@@ -474,42 +474,44 @@ Release 1.2 sets the 320 ps transition limit in the top's own constraints
 into the partitions, and the top's sign-off holds every pin of the top,
 the partitions' pins included, to 0.32 ns. Its finishing ECO puts a
 repeater halfway along every net still over 250 ps at SS after the ECO.
-The worst signal slew at SS after the finish is 270.4 ps (run T62). The
+The worst signal slew at SS after the finish is 255.5 ps (run T64). The
 partition's own Liberty view still carries no transition limit on its
 inputs, so a chip that drives the partition's pins directly must hold them
 to 320 ps itself.
 
 Releases 1.1 to 1.1.2 reached the same limit with an ECO on the release 1.0
 database (Top repeater ECO), which placed 184 repeaters along the routes of
-the slow nets. That ECO stays in ``eco/`` outside the build, and the top of
-release 1.2 places no hold buffer at the partitions' scan inputs, which
-that ECO placed.
+the slow nets. That ECO stays in ``eco/`` outside the build. Release 1.2's finish keeps
+35 ps of shift hold at the partitions' scan inputs with delay cells of its
+own, where that ECO placed hold buffers.
 
 13. Open items
 ==============
 
-Both levels of release 1.2 give SIGNOFF PASS: the partition of run P33 and
-the top of run T62. The project's own checks pass on both but the top's
-four-state reset check. The items below are open; the chip may see them.
+Release 1.2 is closed: the partition of run P33 and the top of run T64
+give SIGNOFF PASS, with the release bars too, and the project's own checks
+pass on both. The items below are open; the chip may see them.
 
-- The six-partition top's reset check: ``out_fwd_valid`` unknown from 15.7 ns
-  after reset (run T62 and both synthesised netlists; the RTL passes);
-  not traced.
-- The eight-partition unit's own checks: insertion 611.0 ps at the core
-  lockup latch's falling edge, partition pins 342.2 ps, partition P34's
-  mean leaf 230.2 ps and register skew 33.7 ps, and flat hold -5.6 ps on
-  the partition scan inputs (section Release 2.1).
-- The eight-partition unit's partition clock pins: 342.2 ps at SS against 320 ps (run T63; 331.1 ps in release 2.0), pending in ``signoff/pending``.
+- The eight-partition unit's own checks: insertion 609.3 ps at the
+  latest register of partition 7, partition pins 359.2 ps, and partition
+  P34's mean leaf 230.1 ps and register skew 33.7 ps (section 14). The
+  partition pins arrive 17 ps later than in run T63 since the finish's full
+  route; the cause was not traced.
+- The eight-partition unit's partition clock pins: 359.2 ps at SS against
+  320 ps (run T65; 342.2 ps in run T63, 331.1 ps in release 2.0), pending
+  in ``signoff/pending``.
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup
   latches.
 - The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
-  of margin that flat timing was expected to take; flat hold through both
-  levels is +7.1 ps at FF in the six-partition unit (run T62) and -5.6 ps in the eight-partition unit (run T63).
-- The six-partition top places no buffer ahead of the partition scan
-  inputs, which the repeater ECO of release 1.1 placed, and its clock nets
-  below the trunk carry no spacing rule; the eight-partition flow has both.
+  of margin that flat timing was expected to take. Flat timing through both
+  levels reads the partition scan inputs up to 18.6 ps worse than the
+  partition's view (run T63), so the finish keeps 35 ps of shift hold at
+  those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
+  T64) and +6.4 ps in the eight-partition unit (run T65).
+- The six-partition top's clock nets below the trunk carry no spacing rule;
+  the eight-partition flow has one.
 - The procedures of ``flow/lib/eco_edits.tcl`` read the timer's path objects
   after their first edit, which stopped the tops' finish and threshold
   swaps (design review, row 49). The tops use corrected copies
@@ -522,10 +524,16 @@ four-state reset check. The items below are open; the chip may see them.
   procedures (``flow/lib/eco_swaps.tcl``, ``flow/lib/eco_edits.tcl``), as
   ``duplicates --change`` lists them. The library copies are inputs of the
   partitions' signed-off stages.
-- The finish mends the clock pins of the lockup latches and of one leaf
-  each top as an ECO on the routed database (a buffer beside each latch,
-  one leaf resized and, in the six-partition top, one leaf split), since
-  the tree stage places the latches away from their own clock's leaves.
+- The finish mends the clock pin of the fabric lockup latch as an ECO on
+  the routed database (a clock buffer beside it in both tops), since the
+  tree stage places the latches away from their own clock's leaves.
+- T64's finish ran at commit 6a90f39. The six-partition finish of later
+  commits differs only where a route stops with DRT-1231 or leaves markers,
+  which T64's did not, and a rebuild of T64's finish at a later commit was
+  not run. The full route that the finish runs after such a stop, in the
+  same session, is no remedy: in run T65 it ended on the same 403 markers
+  as the incremental retry. Only a full route at the start of a session
+  routed clean, which the eight-partition finish now runs in round 1.
 - A stream-error mark that sits in a skid register behind a frame's last
   beat at a core reset is counted as the next frame's mark.
 - The second part of the ``short_reset`` run (eight partitions, reset 2,012,
@@ -537,9 +545,8 @@ four-state reset check. The items below are open; the chip may see them.
   after the fabric release (found by reasoning, not by a run).
 - The bench counts the workload's passes from the specification's rule for
   each stripe row, since it sees only the ports.
-- The sign-off runs with ``--release`` were not made, and the partitions'
-  sign-off runs of this build are those of P33 and P34, whose databases
-  and netlists are unchanged.
+- The partitions' sign-off runs of this build are those of P33 and P34,
+  whose databases and netlists are unchanged.
 
 14. Eight-partition unit
 ========================
@@ -548,7 +555,7 @@ The eight-partition unit holds eight copies of the partition in two rows of
 four and accepts N up to 6. Its modules keep the names ``fcu_partition`` and
 ``fcu_top``, so the chip sees the cells, ports, clocks, resets and modes of
 release 1.x, with scan ports of 68 bits (Montbard-FCU interface, section 7).
-Its figures come from the build of release 2.1 (runs P34 and T63, the
+Its figures come from the build of release 2.1 (runs P34 and T65, the
 record of releases 1.2 and 2.1) unless a run is named, and section 14.7
 gives the measured figures that the chip's integration needs.
 
@@ -616,10 +623,10 @@ The insertion delay of the latest sink through both levels is limited to
 600 ps at SS and the skew to 100 ps, as in release 1.x. The top and the
 partition share the delay as the specification gives in section 15.4 (320
 ps to the partition pins and 230 ps of mean leaf in the partition). Routed
-(run T63), the latest register arrives at 592.1 ps and the falling edge of
-the core lockup latch of chain 3 at 611.0 ps, over the 600 ps limit, with
-95.9 ps of skew. The partition pins arrive at 342.2 ps, 22 ps over their
-share (331.1 ps in release 2.0), which three trunk trials did not recover
+(run T65), the latest register, in partition 7, arrives at 609.3 ps, over
+the 600 ps limit, with 80.8 ps of skew. The partition pins arrive at 351.4
+to 359.2 ps, 39 ps over their share (342.2 ps in run T63, 331.1 ps in
+release 2.0), which three trunk trials did not recover
 (Eight-partition unit clock trees, section 4). A neighbour on the same clock root balances its sinks against the
 clock tree path arcs of the hand-off Liberty views, as in section 4.1.
 
@@ -639,9 +646,10 @@ inputs to the first flop of each chain, so the partition's scan stage puts
 a second buffer on each scan input. Alone, the released partition keeps
 0.7 ps of hold at FF against its own port budgets, on its fill inputs,
 which misses the aim of 6 ps. Through both levels, where the top's drivers
-replace those budgets, flat hold at FF is -5.6 ps on 13 paths from the
-partition scan inputs to the first flop of a partition chain (run T63),
-where sign-off, reading the partition's views, gives +6.7 ps.
+replace those budgets, flat timing read hold 18.6 ps worse than the
+partition's view at the partition scan inputs (run T63), so the top's
+finish keeps 35 ps of shift hold at those pins. Flat hold at FF is then
++6.4 ps (run T65).
 
 14.5 Scan and resets
 --------------------
@@ -682,7 +690,7 @@ at the top, and the IR share check counts the eight partition copies. At
 ---------------------
 
 The figures that the chip's integration needs are given below, from the
-build of release 2.1 (runs P34 and T63) and its own checks.
+build of release 2.1 (runs P34 and T65) and its own checks.
 
 .. table:: Measured figures, eight-partition unit
 
@@ -690,14 +698,14 @@ build of release 2.1 (runs P34 and T63) and its own checks.
    Figure                                           Value
    ===============================================  ================================================
    Sign-off, partition and top                      SIGNOFF PASS at both levels
-   Setup at SS, partition and top                   +15.4 and +8.8 ps
-   Hold at FF, partition and top                    +11.8 and +6.7 ps
-   Insertion delay and skew through both levels     611.0 ps (latch falling edge; 592.1 ps at the
-                                                    latest register) and 95.9 ps at SS
-   Partition clock pins                             342.2 ps at SS (budget 320 ps)
-   Flat timing, func                                setup +1.5 ps at SS, hold -5.6 ps at FF
+   Setup at SS, partition and top                   +15.4 and +8.0 ps
+   Hold at FF, partition and top                    +11.8 and +6.4 ps
+   Insertion delay and skew through both levels     609.3 ps (latest register, partition 7) and
+                                                    80.8 ps at SS
+   Partition clock pins                             351.4 to 359.2 ps at SS (budget 320 ps)
+   Flat timing, func                                setup +7.8 ps at SS, hold +6.4 ps at FF
    Static IR drop, partition plus top               VDD 0.436 + 1.305 = 1.741%, VSS 0.453 + 1.296 = 1.750%
-   Power, partition and top                         62.3 and 505.5 mW
+   Power, partition and top                         62.3 and 505.6 mW
    Scan shift simulation                            68 chains, longest 761 flops
    Vt census                                        no SLVT cell
    ===============================================  ================================================

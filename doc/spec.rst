@@ -742,7 +742,7 @@ The 11.88 um channel holds 247 M4 tracks (0.048 um pitch) and 185 M6 tracks
 (0.064 um pitch), 432 in all, and 324 after the global-route adjustment of
 25%. The 276 signal wires use about 85% of the adjusted tracks. The second
 result lane came with the repair of the eight-partition rate, and the top
-routed with it without overflow (runs T55 and T62).
+routed with it without overflow (runs T55, T62 and T64).
 
 8.6 Layers
 ----------
@@ -909,9 +909,9 @@ on the routed wires and puts the buffers of every leaf later than 535 ps
 their cells. In the release build (run T17) the top's registers arrive at
 530.4 to 575.5 ps, and the clock through both levels measures 575.5 ps of
 insertion and 90.3 ps of skew. In release 1.2, whose top registers are fed
-in five regions from the trunk's end (section 9.1), it measures 578.9 ps of insertion and 90.6 ps of skew, with the top's registers from
-517.1 to 578.9 ps
-(run T62).
+in five regions from the trunk's end (section 9.1), it measures 556.2 ps
+of insertion and 84.1 ps of skew, with the top's registers from 503.0 to
+548.0 ps (run T64).
 
 9.3 Fabric clock
 ----------------
@@ -1227,10 +1227,11 @@ typical-only SRAM view are estimates.
    Tops T55 and T57                 c502e80         first build of releases 1.2 and 2.1;
                                                     SIGNOFF FAIL (the record of releases 1.2
                                                     and 2.1)
-   Tops T60 to T63                  9544c55 to      releases 1.2 and 2.1 (the record of
-                                    4c3feb6         releases 1.2 and 2.1); T62 and T63 are
-                                                    the release build
-   Top benches, both units          c502e80         all runs pass, sustained workload 347.8
+   Tops T60 to T63                  9544c55 to      second build of releases 1.2 and 2.1
+                                    4c3feb6         (the record of releases 1.2 and 2.1)
+   Tops T64 and T65                 6a90f39 to      third build of releases 1.2 and 2.1,
+                                    ef2c1bd         the release build
+   Top benches, both units          51b0dd6         all runs pass, sustained workload 347.8
                                                     (six partitions) and 381.0 (eight)
    ===============================  ==============  ==========================================
 
@@ -1542,16 +1543,15 @@ routed mean leaf, and its partition pins about 20 ps above their routed
 arrival. The 230 and 320 ps limits apply to the routed figures.
 
 Routed, the partition pins miss their 320 ps share by 11 ps in release 2.0
-(run T45) and by 22 ps in release 2.1 (342.2 ps, run T63). Three trunks
-were tried on the same floorplan: BUFx16f repeaters 150 um apart, BUFx24
-repeaters 110 um apart and BUFx16f repeaters on 0.12 to 0.16 um wide wires.
-The first is kept as the fastest (Eight-partition unit clock trees, section
-4). In release 2.0 the latest sink and the skew through both levels stay
-within 600 and 100 ps. In release 2.1 the latest register arrives at 592.1
-ps and the skew is 95.9 ps, but the falling edge of the core lockup latch
-reaches 611.0 ps, over 600 ps, behind the clock buffer that the finish puts
-beside it for its slew (run T63). Partition P34 reads 230.2 ps of mean
-leaf behind its pin and 33.7 ps of register skew, over its 230 and 30 ps.
+(run T45) and by 39 ps in release 2.1 (359.2 ps, run T65; 342.2 ps in run
+T63). Three trunks were tried on the same floorplan: BUFx16f repeaters 150
+um apart, BUFx24 repeaters 110 um apart and BUFx16f repeaters on 0.12 to
+0.16 um wide wires. The first is kept as the fastest (Eight-partition unit
+clock trees, section 4). In release 2.0 the latest sink and the skew
+through both levels stay within 600 and 100 ps. In release 2.1 the latest
+register, in partition 7, arrives at 609.3 ps, over 600 ps, and the skew is
+80.8 ps (run T65). Partition P34 reads 230.1 ps of mean leaf behind its pin
+and 33.7 ps of register skew, over its 230 and 30 ps.
 
 15.5 Flow gaps closed
 ---------------------

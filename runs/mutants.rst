@@ -47,6 +47,14 @@ partition 2 there (section 2.2). The partition bench's ``sequence`` run,
 whose sender banks credits across every change of N, catches it at the
 partition level.
 
+The sign-off mutants check of run T64 ran on the bench of commit 6a90f39
+and left one more survivor at the top, ``u_scheduler.bwd_hold`` stuck at
+zero in the enable of ``u_in_bwd``. The ``core_reset`` run now repeats its
+lost-mark scenario with ``in_bwd`` ahead (commit 51b0dd6), and the mutant,
+applied to a scratch copy of the RTL, fails that run. The CI run at commit
+8261f72 gives the top 93.3% of all mutants and 95.0% of control mutants,
+with survivors 8, 28 and 91.
+
 2. Eight-partition unit
 =======================
 

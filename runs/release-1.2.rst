@@ -333,32 +333,175 @@ name holds no finished run. The first attempt of
 the reset check, the IR share and the partition's Vt census failed for
 that missing file alone and were run again on P34's netlist and report.
 
-5. Open items
+5. Third build
+==============
+
+The third build carries two changes of the RTL and four of the top
+finish. Each RTL change has a test that fails without it. Only the tops
+were laid out again: the partitions' RTL did not change, and every
+partition stage found its inputs unchanged.
+
+.. table:: Changes of the third build
+
+   ====  ==========  ==================================================  ==========================================
+   Row   Found in    Cause                                               Change
+   ====  ==========  ==================================================  ==========================================
+   50    top bench   the count of lost marks saturated at three, so a    the scheduler holds the input port of the
+                     fourth mark lost on one stream paired every later   stream ahead at three lost marks
+                     frame one apart
+   51    T62         the merge's lane select had no reset, and the       the lane select has a reset
+                     netlist's FIFO write enable was unknown with it
+   52    T63         the core lockup latch, behind the finish's clock    the buffer's input one level up the tree
+                     buffer, was the latest core sink (611.0 ps)
+   53    T63         flat hold -5.6 ps from the partition scan inputs,   shift hold mended to 35 ps at the
+                     where the partition's view read +13.0 ps            partition scan input pins
+   54    T65         the finish's detailed route stopped on DRT-1231     the eight-partition finish routes every
+                     at a net that no edit touched, and the routes       signal wire again at the start of round 1
+                     after the stop in the same session ended on 403
+                     markers
+   55    T65         that full route left functional setup at -9.5 ps    round 2 of the eight-partition finish
+                     at sign-off                                         swaps paths under 20 ps at SS to LVT
+   ====  ==========  ==================================================  ==========================================
+
+The row numbers are those of the design review, section 8. The tests of
+rows 50 and 51 and what they gave before each change are listed below.
+
+.. table:: RTL changes of the third build and their tests
+
+   ===  ====================  ==================================================================
+   Row  Test                  Before the change
+   ===  ====================  ==================================================================
+   50   top core_reset,       "frames after four resets between the marks: output beats 32/28
+        scenario mark_count   of 32 after 10000 cycles", out_fwd frames 4 to 7 against out_bwd
+                              frames 3 to 6, both units; with the ready check of the change,
+                              "input ready 1/1 at edge 9 ... expected 0/1"
+   51   reset check of the    core, fabric and both FAIL, ``out_fwd_valid`` unknown from
+        synthesised           15.708 ns, traced through ``u_fifo_fwd.count_q``, ``free_fwd`` and
+        six-partition top     ``u_merge.lane``
+   ===  ====================  ==================================================================
+
+The sign-off mutants check of run T64 ran on the bench of commit 6a90f39
+and left one survivor in the new logic: ``u_scheduler.bwd_hold`` stuck at
+zero. The bench now repeats the scenario with ``in_bwd`` ahead (commit
+51b0dd6), and that mutant, applied to a scratch copy of the RTL, fails
+the ``core_reset`` run.
+
+5.1 Runs of the third build
+---------------------------
+
+The tops are runs T64 (six partitions) and T65 (eight partitions), built
+by ``make`` in the main work tree at seven threads a level from commit
+6a90f39, all stages from synthesis. T64 ran through in one go. T65's
+stages up to its ECO ran once, and its finish ran six times on its ECO
+database, as listed below.
+
+.. table:: Finish of run T65
+
+   =======  ==========================================================================
+   Commit   First round of the finish
+   =======  ==========================================================================
+   6a90f39  stopped 70% into detailed routing with DRT-1231 at the scan enable pin of
+            ``u_fifo_fwd.slot_q[0][116]``, a net that no edit touched
+   961eb21  the same stop, then the retry's lookup of the pin's instance failed
+   b03138b  the same stop; the retry with that net rerouted ended on 403 markers (190
+            shorts), and its sign-off was stopped
+   ef2c1bd  the same stop; the retry with every signal wire rerouted in the same
+            session ended on the same 403 markers, stopped in round 2
+   8261f72  every signal wire routed again from the start of the session: 0 markers;
+            sign-off failed on functional setup, -9.5 ps at SS (8 endpoints from
+            ``out_bwd_ready``), and was stopped
+   595350a  as 8261f72, and round 2 swaps the paths under 20 ps at SS to LVT
+   =======  ==========================================================================
+
+The markers stood on the nets that the finish's repeaters split in the
+central channel, on the fabric clock's leaf beside the west edge, and on the
+hold cells at the scan ports, so they were not the work of one edit. The
+ECO stage's full route of the same layout, in a session of its own, ended
+clean, and so did the full route that starts the session. Both tops were
+signed off with ``signoff run signoff/LEVEL.toml --record``, and the own
+checks of ``scripts/signoff_all.sh`` ran on the same databases. The
+partitions' figures are those of runs P33 and P34. T64's finish ran at
+commit 6a90f39. The six-partition finish of later commits differs only
+where a route stops or leaves markers, which T64's did not. A rebuild of
+T64's finish at a later commit was not run. Both levels of the
+six-partition unit were also signed off with ``--release``.
+
+5.2 Results of the third build
+------------------------------
+
+.. table:: Third build
+
+   ====================================  ==================  ==================  ==================
+   Figure                                P33 / P34           T64 (fcu_top)       T65 (fcu8_top)
+   ====================================  ==================  ==================  ==================
+   sign-off                              PASS / PASS         PASS, 29 checks     PASS, 29 checks
+   setup at SS, sign-off (ps)            +6.0 / +15.4        +4.3                +8.0
+   hold at FF, sign-off (ps)             +3.2 / +11.8        +9.7                +6.4
+   port register skew at FF (ps)         n/a                 35.5                21.9
+   worst clock pin slew at TT (ps)       n/a                 56.9                47.5
+   worst pin slew at SS (ps)             n/a                 255.5               248.3
+   power, sign-off (mW)                  62.4 / 62.3         380.9               505.6
+   wire length (um)                      298,713 / 293,129   207,412             234,885
+   routed, flow's report (ps)            -13.3 / +15.4       -26.7 / -2.6        -45.1 / -4.1
+   after the ECO stage (ps)              +6.0 / +15.4        +11.1 / +8.8        +11.3 / +7.5
+   after the finish, func (ps)           n/a                 +11.0 / +10.6       +11.7 / +10.0
+   ====================================  ==================  ==================  ==================
+
+The partition rows give setup and hold, the top rows setup over hold.
+
+.. table:: Own checks of the third build
+
+   =======================  ==============================  ==============================
+   Check                    T64 (six partitions)            T65 (eight partitions)
+   =======================  ==============================  ==============================
+   scan shift               pass, 52 chains                 pass, 68 chains
+   reset check              pass, partition and top         pass, partition and top
+   flat timing              pass: setup +4.3 ps, hold       pass: setup +7.8 ps, hold
+                            +7.1 ps in func and shift       +6.4 ps in func and shift
+   clock hierarchy          pass: insertion 556.2 ps,       FAIL: insertion 609.3 ps (a
+                            skew 84.1 ps; partition pins    partition register), skew 80.8
+                            278.8 ps (report only)          ps; partition pins 359.2 ps;
+                                                            partition mean leaf 230.1 ps,
+                                                            register skew 33.7 ps
+   IR share                 pass, VDD 1.777%, VSS 2.090%    pass, VDD 1.741%, VSS 1.750%
+   floorplan                pass, partition and top         pass, partition and top
+   Vt census                pass, no SLVT cell              pass, no SLVT cell
+   =======================  ==============================  ==============================
+
+The partition checks read the netlists of runs P33 and P34
+(``build/signoff/early_p33`` and ``build/signoff/early_p34``), and the
+eight-partition IR share reads P34's sign-off report there, since the
+folders of the default names hold no finished run.
+
+6. Open items
 =============
 
 Both levels of both units give SIGNOFF PASS in the release build (runs
-P33, P34, T62 and T63). The releases are not closed on the project's own
-checks, and the hand-off of this build was not made. The open items are
-listed below.
+P33, P34, T64 and T65). Release 1.2 is closed: its own checks pass, both
+levels pass the release bars, and its hand-off was read back. Release 2.1
+is not closed on its own checks, and its hand-off was not made. The open
+items are listed below.
 
-- The six-partition top's reset check: ``out_fwd_valid`` unknown from 15.7 ns
-  after reset (run T62 and both synthesised netlists; the RTL passes);
-  not traced.
-- The eight-partition unit's own checks: insertion 611.0 ps at the core
-  lockup latch's falling edge, partition pins 342.2 ps, partition P34's
-  mean leaf 230.2 ps and register skew 33.7 ps, and flat hold -5.6 ps on
-  the partition scan inputs (section Release 2.1).
-- The eight-partition unit's partition clock pins: 342.2 ps at SS against 320 ps (run T63; 331.1 ps in release 2.0), pending in ``signoff/pending``.
+- The eight-partition unit's own checks: insertion 609.3 ps at the
+  latest register of partition 7, partition pins 359.2 ps, and partition
+  P34's mean leaf 230.1 ps and register skew 33.7 ps (section 5.2). The
+  partition pins arrive 17 ps later than in run T63 since the finish's full
+  route; the cause was not traced.
+- The eight-partition unit's partition clock pins: 359.2 ps at SS against
+  320 ps (run T65; 342.2 ps in run T63, 331.1 ps in release 2.0), pending
+  in ``signoff/pending``.
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup
   latches.
 - The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
-  of margin that flat timing was expected to take; flat hold through both
-  levels is +7.1 ps at FF in the six-partition unit (run T62) and -5.6 ps in the eight-partition unit (run T63).
-- The six-partition top places no buffer ahead of the partition scan
-  inputs, which the repeater ECO of release 1.1 placed, and its clock nets
-  below the trunk carry no spacing rule; the eight-partition flow has both.
+  of margin that flat timing was expected to take. Flat timing through both
+  levels reads the partition scan inputs up to 18.6 ps worse than the
+  partition's view (run T63), so the finish keeps 35 ps of shift hold at
+  those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
+  T64) and +6.4 ps in the eight-partition unit (run T65).
+- The six-partition top's clock nets below the trunk carry no spacing rule;
+  the eight-partition flow has one.
 - The procedures of ``flow/lib/eco_edits.tcl`` read the timer's path objects
   after their first edit, which stopped the tops' finish and threshold
   swaps (design review, row 49). The tops use corrected copies
@@ -371,14 +514,16 @@ listed below.
   procedures (``flow/lib/eco_swaps.tcl``, ``flow/lib/eco_edits.tcl``), as
   ``duplicates --change`` lists them. The library copies are inputs of the
   partitions' signed-off stages.
-- The finish mends the clock pins of the lockup latches and of one leaf
-  each top as an ECO on the routed database (a buffer beside each latch,
-  one leaf resized and, in the six-partition top, one leaf split), since
-  the tree stage places the latches away from their own clock's leaves.
-- A sender that restarts both streams from a new frame after a core reset,
-  where the reset took a mark from one stream alone, loses one frame on one
-  stream and is paired one frame apart from then on (interface, section
-  5.1). The repair assumes that the sender carries on.
+- The finish mends the clock pin of the fabric lockup latch as an ECO on
+  the routed database (a clock buffer beside it in both tops), since the
+  tree stage places the latches away from their own clock's leaves.
+- T64's finish ran at commit 6a90f39. The six-partition finish of later
+  commits differs only where a route stops with DRT-1231 or leaves markers,
+  which T64's did not, and a rebuild of T64's finish at a later commit was
+  not run. The full route that the finish runs after such a stop, in the
+  same session, is no remedy: in run T65 it ended on the same 403 markers
+  as the incremental retry. Only a full route at the start of a session
+  routed clean, which the eight-partition finish now runs in round 1.
 - A stream-error mark that sits in a skid register behind a frame's last
   beat at a core reset is counted as the next frame's mark.
 - The second part of the ``short_reset`` run (eight partitions, reset 2,012,
@@ -390,6 +535,5 @@ listed below.
   after the fabric release (found by reasoning, not by a run).
 - The bench counts the workload's passes from the specification's rule for
   each stripe row, since it sees only the ports.
-- The sign-off runs with ``--release`` were not made, and the partitions'
-  sign-off runs of this build are those of P33 and P34, whose databases
-  and netlists are unchanged.
+- The partitions' sign-off runs of this build are those of P33 and P34,
+  whose databases and netlists are unchanged.

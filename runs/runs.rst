@@ -116,6 +116,8 @@ router's marker count. Each run's record is named in the last column.
    T61  fcu8_top        finishing ECO  +10.1     0           +2.2       0         0    n/a     n/a     releases 1.2 and 2.1
    T62  fcu_top         finishing ECO  +20.0     0           +7.4       0         0    n/a     n/a     releases 1.2 and 2.1
    T63  fcu8_top        finishing ECO  +8.8      0           +6.7       0         0    n/a     n/a     releases 1.2 and 2.1
+   T64  fcu_top         finishing ECO  +4.3      0           +9.7       0         0    n/a     n/a     releases 1.2 and 2.1
+   T65  fcu8_top        finishing ECO  +8.0      0           +6.4       0         0    n/a     n/a     releases 1.2 and 2.1
    ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 Runs P33 to T57 are recorded in the record of releases 1.2 and 2.1,
@@ -141,6 +143,11 @@ again with the procedures of flow/lib/eco_swaps.tcl and was stopped in its
 finish for the fabric lockup latch's clock. T62 and T63 are the release
 build; their rows give sign-off's setup and hold. T62's finish ran three
 times on its ECO database (record of releases 1.2 and 2.1, section 4.1).
+T64 and T65 are the third build of releases 1.2 and 2.1, from synthesis
+at commit 6a90f39 with the RTL changes of design review rows 50 and 51,
+and are the release build; their rows give sign-off's setup and hold.
+T65's finish ran six times on its ECO database (record of releases 1.2 and
+2.1, section 5.1), and its row gives the last, at commit 595350a.
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
 ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the

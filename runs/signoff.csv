@@ -13,19 +13,19 @@ fcu8_partition,synth_cells,52727
 fcu8_partition,timed_endpoints,21408
 fcu8_partition,wire_length_um,293129
 fcu8_top,bench_vectors_per_kcycle,381
-fcu8_top,cell_area_um2,2371.86
+fcu8_top,cell_area_um2,2401.22
 fcu8_top,core_area_um2,181422
 fcu8_top,die_area_um2,184842
 fcu8_top,excepted_endpoints,277
 fcu8_top,exceptions,9
-fcu8_top,hold_slack_ns,0.006685
+fcu8_top,hold_slack_ns,0.006426
 fcu8_top,max_delays_ns,1.122
 fcu8_top,period_ns,1.122
-fcu8_top,power_mw,505.483
-fcu8_top,setup_slack_ns,0.008757
-fcu8_top,synth_cells,13325
+fcu8_top,power_mw,505.551
+fcu8_top,setup_slack_ns,0.008002
+fcu8_top,synth_cells,13352
 fcu8_top,timed_endpoints,14752
-fcu8_top,wire_length_um,233682
+fcu8_top,wire_length_um,234885
 fcu_partition,bench_vector_passes_per_kcycle,464.3
 fcu_partition,cell_area_um2,7218.72
 fcu_partition,core_area_um2,19399.6
@@ -40,19 +40,19 @@ fcu_partition,synth_cells,52727
 fcu_partition,timed_endpoints,21408
 fcu_partition,wire_length_um,298713
 fcu_top,bench_vectors_per_kcycle,347.8
-fcu_top,cell_area_um2,2256.78
+fcu_top,cell_area_um2,2262.71
 fcu_top,core_area_um2,138158
 fcu_top,die_area_um2,141151
 fcu_top,excepted_endpoints,277
 fcu_top,exceptions,9
-fcu_top,hold_slack_ns,0.007411
+fcu_top,hold_slack_ns,0.009678
 fcu_top,max_delays_ns,1.122
 fcu_top,period_ns,1.122
-fcu_top,power_mw,380.836
-fcu_top,setup_slack_ns,0.020002
-fcu_top,synth_cells,13048
+fcu_top,power_mw,380.867
+fcu_top,setup_slack_ns,0.004343
+fcu_top,synth_cells,13057
 fcu_top,timed_endpoints,13608
-fcu_top,wire_length_um,207595
+fcu_top,wire_length_um,207412
 fcu_top_eco,bench_vectors_per_kcycle,361.2
 fcu_top_eco,cell_area_um2,1996.25
 fcu_top_eco,core_area_um2,138158

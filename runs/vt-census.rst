@@ -6,9 +6,9 @@ Vt census
 ==============================
 
 The threshold flavours of both levels were counted in the hand-off netlists
-and GDS by ``scripts/vt_census.py``, run by ``make handoff`` within the
-release 1.1.2 build (runs P26 and T37, commit 70e904f), on the partition's
-ECO database and the top's repeater ECO database. Tap, fill and decap cells
+and GDS by ``scripts/vt_census.py``, run by ``make handoff-views`` on the
+release 1.2 databases (runs P33 and T64, commit ee5fa82): the partition's
+ECO database and the top's finished database. Tap, fill and decap cells
 are left out. In the GDS the cells are counted under the level's top cell
 with the instance counts of the hierarchy, and the top counts the partition
 apart.
@@ -16,41 +16,39 @@ apart.
 ::
 
    fcu_partition: kit cells by threshold flavour, tap, fill and decap left out
-   fcu_partition netlist               :   53763 cells  RVT   41767 ( 77.7%)  LVT   11996 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
-   fcu_partition gds (top cell fcu_partition):   53763 cells  RVT   41767 ( 77.7%)  LVT   11996 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_partition netlist               :   54451 cells  RVT   43114 ( 79.2%)  LVT   11337 ( 20.8%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_partition gds (top cell fcu_partition):   54451 cells  RVT   43114 ( 79.2%)  LVT   11337 ( 20.8%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    VT CENSUS PASS
    fcu_top: kit cells by threshold flavour, tap, fill and decap left out
-   fcu_top netlist own                 :   14330 cells  RVT   13114 ( 91.5%)  LVT    1216 (  8.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_top netlist own                 :   16142 cells  RVT   15362 ( 95.2%)  LVT     780 (  4.8%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    fcu_top netlist: 6 instances of fcu_partition
-   fcu_top gds own (top cell fcu_top)  :   14330 cells  RVT   13114 ( 91.5%)  LVT    1216 (  8.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
-   fcu_top gds fcu_partition, each of 6:   53763 cells  RVT   41767 ( 77.7%)  LVT   11996 ( 22.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_top gds own (top cell fcu_top)  :   16142 cells  RVT   15362 ( 95.2%)  LVT     780 (  4.8%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu_top gds fcu_partition, each of 6:   54451 cells  RVT   43114 ( 79.2%)  LVT   11337 ( 20.8%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    VT CENSUS PASS
 
 The counts of each level are given below. The netlist and the GDS agree in
 every count at both levels.
 
-.. table:: Threshold flavours, runs P26 and T37
+.. table:: Threshold flavours, runs P33 and T64
 
    =================================  ======  ======  ======  ====  =========
    Level and source                   Cells   RVT     LVT     SLVT  LVT share
    =================================  ======  ======  ======  ====  =========
-   fcu_partition, netlist             53,763  41,767  11,996  0     22.3%
-   fcu_partition, GDS                 53,763  41,767  11,996  0     22.3%
-   fcu_top own cells, netlist         14,330  13,114  1,216   0     8.5%
-   fcu_top own cells, GDS             14,330  13,114  1,216   0     8.5%
-   fcu_partition in fcu_top GDS,      53,763  41,767  11,996  0     22.3%
+   fcu_partition, netlist             54,451  43,114  11,337  0     20.8%
+   fcu_partition, GDS                 54,451  43,114  11,337  0     20.8%
+   fcu_top own cells, netlist         16,142  15,362  780     0     4.8%
+   fcu_top own cells, GDS             16,142  15,362  780     0     4.8%
+   fcu_partition in fcu_top GDS,      54,451  43,114  11,337  0     20.8%
    each of six
    =================================  ======  ======  ======  ====  =========
 
 No SLVT cell is found in either level, which meets the requirement. The
-release 1.1.2 top, like release 1.1.1, has the 184 RVT repeaters and the 48 RVT scan input
-hold buffers of its ECO over release 1.0's
-(runs P23 and T17: 14,098 own cells, 1,216 LVT, 8.6%). Against
-the first release build (runs P21 and T15: 11,967 and 1,132 LVT cells) the
-partition has 29 more LVT cells from its threshold-swap ECO, and the top 84
-more from its leaf, slew and setup swaps and the scan_mode band repeaters.
-The partition's LVT share rose from 17.7% (run P15) to 22.3%, because the
-warp fetch is mapped for delay, and the clock trees' shared stages are LVT.
+release 1.2 top has 2,008 more own cells than release 1.1.2's (14,330, of
+which 1,216 LVT): the RTL repairs, the flow's own repair of the 320 ps
+transition limit and the finish's hold cells and repeaters, all RVT, in
+place of the repeater ECO. Its threshold-swap ECO moved 50 cells to LVT for
+setup. The partition (run P33) has 688 more cells and 659 fewer LVT cells
+than release 1.1.2's (run P26).
 
 2. Not checked
 ==============

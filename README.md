@@ -15,24 +15,24 @@ section Release 2.1 below.
 
 ![Routed top](runs/fcu_top_routed.png)
 
-The routed top of release 1.2 (run T62): six partitions of 166.32 x 120.96
+The routed top of release 1.2 (run T64): six partitions of 166.32 x 120.96
 um in two rows of three around the central channel, the stream ports and
 scheduler in the west strip, the merge and output ports in the east strip.
 
 ## Targets and results
 
 Releases 1.2 and 2.1 carry five repairs of the RTL found at the top ports
-(design review, section 7) and the flow changes that closing the rebuilt
-tops needed (design review, section 8). The figures come from the release
-build of 25 December 2026 in the main work tree, at seven threads a level: the
-partitions of runs P33 and P34 (commit 61f261a, unchanged since, as every
-later `make` found), and the tops of runs T62 (six partitions) and T63
-(eight partitions), built by `make` from their tree stage at commit
-4c3feb6, with T62's finishing ECO at commit 4a3870f and T63's at 6a15dc1,
-whose decisions 4a3870f repeats on T63's database, and signed off with
-`signoff run signoff/LEVEL.toml --record`. Later commits change documents
-only. The own checks of `scripts/signoff_all.sh` ran by hand on the same
-databases; the
+(design review, section 7), two later RTL changes (the count of lost
+start-of-frame marks and a reset of the merge's lane select, design
+review, section 8, rows 50 and 51), and the flow changes that closing the
+rebuilt tops needed (design review, section 8). The figures come from the
+third build of 26 December 2026 in the main work tree, at seven threads a
+level: the partitions of runs P33 and P34 (commit 61f261a, unchanged
+since, as every later `make` found), and the tops of runs T64 (six
+partitions) and T65 (eight partitions), built by `make` from synthesis at
+commit 6a90f39, T65's finish at commit 595350a, and signed off with
+`signoff run signoff/LEVEL.toml --record`. The own checks of
+`scripts/signoff_all.sh` ran by hand on the same databases; the
 partitions' sign-off runs are those of P33 and P34 (record of releases 1.2
 and 2.1). Figures that rest on the SRAM's typical-only view or its 2.5 mW
 power estimate are estimates.
@@ -40,46 +40,49 @@ power estimate are estimates.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +6.0 ps at SS, hold +3.2 ps at FF | run P33 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (with --record); setup +20.0 ps at SS, hold +7.4 ps at FF, port register skew 24.7 ps at FF (56.1 allowed), worst clock pin slew 59.4 ps at TT (60 allowed), rtl comparison 2,913 of 2,918 registers proved and the rest on random cycles, 380.8 mW, 0 DRC violations | run T62 |
-| Transition at every top pin | <= 320 ps (the kit's table end) | 270.4 ps worst at SS, every pin of the top and the partitions' pins within 320 ps at every corner (sign-off electrical check) | run T62 |
-| Threshold flavours | no SLVT | no SLVT cell: top 14,413 RVT and 1,625 LVT, partition 43,114 RVT and 11,337 LVT | Vt census |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (with --record); setup +4.3 ps at SS, hold +9.7 ps at FF, port register skew 35.5 ps at FF (56.1 allowed), worst clock pin slew 56.9 ps at TT (60 allowed), rtl comparison 2,913 of 2,918 registers proved and the rest on random cycles, 380.9 mW, 0 DRC violations | run T64 |
+| Transition at every top pin | <= 320 ps (the kit's table end) | 255.5 ps worst at SS, every pin of the top and the partitions' pins within 320 ps at every corner (sign-off electrical check) | run T64 |
+| Threshold flavours | no SLVT | no SLVT cell: top 15,362 RVT and 780 LVT, partition 43,114 RVT and 11,337 LVT | Vt census, hand-off of runs P33 and T64 |
 | Warp lookup, own read to weight | <= 9 cycles | 8 cycles, checked by an assertion on every pass-0 position of every partition run | partition bench |
 | Partition throughput | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P33 |
-| Unit throughput (8K120) | >= 279.3 vectors / 1000 cycles | 347.8 sustained (W 6, H 300, N 5, middle half of the frame; 456.5 vector passes a partition) | sign-off bench, run T62 |
-| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.6% / 98.5%; mutants killed 86.7% and 93.3% | sign-off coverage and mutants checks |
+| Unit throughput (8K120) | >= 279.3 vectors / 1000 cycles | 347.8 sustained (W 6, H 300, N 5, middle half of the frame; 456.5 vector passes a partition) | sign-off bench, run T64 |
+| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.6% / 98.5%; mutants killed 86.7% at the partition, 93.3% at the top (90.0% in control logic) | sign-off coverage and mutants checks, runs P33 and T64 |
 | Partition outline | 19,100 to 20,300 um^2 | 166.32 x 120.96 um, 20,118 um^2 | run P33 |
 | Partition utilisation | 53% after routing | 52.8% | floorplan check, run P33 |
 | Partition size | about 52,000 cells (the specification's revised figure) | 54,451 cells placed (52,727 synthesised), 5,020 registers | run P33 |
-| Top outline | <= 153,000 um^2, about 2:1 | 537.84 x 262.44 um, 141,151 um^2, 2.05:1 | run T62 |
-| Channels | <= 12 um | 4.32 um in a row, 11.88 um between the rows | floorplan check, run T62 |
-| Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 627 to 628 per partition; top 720, 720, 720 and 719, chain 3 with the fabric flops at its ends; shift simulation passes on all 52 chains | scan shift check, run T62 |
-| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 578.9 ps and 90.6 ps at SS; the top's registers 517.1 to 578.9 ps, the partition pins 298.8 ps | clock hierarchy check, run T62 |
-| Flat timing | met | func setup +6.0 ps at SS, hold +7.1 ps at FF; shift setup +1,361.9 ps, hold +7.1 ps | flat timing check, run T62 |
-| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.441 + 1.336 = 1.777%, VSS 0.410 + 1.680 = 2.090% | IR share check, runs P33 and T62 |
-| Reset check | no control output unknown after reset | **FAIL** at the top: `out_fwd_valid` unknown from 15.7 ns in all three scenarios; the partition passes | reset check, runs P33 and T62 |
+| Top outline | <= 153,000 um^2, about 2:1 | 537.84 x 262.44 um, 141,151 um^2, 2.05:1 | run T64 |
+| Channels | <= 12 um | 4.32 um in a row, 11.88 um between the rows | floorplan check, run T64 |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops | 8 x 627 to 628 per partition; top 720, 720, 720 and 719, chain 3 with the fabric flops at its ends; shift simulation passes on all 52 chains | scan shift check, run T64 |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 556.2 ps and 84.1 ps at SS; the top's registers 503.0 to 548.0 ps, the partition pins 278.8 ps | clock hierarchy check, run T64 |
+| Flat timing | met | func setup +4.3 ps at SS, hold +7.1 ps at FF; shift setup +1,341.2 ps, hold +7.1 ps | flat timing check, run T64 |
+| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.441 + 1.336 = 1.777%, VSS 0.410 + 1.680 = 2.090% | IR share check, runs P33 and T64 |
+| Reset check | no control output unknown after reset | pass at both levels, in the core, fabric and joint reset scenarios | reset check, runs P33 and T64 |
 
 ## Status
 
-Both levels of release 1.2 give SIGNOFF PASS: the partition in run P33 and
-the top in run T62. The own checks pass but one: the four-state reset
-check of the top, in which `out_fwd_valid` stays unknown from 15.7 ns
-after every reset scenario (core, fabric and both). It fails the same way
-on both synthesised netlists of the top, with this release's synthesis
-options and without them, while the RTL passes it, so the unknown comes
-from the gate-level netlist as synthesised from the RTL, not from the
-layout: either a register without reset that the RTL's `if` statements
-read optimistically, or the netlist's own pessimism. It was not traced. The
-eight-partition top passes the same check. Release 1.2 is therefore not
-closed, and the hand-off (`make handoff`) was not run on this build.
-Release 1.1.2 stays the last six-partition unit whose own checks all
-passed.
+Release 1.2 is closed: the partition of run P33 and the top of run T64
+give SIGNOFF PASS, every own check passes on both, and the hand-off
+(`make handoff-views` on those databases, manifest `runs/handoff.rst`)
+read every file back. Both levels also give SIGNOFF PASS with the release
+bars (`signoff run signoff/LEVEL.toml --release` on the same databases: 29
+checks at the partition, 30 at the top, the record check included).
+
+Release 2.1 gives SIGNOFF PASS at both levels (runs P34 and T65) but is not
+closed: three of its own checks fail (section Release 2.1). CI (`.ci/run`
+in a fresh clone with an empty HOME) passed 13 of 13 steps at commit
+8261f72; the later code commit changes only the eight-partition finish,
+which CI does not run.
 
 Closed in releases 1.2 and 2.1:
 
-- The five RTL faults of design review section 7 (rows 37 to 41). Each has
-  a bench run that fails without its repair (partition run
-  `short_stripes`, top runs `core_reset`, `short_reset`, `regs` and
-  `workload`), and both units pass every run.
+- The five RTL faults of design review section 7 (rows 37 to 41), and the
+  two RTL changes of section 8 (rows 50 and 51): the count of lost
+  start-of-frame marks, which now holds the stream that is three marks
+  ahead, and the reset of the merge's lane select, without which the
+  six-partition top's four-state reset check failed on its netlist. Each
+  has a test that fails without it (partition run `short_stripes`, top
+  runs `core_reset`, `short_reset`, `regs` and `workload`, and the reset
+  check of the synthesised top), and both units pass every run.
 - The top workload run measures a sustained rate: one frame of a full group
   and 300 rows at full rate on every port, counted over the middle half of
   the frame, printed as `vectors_per_kcycle` and failed below the unit rate
@@ -87,32 +90,36 @@ Closed in releases 1.2 and 2.1:
 - CI runs the early sign-off on every level, `fcu8_partition` included (on
   its synthesised netlist, so its taps wait for the full run).
 - The flow faults that the rebuilt tops showed (design review, section 8,
-  rows 42 to 49): register names for the rtl comparison, chain 3's links
-  across the clock domains, the west strip's clock feed, the lockup
-  latches' clocks, the finishing ECO's lost patches, the six-partition
-  flow's transition limit and finishing ECO, the shift hold cells on the
-  test bypass, and the stale path objects in the tops' ECO procedures.
+  rows 42 to 49, 52 to 55): register names for the rtl comparison, chain
+  3's links across the clock domains, the west strip's clock feed, the
+  lockup latches' clocks, the finishing ECO's lost patches, the
+  six-partition flow's transition limit and finishing ECO, the shift hold
+  cells on the test bypass, the stale path objects in the tops' ECO
+  procedures, the core latch's clock buffer, the hold margin at the
+  partition scan inputs, the finish's stopped routes and its setup swaps.
 
 Open:
 
-- The six-partition top's reset check: `out_fwd_valid` unknown from 15.7 ns
-  after reset (run T62 and both synthesised netlists; the RTL passes);
-  not traced.
-- The eight-partition unit's own checks: insertion 611.0 ps at the core
-  lockup latch's falling edge, partition pins 342.2 ps, partition P34's
-  mean leaf 230.2 ps and register skew 33.7 ps, and flat hold -5.6 ps on
-  the partition scan inputs (section Release 2.1).
-- The eight-partition unit's partition clock pins: 342.2 ps at SS against 320 ps (run T63; 331.1 ps in release 2.0), pending in `signoff/pending`.
+- The eight-partition unit's own checks: insertion 609.3 ps at the
+  latest register of partition 7, partition pins 359.2 ps, and partition
+  P34's mean leaf 230.1 ps and register skew 33.7 ps (section Release 2.1). The
+  partition pins arrive 17 ps later than in run T63 since the finish's full
+  route; the cause was not traced.
+- The eight-partition unit's partition clock pins: 359.2 ps at SS against
+  320 ps (run T65; 342.2 ps in run T63, 331.1 ps in release 2.0), pending
+  in `signoff/pending`.
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup
   latches.
 - The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
-  of margin that flat timing was expected to take; flat hold through both
-  levels is +7.1 ps at FF in the six-partition unit (run T62) and -5.6 ps in the eight-partition unit (run T63).
-- The six-partition top places no buffer ahead of the partition scan
-  inputs, which the repeater ECO of release 1.1 placed, and its clock nets
-  below the trunk carry no spacing rule; the eight-partition flow has both.
+  of margin that flat timing was expected to take. Flat timing through both
+  levels reads the partition scan inputs up to 18.6 ps worse than the
+  partition's view (run T63), so the finish keeps 35 ps of shift hold at
+  those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
+  T64) and +6.4 ps in the eight-partition unit (run T65).
+- The six-partition top's clock nets below the trunk carry no spacing rule;
+  the eight-partition flow has one.
 - The procedures of `flow/lib/eco_edits.tcl` read the timer's path objects
   after their first edit, which stopped the tops' finish and threshold
   swaps (design review, row 49). The tops use corrected copies
@@ -125,10 +132,16 @@ Open:
   procedures (`flow/lib/eco_swaps.tcl`, `flow/lib/eco_edits.tcl`), as
   `duplicates --change` lists them. The library copies are inputs of the
   partitions' signed-off stages.
-- The finish mends the clock pins of the lockup latches and of one leaf
-  each top as an ECO on the routed database (a buffer beside each latch,
-  one leaf resized and, in the six-partition top, one leaf split), since
-  the tree stage places the latches away from their own clock's leaves.
+- The finish mends the clock pin of the fabric lockup latch as an ECO on
+  the routed database (a clock buffer beside it in both tops), since the
+  tree stage places the latches away from their own clock's leaves.
+- T64's finish ran at commit 6a90f39. The six-partition finish of later
+  commits differs only where a route stops with DRT-1231 or leaves markers,
+  which T64's did not, and a rebuild of T64's finish at a later commit was
+  not run. The full route that the finish runs after such a stop, in the
+  same session, is no remedy: in run T65 it ended on the same 403 markers
+  as the incremental retry. Only a full route at the start of a session
+  routed clean, which the eight-partition finish now runs in round 1.
 - A stream-error mark that sits in a skid register behind a frame's last
   beat at a core reset is counted as the next frame's mark.
 - The second part of the `short_reset` run (eight partitions, reset 2,012,
@@ -140,9 +153,8 @@ Open:
   after the fabric release (found by reasoning, not by a run).
 - The bench counts the workload's passes from the specification's rule for
   each stripe row, since it sees only the ports.
-- The sign-off runs with `--release` were not made, and the partitions'
-  sign-off runs of this build are those of P33 and P34, whose databases
-  and netlists are unchanged.
+- The partitions' sign-off runs of this build are those of P33 and P34,
+  whose databases and netlists are unchanged.
 
 ## Release 2.1
 
@@ -152,46 +164,47 @@ the same RTL with `FCU_NUM_PARTITIONS` = 8 and `FCU_MAX_ITERATIONS` = 6.
 
 ![Routed eight-partition top](runs/fcu8_top_routed.png)
 
-The routed top of release 2.1 (run T63); the routed partition is in
+The routed top of release 2.1 (run T65); the routed partition is in
 `runs/fcu8_partition_routed.png`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +15.4 ps at SS, hold +11.8 ps at FF | run P34 |
-| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | SIGNOFF PASS, 29 checks (with --record); setup +8.8 ps at SS, hold +6.7 ps at FF, port register skew 24.8 ps at FF (56.1 allowed), worst clock pin slew 45.6 ps at TT, rtl comparison 3,146 of 3,149 registers proved and the rest on random cycles, 505.5 mW, 0 DRC violations | run T63 |
+| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | SIGNOFF PASS, 29 checks (with --record); setup +8.0 ps at SS, hold +6.4 ps at FF, port register skew 21.9 ps at FF (56.1 allowed), worst clock pin slew 47.5 ps at TT, rtl comparison 3,146 of 3,149 registers proved and the rest on random cycles, 505.6 mW, 0 DRC violations | run T65 |
 | Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P34 |
-| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T63 |
-| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.6% / 98.5%; mutants killed 93.3% (90.0% control) | sign-off coverage check, runs P34 and T63 |
+| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T65 |
+| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 93.3% (90.0% control) | sign-off coverage and mutants checks, runs P34 and T65 |
 | Partition outline | 19,100 to 20,300 um^2, near-square | 142.56 x 140.40 um, 20,015 um^2, 1.02:1 | run P34 |
-| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T63 |
-| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 761, 761, 761 and 759, chain 3 with the fabric flops at its ends; shift simulation passes on all 68 chains | scan shift check, run T63 |
-| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | **insertion 611.0 ps** at SS, at the core lockup latch's falling edge (592.1 ps at the latest register); skew 95.9 ps | clock hierarchy check, run T63 |
-| Partition clock pins | <= 320 ps from the port, within 10 ps | **342.2 ps** at SS, spread 4.5 ps; partition mean leaf behind its pin **230.2 ps** (230 allowed), partition register skew **33.7 ps** (30 allowed), from partition P34 | clock hierarchy check, run T63 |
-| Flat timing | met | func setup +1.5 ps at SS; **hold -5.6 ps** at FF in func and shift, 13 endpoints, all from the partition scan inputs to the first flop of a partition chain | flat timing check, run T63 |
-| Threshold flavours | no SLVT | no SLVT cell: top 15,239 RVT and 1,320 LVT, partition 42,714 RVT and 10,987 LVT | Vt census |
-| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.436 + 1.305 = 1.741%, VSS 0.453 + 1.296 = 1.750% | IR share check, runs P34 and T63 |
-| Reset check | no control output unknown after reset | pass at both levels | reset check, runs P34 and T63 |
+| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T65 |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 761, 761, 761 and 759, chain 3 with the fabric flops at its ends; shift simulation passes on all 68 chains | scan shift check, run T65 |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | **insertion 609.3 ps** at SS, at the latest register of partition 7; the top's registers 553.0 to 594.5 ps; skew 80.8 ps | clock hierarchy check, run T65 |
+| Partition clock pins | <= 320 ps from the port, within 10 ps | **359.2 ps** at SS, spread 7.8 ps; partition mean leaf behind its pin **230.1 ps** (230 allowed), partition register skew **33.7 ps** (30 allowed), from partition P34 | clock hierarchy check, run T65 |
+| Flat timing | met | func setup +7.8 ps at SS, hold +6.4 ps at FF; shift setup +1,402.2 ps, hold +6.4 ps | flat timing check, run T65 |
+| Threshold flavours | no SLVT | no SLVT cell: top 15,447 RVT and 1,497 LVT, partition 42,714 RVT and 10,987 LVT | Vt census, run T65 |
+| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.436 + 1.305 = 1.741%, VSS 0.453 + 1.296 = 1.750% | IR share check, runs P34 and T65 |
+| Reset check | no control output unknown after reset | pass at both levels | reset check, runs P34 and T65 |
 
 Both levels of release 2.1 give SIGNOFF PASS: the partition in run P34 and
-the top in run T63. The release is not closed on the project's own checks,
-which fail on four figures:
+the top in run T65. The release is not closed on the project's own checks,
+which fail on three figures:
 
-- Insertion delay through both levels is 611.0 ps at SS against 600 ps,
-  at the falling edge of the core lockup latch of chain 3 (the latest
-  register reads 592.1 ps). The latch hangs on the net ahead of its leaf,
-  and the finish put a clock buffer beside it for its 90.0 ps of slew at
-  SS, which gave the edge back its delay. Skew through both levels is 95.9
-  ps, within 100.
-- The partition clock pins read 342.2 ps at SS against 320 ps (331.1 ps in
-  release 2.0); this row stays pending in `signoff/pending`.
-- Partition P34's tree reads 230.2 ps of mean leaf behind its pin (230
-  allowed) and 33.7 ps of register skew (30 allowed), against 229.0 and
-  28.6 ps in release 2.0's partition.
-- Flat hold through both levels is -5.6 ps at FF on 13 paths from the
-  partition scan inputs to the first flop of a partition chain. Sign-off,
-  which reads the partition through its views, gives them +6.7 ps; flat
-  timing reads the partition's own clock tree and is 12 ps worse there.
+- Insertion delay through both levels is 609.3 ps at SS against 600 ps, at
+  the latest register of partition 7, and skew is 80.8 ps. The core lockup
+  latch is no longer the latest sink (row 52 of the design review). The
+  partition pins now arrive 17 ps later than in run T63, after the finish
+  routed every signal wire again in its first round (row 54); the cause of
+  the delay within the clock nets, whose wires that route keeps, was not
+  traced.
+- The partition clock pins read 359.2 ps at SS against 320 ps (342.2 ps in
+  run T63, 331.1 ps in release 2.0); this row stays pending in
+  `signoff/pending`.
+- Partition P34's tree reads 230.1 ps of mean leaf behind its pin (230
+  allowed; the figure moves with the top's drive at the pin) and 33.7 ps of
+  register skew (30 allowed), against 229.0 and 28.6 ps in release 2.0's
+  partition. Mending it needs a new partition layout.
 
+Flat hold through both levels now passes (+6.4 ps at FF, against -5.6 ps in
+run T63), with 35 ps of shift hold kept at the partition scan inputs.
 Release 2.0 (runs P32 and T45, its record) stays the last eight-partition
 unit with a hand-off, and the hand-off manifest `runs/handoff-fcu8.rst` is
 still its: `make handoff-fcu8` was not run on this build.
