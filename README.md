@@ -70,8 +70,8 @@ checks at the partition, 30 at the top, the record check included).
 Release 2.1 gives SIGNOFF PASS at both levels (runs P34 and T65) but is not
 closed: three of its own checks fail (section Release 2.1). CI (`.ci/run`
 in a fresh clone with an empty HOME) passed 13 of 13 steps at commit
-8261f72; the later code commit changes only the eight-partition finish,
-which CI does not run.
+0023dc6, which holds every code change of this build; later commits change
+this README only.
 
 Closed in releases 1.2 and 2.1:
 
