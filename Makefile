@@ -468,16 +468,18 @@ eco-fcu8-partition: final-fcu8-partition
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl \
 	                         flow/fcu_partition/setup.tcl flow/fcu8_partition/setup.tcl \
 	                         $(foreach s,$(P8_ECO_SCRIPTS),flow/fcu_partition/$(s).tcl flow/fcu8_partition/$(s).tcl) \
-	                         flow/lib/eco_vt.tcl flow/lib/eco_edits.tcl \
+	                         flow/fcu8_partition/eco_skew.tcl flow/lib/eco_vt.tcl flow/lib/eco_edits.tcl \
 	                         constraints/fcu8_partition.sdc $(SIGNOFF_SDC) \
 	                         $(STREAM_INPUTS) $(P8)/final.odb $(P8)/final.spef) \
 	    -- sh -c 'env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(P8) $(OPENROAD) flow/fcu8_partition/eco.tcl && \
 	              env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(P8) $(OPENROAD) flow/fcu8_partition/eco_slew.tcl && \
+	              env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(P8) $(OPENROAD) flow/fcu8_partition/eco_skew.tcl && \
 	              env LEVEL=fcu8_partition BUILD_DIR=$(ROOT)/$(P8) $(OPENROAD) flow/lib/eco_vt.tcl && \
 	              $(PYTHON) flow/lib/stream.py --kit $(KIT_DIR) --def $(P8)/eco.def \
 	                  --top fcu_partition --out $(P8)/eco.gds && \
 	              $(PYTHON) flow/lib/layout_picture.py $(P8)/eco.gds $(P8)/reports/eco.png'
-	@cat $(P8)/reports/eco_summary.txt $(P8)/reports/eco_slew_summary.txt $(P8)/reports/eco_vt_summary.txt
+	@cat $(P8)/reports/eco_summary.txt $(P8)/reports/eco_slew_summary.txt $(P8)/reports/eco_skew_summary.txt \
+	     $(P8)/reports/eco_vt_summary.txt
 
 P8_ABSTRACT := $(P8)/abstract
 P8_ABSTRACT_VIEWS := $(P8_ABSTRACT)/fcu_partition.lef $(P8_ABSTRACT)/fcu_partition_slow.lib \

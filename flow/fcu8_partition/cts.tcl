@@ -82,6 +82,35 @@ clock_tree_synthesis -clk_nets $region_nets -root_buf BUFx24_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 40 \
     -obstruction_aware -apply_ndr none
 
+# ----------------------------------------------------------------------------
+# Region drivers out of the path
+# ----------------------------------------------------------------------------
+# The tool puts a root buffer of its own beside each region driver, whose
+# net then has that one load, so every leaf passed two BUFx24 in a row at
+# the same place: 33 ps at SS on the routed partition P34. The tool's root
+# takes the region driver's place on the pin's net, and the region driver
+# goes.
+set root_net [[$root findITerm Y] getNet]
+set region_roots {}
+dict for {region members} $regions {
+    set driver [$block findInst core_clk_$region]
+    set region_net [[$driver findITerm Y] getNet]
+    set loads [lmap iterm [$region_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        error "cts: region driver core_clk_$region drives [llength $loads] pins, not the tool's root buffer alone"
+    }
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $root_net
+    lappend region_roots [$load getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $region_net
+    puts "cts: region $region fed by [[$load getInst] getName] from the root, core_clk_$region removed"
+}
+
 set channel [open $report_dir/cts_banks.txt w]
 # The banks run one stage early. With them on a leaf's level, the read of
 # the far east bank into the warp fetch missed setup by 92 ps after the
@@ -90,6 +119,36 @@ foreach entry [hang_macro_clocks $bank_clocks 1] {
     puts $channel [format "%-40s %-40s %6.1f um" {*}$entry]
 }
 close $channel
+
+# ----------------------------------------------------------------------------
+# Banks fed from the root
+# ----------------------------------------------------------------------------
+# Hung one stage early, the banks' clock buffers stood on the region roots'
+# nets, whose wires then reached the banks across each channel. The branches
+# at the far end arrived up to 16 ps after the near ones (the west channel's
+# north half in P34, whose registers set the latest leaf and drew 88 skew
+# trims). The bank buffers of each region root move to a BUFx24 of their
+# own beside it, fed from the root's net like the region root, so the bank
+# clocks keep their stage and the region roots drive their branches alone.
+set feed_channel [open $report_dir/cts_bank_feeds.txt w]
+foreach region_root $region_roots {
+    set banks [lmap iterm [[[$region_root findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || ![string match *_macro [[$iterm getInst] getName]]} continue
+        set iterm
+    }]
+    if {![llength $banks]} continue
+    lassign [[$region_root findITerm Y] getAvgXY] _ x y
+    set feed [place_clock_buffer [$region_root getName]_banks $driver_master $x $y]
+    [$feed findITerm A] connect $root_net
+    foreach iterm $banks {
+        $iterm disconnect
+        $iterm connect [[$feed findITerm Y] getNet]
+    }
+    puts $feed_channel [format "%-40s %d bank buffers from %s" [$feed getName] [llength $banks] [$region_root getName]]
+}
+close $feed_channel
+puts [exec cat $report_dir/cts_bank_feeds.txt]
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Skew trim
