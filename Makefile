@@ -236,7 +236,7 @@ define finish
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/hardened.tcl flow/lib/eco_edits.tcl \
 	                         flow/$(1)/setup.tcl flow/$(1)/finish.tcl flow/fcu_top/finish.tcl $(4) \
 	                         constraints/$(1).sdc $(SIGNOFF_SDC) $(2)/eco.odb $(2)/eco.spef) \
-	    -- sh -c 'for round in 1 2; do \
+	    -- sh -c 'for round in 1 2 $(5); do \
 	                  env LEVEL=$(1) BUILD_DIR=$(ROOT)/$(3) FINISH_START_DIR=$(ROOT)/$(2) FINISH_ROUND=$$round \
 	                      $(OPENROAD) flow/$(1)/finish.tcl || exit 1; \
 	              done'
@@ -559,7 +559,7 @@ eco-fcu8-top: route-fcu8-top
 T8F := build/fcu8_top_finish
 
 finish-fcu8-top: eco-fcu8-top
-	$(call finish,fcu8_top,$(T8),$(T8F),$(T8_COMMON))
+	$(call finish,fcu8_top,$(T8),$(T8F),$(T8_COMMON) flow/fcu8_top/finish_trunk.tcl flow/lib/eco_swaps.tcl,3)
 
 final-fcu8-top: finish-fcu8-top eco-fcu8-partition
 	@$(STAGE) --stamp $(T8F)/final.sha256 --log $(T8F)/final.log \

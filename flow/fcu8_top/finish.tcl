@@ -15,4 +15,9 @@ set finish_route_every_wire 1
 # so round 2 swaps the paths under 20 ps at SS to LVT.
 set finish_setup_margin 20.0
 
-source [file dirname [file dirname [file normalize [info script]]]]/fcu_top/finish.tcl
+# Round 3 levels the partition clock pins on the database of round 2.
+if {$::env(FINISH_ROUND) == 3} {
+    source [file dirname [file normalize [info script]]]/finish_trunk.tcl
+} else {
+    source [file dirname [file dirname [file normalize [info script]]]]/fcu_top/finish.tcl
+}
