@@ -1,19 +1,45 @@
 # ============================================================================
 # finish_trunk.tcl
-# fcu8_top round 3 of the finish: partition clock pins levelled by
-# threshold swaps of the trunk's partition buffers
+# fcu8_top round 3 of the finish: the last clock slew and setup mends, and
+# the partition clock pins levelled by threshold swaps of trunk buffers
 # ============================================================================
-# The trunk's two halves from the split are equal in cells and length, but
-# their routed wires are not: in run T67's route stage the west branch net
-# took 36 ps and the east one 24 ps, and the partition pins spread over
-# 15.2 ps, against the 10 ps that the specification allows. The early pins'
-# buffers below the split go from LVT to their RVT twins, one buffer a
-# round, the lowest buffer whose partition pins are all early first, until
-# the pins lie within 6 ps. A swap moves no wire, so the database of round
-# 2, written ahead of its extraction with the router's patches, and that
-# extraction stay valid; the database is written again without extracting.
-# Hold at FF is read after the swaps, and threshold swaps in the other
-# direction mend any endpoint that the later pins leave under 6 ps.
+# Round 3 is a session of its own on the database of round 2, written ahead
+# of its extraction with the router's patches, and on that extraction. It
+# levels the partition pins first, on that extraction, and then makes the
+# mends below, which touch no trunk net.
+#
+# Clock slew: round 1 splits a clock net whose register pins read over 62
+# ps at SS by distance from its driver, so the far half can lie at both
+# ends of a long leaf. In run T67 the split of a west-strip leaf drove
+# pins from 13 to 138 um up the strip, and the two core reset synchroniser
+# flops at its south end read 73.8 ps at SS and 69.8 ps at TT at sign-off
+# (60 allowed). Each register pin still over 62 ps at SS moves to a buffer
+# of its own beside it, of the driver's master, fed from the driver's input.
+#
+# Setup: run T67 read -19.0 ps at SS after round 2 and -27.6 ps at sign-off
+# from out_bwd_ready into the out_bwd output registers, whose cells were all
+# LVT already. On the worst path the 64 loads of one buffer, within 24 by 8
+# um, read up to 237 ps of slew behind a 37 ps driver, since their routes
+# run in the crowded east end of the central channel. A net on a failing
+# path at SS whose worst load slew is over 150 ps and three times its
+# driver's gives the half of its loads farther from the driver along the
+# longer side of their box to a copy of the driver beside them, fed from
+# the driver's input.
+#
+# The new cells are legalised with every other cell held, their nets lose
+# their wires, and the router takes the whole netlist again on fresh guides
+# for the changed nets, as round 2 does. The database is saved ahead of
+# extraction.
+#
+# Partition pins: the trunk's two halves from the split are equal in cells
+# and length, but their routed wires are not: in run T67's route stage the
+# west branch net took 36 ps and the east one 24 ps, and the partition pins
+# spread over 15.2 ps, against the 10 ps that the specification allows. The
+# early pins' buffers below the split go from LVT to their RVT twins, one
+# buffer a round, the lowest buffer whose partition pins are all early
+# first, until the pins lie within 6 ps. A swap moves no wire. Hold at FF
+# is read after the swaps, and threshold swaps in the other direction mend
+# any endpoint that the later pins leave under 6 ps.
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/common.tcl
 source $flow_dir/lib/backend.tcl
@@ -107,9 +133,185 @@ set arrivals_after [partition_pin_arrivals]
 # Hold at FF after the swaps
 set hold_swaps [vt_swap_hold ff 6.0 40.0 4]
 
+
+# ----------------------------------------------------------------------------
+# Clock slew and setup mends
+# ----------------------------------------------------------------------------
+set dbu [$block getDbUnitsPerMicron]
+source $flow_dir/lib/hardened.tcl
+remove_fillers
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+# A buffer of the given master at x y (dbu), fed from net source, driving
+# the given load iterms on a net of its own of the given signal type
+proc mend_buffer {name master x y source loads sig_type} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $source
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType $sig_type
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $inst
+}
+
+# The nets on failing setup paths, taken as names before the first edit:
+# the timer's path objects are stale once the netlist changes.
+set slow_nets {}
+foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set name [get_full_name $pin]
+        set load [get_pins -quiet $name]
+        if {$load eq "" || [get_property $load direction] ne "input"} continue
+        set net [get_nets -quiet -of_objects $load]
+        if {$net eq ""} continue
+        set net_name [get_full_name $net]
+        if {$net_name ni $slow_nets} { lappend slow_nets $net_name }
+    }
+}
+
+# Clock pins over 62 ps at SS
+set clock_mends {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} continue
+    set slow {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 62.0} {
+            lappend slow $iterm
+        }
+    }
+    if {![llength $slow]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $slow {
+        lassign [$iterm getAvgXY] _ x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [mend_buffer [$driver getName]_pins [$driver getMaster] \
+                    [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}] \
+                    [[$driver findITerm A] getNet] $slow CLOCK]
+    lappend clock_mends [list [$net getName] [llength $slow] [$buffer getName]]
+    puts "finish_trunk: [llength $slow] register clock pins of [$net getName] over 62 ps at SS to [$buffer getName]"
+}
+
+# Nets with slow loads on failing setup paths at SS
+set net_mends {}
+foreach name $slow_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [llength [$net getITerms]] < 5} continue
+    set driver_pin [get_pins "[$driver getName]/Y"]
+    set driver_slew [expr {max([get_property $driver_pin slew_max_rise], [get_property $driver_pin slew_max_fall])}]
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        lassign [$iterm getAvgXY] _ x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {$worst <= 150.0 || $worst <= 3.0 * $driver_slew} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set low_mid [lindex [lindex $low end] $axis]
+    set high_mid [lindex [lindex $high 0] $axis]
+    set far [expr {abs($driver_at - $low_mid) > abs($driver_at - $high_mid) ? $low : $high}]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set buffer [mend_buffer [$driver getName]_far [$driver getMaster] \
+                    [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}] \
+                    [[$driver findITerm A] getNet] [lmap load $far {lindex $load 0}] SIGNAL]
+    lappend net_mends [list $name [llength $far] [$buffer getName] $worst]
+    puts [format "finish_trunk: %s, loads up to %.1f ps at SS behind %.1f ps, %d loads to %s" \
+              $name $worst $driver_slew [llength $far] [$buffer getName]]
+}
+
+set edited {}
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend edited $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+set drc_report $report_dir/finish_drc_3.rpt
+if {[llength $edited]} {
+    move_off_macros $partition_halo_x $partition_halo_y
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement -max_displacement {200 60}
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    set changed {}
+    foreach inst $edited {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getName] ni $changed} { lappend changed [$net getName] }
+        }
+    }
+    foreach name $changed {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "finish_trunk: [llength $edited] cells added, [llength $changed] nets routed again"
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+    global_route -congestion_report_file $report_dir/finish_congestion_3.rpt
+    detailed_route -output_drc $drc_report -verbose 1
+    if {[count_router_violations $drc_report]} {
+        error "finish_trunk: [count_router_violations $drc_report] router violations after round 3"
+    }
+} else {
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    close [open $drc_report w]
+}
+filler_placement [concat $fill_cells [string map {_75t_R _75t_L} $fill_cells]]
+global_connect
+check_placement -verbose
+check_stage_health
 save_stage eco
 write_def $build_dir/eco.def.partial
 file rename -force $build_dir/eco.def.partial $build_dir/eco.def
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches from the database in memory.
+if {[llength $edited]} {
+    define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build_dir/eco.spef.partial
+    file rename -force $build_dir/eco.spef.partial $build_dir/eco.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/eco.spef
+    }
+}
 
 set channel [open $report_dir/finish_trunk.txt w]
 puts $channel "partition core_clk pins, late at SS (ps)"
@@ -120,12 +322,22 @@ foreach entry $swaps {
     puts $channel [format "trunk buffer %-24s %-22s -> %s" {*}$entry]
 }
 puts $channel [format "%-32s %10d" "cells to RVT for hold" [llength $hold_swaps]]
+foreach entry $clock_mends {
+    puts $channel [format "clock net %-40s %3d pins to %s" {*}$entry]
+}
+foreach entry $net_mends {
+    puts $channel [format "net %-30s %3d loads to %-30s (%.1f ps at SS)" {*}$entry]
+}
+puts $channel [format "%-32s %10d" "router violations" [count_router_violations $drc_report]]
 puts $channel [format "%-32s %10.1f ps" "setup WNS ss (func)" [sta::worst_slack -corner ss -max]]
 puts $channel [format "%-32s %10.1f ps" "hold WNS ff (func)" [sta::worst_slack -corner ff -min]]
 close $channel
 set channel [open $report_dir/finish_summary.txt a]
 puts $channel [format "%-32s %10d" "round 3: trunk buffers to RVT" [llength $swaps]]
 puts $channel [format "%-32s %10d" "round 3: cells to RVT for hold" [llength $hold_swaps]]
+puts $channel [format "%-32s %10d" "round 3: clock pin buffers" [llength $clock_mends]]
+puts $channel [format "%-32s %10d" "round 3: load splits" [llength $net_mends]]
+puts $channel [format "%-32s %10d" "round 3: router violations" [count_router_violations $drc_report]]
 puts $channel [format "%-32s %10.1f ps" "setup WNS ss (func), round 3" [sta::worst_slack -corner ss -max]]
 puts $channel [format "%-32s %10.1f ps" "hold WNS ff (func), round 3" [sta::worst_slack -corner ff -min]]
 close $channel
