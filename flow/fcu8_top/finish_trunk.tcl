@@ -40,6 +40,17 @@
 # first, until the pins lie within 6 ps. A swap moves no wire. Hold at FF
 # is read after the swaps, and threshold swaps in the other direction mend
 # any endpoint that the later pins leave under 6 ps.
+#
+# Partition inputs: the partition's timing views hold one setup value for
+# each input, with no table over the input's slew. In run T67 the
+# configuration registers reach the east column over repeater chains that
+# arrive with 121 ps of slew at the partition pin, ahead of the partition's
+# hold buffers, and flat timing through both levels read those paths at
+# -11.1 ps where the views read +35.8 ps. Last, on the round's own
+# extraction, every RVT cell of the top on a path into a partition input
+# with less than 60 ps of setup slack at SS takes its LVT twin. A swap
+# moves no wire, so the extraction stands, and the database and DEF are
+# written again.
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/common.tcl
 source $flow_dir/lib/backend.tcl
@@ -313,6 +324,47 @@ if {[llength $edited]} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Setup margin at the partition inputs
+# ----------------------------------------------------------------------------
+set input_margin 60.0
+set partition_inputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lappend partition_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+}
+set input_paths {}
+foreach end [find_timing_paths -path_delay max -corner ss -to $partition_inputs -sort_by_slack \
+                 -group_path_count 2000 -endpoint_path_count 1 -slack_max $input_margin] {
+    lappend input_paths [vt_swap_path_instances $end 0]
+}
+set input_swaps {}
+foreach names $input_paths {
+    foreach name $names {
+        set inst [$block findInst $name]
+        set twin [vt_swap_twin $inst R L]
+        if {$twin eq ""} continue
+        set master [[$inst getMaster] getName]
+        replace_cell $name [lindex [get_lib_cells */$twin] 0]
+        lappend input_swaps [list $name $master $twin]
+    }
+}
+set input_worst [sta::worst_slack -corner ss -max]
+foreach end [find_timing_paths -path_delay max -corner ss -to $partition_inputs -group_path_count 1] {
+    set input_worst [get_property $end slack]
+}
+puts [format "finish_trunk: %d paths into partition inputs under %.1f ps at SS, %d cells to LVT, worst input %.1f ps" \
+          [llength $input_paths] $input_margin [llength $input_swaps] $input_worst]
+if {[llength $input_swaps]} {
+    save_stage eco
+    write_def $build_dir/eco.def.partial
+    file rename -force $build_dir/eco.def.partial $build_dir/eco.def
+}
+
 set channel [open $report_dir/finish_trunk.txt w]
 puts $channel "partition core_clk pins, late at SS (ps)"
 dict for {inst before} $arrivals_before {
@@ -328,6 +380,10 @@ foreach entry $clock_mends {
 foreach entry $net_mends {
     puts $channel [format "net %-30s %3d loads to %-30s (%.1f ps at SS)" {*}$entry]
 }
+foreach entry $input_swaps {
+    puts $channel [format "partition input path %-30s %-22s -> %s" {*}$entry]
+}
+puts $channel [format "%-32s %10.1f ps" "worst partition input at SS" $input_worst]
 puts $channel [format "%-32s %10d" "router violations" [count_router_violations $drc_report]]
 puts $channel [format "%-32s %10.1f ps" "setup WNS ss (func)" [sta::worst_slack -corner ss -max]]
 puts $channel [format "%-32s %10.1f ps" "hold WNS ff (func)" [sta::worst_slack -corner ff -min]]
@@ -337,6 +393,7 @@ puts $channel [format "%-32s %10d" "round 3: trunk buffers to RVT" [llength $swa
 puts $channel [format "%-32s %10d" "round 3: cells to RVT for hold" [llength $hold_swaps]]
 puts $channel [format "%-32s %10d" "round 3: clock pin buffers" [llength $clock_mends]]
 puts $channel [format "%-32s %10d" "round 3: load splits" [llength $net_mends]]
+puts $channel [format "%-32s %10d" "round 3: input path cells to LVT" [llength $input_swaps]]
 puts $channel [format "%-32s %10d" "round 3: router violations" [count_router_violations $drc_report]]
 puts $channel [format "%-32s %10.1f ps" "setup WNS ss (func), round 3" [sta::worst_slack -corner ss -max]]
 puts $channel [format "%-32s %10.1f ps" "hold WNS ff (func), round 3" [sta::worst_slack -corner ff -min]]
