@@ -46,11 +46,13 @@
 # configuration registers reach the east column over repeater chains that
 # arrive with 121 ps of slew at the partition pin, ahead of the partition's
 # hold buffers, and flat timing through both levels read those paths at
-# -11.1 ps where the views read +35.8 ps. Last, on the round's own
-# extraction, every RVT cell of the top on a path into a partition input
-# with less than 60 ps of setup slack at SS takes its LVT twin. A swap
-# moves no wire, so the extraction stands, and the database and DEF are
-# written again.
+# -11.1 ps where the views read +35.8 ps. After the pins are levelled, on
+# round 2's extraction, every RVT cell of the top on a path into a
+# partition input with less than 60 ps of setup slack at SS takes its LVT
+# twin. A swap moves no wire. The swaps come before the database is saved:
+# saved after the extraction, as they first were (run T68), the database
+# had lost the router's patches, and sign-off found 16,932 routing markers
+# (13,374 of them minimum area on M2) and three wires missing from the GDS.
 
 source [file dirname [file dirname [file normalize [info script]]]]/lib/common.tcl
 source $flow_dir/lib/backend.tcl
@@ -143,6 +145,38 @@ set arrivals_after [partition_pin_arrivals]
 
 # Hold at FF after the swaps
 set hold_swaps [vt_swap_hold ff 6.0 40.0 4]
+
+# ----------------------------------------------------------------------------
+# Setup margin at the partition inputs
+# ----------------------------------------------------------------------------
+set input_margin 60.0
+set partition_inputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lappend partition_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+}
+set input_paths {}
+foreach end [find_timing_paths -path_delay max -corner ss -to $partition_inputs -sort_by_slack \
+                 -group_path_count 2000 -endpoint_path_count 1 -slack_max $input_margin] {
+    lappend input_paths [vt_swap_path_instances $end 0]
+}
+set input_swaps {}
+foreach names $input_paths {
+    foreach name $names {
+        set inst [$block findInst $name]
+        set twin [vt_swap_twin $inst R L]
+        if {$twin eq ""} continue
+        set master [[$inst getMaster] getName]
+        replace_cell $name [lindex [get_lib_cells */$twin] 0]
+        lappend input_swaps [list $name $master $twin]
+    }
+}
+puts [format "finish_trunk: %d paths into partition inputs under %.1f ps at SS, %d cells to LVT" \
+          [llength $input_paths] $input_margin [llength $input_swaps]]
 
 
 # ----------------------------------------------------------------------------
@@ -324,45 +358,9 @@ if {[llength $edited]} {
     }
 }
 
-# ----------------------------------------------------------------------------
-# Setup margin at the partition inputs
-# ----------------------------------------------------------------------------
-set input_margin 60.0
-set partition_inputs {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        lappend partition_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-}
-set input_paths {}
-foreach end [find_timing_paths -path_delay max -corner ss -to $partition_inputs -sort_by_slack \
-                 -group_path_count 2000 -endpoint_path_count 1 -slack_max $input_margin] {
-    lappend input_paths [vt_swap_path_instances $end 0]
-}
-set input_swaps {}
-foreach names $input_paths {
-    foreach name $names {
-        set inst [$block findInst $name]
-        set twin [vt_swap_twin $inst R L]
-        if {$twin eq ""} continue
-        set master [[$inst getMaster] getName]
-        replace_cell $name [lindex [get_lib_cells */$twin] 0]
-        lappend input_swaps [list $name $master $twin]
-    }
-}
 set input_worst [sta::worst_slack -corner ss -max]
 foreach end [find_timing_paths -path_delay max -corner ss -to $partition_inputs -group_path_count 1] {
     set input_worst [get_property $end slack]
-}
-puts [format "finish_trunk: %d paths into partition inputs under %.1f ps at SS, %d cells to LVT, worst input %.1f ps" \
-          [llength $input_paths] $input_margin [llength $input_swaps] $input_worst]
-if {[llength $input_swaps]} {
-    save_stage eco
-    write_def $build_dir/eco.def.partial
-    file rename -force $build_dir/eco.def.partial $build_dir/eco.def
 }
 
 set channel [open $report_dir/finish_trunk.txt w]
