@@ -469,8 +469,10 @@ T57), by the project's own checks, by tracing each miss of the second
 build's stages to its cause, and by the top bench (row 50). Each fix is a
 commit of its own, and the record of releases 1.2 and 2.1 gives the runs.
 The status column of rows 42 to 49 gives the second build (runs T62 and
-T63), and that of rows 50 to 55 the third, which is the release build
-(runs T64 and T65). Rows 42 to 49 hold in the third build too.
+T63), that of rows 50 to 55 the third (runs T64 and T65), and that of
+rows 56 to 58 the fourth, in which the eight-partition unit alone was
+laid out again (runs P35, T67 and T68). Rows 42 to 49 hold in the third and
+fourth builds too.
 
 .. table:: Findings of the rebuild
 
@@ -599,4 +601,34 @@ T63), and that of rows 50 to 55 the third, which is the release build
    |     | off, from out_bwd_ready into the   |          | ps at SS on LVT, with the ECO  |                    |             |
    |     | out_bwd output registers (run T65  |          | stage's procedures.            |                    |             |
    |     | at commit 8261f72).                |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 56  | Partition P34's registers read     | serious  | The tree stage takes the       | clock hierarchy    | holds (T67  |
+   |     | 230.1 ps of mean leaf behind the   |          | region drivers out once the    | check              | and T68):   |
+   |     | pin (230 allowed) and 33.7 ps of   |          | tool has built the tree, and   |                    | mean leaf   |
+   |     | register skew (30 allowed) in the  |          | gives the bank buffers of each |                    | 207.6 ps,   |
+   |     | clock hierarchy check of run T65.  |          | region root a BUFx24 of their  |                    | register    |
+   |     | Every leaf passed two BUFx24 in a  |          | own, fed from the root's net.  |                    | skew 26.8   |
+   |     | row (the region driver and the     |          |                                |                    | ps          |
+   |     | tool's root beside it), and the    |          |                                |                    |             |
+   |     | banks' clock buffers on the region |          |                                |                    |             |
+   |     | roots' nets made the west          |          |                                |                    |             |
+   |     | channel's north branches the       |          |                                |                    |             |
+   |     | latest by 10 to 20 ps.             |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 57  | Routed, partition P35's earliest   | minor    | The partition's ECO stage puts | clock hierarchy    | holds (T67  |
+   |     | band leaves came out 30.2 ps       |          | each leaf buffer whose         | check              | and T68):   |
+   |     | before its latest register at SS,  |          | earliest register is more than |                    | register    |
+   |     | since the skew trim works on       |          | 27 ps before the latest on its |                    | skew 26.8   |
+   |     | placement estimates.               |          | RVT twin.                      |                    | ps          |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 58  | Run T67's flat timing read setup   | serious  | Round 3 of the top's finish    | flat timing check  | flat setup  |
+   |     | -11.1 ps at SS on four             |          | puts every RVT cell of the top |                    | +7.0 ps     |
+   |     | configuration paths from the top   |          | on a path into a partition     |                    | (T68); T69  |
+   |     | into partitions 3 and 7, where     |          | input under 60 ps of setup     |                    | pending     |
+   |     | sign-off's views read +35.8 ps.    |          | slack at SS on its LVT twin.   |                    |             |
+   |     | The partition's views hold one     |          |                                |                    |             |
+   |     | setup value an input, with no      |          |                                |                    |             |
+   |     | table over its slew, and the paths |          |                                |                    |             |
+   |     | arrive with 121 ps of slew ahead   |          |                                |                    |             |
+   |     | of the partition's hold buffers.   |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+

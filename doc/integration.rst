@@ -492,24 +492,31 @@ Release 1.2 is closed: the partition of run P33 and the top of run T64
 give SIGNOFF PASS, with the release bars too, and the project's own checks
 pass on both. The items below are open; the chip may see them.
 
-- The eight-partition unit's own checks: insertion 609.3 ps at the
-  latest register of partition 7, partition pins 359.2 ps, and partition
-  P34's mean leaf 230.1 ps and register skew 33.7 ps (section 14). The
-  partition pins arrive 17 ps later than in run T63 since the finish's full
-  route; the cause was not traced.
-- The eight-partition unit's partition clock pins: 359.2 ps at SS against
-  320 ps (run T65; 342.2 ps in run T63, 331.1 ps in release 2.0), pending
-  in ``signoff/pending``.
+- The eight-partition unit's partition clock pins: 357.2 ps at SS
+  against 320 ps (run T68, spread 5.8 ps; 359.2 ps in run T65, 331.1 ps
+  in release 2.0), pending in ``signoff/pending``. None of three trunks
+  reached the budget (Eight-partition unit clock trees, section 4); the rest of the
+  hierarchy keeps its limits.
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup
   latches.
+- The partition's timing views hold one setup and one hold value for each
+  input, with no table over the input's slew, so sign-off at the top reads
+  paths into the partitions better than flat timing does: by 46.9 ps on
+  run T67's worst configuration path and by 65.0 ps on run T68's
+  ``cfg_low_weight[6]`` path into partition 7. The eight-partition finish
+  keeps 60 ps of view slack at the partition inputs, which is less than
+  the larger gap; flat setup is +7.0 ps (run T68), and the second worst
+  flat endpoint is that path at +7.1 ps. The
+  six-partition finish has no such margin, and its flat setup is +4.3 ps
+  (run T64).
 - The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
   of margin that flat timing was expected to take. Flat timing through both
   levels reads the partition scan inputs up to 18.6 ps worse than the
   partition's view (run T63), so the finish keeps 35 ps of shift hold at
   those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
-  T64) and +6.4 ps in the eight-partition unit (run T65).
+  T64) and +8.0 ps in the eight-partition unit (run T68).
 - The six-partition top's clock nets below the trunk carry no spacing rule;
   the eight-partition flow has one.
 - The procedures of ``flow/lib/eco_edits.tcl`` read the timer's path objects
@@ -517,23 +524,30 @@ pass on both. The items below are open; the chip may see them.
   swaps (design review, row 49). The tops use corrected copies
   (``flow/lib/eco_swaps.tcl``, ``flow/fcu_top/finish.tcl``); the library file
   is an input of the partitions' signed-off ECO stages and was left as it
-  stands, where it ran to the end (runs P33 and P34).
+  stands, where it ran to the end (runs P33 and P35).
 - Code that repeats: the two tops' clock stage scripts (``flow/fcu_top/cts.tcl``
   and ``flow/fcu8_top/cts.tcl``), the tops' threshold-swap session and the
-  library's (``flow/fcu_top/eco_vt.tcl``, ``flow/lib/eco_vt.tcl``), and the swap
-  procedures (``flow/lib/eco_swaps.tcl``, ``flow/lib/eco_edits.tcl``), as
-  ``duplicates --change`` lists them. The library copies are inputs of the
-  partitions' signed-off stages.
+  library's (``flow/fcu_top/eco_vt.tcl``, ``flow/lib/eco_vt.tcl``), the swap
+  procedures (``flow/lib/eco_swaps.tcl``, ``flow/lib/eco_edits.tcl``), and the
+  eight-partition finish's round 3 (``flow/fcu8_top/finish_trunk.tcl``),
+  whose buffer, legalisation and routing steps repeat those of
+  ``flow/fcu_top/finish.tcl``, ``flow/fcu_top/eco.tcl`` and ``flow/lib/route.tcl``
+  and whose input-path swaps repeat the loop of ``vt_swap_setup`` in
+  ``flow/lib/eco_swaps.tcl``, as ``duplicates --change`` lists them. The
+  library copies are inputs of the partitions' signed-off stages, and
+  ``eco_swaps.tcl`` of the tops' signed-off ECO stages.
 - The finish mends the clock pin of the fabric lockup latch as an ECO on
   the routed database (a clock buffer beside it in both tops), since the
   tree stage places the latches away from their own clock's leaves.
-- T64's finish ran at commit 6a90f39. The six-partition finish of later
-  commits differs only where a route stops with DRT-1231 or leaves markers,
-  which T64's did not, and a rebuild of T64's finish at a later commit was
-  not run. The full route that the finish runs after such a stop, in the
-  same session, is no remedy: in run T65 it ended on the same 403 markers
-  as the incremental retry. Only a full route at the start of a session
-  routed clean, which the eight-partition finish now runs in round 1.
+- The full route that a finish runs after a stopped route, in the same
+  session, is no remedy: in run T65 it ended on the same 403 markers as the
+  incremental retry. Only a full route at the start of a session routed
+  clean, which the eight-partition finish runs in round 1; the
+  six-partition finish, whose routes did not stop in run T64, does not.
+- The mutants check of run T68 leaves four survivors at the
+  eight-partition top; mutant 31, of the kind of the six-partition top's
+  survivor 28, was not probed at eight partitions (Surviving mutants,
+  section 2.1).
 - A stream-error mark that sits in a skid register behind a frame's last
   beat at a core reset is counted as the next frame's mark.
 - The second part of the ``short_reset`` run (eight partitions, reset 2,012,
@@ -545,8 +559,6 @@ pass on both. The items below are open; the chip may see them.
   after the fabric release (found by reasoning, not by a run).
 - The bench counts the workload's passes from the specification's rule for
   each stripe row, since it sees only the ports.
-- The partitions' sign-off runs of this build are those of P33 and P34,
-  whose databases and netlists are unchanged.
 
 14. Eight-partition unit
 ========================
@@ -555,7 +567,7 @@ The eight-partition unit holds eight copies of the partition in two rows of
 four and accepts N up to 6. Its modules keep the names ``fcu_partition`` and
 ``fcu_top``, so the chip sees the cells, ports, clocks, resets and modes of
 release 1.x, with scan ports of 68 bits (Montbard-FCU interface, section 7).
-Its figures come from the build of release 2.1 (runs P34 and T65, the
+Its figures come from the build of release 2.1 (runs P35 and T68, the
 record of releases 1.2 and 2.1) unless a run is named, and section 14.7
 gives the measured figures that the chip's integration needs.
 
@@ -623,10 +635,10 @@ The insertion delay of the latest sink through both levels is limited to
 600 ps at SS and the skew to 100 ps, as in release 1.x. The top and the
 partition share the delay as the specification gives in section 15.4 (320
 ps to the partition pins and 230 ps of mean leaf in the partition). Routed
-(run T65), the latest register, in partition 7, arrives at 609.3 ps, over
-the 600 ps limit, with 80.8 ps of skew. The partition pins arrive at 351.4
-to 359.2 ps, 39 ps over their share (342.2 ps in run T63, 331.1 ps in
-release 2.0), which three trunk trials did not recover
+(run T68), the latest register, in partition 5, arrives at 580.7 ps, with
+65.8 ps of skew, and the partition's mean leaf is 207.6 ps. The partition
+pins arrive at 351.4 to 357.2 ps, 37.2 ps over their share (359.2 ps in
+run T65, 331.1 ps in release 2.0), which three trunk trials did not recover
 (Eight-partition unit clock trees, section 4). A neighbour on the same clock root balances its sinks against the
 clock tree path arcs of the hand-off Liberty views, as in section 4.1.
 
@@ -649,7 +661,13 @@ which misses the aim of 6 ps. Through both levels, where the top's drivers
 replace those budgets, flat timing read hold 18.6 ps worse than the
 partition's view at the partition scan inputs (run T63), so the top's
 finish keeps 35 ps of shift hold at those pins. Flat hold at FF is then
-+6.4 ps (run T65).
++8.0 ps (run T68). The partition's views hold one setup value for each
+input, with no table over its slew, so the top's sign-off read run T67's
+configuration paths into the far partitions 46.9 ps better than flat
+timing, and run T68's ``cfg_low_weight[6]`` path 65.0 ps better; the finish
+keeps 60 ps of view slack at every partition input, and
+a chip that drives the partition's inputs itself needs such a margin or
+flat timing.
 
 14.5 Scan and resets
 --------------------
@@ -690,22 +708,23 @@ at the top, and the IR share check counts the eight partition copies. At
 ---------------------
 
 The figures that the chip's integration needs are given below, from the
-build of release 2.1 (runs P34 and T65) and its own checks.
+build of release 2.1 (runs P35 and T68) and its own checks.
 
 .. table:: Measured figures, eight-partition unit
 
    ===============================================  ================================================
    Figure                                           Value
    ===============================================  ================================================
-   Sign-off, partition and top                      SIGNOFF PASS at both levels
-   Setup at SS, partition and top                   +15.4 and +8.0 ps
-   Hold at FF, partition and top                    +11.8 and +6.4 ps
-   Insertion delay and skew through both levels     609.3 ps (latest register, partition 7) and
-                                                    80.8 ps at SS
-   Partition clock pins                             351.4 to 359.2 ps at SS (budget 320 ps)
-   Flat timing, func                                setup +7.8 ps at SS, hold +6.4 ps at FF
-   Static IR drop, partition plus top               VDD 0.436 + 1.305 = 1.741%, VSS 0.453 + 1.296 = 1.750%
-   Power, partition and top                         62.3 and 505.6 mW
+   Sign-off, partition and top                      PASS (P35); top PASS in run T67, FAIL in run
+                                                    T68 (routing, drc, lvs: patches lost)
+   Setup at SS, partition and top                   +13.0 and +7.0 ps (run T67)
+   Hold at FF, partition and top                    +16.7 and +8.0 ps (run T67)
+   Insertion delay and skew through both levels     580.7 ps (latest register, partition 5) and
+                                                    65.8 ps at SS
+   Partition clock pins                             351.4 to 357.2 ps at SS (budget 320 ps)
+   Flat timing, func                                setup +7.0 ps at SS, hold +8.0 ps at FF
+   Static IR drop, partition plus top               VDD 0.454 + 1.302 = 1.755%, VSS 0.445 + 1.293 = 1.738%
+   Power, partition and top                         62.1 and 504.7 mW
    Scan shift simulation                            68 chains, longest 761 flops
    Vt census                                        no SLVT cell
    ===============================================  ================================================

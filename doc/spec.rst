@@ -1476,7 +1476,11 @@ one driver for each half of the channel takes a branch to the middle of its
 two columns, where one driver for each column takes it on to the column. The
 column's driver feeds the two partition pins north and south of the channel.
 No branch is longer than the repeater spacing, and every partition pin is
-behind the same stages.
+behind the same stages. The routed wires of the two halves can still
+differ (run T67's route stage: 36 ps on the west branch net and 24 ps on
+the east one, 15.2 ps of spread at the pins), so the last round of the
+top's finish puts the early pins' buffers below the split on RVT, the
+lowest first, until the pins lie within 6 ps.
 
 The top's 2,323 registers lie in six regions, the west strip, the east strip
 and one along the channel for each partition column. Each region has a driver
@@ -1503,14 +1507,23 @@ leaves later than 560 ps on LVT, as release 1.x's does above 535 ps (section
 Every clock net of the top has a non-default rule of double spacing on M5 to
 M7, so signal routes keep a track away from the clock wires.
 
-The partition's tree keeps the structure of section 9.1. A BUFx24 at the pin
-drives one BUFx24 for each region, the port band and the two field channels,
-and the tool builds each region's tree, with the banks one stage early. Every
-buffer of the tree is LVT (BUFx8, BUFx12 and BUFx16f), where release 1.x's
-tree below the region drivers is RVT, and the skew trim aims at 25 ps. The
+The partition's tree keeps the regions of section 9.1, the port band and
+the two field channels. A BUFx24 at the pin drives the root buffer of each
+region's tree, which the tool builds from a driver at the middle of the
+region's registers; that driver leaves once the tree is built, since the
+tool's root stands beside it. The banks are clocked one stage early, from a
+BUFx24 beside each channel's root, fed from the pin's buffer, so the
+channel roots drive their branches alone. Every buffer of the tree is LVT
+(BUFx8, BUFx12 and BUFx16f), where release 1.x's tree below the region
+drivers is RVT, and the skew trim aims at 25 ps on placement estimates.
+Routed, the partition's ECO stage puts each leaf buffer whose earliest
+register is more than 27 ps before the latest on its RVT twin. The
 partition needs the speed because release 1.x's tree measured 254 ps of
 mean leaf routed (run P26) and the square outline puts the channel ends
-about 175 um of wire from the pin.
+about 175 um of wire from the pin. Partition P34, with the region drivers
+in the path and the banks on the channel roots, read 230.1 ps of mean leaf
+and 33.7 ps of register skew (run T65; Eight-partition unit clock trees,
+section 5).
 
 The clock figures are given below, from the partition's tree stage and the
 top's clock trial on placement estimates, and from the routed release
@@ -1536,6 +1549,12 @@ the figures through both levels.
    Top setup and hold after the tree               +8.5 and +4.4 ps (T38)
    Latest sink and skew, both levels, routed       574.8 and 68.5 ps (T45)     565.0 and 92.1 ps
                                                                                (T37)
+   Partition mean leaf, tree stage, release 2.1    211.6 ps (P35)
+   Partition skew, tree stage, release 2.1         24.9 ps (P35)
+   Partition mean leaf, routed, release 2.1        207.6 ps (T68)
+   Partition register skew, routed, release 2.1    26.8 ps (T68)
+   Partition clock pins, routed, release 2.1       351.4 to 357.2 ps (T68)
+   Latest sink and skew, routed, release 2.1       580.7 and 65.8 ps (T68)
    ==============================================  ==========================  ===================
 
 On placement estimates release 1.x's partition tree read 16 ps above its
@@ -1543,15 +1562,14 @@ routed mean leaf, and its partition pins about 20 ps above their routed
 arrival. The 230 and 320 ps limits apply to the routed figures.
 
 Routed, the partition pins miss their 320 ps share by 11 ps in release 2.0
-(run T45) and by 39 ps in release 2.1 (359.2 ps, run T65; 342.2 ps in run
-T63). Three trunks were tried on the same floorplan: BUFx16f repeaters 150
-um apart, BUFx24 repeaters 110 um apart and BUFx16f repeaters on 0.12 to
-0.16 um wide wires. The first is kept as the fastest (Eight-partition unit
-clock trees, section 4). In release 2.0 the latest sink and the skew
-through both levels stay within 600 and 100 ps. In release 2.1 the latest
-register, in partition 7, arrives at 609.3 ps, over 600 ps, and the skew is
-80.8 ps (run T65). Partition P34 reads 230.1 ps of mean leaf behind its pin
-and 33.7 ps of register skew, over its 230 and 30 ps.
+(run T45) and by 37.2 ps in release 2.1 (351.4 to 357.2 ps, run T68; 359.2
+ps in run T65). Three trunks were tried on the same floorplan: BUFx16f
+repeaters 150 um apart, BUFx24 repeaters 110 um apart and BUFx16f
+repeaters on 0.12 to 0.16 um wide wires. The first is kept as the fastest
+(Eight-partition unit clock trees, section 4). The latest sink and the skew
+through both levels stay within 600 and 100 ps in both releases: 580.7 and
+65.8 ps in release 2.1 (run T68), where partition P35 reads 207.6 ps of
+mean leaf behind its pin and 26.8 ps of register skew.
 
 15.5 Flow gaps closed
 ---------------------
@@ -1617,7 +1635,15 @@ every net over 250 ps at SS. Only the changed nets are routed again. Each
 round saves its database before it extracts, since extraction drops the
 router's patches: with both rounds in one session, the second round's
 database had lost them (run T57: 12,274 minimum-area markers on M2 at
-sign-off). The top is delivered from this database.
+sign-off). The eight-partition finish adds a third round, in a session of
+its own: it levels the partition clock pins (section 15.4), gives each
+clock pin still over 62 ps at SS a buffer of its own, and gives the far
+half of the loads of a slow net on a failing path a copy of its driver.
+Last, it puts every RVT cell of the top on a path into a partition input
+under 60 ps of setup slack at SS on its LVT twin, since the partition's
+timing views hold one setup value an input, with no table over its slew:
+flat timing through both levels read such paths at -11.1 ps where the views
+read +35.8 ps (run T67). The top is delivered from this database.
 
 15.6 Scan
 ---------

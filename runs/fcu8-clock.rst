@@ -128,3 +128,71 @@ after the route stage, and the rule was not kept.
 After three trials the partition pins stay 11 ps over their budget. The
 whole hierarchy keeps its limits, with 574.8 ps of insertion and 68.5 ps of
 skew at SS (run T44).
+
+5. Partition tree of the fourth build
+=====================================
+
+Routed partition P34 read 33.7 ps of register skew at SS (30 allowed) and
+230.1 ps of mean leaf behind its pin in the clock hierarchy check of run
+T65 (230 allowed). Its register clock pins, read on P34's own extracted
+parasitics with late arrivals and the SDC's 5% derate, had two causes:
+
+- Each region driver drove one load, the tool's root buffer of that
+  region's tree, placed beside it. Every leaf passed two BUFx24 in a row
+  at the same place, 33 ps at SS.
+- The banks' clock buffers hang one stage early, on the region roots'
+  nets, and took those nets across each channel to the banks. In the west
+  channel the two northern branches arrived 8 to 10 ps after the southern
+  ones at their inputs, and their 650 registers 245 to 257 ps against a
+  mean of 237.5 ps. They set the latest leaf, and the skew trim of the tree
+  stage, which works on placement estimates and only delays leaves, delayed
+  88 of 201 leaves in its first round. Eleven leaves took a second trim
+  buffer, and after routing they arrived 250 to 255 ps.
+
+The tree stage of partition P35 takes the region drivers out once the tool
+has built the tree, so each region root hangs on the root buffer's net, and
+gives the bank buffers of each region root a BUFx24 of their own beside it,
+fed from the same net. The tool's tree and the trim are otherwise
+unchanged. Routed, the earliest band leaves still came out 30.2 ps before
+the latest register, so the ECO stage puts each leaf buffer whose earliest
+register is more than 27 ps before the latest on its RVT twin; a swap moves
+no wire.
+
+.. table:: Partition tree, P34 and P35
+
+   ======================================  ==========  ==========
+   Figure                                  P34         P35
+   ======================================  ==========  ==========
+   tree stage, midway estimates: mean      237.9 ps    211.6 ps
+   tree stage: latest                      256.5 ps    223.5 ps
+   tree stage: skew                        26.7 ps     24.9 ps
+   skew trims, first round                 88          15
+   routed, late at SS: mean                237.5 ps    214.1 ps
+   routed: latest                          257.5 ps    230.9 ps
+   routed: earliest                        223.7 ps    200.6 ps
+   routed: register skew                   33.7 ps     30.2 ps
+   after the ECO stage's leaf swaps        n/a         26.8 ps (7 leaf buffers)
+   ======================================  ==========  ==========
+
+The routed figures are read on each partition alone, with the SDC's drive
+at its clock pin; the clock hierarchy check reads them behind the top's
+drive (record of releases 1.2 and 2.1, section 6.2).
+
+6. Partition pins after the finish
+==================================
+
+Run T65's partition pins read 351.4 to 359.2 ps in the clock hierarchy
+check, 17 ps later than run T63's 342.2 ps. The clock path from the port
+to each partition pin was read stage by stage on T65's ECO database and on
+its finished database, each with its own extracted parasitics at SS, late
+arrivals with 5% derate. The ECO database reads the pins at 344.6 to
+346.8 ps, so the rebuild from synthesis accounts for up to 5 ps and the
+finish for 6.5 to 12.2 ps. Every trunk net kept its wire in the finish
+(their wires are not destroyed, only the root net from the port is), but
+the finish routed every signal wire again, and the new neighbours raised
+the trunk nets' capacitance: the first trunk net, 148 um up the west
+strip, went from 16.0 to 19.3 fF, and the pin of the first trunk repeater
+beyond it arrived 6.2 ps later. The delay grows along the trunk to the
+east columns, whose pins gained 12.2 ps. The trunk's non-default rule
+doubles the spacing to its neighbours on M6 and M7; a wider rule was not
+tried.

@@ -66,7 +66,19 @@ Mutants 11 and 92 are top 8 and top 91 of the six-partition unit, and 91
 is of the kind of partition 107 (a centre stage register that loads a cycle
 off). None of them changes an output of the top in any cycle, so no bench
 run can catch them, and the bench, the cases and the RTL were left as they
-were. The mutation runs of this change
+were.
+
+The sign-off mutants check of run T67 (signoff 1.6d) drew its mutants
+under other numbers and left four survivors: 12, 31, 91 and 92. Mutants
+12, 91 and 92 make the changes of 11, 91 and 92 below. Mutant 31 makes the
+change of top 28 of the six-partition unit (``|column_stage`` stuck at 0 in
+the busy term of the backward engine of partition 1), which the earlier
+draws at eight partitions did not take; its reason is the one given for top
+28 above, and the digest probe of section 2.3 was not run on it. The check
+gives 93.3% of all mutants (28 of 30) and 90.0% of control mutants (18 of
+20) killed, with three mutants proved equivalent.
+
+The mutation runs of this change
 are ``mut_before`` and ``mut_after8`` at eight partitions and ``mut_after6``
 at six, each ``--only design,bench,mutants``. Their figures are given below.
 

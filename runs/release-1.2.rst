@@ -473,33 +473,169 @@ The partition checks read the netlists of runs P33 and P34
 eight-partition IR share reads P34's sign-off report there, since the
 folders of the default names hold no finished run.
 
-6. Open items
+6. Fourth build
+===============
+
+The fourth build lays out the eight-partition unit again, partition and
+top, with changes of the partition's clock tree and of the top's finish.
+The RTL, the constraints and the six-partition unit are unchanged.
+
+.. table:: Changes of the fourth build
+
+   ====  ==========  ==================================================  ==========================================
+   Row   Found in    Cause                                               Change
+   ====  ==========  ==================================================  ==========================================
+   56    T65, P34    every partition leaf passed two BUFx24 in a row,    the region drivers leave once the tree
+                     and the banks' buffers on the channel roots made    is built; the bank buffers get a BUFx24
+                     the west channel's north branches the latest        of their own, fed from the root
+   57    P35         routed, the earliest band leaves came out 30.2 ps   the partition's ECO stage puts leaf
+                     before the latest register                          buffers more than 27 ps early on RVT
+   --    T67         the partition pins spread over 15.2 ps after the    round 3 of the finish puts early pins'
+                     route stage (36 against 24 ps on the two branch     trunk buffers below the split on RVT
+                     nets from the split)
+   --    T67         sign-off setup -27.6 ps from out_bwd_ready (64      round 3 gives the far half of such a
+                     loads of one buffer at 240 ps of slew) and clock    net's loads a copy of its driver, and
+                     pin slew 69.8 ps at TT behind round 1's split of    each clock pin over 62 ps at SS a
+                     a 125 um leaf                                       buffer of its own
+   ====  ==========  ==================================================  ==========================================
+
+The row numbers are those of the design review, section 8; the finish's
+changes follow from runs of this build and have no row. The traces behind
+rows 56 and 57 and the partition pins are in the record of the
+eight-partition unit's clock trees, sections 5 and 6.
+
+6.1 Runs of the fourth build
+----------------------------
+
+The partition P35 and the top T67 were built by ``make fcu8`` in the main
+work tree at seven threads a level. P35's tree stage ran at the
+tree change (commit b8bea35), its ECO stage with the leaf swaps, and the
+top T66 was stopped in placement when the leaf swaps came in, since they
+change the partition's views. T67 ran from synthesis on P35's views. Its
+finish ran twice on its ECO database: at commit 5070f9d, whose round 3
+levelled the partition pins alone, sign-off failed on setup (-27.6 ps) and
+on clock pin slew (69.8 ps at TT), and was stopped after those checks; at
+commit 0f39fe6 round 3 also makes the mends of the last row above. P35 and
+T67 were signed off with ``signoff run signoff/LEVEL.toml --record``.
+T67's sign-off had passed every check up to lvs when its machine was
+replaced and the build folder was lost with it, before drc and the verdict.
+
+Every stage of both units was then run again on the new machine from an
+empty build folder, at commit 0f39fe6: ``make abstract-partition`` at six
+threads, as P33 was built, ``make abstract-fcu8-partition`` at seven, and
+``make final-top`` and ``make fcu8`` at seven. The partitions came out byte
+for byte as P33 and P35: their LEF and both Liberty views have the sha256
+sums of the hand-off manifests. So did the tops T64 and T67: every file
+of both hand-offs (``make handoff-views`` and ``make handoff-fcu8-views``)
+but the GDS and the SPEF, whose headers carry the date, has the sum of the
+earlier manifest, netlists, LEF, Liberty and SDC included. All four levels were signed
+off with ``signoff run signoff/LEVEL.toml --record``, and the own checks of
+``scripts/signoff_all.sh`` ran by hand on the same databases.
+
+6.2 Results of the fourth build
+-------------------------------
+
+Each level's sign-off and own checks on the rebuilt databases gave the
+figures below. P33 and T64 repeat the third build's figures to the last
+digit (section 5), and P35 those of its sign-off before the machine was
+replaced. Sign-off timing is setup at SS and hold at FF in ``func`` and
+``shift``; the clock figures are the clock hierarchy check's, at SS with 5%
+OCV.
+
+.. table:: Results of the rebuild
+
+   ===========================================  ===================  ===================  ===================
+   Figure                                       P33 and T64          P35 and T67          P35 and T68
+   ===========================================  ===================  ===================  ===================
+   partition sign-off                           PASS, 28 checks      PASS, 28 checks      (P35)
+   partition setup, hold                        +6.0, +3.2 ps        +13.0, +16.7 ps      (P35)
+   top sign-off                                 PASS, 29 checks      PASS, 29 checks      FAIL: routing,
+                                                                                          drc, lvs
+   top setup, hold                              +4.3, +9.7 ps        +7.0, +8.0 ps        +7.0, +8.0 ps
+   port register skew at FF                     35.5 ps              23.0 ps              23.0 ps
+   worst clock pin slew at TT                   56.9 ps              48.2 ps              48.2 ps
+   top power                                    380.9 mW             504.7 mW             504.7 mW
+   flat setup at SS, func                       +4.3 ps              **-11.1 ps**         +7.0 ps
+   flat hold at FF, func and shift              +7.1 ps              +8.0 ps              +8.0 ps
+   insertion, skew through both levels          556.2, 84.1 ps       580.7, 65.8 ps       580.7, 65.8 ps
+   partition pins                               278.8 ps             **351.4 to 357.2     **351.4 to 357.2
+                                                                     ps** (320 allowed)   ps**
+   partition mean leaf, register skew           report only          207.6, 26.8 ps       207.6, 26.8 ps
+   IR drop VDD, VSS (both levels)               1.777, 2.090%        1.755, 1.738%        1.755, 1.738%
+   scan shift, reset, floorplan, Vt census      pass                 pass                 pass
+   ===========================================  ===================  ===================  ===================
+
+T67 gives SIGNOFF PASS, but flat timing through both levels failed on four
+configuration paths, from the top's ``cfg_alpha[2]`` and ``cfg_beta[8]``
+registers into partitions 3 and 7, at -11.1 and -7.8 ps, where sign-off,
+which reads the partition's views, gave +35.8 and +47.3 ps at the same
+partition pins. The paths cross the die on repeater chains of BUFx2 to
+BUFx5 that arrive with 121 ps of slew at the partition pin, and the
+partition's views hold one setup value for each input, with no table over
+the input's slew, while the partition puts three hold buffers behind the
+pin. P35's tree is 22.5 ps faster behind its pin on the mean than P34's
+(207.6 against 230.1 ps), so paths from the top into the partition are
+captured earlier; which path set T65's flat setup of +7.8 ps was not
+recorded. Round 3 of
+the finish now puts every RVT cell of the top on a path into a partition
+input under 60 ps of setup slack at SS on its LVT twin (commit 68b3001).
+On a copy of T67's finished database it swapped 14 cells, and flat timing
+read setup +7.0 ps and hold +8.0 ps in ``func``. The top was finished again
+from T67's ECO database at that commit, as run T68.
+
+T68's own checks pass but for the pending partition pins: flat setup is
++7.0 ps, on a path inside the top, and the second worst flat endpoint is
+``cfg_low_weight[6]`` into partition 7 at +7.1 ps, whose view slack at SS
+is 72.1 ps. The views and flat timing differ there by 65.0 ps, more than
+the 60 ps margin, which this path did not need. T68's sign-off failed on
+routing, drc and lvs: round 3 made the swaps after its extraction and then
+saved the database again, and extraction drops the router's patches from
+the database in memory, which round 3's own header warns of. Sign-off
+found 16,932 routing markers (13,374 of them minimum area on M2) and three
+wires missing from the GDS. The swaps now come right after the partition
+pins are levelled, on round 2's extraction, before the one save (commit
+d439c6f), and the finish ran again from T67's ECO database as run T69.
+T69 was still running when this record was written.
+
+The partition pins stay over their 320 ps budget, which is the pending item
+of the specification (section 7). Round 3 levelled them from a spread of
+15.2 ps to 5.8 ps, and the partition tree of P35 brought the latest
+register through both levels from 609.3 ps (run T65) to 580.7 ps.
+
+7. Open items
 =============
 
-Both levels of both units give SIGNOFF PASS in the release build (runs
-P33, P34, T64 and T65). Release 1.2 is closed: its own checks pass, both
-levels pass the release bars, and its hand-off was read back. Release 2.1
-is not closed on its own checks, and its hand-off was not made. The open
-items are listed below.
+Both levels of both units give SIGNOFF PASS in the rebuild (runs P33, T64,
+P35 and T68). Release 1.2 is closed: its own checks pass, both levels
+passed the release bars in the third build, and its hand-off was read
+back. Release 2.1 is not closed: T67 misses flat setup and T68 fails
+sign-off (section 6.2), and T69 was still running. The open items are listed below.
 
-- The eight-partition unit's own checks: insertion 609.3 ps at the
-  latest register of partition 7, partition pins 359.2 ps, and partition
-  P34's mean leaf 230.1 ps and register skew 33.7 ps (section 5.2). The
-  partition pins arrive 17 ps later than in run T63 since the finish's full
-  route; the cause was not traced.
-- The eight-partition unit's partition clock pins: 359.2 ps at SS against
-  320 ps (run T65; 342.2 ps in run T63, 331.1 ps in release 2.0), pending
-  in ``signoff/pending``.
+- The eight-partition unit's partition clock pins: 357.2 ps at SS
+  against 320 ps (run T68, spread 5.8 ps; 359.2 ps in run T65, 331.1 ps
+  in release 2.0), pending in ``signoff/pending``. None of three trunks
+  reached the budget (Eight-partition unit clock trees, section 4); the rest of the
+  hierarchy keeps its limits.
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup
   latches.
+- The partition's timing views hold one setup and one hold value for each
+  input, with no table over the input's slew, so sign-off at the top reads
+  paths into the partitions better than flat timing does: by 46.9 ps on
+  run T67's worst configuration path and by 65.0 ps on run T68's
+  ``cfg_low_weight[6]`` path into partition 7. The eight-partition finish
+  keeps 60 ps of view slack at the partition inputs, which is less than
+  the larger gap; flat setup is +7.0 ps (run T68), and the second worst
+  flat endpoint is that path at +7.1 ps. The
+  six-partition finish has no such margin, and its flat setup is +4.3 ps
+  (run T64).
 - The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
   of margin that flat timing was expected to take. Flat timing through both
   levels reads the partition scan inputs up to 18.6 ps worse than the
   partition's view (run T63), so the finish keeps 35 ps of shift hold at
   those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
-  T64) and +6.4 ps in the eight-partition unit (run T65).
+  T64) and +8.0 ps in the eight-partition unit (run T68).
 - The six-partition top's clock nets below the trunk carry no spacing rule;
   the eight-partition flow has one.
 - The procedures of ``flow/lib/eco_edits.tcl`` read the timer's path objects
@@ -507,23 +643,30 @@ items are listed below.
   swaps (design review, row 49). The tops use corrected copies
   (``flow/lib/eco_swaps.tcl``, ``flow/fcu_top/finish.tcl``); the library file
   is an input of the partitions' signed-off ECO stages and was left as it
-  stands, where it ran to the end (runs P33 and P34).
+  stands, where it ran to the end (runs P33 and P35).
 - Code that repeats: the two tops' clock stage scripts (``flow/fcu_top/cts.tcl``
   and ``flow/fcu8_top/cts.tcl``), the tops' threshold-swap session and the
-  library's (``flow/fcu_top/eco_vt.tcl``, ``flow/lib/eco_vt.tcl``), and the swap
-  procedures (``flow/lib/eco_swaps.tcl``, ``flow/lib/eco_edits.tcl``), as
-  ``duplicates --change`` lists them. The library copies are inputs of the
-  partitions' signed-off stages.
+  library's (``flow/fcu_top/eco_vt.tcl``, ``flow/lib/eco_vt.tcl``), the swap
+  procedures (``flow/lib/eco_swaps.tcl``, ``flow/lib/eco_edits.tcl``), and the
+  eight-partition finish's round 3 (``flow/fcu8_top/finish_trunk.tcl``),
+  whose buffer, legalisation and routing steps repeat those of
+  ``flow/fcu_top/finish.tcl``, ``flow/fcu_top/eco.tcl`` and ``flow/lib/route.tcl``
+  and whose input-path swaps repeat the loop of ``vt_swap_setup`` in
+  ``flow/lib/eco_swaps.tcl``, as ``duplicates --change`` lists them. The
+  library copies are inputs of the partitions' signed-off stages, and
+  ``eco_swaps.tcl`` of the tops' signed-off ECO stages.
 - The finish mends the clock pin of the fabric lockup latch as an ECO on
   the routed database (a clock buffer beside it in both tops), since the
   tree stage places the latches away from their own clock's leaves.
-- T64's finish ran at commit 6a90f39. The six-partition finish of later
-  commits differs only where a route stops with DRT-1231 or leaves markers,
-  which T64's did not, and a rebuild of T64's finish at a later commit was
-  not run. The full route that the finish runs after such a stop, in the
-  same session, is no remedy: in run T65 it ended on the same 403 markers
-  as the incremental retry. Only a full route at the start of a session
-  routed clean, which the eight-partition finish now runs in round 1.
+- The full route that a finish runs after a stopped route, in the same
+  session, is no remedy: in run T65 it ended on the same 403 markers as the
+  incremental retry. Only a full route at the start of a session routed
+  clean, which the eight-partition finish runs in round 1; the
+  six-partition finish, whose routes did not stop in run T64, does not.
+- The mutants check of run T68 leaves four survivors at the
+  eight-partition top; mutant 31, of the kind of the six-partition top's
+  survivor 28, was not probed at eight partitions (Surviving mutants,
+  section 2.1).
 - A stream-error mark that sits in a skid register behind a frame's last
   beat at a core reset is counted as the next frame's mark.
 - The second part of the ``short_reset`` run (eight partitions, reset 2,012,
@@ -535,5 +678,3 @@ items are listed below.
   after the fabric release (found by reasoning, not by a run).
 - The bench counts the workload's passes from the specification's rule for
   each stripe row, since it sees only the ports.
-- The partitions' sign-off runs of this build are those of P33 and P34,
-  whose databases and netlists are unchanged.

@@ -118,6 +118,11 @@ router's marker count. Each run's record is named in the last column.
    T63  fcu8_top        finishing ECO  +8.8      0           +6.7       0         0    n/a     n/a     releases 1.2 and 2.1
    T64  fcu_top         finishing ECO  +4.3      0           +9.7       0         0    n/a     n/a     releases 1.2 and 2.1
    T65  fcu8_top        finishing ECO  +8.0      0           +6.4       0         0    n/a     n/a     releases 1.2 and 2.1
+   P35  fcu8_partition  ECO, GDS       +13.0     0           +16.7      0         0    n/a     n/a     releases 1.2 and 2.1
+   T66  fcu8_top        placement      stopped   n/a         n/a        n/a       n/a  n/a     n/a     releases 1.2 and 2.1
+   T67  fcu8_top        finishing ECO  +7.0      0           +8.0       0         0    n/a     n/a     releases 1.2 and 2.1
+   T68  fcu8_top        finishing ECO  +7.0      0           +8.0       0         0    n/a     n/a     releases 1.2 and 2.1
+   T69  fcu8_top        running        n/a       n/a         n/a        n/a       n/a  n/a     n/a     releases 1.2 and 2.1
    ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 Runs P33 to T57 are recorded in the record of releases 1.2 and 2.1,
@@ -148,6 +153,24 @@ at commit 6a90f39 with the RTL changes of design review rows 50 and 51,
 and are the release build; their rows give sign-off's setup and hold.
 T65's finish ran six times on its ECO database (record of releases 1.2 and
 2.1, section 5.1), and its row gives the last, at commit 595350a.
+P35 to T67 are the fourth build, of the eight-partition unit alone, with
+the partition's clock tree changes of design review rows 56 and 57
+(record of releases 1.2 and 2.1, section 6). P35's row gives its sign-off
+setup and hold. T66 was stopped in placement when the partition's ECO
+stage gained its leaf swaps. T67 ran from synthesis at commit b8bea35;
+its finish ran at commits 5070f9d and 0f39fe6, and its row gives
+sign-off's setup and hold of the second. On a new machine, with the build
+folder lost, every stage of both units ran again from an empty build
+folder at commit 0f39fe6. P33, T64, P35 and T67 came out byte for byte
+(every hand-off file but the GDS and SPEF, whose headers carry the date).
+The rows of P33, T64 and P35 therefore stand, and T67's row gives the
+sign-off of the rebuilt database, the first that ran to its verdict. T67's
+flat timing missed setup on four paths into the partitions, and T68 is its
+finish run again from the same ECO database at commit 68b3001, whose round
+3 puts the cells of those paths on LVT. T68's row gives the flow's router
+markers; sign-off found 16,932 routing markers on it, since round 3 saved
+the database after extraction, which had dropped the router's patches. T69
+is the finish again at commit d439c6f, with the swaps ahead of the save.
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
 ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the

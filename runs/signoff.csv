@@ -1,31 +1,31 @@
 name,figure,value
 fcu8_partition,bench_vector_passes_per_kcycle,464.3
-fcu8_partition,cell_area_um2,7149.8
+fcu8_partition,cell_area_um2,7144.01
 fcu8_partition,core_area_um2,19399.6
 fcu8_partition,die_area_um2,20015.4
 fcu8_partition,excepted_endpoints,0
 fcu8_partition,exceptions,4
-fcu8_partition,hold_slack_ns,0.011758
+fcu8_partition,hold_slack_ns,0.016671
 fcu8_partition,period_ns,1.122
-fcu8_partition,power_mw,62.3027
-fcu8_partition,setup_slack_ns,0.015368
+fcu8_partition,power_mw,62.1401
+fcu8_partition,setup_slack_ns,0.012991
 fcu8_partition,synth_cells,52727
 fcu8_partition,timed_endpoints,21408
-fcu8_partition,wire_length_um,293129
+fcu8_partition,wire_length_um,294209
 fcu8_top,bench_vectors_per_kcycle,381
-fcu8_top,cell_area_um2,2401.22
+fcu8_top,cell_area_um2,2410.89
 fcu8_top,core_area_um2,181422
 fcu8_top,die_area_um2,184842
 fcu8_top,excepted_endpoints,277
 fcu8_top,exceptions,9
-fcu8_top,hold_slack_ns,0.006426
+fcu8_top,hold_slack_ns,0.007954
 fcu8_top,max_delays_ns,1.122
 fcu8_top,period_ns,1.122
-fcu8_top,power_mw,505.551
-fcu8_top,setup_slack_ns,0.008002
+fcu8_top,power_mw,504.656
+fcu8_top,setup_slack_ns,0.007049
 fcu8_top,synth_cells,13352
 fcu8_top,timed_endpoints,14752
-fcu8_top,wire_length_um,234885
+fcu8_top,wire_length_um,233757
 fcu_partition,bench_vector_passes_per_kcycle,464.3
 fcu_partition,cell_area_um2,7218.72
 fcu_partition,core_area_um2,19399.6

@@ -50,7 +50,32 @@ place of the repeater ECO. Its threshold-swap ECO moved 50 cells to LVT for
 setup. The partition (run P33) has 688 more cells and 659 fewer LVT cells
 than release 1.1.2's (run P26).
 
-2. Not checked
+2. Census of the eight-partition unit
+=====================================
+
+The same census of release 2.1 was run by ``make handoff-fcu8-views`` on
+the databases of runs P35 and T68 (the partition's ECO database and the
+top's finished database, commit 68b3001).
+
+::
+
+   fcu8_partition netlist              :   53675 cells  RVT   42681 ( 79.5%)  LVT   10994 ( 20.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu8_partition gds (top cell fcu_partition):   53675 cells  RVT   42681 ( 79.5%)  LVT   10994 ( 20.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   VT CENSUS PASS
+   fcu8_top netlist own                :   16903 cells  RVT   15321 ( 90.6%)  LVT    1582 (  9.4%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu8_top netlist: 8 instances of fcu_partition
+   fcu8_top gds own (top cell fcu_top) :   16903 cells  RVT   15321 ( 90.6%)  LVT    1582 (  9.4%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu8_top gds fcu_partition, each of 8:   53675 cells  RVT   42681 ( 79.5%)  LVT   10994 ( 20.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   VT CENSUS PASS
+
+No SLVT cell is found in either level, and the netlist and the GDS agree
+in every count. The partition's tree change and leaf swaps of run P35 put
+seven leaf buffers on RVT. The top's finish of run T68 put two trunk
+buffers on RVT in its round 3 and 14 cells on the paths into the partition
+inputs on LVT; T67, whose finish had no input-path swaps, had 15,335 RVT
+and 1,568 LVT cells of its own.
+
+3. Not checked
 ==============
 
 The census reads cell names only. It does not read the threshold implant

@@ -25,17 +25,19 @@ Releases 1.2 and 2.1 carry five repairs of the RTL found at the top ports
 (design review, section 7), two later RTL changes (the count of lost
 start-of-frame marks and a reset of the merge's lane select, design
 review, section 8, rows 50 and 51), and the flow changes that closing the
-rebuilt tops needed (design review, section 8). The figures come from the
-third build of 26 December 2026 in the main work tree, at seven threads a
-level: the partitions of runs P33 and P34 (commit 61f261a, unchanged
-since, as every later `make` found), and the tops of runs T64 (six
-partitions) and T65 (eight partitions), built by `make` from synthesis at
-commit 6a90f39, T65's finish at commit 595350a, and signed off with
-`signoff run signoff/LEVEL.toml --record`. The own checks of
-`scripts/signoff_all.sh` ran by hand on the same databases; the
-partitions' sign-off runs are those of P33 and P34 (record of releases 1.2
-and 2.1). Figures that rest on the SRAM's typical-only view or its 2.5 mW
-power estimate are estimates.
+rebuilt tops and the eight-partition clock tree needed (design review,
+section 8). The figures come from the build of 26 December 2026 in the
+main work tree, run by `make` from an empty build folder at commit
+0f39fe6: six threads for the six-partition partition, seven for every
+other level. It reproduced the partitions of runs P33 and P35 and the
+six-partition top of run T64 byte for byte (every hand-off file but the
+GDS and SPEF, whose headers carry the date), and built the eight-partition
+top of run T67, whose finish ran again as runs T68 and T69 (section
+Release 2.1). Each level was signed off with `signoff run
+signoff/LEVEL.toml --record`, and the own checks of
+`scripts/signoff_all.sh` ran by hand on the same databases. Figures that
+rest on the SRAM's typical-only view or its 2.5 mW power estimate are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -63,15 +65,17 @@ power estimate are estimates.
 Release 1.2 is closed: the partition of run P33 and the top of run T64
 give SIGNOFF PASS, every own check passes on both, and the hand-off
 (`make handoff-views` on those databases, manifest `runs/handoff.rst`)
-read every file back. Both levels also give SIGNOFF PASS with the release
-bars (`signoff run signoff/LEVEL.toml --release` on the same databases: 29
-checks at the partition, 30 at the top, the record check included).
+read every file back. Both levels also gave SIGNOFF PASS with the release
+bars (`signoff run signoff/LEVEL.toml --release`, third build; not run
+again on the rebuild, whose databases are the same).
 
-Release 2.1 gives SIGNOFF PASS at both levels (runs P34 and T65) but is not
-closed: three of its own checks fail (section Release 2.1). CI (`.ci/run`
-in a fresh clone with an empty HOME) passed 13 of 13 steps at commit
-0023dc6, which holds every code change of this build; later commits change
-this README only.
+Release 2.1 is not closed: the partition (run P35) gives SIGNOFF PASS;
+the top of run T67 gives SIGNOFF PASS but misses flat setup, and the top of
+run T68 passes its own checks but fails sign-off (section Release 2.1).
+
+CI (`.ci/run` in a fresh clone with an empty HOME) passed 13 of 13 steps
+at commit 68b3001. The later commits change
+`flow/fcu8_top/finish_trunk.tcl`, which CI does not run, and documents.
 
 Closed in releases 1.2 and 2.1:
 
@@ -97,27 +101,44 @@ Closed in releases 1.2 and 2.1:
   cells on the test bypass, the stale path objects in the tops' ECO
   procedures, the core latch's clock buffer, the hold margin at the
   partition scan inputs, the finish's stopped routes and its setup swaps.
+- The eight-partition clock tree and its top (design review, section 8,
+  rows 56 to 58): the partition tree without the region drivers in the
+  path and with the banks fed from the root (mean leaf 207.6 ps, register
+  skew 26.8 ps, against 230.1 and 33.7 ps in P34), the ECO stage's leaf
+  swaps, the finish's levelling of the partition pins (spread 5.8 ps, from
+  15.2 ps) and its setup margin at the partition inputs, which flat timing
+  needs. Insertion through both levels is 580.7 ps (609.3 ps in run T65).
+- Every level rebuilt from an empty build folder at commit 0f39fe6 came
+  out byte for byte as before (P33, T64, P35, T67), so the build repeats
+  at a pinned thread count.
 
 Open:
 
-- The eight-partition unit's own checks: insertion 609.3 ps at the
-  latest register of partition 7, partition pins 359.2 ps, and partition
-  P34's mean leaf 230.1 ps and register skew 33.7 ps (section Release 2.1). The
-  partition pins arrive 17 ps later than in run T63 since the finish's full
-  route; the cause was not traced.
-- The eight-partition unit's partition clock pins: 359.2 ps at SS against
-  320 ps (run T65; 342.2 ps in run T63, 331.1 ps in release 2.0), pending
-  in `signoff/pending`.
+- The eight-partition unit's partition clock pins: 357.2 ps at SS
+  against 320 ps (run T68, spread 5.8 ps; 359.2 ps in run T65, 331.1 ps
+  in release 2.0), pending in `signoff/pending`. None of three trunks
+  reached the budget (Eight-partition unit clock trees, section 4); the rest of the
+  hierarchy keeps its limits.
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup
   latches.
+- The partition's timing views hold one setup and one hold value for each
+  input, with no table over the input's slew, so sign-off at the top reads
+  paths into the partitions better than flat timing does: by 46.9 ps on
+  run T67's worst configuration path and by 65.0 ps on run T68's
+  `cfg_low_weight[6]` path into partition 7. The eight-partition finish
+  keeps 60 ps of view slack at the partition inputs, which is less than
+  the larger gap; flat setup is +7.0 ps (run T68), and the second worst
+  flat endpoint is that path at +7.1 ps. The
+  six-partition finish has no such margin, and its flat setup is +4.3 ps
+  (run T64).
 - The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
   of margin that flat timing was expected to take. Flat timing through both
   levels reads the partition scan inputs up to 18.6 ps worse than the
   partition's view (run T63), so the finish keeps 35 ps of shift hold at
   those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
-  T64) and +6.4 ps in the eight-partition unit (run T65).
+  T64) and +8.0 ps in the eight-partition unit (run T68).
 - The six-partition top's clock nets below the trunk carry no spacing rule;
   the eight-partition flow has one.
 - The procedures of `flow/lib/eco_edits.tcl` read the timer's path objects
@@ -125,23 +146,29 @@ Open:
   swaps (design review, row 49). The tops use corrected copies
   (`flow/lib/eco_swaps.tcl`, `flow/fcu_top/finish.tcl`); the library file
   is an input of the partitions' signed-off ECO stages and was left as it
-  stands, where it ran to the end (runs P33 and P34).
+  stands, where it ran to the end (runs P33 and P35).
 - Code that repeats: the two tops' clock stage scripts (`flow/fcu_top/cts.tcl`
   and `flow/fcu8_top/cts.tcl`), the tops' threshold-swap session and the
-  library's (`flow/fcu_top/eco_vt.tcl`, `flow/lib/eco_vt.tcl`), and the swap
-  procedures (`flow/lib/eco_swaps.tcl`, `flow/lib/eco_edits.tcl`), as
-  `duplicates --change` lists them. The library copies are inputs of the
-  partitions' signed-off stages.
+  library's (`flow/fcu_top/eco_vt.tcl`, `flow/lib/eco_vt.tcl`), the swap
+  procedures (`flow/lib/eco_swaps.tcl`, `flow/lib/eco_edits.tcl`), and the
+  eight-partition finish's round 3 (`flow/fcu8_top/finish_trunk.tcl`),
+  whose buffer, legalisation and routing steps repeat those of
+  `flow/fcu_top/finish.tcl`, `flow/fcu_top/eco.tcl` and `flow/lib/route.tcl`
+  and whose input-path swaps repeat the loop of `vt_swap_setup` in
+  `flow/lib/eco_swaps.tcl`, as `duplicates --change` lists them. The
+  library copies are inputs of the partitions' signed-off stages, and
+  `eco_swaps.tcl` of the tops' signed-off ECO stages.
 - The finish mends the clock pin of the fabric lockup latch as an ECO on
   the routed database (a clock buffer beside it in both tops), since the
   tree stage places the latches away from their own clock's leaves.
-- T64's finish ran at commit 6a90f39. The six-partition finish of later
-  commits differs only where a route stops with DRT-1231 or leaves markers,
-  which T64's did not, and a rebuild of T64's finish at a later commit was
-  not run. The full route that the finish runs after such a stop, in the
-  same session, is no remedy: in run T65 it ended on the same 403 markers
-  as the incremental retry. Only a full route at the start of a session
-  routed clean, which the eight-partition finish now runs in round 1.
+- The full route that a finish runs after a stopped route, in the same
+  session, is no remedy: in run T65 it ended on the same 403 markers as the
+  incremental retry. Only a full route at the start of a session routed
+  clean, which the eight-partition finish runs in round 1; the
+  six-partition finish, whose routes did not stop in run T64, does not.
+- The mutants check of run T68 leaves four survivors at the
+  eight-partition top; mutant 31, of the kind of the six-partition top's
+  survivor 28, was not probed at eight partitions (Surviving mutants, section 2.1).
 - A stream-error mark that sits in a skid register behind a frame's last
   beat at a core reset is counted as the next frame's mark.
 - The second part of the `short_reset` run (eight partitions, reset 2,012,
@@ -153,8 +180,6 @@ Open:
   after the fabric release (found by reasoning, not by a run).
 - The bench counts the workload's passes from the specification's rule for
   each stripe row, since it sees only the ports.
-- The partitions' sign-off runs of this build are those of P33 and P34,
-  whose databases and netlists are unchanged.
 
 ## Release 2.1
 
@@ -164,50 +189,37 @@ the same RTL with `FCU_NUM_PARTITIONS` = 8 and `FCU_MAX_ITERATIONS` = 6.
 
 ![Routed eight-partition top](runs/fcu8_top_routed.png)
 
-The routed top of release 2.1 (run T65); the routed partition is in
+The routed top of release 2.1 (run T68, which differs from T67 in 14 threshold swaps); the routed partition is in
 `runs/fcu8_partition_routed.png`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +15.4 ps at SS, hold +11.8 ps at FF | run P34 |
-| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | SIGNOFF PASS, 29 checks (with --record); setup +8.0 ps at SS, hold +6.4 ps at FF, port register skew 21.9 ps at FF (56.1 allowed), worst clock pin slew 47.5 ps at TT, rtl comparison 3,146 of 3,149 registers proved and the rest on random cycles, 505.6 mW, 0 DRC violations | run T65 |
-| Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P34 |
-| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T65 |
-| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 93.3% (90.0% control) | sign-off coverage and mutants checks, runs P34 and T65 |
-| Partition outline | 19,100 to 20,300 um^2, near-square | 142.56 x 140.40 um, 20,015 um^2, 1.02:1 | run P34 |
-| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T65 |
-| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 761, 761, 761 and 759, chain 3 with the fabric flops at its ends; shift simulation passes on all 68 chains | scan shift check, run T65 |
-| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | **insertion 609.3 ps** at SS, at the latest register of partition 7; the top's registers 553.0 to 594.5 ps; skew 80.8 ps | clock hierarchy check, run T65 |
-| Partition clock pins | <= 320 ps from the port, within 10 ps | **359.2 ps** at SS, spread 7.8 ps; partition mean leaf behind its pin **230.1 ps** (230 allowed), partition register skew **33.7 ps** (30 allowed), from partition P34 | clock hierarchy check, run T65 |
-| Flat timing | met | func setup +7.8 ps at SS, hold +6.4 ps at FF; shift setup +1,402.2 ps, hold +6.4 ps | flat timing check, run T65 |
-| Threshold flavours | no SLVT | no SLVT cell: top 15,447 RVT and 1,497 LVT, partition 42,714 RVT and 10,987 LVT | Vt census, run T65 |
-| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.436 + 1.305 = 1.741%, VSS 0.453 + 1.296 = 1.750% | IR share check, runs P34 and T65 |
-| Reset check | no control output unknown after reset | pass at both levels | reset check, runs P34 and T65 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +13.0 ps at SS, hold +16.7 ps at FF | run P35 |
+| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | run T67: SIGNOFF PASS, 29 checks (with --record); setup +7.0 ps at SS, hold +8.0 ps at FF, port register skew 23.0 ps at FF (56.1 allowed), worst clock pin slew 48.2 ps at TT, rtl comparison 3,146 of 3,149 registers proved and the rest on random cycles, 504.7 mW, 0 DRC violations. Run T68: **SIGNOFF FAIL** on routing, drc and lvs (its database lost the router's patches) | runs T67 and T68 |
+| Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P35 |
+| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T68 |
+| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 93.3% (90.0% control) | sign-off coverage and mutants checks, runs P35 and T68 |
+| Partition outline | 19,100 to 20,300 um^2, near-square | 142.56 x 140.40 um, 20,015 um^2, 1.02:1 | run P35 |
+| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T68 |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 761, 761, 761 and 759, chain 3 with the fabric flops at its ends; shift simulation passes on all 68 chains | scan shift check, run T68 |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 580.7 ps and 65.8 ps at SS, at the latest register of partition 5; the top's registers 532.5 to 573.5 ps | clock hierarchy check, run T68 |
+| Partition clock pins | <= 320 ps from the port, within 10 ps | **351.4 to 357.2 ps** at SS (pending), spread 5.8 ps; partition mean leaf behind its pin 207.6 ps (230 allowed), partition register skew 26.8 ps (30 allowed), from partition P35 | clock hierarchy check, run T68 |
+| Flat timing | met | func setup +7.0 ps at SS, hold +8.0 ps at FF; shift setup +1,393.5 ps, hold +8.0 ps | flat timing check, run T68 |
+| Threshold flavours | no SLVT | no SLVT cell: top 15,321 RVT and 1,582 LVT, partition 42,681 RVT and 10,994 LVT | Vt census, run T68 |
+| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.454 + 1.302 = 1.755%, VSS 0.445 + 1.293 = 1.738% | IR share check, runs P35 and T68 |
+| Reset check | no control output unknown after reset | pass at both levels | reset check, runs P35 and T68 |
 
-Both levels of release 2.1 give SIGNOFF PASS: the partition in run P34 and
-the top in run T65. The release is not closed on the project's own checks,
-which fail on three figures:
-
-- Insertion delay through both levels is 609.3 ps at SS against 600 ps, at
-  the latest register of partition 7, and skew is 80.8 ps. The core lockup
-  latch is no longer the latest sink (row 52 of the design review). The
-  partition pins now arrive 17 ps later than in run T63, after the finish
-  routed every signal wire again in its first round (row 54); the cause of
-  the delay within the clock nets, whose wires that route keeps, was not
-  traced.
-- The partition clock pins read 359.2 ps at SS against 320 ps (342.2 ps in
-  run T63, 331.1 ps in release 2.0); this row stays pending in
-  `signoff/pending`.
-- Partition P34's tree reads 230.1 ps of mean leaf behind its pin (230
-  allowed; the figure moves with the top's drive at the pin) and 33.7 ps of
-  register skew (30 allowed), against 229.0 and 28.6 ps in release 2.0's
-  partition. Mending it needs a new partition layout.
-
-Flat hold through both levels now passes (+6.4 ps at FF, against -5.6 ps in
-run T63), with 35 ps of shift hold kept at the partition scan inputs.
-Release 2.0 (runs P32 and T45, its record) stays the last eight-partition
-unit with a hand-off, and the hand-off manifest `runs/handoff-fcu8.rst` is
-still its: `make handoff-fcu8` was not run on this build.
+Release 2.1 is not closed. Run T67 gives SIGNOFF PASS at the top, but its
+flat timing through both levels missed setup by 11.1 ps on four
+configuration paths into partitions 3 and 7 (design review, row 58). Run
+T68 puts the cells of those paths on LVT in the finish's round 3, and its
+own checks all pass but the pending partition clock pins; its sign-off
+failed on routing, drc and lvs, since round 3 saved the database again
+after its extraction, which drops the router's patches (16,932 routing
+markers, three wires missing from the GDS). The finish now makes those
+swaps before its one save (commit d439c6f), and run T69, the finish again
+from the same ECO database, was still running when this was written. The
+hand-off manifest `runs/handoff-fcu8.rst` is T68's and is not a release.
 
 ## Tools
 
@@ -275,7 +287,9 @@ layout at commit 64335a1 (run T56).
 | `doc/integration.rst` | the integration notes for placing the unit on the chip |
 | `doc/design_review.rst` | the findings of the reviews of the plan, with their fixes and covering runs |
 | `runs/runs.rst` | the register of every flow run, with a record of each that decided something |
-| `runs/handoff.rst` | the hand-off manifest (generated by `scripts/handoff_manifest.py`) |
+| `runs/handoff.rst`, `runs/handoff-fcu8.rst` | the hand-off manifests of the six- and eight-partition units (generated by `scripts/handoff_manifest.py`) |
+| `runs/fcu8-clock.rst` | the eight-partition unit's clock trees: trunk trials, the partition tree of release 2.1 and the partition pins after the finish |
+| `runs/mutants.rst` | the surviving mutants of both units and why no output shows them |
 | `runs/vt-census.rst` | the Vt census of both levels |
 | `runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.1.1.rst`, `runs/release-1.1.2.rst`, `runs/release-2.0.rst`, `runs/release-1.2.rst` | the clean builds of the releases; the last holds releases 1.2 and 2.1 |
 | `runs/top-repeater-eco.rst` | the repeater ECO of releases 1.1 to 1.1.2: measurement, method, the tries on the clock tree's coupling and before-and-after figures |
