@@ -471,7 +471,8 @@ commit of its own, and the record of releases 1.2 and 2.1 gives the runs.
 The status column of rows 42 to 49 gives the second build (runs T62 and
 T63), that of rows 50 to 55 the third (runs T64 and T65), and that of
 rows 56 to 58 the fourth, in which the eight-partition unit alone was
-laid out again (runs P35, T67 and T68). Rows 42 to 49 hold in the third and
+laid out again (runs P35 and T67 to
+T69). Rows 42 to 49 hold in the third and
 fourth builds too.
 
 .. table:: Findings of the rebuild
@@ -603,7 +604,7 @@ fourth builds too.
    |     | at commit 8261f72).                |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
    | 56  | Partition P34's registers read     | serious  | The tree stage takes the       | clock hierarchy    | holds (T67  |
-   |     | 230.1 ps of mean leaf behind the   |          | region drivers out once the    | check              | and T68):   |
+   |     | 230.1 ps of mean leaf behind the   |          | region drivers out once the    | check              | to T69):    |
    |     | pin (230 allowed) and 33.7 ps of   |          | tool has built the tree, and   |                    | mean leaf   |
    |     | register skew (30 allowed) in the  |          | gives the bank buffers of each |                    | 207.6 ps,   |
    |     | clock hierarchy check of run T65.  |          | region root a BUFx24 of their  |                    | register    |
@@ -616,14 +617,14 @@ fourth builds too.
    |     | latest by 10 to 20 ps.             |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
    | 57  | Routed, partition P35's earliest   | minor    | The partition's ECO stage puts | clock hierarchy    | holds (T67  |
-   |     | band leaves came out 30.2 ps       |          | each leaf buffer whose         | check              | and T68):   |
+   |     | band leaves came out 30.2 ps       |          | each leaf buffer whose         | check              | to T69):    |
    |     | before its latest register at SS,  |          | earliest register is more than |                    | register    |
    |     | since the skew trim works on       |          | 27 ps before the latest on its |                    | skew 26.8   |
    |     | placement estimates.               |          | RVT twin.                      |                    | ps          |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
    | 58  | Run T67's flat timing read setup   | serious  | Round 3 of the top's finish    | flat timing check  | flat setup  |
    |     | -11.1 ps at SS on four             |          | puts every RVT cell of the top |                    | +7.0 ps     |
-   |     | configuration paths from the top   |          | on a path into a partition     |                    | (T68); T69  |
+   |     | configuration paths from the top   |          | on a path into a partition     |                    | (T68, T69)  |
    |     | into partitions 3 and 7, where     |          | input under 60 ps of setup     |                    | pending     |
    |     | sign-off's views read +35.8 ps.    |          | slack at SS on its LVT twin.   |                    |             |
    |     | The partition's views hold one     |          |                                |                    |             |

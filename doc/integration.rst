@@ -493,7 +493,7 @@ give SIGNOFF PASS, with the release bars too, and the project's own checks
 pass on both. The items below are open; the chip may see them.
 
 - The eight-partition unit's partition clock pins: 357.2 ps at SS
-  against 320 ps (run T68, spread 5.8 ps; 359.2 ps in run T65, 331.1 ps
+  against 320 ps (run T69, spread 5.8 ps; 359.2 ps in run T65, 331.1 ps
   in release 2.0), pending in ``signoff/pending``. None of three trunks
   reached the budget (Eight-partition unit clock trees, section 4); the rest of the
   hierarchy keeps its limits.
@@ -504,10 +504,10 @@ pass on both. The items below are open; the chip may see them.
 - The partition's timing views hold one setup and one hold value for each
   input, with no table over the input's slew, so sign-off at the top reads
   paths into the partitions better than flat timing does: by 46.9 ps on
-  run T67's worst configuration path and by 65.0 ps on run T68's
+  run T67's worst configuration path and by 65.0 ps on run T69's
   ``cfg_low_weight[6]`` path into partition 7. The eight-partition finish
   keeps 60 ps of view slack at the partition inputs, which is less than
-  the larger gap; flat setup is +7.0 ps (run T68), and the second worst
+  the larger gap; flat setup is +7.0 ps (run T69), and the second worst
   flat endpoint is that path at +7.1 ps. The
   six-partition finish has no such margin, and its flat setup is +4.3 ps
   (run T64).
@@ -516,7 +516,7 @@ pass on both. The items below are open; the chip may see them.
   levels reads the partition scan inputs up to 18.6 ps worse than the
   partition's view (run T63), so the finish keeps 35 ps of shift hold at
   those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
-  T64) and +8.0 ps in the eight-partition unit (run T68).
+  T64) and +8.0 ps in the eight-partition unit (run T69).
 - The six-partition top's clock nets below the trunk carry no spacing rule;
   the eight-partition flow has one.
 - The procedures of ``flow/lib/eco_edits.tcl`` read the timer's path objects
@@ -544,7 +544,7 @@ pass on both. The items below are open; the chip may see them.
   incremental retry. Only a full route at the start of a session routed
   clean, which the eight-partition finish runs in round 1; the
   six-partition finish, whose routes did not stop in run T64, does not.
-- The mutants check of run T68 leaves four survivors at the
+- The mutants check of run T69 leaves four survivors at the
   eight-partition top; mutant 31, of the kind of the six-partition top's
   survivor 28, was not probed at eight partitions (Surviving mutants,
   section 2.1).
@@ -567,7 +567,7 @@ The eight-partition unit holds eight copies of the partition in two rows of
 four and accepts N up to 6. Its modules keep the names ``fcu_partition`` and
 ``fcu_top``, so the chip sees the cells, ports, clocks, resets and modes of
 release 1.x, with scan ports of 68 bits (Montbard-FCU interface, section 7).
-Its figures come from the build of release 2.1 (runs P35 and T68, the
+Its figures come from the build of release 2.1 (runs P35 and T69, the
 record of releases 1.2 and 2.1) unless a run is named, and section 14.7
 gives the measured figures that the chip's integration needs.
 
@@ -635,7 +635,7 @@ The insertion delay of the latest sink through both levels is limited to
 600 ps at SS and the skew to 100 ps, as in release 1.x. The top and the
 partition share the delay as the specification gives in section 15.4 (320
 ps to the partition pins and 230 ps of mean leaf in the partition). Routed
-(run T68), the latest register, in partition 5, arrives at 580.7 ps, with
+(run T69), the latest register, in partition 5, arrives at 580.7 ps, with
 65.8 ps of skew, and the partition's mean leaf is 207.6 ps. The partition
 pins arrive at 351.4 to 357.2 ps, 37.2 ps over their share (359.2 ps in
 run T65, 331.1 ps in release 2.0), which three trunk trials did not recover
@@ -661,10 +661,10 @@ which misses the aim of 6 ps. Through both levels, where the top's drivers
 replace those budgets, flat timing read hold 18.6 ps worse than the
 partition's view at the partition scan inputs (run T63), so the top's
 finish keeps 35 ps of shift hold at those pins. Flat hold at FF is then
-+8.0 ps (run T68). The partition's views hold one setup value for each
++8.0 ps (run T69). The partition's views hold one setup value for each
 input, with no table over its slew, so the top's sign-off read run T67's
 configuration paths into the far partitions 46.9 ps better than flat
-timing, and run T68's ``cfg_low_weight[6]`` path 65.0 ps better; the finish
+timing, and run T69's ``cfg_low_weight[6]`` path 65.0 ps better; the finish
 keeps 60 ps of view slack at every partition input, and
 a chip that drives the partition's inputs itself needs such a margin or
 flat timing.
@@ -708,17 +708,16 @@ at the top, and the IR share check counts the eight partition copies. At
 ---------------------
 
 The figures that the chip's integration needs are given below, from the
-build of release 2.1 (runs P35 and T68) and its own checks.
+build of release 2.1 (runs P35 and T69) and its own checks.
 
 .. table:: Measured figures, eight-partition unit
 
    ===============================================  ================================================
    Figure                                           Value
    ===============================================  ================================================
-   Sign-off, partition and top                      PASS (P35); top PASS in run T67, FAIL in run
-                                                    T68 (routing, drc, lvs: patches lost)
-   Setup at SS, partition and top                   +13.0 and +7.0 ps (run T67)
-   Hold at FF, partition and top                    +16.7 and +8.0 ps (run T67)
+   Sign-off, partition and top                      SIGNOFF PASS at both levels
+   Setup at SS, partition and top                   +13.0 and +7.0 ps
+   Hold at FF, partition and top                    +16.7 and +8.0 ps
    Insertion delay and skew through both levels     580.7 ps (latest register, partition 5) and
                                                     65.8 ps at SS
    Partition clock pins                             351.4 to 357.2 ps at SS (budget 320 ps)

@@ -1551,10 +1551,10 @@ the figures through both levels.
                                                                                (T37)
    Partition mean leaf, tree stage, release 2.1    211.6 ps (P35)
    Partition skew, tree stage, release 2.1         24.9 ps (P35)
-   Partition mean leaf, routed, release 2.1        207.6 ps (T68)
-   Partition register skew, routed, release 2.1    26.8 ps (T68)
-   Partition clock pins, routed, release 2.1       351.4 to 357.2 ps (T68)
-   Latest sink and skew, routed, release 2.1       580.7 and 65.8 ps (T68)
+   Partition mean leaf, routed, release 2.1        207.6 ps (T69)
+   Partition register skew, routed, release 2.1    26.8 ps (T69)
+   Partition clock pins, routed, release 2.1       351.4 to 357.2 ps (T69)
+   Latest sink and skew, routed, release 2.1       580.7 and 65.8 ps (T69)
    ==============================================  ==========================  ===================
 
 On placement estimates release 1.x's partition tree read 16 ps above its
@@ -1562,13 +1562,13 @@ routed mean leaf, and its partition pins about 20 ps above their routed
 arrival. The 230 and 320 ps limits apply to the routed figures.
 
 Routed, the partition pins miss their 320 ps share by 11 ps in release 2.0
-(run T45) and by 37.2 ps in release 2.1 (351.4 to 357.2 ps, run T68; 359.2
+(run T45) and by 37.2 ps in release 2.1 (351.4 to 357.2 ps, run T69; 359.2
 ps in run T65). Three trunks were tried on the same floorplan: BUFx16f
 repeaters 150 um apart, BUFx24 repeaters 110 um apart and BUFx16f
 repeaters on 0.12 to 0.16 um wide wires. The first is kept as the fastest
 (Eight-partition unit clock trees, section 4). The latest sink and the skew
 through both levels stay within 600 and 100 ps in both releases: 580.7 and
-65.8 ps in release 2.1 (run T68), where partition P35 reads 207.6 ps of
+65.8 ps in release 2.1 (run T69), where partition P35 reads 207.6 ps of
 mean leaf behind its pin and 26.8 ps of register skew.
 
 15.5 Flow gaps closed

@@ -595,7 +595,10 @@ found 16,932 routing markers (13,374 of them minimum area on M2) and three
 wires missing from the GDS. The swaps now come right after the partition
 pins are levelled, on round 2's extraction, before the one save (commit
 d439c6f), and the finish ran again from T67's ECO database as run T69.
-T69 was still running when this record was written.
+T69 gives SIGNOFF PASS with 29 checks (setup +7.0 ps, hold +8.0 ps, no
+routing marker, 0 DRC violations), and its own checks give the figures of
+T68's column above, the pending partition pins included. Its hand-off
+(``make handoff-fcu8-views``) read every file back.
 
 The partition pins stay over their 320 ps budget, which is the pending item
 of the specification (section 7). Round 3 levelled them from a spread of
@@ -606,13 +609,14 @@ register through both levels from 609.3 ps (run T65) to 580.7 ps.
 =============
 
 Both levels of both units give SIGNOFF PASS in the rebuild (runs P33, T64,
-P35 and T68). Release 1.2 is closed: its own checks pass, both levels
+P35 and T69). Release 1.2 is closed: its own checks pass, both levels
 passed the release bars in the third build, and its hand-off was read
-back. Release 2.1 is not closed: T67 misses flat setup and T68 fails
-sign-off (section 6.2), and T69 was still running. The open items are listed below.
+back. Release 2.1 gives SIGNOFF PASS at both levels (runs P35 and T69),
+its own checks pass but for the pending partition clock pins, and its
+hand-off was read back. The open items are listed below.
 
 - The eight-partition unit's partition clock pins: 357.2 ps at SS
-  against 320 ps (run T68, spread 5.8 ps; 359.2 ps in run T65, 331.1 ps
+  against 320 ps (run T69, spread 5.8 ps; 359.2 ps in run T65, 331.1 ps
   in release 2.0), pending in ``signoff/pending``. None of three trunks
   reached the budget (Eight-partition unit clock trees, section 4); the rest of the
   hierarchy keeps its limits.
@@ -623,10 +627,10 @@ sign-off (section 6.2), and T69 was still running. The open items are listed bel
 - The partition's timing views hold one setup and one hold value for each
   input, with no table over the input's slew, so sign-off at the top reads
   paths into the partitions better than flat timing does: by 46.9 ps on
-  run T67's worst configuration path and by 65.0 ps on run T68's
+  run T67's worst configuration path and by 65.0 ps on run T69's
   ``cfg_low_weight[6]`` path into partition 7. The eight-partition finish
   keeps 60 ps of view slack at the partition inputs, which is less than
-  the larger gap; flat setup is +7.0 ps (run T68), and the second worst
+  the larger gap; flat setup is +7.0 ps (run T69), and the second worst
   flat endpoint is that path at +7.1 ps. The
   six-partition finish has no such margin, and its flat setup is +4.3 ps
   (run T64).
@@ -635,7 +639,7 @@ sign-off (section 6.2), and T69 was still running. The open items are listed bel
   levels reads the partition scan inputs up to 18.6 ps worse than the
   partition's view (run T63), so the finish keeps 35 ps of shift hold at
   those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
-  T64) and +8.0 ps in the eight-partition unit (run T68).
+  T64) and +8.0 ps in the eight-partition unit (run T69).
 - The six-partition top's clock nets below the trunk carry no spacing rule;
   the eight-partition flow has one.
 - The procedures of ``flow/lib/eco_edits.tcl`` read the timer's path objects
@@ -663,7 +667,7 @@ sign-off (section 6.2), and T69 was still running. The open items are listed bel
   incremental retry. Only a full route at the start of a session routed
   clean, which the eight-partition finish runs in round 1; the
   six-partition finish, whose routes did not stop in run T64, does not.
-- The mutants check of run T68 leaves four survivors at the
+- The mutants check of run T69 leaves four survivors at the
   eight-partition top; mutant 31, of the kind of the six-partition top's
   survivor 28, was not probed at eight partitions (Surviving mutants,
   section 2.1).

@@ -122,7 +122,7 @@ router's marker count. Each run's record is named in the last column.
    T66  fcu8_top        placement      stopped   n/a         n/a        n/a       n/a  n/a     n/a     releases 1.2 and 2.1
    T67  fcu8_top        finishing ECO  +7.0      0           +8.0       0         0    n/a     n/a     releases 1.2 and 2.1
    T68  fcu8_top        finishing ECO  +7.0      0           +8.0       0         0    n/a     n/a     releases 1.2 and 2.1
-   T69  fcu8_top        running        n/a       n/a         n/a        n/a       n/a  n/a     n/a     releases 1.2 and 2.1
+   T69  fcu8_top        finishing ECO  +7.0      0           +8.0       0         0    n/a     n/a     releases 1.2 and 2.1
    ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 Runs P33 to T57 are recorded in the record of releases 1.2 and 2.1,
@@ -170,7 +170,8 @@ finish run again from the same ECO database at commit 68b3001, whose round
 3 puts the cells of those paths on LVT. T68's row gives the flow's router
 markers; sign-off found 16,932 routing markers on it, since round 3 saved
 the database after extraction, which had dropped the router's patches. T69
-is the finish again at commit d439c6f, with the swaps ahead of the save.
+is the finish again at commit d439c6f, with the swaps ahead of the save,
+and the release build's top; its row gives sign-off's setup and hold.
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
 ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the

@@ -54,8 +54,8 @@ than release 1.1.2's (run P26).
 =====================================
 
 The same census of release 2.1 was run by ``make handoff-fcu8-views`` on
-the databases of runs P35 and T68 (the partition's ECO database and the
-top's finished database, commit 68b3001).
+the databases of runs P35 and T69 (the partition's ECO database and the
+top's finished database, commit d439c6f).
 
 ::
 
@@ -70,7 +70,7 @@ top's finished database, commit 68b3001).
 
 No SLVT cell is found in either level, and the netlist and the GDS agree
 in every count. The partition's tree change and leaf swaps of run P35 put
-seven leaf buffers on RVT. The top's finish of run T68 put two trunk
+seven leaf buffers on RVT. The top's finish of run T69 put two trunk
 buffers on RVT in its round 3 and 14 cells on the paths into the partition
 inputs on LVT; T67, whose finish had no input-path swaps, had 15,335 RVT
 and 1,568 LVT cells of its own.

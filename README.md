@@ -69,9 +69,10 @@ read every file back. Both levels also gave SIGNOFF PASS with the release
 bars (`signoff run signoff/LEVEL.toml --release`, third build; not run
 again on the rebuild, whose databases are the same).
 
-Release 2.1 is not closed: the partition (run P35) gives SIGNOFF PASS;
-the top of run T67 gives SIGNOFF PASS but misses flat setup, and the top of
-run T68 passes its own checks but fails sign-off (section Release 2.1).
+Release 2.1 gives SIGNOFF PASS at both levels (runs P35 and T69), and
+every own check passes on both but the partition clock pin latency, which
+is pending in `signoff/pending`; its hand-off (`make handoff-fcu8-views`,
+manifest `runs/handoff-fcu8.rst`) read every file back.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 13 of 13 steps
 at commit 68b3001. The later commits change
@@ -115,7 +116,7 @@ Closed in releases 1.2 and 2.1:
 Open:
 
 - The eight-partition unit's partition clock pins: 357.2 ps at SS
-  against 320 ps (run T68, spread 5.8 ps; 359.2 ps in run T65, 331.1 ps
+  against 320 ps (run T69, spread 5.8 ps; 359.2 ps in run T65, 331.1 ps
   in release 2.0), pending in `signoff/pending`. None of three trunks
   reached the budget (Eight-partition unit clock trees, section 4); the rest of the
   hierarchy keeps its limits.
@@ -126,10 +127,10 @@ Open:
 - The partition's timing views hold one setup and one hold value for each
   input, with no table over the input's slew, so sign-off at the top reads
   paths into the partitions better than flat timing does: by 46.9 ps on
-  run T67's worst configuration path and by 65.0 ps on run T68's
+  run T67's worst configuration path and by 65.0 ps on run T69's
   `cfg_low_weight[6]` path into partition 7. The eight-partition finish
   keeps 60 ps of view slack at the partition inputs, which is less than
-  the larger gap; flat setup is +7.0 ps (run T68), and the second worst
+  the larger gap; flat setup is +7.0 ps (run T69), and the second worst
   flat endpoint is that path at +7.1 ps. The
   six-partition finish has no such margin, and its flat setup is +4.3 ps
   (run T64).
@@ -138,7 +139,7 @@ Open:
   levels reads the partition scan inputs up to 18.6 ps worse than the
   partition's view (run T63), so the finish keeps 35 ps of shift hold at
   those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
-  T64) and +8.0 ps in the eight-partition unit (run T68).
+  T64) and +8.0 ps in the eight-partition unit (run T69).
 - The six-partition top's clock nets below the trunk carry no spacing rule;
   the eight-partition flow has one.
 - The procedures of `flow/lib/eco_edits.tcl` read the timer's path objects
@@ -166,7 +167,7 @@ Open:
   incremental retry. Only a full route at the start of a session routed
   clean, which the eight-partition finish runs in round 1; the
   six-partition finish, whose routes did not stop in run T64, does not.
-- The mutants check of run T68 leaves four survivors at the
+- The mutants check of run T69 leaves four survivors at the
   eight-partition top; mutant 31, of the kind of the six-partition top's
   survivor 28, was not probed at eight partitions (Surviving mutants, section 2.1).
 - A stream-error mark that sits in a skid register behind a frame's last
@@ -189,37 +190,42 @@ the same RTL with `FCU_NUM_PARTITIONS` = 8 and `FCU_MAX_ITERATIONS` = 6.
 
 ![Routed eight-partition top](runs/fcu8_top_routed.png)
 
-The routed top of release 2.1 (run T68, which differs from T67 in 14 threshold swaps); the routed partition is in
+The routed top of release 2.1 (run T69, which differs from T67 in 14 threshold swaps); the routed partition is in
 `runs/fcu8_partition_routed.png`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +13.0 ps at SS, hold +16.7 ps at FF | run P35 |
-| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | run T67: SIGNOFF PASS, 29 checks (with --record); setup +7.0 ps at SS, hold +8.0 ps at FF, port register skew 23.0 ps at FF (56.1 allowed), worst clock pin slew 48.2 ps at TT, rtl comparison 3,146 of 3,149 registers proved and the rest on random cycles, 504.7 mW, 0 DRC violations. Run T68: **SIGNOFF FAIL** on routing, drc and lvs (its database lost the router's patches) | runs T67 and T68 |
+| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | SIGNOFF PASS, 29 checks (with --record); setup +7.0 ps at SS, hold +8.0 ps at FF, port register skew 23.0 ps at FF (56.1 allowed), worst clock pin slew 48.2 ps at TT, rtl comparison 3,146 of 3,149 registers proved and the rest on random cycles, 504.7 mW, 0 DRC violations | run T69 |
 | Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P35 |
-| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T68 |
-| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 93.3% (90.0% control) | sign-off coverage and mutants checks, runs P35 and T68 |
+| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T69 |
+| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 93.3% (90.0% control) | sign-off coverage and mutants checks, runs P35 and T69 |
 | Partition outline | 19,100 to 20,300 um^2, near-square | 142.56 x 140.40 um, 20,015 um^2, 1.02:1 | run P35 |
-| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T68 |
-| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 761, 761, 761 and 759, chain 3 with the fabric flops at its ends; shift simulation passes on all 68 chains | scan shift check, run T68 |
-| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 580.7 ps and 65.8 ps at SS, at the latest register of partition 5; the top's registers 532.5 to 573.5 ps | clock hierarchy check, run T68 |
-| Partition clock pins | <= 320 ps from the port, within 10 ps | **351.4 to 357.2 ps** at SS (pending), spread 5.8 ps; partition mean leaf behind its pin 207.6 ps (230 allowed), partition register skew 26.8 ps (30 allowed), from partition P35 | clock hierarchy check, run T68 |
-| Flat timing | met | func setup +7.0 ps at SS, hold +8.0 ps at FF; shift setup +1,393.5 ps, hold +8.0 ps | flat timing check, run T68 |
-| Threshold flavours | no SLVT | no SLVT cell: top 15,321 RVT and 1,582 LVT, partition 42,681 RVT and 10,994 LVT | Vt census, run T68 |
-| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.454 + 1.302 = 1.755%, VSS 0.445 + 1.293 = 1.738% | IR share check, runs P35 and T68 |
-| Reset check | no control output unknown after reset | pass at both levels | reset check, runs P35 and T68 |
+| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T69 |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 761, 761, 761 and 759, chain 3 with the fabric flops at its ends; shift simulation passes on all 68 chains | scan shift check, run T69 |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 580.7 ps and 65.8 ps at SS, at the latest register of partition 5; the top's registers 532.5 to 573.5 ps | clock hierarchy check, run T69 |
+| Partition clock pins | <= 320 ps from the port, within 10 ps | **351.4 to 357.2 ps** at SS (pending), spread 5.8 ps; partition mean leaf behind its pin 207.6 ps (230 allowed), partition register skew 26.8 ps (30 allowed), from partition P35 | clock hierarchy check, run T69 |
+| Flat timing | met | func setup +7.0 ps at SS, hold +8.0 ps at FF; shift setup +1,393.5 ps, hold +8.0 ps | flat timing check, run T69 |
+| Threshold flavours | no SLVT | no SLVT cell: top 15,321 RVT and 1,582 LVT, partition 42,681 RVT and 10,994 LVT | Vt census, run T69 |
+| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.454 + 1.302 = 1.755%, VSS 0.445 + 1.293 = 1.738% | IR share check, runs P35 and T69 |
+| Reset check | no control output unknown after reset | pass at both levels | reset check, runs P35 and T69 |
 
-Release 2.1 is not closed. Run T67 gives SIGNOFF PASS at the top, but its
+Both levels of release 2.1 give SIGNOFF PASS: the partition in run P35
+and the top in run T69. Every own check passes on them but the partition
+clock pins, which arrive at 351.4 to 357.2 ps against 320 ps and stay
+pending in `signoff/pending`; the latest register through both levels is
+580.7 ps. The hand-off (`make handoff-fcu8-views` on P35 and T69, manifest
+`runs/handoff-fcu8.rst`) read every file back.
+
+T69 is the third finish of T67's ECO database in this build. T67 gives
+SIGNOFF PASS, but
 flat timing through both levels missed setup by 11.1 ps on four
-configuration paths into partitions 3 and 7 (design review, row 58). Run
-T68 puts the cells of those paths on LVT in the finish's round 3, and its
-own checks all pass but the pending partition clock pins; its sign-off
-failed on routing, drc and lvs, since round 3 saved the database again
-after its extraction, which drops the router's patches (16,932 routing
-markers, three wires missing from the GDS). The finish now makes those
-swaps before its one save (commit d439c6f), and run T69, the finish again
-from the same ECO database, was still running when this was written. The
-hand-off manifest `runs/handoff-fcu8.rst` is T68's and is not a release.
+configuration paths into partitions 3 and 7 (design review, row 58). T68
+put the cells of those paths on LVT in the finish's round 3 and passed flat
+timing, but its sign-off failed on routing, drc and lvs, since round 3
+saved the database again after its extraction, which drops the router's
+patches (16,932 routing markers, three wires missing from the GDS). T69
+makes the swaps before round 3's one save (commit d439c6f).
 
 ## Tools
 
