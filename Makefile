@@ -529,7 +529,7 @@ scan-fcu8-top: place-fcu8-top
 	@head -4 $(T8)/reports/scan_timing.txt
 
 cts-fcu8-top: scan-fcu8-top
-	$(call openroad,fcu8_top,$(T8),cts,cts.odb,$(T8)/scan.odb $(T8_COMMON) flow/lib/backend.tcl flow/lib/hardened.tcl)
+	$(call openroad,fcu8_top,$(T8),cts,cts.odb,$(T8)/scan.odb $(T8_COMMON) flow/lib/backend.tcl flow/lib/hardened.tcl flow/fcu8_top/trunk_route.tcl)
 	@cat $(T8)/reports/cts_tree.txt
 	@head -6 $(T8)/reports/cts_timing.txt
 

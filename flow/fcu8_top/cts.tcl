@@ -410,4 +410,10 @@ report_clock_tree $report_dir/cts_tree.txt core_clk ss core_clk
 report_clock_tree $report_dir/cts_fabric_tree.txt fab_clk ss core_clk
 report_utilisation $report_dir/cts_utilisation.txt
 report_corner_timing $report_dir/cts_timing.txt "after the tree and repair, placement parasitics"
+
+# ----------------------------------------------------------------------------
+# Trunk routes
+# ----------------------------------------------------------------------------
+source $flow_dir/fcu8_top/trunk_route.tcl
+route_trunk
 save_stage cts
