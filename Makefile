@@ -559,7 +559,7 @@ eco-fcu8-top: route-fcu8-top
 T8F := build/fcu8_top_finish
 
 finish-fcu8-top: eco-fcu8-top
-	$(call finish,fcu8_top,$(T8),$(T8F),$(T8_COMMON) flow/fcu8_top/finish_trunk.tcl flow/lib/eco_swaps.tcl,3)
+	$(call finish,fcu8_top,$(T8),$(T8F),$(T8_COMMON) flow/fcu8_top/finish_trunk.tcl flow/fcu8_top/trunk_keep_out.tcl flow/lib/eco_swaps.tcl,3)
 
 final-fcu8-top: finish-fcu8-top eco-fcu8-partition
 	@$(STAGE) --stamp $(T8F)/final.sha256 --log $(T8F)/final.log \

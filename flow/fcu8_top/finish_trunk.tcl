@@ -223,6 +223,101 @@ foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 100 
     }
 }
 
+# Long nets over the partitions: in run T72, round 2's repeaters left two
+# nets that ran 142 um down the gap between partitions 6 and 7 on M3 and
+# 80 um along the die's south edge on M2 (about 9 kohm), and their loads read
+# 360 and 371 ps at SS (320 allowed). The global router takes the lowest
+# layers and leaves M7 over the partitions unused. Each signal net with a
+# load over 300 ps at SS is routed again here, ahead of the mends below, on
+# guides of its own: a spine on M7 along its driver's column (or on M6
+# along its driver's row, if it runs mostly east-west), a link on the other
+# layer to each load and a stack of vias at each pin.
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > 300.0} {
+        lappend long_nets [list [$net getName] $worst]
+        puts [format "finish_trunk: %s, a load at %.1f ps at SS, routed again on M6 and M7" [$net getName] $worst]
+    }
+}
+
+proc upper_guides {net} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set last_x [expr {[llength $grid_x] - 2}]
+    set last_y [expr {[llength $grid_y] - 2}]
+    set layers [lmap name {M1 M2 M3 M4 M5 M6 M7} {$tech findLayer $name}]
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set cell [list [$grid getXIdx $x] [$grid getYIdx $y]]
+        if {[$iterm isOutputSignal]} { set pins [linsert $pins 0 $cell] } else { lappend pins $cell }
+    }
+    set xs [lmap pin $pins {lindex $pin 0}]
+    set ys [lmap pin $pins {lindex $pin 1}]
+    lassign [lindex $pins 0] driver_x driver_y
+    set vertical [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spine_layer [expr {$vertical ? 6 : 5}]
+    set link_layer [expr {$vertical ? 5 : 6}]
+    set boxes {}
+    if {$vertical} {
+        lappend boxes [list 6 6 $driver_x [tcl::mathfunc::min {*}$ys] $driver_x [tcl::mathfunc::max {*}$ys] 1 0]
+    } else {
+        lappend boxes [list 5 5 [tcl::mathfunc::min {*}$xs] $driver_y [tcl::mathfunc::max {*}$xs] $driver_y 0 1]
+    }
+    foreach pin $pins {
+        lassign $pin x y
+        set on_spine [expr {$vertical ? $x == $driver_x : $y == $driver_y}]
+        set top [expr {$on_spine ? $spine_layer : $link_layer}]
+        if {!$on_spine} {
+            if {$vertical} {
+                lappend boxes [list 5 5 $x $y $driver_x $y 0 1] [list 5 6 $driver_x $y $driver_x $y 0 0]
+            } else {
+                lappend boxes [list 6 6 $x $y $x $driver_y 1 0] [list 5 6 $x $driver_y $x $driver_y 0 0]
+            }
+        }
+        for {set level 0} {$level < $top} {incr level} {
+            lappend boxes [list $level [expr {$level + 1}] $x $y $x $y 0 0]
+        }
+    }
+    foreach box $boxes {
+        lassign $box layer via_layer x0 y0 x1 y1 widen_x widen_y
+        set xa [expr {max(0, min($x0, $x1) - $widen_x)}]
+        set xb [expr {min($last_x, max($x0, $x1) + $widen_x)}]
+        set ya [expr {max(0, min($y0, $y1) - $widen_y)}]
+        set yb [expr {min($last_y, max($y0, $y1) + $widen_y)}]
+        set rect [odb::new_Rect [lindex $grid_x $xa] [lindex $grid_y $ya] \
+                                [lindex $grid_x [expr {$xb + 1}]] [lindex $grid_y [expr {$yb + 1}]]]
+        set guide [odb::dbGuide_create $net [lindex $layers $layer] [lindex $layers $via_layer] $rect 0]
+        if {$layer == 0} { $guide setIsConnectedToTerm 1 }
+    }
+}
+
+if {[llength $long_nets]} {
+    foreach entry $long_nets {
+        odb::dbWire_destroy [[$block findNet [lindex $entry 0]] getWire]
+    }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+    global_route -congestion_report_file $report_dir/finish_congestion_3_long.rpt
+    foreach entry $long_nets { upper_guides [$block findNet [lindex $entry 0]] }
+    detailed_route -output_drc $report_dir/finish_drc_3_long.rpt -verbose 1
+    if {[count_router_violations $report_dir/finish_drc_3_long.rpt]} {
+        error "finish_trunk: [count_router_violations $report_dir/finish_drc_3_long.rpt] router violations on the long nets"
+    }
+}
+
 # Clock pins over 62 ps at SS
 set clock_mends {}
 foreach net [$block getNets] {
@@ -348,7 +443,7 @@ file rename -force $build_dir/eco.def.partial $build_dir/eco.def
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches from the database in memory.
-if {[llength $edited]} {
+if {[llength $edited] || [llength $long_nets]} {
     define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $build_dir/eco.spef.partial
@@ -382,6 +477,9 @@ foreach entry $input_swaps {
     puts $channel [format "partition input path %-30s %-22s -> %s" {*}$entry]
 }
 puts $channel [format "%-32s %10.1f ps" "worst partition input at SS" $input_worst]
+foreach entry $long_nets {
+    puts $channel [format "long net %-36s routed on M6 and M7 (%.1f ps at SS before)" {*}$entry]
+}
 puts $channel [format "%-32s %10d" "router violations" [count_router_violations $drc_report]]
 puts $channel [format "%-32s %10.1f ps" "setup WNS ss (func)" [sta::worst_slack -corner ss -max]]
 puts $channel [format "%-32s %10.1f ps" "hold WNS ff (func)" [sta::worst_slack -corner ff -min]]
@@ -392,6 +490,7 @@ puts $channel [format "%-32s %10d" "round 3: cells to RVT for hold" [llength $ho
 puts $channel [format "%-32s %10d" "round 3: clock pin buffers" [llength $clock_mends]]
 puts $channel [format "%-32s %10d" "round 3: load splits" [llength $net_mends]]
 puts $channel [format "%-32s %10d" "round 3: input path cells to LVT" [llength $input_swaps]]
+puts $channel [format "%-32s %10d" "round 3: long nets on M6 and M7" [llength $long_nets]]
 puts $channel [format "%-32s %10d" "round 3: router violations" [count_router_violations $drc_report]]
 puts $channel [format "%-32s %10.1f ps" "setup WNS ss (func), round 3" [sta::worst_slack -corner ss -max]]
 puts $channel [format "%-32s %10.1f ps" "hold WNS ff (func), round 3" [sta::worst_slack -corner ff -min]]
