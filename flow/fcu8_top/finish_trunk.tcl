@@ -231,7 +231,11 @@ foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 100 
 # load over 300 ps at SS is routed again here, ahead of the mends below, on
 # guides of its own: a spine on M7 along its driver's column (or on M6
 # along its driver's row, if it runs mostly east-west), a link on the other
-# layer to each load and a stack of vias at each pin.
+# layer to each load and a stack of vias at each pin. After that detailed
+# route the timer no longer holds the round's parasitics, so the mends below
+# find nothing in the same session; the finish therefore runs round 3
+# twice, and the second session, on the first one's extraction, finds no
+# long net and makes the mends.
 set long_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
