@@ -472,7 +472,8 @@ The status column of rows 42 to 49 gives the second build (runs T62 and
 T63), that of rows 50 to 55 the third (runs T64 and T65), and that of
 rows 56 to 58 the fourth, in which the eight-partition unit alone was
 laid out again (runs P35 and T67 to
-T69). Rows 42 to 49 hold in the third and
+T69), and that of row 59 the eight-partition top laid out again from its
+tree stage (run T72). Rows 42 to 49 hold in the third and
 fourth builds too.
 
 .. table:: Findings of the rebuild
@@ -632,4 +633,17 @@ fourth builds too.
    |     | table over its slew, and the paths |          |                                |                    |             |
    |     | arrive with 121 ps of slew ahead   |          |                                |                    |             |
    |     | of the partition's hold buffers.   |          |                                |                    |             |
+   +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
+   | 59  | Run T69's partition clock pins     | serious  | The tree stage routes the      | clock hierarchy    | pins 337.1  |
+   |     | read 351.4 to 357.2 ps at SS, 26   |          | trunk, split and branch nets   | check              | ps (T72),   |
+   |     | ps later than release 2.0's 331.1  |          | alone on guides of their own   |                    | pending; top|
+   |     | ps. The global router put the      |          | on M7 and M6 (one straight run |                    | registers   |
+   |     | first trunk net on M5 (2,983 ohm;  |          | each, 1.9 to 2.1 kohm, buffers |                    | 9.0 ps late,|
+   |     | M7 was unused) and 79 um of the    |          | FIRM). Round 1 of the finish   |                    | fails       |
+   |     | west split net on M4 at the        |          | puts keep-out bands on M6      |                    |             |
+   |     | channel's south edge, so the west  |          | beside the trunk's runs in the |                    |             |
+   |     | pins arrived 17.5 ps after the     |          | channel. Round 3 routes signal |                    |             |
+   |     | east ones, and the finish's        |          | nets with a load over 300 ps   |                    |             |
+   |     | levelling slowed the east ones to  |          | at SS again on M7 and M6.      |                    |             |
+   |     | match.                             |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+

@@ -1476,11 +1476,18 @@ one driver for each half of the channel takes a branch to the middle of its
 two columns, where one driver for each column takes it on to the column. The
 column's driver feeds the two partition pins north and south of the channel.
 No branch is longer than the repeater spacing, and every partition pin is
-behind the same stages. The routed wires of the two halves can still
-differ (run T67's route stage: 36 ps on the west branch net and 24 ps on
-the east one, 15.2 ps of spread at the pins), so the last round of the
-top's finish puts the early pins' buffers below the split on RVT, the
-lowest first, until the pins lie within 6 ps.
+behind the same stages. The trunk, split and branch nets run on M7 up the
+strip and on M6 along the channel: the tree stage routes them alone, on
+guides of their own, before any other net, and before the finish routes
+every signal wire again it puts obstructions on M6 on each side of their
+runs along the channel, so that no signal wire runs on M6 within 0.44 um
+of them where the bands reach (they stop short of power straps, kept wires
+and the trunk's pins). Routed with the rest of the
+design, the router had put them on M5 and M4 and in the channel's crowded
+edge rows (run T69). The last round of the top's finish puts the early
+pins' buffers below the split on RVT, the lowest first, until the pins lie
+within 6 ps; with the trunk routed alone, the pins lay within 2 ps and it
+made no swap (run T72).
 
 The top's 2,323 registers lie in six regions, the west strip, the east strip
 and one along the channel for each partition column. Each region has a driver
@@ -1551,10 +1558,10 @@ the figures through both levels.
                                                                                (T37)
    Partition mean leaf, tree stage, release 2.1    211.6 ps (P35)
    Partition skew, tree stage, release 2.1         24.9 ps (P35)
-   Partition mean leaf, routed, release 2.1        207.6 ps (T69)
-   Partition register skew, routed, release 2.1    26.8 ps (T69)
-   Partition clock pins, routed, release 2.1       351.4 to 357.2 ps (T69)
-   Latest sink and skew, routed, release 2.1       580.7 and 65.8 ps (T69)
+   Partition mean leaf, routed, release 2.1        206.9 ps (T72)
+   Partition register skew, routed, release 2.1    26.8 ps (T72)
+   Partition clock pins, routed, release 2.1       335.1 to 337.1 ps (T72)
+   Latest sink and skew, routed, release 2.1       573.7 and 75.8 ps (T72)
    ==============================================  ==========================  ===================
 
 On placement estimates release 1.x's partition tree read 16 ps above its
@@ -1562,14 +1569,17 @@ routed mean leaf, and its partition pins about 20 ps above their routed
 arrival. The 230 and 320 ps limits apply to the routed figures.
 
 Routed, the partition pins miss their 320 ps share by 11 ps in release 2.0
-(run T45) and by 37.2 ps in release 2.1 (351.4 to 357.2 ps, run T69; 359.2
-ps in run T65). Three trunks were tried on the same floorplan: BUFx16f
-repeaters 150 um apart, BUFx24 repeaters 110 um apart and BUFx16f
-repeaters on 0.12 to 0.16 um wide wires. The first is kept as the fastest
-(Eight-partition unit clock trees, section 4). The latest sink and the skew
-through both levels stay within 600 and 100 ps in both releases: 580.7 and
-65.8 ps in release 2.1 (run T69), where partition P35 reads 207.6 ps of
-mean leaf behind its pin and 26.8 ps of register skew.
+(run T45) and by 17.1 ps in release 2.1 (335.1 to 337.1 ps, run T72). Three
+trunks were tried on the same floorplan: BUFx16f repeaters 150 um apart,
+BUFx24 repeaters 110 um apart and BUFx16f repeaters on 0.12 to 0.16 um wide
+wires. The first is kept as the fastest (Eight-partition unit clock trees,
+section 4), routed on its own on M7 and M6 (section 7 there). The latest
+sink and the skew through both levels stay within 600 and 100 ps in both
+releases: 573.7 and 75.8 ps in release 2.1 (run T72), where partition P35
+reads 206.9 ps of mean leaf behind its pin and 26.8 ps of register skew.
+The top's registers lie 9.0 ps after the partitions' mean leaf in run T72
+(mean 551.9 ps against 542.9 ps), since they are levelled on an M6
+estimate of the trunk that now reads the pins 13 ps late.
 
 15.5 Flow gaps closed
 ---------------------

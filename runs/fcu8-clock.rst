@@ -196,3 +196,108 @@ beyond it arrived 6.2 ps later. The delay grows along the trunk to the
 east columns, whose pins gained 12.2 ps. The trunk's non-default rule
 doubles the spacing to its neighbours on M6 and M7; a wider rule was not
 tried.
+
+7. Trunk wires
+==============
+
+Run T69's partition pins read 351.4 to 357.2 ps in the clock hierarchy
+check, against 331.1 ps in release 2.0 (runs T44 and T45). The databases
+of release 2.0 are gone, so the growth cannot be split between builds run
+by run. It was traced on T69's own databases instead, stage by stage from
+the port to each partition pin, with each database's extracted parasitics
+at SS and late arrivals with 5% derate.
+
+- The global router put the trunk nets on the lowest layers of the clock
+  range (M5 to M7) and left M7 unused over the whole top (0.00% of its
+  resources in the route stage). The first trunk net, 147 um up the west
+  strip, ran on M5, whose wires read about 20 ohm/um against 13 on M6 and
+  M7: 2,983 ohm, 24.7 ps of wire and 76 ps of slew at the next repeater.
+- The west split net was given the channel's south edge row, beside two
+  register feeds with the same spacing rule, and the detailed router took
+  79 um of it onto M4 with jogs on M2 and M3: 2,918 ohm against 2,075 ohm
+  for the east split net, and 37.4 ps of wire against 23.7 ps. On the
+  route stage's ECO database the west pins arrived 17.5 ps after the east
+  ones (355.7 to 356.4 ps against 338.6 to 339.0 ps).
+- Round 3 of the finish levels the pins by slowing the early buffers, so it
+  put the east column drivers on RVT and brought the east pins up to the
+  west ones (351.2 to 351.6 ps).
+
+Both causes lie in the trunk's wires. The trunk was planned on M7 up the
+strip and M6 along the channel, and nothing held its nets there. The mend
+was built in runs T70 to T72 on the same tree and partition views:
+
+- Run T70 gave the seven trunk, split and branch nets guides of their own
+  after each global route: a stack from each pin to M6 or M7, one spine
+  on M6 along the channel or on M7 up the strip, and links on the other
+  layer, three global routing cells wide. Routed with the rest of the
+  design, every net kept to M6 and M7, but two channel nets changed track
+  by a via to M5 or M7 every few um (2.7 and 3.0 kohm against 1.9 kohm for
+  a straight run). The route stage read the pins at 337.6 to 345.0 ps.
+- Run T71 routes the seven nets alone at the end of the tree stage, once
+  their buffers are FIRM, with every other net set aside
+  (``flow/fcu8_top/trunk_route.tcl``). With the trunk's double-spacing
+  rule, the second trunk net still changed track at every routing tile
+  edge, about every 4 um (158 vias, 3.6 kohm), and the east branch net went
+  onto M4. Without it, each net came out as one straight run with a stack
+  of vias at each pin (10 to 20 vias, 1.9 to 2.1 kohm); the rule is set
+  again after the route. Alone, these wires carry the pins at 288 to 298
+  ps (column stubs unrouted). The route stage's slew repair then stopped on
+  GRT-0232 in the global router's incremental routes, although the full
+  route before them had no overflow.
+- Run T72 is T71 with the route stage's global routes allowing congestion.
+  Its detailed route ended clean, and the pins read 344.7 to 351.7 ps:
+  among the channel's signal wires the trunk nets' coupling capacitance
+  rose to 5 to 16 fF a net, and the router rerouted part of the third trunk
+  net (2,047 to 2,532 ohm). Round 1 of the finish, which routes every signal
+  wire again, therefore first puts obstructions on M6 beside each run of
+  the trunk along the channel (``flow/fcu8_top/trunk_keep_out.tcl``):
+  0.288 um high, 0.08 um from the wire's edge, stopping short of the power
+  straps, of the wires and vias that the round keeps and of the trunk's
+  pins (43 bands beside 10 runs). Round 1's extraction read the pins at
+  334.8 to 336.8 ps, the coupling capacitance at 1 to 11 fF a net.
+- With the bands, round 2's repeaters left two nets from the channel to the
+  die's south edge on M3 in the gap between partitions 6 and 7 and on M2
+  along the edge (about 9 kohm), whose loads read 359.8 and 371.4 ps at SS
+  (320 allowed). Round 3 routes every signal net with a load over 300 ps at
+  SS again on guides of its own on M7 and M6, ahead of its other mends, and
+  both nets came out on M7 and M6 with their loads at about 70 ps. In the
+  same session its clock pin and load mends then found nothing (setup
+  -19.6 ps at SS), so the finish runs round 3 twice; the second session
+  made them (two clock pin buffers, one load split) and ended at +6.5 ps.
+
+.. table:: Trunk nets and partition pins, late at SS
+
+   ==============================  ===================  ===================  ===================
+   Figure                          T69, ECO stage       T72, route stage     T72, finished
+   ==============================  ===================  ===================  ===================
+   first trunk net                 M5, 2,983 ohm        M7, 2,047 ohm        M7, 2,047 ohm
+   second trunk net                M6, 2,139 ohm        M6, 1,922 ohm        M6, 1,922 ohm
+   west split net                  M4 and M6, 2,918     M6, 1,931 ohm        M6, 1,931 ohm
+                                   ohm
+   coupling capacitance a net      3 to 13 fF           5 to 16 fF           0 to 11 fF
+   partition pins, west            355.7 to 356.4 ps    344.7 to 345.2 ps    335.1 to 336.0 ps
+   partition pins, east            338.6 to 339.0 ps    351.1 to 351.7 ps    336.7 to 337.1 ps
+   ==============================  ===================  ===================  ===================
+
+The first columns are read stage by stage on each database's own
+extraction; the finished figures are the clock hierarchy check's (run
+T72). The pins of T72 arrive at 335.1 to 337.1 ps, 20.1 ps earlier than
+T69's and within 2.0 ps of each other, so round 3's levelling made no
+swap. They stay over both the 320 ps share and the 331.1 ps of release
+2.0. Read alone in the tree stage, the same trunk carries the pins at 288
+to 298 ps; the difference is the other wires of the channel. The bands
+took the coupling to signal wires on M6 down, but the wires that cross
+the channel on M5 and M7 raised each channel net's capacitance to ground
+from 10 to 15 fF alone to 15 to 21 fF, and the third trunk net, which the
+route stage's detailed route rerouted in part (2,532 ohm), still couples
+11 fF to its neighbours. Resizing the four column drivers to BUFx12f, read
+on round 1's database, would take 3.1 ps off.
+
+The top's registers are levelled in the tree stage against the pins'
+arrival on an M6 estimate of the trunk, about 350 ps. With the pins 13 ps
+earlier than that estimate, the registers' mean (551.9 ps) lies 9.0 ps
+after the partitions' mean leaf (542.9 ps), and the clock hierarchy check
+fails that balance, which run T69 met. Insertion through both levels is
+573.7 ps at a top register and the skew 75.8 ps, within their limits.
+Levelling the registers against the routed trunk needs the trunk routed
+ahead of the levelling in the tree stage, and a new layout.

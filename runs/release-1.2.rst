@@ -605,21 +605,72 @@ of the specification (section 7). Round 3 levelled them from a spread of
 15.2 ps to 5.8 ps, and the partition tree of P35 brought the latest
 register through both levels from 609.3 ps (run T65) to 580.7 ps.
 
+6.3 The eight-partition top laid out again (runs T70 to T73)
+------------------------------------------------------------
+
+Run T69's partition clock pins read 351.4 to 357.2 ps, later than the
+331.1 ps at which release 2.0 listed them. Traced on T69's databases, the
+trunk's wires had left the layers it was planned on: the first trunk net
+ran on M5 and 79 um of the west split net on M4 at the channel's edge, and
+the finish's levelling then slowed the east half to the west one's pins
+(Eight-partition unit clock trees, section 7). The top was laid out again
+from its tree stage on the same partition P35: the tree stage routes the
+trunk, split and branch nets alone on M7 and M6 (commit 3549c08), round 1
+of the finish puts keep-out bands on M6 beside the trunk's runs, and round
+3 routes signal nets with a load over 300 ps at SS again on M7 and M6,
+in a session of its own ahead of a second round 3 (commits d19a233 and
+c43409e). T72 is that build; T70, T71 and T73 are the trials named in the
+run register.
+
+.. table:: Eight-partition top, T69 and T72
+
+   ===========================================  ===================  ===================
+   Figure                                       T69                  T72
+   ===========================================  ===================  ===================
+   top sign-off                                 PASS, 29 checks      PASS, 29 checks
+   top setup, hold                              +7.0, +8.0 ps        +1.6, +7.0 ps
+   port register skew at FF                     23.0 ps              25.6 ps
+   worst clock pin slew at TT                   48.2 ps              48.9 ps
+   top power                                    504.7 mW             504.7 mW
+   flat setup at SS, hold at FF, func           +7.0, +8.0 ps        +1.6, +7.0 ps
+   insertion, skew through both levels          580.7, 65.8 ps       573.7, 75.8 ps
+   partition pins                               **351.4 to 357.2     **335.1 to 337.1
+                                                ps**                 ps**
+   IR drop VDD, VSS (both levels)               1.755, 1.738%        1.755, 1.738%
+   scan shift, reset, floorplan, Vt census      pass                 pass
+   top registers, after the mean leaf           within               **9.0 ps after**
+   ===========================================  ===================  ===================
+
+T72 gives SIGNOFF PASS, and every own check passes on it but the clock
+hierarchy check, which fails on two figures. The partition pins stay over
+their 320 ps share and over the 331.1 ps of release 2.0, though 20.1 ps
+earlier than in T69. The top's registers, levelled in the tree stage on
+an M6 estimate of the trunk that now reads the pins 13 ps late, lie 9.0 ps
+after the partitions' mean leaf, a balance that T69 met. Flat setup is
++1.6 ps, on ``out_bwd_ready`` into the ``out_bwd`` output registers. The
+hand-off (``make handoff-fcu8-views`` on P35 and T72) read every file
+back.
+
 7. Open items
 =============
 
 Both levels of both units give SIGNOFF PASS in the rebuild (runs P33, T64,
-P35 and T69). Release 1.2 is closed: its own checks pass, both levels
+P35 and T72). Release 1.2 is closed: its own checks pass, both levels
 passed the release bars in the third build, and its hand-off was read
-back. Release 2.1 gives SIGNOFF PASS at both levels (runs P35 and T69),
-its own checks pass but for the pending partition clock pins, and its
-hand-off was read back. The open items are listed below.
+back. Release 2.1 gives SIGNOFF PASS at both levels (runs P35 and T72),
+its own checks pass but for the clock hierarchy check (the pending
+partition clock pins and the top registers' balance), and its hand-off was
+read back. The open items are listed below.
 
-- The eight-partition unit's partition clock pins: 357.2 ps at SS
-  against 320 ps (run T69, spread 5.8 ps; 359.2 ps in run T65, 331.1 ps
-  in release 2.0), pending in ``signoff/pending``. None of three trunks
-  reached the budget (Eight-partition unit clock trees, section 4); the rest of the
-  hierarchy keeps its limits.
+- The eight-partition unit's partition clock pins: 337.1 ps at SS
+  against 320 ps (run T72, spread 2.0 ps; 357.2 ps in run T69, 331.1 ps
+  in release 2.0), pending in ``signoff/pending``. The trunk runs straight
+  on M7 and M6; the rest is the capacitance that the channel's other wires
+  add to it (Eight-partition unit clock trees, section 7).
+- The eight-partition top's registers lie 9.0 ps after the partitions'
+  mean leaf (run T72), which the clock hierarchy check fails; they are
+  levelled on an M6 estimate of the trunk that reads the routed pins 13 ps
+  late.
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup
@@ -630,8 +681,9 @@ hand-off was read back. The open items are listed below.
   run T67's worst configuration path and by 65.0 ps on run T69's
   ``cfg_low_weight[6]`` path into partition 7. The eight-partition finish
   keeps 60 ps of view slack at the partition inputs, which is less than
-  the larger gap; flat setup is +7.0 ps (run T69), and the second worst
-  flat endpoint is that path at +7.1 ps. The
+  the larger gap; flat setup was +7.0 ps in run T69, where the second
+  worst flat endpoint was that path at +7.1 ps, and is +1.6 ps in run T72,
+  on ``out_bwd_ready`` into the ``out_bwd`` output registers. The
   six-partition finish has no such margin, and its flat setup is +4.3 ps
   (run T64).
 - The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
@@ -639,7 +691,7 @@ hand-off was read back. The open items are listed below.
   levels reads the partition scan inputs up to 18.6 ps worse than the
   partition's view (run T63), so the finish keeps 35 ps of shift hold at
   those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
-  T64) and +8.0 ps in the eight-partition unit (run T69).
+  T64) and +7.0 ps in the eight-partition unit (run T72).
 - The six-partition top's clock nets below the trunk carry no spacing rule;
   the eight-partition flow has one.
 - The procedures of ``flow/lib/eco_edits.tcl`` read the timer's path objects
@@ -667,7 +719,7 @@ hand-off was read back. The open items are listed below.
   incremental retry. Only a full route at the start of a session routed
   clean, which the eight-partition finish runs in round 1; the
   six-partition finish, whose routes did not stop in run T64, does not.
-- The mutants check of run T69 leaves four survivors at the
+- The mutants check of runs T69 and T72 leaves four survivors at the
   eight-partition top; mutant 31, of the kind of the six-partition top's
   survivor 28, was not probed at eight partitions (Surviving mutants,
   section 2.1).

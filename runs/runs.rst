@@ -123,6 +123,10 @@ router's marker count. Each run's record is named in the last column.
    T67  fcu8_top        finishing ECO  +7.0      0           +8.0       0         0    n/a     n/a     releases 1.2 and 2.1
    T68  fcu8_top        finishing ECO  +7.0      0           +8.0       0         0    n/a     n/a     releases 1.2 and 2.1
    T69  fcu8_top        finishing ECO  +7.0      0           +8.0       0         0    n/a     n/a     releases 1.2 and 2.1
+   T70  fcu8_top        route          -15.2     -168.0      -1.7       0         0    n/a     n/a     eight-partition clock trees
+   T71  fcu8_top        route          stopped   n/a         n/a        n/a       n/a  n/a     n/a     eight-partition clock trees
+   T72  fcu8_top        finishing ECO  +1.6      0           +7.0       0         0    n/a     n/a     eight-partition clock trees
+   T73  fcu8_top        route          stopped   n/a         n/a        n/a       n/a  n/a     n/a     eight-partition clock trees
    ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 Runs P33 to T57 are recorded in the record of releases 1.2 and 2.1,
@@ -172,6 +176,23 @@ markers; sign-off found 16,932 routing markers on it, since round 3 saved
 the database after extraction, which had dropped the router's patches. T69
 is the finish again at commit d439c6f, with the swaps ahead of the save,
 and the release build's top; its row gives sign-off's setup and hold.
+T70 to T73 are the eight-partition top laid out again from its tree stage
+on the same partition P35, to bring the partition clock pins back
+(Eight-partition unit clock trees, section 7). T70 gave the trunk nets
+guides of their own on M6 and M7 after each global route and was stopped
+after its route stage, whose timing its row gives. T71 routed the trunk
+alone in the tree stage, first with its spacing rule and then without it;
+its route stage stopped on GRT-0232 in slew repair. T72 is T71 with the
+route stage's global routes allowing congestion, at commit 3549c08, and its
+finish ran twice: first with the keep-out bands of round 1 alone (its
+sign-off was stopped once round 2's report showed two nets at 360 and 371
+ps of slew, 320 allowed), then at commit d19a233, whose round 3 routes such
+nets again on M7 and M6; its row gives sign-off's setup and hold of the
+second. T73 was a trial in a
+separate folder of the tree stage with the trunk's spines kept four routing
+cells apart and keep-out bands placed in the tree stage; its second trunk
+net changed track at every routing tile edge again (174 vias), and it was
+stopped in its route stage.
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
 ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the

@@ -54,26 +54,26 @@ than release 1.1.2's (run P26).
 =====================================
 
 The same census of release 2.1 was run by ``make handoff-fcu8-views`` on
-the databases of runs P35 and T69 (the partition's ECO database and the
-top's finished database, commit d439c6f).
+the databases of runs P35 and T72 (the partition's ECO database and the
+top's finished database, commit c43409e).
 
 ::
 
    fcu8_partition netlist              :   53675 cells  RVT   42681 ( 79.5%)  LVT   10994 ( 20.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    fcu8_partition gds (top cell fcu_partition):   53675 cells  RVT   42681 ( 79.5%)  LVT   10994 ( 20.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    VT CENSUS PASS
-   fcu8_top netlist own                :   16903 cells  RVT   15321 ( 90.6%)  LVT    1582 (  9.4%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu8_top netlist own                :   16741 cells  RVT   15020 ( 89.7%)  LVT    1721 ( 10.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    fcu8_top netlist: 8 instances of fcu_partition
-   fcu8_top gds own (top cell fcu_top) :   16903 cells  RVT   15321 ( 90.6%)  LVT    1582 (  9.4%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
+   fcu8_top gds own (top cell fcu_top) :   16741 cells  RVT   15020 ( 89.7%)  LVT    1721 ( 10.3%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    fcu8_top gds fcu_partition, each of 8:   53675 cells  RVT   42681 ( 79.5%)  LVT   10994 ( 20.5%)  SLVT       0 (  0.0%)  SRAM       0 (  0.0%)
    VT CENSUS PASS
 
 No SLVT cell is found in either level, and the netlist and the GDS agree
 in every count. The partition's tree change and leaf swaps of run P35 put
-seven leaf buffers on RVT. The top's finish of run T69 put two trunk
-buffers on RVT in its round 3 and 14 cells on the paths into the partition
-inputs on LVT; T67, whose finish had no input-path swaps, had 15,335 RVT
-and 1,568 LVT cells of its own.
+seven leaf buffers on RVT. The top of run T72 was laid out again from its
+tree stage: its ECO stage put 152 cells on LVT for setup, and its finish
+made no trunk or input-path swap; the top of run T69 had 15,321 RVT and
+1,582 LVT cells of its own.
 
 3. Not checked
 ==============

@@ -32,8 +32,10 @@ main work tree, run by `make` from an empty build folder at commit
 other level. It reproduced the partitions of runs P33 and P35 and the
 six-partition top of run T64 byte for byte (every hand-off file but the
 GDS and SPEF, whose headers carry the date), and built the eight-partition
-top of run T67, whose finish ran again as runs T68 and T69 (section
-Release 2.1). Each level was signed off with `signoff run
+top of run T67, whose finish ran again as runs T68 and T69. The
+eight-partition top was then laid out again from its tree stage as run T72
+(commits 3549c08 to c43409e, section Release 2.1), which gives the figures
+of release 2.1's top. Each level was signed off with `signoff run
 signoff/LEVEL.toml --record`, and the own checks of
 `scripts/signoff_all.sh` ran by hand on the same databases. Figures that
 rest on the SRAM's typical-only view or its 2.5 mW power estimate are
@@ -69,14 +71,19 @@ read every file back. Both levels also gave SIGNOFF PASS with the release
 bars (`signoff run signoff/LEVEL.toml --release`, third build; not run
 again on the rebuild, whose databases are the same).
 
-Release 2.1 gives SIGNOFF PASS at both levels (runs P35 and T69), and
-every own check passes on both but the partition clock pin latency, which
-is pending in `signoff/pending`; its hand-off (`make handoff-fcu8-views`,
-manifest `runs/handoff-fcu8.rst`) read every file back.
+Release 2.1 gives SIGNOFF PASS at both levels (runs P35 and T72). Every
+own check passes on both but the clock hierarchy check, which fails on two
+figures: the partition clock pin latency (337.1 ps against 320 ps,
+pending in `signoff/pending`, and still above the 331.1 ps of release 2.0),
+and the balance of the top's registers, whose mean lies 9.0 ps after the
+partitions' mean leaf (run T69 met it). Its hand-off (`make
+handoff-fcu8-views`, manifest `runs/handoff-fcu8.rst`) read every file
+back.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 13 of 13 steps
-at commit 68b3001. The later commits change
-`flow/fcu8_top/finish_trunk.tcl`, which CI does not run, and documents.
+at commit d19a233. The later commits change the eight-partition finish's
+round 3 and its recipe in the `Makefile`, which CI does not run, and
+documents.
 
 Closed in releases 1.2 and 2.1:
 
@@ -103,23 +110,49 @@ Closed in releases 1.2 and 2.1:
   procedures, the core latch's clock buffer, the hold margin at the
   partition scan inputs, the finish's stopped routes and its setup swaps.
 - The eight-partition clock tree and its top (design review, section 8,
-  rows 56 to 58): the partition tree without the region drivers in the
-  path and with the banks fed from the root (mean leaf 207.6 ps, register
+  rows 56 to 59): the partition tree without the region drivers in the
+  path and with the banks fed from the root (mean leaf 206.9 ps, register
   skew 26.8 ps, against 230.1 and 33.7 ps in P34), the ECO stage's leaf
-  swaps, the finish's levelling of the partition pins (spread 5.8 ps, from
-  15.2 ps) and its setup margin at the partition inputs, which flat timing
-  needs. Insertion through both levels is 580.7 ps (609.3 ps in run T65).
+  swaps, the finish's setup margin at the partition inputs, which flat
+  timing needs, and the trunk routed on its own on M7 and M6 with keep-out
+  bands beside it, which brought the partition pins from 351.4 to 357.2 ps
+  (run T69) to 335.1 to 337.1 ps (run T72), spread 2.0 ps. Insertion
+  through both levels is 573.7 ps (609.3 ps in run T65).
 - Every level rebuilt from an empty build folder at commit 0f39fe6 came
   out byte for byte as before (P33, T64, P35, T67), so the build repeats
   at a pinned thread count.
 
 Open:
 
-- The eight-partition unit's partition clock pins: 357.2 ps at SS
-  against 320 ps (run T69, spread 5.8 ps; 359.2 ps in run T65, 331.1 ps
-  in release 2.0), pending in `signoff/pending`. None of three trunks
-  reached the budget (Eight-partition unit clock trees, section 4); the rest of the
-  hierarchy keeps its limits.
+- The eight-partition unit's partition clock pins: 337.1 ps at SS
+  against 320 ps (run T72, spread 2.0 ps), pending in `signoff/pending`,
+  and 6.0 ps above the 331.1 ps of release 2.0, which was the aim. The
+  trunk now runs straight on M7 and M6, and alone it carries the pins at
+  288 to 298 ps; the rest is the capacitance that the channel's other
+  wires add, the crossing wires on M5 and M7 above all (Eight-partition
+  unit clock trees, section 7).
+- The eight-partition top's registers arrive 9.0 ps after the partitions'
+  mean leaf (mean 551.9 ps against 542.9 ps, run T72), and the clock
+  hierarchy check fails that balance. The tree stage levels them on an M6
+  estimate of the trunk, which reads the routed pins 13 ps late; the
+  trunk's routes come after that levelling. Insertion (573.7 ps) and skew
+  (75.8 ps) through both levels keep their limits. Mending it needs the
+  levelling on the routed trunk and a new layout from the tree stage.
+- The trunk's routes in the tree stage are the detailed router's, on guides
+  of the flow's own: with the spacing rule the router changed track at
+  every routing tile edge (158 vias on one net), and in a trial with the
+  spines moved to other rows (run T73) one net did so again without the
+  rule (174 vias). The flow does not check the trunk's vias or resistance;
+  the clock hierarchy check is the test. The route stage's global routes
+  allow congestion, since with the trunk's wires fixed slew repair stopped
+  on GRT-0232 (run T71).
+- The eight-partition finish runs round 3 twice (`Makefile`), since after
+  round 3 routes long nets again the mends of the same session find
+  nothing (run T72). Round 3's levelling of the partition pins made no
+  swap in T72 (spread 2.0 ps); it stays in the flow.
+- The six-partition top's first trunk net also runs on M5 (127.7 um, run
+  T64), where the eight-partition trunk now runs on M7; its layout was not
+  made again, since its partition pins (278.8 ps) are within its plan.
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup
@@ -130,8 +163,9 @@ Open:
   run T67's worst configuration path and by 65.0 ps on run T69's
   `cfg_low_weight[6]` path into partition 7. The eight-partition finish
   keeps 60 ps of view slack at the partition inputs, which is less than
-  the larger gap; flat setup is +7.0 ps (run T69), and the second worst
-  flat endpoint is that path at +7.1 ps. The
+  the larger gap; flat setup was +7.0 ps in run T69, where the second
+  worst flat endpoint was that path at +7.1 ps, and is +1.6 ps in run T72,
+  on `out_bwd_ready` into the `out_bwd` output registers. The
   six-partition finish has no such margin, and its flat setup is +4.3 ps
   (run T64).
 - The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
@@ -139,7 +173,7 @@ Open:
   levels reads the partition scan inputs up to 18.6 ps worse than the
   partition's view (run T63), so the finish keeps 35 ps of shift hold at
   those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
-  T64) and +8.0 ps in the eight-partition unit (run T69).
+  T64) and +7.0 ps in the eight-partition unit (run T72).
 - The six-partition top's clock nets below the trunk carry no spacing rule;
   the eight-partition flow has one.
 - The procedures of `flow/lib/eco_edits.tcl` read the timer's path objects
@@ -156,7 +190,10 @@ Open:
   whose buffer, legalisation and routing steps repeat those of
   `flow/fcu_top/finish.tcl`, `flow/fcu_top/eco.tcl` and `flow/lib/route.tcl`
   and whose input-path swaps repeat the loop of `vt_swap_setup` in
-  `flow/lib/eco_swaps.tcl`, as `duplicates --change` lists them. The
+  `flow/lib/eco_swaps.tcl`, as `duplicates --change` lists them; round 3's
+  guides for long nets (`upper_guides` in `flow/fcu8_top/finish_trunk.tcl`)
+  repeat the trunk's (`trunk_guides` in `flow/fcu8_top/trunk_route.tcl`),
+  whose two spine branches repeat each other. The
   library copies are inputs of the partitions' signed-off stages, and
   `eco_swaps.tcl` of the tops' signed-off ECO stages.
 - The finish mends the clock pin of the fabric lockup latch as an ECO on
@@ -167,7 +204,7 @@ Open:
   incremental retry. Only a full route at the start of a session routed
   clean, which the eight-partition finish runs in round 1; the
   six-partition finish, whose routes did not stop in run T64, does not.
-- The mutants check of run T69 leaves four survivors at the
+- The mutants check of runs T69 and T72 leaves four survivors at the
   eight-partition top; mutant 31, of the kind of the six-partition top's
   survivor 28, was not probed at eight partitions (Surviving mutants, section 2.1).
 - A stream-error mark that sits in a skid register behind a frame's last
@@ -190,42 +227,44 @@ the same RTL with `FCU_NUM_PARTITIONS` = 8 and `FCU_MAX_ITERATIONS` = 6.
 
 ![Routed eight-partition top](runs/fcu8_top_routed.png)
 
-The routed top of release 2.1 (run T69, which differs from T67 in 14 threshold swaps); the routed partition is in
+The routed top of release 2.1 (run T72); the routed partition is in
 `runs/fcu8_partition_routed.png`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +13.0 ps at SS, hold +16.7 ps at FF | run P35 |
-| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | SIGNOFF PASS, 29 checks (with --record); setup +7.0 ps at SS, hold +8.0 ps at FF, port register skew 23.0 ps at FF (56.1 allowed), worst clock pin slew 48.2 ps at TT, rtl comparison 3,146 of 3,149 registers proved and the rest on random cycles, 504.7 mW, 0 DRC violations | run T69 |
+| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | SIGNOFF PASS, 29 checks (with --record); setup +1.6 ps at SS, hold +7.0 ps at FF, port register skew 25.6 ps at FF (56.1 allowed), worst clock pin slew 48.9 ps at TT, rtl comparison 3,146 of 3,149 registers proved and the rest on random cycles, 504.7 mW, 0 DRC violations | run T72 |
 | Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P35 |
-| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame; 458.3 vector passes a partition) | sign-off bench, run T69 |
-| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 93.3% (90.0% control) | sign-off coverage and mutants checks, runs P35 and T69 |
+| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame) | sign-off bench, run T72 |
+| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 93.3% (90.0% control) | sign-off coverage and mutants checks, runs P35 and T72 |
 | Partition outline | 19,100 to 20,300 um^2, near-square | 142.56 x 140.40 um, 20,015 um^2, 1.02:1 | run P35 |
-| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T69 |
-| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 761, 761, 761 and 759, chain 3 with the fabric flops at its ends; shift simulation passes on all 68 chains | scan shift check, run T69 |
-| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 580.7 ps and 65.8 ps at SS, at the latest register of partition 5; the top's registers 532.5 to 573.5 ps | clock hierarchy check, run T69 |
-| Partition clock pins | <= 320 ps from the port, within 10 ps | **351.4 to 357.2 ps** at SS (pending), spread 5.8 ps; partition mean leaf behind its pin 207.6 ps (230 allowed), partition register skew 26.8 ps (30 allowed), from partition P35 | clock hierarchy check, run T69 |
-| Flat timing | met | func setup +7.0 ps at SS, hold +8.0 ps at FF; shift setup +1,393.5 ps, hold +8.0 ps | flat timing check, run T69 |
-| Threshold flavours | no SLVT | no SLVT cell: top 15,321 RVT and 1,582 LVT, partition 42,681 RVT and 10,994 LVT | Vt census, run T69 |
-| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.454 + 1.302 = 1.755%, VSS 0.445 + 1.293 = 1.738% | IR share check, runs P35 and T69 |
-| Reset check | no control output unknown after reset | pass at both levels | reset check, runs P35 and T69 |
+| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T72 |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 761, 761, 761 and 759, chain 3 with the fabric flops at its ends; shift simulation passes on all 68 chains | scan shift check, run T72 |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 573.7 ps and 75.8 ps at SS, at a top register; the top's registers 538.0 to 573.7 ps, **mean 551.9 ps, 9.0 ps after the partitions' mean leaf** (the check's balance, which fails) | clock hierarchy check, run T72 |
+| Partition clock pins | <= 320 ps from the port, within 10 ps | **335.1 to 337.1 ps** at SS (pending; 357.2 ps in run T69), spread 2.0 ps; partition mean leaf behind its pin 206.9 ps (230 allowed), partition register skew 26.8 ps (30 allowed), from partition P35 | clock hierarchy check, run T72 |
+| Flat timing | met | func setup +1.6 ps at SS, hold +7.0 ps at FF; shift setup +1,430.1 ps, hold +7.0 ps | flat timing check, run T72 |
+| Threshold flavours | no SLVT | no SLVT cell: top 15,020 RVT and 1,721 LVT, partition 42,681 RVT and 10,994 LVT | Vt census, run T72 |
+| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.454 + 1.302 = 1.755%, VSS 0.445 + 1.293 = 1.738% | IR share check, runs P35 and T72 |
+| Reset check | no control output unknown after reset | pass at both levels | reset check, runs P35 and T72 |
 
 Both levels of release 2.1 give SIGNOFF PASS: the partition in run P35
-and the top in run T69. Every own check passes on them but the partition
-clock pins, which arrive at 351.4 to 357.2 ps against 320 ps and stay
-pending in `signoff/pending`; the latest register through both levels is
-580.7 ps. The hand-off (`make handoff-fcu8-views` on P35 and T69, manifest
-`runs/handoff-fcu8.rst`) read every file back.
+and the top in run T72. Every own check passes on them but the clock
+hierarchy check: the partition clock pins arrive at 335.1 to 337.1 ps
+against 320 ps and stay pending in `signoff/pending`, and the top's
+registers lie 9.0 ps after the partitions' mean leaf. The hand-off (`make
+handoff-fcu8-views` on P35 and T72, manifest `runs/handoff-fcu8.rst`) read
+every file back.
 
-T69 is the third finish of T67's ECO database in this build. T67 gives
-SIGNOFF PASS, but
-flat timing through both levels missed setup by 11.1 ps on four
-configuration paths into partitions 3 and 7 (design review, row 58). T68
-put the cells of those paths on LVT in the finish's round 3 and passed flat
-timing, but its sign-off failed on routing, drc and lvs, since round 3
-saved the database again after its extraction, which drops the router's
-patches (16,932 routing markers, three wires missing from the GDS). T69
-makes the swaps before round 3's one save (commit d439c6f).
+T72 is the top laid out again from its tree stage on partition P35. Run
+T69's pins (351.4 to 357.2 ps) were late because the global router had
+put the trunk's first net on M5 and the west split net on M4 at the
+channel's edge, and the finish's levelling then slowed the east half to
+the west one. T72's tree stage routes the trunk, split and branch nets
+alone on M7 and M6, round 1 of its finish keeps the channel's signal wires
+0.44 um from them on M6, and round 3 routes two long nets that the bands
+had left at up to 371 ps of slew again on M7 and M6 (design review, row
+59; Eight-partition unit clock trees, section 7). The scripts of T69's
+layout are those of commit 1f92bd9.
 
 ## Tools
 
