@@ -264,10 +264,19 @@ def frames_workload(rng, unit):
     return [(unit.frame(unit.partitions, 300, config), busy_scene(rng, unit.columns, 300, 12))]
 
 
+# A partial last group of four stripes, then a frame of one stripe at the
+# greatest HEIGHT. In that frame's last steps the pass-0 and iteration rows
+# lie past the last row and reach 2048 and more (pass 0 up to H + D - 9,
+# 2061 at N = 5), so the row tests must compare all twelve bits.
+TALL_HEIGHT = 2047
+
+
 def frames_partial(rng, unit):
     width = unit.partitions + 4
     return [(unit.frame(width, 10, model.Config(iterations=2)),
-             busy_scene(rng, model.CORE_COLUMNS * width, 10, 4))]
+             busy_scene(rng, model.CORE_COLUMNS * width, 10, 4)),
+            (unit.frame(1, TALL_HEIGHT, model.Config(iterations=unit.max_iterations)),
+             busy_scene(rng, model.CORE_COLUMNS, TALL_HEIGHT, 40))]
 
 
 def frames_cfg_change(rng, unit):

@@ -6,7 +6,7 @@
 module fcu_top_tb;
   import fcu_pkg::*;
 
-  localparam int CASE_DEPTH  = 16384;
+  localparam int CASE_DEPTH  = 32768;
   localparam int MAX_FRAMES  = 8;
   localparam int MAX_REPORTS = 8;
 
@@ -147,6 +147,11 @@ module fcu_top_tb;
 
   function automatic int config_value(input int frame, input int field);
     return int'(frame_config[7 * frame + field]);
+  endfunction
+
+  // vector passes of one stripe row in each field at N iterations
+  function automatic int row_vector_passes(input int iterations);
+    return CORE_COLUMNS * (iterations + 1) + iterations * iterations + iterations;
   endfunction
 
   // The cases are laid out for one partition count and expect the outputs of
@@ -739,11 +744,12 @@ module fcu_top_tb;
   // ==========================================================================
 
   initial begin
-    string case_name;
-    real   rate;
-    real   unit_floor;
-    int    iterations;
-    int    row_passes;
+    string  case_name;
+    real    rate;
+    real    unit_floor;
+    int     iterations;
+    int     row_passes;
+    longint work_cycles;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -755,7 +761,9 @@ module fcu_top_tb;
     //                              vectors_per_kcycle over the middle half of the stripe,
     //                              group rows of 4 x NUM_PARTITIONS + 4 beats, BUSY
     //                              while a frame runs
-    //   partial       partial      partial last group of four (4S+4 beats in, 4S out)
+    //   partial       partial      partial last group of four (4S+4 beats in, 4S out),
+    //                              then one stripe of 2047 rows at N = MAX_ITERATIONS,
+    //                              whose last steps run past row 2047
     //   cfg_change    cfg_change   next frame programmed while frame 0 is in the partitions
     //   misaligned    misaligned   junk ahead of both streams, DISCARDED, start-of-frame mark
     //   core_reset    cfg_change,  core reset in frame 0 with the streams misaligned,
@@ -797,7 +805,17 @@ module fcu_top_tb;
     endcase
     $display("run %s, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, period_ns, fab_period_ns);
     load_case(case_name);
-    watchdog_cycles = 30000 + 40 * longint'(output_total);
+    // 40 cycles for each output beat, or where the partitions' work is the
+    // longer (narrow, tall frames) four cycles for each vector pass of a
+    // group row, against the 425 per 1000 cycles of the specification
+    work_cycles = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      work_cycles += 4 * longint'(row_vector_passes(config_value(f, 2)))
+                     * longint'(config_value(f, 1))
+                     * longint'((config_value(f, 0) + NUM_PARTITIONS - 1) / NUM_PARTITIONS);
+    end
+    watchdog_cycles = 30000 + ((work_cycles > 40 * longint'(output_total))
+                               ? work_cycles : 40 * longint'(output_total));
     if (test_name inside {"backpressure", "core_reset", "fab_reset"})
       watchdog_cycles = 2 * watchdog_cycles;
     if (test_name == "short_reset")
@@ -1248,7 +1266,7 @@ module fcu_top_tb;
             fail("no steady-state window for the figure");
           end else begin
             iterations = config_value(0, 2);
-            row_passes = CORE_COLUMNS * (iterations + 1) + iterations * iterations + iterations;
+            row_passes = row_vector_passes(iterations);
             unit_floor = NUM_PARTITIONS * CORE_COLUMNS * 425.0 / real'(row_passes);
             rate       = 4000.0 * real'(measure_last - measure_first) / real'(measure_end - measure_start);
             $display("steady state: %0d output beats in %0d cycles", measure_last - measure_first,
