@@ -26,7 +26,14 @@ the mutant build leaves them out.
    Mutant       Change                                       Reason
    ===========  ===========================================  =======================================================
    part 6       extra lower reads in ``fcu_pass_seq``        only in guard cycles; every run takes the same cycles
-   part 21, 27  stripe row bit 12 and iteration row bit 11   only rows of 2048 and more, and HEIGHT holds 11 bits
+   part 21      sign bit of the pass-0 row ignored           differs only in steps 0 to 7, whose pass rows wrap to
+                                                             4,088 to 4,095, and then only with more than 4,088
+                                                             rows filled; the fill runs at most five rows ahead
+                                                             of the step
+   part 27      iteration row bit 11 stuck at 0              throughput only: in the last steps of a stripe of
+                                                             2,045 rows or more, iterations run on rows past the
+                                                             last one, whose write-backs nothing reads (section
+                                                             1.1)
    part 26      drain test of the pass-0 run inverted        for N > 0 a drain after every pass, throughput only;
                                                              for N = 0 no drain, and the read-out still waits for
                                                              the pass-0 write-backs, so the iter0 run passes
@@ -54,6 +61,59 @@ lost-mark scenario with ``in_bwd`` ahead (commit 51b0dd6), and the mutant,
 applied to a scratch copy of the RTL, fails that run. The CI run at commit
 8261f72 gives the top 93.3% of all mutants and 95.0% of control mutants,
 with survivors 8, 28 and 91.
+
+1.1 Rows past 2047
+------------------
+
+The row tests of the sequencer compare twelve bits, although HEIGHT holds
+eleven: in the last steps of a stripe the pass-0 row runs to H + D - 9 and
+the iteration rows to H + D - 14 - 2k, past 2047 when H is near its
+greatest value. A one-line fault that compares only bits 10:0 of the pass-0
+row in ``pass_row_valid`` passed every run, since no case had a frame
+taller than 300 rows. It lets pass 0 run on the rows from 2048 on, whose
+low eleven bits lie inside the stripe, and the unit counts every core
+position of those rows out of window.
+
+The top's ``partial`` case now carries a second frame of one stripe and
+2,047 rows at N = MAX_ITERATIONS (``model/gen_cases.py``), and the bench's
+watchdog allows four cycles for each vector pass of a group row, which such
+a frame needs. With the fault applied to a scratch copy of the RTL, the
+``partial`` run fails at both units on the out-of-window count of the last
+frame, and passes without it.
+
+.. table:: The pass-0 row fault in the ``partial`` run
+
+   ==========  =====  ====================  ====================  ===============
+   Unit        N      OOW_COUNT read        OOW_COUNT expected    Pass-0 rows run
+                                                                  past the stripe
+   ==========  =====  ====================  ====================  ===============
+   fcu_top     5      0x11DA (4,570)        0x101A (4,122)        2048 to 2061
+   fcu8_top    6      0x21F7 (8,695)        0x1FF9 (8,185)        2048 to 2063
+   ==========  =====  ====================  ====================  ===============
+
+At six partitions the difference is 448, every core position of 14 rows in
+both fields.
+
+The same fault in the iteration rows is not caught. With bit 11 of every
+iteration row held at 0, and with that of iteration 1 alone, the six-partition
+``partial`` run passes in scratch copies: the iterations then run on rows
+2048 and on, whose write-backs go to window rows outside the frame that no
+read-out or later pass reads, and the run ends about a microsecond later. The
+bench does not time a frame's end, so this stays a survivor of the kind of
+partition 27. The partition bench has no stripe of 2,045 rows or more,
+which its mutant needs.
+
+The sign-off runs of this change (``--only lock,design,bench,coverage,mutants``
+at six partitions, ``--only lock,design,bench`` at eight) pass. The
+six-partition top kills 93.3% of its mutants (28 of 30) and 95.0% of the
+control mutants (19 of 20), with survivors 8, 28 and 91, as in CI at
+commit 8261f72. Run one after another with the bench that sign-off built,
+beside two layout runs and a CI run on the same machine, the twelve runs
+took 15.4 s at six partitions and 25.9 s at eight, against the 30 s of the
+design files; the ``partial`` run took 10.1 s and 16.9 s of that. With
+less beside it, the six-partition ``partial`` run took 5.7 s. The sign-off
+gatesim check, which runs every run on the tops' netlists, has not run
+with the longer ``partial`` run.
 
 2. Eight-partition unit
 =======================

@@ -80,10 +80,9 @@ partitions' mean leaf (run T69 met it). Its hand-off (`make
 handoff-fcu8-views`, manifest `runs/handoff-fcu8.rst`) read every file
 back.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed 13 of 13 steps
-at commit d19a233. The later commits change the eight-partition finish's
-round 3 and its recipe in the `Makefile`, which CI does not run, and
-documents.
+CI (`.ci/run` in a fresh clone with an empty HOME, THREADS=2) passed 13
+of 13 steps at commit 06185bc, which adds the top bench's tall frame; the
+commits after it change documents only.
 
 Closed in releases 1.2 and 2.1:
 
@@ -121,6 +120,13 @@ Closed in releases 1.2 and 2.1:
 - Every level rebuilt from an empty build folder at commit 0f39fe6 came
   out byte for byte as before (P33, T64, P35, T67), so the build repeats
   at a pinned thread count.
+- The sequencer's row tests compare twelve bits, and the top bench now
+  shows it: the `partial` case of both units carries a second frame of
+  one stripe and 2,047 rows (the greatest HEIGHT) at the greatest N, whose
+  last steps take the pass-0 row to 2048 and more. A fault that compares
+  only bits 10:0 of the pass-0 row passed every run before; it now fails
+  the `partial` run on the out-of-window count at both units (Surviving
+  mutants, section 1.1). No RTL changed.
 
 Open:
 
@@ -153,6 +159,15 @@ Open:
 - The six-partition top's first trunk net also runs on M5 (127.7 um, run
   T64), where the eight-partition trunk now runs on M7; its layout was not
   made again, since its partition pins (278.8 ps) are within its plan.
+- The same fault in the iteration rows (bit 11 held at 0) is not caught:
+  the iterations then run on rows past the last one, whose write-backs
+  nothing reads, and only the frame's end moves (by about one microsecond
+  in the `partial` run), which the bench does not time. It is of the kind
+  of the partition's survivor 27 (Surviving mutants, section 1.1).
+- The longer `partial` run has not been simulated on the tops' netlists.
+  The sign-off gatesim check runs every bench run on them, but the
+  sign-off runs of T64 and T72 predate the run, and the check needs the
+  laid-out levels. Its time at RTL is in Surviving mutants, section 1.1.
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup
