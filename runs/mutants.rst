@@ -111,9 +111,32 @@ commit 8261f72. Run one after another with the bench that sign-off built,
 beside two layout runs and a CI run on the same machine, the twelve runs
 took 15.4 s at six partitions and 25.9 s at eight, against the 30 s of the
 design files; the ``partial`` run took 10.1 s and 16.9 s of that. With
-less beside it, the six-partition ``partial`` run took 5.7 s. The sign-off
-gatesim check, which runs every run on the tops' netlists, has not run
-with the longer ``partial`` run.
+less beside it, the six-partition ``partial`` run took 5.7 s.
+
+The sign-off gatesim check runs every run on the tops' synthesised and
+final netlists, from three random starts and from all ones. All four
+levels were built again from an empty build folder in the main work tree
+on 27 December 2026 (flow files of commit afc2527), at the pinned thread
+counts. The partitions' views equal those of P33 and P35 byte for byte,
+and so do the eight-partition top's LEF and slow Liberty those of T72. On
+those databases the check passes with the longer ``partial`` run, 24 of
+24 items at each top. The six-partition top was signed off whole on them,
+after its partition: SIGNOFF PASS, 30 checks (sign-off run
+``fcu_top_b40``; setup +4.3 ps, hold +9.7 ps, 380.87 mW, as T64). The
+eight-partition top ran the gatesim check alone (``gs_fcu8_final``).
+
+.. table:: The ``partial`` run in the gatesim check, each of four starts
+
+   ==========  ======================  =====================
+   Top         Synthesised netlist     Final netlist
+   ==========  ======================  =====================
+   fcu_top     8.8 to 10.0 s           12.2 to 18.5 s
+   fcu8_top    19.7 to 21.3 s          35.2 to 38.5 s
+   ==========  ======================  =====================
+
+The times are wall times with other runs on the machine. The whole check
+took 316 s at six partitions, within the whole sign-off run, and 104 s at
+eight with 12 jobs.
 
 2. Eight-partition unit
 =======================

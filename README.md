@@ -126,7 +126,13 @@ Closed in releases 1.2 and 2.1:
   last steps take the pass-0 row to 2048 and more. A fault that compares
   only bits 10:0 of the pass-0 row passed every run before; it now fails
   the `partial` run on the out-of-window count at both units (Surviving
-  mutants, section 1.1). No RTL changed.
+  mutants, section 1.1). No RTL changed. The sign-off gatesim check passes
+  with the longer run on both tops' netlists, and the six-partition top
+  gives SIGNOFF PASS with it (30 checks, same figures as T64).
+- All four levels built again from an empty build folder on 27 December
+  2026 gave the views of P33, P35 and T72 byte for byte. The
+  eight-partition top's finish ran its rounds 1 2 3 3 under `make`, where
+  T72's second round 3 had been run by hand.
 
 Open:
 
@@ -164,10 +170,6 @@ Open:
   nothing reads, and only the frame's end moves (by about one microsecond
   in the `partial` run), which the bench does not time. It is of the kind
   of the partition's survivor 27 (Surviving mutants, section 1.1).
-- The longer `partial` run has not been simulated on the tops' netlists.
-  The sign-off gatesim check runs every bench run on them, but the
-  sign-off runs of T64 and T72 predate the run, and the check needs the
-  laid-out levels. Its time at RTL is in Surviving mutants, section 1.1.
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup
