@@ -120,10 +120,14 @@ on 27 December 2026 (flow files of commit afc2527), at the pinned thread
 counts. The partitions' views equal those of P33 and P35 byte for byte,
 and so do the eight-partition top's LEF and slow Liberty those of T72. On
 those databases the check passes with the longer ``partial`` run, 24 of
-24 items at each top. The six-partition top was signed off whole on them,
-after its partition: SIGNOFF PASS, 30 checks (sign-off run
-``fcu_top_b40``; setup +4.3 ps, hold +9.7 ps, 380.87 mW, as T64). The
-eight-partition top ran the gatesim check alone (``gs_fcu8_final``).
+24 items at each top. Each level was then signed off whole on them,
+partition first. Both partitions give SIGNOFF PASS with 29 checks. The
+six-partition top gives SIGNOFF PASS with 30 checks (sign-off run
+``fcu_top_b40``; setup +4.3 ps, hold +9.7 ps, 380.87 mW, as T64), and so
+does the eight-partition top (``fcu8_top_b40``; setup +1.6 ps, hold +7.0
+ps, 504.65 mW, as T72). The gate-level times below are those of the
+``gs_top_synth`` and ``gs_fcu8_synth`` runs (synthesised netlists),
+``fcu_top_b40`` and ``gs_fcu8_final`` (final netlists).
 
 .. table:: The ``partial`` run in the gatesim check, each of four starts
 

@@ -126,9 +126,10 @@ Closed in releases 1.2 and 2.1:
   last steps take the pass-0 row to 2048 and more. A fault that compares
   only bits 10:0 of the pass-0 row passed every run before; it now fails
   the `partial` run on the out-of-window count at both units (Surviving
-  mutants, section 1.1). No RTL changed. The sign-off gatesim check passes
-  with the longer run on both tops' netlists, and the six-partition top
-  gives SIGNOFF PASS with it (30 checks, same figures as T64).
+  mutants, section 1.1). No RTL changed. With the new bench every level
+  gives SIGNOFF PASS on its rebuilt databases: both partitions with 29
+  checks, both tops with 30 and the figures of T64 and T72, the gatesim
+  check included.
 - All four levels built again from an empty build folder on 27 December
   2026 gave the views of P33, P35 and T72 byte for byte. The
   eight-partition top's finish ran its rounds 1 2 3 3 under `make`, where
