@@ -15,21 +15,8 @@ set finish_route_every_wire 1
 # so round 2 swaps the paths under 20 ps at SS to LVT.
 set finish_setup_margin 20.0
 
-# Round 1 puts keep-out bands beside the trunk once every signal wire is
-# gone, ahead of its global route.
-if {$::env(FINISH_ROUND) == 1} {
-    source [file dirname [file normalize [info script]]]/trunk_keep_out.tcl
-    rename ::global_route ::global_route_of_router
-    proc ::global_route {args} {
-        global report_dir
-        if {![info exists ::trunk_bands]} {
-            write_def $report_dir/finish_trunk_wires.def
-            set ::trunk_bands [trunk_keep_out $report_dir/finish_trunk_wires.def]
-            file delete $report_dir/finish_trunk_wires.def
-        }
-        ::global_route_of_router {*}$args
-    }
-}
+# The keep-out bands beside the trunk come with the database from the route
+# stage (route.tcl), so every round routes around them.
 
 # Round 3 levels the partition clock pins on the database of round 2.
 if {$::env(FINISH_ROUND) == 3} {
