@@ -222,13 +222,24 @@ detailed_placement -max_displacement {2000 600}
 # ----------------------------------------------------------------------------
 # The trunk's buffers are now placed for good, so its nets are routed here,
 # ahead of the trees and the register level, and the level is read on
-# their wires (below). Their extraction is kept for that reading.
+# their wires (below). Their extraction is kept for that reading, and the
+# wires are then taken off again. Left in place through the trees, repairs
+# and legalisations of this stage, which place cells around their pins,
+# every trunk net had one pin not reached in the route stage's detailed
+# route, which stopped on DRT-0206 (run T75). The stage routes the same
+# nets again once its last cell is placed (below), as run T72 did, from
+# the same buffers and on the same kind of guides.
 source $flow_dir/fcu8_top/trunk_route.tcl
 route_trunk
 define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 set trunk_spef $build_dir/cts_trunk.spef
 write_spef $trunk_spef
+foreach net [$block getNets] {
+    if {[regexp {^core_clk_(trunk|split|branch)_\d+_net$} [$net getName]] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 # Arrivals at SS on the routed trunk. Only the trunk's nets have wires, so
 # the extraction times the path to each column driver's input; the column
@@ -497,4 +508,8 @@ report_clock_tree $report_dir/cts_fabric_tree.txt fab_clk ss core_clk
 report_utilisation $report_dir/cts_utilisation.txt
 report_corner_timing $report_dir/cts_timing.txt "after the tree and repair, placement parasitics"
 
+# ----------------------------------------------------------------------------
+# Trunk routes again
+# ----------------------------------------------------------------------------
+route_trunk
 save_stage cts
