@@ -148,18 +148,19 @@ set arrivals_after [partition_pin_arrivals]
 # ----------------------------------------------------------------------------
 # The tree stage levels the top's registers on the trunk routed alone, aimed
 # at the partitions' latest leaf from the view less 20 ps behind the pins'
-# mean. The channel's other wires then load the trunk and its split and
-# branches, and the pins come later than that reading while the registers'
-# path below the trunk's end does not: in run T76's route stage the pins read
-# 312.6 to 322.2 ps against 289.2 to 295.8 ps alone, and the registers' mean
-# lay 164 ps behind the pins' mean, where the partitions' earliest leaf lies
-# about 163 ps behind their pin (run T72). Here, on the routed extraction,
-# the registers' mean is brought to
-# the same aim by threshold swaps of the register side's shared LVT
-# buffers, one level at a time for every region alike: the register root,
-# then each region's first feed repeater, then each region's driver (LVT to
-# RVT, later), or the delay buffers ahead of the feeds (RVT to LVT,
-# earlier). A swap moves no wire.
+# mean. The channel's other wires then load the trunk, split and branches:
+# in run T76's route stage the pins read 312.6 to 322.2 ps against 289.2 to
+# 295.8 ps alone, and the registers' mean late arrival lay 200.6 ps behind
+# the pins' mean against the aim of 188.7 ps (the partitions' earliest and
+# mean leaves lie about 163 and 207 ps behind their pin, run T72). Here, on
+# the routed extraction,
+# the registers' mean is brought to the same aim by threshold swaps of
+# the register side, one level of the tree at a time, which every top
+# register passes once: the register root, the regions' first feed
+# repeaters and the region drivers from LVT to RVT (later), or the first
+# level of each region's tree, the region driver's loads, from RVT to LVT
+# (earlier). Each region's arrival then moves alike, so the top's own paths
+# keep their skew. A swap moves no wire.
 set channel [open [lindex [dict get $macro_libs ss] 0]]
 set view_text [read $channel]
 close $channel
@@ -176,24 +177,41 @@ proc top_register_mean {} {
     }
     return [expr {$sum / $count}]
 }
-set register_tolerance 5.0
-set register_levels {
-    later   {{^core_clk_registers$} {^core_clk_\w+_feed_0$} {^core_clk_(west|east|channel_\d)$}}
-    earlier {{^core_clk_\w+_feed_0_delay_}}
+
+# The buffers of one level of the top registers' tree
+proc register_level_cells {level} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set driver [regexp {^core_clk_(west|east|channel_\d)$} $name]
+        if {$level eq "root" && $name eq "core_clk_registers"
+            || $level eq "feed" && [regexp {^core_clk_\w+_feed_0$} $name]
+            || $level eq "driver" && $driver} {
+            lappend cells $inst
+        } elseif {$level eq "first" && $driver} {
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isOutputSignal] && [$load findITerm Y] ne "NULL"} { lappend cells $load }
+            }
+        }
+    }
+    return $cells
 }
+set register_tolerance 5.0
+set register_levels {later {root feed driver} earlier {first}}
 set pin_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals_after]] / [dict size $arrivals_after]}]
 set register_aim [expr {$pin_mean + $leaf_latest - 20.0}]
 set register_before [top_register_mean]
 set register_swaps {}
 foreach direction {later earlier} {
-    foreach pattern [dict get $register_levels $direction] {
+    foreach level [dict get $register_levels $direction] {
         set gap [expr {$register_aim - [top_register_mean]}]
         if {$direction eq "later" ? $gap <= $register_tolerance : $gap >= -$register_tolerance} break
         set from [expr {$direction eq "later" ? "L" : "R"}]
         set to [expr {$direction eq "later" ? "R" : "L"}]
-        foreach inst [$block getInsts] {
+        foreach inst [register_level_cells $level] {
             set master [[$inst getMaster] getName]
-            if {![regexp $pattern [$inst getName]] || ![string match *_75t_$from $master]} continue
+            if {![string match *_75t_$from $master]} continue
             set twin [string range $master 0 end-1]$to
             replace_cell [$inst getName] [lindex [get_lib_cells */$twin] 0]
             lappend register_swaps [list [$inst getName] $master $twin]
