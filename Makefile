@@ -537,8 +537,7 @@ route-fcu8-top: cts-fcu8-top
 	@$(STAGE) --stamp $(T8)/route.sha256 --log $(T8)/route.log \
 	    --output $(T8)/final.odb --output $(T8)/final.def --output $(T8)/final.spef \
 	    $(addprefix --input ,$(KIT_STAMP) $(FLOW_LIB) flow/lib/backend.tcl flow/lib/hardened.tcl flow/lib/route.tcl \
-	                         flow/fcu8_top/setup.tcl flow/fcu8_top/route.tcl flow/fcu8_top/trunk_keep_out.tcl \
-	                         $(call T8_BASE,route) $(T8_COMMON) \
+	                         flow/fcu8_top/setup.tcl flow/fcu8_top/route.tcl $(call T8_BASE,route) $(T8_COMMON) \
 	                         constraints/fcu8_top.sdc $(SIGNOFF_SDC) $(T8)/cts.odb) \
 	    -- env LEVEL=fcu8_top BUILD_DIR=$(ROOT)/$(T8) $(OPENROAD) flow/fcu8_top/route.tcl
 	@cat $(T8)/reports/route_summary.txt
@@ -565,7 +564,7 @@ eco-fcu8-top: route-fcu8-top
 T8F := build/fcu8_top_finish
 
 finish-fcu8-top: eco-fcu8-top
-	$(call finish,fcu8_top,$(T8),$(T8F),$(T8_COMMON) flow/fcu8_top/finish_trunk.tcl flow/lib/eco_swaps.tcl,3 3)
+	$(call finish,fcu8_top,$(T8),$(T8F),$(T8_COMMON) flow/fcu8_top/finish_trunk.tcl flow/fcu8_top/trunk_keep_out.tcl flow/lib/eco_swaps.tcl,3 3)
 
 final-fcu8-top: finish-fcu8-top eco-fcu8-partition
 	@$(STAGE) --stamp $(T8F)/final.sha256 --log $(T8F)/final.log \

@@ -30,10 +30,6 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set repeater_spacing 150.0
-# A column driver takes only the two short stubs to its partition pins.
-# BUFx12f has the input capacitance of BUFx16f and less delay on that load:
-# 3.1 ps earlier pins on round 1's database of run T72.
-set column_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 proc centre_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -104,7 +100,7 @@ foreach half {0 1} {
     set branch [place_clock_buffer core_clk_branch_$half $repeater_master $half_x $channel_y]
     [$branch findITerm A] connect [[$split findITerm Y] getNet]
     foreach column_x $half_columns {
-        set column [place_clock_buffer core_clk_column_$column_index $column_master $column_x $channel_y]
+        set column [place_clock_buffer core_clk_column_$column_index $repeater_master $column_x $channel_y]
         [$column findITerm A] connect [[$branch findITerm Y] getNet]
         foreach iterm [dict get $columns $column_x] {
             $iterm connect [[$column findITerm Y] getNet]
@@ -217,68 +213,15 @@ global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {2000 600}
 
-# ----------------------------------------------------------------------------
-# Trunk routes
-# ----------------------------------------------------------------------------
-# The trunk's buffers are now placed for good, so its nets are routed here,
-# ahead of the trees and the register level, and the level is read on
-# their wires (below). Their extraction is kept for that reading, and the
-# wires are then taken off again. Left in place through the trees, repairs
-# and legalisations of this stage, which place cells around their pins,
-# every trunk net had one pin not reached in the route stage's detailed
-# route, which stopped on DRT-0206 (run T75). The stage routes the same
-# nets again once its last cell is placed (below), as run T72 did, from
-# the same buffers and on the same kind of guides.
-source $flow_dir/fcu8_top/trunk_route.tcl
-route_trunk
-define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-set trunk_spef $build_dir/cts_trunk.spef
-write_spef $trunk_spef
-foreach net [$block getNets] {
-    if {[regexp {^core_clk_(trunk|split|branch)_\d+_net$} [$net getName]] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
-# Arrivals at SS on the routed trunk. Only the trunk's nets have wires, so
-# the extraction times the path to each column driver's input; the column
-# stub and every net below the trunk's end keep the M6 estimate. Returns
-# the mean partition pin and the trunk end (the register root's input) as
-# routed, and the trunk end on the estimate.
-proc routed_trunk_arrivals {} {
-    global trunk_spef
-    set_wire_rc -clock -layer M6
-    estimate_parasitics -placement
-    set estimated {}
-    foreach pin [get_pins {core_clk_column_*/A core_clk_registers/A}] {
-        dict set estimated [get_full_name $pin] [get_property $pin arrival_max_rise]
-    }
-    set pins {}
-    foreach pin [get_pins */core_clk] {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        if {![[$inst getMaster] isBlock]} continue
-        set column [[[[$inst findITerm core_clk] getNet] getFirstDriverInst] getName]
-        dict set pins [get_full_name $pin] [list $column [get_property $pin arrival_max_rise]]
-    }
-    read_spef $trunk_spef
-    set routed {}
-    foreach pin [get_pins {core_clk_column_*/A core_clk_registers/A}] {
-        dict set routed [get_full_name $pin] [get_property $pin arrival_max_rise]
-    }
-    estimate_parasitics -placement
-    set arrivals {}
-    dict for {name entry} $pins {
-        lassign $entry column estimate
-        lappend arrivals [expr {[dict get $routed $column/A] + $estimate - [dict get $estimated $column/A]}]
-    }
-    return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-                 [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-                 [dict get $routed core_clk_registers/A] [dict get $estimated core_clk_registers/A]]
-}
 set_propagated_clock [all_clocks]
-lassign [routed_trunk_arrivals] pin_mean pin_least pin_most
-puts [format "cts: partition pins %.1f to %.1f ps on the routed trunk" $pin_least $pin_most]
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [get_pins */core_clk] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+puts [format "cts: partition pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -288,35 +231,6 @@ clock_tree_synthesis -clk_nets [concat $region_nets fab_clk] -root_buf BUFx24_AS
     -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
     -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 40 \
     -distance_between_buffers 50 -apply_ndr none
-
-# The builder puts a root buffer of its own beside each region driver, as
-# that driver's only load, so every register of the top passed two drivers
-# in a row there: 62 to 73 ps at SS with 5% derate in run T72, whose top
-# registers came out 9 ps after the partitions' mean leaf. The region
-# driver takes the root buffer's loads and its BUFx24 drive.
-set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set roots_removed 0
-foreach name $region_nets {
-    set net [$block findNet $name]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] != 1} continue
-    set root [[lindex $loads 0] getInst]
-    if {![string match clkbuf_0_* [$root getName]]} continue
-    set root_net [[$root findITerm Y] getNet]
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        $iterm disconnect
-        $iterm connect $net
-    }
-    odb::dbInst_destroy $root
-    odb::dbNet_destroy $root_net
-    [$net getFirstDriverInst] swapMaster $root_master
-    incr roots_removed
-}
-puts "cts: $roots_removed tree root buffers behind the region drivers removed"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree $report_dir/cts_tree_built.txt core_clk ss core_clk
@@ -329,14 +243,12 @@ report_clock_tree $report_dir/cts_tree_built.txt core_clk ss core_clk
 # partition's view gives its latest leaf from its clock pin, and the
 # registers' mean is aimed 20 ps below it. Delay buffers go ahead of a
 # region's feed while its mean lies more than 10 ps below that level.
-# The partition pins are read on the routed trunk. The registers share the
-# trunk up to its end, and below it their feeds and trees are read with
-# clock wires estimated as M6, which the feeds' routes take: levelled on
-# the M5 estimate, the regions fed by long wires came out routed up to 80
-# ps earlier than the one levelled with delay buffers (run T40). In run
-# T72 the M6 estimate gave the registers' path below the trunk's end within
-# 1 ps of its routed figure, but the trunk's pins 28 ps later than routed,
-# and the registers came out 9 ps after the partitions' mean leaf.
+# The levels are read with clock wires estimated as M6, which the trunk's
+# and feeds' routes take. Levelled on the M5 estimate, the regions fed by
+# long wires came out routed up to 80 ps earlier than the one levelled with
+# delay buffers (run T40: east strip 534 ps, west strip 613 ps late at
+# SS), while the M6 estimate of the partition pins read within 3% of their
+# routed arrival.
 proc view_clock_paths {lib_file} {
     set channel [open $lib_file]
     set text [read $channel]
@@ -353,18 +265,17 @@ proc view_clock_paths {lib_file} {
     return $paths
 }
 lassign [view_clock_paths [lindex [dict get $macro_libs ss] 0]] leaf_earliest leaf_latest
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
 proc mean_pin_arrival {pins} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
     return [expr {$sum / [llength $pins]}]
 }
-lassign [routed_trunk_arrivals] pin_mean pin_least pin_most trunk_end_routed trunk_end_estimated
-set routed_level [expr {$pin_mean + $leaf_latest - 20.0}]
-set register_level [expr {$routed_level - $trunk_end_routed + $trunk_end_estimated}]
-puts [format "cts: partition pins %.1f ps on the routed trunk, leaves %.1f to %.1f ps from the pin" \
-          $pin_mean $leaf_earliest $leaf_latest]
-puts [format "cts: top registers aimed at %.1f ps on the routed trunk, %.1f ps on the estimate (trunk end %.1f ps routed, %.1f estimated)" \
-          $routed_level $register_level $trunk_end_routed $trunk_end_estimated]
+set partition_clock_pins [lmap iterm $partition_pins {get_pins "[[$iterm getInst] getName]/core_clk"}]
+set register_level [expr {[mean_pin_arrival $partition_clock_pins] + $leaf_latest - 20.0}]
+puts [format "cts: partition leaves %.1f to %.1f ps from the pin, top registers aimed at %.1f ps" \
+          $leaf_earliest $leaf_latest $register_level]
 dict for {region members} $regions {
     set clock_pins [lmap member $members {get_pins "[[[lindex $member 0] getInst] getName]/CLK"}]
     set start [dict get $region_starts $region]
@@ -467,15 +378,7 @@ repair_design -slew_margin 10 -cap_margin 10
 move_off_macros $partition_halo_x $partition_halo_y
 detailed_placement -max_displacement {2000 600}
 repair_timing -setup -setup_margin 10 -repair_tns 100
-# One call of the hold repair can stop with a few endpoints left (RSZ-0064):
-# in the trial of this tree it left the fabric lockup latch's link and three
-# synchroniser inputs at -184 to -196 ps at FF, and a second call mended
-# them with 78 buffers. The repair runs again while hold misses at FF.
 repair_timing -hold -hold_margin 5
-for {set round 2} {$round <= 3 && [sta::worst_slack -corner ff -min] < 0.0} {incr round} {
-    puts [format "cts: hold at FF %.1f ps after the repair, repair round %d" [sta::worst_slack -corner ff -min] $round]
-    repair_timing -hold -hold_margin 5
-}
 repair_static_tree scan_mode
 move_off_macros $partition_halo_x $partition_halo_y
 detailed_placement -max_displacement {2000 600}
@@ -509,7 +412,8 @@ report_utilisation $report_dir/cts_utilisation.txt
 report_corner_timing $report_dir/cts_timing.txt "after the tree and repair, placement parasitics"
 
 # ----------------------------------------------------------------------------
-# Trunk routes again
+# Trunk routes
 # ----------------------------------------------------------------------------
+source $flow_dir/fcu8_top/trunk_route.tcl
 route_trunk
 save_stage cts

@@ -15,29 +15,20 @@ set finish_route_every_wire 1
 # so round 2 swaps the paths under 20 ps at SS to LVT.
 set finish_setup_margin 20.0
 
-# The keep-out bands beside the trunk come with the database from the route
-# stage (route.tcl), so every round routes around them.
-
-# Every global route of the finish gives the trunk, split and branch nets
-# the guides of the tree stage's route (trunk_route.tcl: M6 along the
-# channel, M7 up the strip) in place of the global router's, so that the
-# detailed router, where it takes up part of one of them, routes it again
-# there. With the global router's guides, round 1's full route put 130 um
-# of the west branch net and 73 um of the third trunk net on M4 (run T76),
-# and the partition pins read 332.7 to 338.2 ps after round 2 against 312.7
-# to 318.3 ps in the ECO stage.
-source [file dirname [file normalize [info script]]]/trunk_route.tcl
-proc trunk_route_nets {} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[regexp {^core_clk_(trunk|split|branch)_\d+_net$} [$net getName]]} { lappend nets $net }
+# Round 1 puts keep-out bands beside the trunk once every signal wire is
+# gone, ahead of its global route.
+if {$::env(FINISH_ROUND) == 1} {
+    source [file dirname [file normalize [info script]]]/trunk_keep_out.tcl
+    rename ::global_route ::global_route_of_router
+    proc ::global_route {args} {
+        global report_dir
+        if {![info exists ::trunk_bands]} {
+            write_def $report_dir/finish_trunk_wires.def
+            set ::trunk_bands [trunk_keep_out $report_dir/finish_trunk_wires.def]
+            file delete $report_dir/finish_trunk_wires.def
+        }
+        ::global_route_of_router {*}$args
     }
-    return $nets
-}
-rename ::global_route ::global_route_of_router
-proc ::global_route {args} {
-    ::global_route_of_router {*}$args
-    trunk_guides
 }
 
 # Round 3 levels the partition clock pins on the database of round 2.

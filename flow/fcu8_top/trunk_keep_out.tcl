@@ -1,81 +1,20 @@
 # ============================================================================
 # trunk_keep_out.tcl
-# fcu8_top keep-out bands on M6 beside the core clock trunk, read by the
-# route stage ahead of its first global route
+# fcu8_top keep-out bands on M6 beside the core clock trunk, read by round 1
+# of the finish
 # ============================================================================
 
 # Routed alone in the tree stage, the trunk's nets read 288 to 298 ps to the
 # partition pins; routed among the channel's signal wires, 345 to 352 ps in
-# the route stage of run T72, where their coupling capacitance rose from 0
-# to 2 fF to 5 to 16 fF a net. Before the route stage's first global route,
-# each run of the trunk along the channel therefore gets an obstruction on
-# M6 above and below it: 0.288 um high, 0.08 um from the wire's edge (the
-# 0.072 um spacing that the kit asks of a wide shape), ending 1 um short of
-# the run's ends. A band stops short of the power straps on M6, of every
-# wire and via on M6 that the database holds then (the trunk's), and of
-# every trunk pin. No signal wire then runs on M6 within 0.44 um of the
-# trunk's runs.
-
-# Wire segments and vias of the regular nets in a DEF, as lists of net,
-# layer, x0, y0, x1, y1 (a via: net, VIAab, x, y, x, y, between Ma and Mb,
-# whatever its name). The bottom and top routing layer of each via name
-# come from the technology or the block.
-# A statement of the router's output climbs from a pin through its vias and
-# runs on whichever layer it reached, so the layer is followed through every
-# via of the statement (run T74's tree stage wrote the trunk's M6 runs so;
-# reading only statements that open on M6 found one run of ten).
-proc def_via_layers {name} {
-    global def_via_cache
-    if {![info exists def_via_cache($name)]} {
-        set via [[ord::get_db_tech] findVia $name]
-        if {$via eq "NULL"} { set via [[ord::get_db_block] findVia $name] }
-        set def_via_cache($name) [expr {$via eq "NULL" ? {} : \
-            [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
-    }
-    return $def_via_cache($name)
-}
-
-proc def_wire_segments {def_file} {
-    set channel [open $def_file]
-    set text [read $channel]
-    close $channel
-    set first [string first "\nNETS " $text]
-    set last [string first "\nEND NETS" $text]
-    if {$first < 0 || $last < 0} { error "trunk_keep_out: no NETS section in $def_file" }
-    set segments {}
-    foreach statement [split [string range $text $first $last] ";"] {
-        if {![regexp {^\s*-\s+(\S+)} $statement -> net]} continue
-        set layer ""
-        set previous {}
-        set tokens [regexp -all -inline {\(\s*[-0-9*]+\s+[-0-9*]+(?:\s+-?\d+)?\s*\)|\S+} $statement]
-        for {set index 0} {$index < [llength $tokens]} {incr index} {
-            set token [lindex $tokens $index]
-            if {$token in {ROUTED NEW FIXED COVER}} {
-                set layer [lindex $tokens [incr index]]
-                set previous {}
-            } elseif {$layer eq ""} {
-                continue
-            } elseif {[regexp {^\(\s*([-0-9*]+)\s+([-0-9*]+)} $token -> x y]} {
-                if {$x eq "*"} { set x [lindex $previous 0] }
-                if {$y eq "*"} { set y [lindex $previous 1] }
-                if {[llength $previous]} {
-                    lappend segments [list $net $layer {*}$previous $x $y]
-                }
-                set previous [list $x $y]
-            } elseif {[string match "+*" $token]} {
-                set layer ""
-            } elseif {[llength [set ends [def_via_layers $token]]]} {
-                lassign $ends lower upper
-                if {[llength $previous]} {
-                    lappend segments [list $net VIA[string range $lower 1 end][string range $upper 1 end] \
-                                          {*}$previous {*}$previous]
-                }
-                set layer [expr {$layer eq $lower ? $upper : $lower}]
-            }
-        }
-    }
-    return $segments
-}
+# the route stage (run T72), where their coupling capacitance rose from 0 to
+# 2 fF to 5 to 16 fF a net. Round 1 of the finish routes every signal wire
+# again, so before its global route each run of the trunk along the channel
+# gets an obstruction on M6 above and below it: 0.288 um high, 0.08 um from
+# the wire's edge (the 0.072 um spacing that the kit asks of a wide shape),
+# ending 1 um short of the run's ends. A band stops short of the power
+# straps on M6, of every wire and via on M6 that the round keeps (the
+# trunk's and the clock trees'), and of every trunk pin. No signal wire then
+# runs on M6 within 0.44 um of the trunk's runs.
 
 proc trunk_keep_out {def_file} {
     set block [ord::get_db_block]
@@ -95,18 +34,29 @@ proc trunk_keep_out {def_file} {
     # Runs on M6 of the trunk nets, and every other shape on M6 with a margin
     set runs {}
     set clear {}
-    foreach segment [def_wire_segments $def_file] {
-        lassign $segment current layer xa ya xb yb
-        if {$layer eq "M6"} {
+    set channel [open $def_file]
+    set in_nets 0
+    set current ""
+    while {[gets $channel line] >= 0} {
+        if {[string match "NETS *" $line]} { set in_nets 1 }
+        if {[string match "END NETS*" $line]} { set in_nets 0 }
+        if {!$in_nets} continue
+        if {[regexp {^\s*- (\S+)} $line -> name]} { set current $name }
+        if {[regexp {(?:ROUTED|NEW) M6 (?:TAPER )?\( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (-?\d+|\*) (-?\d+|\*)} $line -> xa ya xb yb]} {
+            if {$xb eq "*"} { set xb $xa }
+            if {$yb eq "*"} { set yb $ya }
             if {$current in $names && $ya == $yb && $xa != $xb} {
                 lappend runs [list $current [expr {min($xa, $xb)}] [expr {max($xa, $xb)}] $ya]
             }
             lappend clear [list [expr {min($xa, $xb) - $pad}] [expr {min($ya, $yb) - $half - $gap}] \
                                 [expr {max($xa, $xb) + $pad}] [expr {max($ya, $yb) + $half + $gap}] $current]
-        } elseif {$layer in {VIA56 VIA67}} {
-            lappend clear [list [expr {$xa - $pad}] [expr {$ya - $pad - $gap}] [expr {$xa + $pad}] [expr {$ya + $pad + $gap}] $current]
+        } elseif {[regexp {(?:ROUTED|NEW) (?:M5 \( (-?\d+) (-?\d+)(?: -?\d+)? \) VIA56|M6 \( (-?\d+) (-?\d+)(?: -?\d+)? \) VIA67)} $line -> x5 y5 x6 y6]} {
+            set x [expr {$x5 ne "" ? $x5 : $x6}]
+            set y [expr {$y5 ne "" ? $y5 : $y6}]
+            lappend clear [list [expr {$x - $pad}] [expr {$y - $pad - $gap}] [expr {$x + $pad}] [expr {$y + $pad + $gap}] $current]
         }
     }
+    close $channel
     set margin [expr {round(0.1 * $dbu)}]
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
