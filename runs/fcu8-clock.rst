@@ -301,3 +301,88 @@ fails that balance, which run T69 met. Insertion through both levels is
 573.7 ps at a top register and the skew 75.8 ps, within their limits.
 Levelling the registers against the routed trunk needs the trunk routed
 ahead of the levelling in the tree stage, and a new layout.
+
+8. Register level on the routed trunk
+======================================
+
+Runs T74 to T79 laid the eight-partition top out again from its tree stage
+on partition P35, with the flow of commits 9836af9, 602c50e and d4803f9, to
+level the top's registers on the trunk as routed and to keep the channel's
+wiring off it. None of them is signed off, and commit 620f1a6 takes the flow
+back to that of run T72, which stays the unit's top. The figures are at SS
+with 5% derate, from the flow's reports and from the clock hierarchy and
+flat timing checks on T76's finished database (both run here).
+
+What the flow changed:
+
+- The tree stage routes the trunk, split and branch nets as soon as their
+  buffers are placed, extracts them, and reads the partition pins on that
+  extraction (column stubs and every net below the trunk's end on the M6
+  estimate): 289.2 to 295.8 ps, where the M6 estimate read 347.5 to 348.5 ps.
+  The registers are aimed at 480.2 ps on the routed trunk, 512.6 ps on the
+  estimate (535.0 ps in T72).
+- The tool's root buffer beside each region driver is taken out, and the
+  driver, as a BUFx24, drives the tree's first level: in T72 every top
+  register passed 62 to 73 ps of two drivers in a row there.
+- The column drivers are BUFx12f; the tree stage's hold repair runs again
+  while hold misses at FF (in T74 one call left the fabric lockup latch's
+  link and three synchroniser inputs at -184 to -196 ps).
+- The keep-out bands beside the trunk come before the route stage's first
+  global route, and their reader follows the layer through every via of a
+  DEF statement: the old reader, which reads only statements that open on
+  M6, found one run of eight in T74's trunk.
+- Round 3 of the finish brings the registers' mean to the tree stage's aim
+  within 5 ps by threshold swaps that move no wire (T76: the delay buffers
+  ahead of the feeds; T78: one level of the tree at a time for every region
+  alike).
+
+What came out:
+
+- Left in place through the trees, repairs and legalisations, the trunk's
+  wires lost one pin each in the route stage's detailed route (T75,
+  DRT-0206). Routed again at the end of the tree stage, as in T72, they
+  routed clean (T76).
+- With the bands from the start, T76's route stage read the pins at 312.6
+  to 322.2 ps, and 312.7 to 318.3 ps after the ECO stage; the same route
+  stage without the bands (T77) read 329.6 to 333.8 ps, and T72's 344.7 to
+  351.7 ps.
+- The route stage's detailed route still took parts of the trunk onto M4:
+  130.2 um of the west branch net (15.6 um left on M6) and 72.8 um of the
+  third trunk net. Round 1 of the finish routes every signal wire again
+  around them, and their capacitance rose from 24.9 and 18.7 fF (ECO stage)
+  to 31.9 and 26.1 fF. After round 2 the pins read 332.7 to 338.2 ps; the
+  finish's own guides for the trunk (T78) changed nothing, since the M4
+  runs were already there.
+- The balance is met: T76's registers read 524.8 ps in the check, between
+  the partitions' earliest leaf (496.0 ps) and mean leaf (542.7 ps), and
+  T78's round 3 reads 535.0 ps before its level and 524.1 ps after it (aim
+  524.1 ps). T78's mean before the level, 535.0 ps, already lay 7.7 ps
+  below the mean leaf that the check reads on T76.
+- Hold is not: in T76 the delay buffers' swaps moved the regions unequally
+  (their counts differ by region), and flat timing read hold -0.5 ps in
+  func and -6.9 ps in shift at FF. In T78 round 3's clock pin mend fed the
+  two core reset synchroniser flops from a buffer 84 ps behind its input
+  net at FF, and the flow read -4.8 ps (core_rst_n removal) in func and
+  -12.7 ps (u_cdc.u_fab_running_sync) in shift.
+- T79, T78 with round 1 taking every clock wire off and routing the trunk
+  alone again before the rest, stopped when OpenROAD aborted in the
+  detailed router's write-back (free() in dbITerm::setAccessPoint).
+
+.. table:: Eight-partition top, T72 and T76, clock hierarchy check at SS
+
+   ==================================  ===================  ===================
+   Figure                              T72                  T76
+   ==================================  ===================  ===================
+   partition pins                      335.1 to 337.1 ps    333.0 to 338.5 ps
+   top registers' mean                 551.9 ps, outside    524.8 ps, within
+   partitions' earliest and mean leaf  497.9 and 542.9 ps   496.0 and 542.7 ps
+   top registers                       538.0 to 573.7 ps    484.2 to 563.1 ps
+   latest sink, skew                   573.7 ps, 75.8 ps    563.1 ps, 78.9 ps
+   flat hold at FF, func and shift     +7.0 and +7.0 ps     -0.5 and -6.9 ps
+   ==================================  ===================  ===================
+
+Two causes remain for the next layout. The route stage's detailed route
+reroutes parts of the trunk onto M4 although the trunk was routed alone on
+M6 and M7, so the trunk needs holding through the route stage (as special
+wiring, or with its own guides there), and round 3's clock pin mend and
+threshold swaps need a hold check that buffers, not only swaps.

@@ -127,6 +127,12 @@ router's marker count. Each run's record is named in the last column.
    T71  fcu8_top        route          stopped   n/a         n/a        n/a       n/a  n/a     n/a     eight-partition clock trees
    T72  fcu8_top        finishing ECO  +1.6      0           +7.0       0         0    n/a     n/a     eight-partition clock trees
    T73  fcu8_top        route          stopped   n/a         n/a        n/a       n/a  n/a     n/a     eight-partition clock trees
+   T74  fcu8_top        clock tree     +6.9      0           -193.9     n/a       n/a  n/a     n/a     eight-partition clock trees
+   T75  fcu8_top        route          stopped   n/a         n/a        n/a       n/a  n/a     n/a     eight-partition clock trees
+   T76  fcu8_top        finishing ECO  +3.3      0           -0.5       0         0    n/a     n/a     eight-partition clock trees
+   T77  fcu8_top        route          -26.9     -484.0      +0.2       0         0    n/a     n/a     eight-partition clock trees
+   T78  fcu8_top        finishing ECO  +22.0     0           -4.8       0         0    n/a     n/a     eight-partition clock trees
+   T79  fcu8_top        finishing ECO  stopped   n/a         n/a        n/a       n/a  n/a     n/a     eight-partition clock trees
    ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 Runs P33 to T57 are recorded in the record of releases 1.2 and 2.1,
@@ -193,6 +199,26 @@ separate folder of the tree stage with the trunk's spines kept four routing
 cells apart and keep-out bands placed in the tree stage; its second trunk
 net changed track at every routing tile edge again (174 vias), and it was
 stopped in its route stage.
+
+T74 to T79 are the eight-partition top laid out again from its tree stage
+on partition P35, to level the top's registers on the routed trunk
+(Eight-partition unit clock trees, section 8). Their flow is that of
+commits 9836af9, 602c50e and d4803f9, which the commit after them reverts.
+T74 was a trial of the tree stage in a separate folder, with the trunk
+routed ahead of the trees and left in place; its row gives the tree stage's
+timing, where one call of the hold repair left four crossing endpoints at
+-184 to -196 ps, and its route stage was stopped once the keep-out bands'
+reader had found one run of eight. T75 (under make, commit 9836af9) stopped
+in its route stage on DRT-0206, with one pin of every trunk net not
+reached. T76 (under make, commit 602c50e) routes the trunk again at the end
+of the tree stage and ran to its GDS; its row gives the flat timing check's
+functional figures (shift hold -6.9 ps), and it was not given to sign-off.
+T77 was T76's route stage without the keep-out bands, in a separate folder.
+T78 was T76's finish again in a separate folder from T76's ECO database, with
+the finish of commit d4803f9; its row gives the flow's figures after round
+3. T79 was T78 with round 1 routing the trunk alone again; OpenROAD aborted
+in the detailed router's write-back (free() in
+dbITerm::setAccessPoint) and it stopped in round 1.
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
 ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the

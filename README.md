@@ -81,8 +81,10 @@ handoff-fcu8-views`, manifest `runs/handoff-fcu8.rst`) read every file
 back.
 
 CI (`.ci/run` in a fresh clone with an empty HOME, THREADS=2) passed 13
-of 13 steps at commit 06185bc, which adds the top bench's tall frame; the
-commits after it change documents only.
+of 13 steps at commit 06185bc, which adds the top bench's tall frame, and
+at 602c50e. The commits after 06185bc change documents, or change the
+eight-partition top's flow and are reverted: the files of 620f1a6 are
+those of 64919ba.
 
 Closed in releases 1.2 and 2.1:
 
@@ -143,14 +145,30 @@ Open:
   trunk now runs straight on M7 and M6, and alone it carries the pins at
   288 to 298 ps; the rest is the capacitance that the channel's other
   wires add, the crossing wires on M5 and M7 above all (Eight-partition
-  unit clock trees, section 7).
+  unit clock trees, section 7). With the keep-out bands from the route
+  stage on, the pins read 312.7 to 318.3 ps after the ECO stage (run T76),
+  but the route stage's detailed route had moved parts of the trunk onto
+  M4, and the finish's full route then loaded them to 333.0 to 338.5 ps
+  (section 8 there); holding the trunk through the route stage is the
+  next step.
 - The eight-partition top's registers arrive 9.0 ps after the partitions'
   mean leaf (mean 551.9 ps against 542.9 ps, run T72), and the clock
   hierarchy check fails that balance. The tree stage levels them on an M6
   estimate of the trunk, which reads the routed pins 13 ps late; the
   trunk's routes come after that levelling. Insertion (573.7 ps) and skew
-  (75.8 ps) through both levels keep their limits. Mending it needs the
-  levelling on the routed trunk and a new layout from the tree stage.
+  (75.8 ps) through both levels keep their limits. A layout that levels
+  them on the routed trunk and again in the finish met the balance (run
+  T76: mean 524.8 ps between 496.0 and 542.7 ps) but missed hold at FF
+  (flat hold -0.5 ps in func, -6.9 ps in shift; -4.8 ps in run T78 after a
+  clock pin mend of round 3) and read the pins at 338.5 ps, since the route
+  stage's detailed route took 130 um of the west branch net and 73 um of
+  the third trunk net onto M4. It was not given to sign-off, and its flow
+  (commits 9836af9, 602c50e, d4803f9) is reverted at 620f1a6
+  (Eight-partition unit clock trees, section 8).
+- The keep-out bands' reader (`flow/fcu8_top/trunk_keep_out.tcl`) reads
+  only DEF statements that open on M6. On T72's DEF, where every run of the
+  trunk is a statement of its own, it found all ten runs; on a trunk routed
+  earlier in the tree stage it found one of eight (run T74).
 - The trunk's routes in the tree stage are the detailed router's, on guides
   of the flow's own: with the spacing rule the router changed track at
   every routing tile edge (158 vias on one net), and in a trial with the
