@@ -473,8 +473,9 @@ T63), that of rows 50 to 55 the third (runs T64 and T65), and that of
 rows 56 to 58 the fourth, in which the eight-partition unit alone was
 laid out again (runs P35 and T67 to
 T69), and that of row 59 the eight-partition top laid out again from its
-tree stage (run T72). Row 60 is open: its fix was tried in runs T74 to T79
-and reverted. Rows 42 to 49 hold in the third and fourth builds too.
+tree stage (run T72). Row 60 is open: its mends were laid out in runs T74
+to T80 and reverted. Rows 42 to 49 hold in the third and fourth builds
+too.
 
 .. table:: Findings of the rebuild
 
@@ -647,14 +648,12 @@ and reverted. Rows 42 to 49 hold in the third and fourth builds too.
    |     | levelling slowed the east ones to  |          | at SS again on M7 and M6.      |                    |             |
    |     | match.                             |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 60  | Run T72's top registers lie 9.0 ps | serious  | Tried (runs T74 to T79, flow   | clock hierarchy    | open: T76   |
-   |     | after the partitions' mean leaf    |          | of commits 9836af9 to d4803f9, | check, flat timing | met the     |
-   |     | (551.9 against 542.9 ps): the tree |          | reverted at 620f1a6): the tree |                    | balance     |
-   |     | stage levels them on an M6         |          | stage levels on the routed     |                    | (524.8 ps)  |
-   |     | estimate of the trunk, which reads |          | trunk, the route stage puts    |                    | but missed  |
-   |     | the routed pins 13 ps late.        |          | the keep-out bands on, and     |                    | hold at FF  |
-   |     |                                    |          | round 3 of the finish levels   |                    | (-6.9 ps,   |
-   |     |                                    |          | the registers by threshold     |                    | shift) and  |
-   |     |                                    |          | swaps.                         |                    | read pins   |
-   |     |                                    |          |                                |                    | 338.5 ps    |
+   | 60  | Run T72's top registers lie 9.0 ps | serious  | Tried and reverted: levelling  | clock hierarchy    | open: T80   |
+   |     | after the partitions' mean leaf    |          | on the routed trunk in the     | check, sign-off    | met the     |
+   |     | (551.9 against 542.9 ps): the tree |          | tree stage (T74 to T79), and   | clocks check       | balance     |
+   |     | stage levels them on an M6         |          | in round 3 of the finish by    |                    | (534.5 ps); |
+   |     | estimate of the trunk, which reads |          | threshold swaps, a level of    |                    | slew 72.6   |
+   |     | the routed pins 13 ps late.        |          | the tree at a time (T80).      |                    | ps at TT at |
+   |     |                                    |          |                                |                    | the core    |
+   |     |                                    |          |                                |                    | lockup      |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+

@@ -309,7 +309,8 @@ Runs T74 to T79 laid the eight-partition top out again from its tree stage
 on partition P35, with the flow of commits 9836af9, 602c50e and d4803f9, to
 level the top's registers on the trunk as routed and to keep the channel's
 wiring off it. None of them is signed off, and commit 620f1a6 takes the flow
-back to that of run T72, which stays the unit's top. The figures are at SS
+back to that of run T72, which stays the unit's top.
+The figures are at SS
 with 5% derate, from the flow's reports and from the clock hierarchy and
 flat timing checks on T76's finished database (both run here).
 
@@ -368,21 +369,39 @@ What came out:
   alone again before the rest, stopped when OpenROAD aborted in the
   detailed router's write-back (free() in dbITerm::setAccessPoint).
 
-.. table:: Eight-partition top, T72 and T76, clock hierarchy check at SS
+.. table:: Eight-partition top, T72, T76 and T80, clock hierarchy and flat timing checks at SS and FF
 
-   ==================================  ===================  ===================
-   Figure                              T72                  T76
-   ==================================  ===================  ===================
-   partition pins                      335.1 to 337.1 ps    333.0 to 338.5 ps
-   top registers' mean                 551.9 ps, outside    524.8 ps, within
-   partitions' earliest and mean leaf  497.9 and 542.9 ps   496.0 and 542.7 ps
-   top registers                       538.0 to 573.7 ps    484.2 to 563.1 ps
-   latest sink, skew                   573.7 ps, 75.8 ps    563.1 ps, 78.9 ps
-   flat hold at FF, func and shift     +7.0 and +7.0 ps     -0.5 and -6.9 ps
-   ==================================  ===================  ===================
+   ==================================  ===================  ===================  ===================
+   Figure                              T72                  T76                  T80
+   ==================================  ===================  ===================  ===================
+   partition pins                      335.1 to 337.1 ps    333.0 to 338.5 ps    335.1 to 337.1 ps
+   top registers' mean                 551.9 ps, outside    524.8 ps, within     534.5 ps, within
+   partitions' earliest and mean leaf  497.9 and 542.9 ps   496.0 and 542.7 ps   497.9 and 542.9 ps
+   top registers                       538.0 to 573.7 ps    484.2 to 563.1 ps    518.8 to 558.1 ps
+   latest sink, skew                   573.7 ps, 75.8 ps    563.1 ps, 78.9 ps    560.4 ps, 62.5 ps
+   flat hold at FF, func and shift     +7.0 and +7.0 ps     -0.5 and -6.9 ps     +5.5 and +5.5 ps
+   ==================================  ===================  ===================  ===================
 
 Two causes remain for the next layout. The route stage's detailed route
 reroutes parts of the trunk onto M4 although the trunk was routed alone on
 M6 and M7, so the trunk needs holding through the route stage (as special
-wiring, or with its own guides there), and round 3's clock pin mend and
-threshold swaps need a hold check that buffers, not only swaps.
+wiring, or with its own guides there), and round 3's clock pin mend needs a
+hold check that buffers, not only swaps.
+
+Round 3's register level alone, one level of the tree at a time for every
+region alike, was then added to T72's flow (commit 494cd20), and T72's
+finish ran again from its ECO database as run T80. Rounds 1 and 2 are
+T72's; round 3 read the registers' mean at 551.4 ps on round 2's
+extraction and swapped the region drivers' loads and then the leaf
+buffers to LVT (131 cells), which brought it to 534.6 ps, 10 ps short of
+its aim of 524.6 ps, since no level was left. The clock hierarchy check
+on T80 reads the mean at 534.5 ps (518.8 to 558.1 ps), 8.4 ps before the
+partitions' mean leaf of 542.9 ps; the latest sink is a partition leaf at
+560.4 ps and the skew through both levels 62.5 ps. The partition pins are
+T72's (335.1 to 337.1 ps). Flat timing reads setup +4.7 ps at SS and hold
++5.5 ps at FF in func, and hold +5.5 ps in shift. Sign-off failed its
+clocks check on one pin: scan_lockup_core/CLK read 72.6 ps of slew at TT
+(60 allowed) in func and shift. The last round 3 session had mended three
+west-strip flops' clock pins with a buffer fed from the net ahead of their
+leaf, which also clocks the latch, and no later session read the latch's
+slew. Commit 2b28cc1 takes the level out again; T80 is not delivered.

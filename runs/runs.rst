@@ -133,6 +133,7 @@ router's marker count. Each run's record is named in the last column.
    T77  fcu8_top        route          -26.9     -484.0      +0.2       0         0    n/a     n/a     eight-partition clock trees
    T78  fcu8_top        finishing ECO  +22.0     0           -4.8       0         0    n/a     n/a     eight-partition clock trees
    T79  fcu8_top        finishing ECO  stopped   n/a         n/a        n/a       n/a  n/a     n/a     eight-partition clock trees
+   T80  fcu8_top        finishing ECO  +4.7      0           +5.5       0         0    n/a     n/a     eight-partition clock trees
    ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 Runs P33 to T57 are recorded in the record of releases 1.2 and 2.1,
@@ -219,6 +220,12 @@ the finish of commit d4803f9; its row gives the flow's figures after round
 3. T79 was T78 with round 1 routing the trunk alone again; OpenROAD aborted
 in the detailed router's write-back (free() in
 dbITerm::setAccessPoint) and it stopped in round 1.
+T80 is T72's finish again under make from T72's ECO database, at commit
+494cd20, whose round 3 levels the top's registers by threshold swaps; its
+row gives the flat timing check's functional figures. Its sign-off failed
+the clocks check on one pin (scan_lockup_core/CLK, 72.6 ps of slew at TT),
+and commit 2b28cc1 reverts that round 3 (Eight-partition unit clock trees,
+section 8).
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
 ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the

@@ -76,15 +76,16 @@ own check passes on both but the clock hierarchy check, which fails on two
 figures: the partition clock pin latency (337.1 ps against 320 ps,
 pending in `signoff/pending`, and still above the 331.1 ps of release 2.0),
 and the balance of the top's registers, whose mean lies 9.0 ps after the
-partitions' mean leaf (run T69 met it). Its hand-off (`make
+partitions' mean leaf (run T69 met it; run T80, below, met it but failed
+sign-off). Its hand-off (`make
 handoff-fcu8-views`, manifest `runs/handoff-fcu8.rst`) read every file
 back.
 
 CI (`.ci/run` in a fresh clone with an empty HOME, THREADS=2) passed 13
 of 13 steps at commit 06185bc, which adds the top bench's tall frame, and
 at 602c50e. The commits after 06185bc change documents, or change the
-eight-partition top's flow and are reverted: the files of 620f1a6 are
-those of 64919ba.
+eight-partition top's flow and are reverted: every file but the documents
+is at 2b28cc1 as at 64919ba.
 
 Closed in releases 1.2 and 2.1:
 
@@ -154,17 +155,24 @@ Open:
 - The eight-partition top's registers arrive 9.0 ps after the partitions'
   mean leaf (mean 551.9 ps against 542.9 ps, run T72), and the clock
   hierarchy check fails that balance. The tree stage levels them on an M6
-  estimate of the trunk, which reads the routed pins 13 ps late; the
-  trunk's routes come after that levelling. Insertion (573.7 ps) and skew
-  (75.8 ps) through both levels keep their limits. A layout that levels
-  them on the routed trunk and again in the finish met the balance (run
-  T76: mean 524.8 ps between 496.0 and 542.7 ps) but missed hold at FF
-  (flat hold -0.5 ps in func, -6.9 ps in shift; -4.8 ps in run T78 after a
-  clock pin mend of round 3) and read the pins at 338.5 ps, since the route
-  stage's detailed route took 130 um of the west branch net and 73 um of
-  the third trunk net onto M4. It was not given to sign-off, and its flow
-  (commits 9836af9, 602c50e, d4803f9) is reverted at 620f1a6
-  (Eight-partition unit clock trees, section 8).
+  estimate of the trunk, which reads the routed pins 13 ps late. Insertion
+  (573.7 ps) and skew (75.8 ps) through both levels keep their limits.
+  Two mends were laid out and neither is delivered (Eight-partition unit
+  clock trees, section 8):
+  - levelling on the routed trunk in the tree stage (runs T74 to T79,
+    commits 9836af9, 602c50e and d4803f9, reverted at 620f1a6) met the
+    balance (run T76) but missed hold at FF (flat hold -6.9 ps in shift)
+    and read the pins at 338.5 ps, since the route stage's detailed route
+    took 130 um of the west branch net and 73 um of the third trunk net
+    onto M4;
+  - levelling in round 3 of the finish by threshold swaps, a level of the
+    tree at a time (run T80, commit 494cd20, reverted at 2b28cc1), brought
+    the mean to 534.5 ps, 8.4 ps before the mean leaf, with the latest sink
+    a partition leaf (560.4 ps), skew 62.5 ps and flat timing passing
+    (setup +4.7 ps, hold +5.5 ps); sign-off failed its clocks check on one
+    pin, `scan_lockup_core/CLK` at 72.6 ps of slew at TT (60 allowed), after
+    the last round 3 session's clock pin mend had put a buffer for three
+    west-strip flops on the latch's clock net.
 - The keep-out bands' reader (`flow/fcu8_top/trunk_keep_out.tcl`) reads
   only DEF statements that open on M6. On T72's DEF, where every run of the
   trunk is a statement of its own, it found all ten runs; on a trunk routed
