@@ -555,16 +555,20 @@ eco-fcu8-top: route-fcu8-top
 	@cat $(T8)/reports/eco_summary.txt $(T8)/reports/eco_vt_summary.txt
 
 # The last slew and shift hold misses of the routed top are mended on the
-# ECO's database, and the result is written beside it. Round 3 runs twice,
-# a session each: when it routes long nets again ahead of its mends, the
-# mends that follow in the same session find no clock pin or load over its
-# limit, since the timer no longer holds the round's parasitics (run T72:
-# setup -19.6 ps at SS after one session). The second session reads the
-# first one's extraction and makes them.
+# ECO's database, and the result is written beside it. Round 3 runs three
+# times, a session each: when it routes long nets again ahead of its mends,
+# the mends that follow in the same session find no clock pin or load over
+# its limit, since the timer no longer holds the round's parasitics (run
+# T72: setup -19.6 ps at SS after one session), so the second session reads
+# the first one's extraction and makes them. A clock pin mend of the second
+# session can load the net ahead of the leaf, where the core lockup latch
+# hangs: in run T80 it left the latch's clock pin at 72.6 ps of slew at TT
+# (60 allowed), and the third session reads the second one's extraction and
+# mends that pin (run T81).
 T8F := build/fcu8_top_finish
 
 finish-fcu8-top: eco-fcu8-top
-	$(call finish,fcu8_top,$(T8),$(T8F),$(T8_COMMON) flow/fcu8_top/finish_trunk.tcl flow/fcu8_top/trunk_keep_out.tcl flow/lib/eco_swaps.tcl,3 3)
+	$(call finish,fcu8_top,$(T8),$(T8F),$(T8_COMMON) flow/fcu8_top/finish_trunk.tcl flow/fcu8_top/trunk_keep_out.tcl flow/lib/eco_swaps.tcl,3 3 3)
 
 final-fcu8-top: finish-fcu8-top eco-fcu8-partition
 	@$(STAGE) --stamp $(T8F)/final.sha256 --log $(T8F)/final.log \

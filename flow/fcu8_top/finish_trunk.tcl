@@ -143,6 +143,92 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 set arrivals_after [partition_pin_arrivals]
 
+# ----------------------------------------------------------------------------
+# Top register level
+# ----------------------------------------------------------------------------
+# The tree stage levels the top's registers on an M6 estimate of the trunk,
+# aimed at the partitions' latest leaf from the view less 20 ps behind the
+# pins' mean. The routed trunk reads the pins earlier than that estimate:
+# in run T72 the registers' mean came out at 551.9 ps, 216 ps behind the
+# pins' mean against the aim of 188.7 ps, and 9.0 ps after the partitions'
+# mean leaf (542.9 ps). Here, on the routed extraction, the registers' mean
+# is brought to the same aim by threshold swaps of the register side, one
+# level of the tree at a time, which every top register passes once: the
+# register root, the regions' first feed repeaters and the region drivers
+# from LVT to RVT (later), or the first level of each region's tree (the
+# region driver's loads) and then the leaf buffers from RVT to LVT
+# (earlier). Each region's arrival then moves alike, so the top's own paths
+# keep their skew. A swap moves no wire.
+set channel [open [lindex [dict get $macro_libs ss] 0]]
+set view_text [read $channel]
+close $channel
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text -> leaf_latest]} {
+    error "finish_trunk: no max_clock_tree_path in the partition's slow view"
+}
+proc top_register_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# The buffers of one level of the top registers' tree
+proc register_level_cells {level} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set driver [regexp {^core_clk_(west|east|channel_\d)$} $name]
+        if {$level eq "root" && $name eq "core_clk_registers"
+            || $level eq "feed" && [regexp {^core_clk_\w+_feed_0$} $name]
+            || $level eq "driver" && $driver} {
+            lappend cells $inst
+        } elseif {$level eq "first" && $driver} {
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isOutputSignal] && [$load findITerm Y] ne "NULL"} { lappend cells $load }
+            }
+        }
+    }
+    # The leaf buffers: the drivers of the top registers' clock pins
+    if {$level eq "leaf"} {
+        foreach pin [all_registers -clock core_clk -clock_pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            set leaf [[$iterm getNet] getFirstDriverInst]
+            if {$leaf ne "NULL" && [$leaf findITerm A] ne "NULL" && $leaf ni $cells} { lappend cells $leaf }
+        }
+    }
+    return $cells
+}
+set register_tolerance 5.0
+set register_levels {later {root feed driver} earlier {first leaf}}
+set pin_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals_after]] / [dict size $arrivals_after]}]
+set register_aim [expr {$pin_mean + $leaf_latest - 20.0}]
+set register_before [top_register_mean]
+set register_swaps {}
+foreach direction {later earlier} {
+    foreach level [dict get $register_levels $direction] {
+        set gap [expr {$register_aim - [top_register_mean]}]
+        if {$direction eq "later" ? $gap <= $register_tolerance : $gap >= -$register_tolerance} break
+        set from [expr {$direction eq "later" ? "L" : "R"}]
+        set to [expr {$direction eq "later" ? "R" : "L"}]
+        foreach inst [register_level_cells $level] {
+            set master [[$inst getMaster] getName]
+            if {![string match *_75t_$from $master]} continue
+            set twin [string range $master 0 end-1]$to
+            replace_cell [$inst getName] [lindex [get_lib_cells */$twin] 0]
+            lappend register_swaps [list [$inst getName] $master $twin]
+        }
+    }
+}
+set register_after [top_register_mean]
+puts [format "finish_trunk: top registers' mean %.1f -> %.1f ps, aimed at %.1f ps (pins' mean %.1f ps), %d swaps" \
+          $register_before $register_after $register_aim $pin_mean [llength $register_swaps]]
+
 # Hold at FF after the swaps
 set hold_swaps [vt_swap_hold ff 6.0 40.0 4]
 
@@ -470,6 +556,11 @@ dict for {inst before} $arrivals_before {
 foreach entry $swaps {
     puts $channel [format "trunk buffer %-24s %-22s -> %s" {*}$entry]
 }
+puts $channel [format "top registers' mean, late at SS  %7.1f -> %7.1f ps (aim %.1f ps)" \
+                   $register_before $register_after $register_aim]
+foreach entry $register_swaps {
+    puts $channel [format "register clock buffer %-30s %-22s -> %s" {*}$entry]
+}
 puts $channel [format "%-32s %10d" "cells to RVT for hold" [llength $hold_swaps]]
 foreach entry $clock_mends {
     puts $channel [format "clock net %-40s %3d pins to %s" {*}$entry]
@@ -490,6 +581,7 @@ puts $channel [format "%-32s %10.1f ps" "hold WNS ff (func)" [sta::worst_slack -
 close $channel
 set channel [open $report_dir/finish_summary.txt a]
 puts $channel [format "%-32s %10d" "round 3: trunk buffers to RVT" [llength $swaps]]
+puts $channel [format "%-32s %10d" "round 3: register clock swaps" [llength $register_swaps]]
 puts $channel [format "%-32s %10d" "round 3: cells to RVT for hold" [llength $hold_swaps]]
 puts $channel [format "%-32s %10d" "round 3: clock pin buffers" [llength $clock_mends]]
 puts $channel [format "%-32s %10d" "round 3: load splits" [llength $net_mends]]
