@@ -473,9 +473,8 @@ T63), that of rows 50 to 55 the third (runs T64 and T65), and that of
 rows 56 to 58 the fourth, in which the eight-partition unit alone was
 laid out again (runs P35 and T67 to
 T69), and that of row 59 the eight-partition top laid out again from its
-tree stage (run T72). Row 60 is open: its mends were laid out in runs T74
-to T80 and reverted. Rows 42 to 49 hold in the third and fourth builds
-too.
+tree stage (run T72), and that of row 60 its finish run again (run T81).
+Rows 42 to 49 hold in the third and fourth builds too.
 
 .. table:: Findings of the rebuild
 
@@ -648,12 +647,12 @@ too.
    |     | levelling slowed the east ones to  |          | at SS again on M7 and M6.      |                    |             |
    |     | match.                             |          |                                |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+
-   | 60  | Run T72's top registers lie 9.0 ps | serious  | Tried and reverted: levelling  | clock hierarchy    | open: T80   |
-   |     | after the partitions' mean leaf    |          | on the routed trunk in the     | check, sign-off    | met the     |
-   |     | (551.9 against 542.9 ps): the tree |          | tree stage (T74 to T79), and   | clocks check       | balance     |
-   |     | stage levels them on an M6         |          | in round 3 of the finish by    |                    | (534.5 ps); |
-   |     | estimate of the trunk, which reads |          | threshold swaps, a level of    |                    | slew 72.6   |
-   |     | the routed pins 13 ps late.        |          | the tree at a time (T80).      |                    | ps at TT at |
-   |     |                                    |          |                                |                    | the core    |
-   |     |                                    |          |                                |                    | lockup      |
+   | 60  | Run T72's top registers lie 9.0 ps | serious  | Round 3 of the finish levels   | clock hierarchy    | passes, T81 |
+   |     | after the partitions' mean leaf    |          | the registers' mean on the     | check, sign-off    | (mean 535.2 |
+   |     | (551.9 against 542.9 ps): the tree |          | routed extraction by threshold | clocks check       | ps, mean    |
+   |     | stage levels them on an M6         |          | swaps, a level of the tree at  |                    | leaf 542.9  |
+   |     | estimate of the trunk, which reads |          | a time, and runs three times,  |                    | ps)         |
+   |     | the routed pins 13 ps late.        |          | the third for the core lockup  |                    |             |
+   |     |                                    |          | latch's clock pin (72.6 ps at  |                    |             |
+   |     |                                    |          | TT in T80).                    |                    |             |
    +-----+------------------------------------+----------+--------------------------------+--------------------+-------------+

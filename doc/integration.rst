@@ -499,11 +499,6 @@ pass on both. The items below are open; the chip may see them.
   share is the capacitance that the channel's crossing wires add to it
   (Eight-partition unit clock trees, section 7); the rest of the hierarchy
   keeps its limits.
-- The eight-partition top's registers arrive 9.0 ps after the partitions'
-  mean leaf (mean 551.9 ps against 542.9 ps, run T72), which the clock
-  hierarchy check fails: the tree stage levels them on an M6 estimate of
-  the trunk, which reads the routed pins 13 ps late. Insertion and skew
-  through both levels keep their limits.
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup
@@ -515,8 +510,9 @@ pass on both. The items below are open; the chip may see them.
   ``cfg_low_weight[6]`` path into partition 7. The eight-partition finish
   keeps 60 ps of view slack at the partition inputs, which is less than
   the larger gap; flat setup was +7.0 ps in run T69, where the second
-  worst flat endpoint was that path at +7.1 ps, and is +1.6 ps in run T72,
-  on ``out_bwd_ready`` into the ``out_bwd`` output registers. The
+  worst flat endpoint was that path at +7.1 ps, and is +4.7 ps in run T81
+  (+1.6 ps in run T72, on ``out_bwd_ready`` into the ``out_bwd`` output
+  registers). The
   six-partition finish has no such margin, and its flat setup is +4.3 ps
   (run T64).
 - The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
@@ -524,7 +520,7 @@ pass on both. The items below are open; the chip may see them.
   levels reads the partition scan inputs up to 18.6 ps worse than the
   partition's view (run T63), so the finish keeps 35 ps of shift hold at
   those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
-  T64) and +7.0 ps in the eight-partition unit (run T72).
+  T64) and +6.6 ps in the eight-partition unit (run T81).
 - The six-partition top's clock nets below the trunk carry no spacing rule;
   the eight-partition flow has one.
 - The procedures of ``flow/lib/eco_edits.tcl`` read the timer's path objects
@@ -575,7 +571,7 @@ The eight-partition unit holds eight copies of the partition in two rows of
 four and accepts N up to 6. Its modules keep the names ``fcu_partition`` and
 ``fcu_top``, so the chip sees the cells, ports, clocks, resets and modes of
 release 1.x, with scan ports of 68 bits (Montbard-FCU interface, section 7).
-Its figures come from the build of release 2.1 (runs P35 and T72, the
+Its figures come from the build of release 2.1 (runs P35 and T81, the
 record of releases 1.2 and 2.1) unless a run is named, and section 14.7
 gives the measured figures that the chip's integration needs.
 
@@ -638,8 +634,9 @@ behind the same stages. The trunk, split and branch nets run on M7 up the
 strip and M6 along the channel, routed ahead of every other net, with
 obstructions on M6 beside their runs in the channel that keep signal wires
 0.44 um away. The top's registers are fed in six regions from the trunk and
-are meant to lie between the partitions' earliest and mean leaves; in run
-T72 their mean lies 9.0 ps after the mean leaf (section 13). Every other
+lie between the partitions' earliest and mean leaves (run T81: mean 535.2
+ps against 497.9 and 542.9 ps), which round 3 of the finish sets on the
+routed extraction by threshold swaps. Every other
 clock net of the top has double spacing on M5 to M7. Inside the partition the tree
 of section 4.1 is built with LVT buffers throughout.
 
@@ -647,8 +644,8 @@ The insertion delay of the latest sink through both levels is limited to
 600 ps at SS and the skew to 100 ps, as in release 1.x. The top and the
 partition share the delay as the specification gives in section 15.4 (320
 ps to the partition pins and 230 ps of mean leaf in the partition). Routed
-(run T72), the latest sink, a top register, arrives at 573.7 ps, with 75.8
-ps of skew, and the partition's mean leaf is 206.9 ps. The partition pins
+(run T81), the latest sink, a partition leaf, arrives at 560.4 ps, with
+62.5 ps of skew, and the partition's mean leaf is 206.9 ps. The partition pins
 arrive at 335.1 to 337.1 ps, 17.1 ps over their share, with the trunk
 routed on its own on M7 and M6 (Eight-partition unit clock trees, section
 7). A neighbour on the same clock root balances its sinks against the
@@ -720,7 +717,7 @@ at the top, and the IR share check counts the eight partition copies. At
 ---------------------
 
 The figures that the chip's integration needs are given below, from the
-build of release 2.1 (runs P35 and T72) and its own checks.
+build of release 2.1 (runs P35 and T81) and its own checks.
 
 .. table:: Measured figures, eight-partition unit
 
@@ -728,12 +725,12 @@ build of release 2.1 (runs P35 and T72) and its own checks.
    Figure                                           Value
    ===============================================  ================================================
    Sign-off, partition and top                      SIGNOFF PASS at both levels
-   Setup at SS, partition and top                   +13.0 and +1.6 ps
-   Hold at FF, partition and top                    +16.7 and +7.0 ps
-   Insertion delay and skew through both levels     573.7 ps (latest register, the top's) and
-                                                    75.8 ps at SS
+   Setup at SS, partition and top                   +13.0 and +4.8 ps
+   Hold at FF, partition and top                    +16.7 and +6.6 ps
+   Insertion delay and skew through both levels     560.4 ps (latest sink, a partition leaf) and
+                                                    62.5 ps at SS
    Partition clock pins                             335.1 to 337.1 ps at SS (budget 320 ps)
-   Flat timing, func                                setup +1.6 ps at SS, hold +7.0 ps at FF
+   Flat timing, func                                setup +4.7 ps at SS, hold +6.6 ps at FF
    Static IR drop, partition plus top               VDD 0.454 + 1.302 = 1.755%, VSS 0.445 + 1.293 = 1.738%
    Power, partition and top                         62.1 and 504.7 mW
    Scan shift simulation                            68 chains, longest 761 flops

@@ -1502,6 +1502,12 @@ driver. Delay buffers ahead of a
 region's feed set its mean arrival 20 ps below the latest leaf of the
 partition view, read with the clock wires estimated as M6, which the trunk
 and the feeds take. A skew trim then keeps the registers within 35 ps.
+The routed trunk reads the pins earlier than that estimate, so the last
+round of the top's finish reads the registers' mean on the routed
+extraction and brings it towards the same aim by threshold swaps that move
+no wire, one level of the tree at a time for every region alike (the
+register root, the first feed repeaters and the region drivers towards
+RVT, or the region drivers' loads and then the leaf buffers towards LVT).
 Levelled on the M5 estimate, the regions came out routed from 534 to 613 ps
 late at SS (run T40), because the estimate overstates the long feeds; on
 the M6 estimate they came out from 529 to 562 ps (run T41). A
@@ -1558,10 +1564,10 @@ the figures through both levels.
                                                                                (T37)
    Partition mean leaf, tree stage, release 2.1    211.6 ps (P35)
    Partition skew, tree stage, release 2.1         24.9 ps (P35)
-   Partition mean leaf, routed, release 2.1        206.9 ps (T72)
-   Partition register skew, routed, release 2.1    26.8 ps (T72)
-   Partition clock pins, routed, release 2.1       335.1 to 337.1 ps (T72)
-   Latest sink and skew, routed, release 2.1       573.7 and 75.8 ps (T72)
+   Partition mean leaf, routed, release 2.1        206.9 ps (T81)
+   Partition register skew, routed, release 2.1    26.8 ps (T81)
+   Partition clock pins, routed, release 2.1       335.1 to 337.1 ps (T81)
+   Latest sink and skew, routed, release 2.1       560.4 and 62.5 ps (T81)
    ==============================================  ==========================  ===================
 
 On placement estimates release 1.x's partition tree read 16 ps above its
@@ -1569,17 +1575,19 @@ routed mean leaf, and its partition pins about 20 ps above their routed
 arrival. The 230 and 320 ps limits apply to the routed figures.
 
 Routed, the partition pins miss their 320 ps share by 11 ps in release 2.0
-(run T45) and by 17.1 ps in release 2.1 (335.1 to 337.1 ps, run T72). Three
+(run T45) and by 17.1 ps in release 2.1 (335.1 to 337.1 ps, run T81). Three
 trunks were tried on the same floorplan: BUFx16f repeaters 150 um apart,
 BUFx24 repeaters 110 um apart and BUFx16f repeaters on 0.12 to 0.16 um wide
 wires. The first is kept as the fastest (Eight-partition unit clock trees,
 section 4), routed on its own on M7 and M6 (section 7 there). The latest
 sink and the skew through both levels stay within 600 and 100 ps in both
-releases: 573.7 and 75.8 ps in release 2.1 (run T72), where partition P35
-reads 206.9 ps of mean leaf behind its pin and 26.8 ps of register skew.
-The top's registers lie 9.0 ps after the partitions' mean leaf in run T72
-(mean 551.9 ps against 542.9 ps), since they are levelled on an M6
-estimate of the trunk that now reads the pins 13 ps late.
+releases: 560.4 and 62.5 ps in release 2.1 (run T81), where partition P35
+reads 206.9 ps of mean leaf behind its pin and 26.8 ps of register skew,
+and the latest sink is a partition leaf. The top's registers' mean lies at
+535.2 ps, between the partitions' earliest leaf (497.9 ps) and mean leaf
+(542.9 ps); levelled in the tree stage alone, on an M6 estimate of the
+trunk that reads the pins 13 ps late, it lay 9.0 ps after the mean leaf
+(run T72).
 
 15.5 Flow gaps closed
 ---------------------

@@ -309,7 +309,7 @@ Runs T74 to T79 laid the eight-partition top out again from its tree stage
 on partition P35, with the flow of commits 9836af9, 602c50e and d4803f9, to
 level the top's registers on the trunk as routed and to keep the channel's
 wiring off it. None of them is signed off, and commit 620f1a6 takes the flow
-back to that of run T72, which stays the unit's top.
+back to that of run T72; run T81 (end of this section) is the unit's top.
 The figures are at SS
 with 5% derate, from the flow's reports and from the clock hierarchy and
 flat timing checks on T76's finished database (both run here).
@@ -404,4 +404,10 @@ clocks check on one pin: scan_lockup_core/CLK read 72.6 ps of slew at TT
 (60 allowed) in func and shift. The last round 3 session had mended three
 west-strip flops' clock pins with a buffer fed from the net ahead of their
 leaf, which also clocks the latch, and no later session read the latch's
-slew. Commit 2b28cc1 takes the level out again; T80 is not delivered.
+slew. Commit 2b28cc1 took the level out again. Run T81 is T80 with a
+third round 3 session on T80's finished database, which found the latch's
+pin over 62 ps at SS and gave it a buffer of its own beside it; commit
+fe912d5 puts the level back with that session. The check reads T81's
+registers at 535.2 ps (518.4 to 558.1 ps), the latest sink and skew as
+T80's, and flat timing setup +4.7 ps and hold +6.6 ps at FF in func and
+shift. Sign-off gives SIGNOFF PASS with 29 checks (setup +4.8 ps at SS, hold +6.6 ps at FF, worst clock pin slew 48.9 ps at TT).

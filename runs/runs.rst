@@ -134,6 +134,7 @@ router's marker count. Each run's record is named in the last column.
    T78  fcu8_top        finishing ECO  +22.0     0           -4.8       0         0    n/a     n/a     eight-partition clock trees
    T79  fcu8_top        finishing ECO  stopped   n/a         n/a        n/a       n/a  n/a     n/a     eight-partition clock trees
    T80  fcu8_top        finishing ECO  +4.7      0           +5.5       0         0    n/a     n/a     eight-partition clock trees
+   T81  fcu8_top        finishing ECO  +4.8      0           +6.6       0         0    n/a     n/a     eight-partition clock trees
    ===  ==============  =============  ========  ==========  =========  ========  ===  ======  ======  =============================
 
 Runs P33 to T57 are recorded in the record of releases 1.2 and 2.1,
@@ -225,7 +226,11 @@ T80 is T72's finish again under make from T72's ECO database, at commit
 row gives the flat timing check's functional figures. Its sign-off failed
 the clocks check on one pin (scan_lockup_core/CLK, 72.6 ps of slew at TT),
 and commit 2b28cc1 reverts that round 3 (Eight-partition unit clock trees,
-section 8).
+section 8). T81 is T80 with a third round 3 session on T80's finished
+database, in a separate folder at seven threads, which mended the latch's
+clock pin; commit fe912d5 puts the level back and runs round 3 three
+times, and T81's databases are the build folder's. Its row gives sign-off's
+setup and hold.
 
 The cell counts include taps. P1 and P2 ran on earlier RTL than P3, which
 ran on the RTL of commit 01059a5, as all later runs did. T4 to T6 place the

@@ -18,14 +18,14 @@ fcu8_top,core_area_um2,181422
 fcu8_top,die_area_um2,184842
 fcu8_top,excepted_endpoints,277
 fcu8_top,exceptions,9
-fcu8_top,hold_slack_ns,0.006955
+fcu8_top,hold_slack_ns,0.006559
 fcu8_top,max_delays_ns,1.122
 fcu8_top,period_ns,1.122
-fcu8_top,power_mw,504.653
-fcu8_top,setup_slack_ns,0.001552
+fcu8_top,power_mw,504.734
+fcu8_top,setup_slack_ns,0.00483
 fcu8_top,synth_cells,13352
 fcu8_top,timed_endpoints,14752
-fcu8_top,wire_length_um,231001
+fcu8_top,wire_length_um,231000
 fcu_partition,bench_vector_passes_per_kcycle,464.3
 fcu_partition,cell_area_um2,7218.72
 fcu_partition,core_area_um2,19399.6

@@ -34,7 +34,9 @@ six-partition top of run T64 byte for byte (every hand-off file but the
 GDS and SPEF, whose headers carry the date), and built the eight-partition
 top of run T67, whose finish ran again as runs T68 and T69. The
 eight-partition top was then laid out again from its tree stage as run T72
-(commits 3549c08 to c43409e, section Release 2.1), which gives the figures
+(commits 3549c08 to c43409e, section Release 2.1), and its finish ran
+again from T72's ECO database as run T81 at commit fe912d5, whose round 3
+levels the top's registers on the routed extraction; T81 gives the figures
 of release 2.1's top. Each level was signed off with `signoff run
 signoff/LEVEL.toml --record`, and the own checks of
 `scripts/signoff_all.sh` ran by hand on the same databases. Figures that
@@ -71,13 +73,12 @@ read every file back. Both levels also gave SIGNOFF PASS with the release
 bars (`signoff run signoff/LEVEL.toml --release`, third build; not run
 again on the rebuild, whose databases are the same).
 
-Release 2.1 gives SIGNOFF PASS at both levels (runs P35 and T72). Every
-own check passes on both but the clock hierarchy check, which fails on two
-figures: the partition clock pin latency (337.1 ps against 320 ps,
-pending in `signoff/pending`, and still above the 331.1 ps of release 2.0),
-and the balance of the top's registers, whose mean lies 9.0 ps after the
-partitions' mean leaf (run T69 met it; run T80, below, met it but failed
-sign-off). Its hand-off (`make
+Release 2.1 gives SIGNOFF PASS at both levels (runs P35 and T81). Every
+own check passes on both but the clock hierarchy check, which fails on one
+figure: the partition clock pin latency (337.1 ps against 320 ps, pending
+in `signoff/pending`, and still above the 331.1 ps of release 2.0). The
+top's registers lie between the partitions' earliest and mean leaves
+(mean 535.2 ps against 497.9 and 542.9 ps, run T81). Its hand-off (`make
 handoff-fcu8-views`, manifest `runs/handoff-fcu8.rst`) read every file
 back.
 
@@ -85,7 +86,8 @@ CI (`.ci/run` in a fresh clone with an empty HOME, THREADS=2) passed 13
 of 13 steps at commit 06185bc, which adds the top bench's tall frame, and
 at 602c50e. The commits after 06185bc change documents, or change the
 eight-partition top's flow and are reverted: every file but the documents
-is at 2b28cc1 as at 64919ba.
+is at 2b28cc1 as at 64919ba; fe912d5 then changes the eight-partition
+finish, which CI does not run.
 
 Closed in releases 1.2 and 2.1:
 
@@ -119,7 +121,7 @@ Closed in releases 1.2 and 2.1:
   timing needs, and the trunk routed on its own on M7 and M6 with keep-out
   bands beside it, which brought the partition pins from 351.4 to 357.2 ps
   (run T69) to 335.1 to 337.1 ps (run T72), spread 2.0 ps. Insertion
-  through both levels is 573.7 ps (609.3 ps in run T65).
+  through both levels is 560.4 ps (run T81; 609.3 ps in run T65).
 - Every level rebuilt from an empty build folder at commit 0f39fe6 came
   out byte for byte as before (P33, T64, P35, T67), so the build repeats
   at a pinned thread count.
@@ -137,6 +139,21 @@ Closed in releases 1.2 and 2.1:
   2026 gave the views of P33, P35 and T72 byte for byte. The
   eight-partition top's finish ran its rounds 1 2 3 3 under `make`, where
   T72's second round 3 had been run by hand.
+- The eight-partition top's registers lie between the partitions' earliest
+  and mean leaves again (design review, row 60). Round 3 of the finish
+  reads their mean late arrival on round 2's extraction and brings it
+  towards the tree stage's aim by threshold swaps that move no wire, one
+  level of the tree at a time for every region alike (the region drivers'
+  loads, then the leaf buffers, to LVT: 131 cells). Run T81, T72's finish
+  again from its ECO database, reads the mean at 535.2 ps (551.9 ps in
+  T72), 7.7 ps before the partitions' mean leaf (542.9 ps); the latest sink
+  is a partition leaf (560.4 ps), and the skew through both levels is 62.5
+  ps (75.8 ps in T72). Its rounds 1, 2, 3 and 3 ran under `make` as run
+  T80, whose sign-off failed its clocks check on the core lockup latch's
+  clock pin (72.6 ps of slew at TT, 60 allowed) after a clock pin mend of
+  the second round 3 session loaded the latch's net; the finish now runs
+  round 3 a third time, which mends that pin, and T81 is T80 with that
+  session.
 
 Open:
 
@@ -152,27 +169,18 @@ Open:
   M4, and the finish's full route then loaded them to 333.0 to 338.5 ps
   (section 8 there); holding the trunk through the route stage is the
   next step.
-- The eight-partition top's registers arrive 9.0 ps after the partitions'
-  mean leaf (mean 551.9 ps against 542.9 ps, run T72), and the clock
-  hierarchy check fails that balance. The tree stage levels them on an M6
-  estimate of the trunk, which reads the routed pins 13 ps late. Insertion
-  (573.7 ps) and skew (75.8 ps) through both levels keep their limits.
-  Two mends were laid out and neither is delivered (Eight-partition unit
-  clock trees, section 8):
-  - levelling on the routed trunk in the tree stage (runs T74 to T79,
-    commits 9836af9, 602c50e and d4803f9, reverted at 620f1a6) met the
-    balance (run T76) but missed hold at FF (flat hold -6.9 ps in shift)
-    and read the pins at 338.5 ps, since the route stage's detailed route
-    took 130 um of the west branch net and 73 um of the third trunk net
-    onto M4;
-  - levelling in round 3 of the finish by threshold swaps, a level of the
-    tree at a time (run T80, commit 494cd20, reverted at 2b28cc1), brought
-    the mean to 534.5 ps, 8.4 ps before the mean leaf, with the latest sink
-    a partition leaf (560.4 ps), skew 62.5 ps and flat timing passing
-    (setup +4.7 ps, hold +5.5 ps); sign-off failed its clocks check on one
-    pin, `scan_lockup_core/CLK` at 72.6 ps of slew at TT (60 allowed), after
-    the last round 3 session's clock pin mend had put a buffer for three
-    west-strip flops on the latch's clock net.
+- The tree stage still levels the eight-partition top's registers on an
+  M6 estimate of the trunk, which reads the routed pins 13 ps late, and
+  round 3 of the finish mends the balance afterwards by swaps; it reached
+  535.2 ps, 10.6 ps after its aim of 524.6 ps, since no level was left to
+  swap. Levelling on the routed trunk in the tree stage (runs T74 to T79,
+  commits 9836af9, 602c50e and d4803f9, reverted at 620f1a6) met the
+  balance (run T76) but missed hold at FF (flat hold -6.9 ps in shift) and
+  read the pins at 338.5 ps, since the route stage's detailed route took
+  130 um of the west branch net and 73 um of the third trunk net onto M4
+  (Eight-partition unit clock trees, section 8). Round 3's level has only
+  moved registers earlier on a layout; its later direction (LVT to RVT) has
+  run on no layout.
 - The keep-out bands' reader (`flow/fcu8_top/trunk_keep_out.tcl`) reads
   only DEF statements that open on M6. On T72's DEF, where every run of the
   trunk is a statement of its own, it found all ten runs; on a trunk routed
@@ -185,7 +193,8 @@ Open:
   the clock hierarchy check is the test. The route stage's global routes
   allow congestion, since with the trunk's wires fixed slew repair stopped
   on GRT-0232 (run T71).
-- The eight-partition finish runs round 3 twice (`Makefile`), since after
+- The eight-partition finish runs round 3 three times (`Makefile`; a
+  comment in `flow/fcu8_top/finish_trunk.tcl` still says twice), since after
   round 3 routes long nets again the mends of the same session find
   nothing (run T72). Round 3's levelling of the partition pins made no
   swap in T72 (spread 2.0 ps); it stays in the flow.
@@ -208,8 +217,9 @@ Open:
   `cfg_low_weight[6]` path into partition 7. The eight-partition finish
   keeps 60 ps of view slack at the partition inputs, which is less than
   the larger gap; flat setup was +7.0 ps in run T69, where the second
-  worst flat endpoint was that path at +7.1 ps, and is +1.6 ps in run T72,
-  on `out_bwd_ready` into the `out_bwd` output registers. The
+  worst flat endpoint was that path at +7.1 ps, and is +4.7 ps in run T81
+  (+1.6 ps in run T72, on `out_bwd_ready` into the `out_bwd` output
+  registers). The
   six-partition finish has no such margin, and its flat setup is +4.3 ps
   (run T64).
 - The partition's own hold is 3.2 ps at FF (run P33), below the 4 to 6 ps
@@ -217,7 +227,7 @@ Open:
   levels reads the partition scan inputs up to 18.6 ps worse than the
   partition's view (run T63), so the finish keeps 35 ps of shift hold at
   those pins; flat hold is +7.1 ps at FF in the six-partition unit (run
-  T64) and +7.0 ps in the eight-partition unit (run T72).
+  T64) and +6.6 ps in the eight-partition unit (run T81).
 - The six-partition top's clock nets below the trunk carry no spacing rule;
   the eight-partition flow has one.
 - The procedures of `flow/lib/eco_edits.tcl` read the timer's path objects
@@ -271,33 +281,30 @@ the same RTL with `FCU_NUM_PARTITIONS` = 8 and `FCU_MAX_ITERATIONS` = 6.
 
 ![Routed eight-partition top](runs/fcu8_top_routed.png)
 
-The routed top of release 2.1 (run T72); the routed partition is in
+The routed top of release 2.1 (run T81); the routed partition is in
 `runs/fcu8_partition_routed.png`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with --record); setup +13.0 ps at SS, hold +16.7 ps at FF | run P35 |
-| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | SIGNOFF PASS, 29 checks (with --record); setup +1.6 ps at SS, hold +7.0 ps at FF, port register skew 25.6 ps at FF (56.1 allowed), worst clock pin slew 48.9 ps at TT, rtl comparison 3,146 of 3,149 registers proved and the rest on random cycles, 504.7 mW, 0 DRC violations | run T72 |
+| Top sign-off | SIGNOFF PASS, func and shift, SS and FF | SIGNOFF PASS, 29 checks (with --record); setup +4.8 ps at SS, hold +6.6 ps at FF, port register skew 33.6 ps at FF (56.1 allowed), worst clock pin slew 48.9 ps at TT, rtl comparison 3,146 of 3,149 registers proved and the rest on random cycles, 504.7 mW, 0 DRC violations | run T81 |
 | Partition throughput (N = 6) | >= 425 vector passes / 1000 cycles | 464.3 | sign-off bench, run P35 |
-| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame) | sign-off bench, run T72 |
-| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 93.3% (90.0% control) | sign-off coverage and mutants checks, runs P35 and T72 |
+| Unit throughput (8K120, N = 6) | >= 279.3 vectors / 1000 cycles, and the unit rate of 353 | 381.0 sustained (W 8, H 300, N 6, middle half of the frame) | sign-off bench, run T81 |
+| Line and branch coverage | >= 90% | partition 99.9% / 99.6%, top 99.9% / 98.9%; mutants killed 93.3% (90.0% control) | sign-off coverage and mutants checks, runs P35 and T81 |
 | Partition outline | 19,100 to 20,300 um^2, near-square | 142.56 x 140.40 um, 20,015 um^2, 1.02:1 | run P35 |
-| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T72 |
-| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 761, 761, 761 and 759, chain 3 with the fabric flops at its ends; shift simulation passes on all 68 chains | scan shift check, run T72 |
-| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 573.7 ps and 75.8 ps at SS, at a top register; the top's registers 538.0 to 573.7 ps, **mean 551.9 ps, 9.0 ps after the partitions' mean leaf** (the check's balance, which fails) | clock hierarchy check, run T72 |
-| Partition clock pins | <= 320 ps from the port, within 10 ps | **335.1 to 337.1 ps** at SS (pending; 357.2 ps in run T69), spread 2.0 ps; partition mean leaf behind its pin 206.9 ps (230 allowed), partition register skew 26.8 ps (30 allowed), from partition P35 | clock hierarchy check, run T72 |
-| Flat timing | met | func setup +1.6 ps at SS, hold +7.0 ps at FF; shift setup +1,430.1 ps, hold +7.0 ps | flat timing check, run T72 |
-| Threshold flavours | no SLVT | no SLVT cell: top 15,020 RVT and 1,721 LVT, partition 42,681 RVT and 10,994 LVT | Vt census, run T72 |
-| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.454 + 1.302 = 1.755%, VSS 0.445 + 1.293 = 1.738% | IR share check, runs P35 and T72 |
-| Reset check | no control output unknown after reset | pass at both levels | reset check, runs P35 and T72 |
+| Top outline | <= 195,000 um^2, 1.9 to 2.1:1 | 613.44 x 301.32 um, 184,842 um^2, 2.04:1 | run T81 |
+| Scan chains | 8 per partition, 4 at the top, <= 800 flops, 68 ports | 8 x 627 to 628 per partition; top 761, 761, 761 and 759, chain 3 with the fabric flops at its ends; shift simulation passes on all 68 chains | scan shift check, run T81 |
+| Insertion delay, skew | <= 600 ps, <= 100 ps through the hierarchy | 560.4 ps and 62.5 ps at SS, at a partition leaf; the top's registers 518.4 to 558.1 ps, mean 535.2 ps, between the partitions' earliest leaf (497.9 ps) and mean leaf (542.9 ps) | clock hierarchy check, run T81 |
+| Partition clock pins | <= 320 ps from the port, within 10 ps | **335.1 to 337.1 ps** at SS (pending; 357.2 ps in run T69), spread 2.0 ps; partition mean leaf behind its pin 206.9 ps (230 allowed), partition register skew 26.8 ps (30 allowed), from partition P35 | clock hierarchy check, run T81 |
+| Flat timing | met | func setup +4.7 ps at SS, hold +6.6 ps at FF; shift setup +1,430.1 ps, hold +6.6 ps | flat timing check, run T81 |
+| Threshold flavours | no SLVT | no SLVT cell: top 14,887 RVT and 1,854 LVT, partition 42,681 RVT and 10,994 LVT | Vt census, run T81 |
+| Static IR drop | 3% a rail, the top's share 2.25% | VDD 0.454 + 1.302 = 1.755%, VSS 0.445 + 1.293 = 1.738% | IR share check, runs P35 and T81 |
+| Reset check | no control output unknown after reset | pass at both levels | reset check, runs P35 and T81 |
 
 Both levels of release 2.1 give SIGNOFF PASS: the partition in run P35
-and the top in run T72. Every own check passes on them but the clock
+and the top in run T81. Every own check passes on them but the clock
 hierarchy check: the partition clock pins arrive at 335.1 to 337.1 ps
-against 320 ps and stay pending in `signoff/pending`, and the top's
-registers lie 9.0 ps after the partitions' mean leaf. The hand-off (`make
-handoff-fcu8-views` on P35 and T72, manifest `runs/handoff-fcu8.rst`) read
-every file back.
+against 320 ps and stay pending in `signoff/pending`. The hand-off manifest `runs/handoff-fcu8.rst` is that of P35 and T72 (`make handoff-fcu8-views`, read back in full); it was not written again for T81.
 
 T72 is the top laid out again from its tree stage on partition P35. Run
 T69's pins (351.4 to 357.2 ps) were late because the global router had
@@ -308,7 +315,10 @@ alone on M7 and M6, round 1 of its finish keeps the channel's signal wires
 0.44 um from them on M6, and round 3 routes two long nets that the bands
 had left at up to 371 ps of slew again on M7 and M6 (design review, row
 59; Eight-partition unit clock trees, section 7). The scripts of T69's
-layout are those of commit 1f92bd9.
+layout are those of commit 1f92bd9. T81 is T72's finish run again with
+round 3's register level and a third round 3 session (design review, row
+60; Eight-partition unit clock trees, section 8); rounds 1 and 2 are
+T72's.
 
 ## Tools
 
