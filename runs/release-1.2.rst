@@ -667,10 +667,12 @@ read back. The open items are listed below.
   in release 2.0), pending in ``signoff/pending``. The trunk runs straight
   on M7 and M6; the rest is the capacitance that the channel's other wires
   add to it (Eight-partition unit clock trees, section 7).
-- The eight-partition top's registers lie 9.0 ps after the partitions'
-  mean leaf (run T72), which the clock hierarchy check fails; they are
-  levelled on an M6 estimate of the trunk that reads the routed pins 13 ps
-  late.
+- The eight-partition top's registers lay 9.0 ps after the partitions'
+  mean leaf in run T72, levelled on an M6 estimate of the trunk that reads
+  the routed pins 13 ps late; round 3 of the finish now levels them on the
+  routed extraction, and run T81 reads their mean at 535.2 ps, between the
+  partitions' earliest and mean leaves (Eight-partition unit clock trees,
+  section 8).
 - The tops' flops exceed the plan's 90% of the chain budget: 2,890 at
   synthesis in the six-partition top and 3,053 in the eight-partition top,
   against 2,880. Chain 3 therefore carries core flops between two lockup

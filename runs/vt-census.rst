@@ -73,7 +73,10 @@ in every count. The partition's tree change and leaf swaps of run P35 put
 seven leaf buffers on RVT. The top of run T72 was laid out again from its
 tree stage: its ECO stage put 152 cells on LVT for setup, and its finish
 made no trunk or input-path swap; the top of run T69 had 15,321 RVT and
-1,582 LVT cells of its own.
+1,582 LVT cells of its own. Run T81, T72's finish again with round 3's
+register level, has 14,887 RVT and 1,854 LVT cells of its own and no SLVT
+cell (scripts/vt_census.py on its sign-off netlist and GDS); the level put
+131 clock buffers on LVT.
 
 3. Not checked
 ==============

@@ -79,8 +79,8 @@ figure: the partition clock pin latency (337.1 ps against 320 ps, pending
 in `signoff/pending`, and still above the 331.1 ps of release 2.0). The
 top's registers lie between the partitions' earliest and mean leaves
 (mean 535.2 ps against 497.9 and 542.9 ps, run T81). Its hand-off (`make
-handoff-fcu8-views`, manifest `runs/handoff-fcu8.rst`) read every file
-back.
+handoff-fcu8-views` on P35 and T81, manifest `runs/handoff-fcu8.rst`) read
+every file back.
 
 CI (`.ci/run` in a fresh clone with an empty HOME, THREADS=2) passed 13
 of 13 steps at commit 06185bc, which adds the top bench's tall frame, and
@@ -304,7 +304,9 @@ The routed top of release 2.1 (run T81); the routed partition is in
 Both levels of release 2.1 give SIGNOFF PASS: the partition in run P35
 and the top in run T81. Every own check passes on them but the clock
 hierarchy check: the partition clock pins arrive at 335.1 to 337.1 ps
-against 320 ps and stay pending in `signoff/pending`. The hand-off manifest `runs/handoff-fcu8.rst` is that of P35 and T72 (`make handoff-fcu8-views`, read back in full); it was not written again for T81.
+against 320 ps and stay pending in `signoff/pending`. The hand-off (`make
+handoff-fcu8-views` on P35 and T81, manifest `runs/handoff-fcu8.rst`) read
+every file back.
 
 T72 is the top laid out again from its tree stage on partition P35. Run
 T69's pins (351.4 to 357.2 ps) were late because the global router had
