@@ -181,6 +181,11 @@ Open:
   (Eight-partition unit clock trees, section 8). Round 3's level has only
   moved registers earlier on a layout; its later direction (LVT to RVT) has
   run on no layout.
+- Run T81's third round 3 session ran by hand, in a separate folder with
+  the finish's own command at seven threads, on the finished database that
+  `make` had written for rounds 1 2 3 3 (run T80); `make` now runs rounds
+  1 2 3 3 3 and reads T81's stages as unchanged, but a clean build of the
+  eight-partition finish with three round 3 sessions has not run.
 - The keep-out bands' reader (`flow/fcu8_top/trunk_keep_out.tcl`) reads
   only DEF statements that open on M6. On T72's DEF, where every run of the
   trunk is a statement of its own, it found all ten runs; on a trunk routed
